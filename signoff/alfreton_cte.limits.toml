@@ -1,0 +1,76 @@
+# Alfreton-CTE limits, from the specification's targets
+
+kind = "block"
+kit = "asap7"
+
+# planned size 50,000 cells; this ceiling is twice that
+cells = 100000
+
+[timing]
+# crossings and asynchronous inputs: one core_clk period
+max_delay_ns = 0.941
+
+# clocks by mode
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "cap_clk"
+modes = ["func"]
+period_ns = 1.882
+uncertainty_ns = [0.010, 0.0565]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+# port budgets by interface
+
+[[timing.port]]
+name = ["m2s_*", "s2m_*"]
+modes = ["func"]
+input_ns = [0.040, 0.400]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_128x64 = 4.0
+
+# throughput: one flit per core cycle on each bus, every message checked
+[[goal]]
+figure = "bench_flit_rate_pct"
+min = 100
+
+# result record latency from the flit that completes a response
+[[goal]]
+figure = "bench_record_latency_cycles"
+max = 14
