@@ -1,0 +1,19 @@
+# Constraints for synthesis, placement, clock tree and routing. Both modes'
+# clocks are defined and scan_mode and scan_en are left free, so the tools
+# repair functional and shift paths together.
+set constraints_dir [file dirname [file normalize [info script]]]
+source $constraints_dir/core_domains.sdc
+source $constraints_dir/scan.sdc
+
+# Clock muxes
+# scan_clk and the functional clocks meet only at the clock muxes, which
+# scan_mode switches statically, so they never time against each other.
+set_clock_groups -physically_exclusive -group {core_clk cap_clk cfg_clk} -group {scan_clk}
+
+source $constraints_dir/common.sdc
+
+# Scan enable
+set_input_delay -clock scan_clk -max 5000 [get_ports scan_en]
+set_input_delay -clock scan_clk -min 0 [get_ports scan_en]
+
+source $constraints_dir/ports_func.sdc
