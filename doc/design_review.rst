@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work,
+and again when the specification was written. Each row gives a case that
+failed on the plan as it then stood, its severity, the fix now in the
+specification or the reason for none, and the testbench run or flow run
+that covers it. A row is closed only when that run is in the project and
+passes. Runs are the testbench's plusargs (``test=NAME``) or the flow's
+stages; the results are in the README's table and in runs/.
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - A core reset or a bad CRC drops part of a line. With no owner on
+       data chunks, every later line of a full-rate read stream is built
+       one chunk off.
+     - high
+     - The flit header carries the owed-chunk count. After a bad flit or
+       a core reset the flit unit closes owed messages as lost and skips
+       that many chunks of the next good flit.
+     - test=resync: bad CRC on a header flit and on an all-data flit, and
+       a core reset, in a full-rate read stream
+   * - R2
+     - A core reset alone cleared the DRAM parameters, seed and store
+       valid bits, so every read after it failed until software
+       reprogrammed.
+     - high
+     - Settings are reset by cfg_rst_n only. A core reset clears the
+       pipelines, tags, bank state, queue, counters and CHECK_EN. (The
+       store's valid bits are now cleared by either reset, see S5.)
+     - test=reset_core
+   * - R3
+     - The queue's write pointer (core) and read pointer (cap) were
+       cleared by different resets, so a cap reset resent records and a
+       core reset sent stale ones.
+     - high
+     - Both pointers and the result register are cleared while either
+       synchronized reset is asserted.
+     - test=reset_cap, test=reset_core
+   * - R4
+     - Timeouts by sweeping the tracker SRAM never ran, because its read
+       port serves a response every cycle at full rate.
+     - medium
+     - A two-bit age per tag in flops, advanced on a tick of half the
+       timeout; expired tags are reported one per cycle.
+     - test=timeout
+   * - R5
+     - With every read failing (0.8 records per core cycle against 0.5
+       drained) a 16-entry queue sent records 15 or more cycles after
+       their flit.
+     - high
+     - A four-entry queue whose entries carry their age; latency counted
+       to the transfer edge; late records are dropped, counted and
+       reported in the next record.
+     - test=flood
+   * - R6
+     - With per-bank state only, 128 reads spread over the banks got
+       windows one cycle apart while their data returns 1.25 cycles
+       apart, so a good module was reported late.
+     - high
+     - Rank-wide countdowns for the data bus and ACT spacing, updated in
+       the same cycle as the bank state. They now widen only the end of
+       the window (S2).
+     - test=banks; placed timing of the one-cycle update at SS
+   * - R7
+     - Every MemWr was stored and a store conflict recorded, so filling
+       1,024 lines with the pattern gave 896 records.
+     - high
+     - No conflict records. Every MemWr replaces the line at its index;
+       a read that misses is checked against the pattern and its record
+       names the line that held the index.
+     - test=store: pattern fill, one test line, read back; eviction
+   * - R8
+     - A write-side check of the old tag needs a second read port on the
+       line tag SRAM at full duplex rate.
+     - medium
+     - Settled by R7: the write side never reads the old tag.
+     - test=store
+   * - R9
+     - Ten SRAMs in a row, each with its own channel, left 13.6 um
+       channels on a 220 um core; rows under 14 um beside a macro get no
+       taps, so the SRAM input hold buffers could not be placed.
+     - high
+     - Five back-to-back pairs, the east one of each mirrored, leaving six
+       channels of about 22 um.
+     - the placed floorplan: the early sign-off run's tap rule and the
+       floorplan check
+   * - R10
+     - In shift mode scan_clk reaches every flop through all three trees;
+       a small cfg_clk tree gave about 150 ps of skew against 80.
+     - medium
+     - The cap_clk and cfg_clk trees are built to the core_clk tree's
+       latency; lockup latches stay for hold.
+     - the skew script in shift mode at SS, TT and FF, after the clock
+       tree
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - S1
+     - Under a sustained fault the cap side removed one head every cap
+       cycle, sent or dropped. With four entries full, each head had
+       expired by its turn, and its drop used the cap edge that a newer
+       record needed, so no record left while the fault lasted.
+     - high
+     - At each cap_clk edge every expired entry is dropped at once and the
+       oldest entry that can still transfer within 14 cycles is loaded.
+     - test=flood: records keep leaving at about one per cap cycle
+   * - S2
+     - Shared waits (data bus, refresh) moved the start of a window, so a
+       read to an open bank that the module correctly served ahead of a
+       read needing precharge and ACT was reported early.
+     - high
+     - The start comes from the bank's own countdowns only. Bus and ACT
+       spacing waits and one full tRFC widen only the end.
+     - test=banks: out-of-order completion across banks
+   * - S3
+     - The flit input budget credits our clock insertion delay to the
+       link layer's launch. Counted from the core_clk edge at our pin, a
+       flit bit may change at 40 ps while its register samples at up to
+       350 ps, so hold is about 300 ps short on 1,090 inputs.
+     - high
+     - Open. The sign-off command times port budgets from the mean clock
+       arrival at the port registers, which assumes that chip integration
+       clocks the link layer's launch registers from a balanced tree
+       level. The integration notes state that requirement; a timing
+       check from the pin edge, and the hold-buffer cost of meeting it,
+       are still to be run.
+     - listed in the sign-off pending list
+   * - S4
+     - The cap_clk logic samples core's synchronized reset only at every
+       second core edge, so a one-cycle core reset cleared the write
+       pointer and not the read pointer.
+     - high
+     - The synchronized core reset is stretched to at least two core
+       cycles for all its users.
+     - test=reset_core: one-cycle core reset at the pin with records
+       queued
+   * - S5
+     - After a core reset alone the store kept lines whose MemWr the
+       engine ignored during the reset, and later reads were checked
+       against stale data.
+     - high
+     - A core reset clears the store's valid bits too, and the
+       specification says that lines must be rewritten before they are
+       read with checking enabled.
+     - test=reset_core
+   * - S6
+     - 14-bit stamps wrap after 16,384 cycles, and no limit was set on the
+       timeout, so a very late read could be judged on time or early.
+     - high
+     - The window start is a 16-bit stamp (upper two bits in flops beside
+       the ages), the window width stops at 16,383 and TIMEOUT is 14 bits,
+       so every response before its timeout is judged exactly.
+     - test=timeout: a read returned late with TIMEOUT at 16,383
