@@ -1,0 +1,353 @@
+Alfreton-CTE plan
+=================
+
+Alfreton-CTE is the CXL.mem test engine of one x16 port of the
+memory-module tester. It sits beside the link layer and watches both flit
+streams: M2S requests from the host side and S2M responses from the module
+under test. For every read it predicts from a timing model of the
+module's DRAM when the data should come back, and when it does, it checks
+the latency and the data. Failures leave as 128-bit records to capture
+memory. The chip has two engines, one per port.
+
+This plan is the specification of the design. What is visible at the pins
+(ports, flit format, message rules, DRAM model, records, registers and
+resets) is in the interface specification, which this plan does not
+repeat. The plan covers how the engine is built: clocks, pipeline, units,
+memories, floorplan, power, clock trees and scan, with the sizes and
+margins that follow from them.
+
+The block is implemented flat as one level, ``alfreton_cte``. At about
+50,000 cells and ten SRAMs a layout takes minutes, so a partition would
+add abstracts and a second sign-off without saving anything, and the
+block is itself the hardened unit at chip level.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - clocks
+   * - core_clk
+     - 0.941 ns
+     - port core_clk
+     - everything but the two below
+   * - cap_clk
+     - 1.882 ns
+     - port cap_clk
+     - result port and the read side of the record queue
+   * - cfg_clk
+     - 10 ns
+     - port cfg_clk
+     - register port shell
+   * - scan_clk
+     - 10 ns
+     - port scan_clk
+     - every flop, in shift mode only
+
+1.0625 GHz is 0.94118 ns. We round down to 0.941 ns so that the
+constraints are never looser than the requirement, and cap_clk is exactly
+twice that. core_clk and cap_clk come from one PLL and are edge-aligned at
+our pins, so paths between them are timed as ordinary synchronous paths.
+cfg_clk is asynchronous to both.
+
+In the ``func`` mode scan_mode and scan_en are 0. In the ``shift`` mode
+both are 1, and a clock mux at the root of each functional tree selects
+scan_clk, so every flop shifts on scan_clk. ASAP7 has no mux cell, so the
+mux wrapper is an AO22 with an inverted select, which is glitch-free here
+because scan_mode is static. Clock gates are the kit's ICG cells behind a
+wrapper, with their test enable on scan_en.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, asynchronous at the pin. It
+passes a two-flop synchronizer in its own domain and then acts
+synchronously, because ASAP7's scan flops have no asynchronous reset. In
+shift mode the synchronized resets are held inactive by scan_mode.
+
+The core reset is stretched by one more flop, so that a pulse of one core
+cycle at the pin still gives two cycles of synchronized reset. The cap_clk
+logic samples core's reset only at every second core edge, and without
+the stretch a one-cycle reset could clear the record queue's write pointer
+and not its read pointer.
+
+The settings live in core_clk but are reset by cfg_rst_n, synchronized
+into core_clk, so that a core reset alone keeps software's settings. The
+store's valid bits are cleared by either reset. core and cap see each
+other's synchronized reset directly, because their clocks are
+synchronous, and the record queue's pointers and output register are
+cleared while either is asserted. The interface specification's Resets
+section gives the outcome at the pins.
+
+Pipeline
+--------
+
+A request goes from the M2S input register (cycle 0) to the parsed header
+(1) and through the DRAM model (2). The model reads the bank's state,
+computes the window and writes the bank's new state in that one cycle, so
+a request to the same bank in the next cycle sees it. The window and the
+line address are written into the tracker SRAM at the tag's address (3),
+and the tag's valid bit is set. A MemWr's line is written into the store
+with its line address and CRC once its fourth chunk has arrived.
+
+A response goes from the S2M input register (0) to the parsed header (1)
+and reads the tracker (the SRAM samples at 2 and its data is there in
+cycle 2). The entry is registered and the latency judged at 3, and the
+tag's valid bit is cleared. A Cmp then goes straight to record assembly.
+A MemData's context (tag, line address, verdict) waits in a two-entry
+in-order queue until its line is complete. The store's line tag and data
+are read one cycle after both the context and the line are ready, and the
+pattern is computed meanwhile. The next cycles compare the data, reduce
+the per-byte mismatches, build the record and enqueue it. The cap side
+loads the output register at the next cap_clk edge, and the record
+transfers at the cap_clk edge after that.
+
+Because a response is looked up at its cycle 2 and a request's entry is
+written at its cycle 3, a response is matched only when its header comes
+two or more cycles after the request's. The interface specification
+states that rule, so there is no bypass from the request stages into the
+response stages.
+
+The tightest case for the 14-cycle record latency is a MemData whose last
+chunk arrives in the flit after its header: its record enters the queue
+about 8 cycles after the header flit and transfers at core cycle 11 or
+12, which is 10 or 11 cycles after the flit that completes the response.
+That leaves three cycles for stages that timing closure may add.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - flit unit, one per direction
+     - cte_flit_rx
+     - input register, CRC-16, slot split, line assembly, owed-chunk
+       resynchronization, flit sequence number
+   * - DRAM model
+     - cte_dram_model
+     - per-bank open row and countdowns, rank-wide bus and ACT spacing,
+       the window of each request
+   * - tag tracker
+     - cte_tag_tracker
+     - one entry per tag in SRAM; valid bits, ages and upper stamp bits
+       in flops; timeouts; tag errors
+   * - expected-data store
+     - cte_expect_store
+     - 128 lines, direct-mapped, with line tags and line CRCs
+   * - pattern generator
+     - cte_pattern_gen
+     - the address-seeded 512-bit pattern
+   * - compare unit
+     - cte_compare
+     - data check, mismatch count and first byte, record assembly
+   * - record queue
+     - cte_record_queue
+     - holding registers, round-robin arbiter, four-entry queue with age,
+       core to cap transfer, result port
+   * - register port
+     - cte_reg_port
+     - cfg_clk shell of the four-phase handshake and its synchronizers
+   * - registers
+     - cte_regs
+     - settings, counters and the register map, in core_clk
+   * - wrappers
+     - cte_sram_1r1w, cte_clock_gate, cte_clock_mux, cte_sync,
+       cte_reset_sync
+     - cells and macros
+
+The DRAM model is the hardest unit. To fit its one-cycle update into
+0.941 ns at the slow corner, every bank computes its hit, miss and
+conflict delays in parallel from its own state, and the bank select comes
+last. The rank-wide countdowns are updated after the select in the same
+cycle, because requests to different banks in consecutive cycles must also
+see each other. The window's start depends on the bank's own countdowns
+only, because the module may serve banks in any order. Shared waits
+(data bus, ACT spacing and one refresh) widen only its end.
+
+The bank count is the sizing parameter NUM_BANKS, from 16 to 32. Bank
+index is an address field reduced modulo NUM_BANKS, and the throughput
+does not depend on it.
+
+Memories
+--------
+
+All ten SRAMs are ``fakeregfile_128x64`` (1R1W, 128 words of 64 bits,
+8.36 x 33.6 um, every pin on the west edge in M4), behind
+``cte_sram_1r1w``. The platform ships no GDS for it, only a typical
+Liberty view and a model with the wrong ports, so we write our own model
+with the LEF's pins, derate the macro by 10% and mark the figures that
+rest on it as estimates. Write masks are tied high, because every write
+is a whole word. A read and a write of one address in one cycle return the
+old word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - word
+   * - u_tracker_ram
+     - kind (1), line address (34), window start bits 13 to 0 (14),
+       window width (14): 63 of 64 bits
+   * - u_line_tag_ram
+     - line address bits 33 to 7 (27), line CRC-16 (16): 43 bits
+   * - u_data_ram0 to u_data_ram7
+     - bytes 8j to 8j+7 of the line in RAM j
+
+The store index is line address bits 6 to 0, so any 128 consecutive lines
+fit without conflict. Every MemWr replaces the line at its index. A write
+never reads the old tag, because the single read port of the line tag
+SRAM serves the read side at full rate.
+
+Timeouts come from a two-bit age per tag in flops, advanced on a tick of
+half the timeout, because the tracker SRAM's read port is busy with
+responses. The window start is a 16-bit stamp whose upper two bits sit in
+flops beside the ages. With the window width stopped at 16,383 and
+TIMEOUT at 14 bits, every response that comes before its tag's timeout is
+judged without wrap-around.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup uncertainty
+     - core_clk 30 ps, cap_clk 56.5 ps (3%), cfg_clk and scan_clk 300 ps
+   * - hold uncertainty
+     - 10 ps on every clock
+   * - flit inputs
+     - 400 ps max, 40 ps min input delay (core_clk)
+   * - result port
+     - 750 ps output delay, 800 ps input delay on res_ready (cap_clk)
+   * - register port
+     - 4.5 ns each way (cfg_clk)
+   * - crossings and reset pins
+     - set_max_delay of one core period (0.941 ns), no hold check
+   * - derates
+     - 5% early and late on cells and nets, 10% on the SRAM
+   * - corners
+     - setup at SS (0.63 V, 100 C); hold at SS, TT and FF in both modes
+   * - skew
+     - 80 ps within each clock and between core_clk and cap_clk sinks
+   * - insertion delay
+     - at most 350 ps
+   * - hold buffers
+     - under 8% of standard-cell area
+   * - Vt
+     - SLVT at most 35% of cells, LVT free
+
+Port delays count from the mean clock arrival at the port registers, as
+the sign-off command measures them. A flit input then has 941 - 400 - 30
+= 511 ps less the register's setup time, the 5% derate and up to 47 ps of
+port-register skew (5% of the period), which leaves about 420 to 470 ps
+from the pin to its register. So the port registers are the first cells
+that the pins see, and they sit in a band along the south edge under
+their pins.
+
+The sign-off budget assumes that chip integration clocks the link layer's
+launch registers from a tree level balanced to our mean arrival. Measured
+from the clock edge at our pin instead, a 40 ps minimum input delay
+against an insertion delay of 300 ps or more would leave hold about
+300 ps short on 1,090 inputs, which the hold-buffer budget cannot pay for.
+The integration notes state the requirement, and that case stays open in
+the review table (S3).
+
+Floorplan
+---------
+
+The outline is 2:1 and sized for 53% utilization, standard cells and
+macros over the core. The macros take 10 x 8.36 x 33.6 = 2,809 um2. With
+the first estimate of 10,000 um2 of placed cells that gives about
+24,000 um2, or 220 x 110 um; the first synthesis replaces the estimate,
+and RTL freeze fixes the outline.
+
+The data flow sets the plan. The flit input registers sit in a band along
+the south edge under their pins, M2S and S2M interleaved as the pins are.
+The CRC trees and slot parsers sit above them. The ten SRAMs stand in one
+row flush with the north edge, in five back-to-back pairs (D0 and D1, D2
+and D3, line tag and tracker, D4 and D5, D6 and D7). The west SRAM of each
+pair is placed R0 and the east one mirrored (MY), so each pair shows pins
+on both outer edges. Five pairs take 5 x 16.72 = 83.6 um of a 220 um core,
+which leaves six channels of (220 - 83.6) / 6 = 22.7 um. Those rows are
+wide enough for taps (rows under 14 um beside a macro get none) and for
+the hold buffers at the SRAM inputs. Ten single SRAMs would leave eleven
+channels of 12.4 um.
+
+Each data SRAM heads a vertical slice that holds its 64 bits of write
+data, received data, pattern and compare. The DRAM model and the tag
+tracker sit in the middle under the tracker and line tag SRAMs, the
+register block at the north centre, and the record queue and cap_clk logic
+in the south-east corner beside the result port. The clock entry and its
+muxes are at the south centre.
+
+Pins
+~~~~
+
+Signal pins use M5 and M7 only. The south edge carries, from the west,
+m2s_valid and s2m_valid, then the flit bytes interleaved (m2s byte 0, s2m
+byte 0, m2s byte 1 and so on, 68 bytes each), with the clock and core and
+cap reset pins at the middle of the edge, and then the result port at the
+east end. That is 2 + 1,088 + 6 + 130 = 1,226 pins, one every 0.175 um on
+about 215 um of edge, alternating between M5 and M7, so each layer has a
+pin every 0.35 um. The register port, cfg_rst_n and the scan pins go on
+the north edge. A script writes the pin-order file from this order.
+
+The pin order follows the link layer's lane map, not our SRAM columns, so
+every flit bit fans out from one dense row to slices spread across the
+block (a 4-to-1 chunk crossbar per direction). That crossbar and the
+channels at the SRAM pin edges are the known pressure points.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry power. The grid is the M1 and
+M2 followpin rails, M8 and M9 straps over the whole core with via stacks
+down to the rails, and a macro grid that joins the SRAMs' M4 supply pins.
+The block's supply pins are its M9 straps. Static drop must stay under
+2.5% per rail with 4 mW per SRAM. Chip integration adds its own drop, so
+the 2.5% is the block's share.
+
+Clock trees
+-----------
+
+Each clock tree is rooted at its mux at the south centre. Insertion delay
+is at most 350 ps, and skew is at most 80 ps within each clock and
+between core_clk and cap_clk sinks, so the cap_clk and cfg_clk trees are
+built to the core_clk tree's latency. In shift mode scan_clk reaches every
+flop through all three trees and must meet the same 80 ps. The SRAM clock
+pins hang on the register tree rather than on a macro tree of their own,
+and may be clocked a little early to ease hold at their inputs, within
+the skew limit. The port registers on the flit buses must see their clock
+within 5% of the period of the mean, which needs a balanced band along the
+south edge.
+
+Scan
+----
+
+Every functional flop is a scan flop (SDFH, which has only QN, so chains
+invert), in 16 chains of about equal length, stitched by placement. A
+lockup latch sits wherever a chain passes from one clock tree to another,
+and no chain ends on a synchronizer's first stage. Shift-mode hold sees
+the full mismatch between the three trees at FF, which the lockup latches
+absorb.
+
+Verification
+------------
+
+The specification and a reference model come first. The reference model
+is a cycle-level SystemVerilog model of the engine that the self-checking
+top-level testbench uses as its scoreboard, and the testbench is written
+from the specification, not from the RTL. Tag matching and the tracker
+pipeline are the block's main job, so both were model-checked in Murphi
+before the tracker's RTL was written; the models and what they found are
+described in the protocol models document.
