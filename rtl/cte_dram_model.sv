@@ -32,7 +32,6 @@ module cte_dram_model #(
   input  logic [33:0] request_addr,
   input  logic [15:0] request_stamp,
 
-  output logic        window_valid,
   output logic [15:0] window_start,
   output logic [13:0] window_width
 );
@@ -395,11 +394,6 @@ module cte_dram_model #(
 
   // Window outputs
   always_ff @(posedge clk) begin
-    if (rst) begin
-      window_valid <= 1'b0;
-    end else begin
-      window_valid <= stage_valid;
-    end
     window_start <= start_next;
     if (width_sum > wide_t'(COUNT_MAX)) begin
       window_width <= 14'(COUNT_MAX);

@@ -1,0 +1,323 @@
+// Record queue: holding registers, round-robin arbiter, four-entry queue and result port.
+//
+// Each record source has a holding register, and the arbiter moves one full
+// holding register per core cycle into a free queue entry. Every entry counts
+// its age from the flit that its record names. At each cap_clk edge the cap
+// side drops every entry that can no longer transfer within 14 core cycles and
+// loads the oldest of the others into the output register. An entry is full
+// while its core-side written bit differs from its cap-side taken bit, so each
+// side only ever toggles its own bit, and core_clk and cap_clk are synchronous.
+
+module cte_record_queue #(
+  parameter int SOURCES = 6
+) (
+  input  logic                      core_clk,
+  input  logic                      cap_clk,
+  input  logic                      core_rst,
+  input  logic                      cap_rst,
+  input  logic                      test_enable,
+  input  logic                      check_en,
+
+  input  logic [SOURCES-1:0]        source_valid,
+  // The sources leave the dropped field at 0, it is filled in at the port
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [SOURCES-1:0][127:0] source_record,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [SOURCES-1:0][3:0]   source_age,
+
+  output logic                      res_valid,
+  output logic [127:0]              res_record,
+  input  logic                      res_ready,
+
+  output logic [2:0]                queued_inc,
+  output logic [2:0]                dropped_inc
+);
+
+  localparam int ENTRIES = 4;
+
+  // An entry whose age reaches this value in the cycle before a cap_clk edge
+  // would transfer after more than 14 cycles (loaded at the edge, sent at the next)
+  localparam logic [3:0] EXPIRED_AGE = 4'd12;
+
+  typedef logic [119:0] body_t;
+
+  function automatic logic [3:0] older(input logic [3:0] age);
+    return (age == 4'd15) ? 4'd15 : age + 4'd1;
+  endfunction
+
+  logic either_rst;
+
+  assign either_rst = core_rst || cap_rst;
+
+  // Holding registers
+  logic [SOURCES-1:0] hold_full;
+  logic [SOURCES-1:0] hold_load;
+  logic [SOURCES-1:0] hold_drop;
+  logic [SOURCES-1:0] grant;
+  body_t              hold_body [SOURCES];
+  logic [3:0]         hold_age [SOURCES];
+
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      hold_load[source] = check_en && source_valid[source] && (!hold_full[source] || grant[source]);
+      hold_drop[source] = check_en && source_valid[source] && hold_full[source] && !grant[source];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      hold_full <= '0;
+    end else begin
+      hold_full <= hold_load | (hold_full & ~grant);
+    end
+  end
+
+  for (genvar source = 0; source < SOURCES; source++) begin : g_hold
+    logic  hold_clk;
+    body_t held_body;
+
+    cte_clock_gate u_hold_gate (
+      .clk         (core_clk),
+      .enable      (hold_load[source]),
+      .test_enable (test_enable),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      held_body <= {source_record[source][127:70], source_record[source][61:0]};
+    end
+
+    assign hold_body[source] = held_body;
+
+    always_ff @(posedge core_clk) begin
+      if (hold_load[source]) begin
+        hold_age[source] <= older(source_age[source]);
+      end else begin
+        hold_age[source] <= older(hold_age[source]);
+      end
+    end
+  end
+
+  // Queue entries
+  logic [ENTRIES-1:0] written;
+  logic [ENTRIES-1:0] taken;
+  logic [ENTRIES-1:0] entry_full;
+  body_t              entry_body [ENTRIES];
+  logic [3:0]         entry_age [ENTRIES];
+
+  assign entry_full = written ^ taken;
+
+  // Round-robin grant into the lowest free entry
+  logic                       slot_free;
+  logic [1:0]                 free_slot;
+  logic [$clog2(SOURCES)-1:0] pointer;
+  logic [$clog2(SOURCES)-1:0] granted;
+  logic                       any_grant;
+
+  always_comb begin
+    slot_free = 1'b0;
+    free_slot = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (!entry_full[entry]) begin
+        slot_free = 1'b1;
+        free_slot = 2'(entry);
+      end
+    end
+  end
+
+  always_comb begin
+    logic [$clog2(SOURCES):0] candidate;
+
+    any_grant = 1'b0;
+    granted = '0;
+    grant = '0;
+    for (int step = SOURCES - 1; step >= 0; step--) begin
+      candidate = ($clog2(SOURCES) + 1)'(pointer) + ($clog2(SOURCES) + 1)'(step);
+      if (candidate >= ($clog2(SOURCES) + 1)'(SOURCES)) begin
+        candidate = candidate - ($clog2(SOURCES) + 1)'(SOURCES);
+      end
+      if (hold_full[candidate[$clog2(SOURCES)-1:0]] && slot_free && !either_rst) begin
+        any_grant = 1'b1;
+        granted = candidate[$clog2(SOURCES)-1:0];
+      end
+    end
+    if (any_grant) begin
+      grant[granted] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      pointer <= '0;
+    end else if (any_grant) begin
+      pointer <= (32'(granted) == SOURCES - 1) ? '0 : granted + 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (either_rst) begin
+      written <= '0;
+    end else if (any_grant) begin
+      written[free_slot] <= !written[free_slot];
+    end
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic  entry_load;
+    logic  entry_clk;
+    body_t stored_body;
+
+    assign entry_load = any_grant && (free_slot == 2'(entry));
+
+    cte_clock_gate u_entry_gate (
+      .clk         (core_clk),
+      .enable      (entry_load),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_body <= hold_body[granted];
+    end
+
+    assign entry_body[entry] = stored_body;
+
+    always_ff @(posedge core_clk) begin
+      if (entry_load) begin
+        entry_age[entry] <= older(hold_age[granted]);
+      end else begin
+        entry_age[entry] <= older(entry_age[entry]);
+      end
+    end
+  end
+
+  // Cap side: drop expired entries, load the oldest timely one
+  logic [ENTRIES-1:0] expired;
+  logic [ENTRIES-1:0] timely;
+  logic               can_load;
+  logic               load;
+  logic [1:0]         pick;
+  logic [2:0]         discards;
+
+  always_comb begin
+    logic [3:0] pick_age;
+
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      expired[entry] = entry_full[entry] && (entry_age[entry] >= EXPIRED_AGE);
+      timely[entry] = entry_full[entry] && (entry_age[entry] < EXPIRED_AGE);
+    end
+    pick = '0;
+    pick_age = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (timely[entry] && (!timely[pick] || entry_age[entry] > pick_age)) begin
+        pick = 2'(entry);
+        pick_age = entry_age[entry];
+      end
+    end
+    discards = 3'(expired[0]) + 3'(expired[1]) + 3'(expired[2]) + 3'(expired[3]);
+  end
+
+  assign can_load = !res_valid || res_ready;
+  assign load = can_load && (timely != '0);
+
+  always_ff @(posedge cap_clk) begin
+    if (either_rst) begin
+      taken <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (expired[entry] || (load && pick == 2'(entry))) begin
+          taken[entry] <= !taken[entry];
+        end
+      end
+    end
+  end
+
+  // Drop counts: the core side keeps a running count of holding-register drops
+  // and the cap side takes the difference at each of its edges
+  logic [4:0] hold_drop_total;
+  logic [4:0] hold_drop_seen;
+  logic [2:0] hold_drops;
+  logic [7:0] drops_unreported;
+  logic [9:0] drops_now;
+  logic [7:0] dropped_field;
+
+  always_comb begin
+    hold_drops = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      hold_drops = hold_drops + 3'(hold_drop[source]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (either_rst) begin
+      hold_drop_total <= '0;
+    end else begin
+      hold_drop_total <= hold_drop_total + 5'(hold_drops);
+    end
+  end
+
+  assign drops_now = 10'(drops_unreported) + 10'(hold_drop_total - hold_drop_seen) + 10'(discards);
+  assign dropped_field = (drops_now > 10'd255) ? 8'd255 : drops_now[7:0];
+
+  // Output register
+  logic out_clk;
+
+  cte_clock_gate u_out_gate (
+    .clk         (cap_clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    res_record <= {entry_body[pick][119:62], dropped_field, entry_body[pick][61:0]};
+  end
+
+  always_ff @(posedge cap_clk) begin
+    if (either_rst) begin
+      res_valid <= 1'b0;
+      hold_drop_seen <= '0;
+      drops_unreported <= '0;
+    end else begin
+      res_valid <= load || (res_valid && !res_ready);
+      hold_drop_seen <= hold_drop_total;
+      drops_unreported <= load ? 8'd0 : dropped_field;
+    end
+  end
+
+  // Counters. Queue drops reach the core side once, in the core cycle after
+  // their cap_clk edge, and a burst is spread over later cycles.
+  logic       cap_phase;
+  logic       cap_phase_seen;
+  logic [2:0] discards_last;
+  logic [4:0] drops_pending;
+  logic [4:0] drops_total;
+
+  always_ff @(posedge cap_clk) begin
+    if (either_rst) begin
+      cap_phase <= 1'b0;
+      discards_last <= '0;
+    end else begin
+      cap_phase <= !cap_phase;
+      discards_last <= discards;
+    end
+  end
+
+  assign drops_total = drops_pending
+                     + 5'(hold_drops)
+                     + ((cap_phase != cap_phase_seen) ? 5'(discards_last) : 5'd0);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      cap_phase_seen <= 1'b0;
+      drops_pending <= '0;
+    end else begin
+      cap_phase_seen <= cap_phase;
+      drops_pending <= (drops_total > 5'd7) ? drops_total - 5'd7 : 5'd0;
+    end
+  end
+
+  assign dropped_inc = (drops_total > 5'd7) ? 3'd7 : drops_total[2:0];
+  assign queued_inc = {2'b00, any_grant};
+
+endmodule
