@@ -57,71 +57,67 @@ module cte_dram_model #(
     return written_minus_one[13:0];
   endfunction
 
-  function automatic wide_t widen(input logic [15:0] value);
-    return wide_t'({3'b000, value});
-  endfunction
-
   // Derived settings, in two register levels to keep the adders short.
   // A new setting reaches the model two cycles after its write.
-  wide_t base_cl;
-  wide_t rp_rcd;
-  wide_t ras_rp;
-  wide_t ccd_m1;
-  wide_t wr_m1;
-  wide_t rrd_m1;
-  wide_t rp;
-  wide_t write_recovery;
-  wide_t slack_rfc;
+  logic signed [11:0] base_cl;
+  logic signed [9:0] rp_rcd;
+  logic signed [9:0] ras_rp;
+  logic signed [4:0] ccd_m1;
+  logic signed [8:0] wr_m1;
+  logic signed [6:0] rrd_m1;
+  logic signed [8:0] rp;
+  logic signed [9:0] write_recovery;
+  logic signed [11:0] slack_rfc;
 
   always_ff @(posedge clk) begin
-    base_cl <= wide_t'(base_lat) + wide_t'(t_cl);
-    rp_rcd <= wide_t'(t_rp) + wide_t'(t_rcd);
-    ras_rp <= wide_t'(t_ras) + wide_t'(t_rp);
-    ccd_m1 <= wide_t'(t_ccd) - 19'sd1;
-    wr_m1 <= wide_t'(t_wr) - 19'sd1;
-    rrd_m1 <= wide_t'(t_rrd) - 19'sd1;
-    rp <= wide_t'(t_rp);
-    write_recovery <= wide_t'(t_rcd) + wide_t'(t_wr);
-    slack_rfc <= wide_t'(slack) + wide_t'(t_rfc);
+    base_cl <= 12'(wide_t'(base_lat) + wide_t'(t_cl));
+    rp_rcd <= 10'(wide_t'(t_rp) + wide_t'(t_rcd));
+    ras_rp <= 10'(wide_t'(t_ras) + wide_t'(t_rp));
+    ccd_m1 <= 5'(wide_t'(t_ccd) - 19'sd1);
+    wr_m1 <= 9'(wide_t'(t_wr) - 19'sd1);
+    rrd_m1 <= 7'(wide_t'(t_rrd) - 19'sd1);
+    rp <= 9'(wide_t'(t_rp));
+    write_recovery <= 10'(wide_t'(t_rcd) + wide_t'(t_wr));
+    slack_rfc <= 12'(wide_t'(slack) + wide_t'(t_rfc));
   end
 
-  wide_t rcd_ccd_m1;
-  wide_t rp_rcd_ccd_m1;
-  wide_t ras_rp_m1;
-  wide_t rp_ras_rp_m1;
-  wide_t lo_ccd_m1;
-  wide_t rcd_lo_ccd_m1;
-  wide_t rp_rcd_lo_ccd_m1;
-  wide_t rcd_base_cl;
-  wide_t rp_rcd_base_cl;
-  wide_t rp_rrd_m1;
+  logic signed [9:0] rcd_ccd_m1;
+  logic signed [10:0] rp_rcd_ccd_m1;
+  logic signed [9:0] ras_rp_m1;
+  logic signed [10:0] rp_ras_rp_m1;
+  logic signed [11:0] lo_ccd_m1;
+  logic signed [11:0] rcd_lo_ccd_m1;
+  logic signed [11:0] rp_rcd_lo_ccd_m1;
+  logic signed [11:0] rcd_base_cl;
+  logic signed [11:0] rp_rcd_base_cl;
+  logic signed [9:0] rp_rrd_m1;
 
   always_ff @(posedge clk) begin
-    rcd_ccd_m1 <= wide_t'(t_rcd) + ccd_m1;
-    rp_rcd_ccd_m1 <= rp_rcd + ccd_m1;
-    ras_rp_m1 <= ras_rp - 19'sd1;
-    rp_ras_rp_m1 <= ras_rp + rp - 19'sd1;
-    lo_ccd_m1 <= base_cl + ccd_m1;
-    rcd_lo_ccd_m1 <= base_cl + wide_t'(t_rcd) + ccd_m1;
-    rp_rcd_lo_ccd_m1 <= base_cl + rp_rcd + ccd_m1;
-    rcd_base_cl <= base_cl + wide_t'(t_rcd);
-    rp_rcd_base_cl <= base_cl + rp_rcd;
-    rp_rrd_m1 <= rp + rrd_m1;
+    rcd_ccd_m1 <= 10'(wide_t'(t_rcd) + wide_t'(ccd_m1));
+    rp_rcd_ccd_m1 <= 11'(wide_t'(rp_rcd) + wide_t'(ccd_m1));
+    ras_rp_m1 <= 10'(wide_t'(ras_rp) - 19'sd1);
+    rp_ras_rp_m1 <= 11'(wide_t'(ras_rp) + wide_t'(rp) - 19'sd1);
+    lo_ccd_m1 <= 12'(wide_t'(base_cl) + wide_t'(ccd_m1));
+    rcd_lo_ccd_m1 <= 12'(wide_t'(base_cl) + wide_t'(t_rcd) + wide_t'(ccd_m1));
+    rp_rcd_lo_ccd_m1 <= 12'(wide_t'(base_cl) + wide_t'(rp_rcd) + wide_t'(ccd_m1));
+    rcd_base_cl <= 12'(wide_t'(base_cl) + wide_t'(t_rcd));
+    rp_rcd_base_cl <= 12'(wide_t'(base_cl) + wide_t'(rp_rcd));
+    rp_rrd_m1 <= 10'(wide_t'(rp) + wide_t'(rrd_m1));
   end
 
   // Precharge after an ACT, the larger of tRAS and a write's recovery
-  wide_t act_to_pre_m1;
-  wide_t rp_act_to_pre_m1;
+  logic signed [9:0] act_to_pre_m1;
+  logic signed [10:0] rp_act_to_pre_m1;
 
   always_comb begin
     wide_t act_to_pre;
 
     act_to_pre = wide_t'(t_ras);
-    if (request_write && (write_recovery > act_to_pre)) begin
-      act_to_pre = write_recovery;
+    if (request_write && (wide_t'(write_recovery) > act_to_pre)) begin
+      act_to_pre = wide_t'(write_recovery);
     end
-    act_to_pre_m1 = act_to_pre - 19'sd1;
-    rp_act_to_pre_m1 = act_to_pre + rp - 19'sd1;
+    act_to_pre_m1 = 10'(act_to_pre - 19'sd1);
+    rp_act_to_pre_m1 = 11'(act_to_pre + wide_t'(rp) - 19'sd1);
   end
 
   // Bank and row of the request
@@ -147,8 +143,8 @@ module cte_dram_model #(
   logic [15:0]          stage_start_hit;
   logic [15:0]          stage_start_miss;
   logic [15:0]          stage_start_conflict;
-  wide_t                stage_act_to_pre_m1;
-  wide_t                stage_rp_act_to_pre_m1;
+  logic signed [9:0]    stage_act_to_pre_m1;
+  logic signed [10:0]   stage_rp_act_to_pre_m1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -160,9 +156,9 @@ module cte_dram_model #(
     stage_row <= row_field;
     stage_act_to_pre_m1 <= act_to_pre_m1;
     stage_rp_act_to_pre_m1 <= rp_act_to_pre_m1;
-    stage_start_hit <= request_stamp + 16'(base_cl);
-    stage_start_miss <= request_stamp + 16'(rcd_base_cl);
-    stage_start_conflict <= request_stamp + 16'(rp_rcd_base_cl);
+    stage_start_hit <= request_stamp + 16'(wide_t'(base_cl));
+    stage_start_miss <= request_stamp + 16'(wide_t'(rcd_base_cl));
+    stage_start_conflict <= request_stamp + 16'(wide_t'(rp_rcd_base_cl));
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       stage_bank[bank] <= (32'(bank_index) == bank);
     end
@@ -223,17 +219,17 @@ module cte_dram_model #(
   logic [13:0] col_next_conflict;
   logic [13:0] col_next;
 
-  assign col_next_hit = next_count(col_value + ccd_m1);
-  assign col_next_miss = next_count(act_value + rcd_ccd_m1);
-  assign col_next_conflict = next_count(pre_value + rp_rcd_ccd_m1);
+  assign col_next_hit = next_count(col_value + wide_t'(ccd_m1));
+  assign col_next_miss = next_count(act_value + wide_t'(rcd_ccd_m1));
+  assign col_next_conflict = next_count(pre_value + wide_t'(rp_rcd_ccd_m1));
 
   // ACT delay
   logic [13:0] act_next_miss;
   logic [13:0] act_next_conflict;
   logic [13:0] act_next;
 
-  assign act_next_miss = next_count(act_value + ras_rp_m1);
-  assign act_next_conflict = next_count(pre_value + rp_ras_rp_m1);
+  assign act_next_miss = next_count(act_value + wide_t'(ras_rp_m1));
+  assign act_next_conflict = next_count(pre_value + wide_t'(rp_ras_rp_m1));
 
   // Precharge delay
   logic        write_recovery_later;
@@ -243,9 +239,9 @@ module cte_dram_model #(
   logic [13:0] pre_next;
 
   assign write_recovery_later = stage_write && (col_value + wide_t'(t_wr) > pre_value);
-  assign pre_next_hit = write_recovery_later ? next_count(col_value + wr_m1) : decrement(selected_pre);
-  assign pre_next_miss = next_count(act_value + stage_act_to_pre_m1);
-  assign pre_next_conflict = next_count(pre_value + stage_rp_act_to_pre_m1);
+  assign pre_next_hit = write_recovery_later ? next_count(col_value + wide_t'(wr_m1)) : decrement(selected_pre);
+  assign pre_next_miss = next_count(act_value + wide_t'(stage_act_to_pre_m1));
+  assign pre_next_conflict = next_count(pre_value + wide_t'(stage_rp_act_to_pre_m1));
 
   // Data bus: compare the bus countdown with lo, less the constant part of lo
   wide_t       bus_over_hit;
@@ -259,13 +255,13 @@ module cte_dram_model #(
   logic [13:0] bus_next_shared;
   logic [13:0] bus_next;
 
-  assign bus_over_hit = bus_value - base_cl - col_value;
-  assign bus_over_miss = bus_value - rcd_base_cl - act_value;
-  assign bus_over_conflict = bus_value - rp_rcd_base_cl - pre_value;
-  assign bus_next_hit = next_count(col_value + lo_ccd_m1);
-  assign bus_next_miss = next_count(act_value + rcd_lo_ccd_m1);
-  assign bus_next_conflict = next_count(pre_value + rp_rcd_lo_ccd_m1);
-  assign bus_next_shared = next_count(bus_value + ccd_m1);
+  assign bus_over_hit = bus_value - wide_t'(base_cl) - col_value;
+  assign bus_over_miss = bus_value - wide_t'(rcd_base_cl) - act_value;
+  assign bus_over_conflict = bus_value - wide_t'(rp_rcd_base_cl) - pre_value;
+  assign bus_next_hit = next_count(col_value + wide_t'(lo_ccd_m1));
+  assign bus_next_miss = next_count(act_value + wide_t'(rcd_lo_ccd_m1));
+  assign bus_next_conflict = next_count(pre_value + wide_t'(rp_rcd_lo_ccd_m1));
+  assign bus_next_shared = next_count(bus_value + wide_t'(ccd_m1));
 
   // ACT spacing
   wide_t       act_space_over_miss;
@@ -277,10 +273,10 @@ module cte_dram_model #(
   logic [13:0] act_space_next;
 
   assign act_space_over_miss = act_space_value - act_value;
-  assign act_space_over_conflict = act_space_value - rp - pre_value;
-  assign act_space_next_miss = next_count(act_value + rrd_m1);
-  assign act_space_next_conflict = next_count(pre_value + rp_rrd_m1);
-  assign act_space_next_shared = next_count(act_space_value + rrd_m1);
+  assign act_space_over_conflict = act_space_value - wide_t'(rp) - pre_value;
+  assign act_space_next_miss = next_count(act_value + wide_t'(rrd_m1));
+  assign act_space_next_conflict = next_count(pre_value + wide_t'(rp_rrd_m1));
+  assign act_space_next_shared = next_count(act_space_value + wide_t'(rrd_m1));
 
   // Window start stamp
   logic [15:0] start_hit;
@@ -332,22 +328,12 @@ module cte_dram_model #(
     end
   end
 
-  // Window width, the waits for shared resources on top of slack and refresh
-  wide_t width_sum;
-  wide_t bus_wait;
-  wide_t act_wait;
+  // Waits for shared resources, added to slack and refresh in the next cycle
+  logic [13:0] bus_wait;
+  logic [13:0] act_wait;
 
-  always_comb begin
-    bus_wait = 19'sd0;
-    if (!stage_write && (bus_over > 0)) begin
-      bus_wait = bus_over;
-    end
-    act_wait = 19'sd0;
-    if (act_space_over > 0) begin
-      act_wait = act_space_over;
-    end
-    width_sum = slack_rfc + bus_wait + act_wait;
-  end
+  assign bus_wait = (!stage_write && (bus_over > 0)) ? bus_over[13:0] : 14'd0;
+  assign act_wait = (act_space_over > 0) ? act_space_over[13:0] : 14'd0;
 
   // State update
   always_ff @(posedge clk) begin
@@ -393,13 +379,17 @@ module cte_dram_model #(
   end
 
   // Window outputs
+  logic [13:0] bus_wait_held;
+  logic [13:0] act_wait_held;
+  wide_t       width_sum;
+
   always_ff @(posedge clk) begin
     window_start <= start_next;
-    if (width_sum > wide_t'(COUNT_MAX)) begin
-      window_width <= 14'(COUNT_MAX);
-    end else begin
-      window_width <= width_sum[13:0];
-    end
+    bus_wait_held <= bus_wait;
+    act_wait_held <= act_wait;
   end
+
+  assign width_sum = wide_t'((slack_rfc)) + wide_t'(bus_wait_held) + wide_t'(act_wait_held);
+  assign window_width = (width_sum > wide_t'(COUNT_MAX)) ? 14'(COUNT_MAX) : width_sum[13:0];
 
 endmodule

@@ -19,7 +19,7 @@ module cte_record_queue #(
   input  logic                      check_en,
 
   input  logic [SOURCES-1:0]        source_valid,
-  // The sources leave the dropped field at 0, it is filled in at the port
+  // The sources leave the dropped field and detail bits 127 to 112 at 0
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SOURCES-1:0][127:0] source_record,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -39,7 +39,9 @@ module cte_record_queue #(
   // would transfer after more than 14 cycles (loaded at the edge, sent at the next)
   localparam logic [3:0] EXPIRED_AGE = 4'd12;
 
-  typedef logic [119:0] body_t;
+  // Detail bits 127 to 112 are 0 in every kind, and the dropped field is
+  // filled in at the port, so an entry keeps the other 104 bits
+  typedef logic [103:0] body_t;
 
   function automatic logic [3:0] older(input logic [3:0] age);
     return (age == 4'd15) ? 4'd15 : age + 4'd1;
@@ -84,7 +86,7 @@ module cte_record_queue #(
     );
 
     always_ff @(posedge hold_clk) begin
-      held_body <= {source_record[source][127:70], source_record[source][61:0]};
+      held_body <= {source_record[source][111:70], source_record[source][61:0]};
     end
 
     assign hold_body[source] = held_body;
@@ -269,9 +271,13 @@ module cte_record_queue #(
     .gated_clk   (out_clk)
   );
 
+  logic [111:0] out_record;
+
   always_ff @(posedge out_clk) begin
-    res_record <= {entry_body[pick][119:62], dropped_field, entry_body[pick][61:0]};
+    out_record <= {entry_body[pick][103:62], dropped_field, entry_body[pick][61:0]};
   end
+
+  assign res_record = {16'd0, out_record};
 
   always_ff @(posedge cap_clk) begin
     if (either_rst) begin
