@@ -4,9 +4,9 @@
 // ACT, a column command and a precharge), and the rank keeps a data-bus and an
 // ACT-spacing countdown. A request reads its bank and the rank, computes its
 // window and writes the new state in one cycle, so the next request sees it.
-// To fit that cycle we register the bank select and the address-derived
-// constants one cycle earlier, and compute the hit, miss and conflict results
-// side by side, choosing among them last.
+// To fit that cycle we decode the bank and check its open row one cycle
+// earlier, and compute the results for a hit, a miss and a conflict side by
+// side from the selected bank, choosing among them last.
 
 module cte_dram_model #(
   parameter int NUM_BANKS = 32
@@ -135,11 +135,42 @@ module cte_dram_model #(
     end
   end
 
-  // Request stage registers
+  // Bank and rank state
+  logic [NUM_BANKS-1:0] bank_open;
+  logic [17:0]          bank_row [NUM_BANKS];
+  logic [13:0]          bank_act [NUM_BANKS];
+  logic [13:0]          bank_col [NUM_BANKS];
+  logic [13:0]          bank_pre [NUM_BANKS];
+  logic [13:0]          bus_count;
+  logic [13:0]          act_space_count;
+
+  // Open row of the request's bank, classified a cycle early. The request
+  // ahead, now in its update cycle, opens its own bank at the coming edge.
   logic                 stage_valid;
-  logic                 stage_write;
   logic [NUM_BANKS-1:0] stage_bank;
   logic [17:0]          stage_row;
+  logic                 bank_now_open;
+  logic [17:0]          bank_now_row;
+
+  always_comb begin
+    bank_now_open = 1'b0;
+    bank_now_row = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (32'(bank_index) == bank) begin
+        bank_now_open = bank_open[bank];
+        bank_now_row = bank_row[bank];
+        if (stage_valid && stage_bank[bank]) begin
+          bank_now_open = 1'b1;
+          bank_now_row = stage_row;
+        end
+      end
+    end
+  end
+
+  // Request stage registers
+  logic                 stage_write;
+  logic                 row_hit;
+  logic                 row_miss;
   logic [15:0]          stage_start_hit;
   logic [15:0]          stage_start_miss;
   logic [15:0]          stage_start_conflict;
@@ -154,6 +185,8 @@ module cte_dram_model #(
     end
     stage_write <= request_write;
     stage_row <= row_field;
+    row_hit <= bank_now_open && (bank_now_row == row_field);
+    row_miss <= !bank_now_open;
     stage_act_to_pre_m1 <= act_to_pre_m1;
     stage_rp_act_to_pre_m1 <= rp_act_to_pre_m1;
     stage_start_hit <= request_stamp + 16'(wide_t'(base_cl));
@@ -164,42 +197,21 @@ module cte_dram_model #(
     end
   end
 
-  // Bank and rank state
-  logic [NUM_BANKS-1:0] bank_open;
-  logic [17:0]          bank_row [NUM_BANKS];
-  logic [13:0]          bank_act [NUM_BANKS];
-  logic [13:0]          bank_col [NUM_BANKS];
-  logic [13:0]          bank_pre [NUM_BANKS];
-  logic [13:0]          bus_count;
-  logic [13:0]          act_space_count;
-
   // Selected bank
-  logic        selected_open;
-  logic [17:0] selected_row;
   logic [13:0] selected_act;
   logic [13:0] selected_col;
   logic [13:0] selected_pre;
 
   always_comb begin
-    selected_open = 1'b0;
-    selected_row = '0;
     selected_act = '0;
     selected_col = '0;
     selected_pre = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      selected_open = selected_open | (stage_bank[bank] & bank_open[bank]);
-      selected_row = selected_row | ({18{stage_bank[bank]}} & bank_row[bank]);
       selected_act = selected_act | ({14{stage_bank[bank]}} & bank_act[bank]);
       selected_col = selected_col | ({14{stage_bank[bank]}} & bank_col[bank]);
       selected_pre = selected_pre | ({14{stage_bank[bank]}} & bank_pre[bank]);
     end
   end
-
-  logic row_hit;
-  logic row_miss;
-
-  assign row_hit = selected_open && (selected_row == stage_row);
-  assign row_miss = !selected_open;
 
   wide_t act_value;
   wide_t col_value;

@@ -323,7 +323,14 @@ module cte_record_queue #(
     end
   end
 
-  assign dropped_inc = (drops_total > 5'd7) ? 3'd7 : drops_total[2:0];
-  assign queued_inc = {2'b00, any_grant};
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      dropped_inc <= '0;
+      queued_inc <= '0;
+    end else begin
+      dropped_inc <= (drops_total > 5'd7) ? 3'd7 : drops_total[2:0];
+      queued_inc <= {2'b00, any_grant};
+    end
+  end
 
 endmodule
