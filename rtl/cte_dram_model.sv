@@ -59,26 +59,26 @@ module cte_dram_model #(
 
   // Derived settings, in two register levels to keep the adders short.
   // A new setting reaches the model two cycles after its write.
-  logic signed [11:0] base_cl;
-  logic signed [9:0] rp_rcd;
-  logic signed [9:0] ras_rp;
+  logic [10:0] base_cl;
+  logic [8:0] rp_rcd;
+  logic [8:0] ras_rp;
   logic signed [4:0] ccd_m1;
   logic signed [8:0] wr_m1;
   logic signed [6:0] rrd_m1;
-  logic signed [8:0] rp;
-  logic signed [9:0] write_recovery;
-  logic signed [11:0] slack_rfc;
+  logic [7:0] rp;
+  logic [8:0] write_recovery;
+  logic [10:0] slack_rfc;
 
   always_ff @(posedge clk) begin
-    base_cl <= 12'(wide_t'(base_lat) + wide_t'(t_cl));
-    rp_rcd <= 10'(wide_t'(t_rp) + wide_t'(t_rcd));
-    ras_rp <= 10'(wide_t'(t_ras) + wide_t'(t_rp));
+    base_cl <= 11'(wide_t'(base_lat) + wide_t'(t_cl));
+    rp_rcd <= 9'(wide_t'(t_rp) + wide_t'(t_rcd));
+    ras_rp <= 9'(wide_t'(t_ras) + wide_t'(t_rp));
     ccd_m1 <= 5'(wide_t'(t_ccd) - 19'sd1);
     wr_m1 <= 9'(wide_t'(t_wr) - 19'sd1);
     rrd_m1 <= 7'(wide_t'(t_rrd) - 19'sd1);
-    rp <= 9'(wide_t'(t_rp));
-    write_recovery <= 10'(wide_t'(t_rcd) + wide_t'(t_wr));
-    slack_rfc <= 12'(wide_t'(slack) + wide_t'(t_rfc));
+    rp <= t_rp;
+    write_recovery <= 9'(wide_t'(t_rcd) + wide_t'(t_wr));
+    slack_rfc <= 11'(wide_t'(slack) + wide_t'(t_rfc));
   end
 
   logic signed [9:0] rcd_ccd_m1;
@@ -88,8 +88,8 @@ module cte_dram_model #(
   logic signed [11:0] lo_ccd_m1;
   logic signed [11:0] rcd_lo_ccd_m1;
   logic signed [11:0] rp_rcd_lo_ccd_m1;
-  logic signed [11:0] rcd_base_cl;
-  logic signed [11:0] rp_rcd_base_cl;
+  logic [10:0] rcd_base_cl;
+  logic [10:0] rp_rcd_base_cl;
   logic signed [9:0] rp_rrd_m1;
 
   always_ff @(posedge clk) begin
@@ -100,8 +100,8 @@ module cte_dram_model #(
     lo_ccd_m1 <= 12'(wide_t'(base_cl) + wide_t'(ccd_m1));
     rcd_lo_ccd_m1 <= 12'(wide_t'(base_cl) + wide_t'(t_rcd) + wide_t'(ccd_m1));
     rp_rcd_lo_ccd_m1 <= 12'(wide_t'(base_cl) + wide_t'(rp_rcd) + wide_t'(ccd_m1));
-    rcd_base_cl <= 12'(wide_t'(base_cl) + wide_t'(t_rcd));
-    rp_rcd_base_cl <= 12'(wide_t'(base_cl) + wide_t'(rp_rcd));
+    rcd_base_cl <= 11'(wide_t'(base_cl) + wide_t'(t_rcd));
+    rp_rcd_base_cl <= 11'(wide_t'(base_cl) + wide_t'(rp_rcd));
     rp_rrd_m1 <= 10'(wide_t'(rp) + wide_t'(rrd_m1));
   end
 
