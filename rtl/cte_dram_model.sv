@@ -1,12 +1,11 @@
 // DRAM timing model: predicts the completion window of every request.
 //
-// Each bank keeps an open flag, its open row and three countdowns (until an
-// ACT, a column command and a precharge), and the rank keeps a data-bus and an
+// Each bank keeps an open flag, its open row and countdowns until an ACT, a
+// column command and a precharge, and the rank keeps a data-bus and an
 // ACT-spacing countdown. A request reads its bank and the rank, computes its
 // window and writes the new state in one cycle, so the next request sees it.
-// To fit that cycle we decode the bank and check its open row one cycle
-// earlier, and compute the results for a hit, a miss and a conflict side by
-// side from the selected bank, choosing among them last.
+// To fit that cycle we check the bank's open row a cycle earlier, and work out
+// the hit, miss and conflict results side by side before choosing one.
 
 module cte_dram_model #(
   parameter int NUM_BANKS = 32

@@ -1,13 +1,12 @@
 // Flit unit of one direction: port register, CRC check, slot split and line assembly.
 //
-// Every flit is registered at the port and its CRC is checked in that cycle. In
-// the next cycle its header is handed on and its data chunks are given, oldest
-// first, to the messages that still owe data. Every line is four chunks and the
-// chunks of a direction form one stream, so stream chunk s lands in line
-// position s mod 4, and one 4-to-1 crossbar per position serves both the line
-// that completes and the one that starts. After a bad flit, and after reset, the
-// open messages are reported lost and the unit takes its place again from the
-// owed count of the next good flit.
+// A flit's CRC is checked in its port cycle, and in the next cycle its header
+// is handed on and its data chunks go, oldest first, to the messages that still
+// owe data. Lines are four chunks and the chunks of a direction form one
+// stream, so stream chunk s lands in line position s mod 4 and one crossbar
+// serves both the line that completes and the one that starts. After a bad
+// flit or a reset the open messages are reported lost, and the owed count of
+// the next good flit tells how many chunks to skip.
 
 module cte_flit_rx #(
   parameter bit DIRECTION = 1'b0

@@ -1,12 +1,11 @@
 // Record queue: holding registers, round-robin arbiter, four-entry queue and result port.
 //
-// Each record source has a holding register, and the arbiter moves one full
-// holding register per core cycle into a free queue entry. Every entry counts
-// its age from the flit that its record names. At each cap_clk edge the cap
-// side drops every entry that can no longer transfer within 14 core cycles and
-// loads the oldest of the others into the output register. An entry is full
-// while its core-side written bit differs from its cap-side taken bit, so each
-// side only ever toggles its own bit, and core_clk and cap_clk are synchronous.
+// Each record source has a holding register, and one full holding register per
+// core cycle moves into a free queue entry, which counts its age from the flit
+// that its record names. At each cap_clk edge the cap side drops every entry
+// that can no longer transfer within 14 core cycles and loads the oldest of the
+// others into the output register. An entry is full while its core-side written
+// bit differs from its cap-side taken bit, so each clock only toggles its own bits.
 
 module cte_record_queue #(
   parameter int SOURCES = 6
