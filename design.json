@@ -8,6 +8,7 @@
     "rtl/cte_sram_1r1w.sv",
     "rtl/cte_reg_port.sv",
     "rtl/cte_regs.sv",
+    "rtl/cte_crc16.sv",
     "rtl/cte_flit_rx.sv",
     "rtl/cte_dram_model.sv",
     "rtl/cte_tag_tracker.sv",
@@ -19,30 +20,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "cap_clk", "period_ns": 1.882, "target_ns": 1.882},
-    {"port": "cfg_clk", "period_ns": 10, "target_ns": 10},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "cap_clk",
+      "period_ns": 1.882,
+      "target_ns": 1.882
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cap_rst_n", "active": "low", "sync": false},
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cap_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "alfreton_cte_tb",
-    "files": ["models/sram_fault_pkg.sv", "models/fakeregfile_128x64.sv", "tb/alfreton_cte_tb.sv"],
+    "files": [
+      "models/sram_fault_pkg.sv",
+      "models/fakeregfile_128x64.sv",
+      "tb/alfreton_cte_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/cte_ref_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_flit_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_flit_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -212,6 +212,11 @@ after them. A sender starts a message with data only while at most one
 earlier message still owes data, so owed never exceeds 8 and each
 direction carries at most one message header per flit.
 
+A sender that starts a message with data while two messages still owe
+data breaks that rule. The engine then judges the message's header, but
+its data is not tracked, and which message later chunks go to is not
+defined.
+
 An all-data flit with has_header set has it ignored. A flit with chunks
 out of range (over 3 in a protocol flit, over 4 in an all-data flit) or
 owed over 8 is treated as a flit with a bad CRC.
@@ -335,8 +340,15 @@ for each, or the order is stated to be free.
    * - response after its tag's timeout was reported
      - UNEXPECTED_TAG
    * - response in the cycles while its expired tag waits to be reported
-     - the order is free: either a TIMEOUT or the response's own
-       judgement (LATE), never both
+     - the order is free: either the response's own judgement (LATE) and
+       no TIMEOUT, or a TIMEOUT and then UNEXPECTED_TAG for the response
+   * - request for a tag in the cycle in which its timeout is reported
+     - TIMEOUT for the old request, no DUPLICATE_TAG, and the new request
+       is outstanding
+   * - response one cycle after a request of its tag while an older
+       request of that tag is outstanding
+     - UNEXPECTED_TAG for the response and DUPLICATE_TAG for the new
+       request, which stays outstanding
    * - a MemRd and a MemWr of one line in flight together
      - must be avoided by the tester. If a MemWr's fourth chunk arrives
        within 4 cycles before, or at any time after, the S2M flit that
@@ -499,7 +511,8 @@ same record, until the transfer.
      - line address, 0 where it is not known
    * - 69 to 62
      - dropped
-     - records dropped since the previous record left, up to 255
+     - records dropped since the previous record was loaded into the
+       output register, up to 255
    * - 127 to 70
      - detail
      - by kind, below; unused bits are 0
@@ -521,7 +534,8 @@ same record, until the transfer.
    * - 2
      - EARLY
      - S2M header flit; tag; request's address
-     - bits 85 to 70 latency L, 101 to 86 lo, 117 to 102 hi
+     - bits 85 to 70 cycles outside the window (lo - L for EARLY, L - hi
+       for LATE), 99 to 86 the window's width hi - lo
    * - 3
      - LATE
      - as EARLY
@@ -542,7 +556,8 @@ same record, until the transfer.
    * - 7
      - CRC_ERROR
      - the bad flit, by dir
-     - bits 85 to 70 CRC received, 101 to 86 CRC computed
+     - bits 85 to 70 CRC received, 101 to 86 CRC computed (equal when the
+       flit was rejected for its header fields)
    * - 8
      - LOST_MESSAGE
      - the bad flit, by dir; tag of the lost message
@@ -555,7 +570,7 @@ same record, until the transfer.
 The flit sequence number of each direction counts the flits taken
 (valid flits, good or bad) since the core domain left reset, starting at
 0 and wrapping at 65,536. A flit's sequence number is the count before
-it. Latencies EARLY and LATE stop at 65,535 in the record.
+it. The cycles outside the window stop at 65,535 in the record.
 
 No record is written while CHECK_EN is 0. Records are written for
 failures only: a module that behaves keeps the port silent.
@@ -777,6 +792,9 @@ rises.
 
 While core is in reset, flits are ignored. While core or cap is in reset,
 res_valid is low and records in the queue are lost without being counted.
+Because the pin is synchronized first, res_valid falls at the first
+cap_clk edge at which the synchronized reset is seen, so one transfer can
+still happen at the edge before it.
 While core or cfg is in reset, reg_ack does not rise.
 
 A core reset alone clears CHECK_EN, so no record is written for traffic

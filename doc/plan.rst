@@ -106,11 +106,12 @@ the per-byte mismatches, build the record and enqueue it. The cap side
 loads the output register at the next cap_clk edge, and the record
 transfers at the cap_clk edge after that.
 
-Because a response is looked up at its cycle 2 and a request's entry is
-written at its cycle 3, a response is matched only when its header comes
-two or more cycles after the request's. The interface specification
-states that rule, so there is no bypass from the request stages into the
-response stages.
+A response is looked up at its cycle 2, and the interface specification
+matches it only when its header comes two or more cycles after the
+request's. The window leaves the DRAM model in a register, so the
+tracker's SRAM write lands at the edge after cycle 3, the same edge as the
+read of a response two cycles behind. A one-entry bypass of the last
+written tracker word covers that case; no other bypass is needed.
 
 The tightest case for the 14-cycle record latency is a MemData whose last
 chunk arrives in the flit after its header: its record enters the queue
