@@ -113,6 +113,65 @@ tracker's SRAM write lands at the edge after cycle 3, the same edge as the
 read of a response two cycles behind. A one-entry bypass of the last
 written tracker word covers that case; no other bypass is needed.
 
+The stages as built, with cycle 0 at the flit's port register and C the
+cycle in which a MemData's line is complete:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cycle
+     - work
+   * - cte_flit_rx
+     - 0
+     - port register, CRC-16 in one stage (455 ps at SS), header range
+       checks
+   * - cte_flit_rx
+     - 1
+     - parsed header; chunks assigned through one 4-to-1 crossbar
+   * - cte_flit_rx
+     - 2
+     - completed line; the M2S line CRC, so that the nine store SRAMs are
+       written together at the next edge
+   * - cte_dram_model
+     - 1
+     - bank decode, open-row check with forwarding from the request
+       ahead
+   * - cte_dram_model
+     - 2
+     - one-cycle bank and rank update; window start and waits registered
+   * - cte_tag_tracker
+     - 3
+     - tracker SRAM write, valid bit, age and upper stamp bits, duplicate
+       check
+   * - cte_tag_tracker
+     - 1 and 2 (response)
+     - SRAM read address, sampled at edge 2; match against valid bit and
+       kind; valid bit cleared; MemData context pushed
+   * - cte_tag_tracker
+     - 3 (response)
+     - latency judged; EARLY, LATE and UNEXPECTED_TAG records
+   * - cte_compare
+     - C+2 to C+5
+     - store read, byte compare against store and pattern, stored-line
+       CRC, mismatch count and first byte, record
+   * - cte_record_queue
+     - C+6 to C+9
+     - holding register, queue entry, output register at a cap edge
+   * - cte_record_queue
+     - C+10 or C+11
+     - transfer
+
+The bank select in the DRAM model comes first and the hit, miss and
+conflict sums follow it side by side, with the open-row compare moved a
+cycle earlier and forwarded from the request ahead. A copy of the sums in
+every bank has the same depth and costs far more area. Settings reach the
+model two cycles after a register write.
+
+In the record queue, the oldest entry is the one with the largest age,
+and equal ages go to the lowest entry. A holding register that empties in
+a cycle may take a new record in that cycle.
+
 The tightest case for the 14-cycle record latency is a MemData whose last
 chunk arrives in the flit after its header: its record enters the queue
 about 8 cycles after the header flit and transfers at core cycle 11 or
