@@ -1,0 +1,48 @@
+# alfreton_cte on OpenROAD-flow-scripts; the top Makefile sets CTE_NETLIST and CTE_SDC.
+
+export DESIGN_NAME     = alfreton_cte
+export DESIGN_NICKNAME = alfreton_cte
+export PLATFORM        = asap7
+
+export SYNTH_NETLIST_FILES = $(CTE_NETLIST)
+export VERILOG_FILES       = $(CTE_NETLIST)
+export SDC_FILE            = $(CTE_SDC)
+
+# Libraries: slow corner, three threshold voltages, the SRAM views
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# Floorplan
+export CTE_UTILIZATION   = 53
+export CTE_CORE_MARGIN   = 1.08
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
+export FOOTPRINT_TCL     = $(DESIGN_DIR)/pins.tcl
+export CTE_PIN_ORDER     = $(DESIGN_DIR)/pin_order.txt
+
+# Macros, taps and power grid
+export PRE_MACRO_PLACE_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
+
+# Scan
+export CTE_SCAN_CHAINS  = 16
+export CTE_SCAN_CLOCK   = scan_clk
+export CTE_ASYNC_INPUTS = core_rst_n cap_rst_n cfg_rst_n
+export CTE_SCAN_BUFFER  = BUFx2_ASAP7_75t_L
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Routing layers: signals on M1 to M7, M8 and M9 for supply
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export SKIP_REPORT_METRICS = 1

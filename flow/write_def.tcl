@@ -1,0 +1,6 @@
+# DEF, and optionally the netlist, of a saved stage
+read_db $::env(ODB)
+write_def $::env(DEF)
+if {[info exists ::env(NETLIST)]} {
+  write_verilog $::env(NETLIST)
+}
