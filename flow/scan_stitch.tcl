@@ -1,0 +1,212 @@
+# Scan chains stitched by location after a first global placement
+
+global_placement -density [place_density_with_lb_addon] \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chain_count $::env(CTE_SCAN_CHAINS)
+
+# Clock roots: the functional clock ports that reach a pin. Through a cell with a clock
+# pin (a clock gate or a divider) only that pin is followed, through others every input.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set ::functional_clocks [lsearch -all -inline -not -exact $clock_ports $::env(CTE_SCAN_CLOCK)]
+
+proc clock_roots {net depth} {
+  global root_cache functional_clocks
+  if {[info exists root_cache($net)]} {
+    return $root_cache($net)
+  }
+  set roots {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] in $functional_clocks} {
+      lappend roots [$bterm getName]
+    }
+  }
+  if {$depth < 32} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inputs [lmap i [[$iterm getInst] getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}]
+      set clock_inputs [lmap i $inputs {expr {[$i getSigType] eq "CLOCK" ? $i : [continue]}}]
+      if {[llength $clock_inputs] > 0} {
+        set inputs $clock_inputs
+      }
+      foreach input $inputs {
+        if {[$input getNet] ne "NULL"} {
+          lappend roots {*}[clock_roots [$input getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  set root_cache($net) [lsort -unique $roots]
+  return $root_cache($net)
+}
+
+# What drives a net once buffers are passed: a flop, a port, or other logic
+proc data_source {net} {
+  for {set hops 0} {$hops < 8} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {none {}}
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDF* $master]} {
+      return [list flop $driver]
+    }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      return {logic {}}
+    }
+    set net [[lindex [lmap i [$driver getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}] 0] getNet]
+  }
+  return {logic {}}
+}
+
+# Flops and their domains
+set flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^SDF([HL])x} $master -> edge]} {
+    continue
+  }
+  set roots [clock_roots [[$inst findITerm CLK] getNet] 0]
+  if {[llength $roots] != 1} {
+    error "scan stitch: [$inst getName] is clocked from '$roots', not from one functional clock"
+  }
+  set domain($inst) [lindex $roots 0]
+  set falling($inst) [expr {$edge eq "L"}]
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst $x $y]
+}
+
+# First stages of synchronizers: data from another domain or from an asynchronous input
+foreach item $flops {
+  set inst [lindex $item 0]
+  lassign [data_source [[$inst findITerm D] getNet]] kind source
+  set first_stage($inst) [expr {($kind eq "port" && $source in $::env(CTE_ASYNC_INPUTS)) \
+                                || ($kind eq "flop" && $domain($source) ne $domain($inst))}]
+}
+
+# Columns of equal count from west to east, two to a chain: down the first, up the second
+set flops [lsort -integer -index 1 $flops]
+set total [llength $flops]
+set column_count [expr {2 * $chain_count}]
+for {set column 0} {$column < $column_count} {incr column} {
+  set from [expr {$total * $column / $column_count}]
+  set to [expr {$total * ($column + 1) / $column_count - 1}]
+  set order [expr {$column % 2 ? "-increasing" : "-decreasing"}]
+  set columns($column) [lsort -integer $order -index 2 [lrange $flops $from $to]]
+}
+
+set lockup_total 0
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+puts $report [format "%-6s %6s %8s  %s" chain flops lockups "first and last flop"]
+set listing [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $listing "# chain, position from scan_in, instance, clock domain; the chains invert at every flop"
+set buffer_master [$db findMaster $::env(CTE_SCAN_BUFFER)]
+foreach mterm [$buffer_master getMTerms] {
+  switch [$mterm getSigType]/[$mterm getIoType] {
+    SIGNAL/INPUT { set buffer_in [$mterm getName] }
+    SIGNAL/OUTPUT { set buffer_out [$mterm getName] }
+  }
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  # One run of flops for each clock domain, so the chain changes clock as seldom as it can. The
+  # largest domain runs in the middle, because the small ones (cap_clk and cfg_clk) have no
+  # timing between each other, and a lockup latch from one to the other would make a path
+  # that the flow's constraints time as synchronous.
+  set members [concat $columns([expr {2 * $chain}]) $columns([expr {2 * $chain + 1}])]
+  array unset ::domain_size
+  foreach item $members {
+    incr ::domain_size($domain([lindex $item 0]))
+  }
+  set domains {}
+  foreach clock [lsort -command {apply {{a b} {expr {$::domain_size($b) - $::domain_size($a)}}}} [array names ::domain_size]] {
+    set domains [expr {[llength $domains] % 2 ? [concat [list $clock] $domains] : [concat $domains [list $clock]]}]
+  }
+  set order {}
+  foreach clock $domains {
+    foreach item $members {
+      if {$domain([lindex $item 0]) eq $clock} {
+        lappend order [lindex $item 0]
+      }
+    }
+  }
+
+  # The chain must not end on a first stage
+  for {set last [expr {[llength $order] - 1}]} {$last >= 0 && $first_stage([lindex $order $last])} {incr last -1} {}
+  if {$last < 0} {
+    error "scan stitch: chain $chain holds only first stages of synchronizers"
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+  set previous ""
+  set lockups 0
+  set position 0
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $order {
+    if {$previous ne "" && $domain($previous) ne $domain($inst)} {
+      # Lockup latch, open while the launching clock is low
+      set latch_cell [expr {$falling($previous) ? "DHLx1" : "DLLx1"}]
+      regexp {_(ASAP7_75t_[A-Z]+)$} [[$previous getMaster] getName] -> suffix
+      set latch [odb::dbInst_create $block [$db findMaster ${latch_cell}_$suffix] scan_lockup_${chain}_$lockups]
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm D] connect $net
+      set net [odb::dbNet_create $block scan_lockup_${chain}_${lockups}_q]
+      [$latch findITerm Q] connect $net
+      $latch setLocation {*}[$previous getLocation]
+      $latch setPlacementStatus PLACED
+      puts $listing "$chain - [$latch getName] $domain($previous)"
+      incr lockups
+    }
+    [$inst findITerm SI] disconnect
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    set previous $inst
+    puts $listing "$chain [incr position] [$inst getName] $domain($inst)"
+  }
+
+  # Scan output through a buffer of its own, in place of the tie in the netlist
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$port getNet]
+  if {[llength [$old_net getBTerms]] != 1} {
+    error "scan stitch: scan_out\[$chain\] shares its net with other ports"
+  }
+  foreach iterm [$old_net getITerms] {
+    set driver [$iterm getInst]
+    $iterm disconnect
+    if {[llength [lmap i [$driver getITerms] {expr {[$i getNet] ne "NULL" && [$i isOutputSignal] ? $i : [continue]}}]] == 0} {
+      odb::dbInst_destroy $driver
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  [$buffer findITerm $buffer_in] connect $net
+  [$buffer findITerm $buffer_out] connect $old_net
+  $buffer setLocation {*}[$previous getLocation]
+  $buffer setPlacementStatus PLACED
+
+  incr lockup_total $lockups
+  puts $report [format "%-6d %6d %8d  %s %s" $chain [llength $order] $lockups [[lindex $order 0] getName] \
+                  [[lindex $order end] getName]]
+}
+close $report
+close $listing
+global_connect
+puts "Scan stitch: $total flops in $chain_count chains, $lockup_total lockup latches"
