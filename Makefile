@@ -1,0 +1,145 @@
+# alfreton_cte: synthesis and layout through global placement, and the checks that CI runs on them
+
+THREADS   := 8
+TOP       := alfreton_cte
+FLOW_HOME ?= /opt/orfs/flow
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+
+RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC       ?= constraints/flow.sdc
+SDC_FILES      := $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
+BUILD    := build/flow
+SYNTH    := build/synth
+NETLIST  := $(SYNTH)/$(TOP).v
+WORK     := $(abspath $(BUILD))
+RESULTS  := $(WORK)/results/asap7/$(TOP)/base
+SUMS     := $(BUILD)/sums
+KIT      := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(KIT)/lef/fakeregfile_128x64.lef
+
+FLOORPLAN_DEF := $(RESULTS)/2_floorplan.def
+PLACED_ODB    := $(RESULTS)/3_3_place_gp.odb
+PLACED_DEF    := $(RESULTS)/3_3_place_gp.def
+
+# The platform sets its own list of cells that repairs may not use, so the whole list goes on
+# the command line. Flops without a scan twin stay out, as in synthesis.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+        WORK_HOME=$(WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+        CTE_NETLIST=$(abspath $(NETLIST)) CTE_SDC=$(WORK)/flow.sdc
+
+FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl \
+                     flow/macros.tcl flow/pdn.tcl flow/write_def.tcl
+PLACE_SCRIPTS     := flow/config.mk flow/scan_stitch.tcl flow/write_def.tcl
+
+.PHONY: ci synth floorplan place timing check-flow check-floorplan eqcheck early pins picture bad-cases clean FORCE
+
+ci: place check-floorplan eqcheck early
+
+# A stage reruns when the checksum of its inputs changes, whatever their dates.
+define checksum
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+# Synthesis, with SLVT held to 35% of the cells
+synth: $(NETLIST)
+
+$(SUMS)/synth: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(checksum)
+
+$(NETLIST): $(SUMS)/synth
+	rm -rf $(SYNTH) && mkdir -p $(SYNTH)
+	$(call synthesize,$(SYNTH))
+	@awk '$$1 ~ /_ASAP7_75t_[A-Z]+$$/ { cells++; if ($$1 ~ /_SL$$/) slvt++ } \
+	  END { printf "SLVT: %d of %d cells (%.1f%%)\n", slvt, cells, 100 * slvt / cells; exit (cells == 0 || 100 * slvt > 35 * cells) }' $@
+
+# Floorplan: outline, pins, scan flops, SRAMs, taps and power grid
+floorplan: $(FLOORPLAN_DEF)
+
+$(SUMS)/floorplan: $(NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS) FORCE
+	$(checksum)
+
+# The flow copies its SDC to another folder, so it gets one that sources ours by its full path.
+$(FLOORPLAN_DEF): $(SUMS)/floorplan
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_*
+	@mkdir -p $(WORK) && echo "source $(abspath $(FLOW_SDC))" > $(WORK)/flow.sdc
+	@echo "floorplan: log in $(BUILD)/floorplan.log and $(WORK)/logs"
+	@{ $(ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan \
+	  && ODB=$(RESULTS)/2_1_floorplan.odb DEF=$(RESULTS)/2_1_floorplan.def $(PNR) flow/write_def.tcl \
+	  && ODB=$(RESULTS)/2_floorplan.odb DEF=$@ $(PNR) flow/write_def.tcl; } > $(BUILD)/floorplan.log 2>&1 \
+	  || { tail -30 $(BUILD)/floorplan.log; exit 1; }
+	@grep -E '^(Outline|Placed [0-9]+ pins|Scan swap|Macros):' $(BUILD)/floorplan.log
+
+# Placement: a first placement for the scan chains, then timing-driven global placement
+place: $(PLACED_DEF) $(BUILD)/timing.rpt check-flow
+
+$(SUMS)/place: $(FLOORPLAN_DEF) $(PLACE_SCRIPTS) FORCE
+	$(checksum)
+
+$(PLACED_DEF): $(SUMS)/place
+	rm -f $(RESULTS)/3_*
+	@echo "placement: log in $(BUILD)/place.log and $(WORK)/logs"
+	@{ $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  && ODB=$(PLACED_ODB) DEF=$@ NETLIST=$(RESULTS)/3_3_place_gp.v $(PNR) flow/write_def.tcl; } > $(BUILD)/place.log 2>&1 \
+	  || { tail -30 $(BUILD)/place.log; exit 1; }
+	@grep -E '^Scan stitch:|GPL-101[49]' $(BUILD)/place.log
+
+# Placed timing at the slow corner: WNS, TNS and the worst paths
+timing: $(BUILD)/timing.rpt
+
+$(BUILD)/timing.rpt: $(PLACED_DEF) $(SDC_FILES) flow/report_timing.tcl
+	@ODB=$(PLACED_ODB) SDC=$(abspath $(FLOW_SDC)) LIBS='$(SLOW_LIBS)' REPORT=$@ \
+	  $(PNR) flow/report_timing.tcl > $(BUILD)/timing.log 2>&1 || { tail $(BUILD)/timing.log; exit 1; }
+	@tail -3 $@
+
+# The flow fails on unmatched constraints, unconstrained endpoints, illegal macros and open supplies.
+check-flow: $(PLACED_DEF)
+	@ODB=$(PLACED_ODB) SDC=$(abspath $(FLOW_SDC)) LIBS='$(SLOW_LIBS)' $(PNR) flow/checks.tcl > $(BUILD)/checks.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|Flow checks)' $(BUILD)/checks.log || tail $(BUILD)/checks.log; exit $$status
+
+CHECK_FLOORPLAN = LEFS='$(KIT_LEFS)' CONFIG=flow/config.mk PIN_ORDER=flow/pin_order.txt \
+                  openroad -exit -no_init flow/check_floorplan.tcl
+
+check-floorplan: $(PLACED_DEF)
+	@FLOORPLAN_DEF=$(RESULTS)/2_1_floorplan.def PLACED_DEF=$(PLACED_DEF) $(CHECK_FLOORPLAN) > $(BUILD)/floorplan_check.log 2>&1; \
+	  status=$$?; grep -E '^(floorplan|macros|pins|scan|FAIL|Floorplan check):' $(BUILD)/floorplan_check.log \
+	  || tail $(BUILD)/floorplan_check.log; exit $$status
+
+# Equivalence of the last netlist of the flow with the RTL
+eqcheck: $(PLACED_DEF)
+	@ODB=$(PLACED_ODB) NETLIST=$(WORK)/proof_netlist.v $(PNR) flow/proof_netlist.tcl > $(BUILD)/proof_netlist.log 2>&1 \
+	  || { tail $(BUILD)/proof_netlist.log; exit 1; }
+	$(call prove,$(realpath $(BUILD))/eqcheck,$(WORK)/proof_netlist.v,$(SYNTH)/stages)
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/early
+
+# Both checks must reject the bad inputs in tests/cases, each for its own reason.
+bad-cases: $(PLACED_DEF)
+	! FLOORPLAN_DEF=tests/cases/floorplan_bad.def PLACED_DEF=tests/cases/floorplan_bad.def $(CHECK_FLOORPLAN) \
+	  > $(BUILD)/bad_floorplan.log 2>&1
+	grep -E '^FAIL (macros|pins|scan)' $(BUILD)/bad_floorplan.log
+	! ODB=$(PLACED_ODB) SDC=tests/cases/unmatched.sdc LIBS='$(SLOW_LIBS)' $(PNR) flow/checks.tcl \
+	  > $(BUILD)/bad_constraints.log 2>&1
+	grep -E '^FAIL constraints' $(BUILD)/bad_constraints.log
+
+pins:
+	tclsh flow/pin_order.tcl > flow/pin_order.txt
+
+picture: $(PLACED_DEF)
+	@QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) LEFS='$(KIT_LEFS)' IMAGE=runs/$(TOP)_placed.png \
+	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
+	@test -s runs/$(TOP)_placed.png
+
+clean:
+	rm -rf $(BUILD) $(SYNTH)
+
+FORCE:
