@@ -76,7 +76,7 @@ $(FLOORPLAN_DEF): $(SUMS)/floorplan
 	  && ODB=$(RESULTS)/2_1_floorplan.odb DEF=$(RESULTS)/2_1_floorplan.def $(PNR) flow/write_def.tcl \
 	  && ODB=$(RESULTS)/2_floorplan.odb DEF=$@ $(PNR) flow/write_def.tcl; } > $(BUILD)/floorplan.log 2>&1 \
 	  || { tail -30 $(BUILD)/floorplan.log; exit 1; }
-	@grep -E '^(Outline|Placed [0-9]+ pins|Scan swap|Macros):' $(BUILD)/floorplan.log
+	@grep -E '^(Outline:|Placed [0-9]+ pins|Scan swap:|Macros:)' $(BUILD)/floorplan.log
 
 # Placement: a first placement for the scan chains, then timing-driven global placement
 place: $(PLACED_DEF) $(BUILD)/timing.rpt check-flow
@@ -110,7 +110,7 @@ CHECK_FLOORPLAN = LEFS='$(KIT_LEFS)' CONFIG=flow/config.mk PIN_ORDER=flow/pin_or
 
 check-floorplan: $(PLACED_DEF)
 	@FLOORPLAN_DEF=$(RESULTS)/2_1_floorplan.def PLACED_DEF=$(PLACED_DEF) $(CHECK_FLOORPLAN) > $(BUILD)/floorplan_check.log 2>&1; \
-	  status=$$?; grep -E '^(floorplan|macros|pins|scan|FAIL|Floorplan check):' $(BUILD)/floorplan_check.log \
+	  status=$$?; grep -E '^(floorplan|placed|macros|pins|scan|FAIL|Floorplan check):' $(BUILD)/floorplan_check.log \
 	  || tail $(BUILD)/floorplan_check.log; exit $$status
 
 # Equivalence of the last netlist of the flow with the RTL

@@ -105,6 +105,14 @@ set tech [$db getTech]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "placed: utilization %.2f%% with scan flops, taps and repairs" \
+        [expr {100.0 * $placed_area / ([um [$core dx]] * [um [$core dy]])}]]
+
 # SRAMs: one row flush with the north edge of the core, in back-to-back pairs
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
