@@ -17,8 +17,9 @@ proc fail {message} {
   global failures
   lappend failures $message
 }
+set dbu 1000.0
 proc um {value} {
-  return [expr {$value / 1000.0}]
+  return [expr {$value / $::dbu}]
 }
 
 # Settings of the flow
@@ -50,6 +51,7 @@ foreach lef $::env(LEFS) {
   read_lef $lef
 }
 set db [ord::get_db]
+set dbu [expr {double([[$db getTech] getDbUnitsPerMicron])}]
 
 # Utilization at the floorplan, before scan insertion. Only one DEF can be loaded,
 # so this one is read as text.
@@ -58,7 +60,9 @@ set area 0.0
 set section ""
 set rows {}
 while {[gets $def_file line] >= 0} {
-  if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+  if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units] && $def_units != $dbu} {
+    fail "floorplan: $::env(FLOORPLAN_DEF) counts $def_units units a micron, the LEFs $dbu"
+  } elseif {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
     set die_box [list $x0 $y0 $x1 $y1]
   } elseif {[regexp {^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+)} $line -> site x y count step]} {
     lappend rows [list $site $x $y [expr {$x + $count * $step}]]
