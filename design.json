@@ -63,14 +63,27 @@
     "files": [
       "models/sram_fault_pkg.sv",
       "models/fakeregfile_128x64.sv",
+      "tb/cte_tb_pkg.sv",
+      "tb/cte_link_pkg.sv",
+      "tb/cte_ref_model.sv",
       "tb/alfreton_cte_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=failures",
+      "+test=reset_core",
+      "+test=reset_cap_cfg",
+      "+test=registers",
+      "+test=resync",
+      "+test=timeout",
+      "+test=overload",
+      "+test=dram",
+      "+test=store",
+      "+test=collisions"
     ]
   },
   "spec": "doc/interface.rst",

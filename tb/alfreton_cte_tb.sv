@@ -1,0 +1,2014 @@
+// Self-checking top-level testbench of Alfreton-CTE
+
+module alfreton_cte_tb;
+
+  import cte_tb_pkg::*;
+  import cte_link_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+
+  real  core_period_ns = 0.941;
+  logic core_clk = 1'b0;
+  logic cap_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  // cap_clk toggles at every core_clk rising edge, so its rising edges fall on every second one
+  initial begin
+    real high_ns;
+    real low_ns;
+    bit  cap_phase;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    high_ns = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = core_period_ns - high_ns;
+    cap_phase = 1'b0;
+    #(2.0);
+    forever begin
+      cap_phase = !cap_phase;
+      cap_clk = cap_phase;
+      core_clk = 1'b1;
+      #(high_ns);
+      core_clk = 1'b0;
+      #(low_ns);
+    end
+  end
+
+  // cfg_clk is asynchronous, with an odd offset
+  initial begin
+    #(3.217);
+    forever begin
+      cfg_clk = 1'b1;
+      #(5.0);
+      cfg_clk = 1'b0;
+      #(5.0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Design under test
+
+  logic         core_rst_n = 1'b0;
+  logic         cap_rst_n = 1'b0;
+  logic         cfg_rst_n = 1'b0;
+  logic         m2s_valid = 1'b0;
+  logic [543:0] m2s_flit = '0;
+  logic         s2m_valid = 1'b0;
+  logic [543:0] s2m_flit = '0;
+  logic         res_valid;
+  logic [127:0] res_record;
+  logic         res_ready = 1'b1;
+  logic         reg_req = 1'b0;
+  logic         reg_write = 1'b0;
+  logic [7:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  alfreton_cte dut (
+    .core_clk   (core_clk),
+    .cap_clk    (cap_clk),
+    .cfg_clk    (cfg_clk),
+    .scan_clk   (scan_clk),
+    .core_rst_n (core_rst_n),
+    .cap_rst_n  (cap_rst_n),
+    .cfg_rst_n  (cfg_rst_n),
+    .m2s_valid  (m2s_valid),
+    .m2s_flit   (m2s_flit),
+    .s2m_valid  (s2m_valid),
+    .s2m_flit   (s2m_flit),
+    .res_valid  (res_valid),
+    .res_record (res_record),
+    .res_ready  (res_ready),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  cte_ref_model u_model (
+    .core_clk   (core_clk),
+    .cap_clk    (cap_clk),
+    .cfg_clk    (cfg_clk),
+    .core_rst_n (core_rst_n),
+    .cap_rst_n  (cap_rst_n),
+    .cfg_rst_n  (cfg_rst_n),
+    .m2s_valid  (m2s_valid),
+    .m2s_flit   (m2s_flit),
+    .s2m_valid  (s2m_valid),
+    .s2m_flit   (s2m_flit),
+    .res_valid  (res_valid),
+    .res_record (res_record),
+    .res_ready  (res_ready),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run control
+
+  string       test_name = "workload";
+  logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
+  int          bench_errors = 0;
+  real         watchdog_us = 150.0;
+
+  function automatic void fail(string text);
+    bench_errors++;
+    u_model.fail(text);
+  endfunction
+
+  function automatic int pick(int range);
+    if (range <= 1)
+      return 0;
+    return int'(next_random(random_state) % 64'(range));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return pick(100) < percent;
+  endfunction
+
+  function automatic line_t random_line();
+    line_t line;
+    for (int k = 0; k < 8; k++)
+      line[64*k +: 64] = next_random(random_state);
+    return line;
+  endfunction
+
+  function automatic longint now();
+    return u_model.cycle;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stimulus state
+
+  localparam int RESPOND_WINDOW  = 0;
+  localparam int RESPOND_LATENCY = 1;
+  localparam int RESPOND_LO      = 2;
+  localparam int RESPOND_HI      = 3;
+  localparam int RESPOND_DRAM    = 4;
+  localparam int RESPOND_NONE    = 5;
+  localparam int RESPOND_MANUAL  = 6;
+
+  typedef struct {
+    int          tag;
+    bit          is_write;
+    line_addr_t  addr;
+    int          policy;
+    int          value;
+    logic [63:0] flip;
+    int          response_id;
+    longint      sent;
+    longint      answer;
+    longint      answered;
+    bit          lost;
+    bit          done;
+  } request_t;
+
+  cte_link_sender m2s_sender;
+  cte_link_sender s2m_sender;
+
+  request_t requests [int];
+  int       awaiting [$];
+  int       response_owner [int];
+  int       tag_owner [128];
+  int       open_requests = 0;
+  bit       tag_reserved [128];
+  bit       index_reserved [128];
+  line_t    memory [line_addr_t];
+  bit       poisoned [line_addr_t];
+  int       line_reads [line_addr_t];
+  int       line_writes [line_addr_t];
+
+  typedef struct {
+    longint     at;
+    line_addr_t addr;
+    bit         is_write;
+  } release_t;
+
+  release_t releases [$];
+
+  logic [31:0] seed_setting = 32'h5EED_0001;
+  longint      offered [2];
+  bit          driven_valid [2];
+  int          slipped_responses = 0;
+
+  // Ready pattern on the result port: 0 always high, 1 held low, 2 random
+  int ready_mode = 0;
+
+  // Random traffic
+  bit     traffic_on = 1'b0;
+  int     traffic_write_percent = 45;
+  int     traffic_spread = 24;
+  int     traffic_flip_percent = 0;
+  int     traffic_early_percent = 0;
+  int     traffic_policy = RESPOND_WINDOW;
+  int     traffic_issued = 0;
+  int     read_credit = 0;
+  int     read_rate_quarters = 3;
+  int     request_credit = 0;
+  int     tag_wanted = 0;
+  int     request_rate_quarters = 4;
+  logic [17:0] bank_rows [NUM_BANKS][2];
+
+  event driver_done;
+
+  function automatic line_t memory_line(line_addr_t addr);
+    if (memory.exists(addr))
+      return memory[addr];
+    return pattern_line(addr, seed_setting);
+  endfunction
+
+  function automatic line_t flip_bytes(line_t line, logic [63:0] flip);
+    for (int b = 0; b < 64; b++)
+      if (flip[b])
+        line[8*b +: 8] = line[8*b +: 8] ^ 8'h5A;
+    return line;
+  endfunction
+
+  function automatic int free_tag();
+    int start;
+    start = pick(128);
+    for (int k = 0; k < 128; k++) begin
+      int tag;
+      tag = (start + k) % 128;
+      if (tag_owner[tag] == 0 && !tag_reserved[tag] && !u_model.tag_outstanding(tag))
+        return tag;
+    end
+    return -1;
+  endfunction
+
+  function automatic int issue(bit is_write, int tag, line_addr_t addr, line_t line, int policy, int value,
+                               logic [63:0] flip, longint not_before);
+    request_t request;
+    int       id;
+    id = m2s_sender.push(is_write ? OP_MEM_WR : OP_MEM_RD, tag, addr, line, is_write, not_before);
+    request.tag = tag;
+    request.is_write = is_write;
+    request.addr = addr;
+    request.policy = policy;
+    request.value = value;
+    request.flip = flip;
+    request.response_id = 0;
+    request.sent = -1;
+    request.answer = -1;
+    request.answered = -1;
+    request.lost = 1'b0;
+    request.done = 1'b0;
+    requests[id] = request;
+    open_requests++;
+    tag_owner[tag] = id;
+    // The memory keeps data that differs from the pattern; pattern lines follow SEED
+    if (is_write && line == pattern_line(addr, seed_setting))
+      memory.delete(addr);
+    else if (is_write)
+      memory[addr] = line;
+    if (is_write)
+      line_writes[addr] = line_writes.exists(addr) ? line_writes[addr] + 1 : 1;
+    else
+      line_reads[addr] = line_reads.exists(addr) ? line_reads[addr] + 1 : 1;
+    return id;
+  endfunction
+
+  function automatic void release_line(line_addr_t addr, bit is_write, longint at);
+    release_t item;
+    item.at = at;
+    item.addr = addr;
+    item.is_write = is_write;
+    releases.push_back(item);
+  endfunction
+
+  function automatic void finish_request(int id, longint at);
+    if (requests[id].done)
+      return;
+    open_requests--;
+    requests[id].done = 1'b1;
+    if (tag_owner[requests[id].tag] == id)
+      tag_owner[requests[id].tag] = 0;
+    release_line(requests[id].addr, requests[id].is_write, at);
+  endfunction
+
+  function automatic void schedule_response(int id);
+    request_t request;
+    int       lo;
+    int       hi;
+    longint   start;
+    longint   latency;
+    line_t    line;
+    request = requests[id];
+    lo = u_model.tags[request.tag].lo;
+    hi = u_model.tags[request.tag].hi;
+    start = u_model.tags[request.tag].req_cycle;
+    case (request.policy)
+      RESPOND_WINDOW: begin
+        if (request.is_write)
+          latency = 2 + pick(request.value + 1);
+        else
+          latency = lo + pick(request.value + 1);
+        if (latency > hi - 6 && hi - 6 >= (request.is_write ? 2 : lo))
+          latency = hi - 6;
+      end
+      RESPOND_LATENCY: latency = request.value;
+      RESPOND_LO:      latency = lo + request.value;
+      RESPOND_HI:      latency = hi + request.value;
+      RESPOND_DRAM:    latency = lo + u_model.tags[request.tag].wait_bus + u_model.tags[request.tag].wait_act;
+      default: begin
+        finish_request(id, now());
+        return;
+      end
+    endcase
+    if (latency < 2 && request.policy != RESPOND_LATENCY)
+      latency = 2;
+
+    // Two exact responses cannot share a cycle: step away from the window's edge, keeping the outcome
+    if (request.policy != RESPOND_WINDOW)
+      for (int step = 0; step < 8 && s2m_sender.exact_taken(start + latency); step++) begin
+        bit outward;
+        outward = (request.policy == RESPOND_LO && request.value < 0) || (request.policy == RESPOND_HI && request.value > 0);
+        if (request.policy == RESPOND_HI && !outward)
+          latency--;
+        else if (request.policy == RESPOND_LO && outward && latency > 2)
+          latency--;
+        else
+          latency++;
+      end
+    line = request.is_write ? '0 : flip_bytes(memory_line(request.addr), request.flip);
+    requests[id].answer = start + latency;
+    requests[id].response_id = s2m_sender.push(request.is_write ? OP_CMP : OP_MEM_DATA, request.tag, '0, line,
+                                               !request.is_write, start + latency,
+                                               request.policy != RESPOND_WINDOW);
+    response_owner[requests[id].response_id] = id;
+  endfunction
+
+  // Every response not yet started is withdrawn, as the memory module is reset with the engine
+  function automatic void cancel_responses();
+    int ids [$];
+    foreach (requests[id])
+      if (!requests[id].done && !requests[id].lost)
+        ids.push_back(id);
+    foreach (ids[k]) begin
+      int id;
+      id = ids[k];
+      if (requests[id].response_id != 0)
+        void'(s2m_sender.cancel(requests[id].response_id));
+      requests[id].lost = 1'b1;
+      finish_request(id, now());
+    end
+    awaiting.delete();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Random traffic
+
+  function automatic void plan_rows();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      bank_rows[bank][0] = 18'(next_random(random_state));
+      bank_rows[bank][1] = 18'(next_random(random_state));
+    end
+  endfunction
+
+  function automatic line_addr_t traffic_address();
+    line_addr_t addr;
+    int         bank;
+    bank = pick(NUM_BANKS);
+    addr = 34'(next_random(random_state)) & 34'h0_7FFF_FFFF;
+    addr = addr & ~(34'h3FFFF << u_model.row_lsb());
+    // Mostly one open row per bank, so that the modelled banks keep up with a request per cycle
+    addr = addr | (34'(bank_rows[bank][chance(85) ? 0 : 1]) << u_model.row_lsb());
+    addr = addr & ~(34'd31 << u_model.bank_lsb());
+    addr = addr | (34'(bank) << u_model.bank_lsb());
+    return addr;
+  endfunction
+
+  function automatic bit line_hazard(line_addr_t addr, bit is_write);
+    if (poisoned.exists(addr))
+      return 1'b1;
+    if (is_write && index_reserved[addr[6:0]])
+      return 1'b1;
+    if (is_write)
+      return line_reads.exists(addr) && line_reads[addr] > 0;
+    return line_writes.exists(addr) && line_writes[addr] > 0;
+  endfunction
+
+  function automatic void traffic_step();
+    int         tag;
+    bit         is_write;
+    line_addr_t addr;
+    int         policy;
+    int         value;
+    logic [63:0] flip;
+    if (read_credit < 16)
+      read_credit += read_rate_quarters;
+    if (request_credit < 16)
+      request_credit += request_rate_quarters;
+    if (!traffic_on || m2s_sender.waiting.size() >= 2 || request_credit < 4 || tag_wanted > 0)
+      return;
+    is_write = chance(traffic_write_percent);
+    if (!is_write && read_credit < 4)
+      return;
+    tag = free_tag();
+    if (tag < 0)
+      return;
+    addr = traffic_address();
+    for (int attempt = 0; attempt < 4 && line_hazard(addr, is_write); attempt++)
+      addr = traffic_address();
+    if (line_hazard(addr, is_write))
+      return;
+    policy = traffic_policy;
+    value = traffic_spread;
+    flip = '0;
+    if (!is_write) begin
+      read_credit -= 4;
+      if (chance(traffic_flip_percent))
+        flip[pick(64)] = 1'b1;
+      if (chance(traffic_early_percent)) begin
+        policy = RESPOND_LO;
+        value = -1;
+      end
+    end
+    void'(issue(is_write, tag, addr, is_write ? pattern_line(addr, seed_setting) : '0, policy, value, flip, 0));
+    request_credit -= 4;
+    traffic_issued++;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Flit drivers, one step per core cycle between the edges
+
+  always @(negedge core_clk) begin
+    longint cycle;
+    bit     valid;
+    flit_t  flit;
+    int     header_id;
+
+    cycle = now();
+
+    // Flits driven for the edge just taken
+    for (int dir = 0; dir < 2; dir++)
+      if (driven_valid[dir] && u_model.core_active)
+        offered[dir]++;
+
+    while (releases.size() > 0 && releases[0].at <= cycle) begin
+      release_t item;
+      item = releases.pop_front();
+      if (item.is_write)
+        line_writes[item.addr]--;
+      else
+        line_reads[item.addr]--;
+    end
+
+    // Requests that the model has taken get their responses planned
+    while (awaiting.size() > 0) begin
+      int id;
+      int tag;
+      id = awaiting[0];
+      if (requests[id].sent > cycle)
+        break;
+      void'(awaiting.pop_front());
+      tag = requests[id].tag;
+      if (u_model.tags[tag].outstanding && u_model.tags[tag].req_cycle == requests[id].sent) begin
+        schedule_response(id);
+      end else begin
+        requests[id].lost = 1'b1;
+        finish_request(id, cycle);
+      end
+    end
+
+    traffic_step();
+
+    case (ready_mode)
+      0:       res_ready <= 1'b1;
+      1:       res_ready <= 1'b0;
+      default: res_ready <= chance(50);
+    endcase
+
+    m2s_sender.build(cycle + 1, valid, flit, header_id);
+    m2s_valid <= valid;
+    m2s_flit <= flit;
+    driven_valid[0] = valid;
+    if (header_id > 0 && requests.exists(header_id)) begin
+      requests[header_id].sent = cycle + 1;
+      awaiting.push_back(header_id);
+    end
+
+    s2m_sender.build(cycle + 1, valid, flit, header_id);
+    s2m_valid <= valid;
+    s2m_flit <= flit;
+    driven_valid[1] = valid;
+    if (header_id > 0 && response_owner.exists(header_id)) begin
+      int id;
+      id = response_owner[header_id];
+      requests[id].answered = cycle + 1;
+      if (requests[id].answer != cycle + 1 && requests[id].policy != RESPOND_WINDOW) begin
+        slipped_responses++;
+        $display("note: response to tag %0d left at cycle %0d, planned for %0d", requests[id].tag, cycle + 1,
+                 requests[id].answer);
+      end
+      finish_request(id, cycle + 12);
+    end
+
+    ->driver_done;
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(driver_done);
+  endtask
+
+  task automatic wait_until(longint cycle);
+    while (now() < cycle)
+      @(driver_done);
+  endtask
+
+  task automatic wait_sent(cte_link_sender sender, int id, output longint cycle);
+    int guard;
+    guard = 0;
+    while (!sender.is_sent(id) && guard < 20000) begin
+      @(driver_done);
+      guard++;
+    end
+    if (!sender.is_sent(id)) begin
+      fail($sformatf("%s message %0d never went out", sender.name, id));
+      cycle = -1;
+    end else begin
+      cycle = sender.sent_cycle[id];
+    end
+  endtask
+
+  task automatic wait_request_taken(int id);
+    int guard;
+    guard = 0;
+    while ((requests[id].sent < 0 || requests[id].sent >= now()) && guard < 20000) begin
+      @(driver_done);
+      guard++;
+    end
+  endtask
+
+  function automatic bit stimulus_idle();
+    return open_requests == 0 && m2s_sender.idle() && s2m_sender.idle() && awaiting.size() == 0;
+  endfunction
+
+  function automatic void report_stimulus();
+    int shown;
+    shown = 0;
+    foreach (requests[id])
+      if (!requests[id].done && !requests[id].lost && shown < 8) begin
+        $display("  request %0d tag %0d %s line 0x%09h sent %0d answer %0d response %0d", id, requests[id].tag,
+                 requests[id].is_write ? "write" : "read", requests[id].addr, requests[id].sent, requests[id].answer,
+                 requests[id].response_id);
+        shown++;
+      end
+    $display("  M2S: %0d waiting, %0d owing; S2M: %0d waiting, %0d owing; %0d awaiting windows",
+             m2s_sender.waiting.size(), m2s_sender.owing.size(), s2m_sender.waiting.size(), s2m_sender.owing.size(),
+             awaiting.size());
+  endfunction
+
+  // Everything answered, every record in, every timeout reported
+  task automatic drain(int limit = 30000);
+    int waited;
+    waited = 0;
+    while (waited < limit && !(stimulus_idle() && u_model.idle() && u_model.outstanding_count() == 0)) begin
+      @(driver_done);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("traffic did not drain in %0d cycles (%0d tags outstanding)", limit,
+                     u_model.outstanding_count()));
+      report_stimulus();
+      u_model.report_pending();
+    end
+    wait_cycles(40);
+  endtask
+
+  // Quiet as far as the bench's own traffic goes; tags without a response may stay outstanding
+  task automatic settle(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (waited < limit && !(stimulus_idle() && u_model.idle())) begin
+      @(driver_done);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("bench did not settle in %0d cycles", limit));
+      report_stimulus();
+      u_model.report_pending();
+    end
+    wait_cycles(30);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register port
+
+  task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] data,
+                            output logic [31:0] value, input bit at_once = 1'b0);
+    int guard;
+    if (!at_once)
+      @(negedge cfg_clk);
+    reg_write <= write;
+    reg_addr <= addr;
+    reg_wdata <= data;
+    reg_req <= 1'b1;
+    guard = 0;
+    do begin
+      @(posedge cfg_clk);
+      guard++;
+    end while (reg_ack !== 1'b1 && guard < 400);
+    value = reg_rdata;
+    if (reg_ack !== 1'b1)
+      fail($sformatf("no reg_ack for %s of %s", write ? "write" : "read", register_name(addr)));
+    @(negedge cfg_clk);
+    reg_req <= 1'b0;
+    guard = 0;
+    do begin
+      @(posedge cfg_clk);
+      guard++;
+    end while (reg_ack !== 1'b0 && guard < 400);
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack stays high after %s of %s", write ? "write" : "read", register_name(addr)));
+  endtask
+
+  task automatic reg_write_value(logic [7:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused);
+    if (addr == REG_SEED)
+      seed_setting = data;
+  endtask
+
+  task automatic reg_read_value(input logic [7:0] addr, output logic [31:0] value);
+    reg_access(1'b0, addr, '0, value);
+  endtask
+
+  task automatic reg_read_only(logic [7:0] addr);
+    logic [31:0] unused;
+    reg_access(1'b0, addr, '0, unused);
+  endtask
+
+  task automatic read_counters();
+    for (int addr = int'(REG_FLITS_M2S); addr <= int'(REG_PROTOCOL_ERRORS); addr++)
+      reg_read_only(8'(addr));
+  endtask
+
+  task automatic set_checking(bit on);
+    reg_write_value(REG_CONTROL, {31'd0, on});
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    cap_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    wait_cycles(60);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    wait_cycles(2);
+    core_rst_n = 1'b1;
+    cap_rst_n = 1'b1;
+    offered[0] = 0;
+    offered[1] = 0;
+    wait_cycles(8);
+  endtask
+
+  // Low for the given number of core cycles, taken at the falling edge
+  task automatic core_reset(int cycles);
+    cancel_responses();
+    core_rst_n = 1'b0;
+    wait_cycles(cycles);
+    core_rst_n = 1'b1;
+    offered[0] = 0;
+    offered[1] = 0;
+  endtask
+
+  task automatic cap_reset(int cap_cycles);
+    @(negedge cap_clk);
+    cap_rst_n = 1'b0;
+    repeat (cap_cycles) @(negedge cap_clk);
+    cap_rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset(int cfg_cycles);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (cfg_cycles) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    seed_setting = 32'h5EED_0001;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed messages
+
+  function automatic line_addr_t directed_line(int index, int variant);
+    return {3'b101, 24'(variant), 7'(index)};
+  endfunction
+
+  function automatic int send_response(logic [7:0] opcode, int tag, line_t line, longint at);
+    return s2m_sender.push(opcode, tag, '0, line, opcode == OP_MEM_DATA, at, at > 0);
+  endfunction
+
+  // Random traffic waits while a directed case looks for a tag, so that it cannot take every free one
+  task automatic reserve_tag(output int tag);
+    tag = free_tag();
+    tag_wanted++;
+    while (tag < 0) begin
+      @(driver_done);
+      tag = free_tag();
+    end
+    tag_wanted--;
+    tag_reserved[tag] = 1'b1;
+  endtask
+
+  task automatic unreserve_tag(int tag);
+    tag_reserved[tag] = 1'b0;
+  endtask
+
+  // A response for a tag that nothing has requested
+  task automatic unexpected_cmp(longint at = 0);
+    int tag;
+    int id;
+    longint sent;
+    reserve_tag(tag);
+    id = send_response(OP_CMP, tag, '0, at);
+    wait_sent(s2m_sender, id, sent);
+    wait_cycles(3);
+    unreserve_tag(tag);
+  endtask
+
+  task automatic read_line(input line_addr_t addr, input int policy, input int value, input logic [63:0] flip,
+                           output int id);
+    int tag;
+    reserve_tag(tag);
+    id = issue(1'b0, tag, addr, '0, policy, value, flip, 0);
+    tag_reserved[tag] = 1'b0;
+  endtask
+
+  task automatic write_line(input line_addr_t addr, input line_t line, input int policy, input int value,
+                            output int id);
+    int tag;
+    reserve_tag(tag);
+    id = issue(1'b1, tag, addr, line, policy, value, '0, 0);
+    tag_reserved[tag] = 1'b0;
+  endtask
+
+  function automatic void phase(string name);
+    $display("cycle %0d: %s", now(), name);
+  endfunction
+
+  function automatic int kind_count(int kind);
+    return u_model.received_by_kind[kind];
+  endfunction
+
+  function automatic void require_kind(int kind, int baseline, int count, string where);
+    int seen;
+    seen = u_model.received_by_kind[kind] - baseline;
+    if (seen != count)
+      fail($sformatf("%s: %0d %s records, expected %0d", where, seen, kind_name(kind), count));
+  endfunction
+
+  function automatic int records_so_far();
+    return u_model.records_received;
+  endfunction
+
+  function automatic void require_no_records(int baseline, string where);
+    if (u_model.records_received != baseline)
+      fail($sformatf("%s: %0d records where none is expected", where, u_model.records_received - baseline));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Helpers for directed cases
+
+  function automatic logic [63:0] byte_mask(int first, int second = -1);
+    logic [63:0] mask;
+    mask = '0;
+    mask[first] = 1'b1;
+    if (second >= 0)
+      mask[second] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic line_addr_t bank_line(int bank, logic [17:0] row, int column);
+    line_addr_t addr;
+    addr = 34'(column) & 34'h7;
+    addr = addr | (34'(row) << u_model.row_lsb());
+    addr = addr & ~(34'd31 << u_model.bank_lsb());
+    addr = addr | (34'(bank) << u_model.bank_lsb());
+    return addr;
+  endfunction
+
+  task automatic wait_kind(int kind, int baseline, int limit);
+    int waited;
+    waited = 0;
+    while (kind_count(kind) <= baseline && waited < limit) begin
+      @(driver_done);
+      waited++;
+    end
+  endtask
+
+  task automatic traffic_read(input int policy, input int value, input logic [63:0] flip, output int id);
+    line_addr_t addr;
+    int         tag;
+    addr = traffic_address();
+    while (line_hazard(addr, 1'b0))
+      addr = traffic_address();
+    reserve_tag(tag);
+    id = issue(1'b0, tag, addr, '0, policy, value, flip, 0);
+    tag_reserved[tag] = 1'b0;
+  endtask
+
+  task automatic traffic_write(input int policy, input int value, output int id);
+    line_addr_t addr;
+    int         tag;
+    addr = traffic_address();
+    while (line_hazard(addr, 1'b1))
+      addr = traffic_address();
+    reserve_tag(tag);
+    id = issue(1'b1, tag, addr, pattern_line(addr, seed_setting), policy, value, '0, 0);
+    tag_reserved[tag] = 1'b0;
+  endtask
+
+  function automatic void poison_lost_writes(cte_link_sender sender);
+    foreach (sender.fault_owing_ids[k])
+      if (requests.exists(sender.fault_owing_ids[k]) && requests[sender.fault_owing_ids[k]].is_write)
+        poisoned[requests[sender.fault_owing_ids[k]].addr] = 1'b1;
+  endfunction
+
+  task automatic wait_fault(cte_link_sender sender, int baseline);
+    int waited;
+    waited = 0;
+    while (sender.faults_done == baseline && waited < 5000) begin
+      @(driver_done);
+      waited++;
+    end
+    if (sender.faults_done == baseline)
+      fail($sformatf("%s fault was never placed", sender.name));
+  endtask
+
+  task automatic write_settings(logic [7:0] addrs [$], logic [31:0] values [$]);
+    foreach (addrs[k])
+      reg_write_value(addrs[k], values[k]);
+  endtask
+
+  task automatic read_all_settings();
+    reg_read_only(REG_CONTROL);
+    for (int addr = int'(REG_T_CL); addr <= int'(REG_SEED); addr++)
+      reg_read_only(8'(addr));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload
+
+  task automatic test_workload();
+    logic [31:0] flits_m2s;
+    logic [31:0] flits_s2m;
+    longint      offered_m2s;
+    longint      offered_s2m;
+    longint      start;
+    int          baseline [16];
+    int          id;
+    int          fault_count;
+    int          messages;
+    int          mismatched;
+    real         ratio;
+    int          percent;
+    line_addr_t  test_addr;
+
+    reg_write_value(REG_TIMEOUT, 32'd2500);
+    set_checking(1'b1);
+    for (int k = 0; k < 16; k++)
+      baseline[k] = kind_count(k);
+    m2s_sender.noise_percent = 10;
+    s2m_sender.noise_percent = 10;
+    phase("Reads at half a line per cycle, the rate that T_CCD = 2 lets the modelled DRAM sustain");
+    traffic_write_percent = 50;
+    traffic_spread = 24;
+    read_rate_quarters = 2;
+    request_rate_quarters = 3;
+    start = now();
+    traffic_on = 1'b1;
+
+    wait_cycles(300);
+    fault_count = s2m_sender.faults_done;
+    s2m_sender.arm_fault(FAULT_CRC, ON_HEADER_WITH_DATA);
+    wait_fault(s2m_sender, fault_count);
+
+    wait_until(start + 700);
+    traffic_read(RESPOND_WINDOW, 24, byte_mask(17), id);
+
+    wait_until(start + 1100);
+    traffic_read(RESPOND_LO, -1, '0, id);
+
+    wait_until(start + 1500);
+    traffic_write(RESPOND_HI, 1, id);
+
+    wait_until(start + 1900);
+    traffic_read(RESPOND_HI, 1, '0, id);
+
+    wait_until(start + 2300);
+    unexpected_cmp();
+
+    wait_until(start + 2700);
+    fault_count = m2s_sender.faults_done;
+    m2s_sender.arm_fault(FAULT_CRC, ON_DATA_ONLY);
+    wait_fault(m2s_sender, fault_count);
+    poison_lost_writes(m2s_sender);
+
+    wait_until(start + 3100);
+    test_addr = directed_line(121, 7);
+    index_reserved[121] = 1'b1;
+    write_line(test_addr, random_line(), RESPOND_WINDOW, 24, id);
+    wait_cycles(200);
+    read_line(test_addr, RESPOND_WINDOW, 24, '0, id);
+
+    wait_until(start + 4200);
+    traffic_on = 1'b0;
+    drain();
+    $display("FIGURE cycles %0d", now() - start);
+
+    m2s_sender.continuous = 1'b0;
+    s2m_sender.continuous = 1'b0;
+    wait_cycles(10);
+    offered_m2s = offered[0];
+    offered_s2m = offered[1];
+    reg_read_value(REG_FLITS_M2S, flits_m2s);
+    reg_read_value(REG_FLITS_S2M, flits_s2m);
+    read_counters();
+
+    require_kind(KIND_CRC_ERROR, baseline[KIND_CRC_ERROR], 2, "workload");
+    if (kind_count(KIND_LOST_MESSAGE) - baseline[KIND_LOST_MESSAGE] < 2)
+      fail("workload: fewer than two LOST_MESSAGE records");
+    if (kind_count(KIND_DATA_MISMATCH) - baseline[KIND_DATA_MISMATCH] < 1)
+      fail("workload: no DATA_MISMATCH record");
+    require_kind(KIND_EARLY, baseline[KIND_EARLY], 1, "workload");
+    require_kind(KIND_LATE, baseline[KIND_LATE], 2, "workload");
+    require_kind(KIND_TIMEOUT, baseline[KIND_TIMEOUT], 1, "workload");
+    if (kind_count(KIND_UNEXPECTED_TAG) - baseline[KIND_UNEXPECTED_TAG] < 1)
+      fail("workload: no UNEXPECTED_TAG record");
+
+    phase("Checked flits per offered flit, the smaller of the two directions");
+    ratio = 1.0;
+    if (offered_m2s > 0 && real'(flits_m2s) / real'(offered_m2s) < ratio)
+      ratio = real'(flits_m2s) / real'(offered_m2s);
+    if (offered_s2m > 0 && real'(flits_s2m) / real'(offered_s2m) < ratio)
+      ratio = real'(flits_s2m) / real'(offered_s2m);
+    if (offered_m2s == 0 || offered_s2m == 0)
+      ratio = 0.0;
+    messages = 2 * traffic_issued;
+    mismatched = u_model.unexpected_records + u_model.missing_records + u_model.detail_mismatches;
+    if (mismatched > messages)
+      mismatched = messages;
+    if (messages > 0)
+      ratio = ratio * real'(messages - mismatched) / real'(messages);
+    percent = int'($floor(ratio * 100.0 + 1.0e-6));
+    $display("offered %0d M2S and %0d S2M flits, counted %0d and %0d, %0d requests", offered_m2s, offered_s2m,
+             flits_m2s, flits_s2m, traffic_issued);
+    $display("FIGURE flit_rate_pct %0d", percent);
+    $display("FIGURE record_latency_cycles %0d", u_model.max_latency);
+    if (flits_m2s != offered_m2s || flits_s2m != offered_s2m)
+      fail("flit counters differ from the flits offered");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Every record kind, with every field checked by the model
+
+  task automatic test_failures();
+    int          baseline [16];
+    int          id;
+    int          other;
+    int          tag;
+    int          fault_count;
+    longint      at;
+    line_addr_t  addr;
+    line_t       data;
+
+    reg_write_value(REG_T_RFC, 32'd0);
+    reg_write_value(REG_SLACK, 32'd60);
+    reg_write_value(REG_TIMEOUT, 32'd300);
+    set_checking(1'b1);
+    for (int k = 0; k < 16; k++)
+      baseline[k] = kind_count(k);
+
+    phase("Mismatch against the stored line");
+    addr = directed_line(5, 1);
+    write_line(addr, random_line(), RESPOND_WINDOW, 8, id);
+    settle();
+    read_line(addr, RESPOND_WINDOW, 8, byte_mask(9, 33), id);
+    settle();
+    require_kind(KIND_DATA_MISMATCH, baseline[KIND_DATA_MISMATCH], 1, "mismatch against the store");
+
+    phase("Mismatch against the pattern, at an index that holds nothing and at one that holds another line");
+    read_line(directed_line(17, 2), RESPOND_WINDOW, 8, byte_mask(0), id);
+    write_line(directed_line(40, 3), random_line(), RESPOND_WINDOW, 8, id);
+    settle();
+    read_line(directed_line(40, 4), RESPOND_WINDOW, 8, byte_mask(63), id);
+    settle();
+    require_kind(KIND_DATA_MISMATCH, baseline[KIND_DATA_MISMATCH], 3, "mismatch against the pattern");
+
+    phase("Early and late, and the window's own edges on time");
+    read_line(directed_line(50, 5), RESPOND_LO, -1, '0, id);
+    read_line(directed_line(51, 6), RESPOND_HI, 1, '0, id);
+    write_line(directed_line(52, 7), random_line(), RESPOND_HI, 1, id);
+    settle();
+    read_line(directed_line(53, 8), RESPOND_LO, 0, '0, id);
+    read_line(directed_line(54, 9), RESPOND_HI, 0, '0, id);
+    write_line(directed_line(55, 10), random_line(), RESPOND_HI, 0, id);
+    write_line(directed_line(56, 11), random_line(), RESPOND_LATENCY, 2, id);
+    settle();
+    require_kind(KIND_EARLY, baseline[KIND_EARLY], 1, "early");
+    require_kind(KIND_LATE, baseline[KIND_LATE], 2, "late");
+
+    phase("Unexpected tags: nothing outstanding, and a MemData for a write");
+    unexpected_cmp();
+    write_line(directed_line(57, 12), random_line(), RESPOND_LATENCY, 90, id);
+    wait_request_taken(id);
+    other = send_response(OP_MEM_DATA, requests[id].tag, random_line(), 0);
+    settle();
+    require_kind(KIND_UNEXPECTED_TAG, baseline[KIND_UNEXPECTED_TAG], 2, "unexpected tag");
+
+    phase("A duplicate replaces the older request, whose window no longer counts");
+    reserve_tag(tag);
+    id = issue(1'b0, tag, directed_line(58, 13), '0, RESPOND_NONE, 0, '0, 0);
+    other = issue(1'b0, tag, directed_line(59, 14), '0, RESPOND_LO, -1, '0, 0);
+    unreserve_tag(tag);
+    settle();
+    require_kind(KIND_DUPLICATE_TAG, baseline[KIND_DUPLICATE_TAG], 1, "duplicate");
+    require_kind(KIND_EARLY, baseline[KIND_EARLY], 2, "early after a duplicate");
+
+    phase("Timeout, and a response after it is unexpected");
+    read_line(directed_line(60, 15), RESPOND_NONE, 0, '0, id);
+    tag = requests[id].tag;
+    tag_reserved[tag] = 1'b1;
+    wait_kind(KIND_TIMEOUT, baseline[KIND_TIMEOUT], 1000);
+    require_kind(KIND_TIMEOUT, baseline[KIND_TIMEOUT], 1, "timeout");
+    wait_cycles(20);
+    other = send_response(OP_MEM_DATA, tag, memory_line(directed_line(60, 15)), 0);
+    settle();
+    unreserve_tag(tag);
+    require_kind(KIND_UNEXPECTED_TAG, baseline[KIND_UNEXPECTED_TAG], 3, "response after a timeout");
+
+    phase("Bad M2S flit while two writes owe data");
+    m2s_sender.chunk_limit = 1;
+    fault_count = m2s_sender.faults_done;
+    m2s_sender.arm_fault(FAULT_CRC, ON_DATA_ONLY);
+    write_line(directed_line(61, 16), random_line(), RESPOND_WINDOW, 8, id);
+    write_line(directed_line(62, 17), random_line(), RESPOND_WINDOW, 8, id);
+    wait_fault(m2s_sender, fault_count);
+    poison_lost_writes(m2s_sender);
+    settle();
+    m2s_sender.chunk_limit = 4;
+    require_kind(KIND_CRC_ERROR, baseline[KIND_CRC_ERROR], 1, "bad M2S flit");
+    require_kind(KIND_LOST_MESSAGE, baseline[KIND_LOST_MESSAGE], 2, "writes lost in a bad flit");
+
+    phase("Bad S2M flit while two read responses owe data");
+    begin
+      int     first;
+      int     second;
+      longint both;
+      read_line(directed_line(63, 18), RESPOND_MANUAL, 0, '0, first);
+      read_line(directed_line(64, 19), RESPOND_MANUAL, 0, '0, second);
+      wait_request_taken(second);
+      both = requests[first].sent + u_model.tags[requests[first].tag].lo;
+      if (requests[second].sent + u_model.tags[requests[second].tag].lo > both)
+        both = requests[second].sent + u_model.tags[requests[second].tag].lo;
+      s2m_sender.chunk_limit = 1;
+      fault_count = s2m_sender.faults_done;
+      s2m_sender.arm_fault(FAULT_CRC, ON_DATA_ONLY);
+      void'(send_response(OP_MEM_DATA, requests[first].tag, memory_line(requests[first].addr), both + 2));
+      void'(send_response(OP_MEM_DATA, requests[second].tag, memory_line(requests[second].addr), both + 2));
+      wait_fault(s2m_sender, fault_count);
+      settle();
+      s2m_sender.chunk_limit = 4;
+    end
+    require_kind(KIND_CRC_ERROR, baseline[KIND_CRC_ERROR], 2, "bad S2M flit");
+    require_kind(KIND_LOST_MESSAGE, baseline[KIND_LOST_MESSAGE], 4, "responses lost in a bad flit");
+
+    phase("Flits whose counts are out of range, and a header bit that an all-data flit ignores");
+    fault_count = m2s_sender.faults_done;
+    m2s_sender.arm_fault(FAULT_CHUNKS, ON_NEXT);
+    wait_fault(m2s_sender, fault_count);
+    fault_count = s2m_sender.faults_done;
+    s2m_sender.arm_fault(FAULT_OWED, ON_NEXT);
+    wait_fault(s2m_sender, fault_count);
+    settle();
+    m2s_sender.protocol_data_percent = 0;
+    fault_count = m2s_sender.faults_done;
+    m2s_sender.arm_fault(FAULT_CHUNKS, ON_DATA_ONLY);
+    write_line(directed_line(65, 20), random_line(), RESPOND_WINDOW, 8, id);
+    wait_fault(m2s_sender, fault_count);
+    poison_lost_writes(m2s_sender);
+    settle();
+    fault_count = m2s_sender.faults_done;
+    m2s_sender.arm_fault(FAULT_HEADER_IN_DATA, ON_DATA_ONLY);
+    addr = directed_line(66, 21);
+    write_line(addr, random_line(), RESPOND_WINDOW, 8, id);
+    wait_fault(m2s_sender, fault_count);
+    settle();
+    m2s_sender.protocol_data_percent = 20;
+    read_line(addr, RESPOND_WINDOW, 8, '0, id);
+    settle();
+    require_kind(KIND_CRC_ERROR, baseline[KIND_CRC_ERROR], 5, "flits with counts out of range");
+    require_kind(KIND_LOST_MESSAGE, baseline[KIND_LOST_MESSAGE], 5, "write lost in a malformed flit");
+
+    phase("A stored line whose data no longer agrees with its CRC");
+    addr = directed_line(99, 22);
+    write_line(addr, random_line(), RESPOND_WINDOW, 8, id);
+    settle();
+    sram_fault_pkg::fault_target = "u_data_ram3";
+    sram_fault_pkg::fault_addr = 99;
+    sram_fault_pkg::fault_flip = '1;
+    u_model.set_store_fault(99, 3, '1);
+    read_line(addr, RESPOND_WINDOW, 8, '0, id);
+    settle();
+    sram_fault_pkg::fault_target = "";
+    u_model.clear_store_fault();
+    require_kind(KIND_STORE_CORRUPT, baseline[KIND_STORE_CORRUPT], 1, "store corruption");
+
+    phase("Opcodes of the wrong direction or unknown are counted and carry no data");
+    void'(m2s_sender.push(OP_MEM_DATA, 3, directed_line(67, 23), '0, 1'b0, 0));
+    void'(m2s_sender.push(8'd0, 4, directed_line(67, 24), '0, 1'b0, 0));
+    void'(s2m_sender.push(OP_MEM_RD, 5, '0, '0, 1'b0, 0));
+    void'(s2m_sender.push(8'd200, 6, '0, '0, 1'b0, 0));
+    settle();
+
+    phase("Several sources in one cycle");
+    begin
+      int     early;
+      int     held;
+      read_line(directed_line(68, 25), RESPOND_MANUAL, 0, '0, early);
+      read_line(directed_line(69, 26), RESPOND_NONE, 0, '0, held);
+      wait_request_taken(held);
+      at = requests[early].sent + u_model.tags[requests[early].tag].lo - 1;
+      if (at < now() + 4)
+        fail("bench: the early response is due too soon");
+      void'(send_response(OP_MEM_DATA, requests[early].tag, memory_line(requests[early].addr), at));
+      tag = requests[held].tag;
+      tag_reserved[tag] = 1'b1;
+      void'(issue(1'b0, tag, directed_line(70, 27), '0, RESPOND_NONE, 0, '0, at));
+      wait_until(at - 1);
+      fault_count = s2m_sender.faults_done;
+      wait_until(at);
+      s2m_sender.arm_fault(FAULT_CRC, ON_NEXT);
+      wait_fault(s2m_sender, fault_count);
+      tag_reserved[tag] = 1'b0;
+    end
+    drain();
+    require_kind(KIND_DUPLICATE_TAG, baseline[KIND_DUPLICATE_TAG], 2, "records in one cycle");
+    require_kind(KIND_EARLY, baseline[KIND_EARLY], 3, "records in one cycle");
+    require_kind(KIND_CRC_ERROR, baseline[KIND_CRC_ERROR], 6, "records in one cycle");
+    read_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset alone
+
+  task automatic test_reset_core();
+    int          baseline [16];
+    int          id;
+    int          first;
+    int          tag;
+    int          count;
+    longint      released;
+    line_addr_t  kept;
+    line_t       kept_data;
+
+    reg_write_value(REG_BASE_LAT, 32'd400);
+    reg_write_value(REG_T_CL, 32'd20);
+    reg_write_value(REG_SEED, 32'h1234_5678);
+    set_checking(1'b1);
+    for (int k = 0; k < 16; k++)
+      baseline[k] = kind_count(k);
+
+    kept = directed_line(122, 40);
+    index_reserved[122] = 1'b1;
+    kept_data = random_line();
+    write_line(kept, kept_data, RESPOND_WINDOW, 8, id);
+    settle();
+
+    phase("Records waiting at the port when the reset comes in mid-traffic");
+    traffic_write_percent = 40;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    ready_mode = 1;
+    repeat (3) unexpected_cmp();
+    wait_cycles(20);
+    traffic_on = 1'b0;
+    core_reset(6);
+    released = now();
+
+    phase("The first flit after the reset carries a read");
+    reserve_tag(tag);
+    first = issue(1'b0, tag, directed_line(123, 41), '0, RESPOND_LO, -1, '0, released + 4);
+    unreserve_tag(tag);
+    ready_mode = 0;
+    wait_cycles(8);
+    traffic_on = 1'b1;
+    count = records_so_far();
+    wait_cycles(20);
+    unexpected_cmp();
+    wait_cycles(80);
+    require_no_records(count, "after a core reset, with checking off");
+    if (requests[first].sent != released + 4)
+      fail($sformatf("bench: the first read went at cycle %0d, not %0d", requests[first].sent, released + 4));
+
+    set_checking(1'b1);
+    read_all_settings();
+    read_counters();
+
+    phase("The stored line was forgotten");
+    traffic_on = 1'b0;
+    settle();
+    memory[kept] = kept_data;
+    read_line(kept, RESPOND_WINDOW, 8, '0, id);
+    drain();
+    require_kind(KIND_EARLY, baseline[KIND_EARLY], 1, "read in the first cycle after a core reset");
+    require_kind(KIND_DATA_MISMATCH, baseline[KIND_DATA_MISMATCH], 1, "store after a core reset");
+
+    phase("A one-cycle reset at the pin clears records queued on both sides");
+    ready_mode = 1;
+    repeat (3) unexpected_cmp();
+    wait_cycles(20);
+    core_reset(1);
+    wait_cycles(10);
+    count = records_so_far();
+    ready_mode = 0;
+    wait_cycles(60);
+    require_no_records(count, "after a one-cycle core reset");
+    set_checking(1'b1);
+    unexpected_cmp();
+    wait_cycles(40);
+    require_kind(KIND_UNEXPECTED_TAG, baseline[KIND_UNEXPECTED_TAG], 1, "record after a one-cycle core reset");
+
+    phase("A register request held across a core reset is served after it");
+    fork
+      reg_read_only(REG_T_CL);
+      begin
+        wait_cycles(3);
+        core_reset(40);
+      end
+    join
+    read_all_settings();
+    read_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // cap and cfg resets alone
+
+  task automatic test_reset_cap_cfg();
+    int          baseline [16];
+    int          id;
+    int          count;
+    line_addr_t  kept;
+    line_t       kept_data;
+    logic [31:0] value;
+    logic [31:0] flits_before;
+
+    reg_write_value(REG_SEED, 32'hABCD_0123);
+    set_checking(1'b1);
+    for (int k = 0; k < 16; k++)
+      baseline[k] = kind_count(k);
+    traffic_write_percent = 40;
+    traffic_on = 1'b1;
+    wait_cycles(200);
+
+    phase("Records already delivered are not sent again");
+    repeat (3) begin
+      unexpected_cmp();
+      wait_cycles(10);
+    end
+    wait_cycles(40);
+    require_kind(KIND_UNEXPECTED_TAG, baseline[KIND_UNEXPECTED_TAG], 3, "records before a cap reset");
+    count = records_so_far();
+    cap_reset(20);
+    wait_cycles(80);
+    require_no_records(count, "after a cap reset");
+
+    phase("Records waiting at the port are lost, and a record may leave in the first cycle after the reset");
+    reg_read_value(REG_FLITS_M2S, flits_before);
+    ready_mode = 1;
+    repeat (3) unexpected_cmp();
+    wait_cycles(20);
+    fork
+      cap_reset(20);
+      begin
+        wait_cycles(30);
+        unexpected_cmp();
+      end
+    join
+    ready_mode = 0;
+    wait_cycles(12);
+    count = records_so_far();
+    unexpected_cmp();
+    wait_cycles(60);
+    if (records_so_far() - count != 1)
+      fail($sformatf("after a cap reset: %0d records for one failure", records_so_far() - count));
+    reg_read_only(REG_CONTROL);
+    reg_read_value(REG_FLITS_M2S, value);
+    if (value <= flits_before)
+      fail("FLITS_M2S did not go on counting through a cap reset");
+    read_counters();
+
+    phase("cfg reset in mid-traffic, with only reads in flight so that no store write meets it");
+    traffic_on = 1'b0;
+    settle();
+    kept = directed_line(124, 42);
+    index_reserved[124] = 1'b1;
+    kept_data = random_line();
+    write_line(kept, kept_data, RESPOND_WINDOW, 8, id);
+    settle();
+    reg_write_value(REG_SLACK, 32'd30);
+    reg_write_value(REG_T_RFC, 32'd100);
+    traffic_write_percent = 0;
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    count = records_so_far();
+    cfg_reset(5);
+    reg_access(1'b0, REG_SEED, '0, value, 1'b1);
+    read_all_settings();
+    reg_read_value(REG_FLITS_M2S, value);
+    read_counters();
+
+    phase("Store valid bits are gone");
+    traffic_on = 1'b0;
+    settle();
+    require_no_records(count, "after a cfg reset, with checking off");
+    set_checking(1'b1);
+    memory[kept] = kept_data;
+    read_line(kept, RESPOND_WINDOW, 8, '0, id);
+    drain();
+    require_kind(KIND_DATA_MISMATCH, baseline[KIND_DATA_MISMATCH], 1, "store after a cfg reset");
+
+    phase("A register request held across a cfg reset is served after it");
+    fork
+      reg_read_only(REG_ID);
+      begin
+        @(negedge cfg_clk);
+        @(negedge cfg_clk);
+        cfg_reset(6);
+      end
+    join
+    read_all_settings();
+    read_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register port
+
+  task automatic test_registers();
+    logic [7:0]  all [$];
+    logic [7:0]  writable [$];
+    logic [7:0]  unmapped [$];
+    logic [31:0] value;
+
+    all.push_back(REG_ID);
+    all.push_back(REG_CONTROL);
+    for (int addr = int'(REG_T_CL); addr <= int'(REG_SEED); addr++)
+      writable.push_back(8'(addr));
+    unmapped = '{8'h02, 8'h03, 8'h11, 8'h1F, 8'h27, 8'h40, 8'h81, 8'hFF};
+
+    phase("Reset values");
+    foreach (all[k])
+      reg_read_only(all[k]);
+    foreach (writable[k])
+      reg_read_only(writable[k]);
+    read_counters();
+    foreach (unmapped[k])
+      reg_read_only(unmapped[k]);
+
+    phase("A different value in every setting, then all read back, so that no two words alias");
+    foreach (writable[k])
+      reg_write_value(writable[k], 32'(next_random(random_state)));
+    reg_write_value(REG_CONTROL, 32'hFFFF_FFFF);
+    foreach (all[k])
+      reg_read_only(all[k]);
+    foreach (writable[k])
+      reg_read_only(writable[k]);
+
+    phase("All ones and all zeros");
+    foreach (writable[k]) begin
+      reg_write_value(writable[k], 32'hFFFF_FFFF);
+      reg_read_only(writable[k]);
+      reg_write_value(writable[k], 32'h0);
+      reg_read_only(writable[k]);
+    end
+    reg_write_value(REG_CONTROL, 32'h0);
+    reg_read_only(REG_CONTROL);
+
+    phase("Read-only and unmapped words ignore writes");
+    reg_write_value(REG_ID, 32'h0);
+    reg_read_only(REG_ID);
+    for (int addr = int'(REG_FLITS_M2S); addr <= int'(REG_PROTOCOL_ERRORS); addr++)
+      reg_write_value(8'(addr), 32'hFFFF_FFFF);
+    read_counters();
+    foreach (unmapped[k])
+      reg_write_value(unmapped[k], 32'hFFFF_FFFF);
+    foreach (unmapped[k])
+      reg_read_only(unmapped[k]);
+
+    phase("cfg reset brings every setting back");
+    foreach (writable[k])
+      reg_write_value(writable[k], 32'(next_random(random_state)));
+    reg_write_value(REG_CONTROL, 32'h1);
+    cfg_reset(4);
+    read_all_settings();
+
+    phase("core reset leaves the settings and clears CHECK_EN");
+    reg_write_value(REG_T_CL, 32'd9);
+    reg_write_value(REG_T_RCD, 32'd11);
+    reg_write_value(REG_SLACK, 32'd77);
+    reg_write_value(REG_SEED, 32'h0BAD_F00D);
+    reg_write_value(REG_MAP, 32'h0000_0A05);
+    reg_write_value(REG_CONTROL, 32'h1);
+    core_reset(6);
+    wait_cycles(10);
+    read_all_settings();
+
+    phase("Counters read while traffic runs, and once it has stopped");
+    set_checking(1'b1);
+    traffic_write_percent = 40;
+    traffic_on = 1'b1;
+    wait_cycles(100);
+    read_counters();
+    traffic_on = 1'b0;
+    drain();
+    read_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resynchronisation after bad flits and a core reset (R1)
+
+  task automatic test_resync();
+    int baseline [16];
+    int fault_count;
+
+    reg_write_value(REG_TIMEOUT, 32'd600);
+    set_checking(1'b1);
+    for (int k = 0; k < 16; k++)
+      baseline[k] = kind_count(k);
+    traffic_write_percent = 0;
+    traffic_spread = 8;
+    read_rate_quarters = 3;
+    traffic_on = 1'b1;
+    wait_cycles(200);
+
+    fault_count = s2m_sender.faults_done;
+    s2m_sender.arm_fault(FAULT_CRC, ON_HEADER_WITH_DATA);
+    wait_fault(s2m_sender, fault_count);
+    wait_cycles(150);
+
+    s2m_sender.protocol_data_percent = 0;
+    fault_count = s2m_sender.faults_done;
+    s2m_sender.arm_fault(FAULT_CRC, ON_DATA_ONLY);
+    wait_fault(s2m_sender, fault_count);
+    s2m_sender.protocol_data_percent = 20;
+    wait_cycles(150);
+
+    fault_count = m2s_sender.faults_done;
+    m2s_sender.arm_fault(FAULT_CRC, ON_HEADER);
+    wait_fault(m2s_sender, fault_count);
+
+    phase("Lines after each event must still be assigned right, and the lost header's read times out");
+    wait_kind(KIND_TIMEOUT, baseline[KIND_TIMEOUT], 1500);
+    wait_cycles(100);
+    require_kind(KIND_TIMEOUT, baseline[KIND_TIMEOUT], 1, "response header lost in a bad flit");
+    require_kind(KIND_CRC_ERROR, baseline[KIND_CRC_ERROR], 3, "bad flits in a read stream");
+    if (kind_count(KIND_LOST_MESSAGE) - baseline[KIND_LOST_MESSAGE] < 2)
+      fail("read stream: fewer than two LOST_MESSAGE records");
+
+    phase("Core reset in the middle of the stream");
+    core_reset(3);
+    wait_cycles(4);
+    set_checking(1'b1);
+    wait_cycles(400);
+    traffic_on = 1'b0;
+    drain();
+    require_kind(KIND_DATA_MISMATCH, baseline[KIND_DATA_MISMATCH], 0, "read stream");
+    read_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Timeouts
+
+  task automatic test_timeout();
+    int          baseline [16];
+    int          id;
+    int          tags [4];
+    int          count;
+    int          order [$];
+    longint      spread_low;
+    longint      spread_high;
+
+    set_checking(1'b1);
+    for (int k = 0; k < 16; k++)
+      baseline[k] = kind_count(k);
+
+    phase("One response withheld at full S2M rate (R4)");
+    reg_write_value(REG_TIMEOUT, 32'd600);
+    traffic_write_percent = 0;
+    traffic_spread = 8;
+    traffic_on = 1'b1;
+    wait_cycles(100);
+    traffic_read(RESPOND_NONE, 0, '0, id);
+    wait_kind(KIND_TIMEOUT, baseline[KIND_TIMEOUT], 1200);
+    wait_cycles(50);
+    traffic_on = 1'b0;
+    drain();
+    require_kind(KIND_TIMEOUT, baseline[KIND_TIMEOUT], 1, "one response withheld");
+
+    phase("Tags that expire together are reported lowest first");
+    count = u_model.received_log.size();
+    for (int k = 0; k < 4; k++)
+      reserve_tag(tags[k]);
+    tags.sort();
+    void'(issue(1'b0, tags[2], directed_line(10, 50), '0, RESPOND_NONE, 0, '0, 0));
+    void'(issue(1'b0, tags[0], directed_line(11, 51), '0, RESPOND_NONE, 0, '0, 0));
+    void'(issue(1'b0, tags[3], directed_line(12, 52), '0, RESPOND_NONE, 0, '0, 0));
+    void'(issue(1'b0, tags[1], directed_line(13, 53), '0, RESPOND_NONE, 0, '0, 0));
+    for (int k = 0; k < 4; k++)
+      unreserve_tag(tags[k]);
+    drain();
+    require_kind(KIND_TIMEOUT, baseline[KIND_TIMEOUT], 5, "four reads withheld");
+    spread_low = -1;
+    spread_high = -1;
+    for (int k = count; k < u_model.received_log.size(); k++)
+      if (record_kind(u_model.received_log[k]) == KIND_TIMEOUT) begin
+        order.push_back(record_tag(u_model.received_log[k]));
+        if (spread_low < 0)
+          spread_low = u_model.received_cycles[k];
+        spread_high = u_model.received_cycles[k];
+      end
+    if (order.size() == 4 && spread_high - spread_low <= 8)
+      foreach (order[k])
+        if (order[k] != tags[k])
+          fail($sformatf("timeouts of one tick left in tag order %p, expected %p", order, tags));
+
+    phase("Timeouts off: a very late response is judged LATE");
+    reg_write_value(REG_TIMEOUT, 32'd0);
+    read_line(directed_line(14, 54), RESPOND_LATENCY, 1500, '0, id);
+    drain();
+    require_kind(KIND_LATE, baseline[KIND_LATE], 1, "late response with timeouts off");
+
+    phase("The longest timeout: a response one stamp period late is still late");
+    reg_write_value(REG_TIMEOUT, 32'd16383);
+    reg_write_value(REG_BASE_LAT, 32'd0);
+    reg_write_value(REG_T_CL, 32'd0);
+    reg_write_value(REG_T_RCD, 32'd0);
+    reg_write_value(REG_T_RFC, 32'd0);
+    m2s_sender.continuous = 1'b0;
+    s2m_sender.continuous = 1'b0;
+    read_line(directed_line(15, 55), RESPOND_MANUAL, 0, '0, id);
+    wait_request_taken(id);
+    begin
+      int     lo;
+      int     hi;
+      longint at;
+      lo = u_model.tags[requests[id].tag].lo;
+      hi = u_model.tags[requests[id].tag].hi;
+      at = requests[id].sent + 16384 + (lo + hi) / 2;
+      void'(send_response(OP_MEM_DATA, requests[id].tag, memory_line(requests[id].addr), at));
+    end
+    drain(30000);
+    if (kind_count(KIND_LATE) + kind_count(KIND_TIMEOUT) - baseline[KIND_LATE] - baseline[KIND_TIMEOUT] != 2 + 5)
+      fail("a response one stamp period late was not reported");
+    read_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Every read fails at full rate (R5)
+
+  task automatic overload_phase(string name, int cycles);
+    int  first;
+    int  transfers;
+    real rate;
+    traffic_on = 1'b1;
+    wait_cycles(60);
+    first = records_so_far();
+    wait_cycles(cycles);
+    transfers = records_so_far() - first;
+    traffic_on = 1'b0;
+    rate = real'(transfers) / (real'(cycles) / 2.0);
+    $display("%s: %0d records left in %0d cap_clk cycles", name, transfers, cycles / 2);
+    if (ready_mode == 0 && rate < 0.9)
+      fail($sformatf("%s: records left at %0.2f per cap_clk cycle", name, rate));
+  endtask
+
+  task automatic check_drops();
+    logic [31:0] dropped;
+    unexpected_cmp();
+    wait_cycles(40);
+    reg_read_value(REG_RECORDS_DROPPED, dropped);
+    reg_read_only(REG_RECORDS_QUEUED);
+    u_model.check_drop_accounting(dropped, 1'b1);
+    $display("RECORDS_DROPPED %0d, records missing %0d", dropped, u_model.missing_dropped);
+  endtask
+
+  task automatic test_overload();
+    int baseline [16];
+    int saturated;
+    int first;
+
+    set_checking(1'b1);
+    u_model.allow_drops = 1'b1;
+    for (int k = 0; k < 16; k++)
+      baseline[k] = kind_count(k);
+    traffic_write_percent = 0;
+    traffic_spread = 8;
+    read_rate_quarters = 3;
+
+    phase("Every read returns wrong data");
+    traffic_flip_percent = 100;
+    overload_phase("every read mismatched", 800);
+    settle();
+    check_drops();
+
+    phase("Every read is early and wrong, two records each");
+    traffic_early_percent = 100;
+    overload_phase("every read early and mismatched", 600);
+    settle();
+    check_drops();
+
+    phase("The port held low: the waiting record stays, and the dropped count stops at 255");
+    ready_mode = 1;
+    overload_phase("result port held", 700);
+    first = u_model.received_log.size();
+    ready_mode = 0;
+    wait_cycles(40);
+    saturated = 0;
+    for (int k = first; k < first + 3 && k < u_model.received_log.size(); k++)
+      if (record_dropped(u_model.received_log[k]) == 255)
+        saturated++;
+    if (saturated != 1)
+      fail("the records after the port was held do not carry a dropped count of 255 once");
+    settle();
+    check_drops();
+    traffic_flip_percent = 0;
+    traffic_early_percent = 0;
+    drain();
+    read_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DRAM model
+
+  task automatic window_edges(string name, int requests_count, bit long_windows);
+    line_addr_t pool [$];
+    int         id;
+    for (int bank = 0; bank < 6; bank++)
+      for (int row = 0; row < 3; row++)
+        pool.push_back(bank_line((bank * 7 + 3) % NUM_BANKS, 18'(row * 977 + bank), pick(8)));
+    for (int k = 0; k < requests_count; k++) begin
+      line_addr_t addr;
+      int         tag;
+      int         policy;
+      int         value;
+      bit         is_write;
+      int         choice;
+      addr = pool[pick(pool.size())];
+      is_write = chance(25);
+      if (line_hazard(addr, is_write))
+        continue;
+      choice = pick(10);
+      policy = RESPOND_LO;
+      value = 0;
+      if (choice < 4) begin
+        policy = is_write ? RESPOND_LATENCY : RESPOND_LO;
+        value = is_write ? 2 : 0;
+      end else if (choice < 7 && !long_windows) begin
+        policy = RESPOND_HI;
+        value = 0;
+      end else if (choice < 8 && !is_write) begin
+        policy = RESPOND_LO;
+        value = -1;
+      end else if (choice < 9 && !long_windows) begin
+        policy = RESPOND_HI;
+        value = 1;
+      end else begin
+        policy = RESPOND_WINDOW;
+        value = 4;
+      end
+      reserve_tag(tag);
+      id = issue(is_write, tag, addr, is_write ? pattern_line(addr, seed_setting) : '0, policy, value, '0, 0);
+      unreserve_tag(tag);
+      wait_cycles(pick(3));
+    end
+    settle(40000);
+    $display("window edges, %s: done", name);
+  endtask
+
+  task automatic test_dram();
+    int         count;
+    int         id;
+    int         baseline [16];
+    line_addr_t first;
+    line_addr_t second;
+
+    set_checking(1'b1);
+    for (int k = 0; k < 16; k++)
+      baseline[k] = kind_count(k);
+
+    phase("128 reads back to back over every bank, answered when the DRAM would have the data (R6)");
+    reg_write_value(REG_T_RFC, 32'd0);
+    reg_write_value(REG_SLACK, 32'd2);
+    count = records_so_far();
+    slipped_responses = 0;
+    for (int k = 0; k < 128; k++)
+      void'(issue(1'b0, k, bank_line(k % NUM_BANKS, 18'(k / NUM_BANKS + 100), k), '0, RESPOND_DRAM, 0, '0, 0));
+    settle();
+    require_no_records(count, "128 reads answered as the DRAM would");
+    if (slipped_responses != 0)
+      fail($sformatf("bench: %0d responses could not leave when planned", slipped_responses));
+
+    phase("Out of order: a read needing a precharge and an ACT, then a row hit in another bank");
+    count = records_so_far();
+    first = bank_line(5, 18'd300, 1);
+    second = bank_line(9, 18'd301, 2);
+    read_line(first, RESPOND_LO, 0, '0, id);
+    read_line(second, RESPOND_LO, 0, '0, id);
+    settle();
+    void'(issue(1'b0, 20, bank_line(5, 18'd302, 3), '0, RESPOND_LO, 0, '0, 0));
+    void'(issue(1'b0, 21, bank_line(9, 18'd301, 4), '0, RESPOND_LO, 0, '0, 0));
+    settle();
+    require_no_records(count, "out-of-order completion inside each window");
+
+    phase("Window edges under several timings and address maps");
+    reg_write_value(REG_T_RFC, 32'd313);
+    reg_write_value(REG_SLACK, 32'd16);
+    window_edges("reset timings", 40, 1'b0);
+
+    reg_write_value(REG_T_CL, 32'd5);
+    reg_write_value(REG_T_RCD, 32'd3);
+    reg_write_value(REG_T_RP, 32'd7);
+    reg_write_value(REG_T_RAS, 32'd11);
+    reg_write_value(REG_T_CCD, 32'd3);
+    reg_write_value(REG_T_RRD, 32'd6);
+    reg_write_value(REG_T_WR, 32'd9);
+    reg_write_value(REG_T_RFC, 32'd20);
+    reg_write_value(REG_BASE_LAT, 32'd13);
+    reg_write_value(REG_SLACK, 32'd5);
+    window_edges("short timings", 50, 1'b0);
+
+    reg_write_value(REG_MAP, 32'h0000_050C);
+    window_edges("bank at bit 12, row at bit 5", 40, 1'b0);
+
+    reg_write_value(REG_MAP, 32'h0000_1F1F);
+    window_edges("both fields above their limits", 30, 1'b0);
+
+    reg_write_value(REG_MAP, 32'h0000_0D03);
+    reg_write_value(REG_T_CL, 32'd255);
+    reg_write_value(REG_T_RCD, 32'd255);
+    reg_write_value(REG_T_RP, 32'd255);
+    reg_write_value(REG_T_RAS, 32'd255);
+    reg_write_value(REG_T_CCD, 32'd15);
+    reg_write_value(REG_T_RRD, 32'd63);
+    reg_write_value(REG_T_WR, 32'd255);
+    reg_write_value(REG_T_RFC, 32'd1023);
+    reg_write_value(REG_BASE_LAT, 32'd1023);
+    reg_write_value(REG_SLACK, 32'd1023);
+    reg_write_value(REG_TIMEOUT, 32'd16383);
+    window_edges("longest timings", 16, 1'b1);
+    drain(40000);
+    read_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Expected-data store (R7, R8)
+
+  task automatic test_store();
+    int         count;
+    int         id;
+    int         baseline [16];
+    line_addr_t base;
+    line_addr_t test_line;
+    line_addr_t evicted;
+    line_addr_t evicting;
+
+    set_checking(1'b1);
+    for (int k = 0; k < 16; k++)
+      baseline[k] = kind_count(k);
+    base = {3'b011, 24'h000100, 7'd0};
+    count = records_so_far();
+
+    phase("1,024 lines of pattern, one line of test data, all read back");
+    for (int k = 0; k < 1024; k++) begin
+      while (m2s_sender.waiting.size() >= 3)
+        @(driver_done);
+      write_line(base + 34'(k), pattern_line(base + 34'(k), seed_setting), RESPOND_WINDOW, 6, id);
+    end
+    settle();
+    test_line = base + 34'd517;
+    write_line(test_line, random_line(), RESPOND_WINDOW, 6, id);
+    settle();
+    for (int k = 0; k < 1024; k++) begin
+      while (m2s_sender.waiting.size() >= 2 || s2m_sender.waiting.size() >= 24)
+        @(driver_done);
+      read_line(base + 34'(k), RESPOND_WINDOW, 8, '0, id);
+      if (k % 3 == 2)
+        @(driver_done);
+    end
+    settle();
+    require_no_records(count, "1,024 lines of pattern read back");
+
+    phase("A read of an evicted line names the line that took its index");
+    evicted = directed_line(125, 60);
+    evicting = directed_line(125, 61);
+    write_line(evicted, random_line(), RESPOND_WINDOW, 6, id);
+    settle();
+    write_line(evicting, random_line(), RESPOND_WINDOW, 6, id);
+    settle();
+    read_line(evicted, RESPOND_WINDOW, 8, '0, id);
+    read_line(evicting, RESPOND_WINDOW, 8, '0, id);
+    settle();
+    require_kind(KIND_DATA_MISMATCH, baseline[KIND_DATA_MISMATCH], 1, "evicted line");
+    read_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Collisions on one tag, line or bank
+
+  task automatic test_collisions();
+    int          baseline [16];
+    int          id;
+    int          tag;
+    longint      at;
+    int          deltas [5];
+
+    reg_write_value(REG_T_RFC, 32'd0);
+    reg_write_value(REG_SLACK, 32'd40);
+    set_checking(1'b1);
+    for (int k = 0; k < 16; k++)
+      baseline[k] = kind_count(k);
+
+    phase("A MemRd and a MemWr of one line in flight, the write's last chunk placed around the read's");
+    deltas = '{-8, -3, 0, 2, 20};
+    foreach (deltas[k]) begin
+      line_addr_t addr;
+      line_t      old_data;
+      line_t      new_data;
+      int         count;
+      longint     done;
+      addr = directed_line(80 + k, 70 + k);
+      old_data = random_line();
+      new_data = random_line();
+      write_line(addr, old_data, RESPOND_WINDOW, 6, id);
+      settle();
+      count = kind_count(KIND_DATA_MISMATCH);
+      read_line(addr, RESPOND_MANUAL, 0, '0, id);
+      wait_request_taken(id);
+      at = requests[id].sent + u_model.tags[requests[id].tag].lo + 2;
+      void'(send_response(OP_MEM_DATA, requests[id].tag, old_data, at));
+      done = at + 1;
+      reserve_tag(tag);
+      void'(issue(1'b1, tag, addr, new_data, RESPOND_WINDOW, 6, '0, done + deltas[k] - 1));
+      unreserve_tag(tag);
+      settle();
+      if (deltas[k] <= -5 && kind_count(KIND_DATA_MISMATCH) - count != 1)
+        fail("a write completed five cycles before the read was not seen");
+      if (deltas[k] >= 16 && kind_count(KIND_DATA_MISMATCH) != count)
+        fail("a write completed long after the read was seen");
+    end
+
+    phase("Responses in the same cycle as their request and one cycle after are unexpected");
+    reserve_tag(tag);
+    at = now() + 10;
+    id = issue(1'b1, tag, directed_line(90, 80), random_line(), RESPOND_LATENCY, 5, '0, at);
+    void'(send_response(OP_CMP, tag, '0, at));
+    void'(send_response(OP_CMP, tag, '0, at + 1));
+    unreserve_tag(tag);
+    settle();
+    reserve_tag(tag);
+    at = now() + 10;
+    id = issue(1'b0, tag, directed_line(91, 81), '0, RESPOND_LO, 0, '0, at);
+    void'(send_response(OP_MEM_DATA, tag, random_line(), at));
+    void'(send_response(OP_MEM_DATA, tag, random_line(), at + 1));
+    unreserve_tag(tag);
+    settle();
+    require_kind(KIND_UNEXPECTED_TAG, baseline[KIND_UNEXPECTED_TAG], 4, "responses too soon after their request");
+
+    phase("A response frees a tag that a new request takes in the same cycle");
+    read_line(directed_line(92, 82), RESPOND_MANUAL, 0, '0, id);
+    wait_request_taken(id);
+    tag = requests[id].tag;
+    tag_reserved[tag] = 1'b1;
+    at = requests[id].sent + u_model.tags[tag].lo + 1;
+    void'(send_response(OP_MEM_DATA, tag, memory_line(requests[id].addr), at));
+    id = issue(1'b0, tag, directed_line(93, 83), '0, RESPOND_LO, 0, '0, at);
+    void'(send_response(OP_CMP, tag, '0, at + 1));
+    tag_reserved[tag] = 1'b0;
+    settle();
+    require_kind(KIND_DUPLICATE_TAG, baseline[KIND_DUPLICATE_TAG], 0, "tag freed and taken in one cycle");
+    require_kind(KIND_UNEXPECTED_TAG, baseline[KIND_UNEXPECTED_TAG], 5, "response one cycle after its request");
+
+    phase("Requests to one bank in consecutive cycles see each other");
+    for (int round = 0; round < 2; round++) begin
+      int value;
+      value = round == 0 ? 0 : -1;
+      for (int k = 0; k < 3; k++) begin
+        reserve_tag(tag);
+        void'(issue(1'b0, tag, bank_line(3, 18'(round * 10 + (k == 0 ? 1 : 2)), k), '0, RESPOND_LO, value, '0, 0));
+        unreserve_tag(tag);
+      end
+      settle();
+    end
+    require_kind(KIND_EARLY, baseline[KIND_EARLY], 3, "requests to one bank in consecutive cycles");
+    drain();
+    read_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests by name
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":      test_workload();
+      "failures":      test_failures();
+      "reset_core":    test_reset_core();
+      "reset_cap_cfg": test_reset_cap_cfg();
+      "registers":     test_registers();
+      "resync":        test_resync();
+      "timeout":       test_timeout();
+      "overload":      test_overload();
+      "dram":          test_dram();
+      "store":         test_store();
+      "collisions":    test_collisions();
+      default:         fail($sformatf("no test named %s", name));
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+
+  initial begin
+    string  seed_text;
+    int     seed_value;
+    m2s_sender = new("M2S", 64'h9E37_79B9_7F4A_7C15);
+    s2m_sender = new("S2M", 64'hBF58_476D_1CE4_E5B9);
+    for (int tag = 0; tag < 128; tag++) begin
+      tag_owner[tag] = 0;
+      tag_reserved[tag] = 1'b0;
+      index_reserved[tag] = 1'b0;
+    end
+    offered[0] = 0;
+    offered[1] = 0;
+    driven_valid[0] = 1'b0;
+    driven_valid[1] = 1'b0;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed_value))
+      random_state = random_state ^ (64'(seed_value) * 64'h9E37_79B9_7F4A_7C15);
+    foreach (test_name[k])
+      random_state = (random_state ^ 64'(test_name[k])) * 64'h100_0000_01B3;
+    if (random_state == 0)
+      random_state = 64'h1;
+    m2s_sender.random_state = next_random(random_state) | 64'h1;
+    s2m_sender.random_state = next_random(random_state) | 64'h1;
+    plan_rows();
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    $display("test %s, core_clk %0.3f ns", test_name, core_period_ns);
+
+    power_on();
+    run_test(test_name);
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int waited;
+    waited = 0;
+    while (!u_model.idle() && waited < 3000) begin
+      @(driver_done);
+      waited++;
+    end
+    if (!u_model.idle()) begin
+      fail("records still pending at the end of the run");
+      u_model.report_pending();
+    end
+    if (slipped_responses != 0)
+      $display("note: %0d responses left later than planned", slipped_responses);
+    $display("records: %0d received, %0d missing, %0d unexpected, %0d with another detail, largest latency %0d",
+             u_model.records_received, u_model.missing_records, u_model.unexpected_records,
+             u_model.detail_mismatches, u_model.max_latency);
+    if (u_model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", u_model.errors);
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    #(1.0);
+    #(watchdog_us * 1000.0);
+    $display("BENCH FAIL: watchdog after %0.1f us in test %s", watchdog_us, test_name);
+    u_model.report_pending();
+    $finish;
+  end
+
+endmodule
