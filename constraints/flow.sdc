@@ -10,6 +10,13 @@ source $constraints_dir/scan.sdc
 # scan_mode switches statically, so they never time against each other.
 set_clock_groups -physically_exclusive -group {core_clk cap_clk cfg_clk} -group {scan_clk}
 
+# cap_clk and cfg_clk
+# No functional path joins these two clocks. Scan paths between their
+# flops are active only in shift mode, where scan_clk times them.
+set_false_path -from [get_clocks cap_clk] -to [get_clocks cfg_clk]
+# The same holds in the other direction.
+set_false_path -from [get_clocks cfg_clk] -to [get_clocks cap_clk]
+
 source $constraints_dir/common.sdc
 
 # Scan enable

@@ -12,7 +12,15 @@ set_case_analysis 0 [get_ports scan_en]
 source $constraints_dir/common.sdc
 source $constraints_dir/ports_func.sdc
 
-# Scan outputs
-# In functional mode the last flop of each chain is an ordinary functional
-# register and its scan_out pin is not read, so the pin carries no path.
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan ports
+# scan_en is 0, so no scan_in pin reaches a flop. A delay is given anyway so
+# that every input is constrained.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival core_clk] -max 100 $scan_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_inputs
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival core_clk] -max 100 $scan_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 $scan_outputs
+# In functional mode the last flop of each chain is an ordinary register
+# and the tester does not read its scan_out pin, so that path is false.
+set_false_path -to $scan_outputs
