@@ -599,13 +599,22 @@ Registers
 The register port is a four-phase handshake on cfg_clk. The requester
 sets reg_write, reg_addr and reg_wdata and then raises reg_req, and holds
 them until reg_ack rises. The block does the access and raises reg_ack,
-with reg_rdata valid for a read. The requester drops reg_req, and the block
-then drops reg_ack. A new request may start once reg_ack is low. An
-access takes about 12 cfg_clk cycles from reg_req to reg_ack, because the
-registers live in core_clk and the handshake crosses twice.
+with reg_rdata valid. For a write, reg_rdata holds the register's value
+from before the write. The requester drops reg_req, and the block then
+drops reg_ack. A new request may start once reg_ack is low. An access
+takes 4 or 5 cfg_clk cycles from reg_req to reg_ack (5 when it starts in
+the cycle after reg_ack fell), and one more in silicon when a synchronizer
+resolves late, because the registers live in core_clk and the handshake
+crosses twice. If reg_req falls before reg_ack rises, the request is
+dropped, reg_ack stays low, and the access may or may not have been done.
 
-reg_ack never rises while the core or cfg domain is in reset. A request
-that is held across a reset is served once both domains are out of it.
+reg_ack does not rise while cfg is in reset, nor once the core domain has
+been in reset for three cfg_clk cycles; an access that the core finished
+just before its reset may still be acknowledged within those cycles. A
+request that is held across a reset is served once both domains are out
+of it, even when it was acknowledged before a cfg reset. No register has a
+side effect on read or write, so serving a request twice is harmless.
+reg_rdata is 0 after a cfg reset.
 
 Addresses are word addresses. Unmapped addresses read 0, and writes to
 them and to read-only registers are ignored. Settings take effect in the
@@ -760,7 +769,8 @@ holding register or the queue. They count whether or not CHECK_EN is set,
 except that a record that is not written because CHECK_EN is 0 is neither
 queued nor dropped.
 
-BANK_LSB above 29 and ROW_LSB above 16 are reduced to 29 and 16.
+BANK_LSB above 29 and ROW_LSB above 16 are stored, and read back, as 29
+and 16.
 
 Resets
 ------
@@ -795,7 +805,8 @@ res_valid is low and records in the queue are lost without being counted.
 Because the pin is synchronized first, res_valid falls at the first
 cap_clk edge at which the synchronized reset is seen, so one transfer can
 still happen at the edge before it.
-While core or cfg is in reset, reg_ack does not rise.
+While core or cfg is in reset, reg_ack does not rise (see Registers for
+the cycles around a core reset).
 
 A core reset alone clears CHECK_EN, so no record is written for traffic
 that straddles it until software sets CHECK_EN again. It also clears the
