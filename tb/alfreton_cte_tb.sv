@@ -220,6 +220,7 @@ module alfreton_cte_tb;
   int     read_credit = 0;
   int     read_rate_quarters = 3;
   int     request_credit = 0;
+  int     traffic_skip_bank = -1;
   int     tag_wanted = 0;
   int     request_rate_quarters = 4;
   logic [17:0] bank_rows [NUM_BANKS][2];
@@ -384,6 +385,8 @@ module alfreton_cte_tb;
     line_addr_t addr;
     int         bank;
     bank = pick(NUM_BANKS);
+    if (bank == traffic_skip_bank)
+      bank = (bank + 1) % NUM_BANKS;
     addr = 34'(next_random(random_state)) & 34'h0_7FFF_FFFF;
     addr = addr & ~(34'h3FFFF << u_model.row_lsb());
     // Mostly one open row per bank, so that the modelled banks keep up with a request per cycle
@@ -1192,6 +1195,9 @@ module alfreton_cte_tb;
     index_reserved[122] = 1'b1;
     kept_data = random_line();
     write_line(kept, kept_data, RESPOND_WINDOW, 8, id);
+    phase("The row of the first read after the reset is opened before it, and the reset must close it");
+    traffic_skip_bank = u_model.bank_of(directed_line(123, 41));
+    read_line(directed_line(123, 43), RESPOND_WINDOW, 8, '0, id);
     settle();
 
     phase("Records waiting at the port when the reset comes in mid-traffic");
@@ -1204,6 +1210,7 @@ module alfreton_cte_tb;
     traffic_on = 1'b0;
     core_reset(6);
     released = now();
+    traffic_skip_bank = -1;
 
     phase("The first flit after the reset carries a read");
     reserve_tag(tag);
@@ -1256,6 +1263,23 @@ module alfreton_cte_tb;
         core_reset(40);
       end
     join
+    phase("A register request made during a long core reset waits for its end");
+    released = 64'h7FFF_FFFF_FFFF_FFFF;
+    fork
+      begin
+        cancel_responses();
+        core_rst_n = 1'b0;
+        wait_cycles(500);
+        core_rst_n = 1'b1;
+        released = now();
+      end
+      begin
+        wait_cycles(20);
+        reg_read_only(REG_SEED);
+        if (now() < released)
+          fail("a register read finished while the core domain was in reset");
+      end
+    join
     read_all_settings();
     read_counters();
   endtask
@@ -1271,6 +1295,8 @@ module alfreton_cte_tb;
     line_t       kept_data;
     logic [31:0] value;
     logic [31:0] flits_before;
+    line_addr_t  open_line;
+    int          held;
 
     reg_write_value(REG_SEED, 32'hABCD_0123);
     set_checking(1'b1);
@@ -1327,6 +1353,11 @@ module alfreton_cte_tb;
     settle();
     reg_write_value(REG_SLACK, 32'd30);
     reg_write_value(REG_T_RFC, 32'd100);
+    phase("A read held across the cfg reset, and a row left open through it");
+    open_line = bank_line(30, 18'd777, 1);
+    traffic_skip_bank = 30;
+    read_line(open_line, RESPOND_WINDOW, 8, '0, id);
+    read_line(directed_line(126, 44), RESPOND_MANUAL, 0, '0, held);
     traffic_write_percent = 0;
     traffic_on = 1'b1;
     wait_cycles(200);
@@ -1342,10 +1373,18 @@ module alfreton_cte_tb;
     settle();
     require_no_records(count, "after a cfg reset, with checking off");
     set_checking(1'b1);
+    if (now() - requests[held].sent > 7000)
+      fail("bench: the read held across the cfg reset would time out");
+    void'(send_response(OP_MEM_DATA, requests[held].tag, memory_line(requests[held].addr), now() + 4));
     memory[kept] = kept_data;
     read_line(kept, RESPOND_WINDOW, 8, '0, id);
+    read_line(bank_line(30, 18'd777, 2), RESPOND_LO, 0, '0, id);
+    read_line(bank_line(30, 18'd777, 3), RESPOND_LO, -1, '0, id);
     drain();
+    traffic_skip_bank = -1;
     require_kind(KIND_DATA_MISMATCH, baseline[KIND_DATA_MISMATCH], 1, "store after a cfg reset");
+    require_kind(KIND_LATE, baseline[KIND_LATE], 1, "read held across a cfg reset");
+    require_kind(KIND_EARLY, baseline[KIND_EARLY], 1, "open row after a cfg reset");
 
     phase("A register request held across a cfg reset is served after it");
     fork
@@ -1484,6 +1523,44 @@ module alfreton_cte_tb;
     if (kind_count(KIND_LOST_MESSAGE) - baseline[KIND_LOST_MESSAGE] < 2)
       fail("read stream: fewer than two LOST_MESSAGE records");
 
+    phase("Two bad flits in a row in a stream of writes, then every line read back");
+    traffic_on = 1'b0;
+    settle();
+    begin
+      line_addr_t written [$];
+      int         id;
+      int         lost [$];
+      m2s_sender.protocol_data_percent = 0;
+      for (int k = 0; k < 24; k++) begin
+        line_addr_t addr;
+        addr = directed_line(k, 90);
+        written.push_back(addr);
+        write_line(addr, random_line(), RESPOND_WINDOW, 6, id);
+        if (k == 8 || k == 9) begin
+          fault_count = m2s_sender.faults_done;
+          m2s_sender.arm_fault(FAULT_CRC, ON_NEXT);
+          wait_fault(m2s_sender, fault_count);
+          poison_lost_writes(m2s_sender);
+        end
+      end
+      m2s_sender.protocol_data_percent = 20;
+      settle();
+      foreach (written[k])
+        if (!poisoned.exists(written[k]))
+          read_line(written[k], RESPOND_WINDOW, 6, '0, id);
+      settle();
+    end
+
+    phase("Two bad flits in a row in a stream of read responses");
+    traffic_on = 1'b1;
+    wait_cycles(100);
+    fault_count = s2m_sender.faults_done;
+    s2m_sender.arm_fault(FAULT_CRC, ON_DATA_ONLY);
+    wait_fault(s2m_sender, fault_count);
+    s2m_sender.arm_fault(FAULT_CRC, ON_NEXT);
+    wait_fault(s2m_sender, fault_count + 1);
+    wait_cycles(200);
+
     phase("Core reset in the middle of the stream");
     core_reset(3);
     wait_cycles(4);
@@ -1492,6 +1569,8 @@ module alfreton_cte_tb;
     traffic_on = 1'b0;
     drain();
     require_kind(KIND_DATA_MISMATCH, baseline[KIND_DATA_MISMATCH], 0, "read stream");
+    if (kind_count(KIND_CRC_ERROR) - baseline[KIND_CRC_ERROR] != 7)
+      fail($sformatf("read stream: %0d CRC_ERROR records for 7 bad flits", kind_count(KIND_CRC_ERROR) - baseline[KIND_CRC_ERROR]));
     read_counters();
   endtask
 
@@ -1504,6 +1583,7 @@ module alfreton_cte_tb;
     int          tags [4];
     int          count;
     int          order [$];
+    longint      at;
     longint      spread_low;
     longint      spread_high;
 
@@ -1551,6 +1631,31 @@ module alfreton_cte_tb;
         if (order[k] != tags[k])
           fail($sformatf("timeouts of one tick left in tag order %p, expected %p", order, tags));
 
+    phase("Every tag times out once, one at a time");
+    reg_write_value(REG_TIMEOUT, 32'd4);
+    count = kind_count(KIND_TIMEOUT);
+    for (int tag = 0; tag < 128; tag++) begin
+      while (u_model.tag_outstanding(tag) || tag_owner[tag] != 0)
+        @(driver_done);
+      void'(issue(1'b0, tag, directed_line(tag, 56), '0, RESPOND_NONE, 0, '0, 0));
+      wait_cycles(4);
+    end
+    drain();
+    if (kind_count(KIND_TIMEOUT) - count != 128)
+      fail($sformatf("%0d TIMEOUT records for 128 tags", kind_count(KIND_TIMEOUT) - count));
+
+    phase("A request meets its tag's timeout report: TIMEOUT or DUPLICATE_TAG, never both");
+    reg_write_value(REG_TIMEOUT, 32'd3);
+    for (int gap = 1; gap <= 12; gap++) begin
+      int tag;
+      reserve_tag(tag);
+      at = now() + 6;
+      void'(issue(1'b0, tag, directed_line(16, 57), '0, RESPOND_NONE, 0, '0, at));
+      void'(issue(1'b0, tag, directed_line(17, 58), '0, RESPOND_NONE, 0, '0, at + gap));
+      unreserve_tag(tag);
+      drain();
+    end
+
     phase("Timeouts off: a very late response is judged LATE");
     reg_write_value(REG_TIMEOUT, 32'd0);
     read_line(directed_line(14, 54), RESPOND_LATENCY, 1500, '0, id);
@@ -1558,13 +1663,12 @@ module alfreton_cte_tb;
     require_kind(KIND_LATE, baseline[KIND_LATE], 1, "late response with timeouts off");
 
     phase("The longest timeout: a response one stamp period late is still late");
+    count = kind_count(KIND_LATE) + kind_count(KIND_TIMEOUT);
     reg_write_value(REG_TIMEOUT, 32'd16383);
     reg_write_value(REG_BASE_LAT, 32'd0);
     reg_write_value(REG_T_CL, 32'd0);
     reg_write_value(REG_T_RCD, 32'd0);
     reg_write_value(REG_T_RFC, 32'd0);
-    m2s_sender.continuous = 1'b0;
-    s2m_sender.continuous = 1'b0;
     read_line(directed_line(15, 55), RESPOND_MANUAL, 0, '0, id);
     wait_request_taken(id);
     begin
@@ -1577,7 +1681,7 @@ module alfreton_cte_tb;
       void'(send_response(OP_MEM_DATA, requests[id].tag, memory_line(requests[id].addr), at));
     end
     drain(30000);
-    if (kind_count(KIND_LATE) + kind_count(KIND_TIMEOUT) - baseline[KIND_LATE] - baseline[KIND_TIMEOUT] != 2 + 5)
+    if (kind_count(KIND_LATE) + kind_count(KIND_TIMEOUT) != count + 1)
       fail("a response one stamp period late was not reported");
     read_counters();
   endtask
@@ -1662,9 +1766,9 @@ module alfreton_cte_tb;
   task automatic window_edges(string name, int requests_count, bit long_windows);
     line_addr_t pool [$];
     int         id;
-    for (int bank = 0; bank < 6; bank++)
+    for (int bank = 0; bank < 12; bank++)
       for (int row = 0; row < 3; row++)
-        pool.push_back(bank_line((bank * 7 + 3) % NUM_BANKS, 18'(row * 977 + bank), pick(8)));
+        pool.push_back(bank_line((bank * 11 + 3) % NUM_BANKS, 18'(row * 977 + bank), pick(8)));
     for (int k = 0; k < requests_count; k++) begin
       line_addr_t addr;
       int         tag;
@@ -1673,7 +1777,7 @@ module alfreton_cte_tb;
       bit         is_write;
       int         choice;
       addr = pool[pick(pool.size())];
-      is_write = chance(25);
+      is_write = chance(35);
       if (line_hazard(addr, is_write))
         continue;
       choice = pick(10);
@@ -1763,6 +1867,34 @@ module alfreton_cte_tb;
     window_edges("both fields above their limits", 30, 1'b0);
 
     reg_write_value(REG_MAP, 32'h0000_0D03);
+    reg_write_value(REG_T_CCD, 32'd15);
+    phase("Row hits back to back in one bank and in its neighbours, each answered at its window's start");
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        int tag;
+        reserve_tag(tag);
+        void'(issue(1'b0, tag, bank_line(k % 2 == 0 ? 12 : 28 - round, 18'd40, k), '0, RESPOND_LO, k == 7 ? -1 : 0,
+                    '0, 0));
+        unreserve_tag(tag);
+      end
+      settle();
+    end
+    phase("Writes then conflicting reads in banks that differ in one bit");
+    reg_write_value(REG_T_CCD, 32'd2);
+    for (int bank = 0; bank < NUM_BANKS; bank += 5) begin
+      int tag;
+      reserve_tag(tag);
+      void'(issue(1'b1, tag, bank_line(bank, 18'd50, 0), pattern_line(bank_line(bank, 18'd50, 0), seed_setting),
+                  RESPOND_LATENCY, 3, '0, 0));
+      unreserve_tag(tag);
+      reserve_tag(tag);
+      void'(issue(1'b0, tag, bank_line(bank, 18'd51, 1), '0, RESPOND_LO, 0, '0, 0));
+      unreserve_tag(tag);
+      reserve_tag(tag);
+      void'(issue(1'b0, tag, bank_line(bank ^ 16, 18'd52, 2), '0, RESPOND_LO, 0, '0, 0));
+      unreserve_tag(tag);
+    end
+    settle();
     reg_write_value(REG_T_CL, 32'd255);
     reg_write_value(REG_T_RCD, 32'd255);
     reg_write_value(REG_T_RP, 32'd255);
@@ -1906,6 +2038,19 @@ module alfreton_cte_tb;
     settle();
     require_kind(KIND_DUPLICATE_TAG, baseline[KIND_DUPLICATE_TAG], 0, "tag freed and taken in one cycle");
     require_kind(KIND_UNEXPECTED_TAG, baseline[KIND_UNEXPECTED_TAG], 5, "response one cycle after its request");
+
+    phase("A response one cycle after a duplicate request is unexpected, and the duplicate stays outstanding");
+    read_line(directed_line(94, 84), RESPOND_NONE, 0, '0, id);
+    wait_request_taken(id);
+    tag = requests[id].tag;
+    tag_reserved[tag] = 1'b1;
+    at = now() + 10;
+    id = issue(1'b0, tag, directed_line(95, 85), '0, RESPOND_LO, 0, '0, at);
+    void'(send_response(OP_MEM_DATA, tag, random_line(), at + 1));
+    tag_reserved[tag] = 1'b0;
+    settle();
+    require_kind(KIND_DUPLICATE_TAG, baseline[KIND_DUPLICATE_TAG], 1, "duplicate request");
+    require_kind(KIND_UNEXPECTED_TAG, baseline[KIND_UNEXPECTED_TAG], 6, "response one cycle after a duplicate");
 
     phase("Requests to one bank in consecutive cycles see each other");
     for (int round = 0; round < 2; round++) begin
