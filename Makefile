@@ -38,9 +38,20 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/pins.tcl flow/pin_orde
                      flow/macros.tcl flow/pdn.tcl flow/write_def.tcl
 PLACE_SCRIPTS     := flow/config.mk flow/scan_stitch.tcl flow/write_def.tcl
 
-.PHONY: ci synth floorplan place timing check-flow check-floorplan eqcheck early pins picture bad-cases clean FORCE
+.PHONY: ci function model synth floorplan place timing check-flow check-floorplan eqcheck early pins picture bad-cases clean FORCE
 
-ci: place check-floorplan eqcheck early
+ci:
+	tclsh flow/ci.tcl
+
+# Design, testbench and mutants on the RTL
+FUNCTION_CHECKS ?= lock,design,bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# Protocol models (outside CI)
+model:
+	$(MAKE) -C model
 
 # A stage reruns when the checksum of its inputs changes, whatever their dates.
 define checksum
