@@ -338,13 +338,20 @@ for each, or the order is stated to be free.
    * - duplicate tag
      - DUPLICATE_TAG, the newer request replaces the older
    * - response after its tag's timeout was reported
-     - UNEXPECTED_TAG
-   * - response in the cycles while its expired tag waits to be reported
-     - the order is free: either the response's own judgement (LATE) and
-       no TIMEOUT, or a TIMEOUT and then UNEXPECTED_TAG for the response
-   * - request for a tag in the cycle in which its timeout is reported
-     - TIMEOUT for the old request, no DUPLICATE_TAG, and the new request
-       is outstanding
+     - UNEXPECTED_TAG while no newer request uses the tag. Once the host
+       has sent a newer request with that tag, the late response is
+       matched to it and judged against its window and address, and the
+       newer request's own response gives UNEXPECTED_TAG. The tester must
+       not reuse a timed-out tag while the module may still answer it
+   * - response whose header comes at most two cycles before the cycle in
+       which its tag's timeout is reported
+     - TIMEOUT, then UNEXPECTED_TAG for the response. A response that
+       comes earlier is judged, and its request is not reported
+   * - request whose header comes in the cycle in which the older request
+       of its tag is reported as timed out, or in the three cycles before
+     - TIMEOUT for the older request, no DUPLICATE_TAG, and the new
+       request is outstanding. A request that comes earlier gives
+       DUPLICATE_TAG, and the older request is never reported
    * - response one cycle after a request of its tag while an older
        request of that tag is outstanding
      - UNEXPECTED_TAG for the response and DUPLICATE_TAG for the new
@@ -372,16 +379,21 @@ for each, or the order is stated to be free.
 Timeouts
 ~~~~~~~~
 
-Each outstanding tag has an age of 0 to 3, set to 0 by its request. A
-tick comes every TIMEOUT/2 cycles (TIMEOUT bits 13 to 1, at least 1) and
-advances the age of every outstanding tag. A tag that reaches age 3 has
-expired. Expired tags are reported one per cycle, lowest tag first, each
-with a TIMEOUT record, and are then free. A tag therefore times out
-between TIMEOUT and 1.5 TIMEOUT cycles after its request, plus the cycles
-spent waiting behind other expired tags. TIMEOUT = 0 turns timeouts off.
+Each outstanding tag has an age of 0 to 3. A tick comes every P cycles,
+where P is TIMEOUT/2 (TIMEOUT bits 13 to 1, at least 1), and advances the
+age of every outstanding tag. A request's age starts at 0 in the fourth
+cycle after its header. A tag that reaches age 3 has expired, and is
+reported at the earliest in the cycle after that tick. Expired tags are
+reported one per cycle, lowest tag first, each with a TIMEOUT record, and
+are then free. A request that waits behind no other expired tag is
+therefore reported between 2P + 5 and 3P + 4 cycles after its header.
+When P is 128 or more, the wait behind other expired tags is at most 127
+cycles; with a smaller P it has no bound while unanswered requests keep
+expiring. TIMEOUT = 0 turns timeouts off.
 
-Latency is judged exactly for any response that comes before its tag's
-timeout. TIMEOUT is 14 bits, so this holds up to 24,575 cycles (23 us).
+Latency is judged exactly for any response whose header comes more than
+two cycles before its tag's timeout is reported. TIMEOUT is 14 bits, so
+this holds up to about 24,600 cycles (23 us).
 
 Lost messages and resynchronisation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,8 +410,12 @@ flit's first chunk, before it assigns chunks to messages again. A MemData
 header that arrives in that state is judged as usual and its data is
 checked once it arrives.
 
-A lost MemWr leaves the store unchanged. A lost MemData's request has
-already been judged by its header and is no longer outstanding.
+A lost MemWr leaves the store unchanged, so when the module did take its
+data, every later read of the line gives DATA_MISMATCH until the line is
+written again. A lost MemData's request has already been judged by its
+header and is no longer outstanding. A response whose header is in a bad
+flit leaves its request outstanding, so the request times out, and a
+request that uses the tag again before that gives DUPLICATE_TAG.
 
 DRAM model
 ----------

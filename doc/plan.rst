@@ -111,7 +111,13 @@ matches it only when its header comes two or more cycles after the
 request's. The window leaves the DRAM model in a register, so the
 tracker's SRAM write lands at the edge after cycle 3, the same edge as the
 read of a response two cycles behind. A one-entry bypass of the last
-written tracker word covers that case; no other bypass is needed.
+written tracker word covers that case; no other bypass is needed. Three
+compares and one priority are needed as well: in response cycle 2 a tag
+that request cycle 3 writes at the coming edge counts as not outstanding;
+a response whose tag is reported as timed out in the same cycle is
+unexpected; the duplicate check ignores a tag reported in the same cycle;
+and a request's set of a valid bit wins over both clears at one edge. The
+protocol models document shows each with its counterexample.
 
 The stages as built, with cycle 0 at the flit's port register and C the
 cycle in which a MemData's line is complete:
