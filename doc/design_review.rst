@@ -173,3 +173,64 @@ Second review of the plan
        the ages), the window width stops at 16,383 and TIMEOUT is 14 bits,
        so every response before its timeout is judged exactly.
      - test=timeout: a read returned late with TIMEOUT at 16,383
+
+Protocol models
+---------------
+
+The two Murphi models (see the protocol models document) found these
+cases in the plan as it stood before the tracker's RTL. Each is now in the
+specification, and each counterexample is a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - M1
+     - MemRd(5) at c, MemData(5) at c+2: with the window registered, the
+       tracker write lands at the same edge as the response's read, which
+       returned the old word.
+     - high
+     - A one-entry bypass of the last written tracker word.
+     - models case 1, test=collisions
+   * - M2
+     - MemRd(5) at c, MemRd(5) at c+1, MemData(5) at c+2: the response saw
+       the tag outstanding while request stage 3 was rewriting it.
+     - high
+     - A tag that request cycle 3 writes at the coming edge counts as not
+       outstanding for a response in its cycle 2.
+     - models case 2, test=collisions
+   * - M3
+     - A response or a new request in the cycles around its tag's TIMEOUT
+       report gave both a judgement and a TIMEOUT, or a DUPLICATE_TAG and
+       a TIMEOUT.
+     - medium
+     - A response yields to a TIMEOUT reported in the same cycle, the
+       duplicate check ignores a tag reported in that cycle, and a set
+       wins over a clear. The specification gives the windows in cycles.
+     - models cases 3 and 4, test=timeout
+   * - M4
+     - The stated timeout bound (TIMEOUT to 1.5 TIMEOUT) did not match the
+       pipeline: the report comes 2P + 5 to 3P + 4 cycles after the header.
+     - low
+     - The specification states the bound as built.
+     - models case 3, test=timeout
+   * - M5
+     - A late response after its TIMEOUT, once the tag is reused, is
+       matched to the newer request.
+     - low
+     - No fix: the tester must not reuse a timed-out tag while the module
+       may still answer it. The specification says so.
+     - models case 5
+   * - M6
+     - A response header lost in a bad flit leaves its request
+       outstanding, and a lost MemWr that the module took makes later
+       reads of its line fail.
+     - low
+     - No fix: the engine cannot know. The specification states both
+       outcomes.
+     - models cases 6 and 7, test=resync

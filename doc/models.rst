@@ -264,15 +264,13 @@ cycle.
      - TIMEOUT = 2. MemRd(5) at c and MemData(5) at c+d, one run for each d
        from 2 to 8
      - d up to 4: EARLY and no TIMEOUT. d from 5: TIMEOUT for tag 5,
-       reported in cycle c+7, and UNEXPECTED_TAG for the MemData. The rows
-       as written want EARLY and no TIMEOUT for d = 5 and 6
+       reported in cycle c+7, and UNEXPECTED_TAG for the MemData.
    * - 4
      - TIMEOUT = 2, no responses. MemRd(5) at c and MemRd(5) at c+d, one
        run for each d from 1 to 8
      - d up to 3: DUPLICATE_TAG and one TIMEOUT, in cycle c+d+7. d from 4
        to 7: TIMEOUT in cycle c+7, no DUPLICATE_TAG, and TIMEOUT again in
-       cycle c+d+7. d = 8: as for 4 to 7. The rows as written want
-       DUPLICATE_TAG and a single TIMEOUT for d = 4, 5 and 6
+       cycle c+d+7. d = 8: as for 4 to 7.
    * - 5
      - MemRd(5) of line A with no response until its TIMEOUT, then
        MemRd(5) of line B, then MemData(5) with A's data and MemData(5)
