@@ -25,6 +25,11 @@ KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/a
 FLOORPLAN_DEF := $(RESULTS)/2_floorplan.def
 PLACED_ODB    := $(RESULTS)/3_3_place_gp.odb
 PLACED_DEF    := $(RESULTS)/3_3_place_gp.def
+CTS_DEF       := $(RESULTS)/4_cts.def
+GRT_DEF       := $(RESULTS)/5_1_grt.def
+ROUTE_DEF     := $(RESULTS)/5_route.def
+FINAL_DEF     := $(RESULTS)/6_final.def
+FINAL_GDS     := $(RESULTS)/6_final.gds
 
 # The platform sets its own list of cells that repairs may not use, so the whole list goes on
 # the command line. Flops without a scan twin stay out, as in synthesis.
@@ -37,8 +42,13 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl \
                      flow/macros.tcl flow/pdn.tcl flow/write_def.tcl
 PLACE_SCRIPTS     := flow/config.mk flow/scan_stitch.tcl flow/write_def.tcl
+CTS_SCRIPTS       := flow/config.mk flow/clock_entry.tcl flow/cts_setup.tcl flow/cts_repair.tcl flow/write_def.tcl
+GRT_SCRIPTS       := flow/config.mk flow/write_def.tcl
+ROUTE_SCRIPTS     := flow/config.mk flow/write_def.tcl
+FINAL_SCRIPTS     := flow/config.mk
 
-.PHONY: ci function model synth floorplan place timing check-flow check-floorplan eqcheck early pins picture bad-cases clean FORCE
+.PHONY: ci function model synth floorplan place timing check-flow check-floorplan eqcheck early pins picture bad-cases \
+        cts route final signoff hand-off clean FORCE
 
 ci:
 	tclsh flow/ci.tcl
@@ -102,6 +112,61 @@ $(PLACED_DEF): $(SUMS)/place
 	  && ODB=$(PLACED_ODB) DEF=$@ NETLIST=$(RESULTS)/3_3_place_gp.v $(PNR) flow/write_def.tcl; } > $(BUILD)/place.log 2>&1 \
 	  || { tail -30 $(BUILD)/place.log; exit 1; }
 	@grep -E '^Scan stitch:|GPL-101[49]' $(BUILD)/place.log
+
+# DEF of each saved stage: $(call stage_defs,STAGES)
+stage_defs = for stage in $(1); do ODB=$(RESULTS)/$$stage.odb DEF=$(RESULTS)/$$stage.def $(PNR) flow/write_def.tcl || exit 1; done
+
+# Clock trees: legalization with the clock muxes at their pins, the trees, then timing repair
+# against constraints read again on the built trees
+cts: $(CTS_DEF)
+
+$(SUMS)/cts: $(PLACED_DEF) $(SDC_FILES) $(CTS_SCRIPTS) FORCE
+	$(checksum)
+
+$(CTS_DEF): $(SUMS)/cts
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.* $(RESULTS)/4_*
+	@echo "clock trees: log in $(BUILD)/cts.log and $(WORK)/logs"
+	@{ $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts \
+	  && $(call stage_defs,3_4_place_resized 3_5_place_dp 4_cts); } > $(BUILD)/cts.log 2>&1 \
+	  || { tail -30 $(BUILD)/cts.log; exit 1; }
+	@grep -E '^(Clock entry|CTS setup|CTS repair):' $(BUILD)/cts.log
+
+# Routing: global route with its repairs, then detailed route and filler cells
+route: $(ROUTE_DEF)
+
+$(SUMS)/grt: $(CTS_DEF) $(GRT_SCRIPTS) FORCE
+	$(checksum)
+
+$(GRT_DEF): $(SUMS)/grt
+	rm -f $(RESULTS)/5_*
+	@echo "global route: log in $(BUILD)/grt.log and $(WORK)/logs"
+	@{ $(ORFS) do-5_1_grt && $(call stage_defs,5_1_grt); } > $(BUILD)/grt.log 2>&1 \
+	  || { tail -30 $(BUILD)/grt.log; exit 1; }
+	@grep -E 'GRT-0096|Total +[0-9]+ +[0-9]+' $(BUILD)/grt.log | tail -2
+
+$(SUMS)/route: $(GRT_DEF) $(ROUTE_SCRIPTS) FORCE
+	$(checksum)
+
+$(ROUTE_DEF): $(SUMS)/route
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	@echo "detailed route: log in $(BUILD)/route.log and $(WORK)/logs"
+	@{ $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  && $(call stage_defs,5_2_route 5_route); } > $(BUILD)/route.log 2>&1 \
+	  || { tail -30 $(BUILD)/route.log; exit 1; }
+	@grep -E 'DRT-0199|Total wire length =' $(BUILD)/route.log | tail -2
+
+# Final database, DEF, netlist and SPEF, and the GDS merged with the platform's cells
+final: $(FINAL_GDS)
+
+$(SUMS)/final: $(ROUTE_DEF) $(FINAL_SCRIPTS) FORCE
+	$(checksum)
+
+$(FINAL_GDS): $(SUMS)/final
+	rm -f $(RESULTS)/6_*
+	@echo "final: log in $(BUILD)/final.log and $(WORK)/logs"
+	@{ $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; } > $(BUILD)/final.log 2>&1 \
+	  || { tail -30 $(BUILD)/final.log; exit 1; }
+	@ls -l $(FINAL_DEF) $@
 
 # Placed timing at the slow corner: WNS, TNS and the worst paths
 timing: $(BUILD)/timing.rpt

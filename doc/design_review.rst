@@ -47,7 +47,7 @@ Architecture review
      - high
      - Both pointers and the result register are cleared while either
        synchronized reset is asserted.
-     - test=reset_cap, test=reset_core
+     - test=reset_cap_cfg, test=reset_core
    * - R4
      - Timeouts by sweeping the tracker SRAM never ran, because its read
        port serves a response every cycle at full rate.
@@ -63,7 +63,7 @@ Architecture review
      - A four-entry queue whose entries carry their age; latency counted
        to the transfer edge; late records are dropped, counted and
        reported in the next record.
-     - test=flood
+     - test=overload
    * - R6
      - With per-bank state only, 128 reads spread over the banks got
        windows one cycle apart while their data returns 1.25 cycles
@@ -72,7 +72,7 @@ Architecture review
      - Rank-wide countdowns for the data bus and ACT spacing, updated in
        the same cycle as the bank state. They now widen only the end of
        the window (S2).
-     - test=banks; placed timing of the one-cycle update at SS
+     - test=dram; placed timing of the one-cycle update at SS
    * - R7
      - Every MemWr was stored and a store conflict recorded, so filling
        1,024 lines with the pattern gave 896 records.
@@ -125,7 +125,7 @@ Second review of the plan
      - high
      - At each cap_clk edge every expired entry is dropped at once and the
        oldest entry that can still transfer within 14 cycles is loaded.
-     - test=flood: records keep leaving at about one per cap cycle
+     - test=overload: records keep leaving at about one per cap cycle
    * - S2
      - Shared waits (data bus, refresh) moved the start of a window, so a
        read to an open bank that the module correctly served ahead of a
@@ -133,7 +133,7 @@ Second review of the plan
      - high
      - The start comes from the bank's own countdowns only. Bus and ACT
        spacing waits and one full tRFC widen only the end.
-     - test=banks: out-of-order completion across banks
+     - test=dram: out-of-order completion across banks
    * - S3
      - The flit input budget credits our clock insertion delay to the
        link layer's launch. Counted from the core_clk edge at our pin, a
