@@ -1,0 +1,129 @@
+# Clock insertion delay and skew of one mode at one corner, SRAM clock pins included
+
+set insertion_limit_ps 350.0
+set skew_limit_ps 80.0
+set mode_clocks(func) {core_clk cap_clk cfg_clk}
+set mode_clocks(shift) {scan_clk}
+set mode_pairs(func) {{core_clk cap_clk}}
+set mode_pairs(shift) {}
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+if {![info exists mode_clocks($mode)]} {
+  puts "FAIL clock trees: no mode $mode"
+  exit 1
+}
+
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ODB)
+source [file join [file dirname [info script]] timing.tcl]
+set missing [missing_liberty]
+if {[llength $missing] > 0} {
+  puts "FAIL clock trees: no Liberty cell for [llength $missing] masters, such as [lrange $missing 0 4]"
+  exit 1
+}
+set parasitics [load_parasitics]
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# The limits are those of the tree as built, so the OCV derates of the constraints are taken off
+unset_timing_derate
+
+# Sinks: register and latch clock pins, and every SRAM input that carries a clock
+proc clock_sinks {clock} {
+  set sinks [all_registers -clock_pins -clock $clock]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] -filter "direction == input"] {
+    if {$clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
+      lappend sinks $pin
+    }
+  }
+  return [lsort -unique $sinks]
+}
+
+# Latency of the rising edge at each sink, in ps. Every flop and lockup latch of the design
+# acts on the rising edge of its clock pin, and the SRAM samples on it.
+proc latencies {clock} {
+  set edge [lindex [[lindex [get_clocks $clock] 0] waveform] 0]
+  set found {}
+  foreach pin [clock_sinks $clock] {
+    set early [expr {1e12 * ([$pin arrival rise min] - $edge)}]
+    set late [expr {1e12 * ([$pin arrival rise max] - $edge)}]
+    if {$early < -1e6 || $late > 1e6} {
+      error "clock trees: [get_full_name $pin] has no arrival of $clock"
+    }
+    lappend found [list [get_full_name $pin] $early $late]
+  }
+  return $found
+}
+
+set failures {}
+set rows {}
+proc summarize {name sinks} {
+  global failures insertion_limit_ps skew_limit_ps rows
+  if {[llength $sinks] == 0} {
+    lappend failures "$name reaches no sinks"
+    return
+  }
+  set earliest [lindex [lsort -real -index 1 $sinks] 0]
+  set latest [lindex [lsort -real -index 2 $sinks] end]
+  set insertion [lindex $latest 2]
+  set skew [expr {$insertion - [lindex $earliest 1]}]
+  lappend rows [format "%-18s %6d %11.1f %9.1f %7.1f  %s" $name [llength $sinks] [lindex $earliest 1] $insertion $skew \
+                  [lindex $latest 0]]
+  if {$insertion > $insertion_limit_ps} {
+    lappend failures [format "%s insertion %.1f ps over %.0f" $name $insertion $insertion_limit_ps]
+  }
+  if {$skew > $skew_limit_ps} {
+    lappend failures [format "%s skew %.1f ps over %.0f" $name $skew $skew_limit_ps]
+  }
+  return [list $insertion $skew]
+}
+
+set worst_insertion 0.0
+set worst_skew 0.0
+foreach clock $mode_clocks($mode) {
+  if {[get_clocks -quiet $clock] eq ""} {
+    lappend failures "$clock is not defined in $::env(SDC)"
+    continue
+  }
+  set sinks($clock) [latencies $clock]
+  set figures [summarize $clock $sinks($clock)]
+  if {[llength $figures] == 2} {
+    set worst_insertion [expr {max($worst_insertion, [lindex $figures 0])}]
+    set worst_skew [expr {max($worst_skew, [lindex $figures 1])}]
+  }
+}
+foreach pair $mode_pairs($mode) {
+  lassign $pair first second
+  if {[info exists sinks($first)] && [info exists sinks($second)]} {
+    set figures [summarize "$first+$second" [concat $sinks($first) $sinks($second)]]
+    set worst_skew [expr {max($worst_skew, [lindex $figures 1])}]
+  }
+}
+
+# In shift mode scan_clk must reach every register and SRAM clock pin
+if {$mode eq "shift"} {
+  set all_sinks [all_registers -clock_pins]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]] > 0} {
+      lappend all_sinks $pin
+    }
+  }
+  set missed [expr {[llength [lsort -unique $all_sinks]] - [llength $sinks(scan_clk)]}]
+  if {$missed != 0} {
+    lappend failures "scan_clk misses $missed clock pins"
+  }
+}
+
+puts "Clock trees, $mode mode, $corner corner, parasitics $parasitics, without derates"
+puts [format "%-18s %6s %11s %9s %7s  %s" clock sinks earliest_ps latest_ps skew_ps "latest sink"]
+puts [join $rows \n]
+set figures [format "insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f)" $worst_insertion $insertion_limit_ps \
+               $worst_skew $skew_limit_ps]
+if {[llength $failures] > 0} {
+  puts "FAIL clock trees $mode $corner: $figures, [join $failures {, }]"
+  exit 1
+}
+puts "PASS clock trees $mode $corner: $figures"
