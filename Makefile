@@ -6,6 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
+include scripts/checks.mk
 
 RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC       ?= constraints/flow.sdc

@@ -1,0 +1,134 @@
+# Own sign-off checks of what the sign-off command does not measure, on the final database and
+# netlist by default
+
+include tools/simulate.mk
+
+CHECKS        ?= build/checks
+FINAL_ODB     ?= $(RESULTS)/6_final.odb
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+FINAL_SPEF    ?= $(wildcard $(RESULTS)/6_final.spef)
+SYNTH_NETLIST ?= $(NETLIST)
+HOLD_CORNER   ?= FF
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_MODES   ?= func shift
+
+OWN_CHECKS := hold-buffers vt-mix clock-trees utilization reset-sim scan-sim
+CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),clock-tree-$(mode)-$(corner)))
+
+.PHONY: own-checks $(OWN_CHECKS) check-bad-cases
+
+# Libraries of one corner: the dated cell sets that the flow reads, then the SRAM's only view
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                $(firstword $(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*))))) \
+              $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+
+# $(call own_check,NAME,COMMAND,REPORT_LINES): runs a check with its log in $(CHECKS), shows the
+# lines that match REPORT_LINES, and passes only on exit 0 with a PASS line
+define own_check
+	@mkdir -p $(CHECKS)
+	@$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) |$(strip $(3))' $(CHECKS)/$(1).log; \
+	  grep -qE '^(PASS|FAIL) ' $(CHECKS)/$(1).log || { tail -5 $(CHECKS)/$(1).log; \
+	    echo "FAIL $(1): no verdict, exit $$status, log in $(CHECKS)/$(1).log"; }; \
+	  test $$status -eq 0 && grep -q '^PASS ' $(CHECKS)/$(1).log
+endef
+
+LAYOUT_CHECK = FLOW_HOME=$(FLOW_HOME) ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF)
+
+# Every check runs, whatever the others give
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# 1. Hold buffers by cause, against 8% of the standard-cell area; the table is the hand-off table
+hold-buffers:
+	$(call own_check,hold_buffers,$(LAYOUT_CHECK) SDC=$(abspath constraints/flow.sdc) \
+	  CORNER=$(HOLD_CORNER) LIBS='$(call corner_libs,$(HOLD_CORNER))' REPORT=$(CHECKS)/hold_buffers.rpt $(PNR) scripts/hold_buffers.tcl,\
+	  ^(cause|cross-domain|sram|scan|port|other|total|Standard-cell|[0-9]+ hold buffers) )
+
+# 2. SLVT share of the cells
+vt-mix:
+	$(call own_check,vt_mix,$(LAYOUT_CHECK) $(PNR) scripts/vt_mix.tcl,^Vt mix)
+
+# 3. Insertion delay and skew in each mode at each corner, one session each
+clock-trees:
+	@$(MAKE) --no-print-directory -k $(CLOCK_RUNS)
+
+clock-tree-%:
+	$(call own_check,clock_trees_$(subst -,_,$*),$(LAYOUT_CHECK) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	  SDC=$(abspath constraints/$(word 1,$(subst -, ,$*)).sdc) LIBS='$(call corner_libs,$(word 2,$(subst -, ,$*)))' \
+	  $(PNR) scripts/clock_trees.tcl,^(Clock trees|clock |core_clk|cap_clk|cfg_clk|scan_clk))
+
+# 4. Utilization of the floorplan and the 2:1 outline
+utilization:
+	$(call own_check,utilization,$(LAYOUT_CHECK) SYNTH_NETLIST=$(SYNTH_NETLIST) $(PNR) scripts/utilization.tcl,\
+	  ^(Outline|Floorplan|Layout):)
+
+# 5. Control outputs known after reset, four states
+reset-sim:
+	$(call own_check,reset_sim,FLOW_HOME=$(FLOW_HOME) SIM_COMMAND='$(SIM_COMMAND)' python3 scripts/gate_sim.py reset \
+	  --netlist $(FINAL_NETLIST) --folder $(CHECKS)/reset_sim,^(control outputs:|unknown at))
+
+# 6. Scan shift through every chain
+scan-sim:
+	$(call own_check,scan_sim,FLOW_HOME=$(FLOW_HOME) SIM_COMMAND='$(SIM_COMMAND)' python3 scripts/gate_sim.py scan \
+	  --netlist $(FINAL_NETLIST) --folder $(CHECKS)/scan_sim,^(scan shift:|scan chains:|chain [0-9]+:))
+
+# Bad inputs: each check must reject the database or netlist that one case in tests/cases spoils,
+# and for that case's reason
+BAD_CASES := $(CHECKS)/bad_cases
+BAD_CASE_RUNS := hold_heavy slvt_heavy late_sram_clock tall_outline reg_ack_unknown stuck_scan_enable
+
+check-bad-cases:
+	@passed=0; failed=0; \
+	for case in $(BAD_CASE_RUNS); do \
+	  echo "=== $$case"; \
+	  if $(MAKE) --no-print-directory bad-case-$$case; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "check-bad-cases: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# $(call bad_input,CASE): the final database with the case's edit, as CASE.odb and CASE.v
+define bad_input
+	@mkdir -p $(BAD_CASES)
+	@FLOW_HOME=$(FLOW_HOME) ODB=$(FINAL_ODB) CASE=tests/cases/$(1).tcl OUT=$(BAD_CASES)/$(1) $(PNR) tests/apply_case.tcl \
+	  > $(BAD_CASES)/$(1).log 2>&1 || { tail -5 $(BAD_CASES)/$(1).log; echo "FAIL bad case $(1): no bad input"; exit 1; }
+	@grep '^Case:' $(BAD_CASES)/$(1).log
+endef
+
+# $(call reject,CASE,CHECK,VARIABLES,PATTERN): the check fails on the case's input with PATTERN in its output
+define reject
+	@if $(MAKE) --no-print-directory $(2) $(3) FINAL_SPEF= CHECKS=$(BAD_CASES)/$(1) > $(BAD_CASES)/$(1).out 2>&1; then \
+	  cat $(BAD_CASES)/$(1).out; echo "FAIL bad case $(1): $(2) passed it"; exit 1; fi
+	@grep -E '$(4)' $(BAD_CASES)/$(1).out \
+	  || { cat $(BAD_CASES)/$(1).out; echo "FAIL bad case $(1): $(2) failed for another reason"; exit 1; }
+	@echo "PASS bad case $(1): $(2) rejects it"
+endef
+
+bad-case-hold_heavy:
+	$(call bad_input,hold_heavy)
+	$(call reject,hold_heavy,hold-buffers,FINAL_ODB=$(BAD_CASES)/hold_heavy.odb,^FAIL hold buffers: .* of standard-cell area)
+
+bad-case-slvt_heavy:
+	$(call bad_input,slvt_heavy)
+	$(call reject,slvt_heavy,vt-mix,FINAL_ODB=$(BAD_CASES)/slvt_heavy.odb,^FAIL SLVT share)
+
+bad-case-late_sram_clock:
+	$(call bad_input,late_sram_clock)
+	$(call reject,late_sram_clock,clock-tree-func-FF,FINAL_ODB=$(BAD_CASES)/late_sram_clock.odb,^FAIL clock trees func FF: .*core_clk skew)
+
+bad-case-tall_outline:
+	$(call bad_input,tall_outline)
+	$(call reject,tall_outline,utilization,FINAL_ODB=$(BAD_CASES)/tall_outline.odb,^FAIL utilization: outline)
+
+bad-case-reg_ack_unknown:
+	$(call bad_input,reg_ack_unknown)
+	$(call reject,reg_ack_unknown,reset-sim,FINAL_NETLIST=$(BAD_CASES)/reg_ack_unknown.v,^FAIL control outputs: .*reg_ack)
+
+bad-case-stuck_scan_enable:
+	$(call bad_input,stuck_scan_enable)
+	$(call reject,stuck_scan_enable,scan-sim,FINAL_NETLIST=$(BAD_CASES)/stuck_scan_enable.v,^chain 5: )
