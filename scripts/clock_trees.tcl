@@ -60,7 +60,7 @@ proc latencies {clock} {
 
 set failures {}
 set rows {}
-proc summarize {name sinks} {
+proc summarize {name sinks {check_insertion 1}} {
   global failures insertion_limit_ps skew_limit_ps rows
   if {[llength $sinks] == 0} {
     lappend failures "$name reaches no sinks"
@@ -72,7 +72,7 @@ proc summarize {name sinks} {
   set skew [expr {$insertion - [lindex $earliest 1]}]
   lappend rows [format "%-18s %6d %11.1f %9.1f %7.1f  %s" $name [llength $sinks] [lindex $earliest 1] $insertion $skew \
                   [lindex $latest 0]]
-  if {$insertion > $insertion_limit_ps} {
+  if {$check_insertion && $insertion > $insertion_limit_ps} {
     lappend failures [format "%s insertion %.1f ps over %.0f" $name $insertion $insertion_limit_ps]
   }
   if {$skew > $skew_limit_ps} {
@@ -98,7 +98,7 @@ foreach clock $mode_clocks($mode) {
 foreach pair $mode_pairs($mode) {
   lassign $pair first second
   if {[info exists sinks($first)] && [info exists sinks($second)]} {
-    set figures [summarize "$first+$second" [concat $sinks($first) $sinks($second)]]
+    set figures [summarize "$first+$second" [concat $sinks($first) $sinks($second)] 0]
     set worst_skew [expr {max($worst_skew, [lindex $figures 1])}]
   }
 }
