@@ -72,7 +72,7 @@ utilization:
 # 5. Control outputs known after reset, four states
 reset-sim:
 	$(call own_check,reset_sim,FLOW_HOME=$(FLOW_HOME) SIM_COMMAND='$(SIM_COMMAND)' python3 scripts/gate_sim.py reset \
-	  --netlist $(FINAL_NETLIST) --folder $(CHECKS)/reset_sim,^(control outputs:|unknown at))
+	  --netlist $(FINAL_NETLIST) --folder $(CHECKS)/reset_sim,^(control outputs:|unknown at|scan_out\[[0-9]+\] comes))
 
 # 6. Scan shift through every chain
 scan-sim:

@@ -225,7 +225,7 @@ def walk_chains(netlist):
                 inversions += 1
             net = netlist.output_net(name, output)
             last = name
-        chains.append({"flops": flops, "latches": latches, "inverts": inversions % 2})
+        chains.append({"flops": flops, "latches": latches, "inverts": inversions % 2, "last": last})
     scan_flops = sum(1 for cell in netlist.cells.values() if cell.startswith("SDF"))
     on_chains = sum(chain["flops"] for chain in chains)
     if on_chains != scan_flops:
@@ -325,6 +325,17 @@ def run(kind, netlist_path, folder, command, timeout):
         print("\n".join(lines[-10:]))
         raise CheckError(f"simulator exit {status} with {len(verdicts)} verdict lines, log in {log_path}")
     print(verdicts[0])
+
+    # Name the last flop of each chain whose output stayed unknown, where the chains can be walked
+    unknown_chains = sorted(set(int(index) for index in re.findall(r"scan_out\[(\d+)\]", verdicts[0])))
+    if kind == "reset" and unknown_chains:
+        try:
+            chains = walk_chains(netlist)
+        except CheckError as error:
+            print(f"{error}, so the flops behind scan_out are not named")
+        else:
+            for chain in unknown_chains:
+                print(f"scan_out[{chain}] comes from {chains[chain]['last']}")
     return verdicts[0].startswith("PASS ")
 
 
