@@ -1,5 +1,4 @@
-# Own sign-off checks of what the sign-off command does not measure, on the final database and
-# netlist by default
+# Own checks of what the sign-off command does not measure
 
 include tools/simulate.mk
 
@@ -45,7 +44,7 @@ own-checks:
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# 1. Hold buffers by cause, against 8% of the standard-cell area; the table is the hand-off table
+# 1. Hold buffers by cause against 8% of the standard-cell area, with the hand-off table
 hold-buffers:
 	$(call own_check,hold_buffers,$(LAYOUT_CHECK) SDC=$(abspath constraints/flow.sdc) \
 	  CORNER=$(HOLD_CORNER) LIBS='$(call corner_libs,$(HOLD_CORNER))' REPORT=$(CHECKS)/hold_buffers.rpt $(PNR) scripts/hold_buffers.tcl,\
