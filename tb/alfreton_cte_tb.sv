@@ -5,7 +5,6 @@ module alfreton_cte_tb;
   import cte_tb_pkg::*;
   import cte_link_pkg::*;
 
-  // ---------------------------------------------------------------------------
   // Clocks
 
   real  core_period_ns = 0.941;
@@ -45,7 +44,6 @@ module alfreton_cte_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Design under test
 
   logic         core_rst_n = 1'b0;
@@ -118,7 +116,6 @@ module alfreton_cte_tb;
     .reg_rdata  (reg_rdata)
   );
 
-  // ---------------------------------------------------------------------------
   // Run control
 
   string       test_name = "workload";
@@ -152,7 +149,6 @@ module alfreton_cte_tb;
     return u_model.cycle;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Stimulus state
 
   localparam int RESPOND_WINDOW  = 0;
@@ -371,7 +367,6 @@ module alfreton_cte_tb;
     awaiting.delete();
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Random traffic
 
   function automatic void plan_rows();
@@ -447,7 +442,6 @@ module alfreton_cte_tb;
     traffic_issued++;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Flit drivers, one step per core cycle between the edges
 
   always @(negedge core_clk) begin
@@ -610,7 +604,6 @@ module alfreton_cte_tb;
     wait_cycles(30);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Register port
 
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] data,
@@ -666,7 +659,6 @@ module alfreton_cte_tb;
     reg_write_value(REG_CONTROL, {31'd0, on});
   endtask
 
-  // ---------------------------------------------------------------------------
   // Resets
 
   task automatic power_on();
@@ -709,7 +701,6 @@ module alfreton_cte_tb;
     seed_setting = 32'h5EED_0001;
   endtask
 
-  // ---------------------------------------------------------------------------
   // Directed messages
 
   function automatic line_addr_t directed_line(int index, int variant);
@@ -788,7 +779,6 @@ module alfreton_cte_tb;
       fail($sformatf("%s: %0d records where none is expected", where, u_model.records_received - baseline));
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Helpers for directed cases
 
   function automatic logic [63:0] byte_mask(int first, int second = -1);
@@ -868,7 +858,6 @@ module alfreton_cte_tb;
       reg_read_only(8'(addr));
   endtask
 
-  // ---------------------------------------------------------------------------
   // Sustained workload
 
   task automatic test_workload();
@@ -981,7 +970,6 @@ module alfreton_cte_tb;
       fail("flit counters differ from the flits offered");
   endtask
 
-  // ---------------------------------------------------------------------------
   // Every record kind, with every field checked by the model
 
   task automatic test_failures();
@@ -1171,7 +1159,6 @@ module alfreton_cte_tb;
     read_counters();
   endtask
 
-  // ---------------------------------------------------------------------------
   // Core reset alone
 
   task automatic test_reset_core();
@@ -1263,6 +1250,17 @@ module alfreton_cte_tb;
         core_reset(40);
       end
     join
+    phase("A core reset that starts at each point of a register read holds reg_ack back");
+    for (int delay = 2; delay <= 14; delay += 2) begin
+      fork
+        reg_read_only(REG_T_CL);
+        begin
+          repeat (delay) @(negedge cfg_clk);
+          core_reset(120);
+        end
+      join
+    end
+
     phase("A register request made during a long core reset waits for its end");
     released = 64'h7FFF_FFFF_FFFF_FFFF;
     fork
@@ -1284,7 +1282,6 @@ module alfreton_cte_tb;
     read_counters();
   endtask
 
-  // ---------------------------------------------------------------------------
   // cap and cfg resets alone
 
   task automatic test_reset_cap_cfg();
@@ -1399,7 +1396,6 @@ module alfreton_cte_tb;
     read_counters();
   endtask
 
-  // ---------------------------------------------------------------------------
   // Register port
 
   task automatic test_registers();
@@ -1482,7 +1478,6 @@ module alfreton_cte_tb;
     read_counters();
   endtask
 
-  // ---------------------------------------------------------------------------
   // Resynchronisation after bad flits and a core reset (R1)
 
   task automatic test_resync();
@@ -1531,18 +1526,28 @@ module alfreton_cte_tb;
       int         id;
       int         lost [$];
       m2s_sender.protocol_data_percent = 0;
-      for (int k = 0; k < 24; k++) begin
+      m2s_sender.chunk_limit = 1;
+      for (int k = 0; k < 40; k++) begin
         line_addr_t addr;
         addr = directed_line(k, 90);
         written.push_back(addr);
         write_line(addr, random_line(), RESPOND_WINDOW, 6, id);
-        if (k == 8 || k == 9) begin
+        if (k == 8 || k == 9 || k == 24) begin
+          fault_count = m2s_sender.faults_done;
+          m2s_sender.arm_fault(FAULT_CRC, ON_NEXT);
+          wait_fault(m2s_sender, fault_count);
+          poison_lost_writes(m2s_sender);
+        end
+        // The next bad flit comes while the chunks owed before the last one are being discarded
+        if (k == 25) begin
+          wait_cycles(1);
           fault_count = m2s_sender.faults_done;
           m2s_sender.arm_fault(FAULT_CRC, ON_NEXT);
           wait_fault(m2s_sender, fault_count);
           poison_lost_writes(m2s_sender);
         end
       end
+      m2s_sender.chunk_limit = 4;
       m2s_sender.protocol_data_percent = 20;
       settle();
       foreach (written[k])
@@ -1559,6 +1564,15 @@ module alfreton_cte_tb;
     wait_fault(s2m_sender, fault_count);
     s2m_sender.arm_fault(FAULT_CRC, ON_NEXT);
     wait_fault(s2m_sender, fault_count + 1);
+    wait_cycles(100);
+    s2m_sender.chunk_limit = 1;
+    fault_count = s2m_sender.faults_done;
+    s2m_sender.arm_fault(FAULT_CRC, ON_DATA_ONLY);
+    wait_fault(s2m_sender, fault_count);
+    wait_cycles(2);
+    s2m_sender.arm_fault(FAULT_CRC, ON_NEXT);
+    wait_fault(s2m_sender, fault_count + 1);
+    s2m_sender.chunk_limit = 4;
     wait_cycles(200);
 
     phase("Core reset in the middle of the stream");
@@ -1569,12 +1583,12 @@ module alfreton_cte_tb;
     traffic_on = 1'b0;
     drain();
     require_kind(KIND_DATA_MISMATCH, baseline[KIND_DATA_MISMATCH], 0, "read stream");
-    if (kind_count(KIND_CRC_ERROR) - baseline[KIND_CRC_ERROR] != 7)
-      fail($sformatf("read stream: %0d CRC_ERROR records for 7 bad flits", kind_count(KIND_CRC_ERROR) - baseline[KIND_CRC_ERROR]));
+    if (kind_count(KIND_CRC_ERROR) - baseline[KIND_CRC_ERROR] != 11)
+      fail($sformatf("read stream: %0d CRC_ERROR records for 11 bad flits",
+                     kind_count(KIND_CRC_ERROR) - baseline[KIND_CRC_ERROR]));
     read_counters();
   endtask
 
-  // ---------------------------------------------------------------------------
   // Timeouts
 
   task automatic test_timeout();
@@ -1686,7 +1700,6 @@ module alfreton_cte_tb;
     read_counters();
   endtask
 
-  // ---------------------------------------------------------------------------
   // Every read fails at full rate (R5)
 
   task automatic overload_phase(string name, int cycles);
@@ -1760,7 +1773,6 @@ module alfreton_cte_tb;
     read_counters();
   endtask
 
-  // ---------------------------------------------------------------------------
   // DRAM model
 
   task automatic window_edges(string name, int requests_count, bit long_windows);
@@ -1776,28 +1788,40 @@ module alfreton_cte_tb;
       int         value;
       bit         is_write;
       int         choice;
+      // Records apart, so that none of them may be dropped
+      while (u_model.expected.size() > 1)
+        @(driver_done);
       addr = pool[pick(pool.size())];
       is_write = chance(35);
       if (line_hazard(addr, is_write))
         continue;
-      choice = pick(10);
-      policy = RESPOND_LO;
-      value = 0;
-      if (choice < 4) begin
-        policy = is_write ? RESPOND_LATENCY : RESPOND_LO;
-        value = is_write ? 2 : 0;
-      end else if (choice < 7 && !long_windows) begin
-        policy = RESPOND_HI;
+      // Both sides of each edge: on time at lo and hi, early at lo - 1, late at hi + 1
+      choice = pick(20);
+      policy = RESPOND_WINDOW;
+      value = 4;
+      if (is_write) begin
+        if (choice < 6) begin
+          policy = RESPOND_LATENCY;
+          value = 2;
+        end else if (choice < 13 && !long_windows) begin
+          policy = RESPOND_HI;
+          value = 0;
+        end else if (!long_windows) begin
+          policy = RESPOND_HI;
+          value = 1;
+        end
+      end else if (choice < 5) begin
+        policy = RESPOND_LO;
         value = 0;
-      end else if (choice < 8 && !is_write) begin
+      end else if (choice < 10) begin
         policy = RESPOND_LO;
         value = -1;
-      end else if (choice < 9 && !long_windows) begin
+      end else if (choice < 13 && !long_windows) begin
+        policy = RESPOND_HI;
+        value = 0;
+      end else if (choice < 16 && !long_windows) begin
         policy = RESPOND_HI;
         value = 1;
-      end else begin
-        policy = RESPOND_WINDOW;
-        value = 4;
       end
       reserve_tag(tag);
       id = issue(is_write, tag, addr, is_write ? pattern_line(addr, seed_setting) : '0, policy, value, '0, 0);
@@ -1870,13 +1894,19 @@ module alfreton_cte_tb;
     reg_write_value(REG_T_CCD, 32'd15);
     phase("Row hits back to back in one bank and in its neighbours, each answered at its window's start");
     for (int round = 0; round < 3; round++) begin
-      for (int k = 0; k < 8; k++) begin
-        int tag;
+      int tag;
+      reserve_tag(tag);
+      void'(issue(1'b0, tag, bank_line(4 + round * 8 + 1, 18'd40, 0), '0, RESPOND_WINDOW, 4, '0, 0));
+      unreserve_tag(tag);
+      settle();
+      for (int k = 0; k < 6; k++) begin
         reserve_tag(tag);
-        void'(issue(1'b0, tag, bank_line(k % 2 == 0 ? 12 : 28 - round, 18'd40, k), '0, RESPOND_LO, k == 7 ? -1 : 0,
-                    '0, 0));
+        void'(issue(1'b0, tag, bank_line(4 + round * 8, 18'd40, k), '0, RESPOND_LO, -1, '0, 0));
         unreserve_tag(tag);
       end
+      reserve_tag(tag);
+      void'(issue(1'b0, tag, bank_line(4 + round * 8 + 1, 18'd40, 7), '0, RESPOND_LO, 0, '0, 0));
+      unreserve_tag(tag);
       settle();
     end
     phase("Writes then conflicting reads in banks that differ in one bit");
@@ -1888,13 +1918,13 @@ module alfreton_cte_tb;
                   RESPOND_LATENCY, 3, '0, 0));
       unreserve_tag(tag);
       reserve_tag(tag);
-      void'(issue(1'b0, tag, bank_line(bank, 18'd51, 1), '0, RESPOND_LO, 0, '0, 0));
+      void'(issue(1'b0, tag, bank_line(bank, 18'd51, 1), '0, RESPOND_LO, -1, '0, 0));
       unreserve_tag(tag);
       reserve_tag(tag);
       void'(issue(1'b0, tag, bank_line(bank ^ 16, 18'd52, 2), '0, RESPOND_LO, 0, '0, 0));
       unreserve_tag(tag);
+      settle();
     end
-    settle();
     reg_write_value(REG_T_CL, 32'd255);
     reg_write_value(REG_T_RCD, 32'd255);
     reg_write_value(REG_T_RP, 32'd255);
@@ -1911,7 +1941,6 @@ module alfreton_cte_tb;
     read_counters();
   endtask
 
-  // ---------------------------------------------------------------------------
   // Expected-data store (R7, R8)
 
   task automatic test_store();
@@ -1963,7 +1992,6 @@ module alfreton_cte_tb;
     read_counters();
   endtask
 
-  // ---------------------------------------------------------------------------
   // Collisions on one tag, line or bank
 
   task automatic test_collisions();
@@ -2068,7 +2096,6 @@ module alfreton_cte_tb;
     read_counters();
   endtask
 
-  // ---------------------------------------------------------------------------
   // Tests by name
 
   task automatic run_test(string name);
@@ -2088,7 +2115,6 @@ module alfreton_cte_tb;
     endcase
   endtask
 
-  // ---------------------------------------------------------------------------
   // Run
 
   initial begin

@@ -34,7 +34,6 @@ module cte_ref_model
   localparam int HISTORY = 256;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
-  // ---------------------------------------------------------------------------
   // Reporting
 
   longint cycle = 0;
@@ -53,7 +52,6 @@ module cte_ref_model
       $display("cycle %0d: %s", cycle, text);
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Settings
 
   logic [31:0] settings [256];
@@ -109,7 +107,6 @@ module cte_ref_model
     return 1'b0;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Reset tracking
 
   int     core_low_edges = 0;
@@ -152,7 +149,6 @@ module cte_ref_model
     return cap_in_reset || cycle < cap_release_cycle + 10;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Tags
 
   typedef struct {
@@ -200,7 +196,6 @@ module cte_ref_model
     end
   endfunction
 
-  // ---------------------------------------------------------------------------
   // DRAM model
 
   bit          bank_open [NUM_BANKS];
@@ -287,7 +282,6 @@ module cte_ref_model
       pre_wait[bank] = clamp_countdown(column_at + setting(REG_T_WR));
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Expected-data store
 
   typedef struct {
@@ -382,13 +376,12 @@ module cte_ref_model
     fault_active = 1'b0;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Expected records and the result port
 
   typedef struct {
     int      id;
     int      count;
-    record_t rec [4];
+    record_t record [4];
     record_t mask [4];
     bit      absent_ok;
     bit      may_drop;
@@ -402,7 +395,7 @@ module cte_ref_model
   } expected_t;
 
   typedef struct {
-    record_t rec;
+    record_t record;
     longint  cycle;
     longint  ready_low;
   } received_t;
@@ -442,7 +435,7 @@ module cte_ref_model
     item.id = 0;
     item.count = 0;
     for (int k = 0; k < 4; k++) begin
-      item.rec[k] = '0;
+      item.record[k] = '0;
       item.mask[k] = '0;
     end
     item.absent_ok = 1'b0;
@@ -457,12 +450,12 @@ module cte_ref_model
     return item;
   endfunction
 
-  function automatic void add_alternative(inout expected_t item, input record_t rec, input record_t mask);
+  function automatic void add_alternative(inout expected_t item, input record_t record, input record_t mask);
     for (int k = 0; k < item.count; k++)
-      if (item.rec[k] == rec && item.mask[k] == mask)
+      if (item.record[k] == record && item.mask[k] == mask)
         return;
     if (item.count < 4) begin
-      item.rec[item.count] = rec;
+      item.record[item.count] = record;
       item.mask[item.count] = mask;
       item.count++;
     end else begin
@@ -475,7 +468,7 @@ module cte_ref_model
     string text;
     text = "";
     for (int k = 0; k < item.count; k++)
-      text = {text, k == 0 ? "" : " or ", record_text(item.rec[k])};
+      text = {text, k == 0 ? "" : " or ", record_text(item.record[k])};
     if (item.absent_ok)
       text = {text, " or none"};
     return text;
@@ -536,17 +529,17 @@ module cte_ref_model
     item.id = next_expected_id++;
     written_max++;
     if (!item.absent_ok)
-      expected_by_kind[record_kind(item.rec[0])]++;
+      expected_by_kind[record_kind(item.record[0])]++;
     trace($sformatf("expect %s", expected_text(item)));
     expected.push_back(item);
     try_match();
     return item.id;
   endfunction
 
-  function automatic void expect_record(record_t rec, longint flit_cycle, string what);
+  function automatic void expect_record(record_t record, longint flit_cycle, string what);
     expected_t item;
     item = new_expected(what, flit_cycle);
-    add_alternative(item, rec, RECORD_COMPARE_MASK);
+    add_alternative(item, record, RECORD_COMPARE_MASK);
     void'(add_expected(item, check_epoch));
   endfunction
 
@@ -565,11 +558,11 @@ module cte_ref_model
     return offset <= span;
   endfunction
 
-  function automatic bit alternative_matches(expected_t item, int k, record_t rec);
-    if (((rec ^ item.rec[k]) & item.mask[k]) != '0)
+  function automatic bit alternative_matches(expected_t item, int k, record_t record);
+    if (((record ^ item.record[k]) & item.mask[k]) != '0)
       return 1'b0;
-    if (record_kind(item.rec[k]) == KIND_TIMEOUT)
-      return seq_in_range(record_seq(rec), item.seq_low);
+    if (record_kind(item.record[k]) == KIND_TIMEOUT)
+      return seq_in_range(record_seq(record), item.seq_low);
     return 1'b1;
   endfunction
 
@@ -595,15 +588,15 @@ module cte_ref_model
     int     kind;
     bit     steady;
     latency = got.cycle - item.flit_cycle;
-    kind = record_kind(got.rec);
+    kind = record_kind(got.record);
     steady = got.ready_low < item.flit_cycle;
     if (got.cycle > item.void_after)
-      fail($sformatf("stale record after a reset: %s", record_text(got.rec)));
+      fail($sformatf("stale record after a reset: %s", record_text(got.record)));
     if (item.partner != 0)
       settle_partner(item, kind);
     if (kind == KIND_TIMEOUT) begin
       int tag;
-      tag = record_tag(got.rec);
+      tag = record_tag(got.record);
       if (steady && got.cycle > item.deadline)
         fail($sformatf("TIMEOUT record for tag %0d later than its bound (cycle %0d)", tag, item.deadline));
       if (tags[tag].outstanding && tags[tag].expiring && tags[tag].timeout_id == item.id) begin
@@ -612,11 +605,11 @@ module cte_ref_model
       end
     end else if (item.timed && steady) begin
       if (latency > LATENCY_LIMIT)
-        fail($sformatf("record latency %0d cycles over %0d: %s", latency, LATENCY_LIMIT, record_text(got.rec)));
+        fail($sformatf("record latency %0d cycles over %0d: %s", latency, LATENCY_LIMIT, record_text(got.record)));
       if (latency > max_latency)
         max_latency = int'(latency);
     end
-    trace($sformatf("matched %s latency %0d", record_text(got.rec), latency));
+    trace($sformatf("matched %s latency %0d", record_text(got.record), latency));
   endfunction
 
   function automatic void try_match();
@@ -627,7 +620,7 @@ module cte_ref_model
       found = -1;
       for (int j = 0; j < expected.size() && found < 0; j++)
         for (int k = 0; k < expected[j].count && found < 0; k++)
-          if (alternative_matches(expected[j], k, unmatched[i].rec))
+          if (alternative_matches(expected[j], k, unmatched[i].record))
             found = j;
       if (found >= 0) begin
         accept(expected[found], unmatched[i]);
@@ -644,29 +637,29 @@ module cte_ref_model
            cycle < core_reset_cycle + 80 || last_crowd >= cycle - 80;
   endfunction
 
-  function automatic void receive(record_t rec);
+  function automatic void receive(record_t record);
     received_t got;
     int dropped;
     records_received++;
     received_since_reset++;
-    received_by_kind[record_kind(rec)]++;
-    dropped = record_dropped(rec);
+    received_by_kind[record_kind(record)]++;
+    dropped = record_dropped(record);
     dropped_sum += dropped;
     if (dropped == 255)
       saturated_seen = 1'b1;
     if (dropped != 0) begin
       drops_possible = 1'b1;
       if (!drop_excused())
-        fail($sformatf("record reports %0d dropped where no drop can happen: %s", dropped, record_text(rec)));
+        fail($sformatf("record reports %0d dropped where no drop can happen: %s", dropped, record_text(record)));
     end
-    trace($sformatf("received %s", record_text(rec)));
-    received_log.push_back(rec);
+    trace($sformatf("received %s", record_text(record)));
+    received_log.push_back(record);
     received_cycles.push_back(cycle);
     if (received_log.size() > 4096) begin
       void'(received_log.pop_front());
       void'(received_cycles.pop_front());
     end
-    got.rec = rec;
+    got.record = record;
     got.cycle = cycle;
     got.ready_low = last_ready_low;
     unmatched.push_back(got);
@@ -683,13 +676,13 @@ module cte_ref_model
   endfunction
 
   // A prediction that differs from a received record in its detail alone, named in the report
-  function automatic string closest_text(record_t rec);
+  function automatic string closest_text(record_t record);
     record_t head;
     head = {66'd0, {62{1'b1}}};
     foreach (expected[j])
       for (int k = 0; k < expected[j].count; k++)
-        if (((rec ^ expected[j].rec[k]) & head) == '0)
-          return $sformatf(" (detail differs from the prediction %s)", record_text(expected[j].rec[k]));
+        if (((record ^ expected[j].record[k]) & head) == '0)
+          return $sformatf(" (detail differs from the prediction %s)", record_text(expected[j].record[k]));
     return "";
   endfunction
 
@@ -703,17 +696,17 @@ module cte_ref_model
         twin = -1;
         foreach (unmatched[i])
           for (int k = 0; k < expected[j].count; k++)
-            if (twin < 0 && record_kind(expected[j].rec[k]) != KIND_TIMEOUT &&
-                ((unmatched[i].rec ^ expected[j].rec[k]) & {66'd0, {62{1'b1}}}) == '0)
+            if (twin < 0 && record_kind(expected[j].record[k]) != KIND_TIMEOUT &&
+                ((unmatched[i].record ^ expected[j].record[k]) & {66'd0, {62{1'b1}}}) == '0)
               twin = i;
         if (twin >= 0) begin
           detail_mismatches++;
           fail($sformatf("record detail differs (%s, flit cycle %0d): received %s, predicted %s", expected[j].what,
-                         expected[j].flit_cycle, record_text(unmatched[twin].rec), expected_text(expected[j])));
+                         expected[j].flit_cycle, record_text(unmatched[twin].record), expected_text(expected[j])));
           unmatched.delete(twin);
         end else if (expected[j].absent_ok) begin
           optional_absent++;
-          if (expected[j].partner != 0 && record_kind(expected[j].rec[0]) == KIND_TIMEOUT) begin
+          if (expected[j].partner != 0 && record_kind(expected[j].record[0]) == KIND_TIMEOUT) begin
             int index;
             index = find_expected(expected[j].partner);
             if (index >= 0) begin
@@ -739,8 +732,8 @@ module cte_ref_model
     while (i < unmatched.size()) begin
       if (cycle > unmatched[i].cycle + RECEIVE_GRACE) begin
         unexpected_records++;
-        fail($sformatf("unexpected record at cycle %0d: %s%s", unmatched[i].cycle, record_text(unmatched[i].rec),
-                       closest_text(unmatched[i].rec)));
+        fail($sformatf("unexpected record at cycle %0d: %s%s", unmatched[i].cycle, record_text(unmatched[i].record),
+                       closest_text(unmatched[i].record)));
         unmatched.delete(i);
       end else begin
         i++;
@@ -762,7 +755,6 @@ module cte_ref_model
         expected[j].absent_ok = 1'b1;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Flit units
 
   typedef struct {
@@ -1058,7 +1050,6 @@ module cte_ref_model
       take_chunk(dir, seq, flit_slot(flit, (all_data ? 0 : 1) + k));
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Data checks
 
   function automatic logic [57:0] mismatch_detail(line_t got, line_t want, bit against_pattern, bit valid,
@@ -1141,7 +1132,6 @@ module cte_ref_model
     end
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Timeouts
 
   function automatic void start_expiry(int tag);
@@ -1182,7 +1172,6 @@ module cte_ref_model
     end
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Counters, as a range of values that the design may show
 
   typedef struct {
@@ -1305,7 +1294,6 @@ module cte_ref_model
       fail($sformatf("dropped fields add up to %0d, over RECORDS_DROPPED %0d", dropped_sum, counter));
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Register port monitor
 
   bit          reg_req_q = 1'b0;
@@ -1415,7 +1403,9 @@ module cte_ref_model
         if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
           fail("reg_ack is unknown");
         if (reg_ack === 1'b1 && !reg_ack_q) begin
-          if (core_low_edges >= 8 || (core_low_edges == 0 && core_last_low_run >= 4 && core_high_edges <= 2))
+          // The register port learns of a core reset through a cfg_clk synchronizer, three cfg_clk
+          // cycles at most, so an acknowledge already on its way may still rise in that time.
+          if (core_low_edges >= 40 || (core_low_edges == 0 && core_last_low_run >= 40 && core_high_edges <= 2))
             fail("reg_ack rose while the core domain is in reset");
           if (!access_open || reg_req !== 1'b1) begin
             fail("reg_ack rose with no request");
@@ -1436,7 +1426,6 @@ module cte_ref_model
     reg_ack_q = reg_ack === 1'b1;
   end
 
-  // ---------------------------------------------------------------------------
   // Resets
 
   function automatic void enter_core_reset();
@@ -1567,7 +1556,6 @@ module cte_ref_model
     end
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Result port, sampled at every cap_clk rising edge
 
   function automatic void cap_edge();
@@ -1606,7 +1594,6 @@ module cte_ref_model
       note_ready_low();
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Core cycle
 
   always @(posedge core_clk) begin
@@ -1637,7 +1624,6 @@ module cte_ref_model
     history[cycle % HISTORY] = snapshot_now();
   end
 
-  // ---------------------------------------------------------------------------
   // Queries for the bench
 
   function automatic bit idle();
@@ -1662,7 +1648,7 @@ module cte_ref_model
       $display("  pending (%s, flit cycle %0d, deadline %0d): %s", expected[j].what, expected[j].flit_cycle,
                expected[j].deadline, expected_text(expected[j]));
     foreach (unmatched[i])
-      $display("  received, not yet matched: %s", record_text(unmatched[i].rec));
+      $display("  received, not yet matched: %s", record_text(unmatched[i].record));
   endfunction
 
   initial begin
