@@ -44,12 +44,12 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/pins.tcl flow/pin_orde
                      flow/macros.tcl flow/pdn.tcl flow/write_def.tcl
 PLACE_SCRIPTS     := flow/config.mk flow/scan_stitch.tcl flow/write_def.tcl
 CTS_SCRIPTS       := flow/config.mk flow/clock_entry.tcl flow/cts_setup.tcl flow/cts_repair.tcl flow/write_def.tcl
-GRT_SCRIPTS       := flow/config.mk flow/write_def.tcl
-ROUTE_SCRIPTS     := flow/config.mk flow/write_def.tcl
-FINAL_SCRIPTS     := flow/config.mk
+GRT_SCRIPTS       := flow/config.mk flow/grt_setup.tcl flow/write_def.tcl
+ROUTE_SCRIPTS     := flow/config.mk flow/sram_pin_access.tcl flow/write_def.tcl
+FINAL_SCRIPTS     := flow/config.mk flow/final_setup.tcl
 
 .PHONY: ci function model synth floorplan place timing check-flow check-floorplan eqcheck early pins picture bad-cases \
-        cts route final signoff hand-off clean FORCE
+        cts grt route final signoff hand-off clean FORCE
 
 ci:
 	tclsh flow/ci.tcl
@@ -134,6 +134,7 @@ $(CTS_DEF): $(SUMS)/cts
 
 # Routing: global route with its repairs, then detailed route and filler cells
 route: $(ROUTE_DEF)
+grt: $(GRT_DEF)
 
 $(SUMS)/grt: $(CTS_DEF) $(GRT_SCRIPTS) FORCE
 	$(checksum)

@@ -15,6 +15,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
+# Repairs see the slow and the fast corner. The SRAM has a typical view only, so the same
+# view serves both, derated by the constraints.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Floorplan
 export CTE_UTILIZATION   = 53
 export CTE_CORE_MARGIN   = 1.08
@@ -41,8 +47,35 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Detailed placement, with the clock muxes under their pins
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/clock_entry.tcl
+export CTE_TREE_CLOCKS      = core_clk cap_clk cfg_clk
+
+# Clock trees
+export PRE_CTS_TCL         = $(DESIGN_DIR)/cts_setup.tcl
+export CTE_SRAM_CLOCK_PINS  = rclk wclk
+export CTE_SRAM_CLOCK_LEVEL = 1
+export CTE_SRAM_CLOCK_CELL  = BUFx12_ASAP7_75t_L
+export CTS_ARGS            = -buf_list BUFx12_ASAP7_75t_L -max_skew 60 -no_inverters
+export CTE_TREE_DELAY_CELL = BUFx2_ASAP7_75t_L
+
+# Timing repair after the tree, against constraints read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DESIGN_DIR)/cts_repair.tcl
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 10
+
 # Routing layers: signals on M1 to M7, M8 and M9 for supply
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_setup.tcl
+
+# Detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/sram_pin_access.tcl
+
+# Final report and GDS
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_setup.tcl
 
 export SKIP_REPORT_METRICS = 1
