@@ -510,8 +510,9 @@ module alfreton_cte_tb;
       requests[id].answered = cycle + 1;
       if (requests[id].answer != cycle + 1 && requests[id].policy != RESPOND_WINDOW) begin
         slipped_responses++;
-        $display("note: response to tag %0d left at cycle %0d, planned for %0d", requests[id].tag, cycle + 1,
-                 requests[id].answer);
+        if (slipped_responses <= 5)
+          $display("note: response to tag %0d left at cycle %0d, planned for %0d", requests[id].tag, cycle + 1,
+                   requests[id].answer);
       end
       finish_request(id, cycle + 12);
     end
@@ -975,12 +976,10 @@ module alfreton_cte_tb;
   task automatic test_failures();
     int          baseline [16];
     int          id;
-    int          other;
     int          tag;
     int          fault_count;
     longint      at;
     line_addr_t  addr;
-    line_t       data;
 
     reg_write_value(REG_T_RFC, 32'd0);
     reg_write_value(REG_SLACK, 32'd60);
@@ -1022,14 +1021,14 @@ module alfreton_cte_tb;
     unexpected_cmp();
     write_line(directed_line(57, 12), random_line(), RESPOND_LATENCY, 90, id);
     wait_request_taken(id);
-    other = send_response(OP_MEM_DATA, requests[id].tag, random_line(), 0);
+    void'(send_response(OP_MEM_DATA, requests[id].tag, random_line(), 0));
     settle();
     require_kind(KIND_UNEXPECTED_TAG, baseline[KIND_UNEXPECTED_TAG], 2, "unexpected tag");
 
     phase("A duplicate replaces the older request, whose window no longer counts");
     reserve_tag(tag);
     id = issue(1'b0, tag, directed_line(58, 13), '0, RESPOND_NONE, 0, '0, 0);
-    other = issue(1'b0, tag, directed_line(59, 14), '0, RESPOND_LO, -1, '0, 0);
+    void'(issue(1'b0, tag, directed_line(59, 14), '0, RESPOND_LO, -1, '0, 0));
     unreserve_tag(tag);
     settle();
     require_kind(KIND_DUPLICATE_TAG, baseline[KIND_DUPLICATE_TAG], 1, "duplicate");
@@ -1042,7 +1041,7 @@ module alfreton_cte_tb;
     wait_kind(KIND_TIMEOUT, baseline[KIND_TIMEOUT], 1000);
     require_kind(KIND_TIMEOUT, baseline[KIND_TIMEOUT], 1, "timeout");
     wait_cycles(20);
-    other = send_response(OP_MEM_DATA, tag, memory_line(directed_line(60, 15)), 0);
+    void'(send_response(OP_MEM_DATA, tag, memory_line(directed_line(60, 15)), 0));
     settle();
     unreserve_tag(tag);
     require_kind(KIND_UNEXPECTED_TAG, baseline[KIND_UNEXPECTED_TAG], 3, "response after a timeout");
@@ -1383,6 +1382,21 @@ module alfreton_cte_tb;
     require_kind(KIND_LATE, baseline[KIND_LATE], 1, "read held across a cfg reset");
     require_kind(KIND_EARLY, baseline[KIND_EARLY], 1, "open row after a cfg reset");
 
+    phase("A request acknowledged just before a cfg reset and still held is served again after it");
+    @(negedge cfg_clk);
+    reg_write <= 1'b0;
+    reg_addr <= REG_SLACK;
+    reg_req <= 1'b1;
+    while (reg_ack !== 1'b1)
+      @(negedge cfg_clk);
+    cfg_reset(5);
+    repeat (20) @(negedge cfg_clk);
+    if (reg_ack !== 1'b1)
+      fail("a request held across a cfg reset was not served again");
+    reg_req <= 1'b0;
+    while (reg_ack !== 1'b0)
+      @(negedge cfg_clk);
+
     phase("A register request held across a cfg reset is served after it");
     fork
       reg_read_only(REG_ID);
@@ -1402,7 +1416,6 @@ module alfreton_cte_tb;
     logic [7:0]  all [$];
     logic [7:0]  writable [$];
     logic [7:0]  unmapped [$];
-    logic [31:0] value;
 
     all.push_back(REG_ID);
     all.push_back(REG_CONTROL);
@@ -1448,6 +1461,16 @@ module alfreton_cte_tb;
       reg_write_value(unmapped[k], 32'hFFFF_FFFF);
     foreach (unmapped[k])
       reg_read_only(unmapped[k]);
+
+    phase("A request withdrawn before reg_ack is dropped");
+    @(negedge cfg_clk);
+    reg_write <= 1'b0;
+    reg_addr <= REG_ID;
+    reg_req <= 1'b1;
+    @(negedge cfg_clk);
+    reg_req <= 1'b0;
+    repeat (12) @(negedge cfg_clk);
+    reg_read_only(REG_T_CL);
 
     phase("cfg reset brings every setting back");
     foreach (writable[k])
@@ -1670,6 +1693,17 @@ module alfreton_cte_tb;
       drain();
     end
 
+    phase("A response meets its tag's timeout report: judged before, TIMEOUT and UNEXPECTED_TAG from two cycles before");
+    for (int gap = 2; gap <= 10; gap++) begin
+      int tag;
+      reserve_tag(tag);
+      at = now() + 6;
+      void'(issue(1'b0, tag, directed_line(18, 59), '0, RESPOND_MANUAL, 0, '0, at));
+      void'(send_response(OP_MEM_DATA, tag, memory_line(directed_line(18, 59)), at + gap));
+      unreserve_tag(tag);
+      drain();
+    end
+
     phase("Timeouts off: a very late response is judged LATE");
     reg_write_value(REG_TIMEOUT, 32'd0);
     read_line(directed_line(14, 54), RESPOND_LATENCY, 1500, '0, id);
@@ -1729,14 +1763,11 @@ module alfreton_cte_tb;
   endtask
 
   task automatic test_overload();
-    int baseline [16];
     int saturated;
     int first;
 
     set_checking(1'b1);
     u_model.allow_drops = 1'b1;
-    for (int k = 0; k < 16; k++)
-      baseline[k] = kind_count(k);
     traffic_write_percent = 0;
     traffic_spread = 8;
     read_rate_quarters = 3;
@@ -1835,13 +1866,10 @@ module alfreton_cte_tb;
   task automatic test_dram();
     int         count;
     int         id;
-    int         baseline [16];
     line_addr_t first;
     line_addr_t second;
 
     set_checking(1'b1);
-    for (int k = 0; k < 16; k++)
-      baseline[k] = kind_count(k);
 
     phase("128 reads back to back over every bank, answered when the DRAM would have the data (R6)");
     reg_write_value(REG_T_RFC, 32'd0);
@@ -2067,6 +2095,26 @@ module alfreton_cte_tb;
     require_kind(KIND_DUPLICATE_TAG, baseline[KIND_DUPLICATE_TAG], 0, "tag freed and taken in one cycle");
     require_kind(KIND_UNEXPECTED_TAG, baseline[KIND_UNEXPECTED_TAG], 5, "response one cycle after its request");
 
+    phase("A MemData two cycles after its MemRd is matched, and judged early");
+    reserve_tag(tag);
+    at = now() + 10;
+    id = issue(1'b0, tag, directed_line(96, 86), '0, RESPOND_MANUAL, 0, '0, at);
+    void'(send_response(OP_MEM_DATA, tag, memory_line(directed_line(96, 86)), at + 2));
+    unreserve_tag(tag);
+    settle();
+    require_kind(KIND_EARLY, baseline[KIND_EARLY], 1, "MemData two cycles after its MemRd");
+
+    phase("MemRd, MemRd of the same tag a cycle later, MemData a cycle after that");
+    reserve_tag(tag);
+    at = now() + 10;
+    void'(issue(1'b0, tag, directed_line(97, 87), '0, RESPOND_NONE, 0, '0, at));
+    id = issue(1'b0, tag, directed_line(98, 88), '0, RESPOND_LO, 0, '0, at + 1);
+    void'(send_response(OP_MEM_DATA, tag, random_line(), at + 2));
+    unreserve_tag(tag);
+    settle();
+    require_kind(KIND_DUPLICATE_TAG, baseline[KIND_DUPLICATE_TAG], 1, "MemRd twice, MemData next");
+    require_kind(KIND_UNEXPECTED_TAG, baseline[KIND_UNEXPECTED_TAG], 6, "MemRd twice, MemData next");
+
     phase("A response one cycle after a duplicate request is unexpected, and the duplicate stays outstanding");
     read_line(directed_line(94, 84), RESPOND_NONE, 0, '0, id);
     wait_request_taken(id);
@@ -2077,8 +2125,8 @@ module alfreton_cte_tb;
     void'(send_response(OP_MEM_DATA, tag, random_line(), at + 1));
     tag_reserved[tag] = 1'b0;
     settle();
-    require_kind(KIND_DUPLICATE_TAG, baseline[KIND_DUPLICATE_TAG], 1, "duplicate request");
-    require_kind(KIND_UNEXPECTED_TAG, baseline[KIND_UNEXPECTED_TAG], 6, "response one cycle after a duplicate");
+    require_kind(KIND_DUPLICATE_TAG, baseline[KIND_DUPLICATE_TAG], 2, "duplicate request");
+    require_kind(KIND_UNEXPECTED_TAG, baseline[KIND_UNEXPECTED_TAG], 7, "response one cycle after a duplicate");
 
     phase("Requests to one bank in consecutive cycles see each other");
     for (int round = 0; round < 2; round++) begin
@@ -2091,7 +2139,7 @@ module alfreton_cte_tb;
       end
       settle();
     end
-    require_kind(KIND_EARLY, baseline[KIND_EARLY], 3, "requests to one bank in consecutive cycles");
+    require_kind(KIND_EARLY, baseline[KIND_EARLY], 4, "requests to one bank in consecutive cycles");
     drain();
     read_counters();
   endtask
@@ -2118,7 +2166,6 @@ module alfreton_cte_tb;
   // Run
 
   initial begin
-    string  seed_text;
     int     seed_value;
     m2s_sender = new("M2S", 64'h9E37_79B9_7F4A_7C15);
     s2m_sender = new("S2M", 64'hBF58_476D_1CE4_E5B9);
@@ -2162,6 +2209,9 @@ module alfreton_cte_tb;
     end
     if (slipped_responses != 0)
       $display("note: %0d responses left later than planned", slipped_responses);
+    if (u_model.accesses_done > 0)
+      $display("register accesses: %0d, reg_ack %0d to %0d cfg_clk cycles after reg_req", u_model.accesses_done,
+               u_model.access_cycles_min, u_model.access_cycles_max);
     $display("records: %0d received, %0d missing, %0d unexpected, %0d with another detail, largest latency %0d",
              u_model.records_received, u_model.missing_records, u_model.unexpected_records,
              u_model.detail_mismatches, u_model.max_latency);

@@ -63,8 +63,6 @@ package cte_link_pkg;
 
     fault_t       fault = FAULT_NONE;
     fault_place_t fault_place = ON_NEXT;
-    longint       fault_cycle = -1;
-    int           fault_header_id = -1;
     int           faults_done = 0;
     int           fault_owing_ids [$];
 
@@ -136,8 +134,6 @@ package cte_link_pkg;
     function void arm_fault(fault_t kind, fault_place_t place);
       fault = kind;
       fault_place = place;
-      fault_cycle = -1;
-      fault_header_id = -1;
     endfunction
 
     function slot_t noise_slot();
@@ -277,8 +273,6 @@ package cte_link_pkg;
           default: ;
         endcase
         if (fault != FAULT_HEADER_IN_DATA || all_data) begin
-          fault_cycle = cycle;
-          fault_header_id = header_id;
           fault_owing_ids = owing_ids;
           if (header_id > 0 && owing.size() > 0 && owing[owing.size() - 1].id == header_id)
             fault_owing_ids.push_back(header_id);

@@ -120,13 +120,10 @@ module cte_ref_model
   int     cap_high_edges = 0;
   int     cap_last_low_run = 0;
   bit     cap_in_reset = 1'b0;
-  bit     cap_reset_seen = 1'b0;
   longint cap_release_cycle = -1000;
-  longint cap_reset_cycle = -1000;
 
   bit     cfg_in_reset = 1'b0;
   bit     cfg_reset_seen = 1'b0;
-  longint cfg_reset_cycle = -1000;
   int     cfg_low_edges = 0;
   int     cfg_high_edges = 0;
   int     cfg_last_low_run = 0;
@@ -165,6 +162,7 @@ module cte_ref_model
     longint     expire_low;
     longint     expire_high;
     longint     expire_release;
+    longint     reported_by;
     int         timeout_id;
     int         seq;
   } tag_state_t;
@@ -191,8 +189,8 @@ module cte_ref_model
       tags[tag].expire_low = NEVER;
       tags[tag].expire_high = NEVER;
     end else begin
-      tags[tag].expire_low = start + 2 * tick - 2;
-      tags[tag].expire_high = start + 3 * tick + 8;
+      tags[tag].expire_low = start + 2 * tick + 5;
+      tags[tag].expire_high = start + 3 * tick + 4;
     end
   endfunction
 
@@ -850,8 +848,12 @@ module cte_ref_model
       int      index;
       duplicate = make_record(KIND_DUPLICATE_TAG, 1'b0, tag, seq, addr, '0);
       index = tags[tag].expiring ? find_expected(tags[tag].timeout_id) : -1;
-      if (index >= 0) begin
-        // TIMEOUT for the old request, or DUPLICATE_TAG if the report had not come yet
+      if (index >= 0 && cycle >= tags[tag].reported_by - 3) begin
+        // In the report's cycle or the three before it: TIMEOUT for the old request alone
+        expected[index].count = 1;
+        expected[index].absent_ok = 1'b0;
+      end else if (index >= 0) begin
+        // TIMEOUT for the old request, or DUPLICATE_TAG if the report is further off
         add_alternative(expected[index], duplicate, RECORD_COMPARE_MASK);
       end else begin
         expected_t item;
@@ -907,13 +909,23 @@ module cte_ref_model
       message.addr_known = 1'b1;
       message.check = !is_cmp;
 
-      if (state.expiring) begin
-        // The response's own judgement and no TIMEOUT, or the TIMEOUT and then UNEXPECTED_TAG
+      if (state.expiring && cycle >= state.reported_by - 2) begin
+        // Two cycles or less before the report: the TIMEOUT, and then UNEXPECTED_TAG for the response
+        int index;
+        index = find_expected(state.timeout_id);
+        if (index >= 0) begin
+          expected[index].count = 1;
+          expected[index].absent_ok = 1'b0;
+        end
+        expect_record(make_record(KIND_UNEXPECTED_TAG, 1'b1, tag, seq, '0, {50'd0, opcode}), cycle,
+                      "response at its tag's timeout");
+        message.check = 1'b0;
+      end else if (state.expiring && cycle >= state.expire_low - 2) begin
+        // The report may come within two cycles or later: either outcome
         int index;
         int partner;
         expected_t item;
-        index = find_expected(state.timeout_id);
-        item = new_expected("response after a timeout", cycle);
+        item = new_expected("response near its tag's timeout", cycle);
         add_alternative(item, make_record(KIND_UNEXPECTED_TAG, 1'b1, tag, seq, '0, {50'd0, opcode}),
                         RECORD_COMPARE_MASK);
         item.absent_ok = 1'b1;
@@ -935,6 +947,13 @@ module cte_ref_model
         message.fuzzy = 1'b1;
         responses_max++;
       end else begin
+        // Earlier than that the response is judged, and its request is never reported
+        if (state.expiring) begin
+          int index;
+          index = find_expected(state.timeout_id);
+          if (index >= 0)
+            expected.delete(index);
+        end
         responses_min++;
         responses_max++;
         if (state.fuzzy) begin
@@ -953,8 +972,10 @@ module cte_ref_model
           expect_record(judged, cycle, "latency");
         end
       end
-      tags[tag].outstanding = 1'b0;
-      tags[tag].expiring = 1'b0;
+      if (!(state.expiring && cycle >= state.reported_by - 2)) begin
+        tags[tag].outstanding = 1'b0;
+        tags[tag].expiring = 1'b0;
+      end
     end else begin
       expect_record(make_record(KIND_UNEXPECTED_TAG, 1'b1, tag, seq, '0, {50'd0, opcode}), cycle, "unexpected tag");
     end
@@ -1143,6 +1164,7 @@ module cte_ref_model
         waiting++;
     tags[tag].expiring = 1'b1;
     tags[tag].expire_release = tags[tag].expire_high + waiting + 4;
+    tags[tag].reported_by = tags[tag].expire_high + waiting - 1;
     item = new_expected("timeout", cycle);
     add_alternative(item, make_record(KIND_TIMEOUT, 1'b1, tag, 0, '0, '0), RECORD_COMPARE_MASK & ~RECORD_SEQ_MASK);
     item.seq_low = int'(flits[1] & 32'hFFFF);
@@ -1166,7 +1188,7 @@ module cte_ref_model
           tags[tag].outstanding = 1'b0;
           tags[tag].expiring = 1'b0;
         end
-      end else if (cycle >= tags[tag].expire_low) begin
+      end else if (cycle >= tags[tag].expire_low - 3) begin
         start_expiry(tag);
       end
     end
@@ -1324,6 +1346,12 @@ module cte_ref_model
     mask = setting_mask(addr);
     if (mask != 0) begin
       settings[addr] = data & mask;
+      if (addr == REG_MAP) begin
+        if (settings[addr][4:0] > 5'd29)
+          settings[addr][4:0] = 5'd29;
+        if (settings[addr][12:8] > 5'd16)
+          settings[addr][12:8] = 5'd16;
+      end
       if (addr == REG_CONTROL)
         set_check_state(int'(data[0]));
     end
@@ -1341,19 +1369,8 @@ module cte_ref_model
       if (value != ID_VALUE)
         fail($sformatf("ID reads 0x%08h", value));
     end else if (mask != 0) begin
-      logic [31:0] want;
-      logic [31:0] clamped;
-      want = settings[addr] & mask;
-      clamped = want;
-      if (addr == REG_MAP) begin
-        // BANK_LSB over 29 and ROW_LSB over 16 may read back as written or reduced
-        if (want[4:0] > 5'd29)
-          clamped[4:0] = 5'd29;
-        if (want[12:8] > 5'd16)
-          clamped[12:8] = 5'd16;
-      end
-      if (value != want && value != clamped)
-        fail($sformatf("%s reads 0x%08h, expected 0x%08h", register_name(addr), value, want));
+      if (value != (settings[addr] & mask))
+        fail($sformatf("%s reads 0x%08h, expected 0x%08h", register_name(addr), value, settings[addr] & mask));
     end else if (is_counter(addr)) begin
       counter_read_t item;
       item.addr = addr;
@@ -1372,11 +1389,21 @@ module cte_ref_model
     return cfg_low_edges == 0 && cfg_last_low_run >= 4 && cfg_high_edges <= 1;
   endfunction
 
+  int cfg_edge = 0;
+  int access_start_edge = 0;
+  int access_cycles_min = 1000;
+  int access_cycles_max = 0;
+  int core_low_cfg_edges = 0;
+  bit acked_since_cfg_reset = 1'b0;
+  bit access_disturbed = 1'b0;
+
   always @(posedge cfg_clk) begin
+    cfg_edge++;
     if (cfg_rst_n !== 1'b1) begin
       cfg_low_edges++;
       cfg_high_edges = 0;
       cfg_reset_seen = 1'b1;
+      acked_since_cfg_reset = 1'b0;
     end else begin
       if (cfg_low_edges > 0) begin
         cfg_last_low_run = cfg_low_edges;
@@ -1385,16 +1412,29 @@ module cte_ref_model
       if (cfg_high_edges < 1000)
         cfg_high_edges++;
     end
+    core_low_cfg_edges = core_rst_n !== 1'b1 ? core_low_cfg_edges + 1 : 0;
+    if (core_rst_n !== 1'b1 || cfg_rst_n !== 1'b1 || core_low_edges > 0 || core_high_edges < 8)
+      access_disturbed = 1'b1;
 
     if (cfg_reset_seen && core_reset_seen) begin
-      if (reg_req === 1'b1 && !reg_req_q) begin
+      // A request still held after a cfg reset is served again
+      if (reg_req === 1'b1 && (!reg_req_q || (cfg_low_edges > 0 && !access_open))) begin
         access_open = 1'b1;
         access_write = reg_write;
         access_addr = reg_addr;
         access_wdata = reg_wdata;
         access_start = cycle;
+        access_start_edge = cfg_edge;
+        // A request made while the port's own reset is still being released waits for it
+        access_disturbed = cfg_low_edges > 0 || cfg_high_edges <= 3;
         if (reg_write)
           note_write_start(reg_addr, reg_wdata);
+      end
+      if (reg_req !== 1'b1 && reg_req_q && access_open && cfg_low_edges == 0) begin
+        // Withdrawn before reg_ack: the access may or may not have been done
+        access_open = 1'b0;
+        if (access_write)
+          fail("bench: a write request was withdrawn");
       end
       if (cfg_reset_sure()) begin
         if (reg_ack === 1'b1)
@@ -1402,18 +1442,31 @@ module cte_ref_model
       end else if (cfg_low_edges == 0) begin
         if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
           fail("reg_ack is unknown");
+        if (cfg_high_edges == 2 && cfg_last_low_run >= 4 && !acked_since_cfg_reset && reg_rdata !== '0)
+          fail($sformatf("reg_rdata reads 0x%08h after a cfg reset", reg_rdata));
         if (reg_ack === 1'b1 && !reg_ack_q) begin
-          // The register port learns of a core reset through a cfg_clk synchronizer, three cfg_clk
-          // cycles at most, so an acknowledge already on its way may still rise in that time.
-          if (core_low_edges >= 40 || (core_low_edges == 0 && core_last_low_run >= 40 && core_high_edges <= 2))
+          acked_since_cfg_reset = 1'b1;
+          // The port learns of a core reset through a synchronizer, so an access that the core
+          // finished just before it may still be acknowledged within three cfg_clk cycles.
+          if (core_low_cfg_edges >= 4)
             fail("reg_ack rose while the core domain is in reset");
           if (!access_open || reg_req !== 1'b1) begin
             fail("reg_ack rose with no request");
           end else begin
-            if (access_write)
-              apply_write(access_addr, access_wdata);
-            else
+            int took;
+            took = cfg_edge - access_start_edge;
+            if (!access_disturbed && (took < 4 || took > 5))
+              fail($sformatf("reg_ack rose %0d cfg_clk cycles after reg_req, not 4 or 5", took));
+            if (took < access_cycles_min)
+              access_cycles_min = took;
+            if (took > access_cycles_max)
+              access_cycles_max = took;
+            if (access_write) begin
               check_read(access_addr, reg_rdata);
+              apply_write(access_addr, access_wdata);
+            end else begin
+              check_read(access_addr, reg_rdata);
+            end
             access_open = 1'b0;
             accesses_done++;
           end
@@ -1475,7 +1528,6 @@ module cte_ref_model
   function automatic void enter_cfg_reset();
     bit was_on;
     trace("cfg reset");
-    cfg_reset_cycle = cycle;
     was_on = check_state != 0;
     if (dram_settings_differ_from_defaults())
       settings_fuzzy_until = cycle + 8;
@@ -1504,8 +1556,6 @@ module cte_ref_model
 
   function automatic void enter_cap_reset();
     trace("cap reset");
-    cap_reset_seen = 1'b1;
-    cap_reset_cycle = cycle;
     void_pending(cycle + 8);
   endfunction
 
@@ -1606,13 +1656,13 @@ module cte_ref_model
 
     if (core_active) begin
       dram_tick();
+      run_timeouts();
       // Responses first, so that a tag freed in this cycle can be requested again in it
       if (s2m_valid === 1'b1)
         take_flit(1, s2m_flit);
       if (m2s_valid === 1'b1)
         take_flit(0, m2s_flit);
       run_data_checks(1'b0);
-      run_timeouts();
     end
 
     // The cap_clk rising edges are the core_clk edges at which cap_clk is already high
