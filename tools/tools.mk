@@ -13,6 +13,10 @@ SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(filter-out %FAKE.lib,$(wildcard $(KIT_L
 # Place and route, with OpenROAD's command line
 PNR := $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
+# Tree builder options of laypnr, which the flow adds to CTS_ARGS. Without a skew bound the
+# builder spends skew on timing, and the SRAM clock step walks trees of buffers alone.
+export CTE_TREE_OPTIONS := -max_skew 60 -no_inverters
+
 # Synthesis: $(call synthesize,OUTPUT_FOLDER)
 define synthesize
 	@echo "synthesis: $(SYNTH_EXE) tools/synth.tcl, log in $(1)/synth.log"
