@@ -43,13 +43,13 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl \
                      flow/macros.tcl flow/pdn.tcl flow/write_def.tcl
 PLACE_SCRIPTS     := flow/config.mk flow/scan_stitch.tcl flow/write_def.tcl
-CTS_SCRIPTS       := flow/config.mk flow/clock_entry.tcl flow/cts_setup.tcl flow/cts_repair.tcl flow/write_def.tcl
+CTS_SCRIPTS       := flow/config.mk tools/tools.mk flow/clock_entry.tcl flow/cts_setup.tcl flow/cts_repair.tcl flow/write_def.tcl
 GRT_SCRIPTS       := flow/config.mk flow/grt_setup.tcl flow/write_def.tcl
 ROUTE_SCRIPTS     := flow/config.mk flow/sram_pin_access.tcl flow/write_def.tcl
 FINAL_SCRIPTS     := flow/config.mk flow/final_setup.tcl
 
 .PHONY: ci function model synth floorplan place timing check-flow check-floorplan eqcheck early pins picture bad-cases \
-        cts grt route final signoff hand-off clean FORCE
+        cts grt route final signoff signoff-timing hand-off clean FORCE
 
 ci:
 	tclsh flow/ci.tcl
@@ -169,6 +169,42 @@ $(FINAL_GDS): $(SUMS)/final
 	@{ $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; } > $(BUILD)/final.log 2>&1 \
 	  || { tail -30 $(BUILD)/final.log; exit 1; }
 	@ls -l $(FINAL_DEF) $@
+
+# The whole sign-off of the final layout, then the own checks; each runs whatever the other gives
+SIGNOFF_OUT  ?= build/signoff
+SIGNOFF_VARS  = -D synth=$(SYNTH) -D results=$(RESULTS)
+
+signoff: $(FINAL_GDS)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_VARS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Slack, limits and clocks between layouts
+signoff-timing: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_VARS) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/timing
+
+# Hand-off views. Each corner's Liberty comes from a session of its own, because with several
+# corners loaded the fast view takes the slow clock-to-output. The ports' driving cell leaves the
+# constraints for these views, or it would count in every arc of the model.
+HANDOFF         ?= build/handoff
+HANDOFF_CORNERS := SS TT FF
+
+hand-off: $(FINAL_GDS)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF)/views/constraints
+	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(TOP).spef
+	cp constraints/*.sdc $(HANDOFF)/constraints/
+	cp flow/pin_order.txt $(HANDOFF)/
+	for file in constraints/*.sdc; do sed '/^set_driving_cell/d' $$file > $(HANDOFF)/views/$$file; done
+	@$(foreach corner,$(HANDOFF_CORNERS),\
+	  ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(abspath $(HANDOFF)/views/constraints/func.sdc) \
+	  LIBS='$(call corner_libs,$(corner))' LIBRARY=$(TOP)_$(corner) LIBERTY=$(HANDOFF)/$(TOP)_$(corner).lib \
+	  $(if $(filter SS,$(corner)),LEF=$(HANDOFF)/$(TOP).lef) \
+	  $(PNR) flow/handoff_views.tcl > $(HANDOFF)/views/$(corner).log 2>&1 \
+	  || { tail -20 $(HANDOFF)/views/$(corner).log; exit 1; };)
+	@ls $(HANDOFF)
 
 # Placed timing at the slow corner: WNS, TNS and the worst paths
 timing: $(BUILD)/timing.rpt

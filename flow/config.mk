@@ -52,12 +52,12 @@ export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/clock_entry.tcl
 export CTE_TREE_CLOCKS      = core_clk cap_clk cfg_clk
 
 # Clock trees
-export PRE_CTS_TCL         = $(DESIGN_DIR)/cts_setup.tcl
+export PRE_CTS_TCL          = $(DESIGN_DIR)/cts_setup.tcl
+export CTE_CLOCK_BUFFER     = BUFx12_ASAP7_75t_L
+export CTS_ARGS             = -buf_list $(CTE_CLOCK_BUFFER) $(CTE_TREE_OPTIONS)
 export CTE_SRAM_CLOCK_PINS  = rclk wclk
 export CTE_SRAM_CLOCK_LEVEL = 1
-export CTE_SRAM_CLOCK_CELL  = BUFx12_ASAP7_75t_L
-export CTS_ARGS            = -buf_list BUFx12_ASAP7_75t_L -max_skew 60 -no_inverters
-export CTE_TREE_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CTE_TREE_DELAY_CELL  = BUFx2_ASAP7_75t_L
 
 # Timing repair after the tree, against constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1

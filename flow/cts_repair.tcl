@@ -107,7 +107,7 @@ dict for {name iterms} $pins_of {
   }
   set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
                      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
-  insert_buffer -buffer_cell $::env(CTE_SRAM_CLOCK_CELL) -load_pins $pins -location $location \
+  insert_buffer -buffer_cell $::env(CTE_CLOCK_BUFFER) -load_pins $pins -location $location \
     -buffer_name sram_clock -net_name sram_clock
 }
 puts "CTS repair: [dict size $pins_of] SRAMs clocked [expr {$::env(CTE_SRAM_CLOCK_LEVEL) - 1}] levels above the leaves"
