@@ -238,6 +238,7 @@ module cte_record_queue #(
   logic [4:0] hold_drop_total;
   logic [4:0] hold_drop_seen;
   logic [2:0] hold_drops;
+  logic [4:0] hold_drops_new;
   logic [7:0] drops_unreported;
   logic [9:0] drops_now;
   logic [7:0] dropped_field;
@@ -257,7 +258,10 @@ module cte_record_queue #(
     end
   end
 
-  assign drops_now = 10'(drops_unreported) + 10'(hold_drop_total - hold_drop_seen) + 10'(discards);
+  // The running count wraps, so the difference must be taken in its own
+  // five bits before it is widened.
+  assign hold_drops_new = hold_drop_total - hold_drop_seen;
+  assign drops_now = 10'(drops_unreported) + 10'(hold_drops_new) + 10'(discards);
   assign dropped_field = (drops_now > 10'd255) ? 8'd255 : drops_now[7:0];
 
   // Output register
