@@ -173,10 +173,11 @@ $(FINAL_GDS): $(SUMS)/final
 # The whole sign-off of the final layout, then the own checks; each runs whatever the other gives
 SIGNOFF_OUT  ?= build/signoff
 SIGNOFF_VARS  = -D synth=$(SYNTH) -D results=$(RESULTS)
+SIGNOFF_ARGS ?=
 
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_VARS) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
