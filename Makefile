@@ -55,7 +55,7 @@ ci:
 	tclsh flow/ci.tcl
 
 # Design, testbench and mutants on the RTL
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
