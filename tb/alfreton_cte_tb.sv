@@ -1550,6 +1550,7 @@ module alfreton_cte_tb;
       int         lost [$];
       m2s_sender.protocol_data_percent = 0;
       m2s_sender.chunk_limit = 1;
+      m2s_sender.gap_percent = 30;
       for (int k = 0; k < 40; k++) begin
         line_addr_t addr;
         addr = directed_line(k, 90);
@@ -1571,6 +1572,7 @@ module alfreton_cte_tb;
         end
       end
       m2s_sender.chunk_limit = 4;
+      m2s_sender.gap_percent = 0;
       m2s_sender.protocol_data_percent = 20;
       settle();
       foreach (written[k])
@@ -1589,12 +1591,15 @@ module alfreton_cte_tb;
     wait_fault(s2m_sender, fault_count + 1);
     wait_cycles(100);
     s2m_sender.chunk_limit = 1;
+    s2m_sender.gap_percent = 30;
     fault_count = s2m_sender.faults_done;
     s2m_sender.arm_fault(FAULT_CRC, ON_DATA_ONLY);
     wait_fault(s2m_sender, fault_count);
     wait_cycles(2);
     s2m_sender.arm_fault(FAULT_CRC, ON_NEXT);
     wait_fault(s2m_sender, fault_count + 1);
+    wait_cycles(40);
+    s2m_sender.gap_percent = 0;
     s2m_sender.chunk_limit = 4;
     wait_cycles(200);
 
@@ -1937,6 +1942,40 @@ module alfreton_cte_tb;
       unreserve_tag(tag);
       settle();
     end
+    phase("Row hits two to six cycles apart, each answered one cycle early");
+    for (int gap = 2; gap <= 6; gap += 2) begin
+      int     tag;
+      longint at;
+      reserve_tag(tag);
+      void'(issue(1'b0, tag, bank_line(7 + gap, 18'd60, 0), '0, RESPOND_WINDOW, 4, '0, 0));
+      unreserve_tag(tag);
+      settle();
+      at = now() + 10;
+      for (int k = 0; k < 3; k++) begin
+        reserve_tag(tag);
+        void'(issue(1'b0, tag, bank_line(7 + gap, 18'd60, k + 1), '0, RESPOND_LO, -1, '0, at + k * gap));
+        unreserve_tag(tag);
+      end
+      settle();
+    end
+
+    phase("A write, then a conflicting read of its bank two to six cycles later");
+    reg_write_value(REG_T_CCD, 32'd2);
+    for (int gap = 2; gap <= 6; gap += 2) begin
+      int     tag;
+      longint at;
+      line_addr_t written;
+      written = bank_line(17 + gap, 18'd70, 0);
+      at = now() + 10;
+      reserve_tag(tag);
+      void'(issue(1'b1, tag, written, pattern_line(written, seed_setting), RESPOND_LATENCY, 3, '0, at));
+      unreserve_tag(tag);
+      reserve_tag(tag);
+      void'(issue(1'b0, tag, bank_line(17 + gap, 18'd71, 1), '0, RESPOND_LO, -1, '0, at + gap));
+      unreserve_tag(tag);
+      settle();
+    end
+
     phase("Writes then conflicting reads in banks that differ in one bit");
     reg_write_value(REG_T_CCD, 32'd2);
     for (int bank = 0; bank < NUM_BANKS; bank += 5) begin

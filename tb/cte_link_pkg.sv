@@ -58,6 +58,9 @@ package cte_link_pkg;
     // Most chunks in one flit, so that several messages can owe data at once
     int chunk_limit = 4;
 
+    // Share of cycles left without a flit although there is data to send
+    int gap_percent = 0;
+
     // Cycle of each message's header flit, by message id
     longint sent_cycle [int];
 
@@ -166,6 +169,13 @@ package cte_link_pkg;
 
       header_id = -1;
       valid = 1'b1;
+      if (chance(gap_percent)) begin
+        valid = 1'b0;
+        flit = {next_random(random_state), next_random(random_state), next_random(random_state),
+                next_random(random_state), next_random(random_state), next_random(random_state),
+                next_random(random_state), next_random(random_state), next_random(random_state)};
+        return;
+      end
       foreach (owing[k])
         owing_ids.push_back(owing[k].id);
       noisy = chance(noise_percent);
