@@ -48,11 +48,11 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
 # In shift mode the tester drives and strobes every pin at mid-period of
-# scan_clk
+# scan_clk, so inputs change half a period after the edge
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [5.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # Netlist structure
