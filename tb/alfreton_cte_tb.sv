@@ -780,7 +780,7 @@ module alfreton_cte_tb;
       fail($sformatf("%s: %0d records where none is expected", where, u_model.records_received - baseline));
   endfunction
 
-  // Helpers for directed cases
+  // Building blocks of directed cases
 
   function automatic logic [63:0] byte_mask(int first, int second = -1);
     logic [63:0] mask;
@@ -1742,17 +1742,23 @@ module alfreton_cte_tb;
   // Every read fails at full rate (R5)
 
   task automatic overload_phase(string name, int cycles);
+    longint start;
     int  first;
     int  transfers;
     real rate;
     traffic_on = 1'b1;
     wait_cycles(60);
     first = records_so_far();
-    wait_cycles(cycles);
+    start = now();
+    // Another source fires now and then, so that its record waits in its holding register behind a full queue
+    while (now() < start + cycles) begin
+      wait_cycles(37);
+      unexpected_cmp();
+    end
     transfers = records_so_far() - first;
     traffic_on = 1'b0;
-    rate = real'(transfers) / (real'(cycles) / 2.0);
-    $display("%s: %0d records left in %0d cap_clk cycles", name, transfers, cycles / 2);
+    rate = real'(transfers) / (real'(now() - start) / 2.0);
+    $display("%s: %0d records left in %0d cap_clk cycles", name, transfers, (now() - start) / 2);
     if (ready_mode == 0 && rate < 0.9)
       fail($sformatf("%s: records left at %0.2f per cap_clk cycle", name, rate));
   endtask
