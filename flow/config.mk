@@ -56,7 +56,7 @@ export PRE_CTS_TCL          = $(DESIGN_DIR)/cts_setup.tcl
 export CTE_CLOCK_BUFFER     = BUFx12_ASAP7_75t_L
 export CTS_ARGS             = -buf_list $(CTE_CLOCK_BUFFER) $(CTE_TREE_OPTIONS)
 export CTE_SRAM_CLOCK_PINS  = rclk wclk
-export CTE_SRAM_CLOCK_LEVEL = 1
+export CTE_SRAM_CLOCK_LEVEL = 2
 export CTE_TREE_DELAY_CELL  = BUFx2_ASAP7_75t_L
 
 # Timing repair after the tree, against constraints read again
