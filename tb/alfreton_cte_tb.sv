@@ -1614,6 +1614,31 @@ module alfreton_cte_tb;
     if (kind_count(KIND_CRC_ERROR) - baseline[KIND_CRC_ERROR] != 11)
       fail($sformatf("read stream: %0d CRC_ERROR records for 11 bad flits",
                      kind_count(KIND_CRC_ERROR) - baseline[KIND_CRC_ERROR]));
+
+    // The bus carries random bits while m2s_valid is low, which must not shorten the discard
+    phase("A write starts right after a bad flit while chunks are still discarded, with idle cycles between");
+    m2s_sender.protocol_data_percent = 0;
+    m2s_sender.chunk_limit = 1;
+    for (int round = 0; round < 8; round++) begin
+      int         id;
+      line_addr_t later;
+      m2s_sender.gap_percent = 0;
+      fault_count = m2s_sender.faults_done;
+      m2s_sender.arm_fault(FAULT_CRC, ON_DATA_ONLY);
+      write_line(directed_line(100 + round, 95), random_line(), RESPOND_WINDOW, 6, id);
+      wait_fault(m2s_sender, fault_count);
+      poison_lost_writes(m2s_sender);
+      m2s_sender.gap_percent = 50;
+      later = directed_line(110 + round, 96);
+      write_line(later, random_line(), RESPOND_WINDOW, 6, id);
+      settle();
+      m2s_sender.gap_percent = 0;
+      read_line(later, RESPOND_WINDOW, 6, '0, id);
+      settle();
+    end
+    m2s_sender.chunk_limit = 4;
+    m2s_sender.protocol_data_percent = 20;
+    require_kind(KIND_DATA_MISMATCH, baseline[KIND_DATA_MISMATCH], 0, "writes that follow a bad flit");
     read_counters();
   endtask
 
@@ -1807,6 +1832,22 @@ module alfreton_cte_tb;
         saturated++;
     if (saturated != 1)
       fail("the records after the port was held do not carry a dropped count of 255 once");
+    settle();
+    check_drops();
+
+    // The S2M flit unit is the last record source, so its records wait longest for their turn
+    phase("Every read early and wrong, with bad S2M flits whose records wait behind the full queue");
+    ready_mode = 0;
+    traffic_on = 1'b1;
+    wait_cycles(60);
+    for (int k = 0; k < 12; k++) begin
+      int fault_count;
+      fault_count = s2m_sender.faults_done;
+      s2m_sender.arm_fault(FAULT_CRC, k % 2 == 0 ? ON_DATA_ONLY : ON_NEXT);
+      wait_fault(s2m_sender, fault_count);
+      wait_cycles(30 + pick(20));
+    end
+    traffic_on = 1'b0;
     settle();
     check_drops();
     traffic_flip_percent = 0;
@@ -2010,6 +2051,41 @@ module alfreton_cte_tb;
     reg_write_value(REG_SLACK, 32'd1023);
     reg_write_value(REG_TIMEOUT, 32'd16383);
     window_edges("longest timings", 16, 1'b1);
+
+    // A long T_RCD and T_CCD put the hit's column countdown far from every other bank's
+    phase("In every bank, a row hit 1, 2, 3 and 10 cycles after a request that opens the row, answered at lo - 1 and lo");
+    reg_write_value(REG_T_CL, 32'd5);
+    reg_write_value(REG_T_RCD, 32'd200);
+    reg_write_value(REG_T_RP, 32'd7);
+    reg_write_value(REG_T_RAS, 32'd11);
+    reg_write_value(REG_T_CCD, 32'd15);
+    reg_write_value(REG_T_RRD, 32'd6);
+    reg_write_value(REG_T_WR, 32'd9);
+    reg_write_value(REG_T_RFC, 32'd20);
+    reg_write_value(REG_BASE_LAT, 32'd13);
+    reg_write_value(REG_SLACK, 32'd5);
+    reg_write_value(REG_TIMEOUT, 32'd8000);
+    count = kind_count(KIND_EARLY);
+    begin
+      int gaps [4];
+      gaps = '{1, 2, 3, 10};
+      foreach (gaps[g]) begin
+        longint at;
+        at = now() + 10;
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          int tag;
+          reserve_tag(tag);
+          void'(issue(1'b0, tag, bank_line(bank, 18'(200 + g), 0), '0, RESPOND_WINDOW, 4, '0, at + 14 * bank));
+          unreserve_tag(tag);
+          reserve_tag(tag);
+          void'(issue(1'b0, tag, bank_line(bank, 18'(200 + g), 1), '0, RESPOND_LO, (bank + g) % 2 == 0 ? -1 : 0, '0,
+                      at + 14 * bank + gaps[g]));
+          unreserve_tag(tag);
+        end
+        settle();
+      end
+    end
+    require_kind(KIND_EARLY, count, 2 * NUM_BANKS, "row hits soon after the row was opened");
     drain(40000);
     read_counters();
   endtask
