@@ -15,7 +15,7 @@ proc finish {step status} {
 
 file mkdir build/ci
 set function_log build/ci/function.log
-set function_run [open "|make --no-print-directory function THREADS=6 > $function_log 2>@1" r]
+set function_run [open "|make --no-print-directory function THREADS=6 > $function_log 2>@1" w]
 
 foreach step {place check-floorplan eqcheck early} {
     puts "=== $step"
