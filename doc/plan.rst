@@ -17,7 +17,7 @@ memories, floorplan, power, clock trees and scan, with the sizes and
 margins that follow from them.
 
 The block is implemented flat as one level, ``alfreton_cte``. At about
-50,000 cells and ten SRAMs a layout takes minutes, so a partition would
+44,000 cells and ten SRAMs a layout takes minutes, so a partition would
 add abstracts and a second sign-off without saving anything, and the
 block is itself the hardened unit at chip level.
 
@@ -333,9 +333,19 @@ Floorplan
 
 The outline is 2:1 and sized for 53% utilization, standard cells and
 macros over the core. The macros take 10 x 8.36 x 33.6 = 2,809 um2. With
-the first estimate of 10,000 um2 of placed cells that gives about
-24,000 um2, or 220 x 110 um; the first synthesis replaces the estimate,
-and RTL freeze fixes the outline.
+the first estimate of 10,000 um2 of placed cells that gave about
+24,000 um2, or 220 x 110 um. RTL freeze fixes the outline from the frozen
+design's synthesis (commit 2ece94f, run c2 in runs/): 43,685 cells of
+6,673.9 um2 and the SRAMs' 2,809 um2 give 9,482.9 um2, and at 53% a core
+of 17,892 um2. A 2:1 core of that area, rounded to the row and track
+grid, is 190.08 x 93.96 um (17,860 um2, 53.1%). With a margin of 1.08 um
+on each side the die is 192.24 x 96.12 um, 18,478 um2.
+
+The design is about 13% under the planned 50,000 cells with NUM_BANKS at
+32, the top of its range. The bank state is only about 4,000 cells, and
+the rest (flit units, store and compare datapaths, record queue) does not
+depend on the bank count, so the planned size was an overestimate; the
+design is neither padded nor cut to meet it.
 
 The data flow sets the plan. The flit input registers sit in a band along
 the south edge under their pins, M2S and S2M interleaved as the pins are.
@@ -343,11 +353,11 @@ The CRC trees and slot parsers sit above them. The ten SRAMs stand in one
 row flush with the north edge, in five back-to-back pairs (D0 and D1, D2
 and D3, line tag and tracker, D4 and D5, D6 and D7). The west SRAM of each
 pair is placed R0 and the east one mirrored (MY), so each pair shows pins
-on both outer edges. Five pairs take 5 x 16.72 = 83.6 um of a 220 um core,
-which leaves six channels of (220 - 83.6) / 6 = 22.7 um. Those rows are
-wide enough for taps (rows under 14 um beside a macro get none) and for
-the hold buffers at the SRAM inputs. Ten single SRAMs would leave eleven
-channels of 12.4 um.
+on both outer edges. Five pairs take 5 x 16.72 = 83.6 um of the 190.08 um
+core, which leaves six channels of (190.08 - 83.6) / 6 = 17.7 um, less
+the keep-outs. Those rows are wide enough for taps (rows under 14 um
+beside a macro get none) and for the hold buffers at the SRAM inputs. Ten
+single SRAMs would leave eleven channels of 9.7 um.
 
 Each data SRAM heads a vertical slice that holds its 64 bits of write
 data, received data, pattern and compare. The DRAM model and the tag
@@ -363,9 +373,9 @@ Signal pins use M5 and M7 only. The south edge carries, from the west,
 m2s_valid and s2m_valid, then the flit bytes interleaved (m2s byte 0, s2m
 byte 0, m2s byte 1 and so on, 68 bytes each), with the clock and core and
 cap reset pins at the middle of the edge, and then the result port at the
-east end. That is 2 + 1,088 + 6 + 130 = 1,226 pins, one every 0.175 um on
-about 215 um of edge, alternating between M5 and M7, so each layer has a
-pin every 0.35 um. The register port, cfg_rst_n and the scan pins go on
+east end. That is 2 + 1,088 + 6 + 130 = 1,226 pins, one every 0.155 um on
+the 190 um core edge, alternating between M5 and M7, so each layer has a
+pin every 0.31 um. The register port, cfg_rst_n and the scan pins go on
 the north edge. A script writes the pin-order file from this order.
 
 The pin order follows the link layer's lane map, not our SRAM columns, so

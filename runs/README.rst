@@ -39,6 +39,86 @@ hold is the worst hold slack, area is standard cells without the SRAMs.
      -
      - 6,748 at synthesis
      - first_placement.rst
+   * - c2
+     - 41f40f3
+     - global placement (CI)
+     - -20.0
+     - -23.2
+     - +21.8
+     -
+     -
+     - 6,674 at synthesis
+     - ci_frozen_rtl.rst
+   * - r1
+     - 02fac1b
+     - detailed route
+     - +12.7 (flow)
+     -
+     -
+     - 713, 336
+     - 1,772, unrouted nets
+     -
+     - first_route.rst
+   * - r2
+     - 02fac1b
+     - final
+     - +15.0 (flow)
+     -
+     -
+     - 218, 137
+     - 0
+     -
+     - first_route.rst
+   * - r3
+     - 8342dd1
+     - final, GDS
+     - +15.4 (flow)
+     -
+     -
+     - 183, 181
+     - 0
+     -
+     - first_route.rst
+   * - f1
+     - 8342dd1
+     - whole sign-off on r3
+     - met
+     -
+     - -249 (shift, SS)
+     -
+     - M6.W.2: 80
+     -
+     - first_signoff.rst
+   * - o1
+     - 8342dd1
+     - own checks on r3
+     -
+     -
+     -
+     -
+     -
+     -
+     - first_signoff.rst
+   * - r4
+     - 048d1bb
+     - final, GDS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - first_signoff.rst
+   * - m2
+     - f8c84f5
+     - mutants on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
 
 Records
 -------
@@ -47,3 +127,11 @@ Records
 - floorplan_grid.rst: power grid straps and SRAM pair snapping
 - first_placement.rst: placed timing, the lockup latch between cap_clk and
   cfg_clk, and the layout picture
+- overload_drop_count.rst: the testbench run that found the record
+  queue's drop count wrapping
+- ci_frozen_rtl.rst: the CI run on the frozen RTL, and the outline
+- first_route.rst: clock trees, global and detailed routing to the GDS
+- first_signoff.rst: the whole sign-off on the routed layout, and the
+  project's own checks
+- mutants.rst: the mutant draw, its survivors and the tests that answer
+  them
