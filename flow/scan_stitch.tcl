@@ -100,7 +100,8 @@ foreach item $flops {
   set inst [lindex $item 0]
   lassign [data_source [[$inst findITerm D] getNet]] kind source
   set first_stage($inst) [expr {($kind eq "port" && $source in $::env(CTE_ASYNC_INPUTS)) \
-                                || ($kind eq "flop" && $domain($source) ne $domain($inst))}]
+                                || ($kind eq "flop" && $domain($source) ne $domain($inst)) \
+                                || [string match *first_stage* [$inst getName]]}]
 }
 
 # Columns of equal count from west to east, two to a chain: down the first, up the second
@@ -141,11 +142,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach clock [lsort -command {apply {{a b} {expr {$::domain_size($b) - $::domain_size($a)}}}} [array names ::domain_size]] {
     set domains [expr {[llength $domains] % 2 ? [concat [list $clock] $domains] : [concat $domains [list $clock]]}]
   }
+  # Within each domain's run, synchronizer first stages go first, so that
+  # none of them feeds a lockup latch at the end of its run.
   set order {}
   foreach clock $domains {
-    foreach item $members {
-      if {$domain([lindex $item 0]) eq $clock} {
-        lappend order [lindex $item 0]
+    foreach stage_first {1 0} {
+      foreach item $members {
+        set inst [lindex $item 0]
+        if {$domain($inst) eq $clock && $first_stage($inst) == $stage_first} {
+          lappend order $inst
+        }
       }
     }
   }
