@@ -13,14 +13,12 @@ source $constraints_dir/common.sdc
 source $constraints_dir/ports_func.sdc
 
 # Scan ports
-# scan_en is 0, so no scan_in pin reaches a flop. A delay is given anyway so
-# that every input is constrained.
+# scan_en is 0, so no scan_in pin reaches a flop, and scan_mode holds every
+# scan_out pin at 0. Delays are given anyway so that every port is
+# constrained.
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival core_clk] -max 100 $scan_inputs
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_inputs
 set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival core_clk] -max 100 $scan_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 $scan_outputs
-# In functional mode the last flop of each chain is an ordinary register
-# and the tester does not read its scan_out pin, so that path is false.
-set_false_path -to $scan_outputs

@@ -39,7 +39,7 @@ export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
 export CTE_SCAN_CHAINS  = 16
 export CTE_SCAN_CLOCK   = scan_clk
 export CTE_ASYNC_INPUTS = core_rst_n cap_rst_n cfg_rst_n
-export CTE_SCAN_BUFFER  = BUFx2_ASAP7_75t_L
+export CTE_SCAN_OUT_GATE = AND2x2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 
 # Placement

@@ -120,13 +120,8 @@ set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-6s %6s %8s  %s" chain flops lockups "first and last flop"]
 set listing [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $listing "# chain, position from scan_in, instance, clock domain; the chains invert at every flop"
-set buffer_master [$db findMaster $::env(CTE_SCAN_BUFFER)]
-foreach mterm [$buffer_master getMTerms] {
-  switch [$mterm getSigType]/[$mterm getIoType] {
-    SIGNAL/INPUT { set buffer_in [$mterm getName] }
-    SIGNAL/OUTPUT { set buffer_out [$mterm getName] }
-  }
-}
+set gate_master [$db findMaster $::env(CTE_SCAN_OUT_GATE)]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   # One run of flops for each clock domain, so the chain changes clock as seldom as it can. The
@@ -189,7 +184,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts $listing "$chain [incr position] [$inst getName] $domain($inst)"
   }
 
-  # Scan output through a buffer of its own, in place of the tie in the netlist
+  # Scan output through an AND with scan_mode, in place of the tie in the
+  # netlist. The chain may end on a flop that no reset clears, and the
+  # gate keeps the pin at 0 in functional mode, so it is known after reset.
+  # scan_mode is static, so the gate adds nothing to the shift path's timing
+  # but one cell.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$port getNet]
   if {[llength [$old_net getBTerms]] != 1} {
@@ -202,11 +201,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbInst_destroy $driver
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
-  [$buffer findITerm $buffer_in] connect $net
-  [$buffer findITerm $buffer_out] connect $old_net
-  $buffer setLocation {*}[$previous getLocation]
-  $buffer setPlacementStatus PLACED
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_mode_net
+  [$gate findITerm Y] connect $old_net
+  $gate setLocation {*}[$previous getLocation]
+  $gate setPlacementStatus PLACED
 
   incr lockup_total $lockups
   puts $report [format "%-6d %6d %8d  %s %s" $chain [llength $order] $lockups [[lindex $order 0] getName] \
