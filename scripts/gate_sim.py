@@ -183,7 +183,39 @@ def next_elements(netlist, outputs, net, inversions=0, depth=0):
             found += next_elements(netlist, outputs, netlist.output_net(instance, "Y"), inversions, depth + 1)
         elif cell.startswith("INV") and pin == "A":
             found += next_elements(netlist, outputs, netlist.output_net(instance, "Y"), inversions + 1, depth + 1)
+        elif cell.startswith("AND2") and gated_by_scan_mode(netlist, instance, pin):
+            # The scan_out gate passes the chain while scan_mode is 1
+            found += next_elements(netlist, outputs, netlist.output_net(instance, "Y"), inversions, depth + 1)
     return found
+
+
+def gated_by_scan_mode(netlist, instance, pin):
+    """True when the other input of a two-input gate is the scan_mode port."""
+    other = {"A": "B", "B": "A"}.get(pin)
+    bits = netlist.pins[instance].get(other, []) if other else []
+    if len(bits) != 1:
+        return False
+    source, inversions = behind_buffers(netlist, netlist.find(bits[0]))
+    return source == netlist.find("scan_mode") and inversions % 2 == 0
+
+
+def behind_buffers(netlist, net):
+    """The net that a chain of buffers and inverters starts from, and the
+    number of inverters on the way."""
+    if not hasattr(netlist, "buffer_driver"):
+        netlist.buffer_driver = {}
+        for instance, cell in netlist.cells.items():
+            if re.match(r"(BUF|HB|INV)", cell) and len(netlist.pins[instance].get("Y", [])) == 1:
+                netlist.buffer_driver[netlist.find(netlist.pins[instance]["Y"][0])] = instance
+    inversions = 0
+    for _ in range(64):
+        instance = netlist.buffer_driver.get(net)
+        if instance is None:
+            return net, inversions
+        if netlist.cells[instance].startswith("INV"):
+            inversions += 1
+        net = netlist.find(netlist.pins[instance]["A"][0])
+    raise CheckError(f"scan chains: more than 64 buffers in a row before {net}")
 
 
 def walk_chains(netlist):
