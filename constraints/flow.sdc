@@ -19,8 +19,10 @@ set_false_path -from [get_clocks cfg_clk] -to [get_clocks cap_clk]
 
 source $constraints_dir/common.sdc
 
-# Scan enable
-set_input_delay -clock scan_clk -max 5000 [get_ports scan_en]
-set_input_delay -clock scan_clk -min 0 [get_ports scan_en]
-
 source $constraints_dir/ports_func.sdc
+source $constraints_dir/scan_ports.sdc
+
+# Scan enable
+# The tester switches scan_en at mid-period of scan_clk, like the scan pins.
+set_input_delay {*}[at_mean_arrival scan_clk] -max 5000 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival scan_clk] -min 5000 [get_ports scan_en]

@@ -10,17 +10,18 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source $constraints_dir/common.sdc
+source $constraints_dir/scan_ports.sdc
 
 # Functional ports in shift mode
 # The tester holds the functional pins steady during shift, and drives them
 # at mid-period of scan_clk like the scan pins, so they change half a
 # period after the edge.
 set held_inputs [get_ports {m2s_* s2m_* res_ready reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock scan_clk -max 5000 $held_inputs
-set_input_delay -clock scan_clk -min 5000 $held_inputs
+set_input_delay {*}[at_mean_arrival scan_clk] -max 5000 $held_inputs
+set_input_delay {*}[at_mean_arrival scan_clk] -min 5000 $held_inputs
 set strobed_outputs [get_ports {res_valid res_record[*] reg_ack reg_rdata[*]}]
-set_output_delay -clock scan_clk -max 5000 $strobed_outputs
-set_output_delay -clock scan_clk -min 0 $strobed_outputs
+set_output_delay {*}[at_mean_arrival scan_clk] -max 5000 $strobed_outputs
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $strobed_outputs
 
 # Reset pins
 # Each reset pin enters a two-flop synchronizer and scan_mode holds the
