@@ -316,11 +316,25 @@ proc scan_load {net} {
   }
   return {}
 }
+# The gate that holds a scan output at 0 in functional mode: a two-input AND
+# whose other input comes from scan_mode
+proc scan_mode_gate {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^AND2} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach other [$inst getITerms] {
+    if {$other ne $iterm && [$other isInputSignal] && [$other getNet] ne "NULL"} {
+      return [expr {[source_of [$other getNet]] eq {port scan_mode}}]
+    }
+  }
+  return 0
+}
 proc ports_of {net} {
   set ports [lmap bterm [$net getBTerms] {$bterm getName}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && ([regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] || [scan_mode_gate $iterm])} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend ports {*}[ports_of [$output getNet]]
