@@ -87,7 +87,7 @@ hold is the worst hold slack, area is standard cells without the SRAMs.
      - -249 (shift, SS)
      -
      - M6.W.2: 80
-     -
+     - 8,311 placed
      - first_signoff.rst
    * - o1
      - 8342dd1
@@ -109,6 +109,16 @@ hold is the worst hold slack, area is standard cells without the SRAMs.
      - 0
      -
      - first_signoff.rst
+   * - g1
+     - 34b5d10
+     - final, GDS; layout, grid, power, drop, DRC, crossings
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - grid_and_scan.rst
    * - m2
      - f8c84f5
      - mutants on the RTL
@@ -135,3 +145,5 @@ Records
   project's own checks
 - mutants.rst: the mutant draw, its survivors and the tests that answer
   them
+- grid_and_scan.rst: the grid, stitching and scan_out fixes after the
+  first sign-off

@@ -40,11 +40,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
 
-# Scan ports in functional mode carry no path that the tester reads
+# Scan ports in functional mode carry no path that the tester reads, and
+# the tester holds scan_in steady
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.1]
+input_ns = [0.1, 0.1]
 output_ns = [0.0, 0.1]
 
 # In shift mode the tester drives and strobes every pin at mid-period of
