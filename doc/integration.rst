@@ -60,9 +60,11 @@ launch clock to our port registers' mean arrival, within the 80 ps skew
 budget, and the same holds for capture memory on the result port. This
 item is open (review case S3).
 
-In shift mode the tester must drive every input, scan_in included, at
-mid-period of scan_clk and strobe every output before the next rising
-edge, because the shift-mode constraints time the pins that way.
+In shift mode the tester must drive every input, scan_in and scan_en
+included, at mid-period of scan_clk and strobe every output before the
+next rising edge, because the shift-mode constraints time the pins that
+way. In functional mode scan_in must be held steady, and every scan_out
+pin is 0, since each leaves through a gate that scan_mode holds.
 
 Resets and modes
 ----------------
