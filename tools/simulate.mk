@@ -5,3 +5,18 @@ SIM_EXE := /usr/local/bin/poppy
 # scripts/gate_sim.py fills in {files} and {top}. The cell models run without their specify
 # blocks, so the netlist runs in zero delay from X.
 SIM_COMMAND := $(SIM_EXE) sim -nospecify --timescale 1ns/1ps --seed 1 -f {files} --top {top}
+
+# Testbench runs in the simulator, with the kit's models of the cells that the RTL instantiates.
+# The sign-off command runs the same plusargs in Verilator.
+KIT_CELL_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_220101, \
+                     $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
+BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+bench-sim:
+	@mkdir -p build/bench
+	@status=0; for test in $(BENCH_TESTS); do \
+	  $(SIM_EXE) sim -nospecify --timescale 1ns/1ps --seed 1 --top alfreton_cte_tb \
+	    $(KIT_CELL_MODELS) $(BENCH_FILES) +test=$$test +period_ns=0.941 > build/bench/$$test.log 2>&1; \
+	  tail -n 1 build/bench/$$test.log | grep -qx 'BENCH PASS' && echo "PASS $$test" || { echo "FAIL $$test"; status=1; }; \
+	done; exit $$status
