@@ -49,6 +49,16 @@ hold is the worst hold slack, area is standard cells without the SRAMs.
      -
      - 6,674 at synthesis
      - ci_frozen_rtl.rst
+   * - c3
+     - ef8f6c6
+     - global placement (CI)
+     - +4.5
+     - 0
+     - +23.4
+     -
+     -
+     - 6,674 at synthesis
+     - grid_and_scan.rst
    * - r1
      - 02fac1b
      - detailed route

@@ -124,3 +124,9 @@ after the mean arrival. The second run met every item:
 
 The constraint audit (sdc, constrained, exceptions) of the whole run was
 not rerun on g1; the early sign-off passes with the final constraints.
+
+CI (run c3, commit ef8f6c6) then placed the design with the new
+stitching at WNS +4.5 ps and TNS 0 at SS (ideal clocks), against -20.0 ps
+on run c2. The worst path is now the DRAM model's one-cycle update, from
+the registered bank select to the data-bus countdown, which is the
+placement check of review finding R6.
