@@ -56,7 +56,9 @@ export PRE_CTS_TCL          = $(DESIGN_DIR)/cts_setup.tcl
 export CTE_CLOCK_BUFFER     = BUFx12_ASAP7_75t_L
 export CTS_ARGS             = -buf_list $(CTE_CLOCK_BUFFER) $(CTE_TREE_OPTIONS)
 export CTE_SRAM_CLOCK_PINS  = rclk wclk
-export CTE_SRAM_CLOCK_LEVEL = 2
+# Tree levels lie about 35 ps apart, so each SRAM is clocked at the level nearest to the
+# registers' mean rather than one chosen ahead
+export CTE_SRAM_CLOCK_LEAD  = 0
 export CTE_TREE_DELAY_CELL  = BUFx2_ASAP7_75t_L
 
 # Timing repair after the tree, against constraints read again

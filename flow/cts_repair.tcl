@@ -1,4 +1,4 @@
-# After the tree: SRAM clocks, tree balance, constraints against the built tree, timing repair
+# After the tree: tree balance, SRAM clocks, constraints against the built tree, timing repair
 
 set block [ord::get_db_block]
 
@@ -59,59 +59,6 @@ proc clock_arrival {pin clock corner} {
   return [expr {($early + $late) / 2}]
 }
 
-# SRAM clocks
-# An SRAM clock pin loads the tree as much as 50 registers do, so each SRAM gets a buffer of
-# its own beside the leaf buffer nearest to it, on the net that drives that leaf. Each
-# further level of CTE_SRAM_CLOCK_LEVEL moves the buffer a tree stage up and clocks the SRAM
-# earlier than its registers, which eases hold at its inputs.
-set dbu [$block getDbUnitsPerMicron]
-set pins_of [dict create]
-foreach entry $::sram_clock_pins {
-  lassign $entry iterm root
-  set name [[$iterm getInst] getName]
-  dict lappend pins_of $name $iterm
-  dict set root_of $name $root
-}
-dict for {name iterms} $pins_of {
-  set root [dict get $root_of $name]
-  set pin_box [[lindex $iterms 0] getBBox]
-  set best ""
-  foreach leaf [tree_leaves $root] {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "cts repair: no leaf of the tree on [$root getName] for $name"
-  }
-  set net [input_net $best]
-  for {set level 1} {$level < $::env(CTE_SRAM_CLOCK_LEVEL)} {incr level} {
-    set upper ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set upper [$iterm getInst]
-      }
-    }
-    if {$upper eq "" || ![regexp {^BUF} [[$upper getMaster] getName]]} {
-      break
-    }
-    set net [input_net $upper]
-  }
-  set pins {}
-  foreach iterm $iterms {
-    $iterm connect $net
-    lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
-  }
-  set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
-                     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
-  insert_buffer -buffer_cell $::env(CTE_CLOCK_BUFFER) -load_pins $pins -location $location \
-    -buffer_name sram_clock -net_name sram_clock
-}
-puts "CTS repair: [dict size $pins_of] SRAMs clocked [expr {$::env(CTE_SRAM_CLOCK_LEVEL) - 1}] levels above the leaves"
-
 # Port budgets count from the mean arrival at the port registers, which the constraints
 # measure once the tree is built, so they are read again.
 set ::clock_tree_built 1
@@ -145,11 +92,77 @@ foreach clock [lrange $::env(CTE_TREE_CLOCKS) 1 end] {
           $clock $arrival $added $reference $target]
 }
 
-foreach name [dict keys $pins_of] {
-  set pin [lindex [dict get $pins_of $name] 0]
-  puts [format "CTS repair: %s clocked at %.1f ps" $name \
-          [clock_arrival [get_pins $name/[[$pin getMTerm] getName]] $reference slow]]
+# SRAM clocks
+# An SRAM clock pin loads the tree as much as 50 registers do, so each SRAM gets a buffer of
+# its own, driven from the net above the leaf buffer nearest to it. The buffer then moves up
+# the tree a level at a time while that brings the SRAM's clock nearer to CTE_SRAM_CLOCK_LEAD
+# ahead of the registers' mean: a little early eases hold at the SRAM inputs, and much earlier
+# would eat into the skew limit.
+set dbu [$block getDbUnitsPerMicron]
+set pins_of [dict create]
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm root
+  set name [[$iterm getInst] getName]
+  dict lappend pins_of $name $iterm
+  dict set root_of $name $root
 }
+proc upper_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      return [input_net [$iterm getInst]]
+    }
+  }
+  return ""
+}
+set aim [expr {$target - $::env(CTE_SRAM_CLOCK_LEAD)}]
+dict for {name iterms} $pins_of {
+  set root [dict get $root_of $name]
+  set pin_box [[lindex $iterms 0] getBBox]
+  set best ""
+  foreach leaf [tree_leaves $root] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts repair: no leaf of the tree on [$root getName] for $name"
+  }
+  set net [input_net $best]
+  set pins {}
+  foreach iterm $iterms {
+    $iterm connect $net
+    lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+  }
+  set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+                     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+  set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $::env(CTE_CLOCK_BUFFER) -load_pins $pins \
+                                                -location $location -buffer_name sram_clock -net_name sram_clock]]]
+  set input [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set probe [lindex $pins 0]
+  estimate_parasitics -placement
+  set arrival [clock_arrival $probe $reference slow]
+  set levels 1
+  while {[set upper [upper_net $net]] ne ""} {
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    set earlier [clock_arrival $probe $reference slow]
+    if {abs($earlier - $aim) >= abs($arrival - $aim)} {
+      $input disconnect
+      $input connect $net
+      break
+    }
+    set net $upper
+    set arrival $earlier
+    incr levels
+  }
+  puts [format "CTS repair: %s clocked at %.1f ps, %d levels above its leaf, %s mean %.1f ps" \
+          $name $arrival $levels $reference $target]
+}
+estimate_parasitics -placement
 
 # Constraints once more, so that each port budget refers to a register at the balanced mean
 read_sdc $::env(CTE_SDC)
