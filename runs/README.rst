@@ -139,6 +139,36 @@ hold is the worst hold slack, area is standard cells without the SRAMs.
      -
      -
      - mutants.rst
+   * - r5
+     - fb83734
+     - final, GDS
+     - +12.7 (flow)
+     -
+     -
+     - 44, 78
+     - 0
+     - 8,195
+     - second_signoff.rst
+   * - f2
+     - fb83734
+     - whole sign-off on r5: PASS
+     - +22.0
+     - 0
+     - +8.4 (FF)
+     -
+     - 0
+     - 8,195
+     - second_signoff.rst
+   * - r6
+     - a0cc3b1
+     - final, GDS; slack, limits, own layout checks
+     - +32.7
+     - 0
+     - +7.9 (FF)
+     - 107, 95
+     - 0
+     - 8,203
+     - second_signoff.rst
 
 Records
 -------
@@ -157,3 +187,5 @@ Records
   them
 - grid_and_scan.rst: the grid, stitching and scan_out fixes after the
   first sign-off
+- second_signoff.rst: the whole sign-off that passed, and the SRAM clock
+  levels chosen by measurement
