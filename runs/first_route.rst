@@ -52,10 +52,21 @@ Detailed routing
 Run r1 ended after six rounds with 1,772 violations and unrouted nets,
 all on M4 at the pin edges of five SRAMs.
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   [WARNING DRT-9910] 1772 violations are left after 6 rounds; this layout does not close.
-   Metal Spacing 868, Lef58SpacingEndOfLine 301, Lef58EolKeepOut 283, Short 147, Corner Spacing 135
+   * - violation
+     - count
+   * - metal spacing
+     - 868
+   * - end-of-line spacing
+     - 301
+   * - end-of-line keep-out
+     - 283
+   * - short
+     - 147
+   * - corner spacing
+     - 135
 
 The SRAM's signal pins are 24 nm squares at its edge, 24 nm short of its
 M4 supply stripes. The five SRAMs with faults are those whose pin column
