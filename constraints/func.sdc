@@ -1,5 +1,6 @@
 # Functional mode of alfreton_cte
 set constraints_dir [file dirname [file normalize [info script]]]
+source /opt/signoff/sdc.tcl
 source $constraints_dir/core_domains.sdc
 
 # Mode selection

@@ -1,26 +1,26 @@
-# Port budgets of the functional interfaces, from the mean clock arrival at
-# the port registers. Sourced after clocks, case analysis and loads.
-source /opt/signoff/sdc.tcl
+# Port budgets of the functional interfaces, from the clock edge at our clock
+# pins, with no credit for the insertion delay of our trees. Sourced after
+# clocks, case analysis and loads.
 
 # Flit buses (core_clk)
 set flit_inputs [get_ports {m2s_valid m2s_flit[*] s2m_valid s2m_flit[*]}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 400 $flit_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 40 $flit_inputs
+set_input_delay -clock core_clk -max 400 $flit_inputs
+set_input_delay -clock core_clk -min 40 $flit_inputs
 
 # Result port (cap_clk)
-set_input_delay {*}[at_mean_arrival cap_clk] -max 800 [get_ports res_ready]
-set_input_delay {*}[at_mean_arrival cap_clk] -min 0 [get_ports res_ready]
+set_input_delay -clock cap_clk -max 800 [get_ports res_ready]
+set_input_delay -clock cap_clk -min 0 [get_ports res_ready]
 set result_outputs [get_ports {res_valid res_record[*]}]
-set_output_delay {*}[at_mean_arrival cap_clk] -max 750 $result_outputs
-set_output_delay {*}[at_mean_arrival cap_clk] -min 0 $result_outputs
+set_output_delay -clock cap_clk -max 750 $result_outputs
+set_output_delay -clock cap_clk -min 0 $result_outputs
 
 # Register port (cfg_clk)
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}[at_mean_arrival cfg_clk] -max 4500 $register_inputs
-set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 $register_inputs
+set_input_delay -clock cfg_clk -max 4500 $register_inputs
+set_input_delay -clock cfg_clk -min 0 $register_inputs
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}[at_mean_arrival cfg_clk] -max 4500 $register_outputs
-set_output_delay {*}[at_mean_arrival cfg_clk] -min 0 $register_outputs
+set_output_delay -clock cfg_clk -max 4500 $register_outputs
+set_output_delay -clock cfg_clk -min 0 $register_outputs
 
 # Reset pins
 # Each reset pin is asynchronous and enters a two-flop synchronizer of its

@@ -36,24 +36,28 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
 
-# port budgets by interface
+# port budgets by interface, from the clock edge at our pins, with no
+# credit for the block's own insertion delay
 
 [[timing.port]]
 name = ["m2s_*", "s2m_*"]
 modes = ["func"]
 input_ns = [0.040, 0.400]
+against = "pin"
 
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
 input_ns = [0.0, 0.800]
 output_ns = [0.0, 0.750]
+against = "pin"
 
 [[timing.port]]
 name = "reg_*"
 modes = ["func"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
+against = "pin"
 
 [limits]
 ir_drop_pct = 2.5
@@ -74,3 +78,8 @@ min = 100
 [[goal]]
 figure = "bench_record_latency_cycles"
 max = 14
+
+# outline fixed at RTL freeze: 2:1 at 53% utilization, die 192.24 x 96.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 18478.2
