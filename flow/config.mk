@@ -15,11 +15,13 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
-# Repairs see the slow and the fast corner. The SRAM has a typical view only, so the same
-# view serves both, derated by the constraints.
-export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Repairs see all three corners, because hold at the inputs timed from our pins binds at TT
+# and FF alike. The SRAM has a typical view only, so the same view serves each corner,
+# derated by the constraints.
+export CORNERS           = slow typical fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 export CTE_UTILIZATION   = 53
@@ -66,6 +68,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts_repair.tcl
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
+export CTE_HOLD_CELLS         = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Routing layers: signals on M1 to M7, M8 and M9 for supply
 export MIN_ROUTING_LAYER = M2

@@ -59,7 +59,9 @@ proc clock_arrival {pin clock corner} {
   return [expr {($early + $late) / 2}]
 }
 
-# Port budgets count from the mean arrival at the port registers, which the constraints
+source [file join [file dirname [info script]] hold_repair.tcl]
+
+# The scan pins' budgets count from the mean arrival of scan_clk, which the constraints
 # measure once the tree is built, so they are read again.
 set ::clock_tree_built 1
 read_sdc $::env(CTE_SDC)
@@ -164,7 +166,7 @@ dict for {name iterms} $pins_of {
 }
 estimate_parasitics -placement
 
-# Constraints once more, so that each port budget refers to a register at the balanced mean
+# Constraints once more, so that the scan pins' budgets refer to the balanced mean
 read_sdc $::env(CTE_SDC)
 estimate_parasitics -placement
 

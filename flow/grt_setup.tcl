@@ -5,3 +5,5 @@
 # the detailed router. M6 and M7 carry no cell pins, so they need less of it, and the
 # reserve there drops to a tenth.
 set_global_routing_layer_adjustment M6-M7 0.10
+
+source [file join [file dirname [info script]] hold_repair.tcl]
