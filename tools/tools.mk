@@ -10,6 +10,17 @@ KIT_LIBS  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(filter-out %FAKE.lib,$(wildcard $(KIT_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_*))) \
              $(KIT_LIBS)/fakeregfile_128x64.lib
 
+# Every tool that the flow and the sign-off call must be installed
+.PHONY: tools
+tools:
+	@for exe in $(SYNTH_EXE) $(PNR_EXE) $(PROVE_EXE) $(SIM_EXE); do \
+	  test -x $$exe || { echo "missing tool: $$exe"; exit 1; }; \
+	done
+	@for name in signoff openroad verilator; do \
+	  command -v $$name >/dev/null || { echo "missing tool: $$name"; exit 1; }; \
+	done
+	@echo "tools: all present"
+
 # Place and route, with OpenROAD's command line
 PNR := $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
