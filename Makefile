@@ -48,7 +48,7 @@ GRT_SCRIPTS       := flow/config.mk flow/grt_setup.tcl flow/hold_repair.tcl flow
 ROUTE_SCRIPTS     := flow/config.mk flow/sram_pin_access.tcl flow/write_def.tcl
 FINAL_SCRIPTS     := flow/config.mk flow/final_setup.tcl
 
-.PHONY: ci function model synth floorplan place timing check-flow check-floorplan eqcheck early pins picture bad-cases \
+.PHONY: ci function model synth floorplan place timing check-flow check-floorplan equivalence early pins picture bad-cases \
         cts grt route final signoff signoff-timing hand-off clean FORCE
 
 ci:
@@ -229,10 +229,10 @@ check-floorplan: $(PLACED_DEF)
 	  || tail $(BUILD)/floorplan_check.log; exit $$status
 
 # Equivalence of the last netlist of the flow with the RTL
-eqcheck: $(PLACED_DEF)
+equivalence: $(PLACED_DEF)
 	@ODB=$(PLACED_ODB) NETLIST=$(WORK)/proof_netlist.v $(PNR) flow/proof_netlist.tcl > $(BUILD)/proof_netlist.log 2>&1 \
 	  || { tail $(BUILD)/proof_netlist.log; exit 1; }
-	$(call prove,$(realpath $(BUILD))/eqcheck,$(WORK)/proof_netlist.v,$(SYNTH)/stages)
+	$(call prove,$(realpath $(BUILD))/equivalence,$(WORK)/proof_netlist.v,$(SYNTH)/stages)
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/early
