@@ -7,7 +7,11 @@ FINAL_ODB     ?= $(RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
 FINAL_SPEF    ?= $(wildcard $(RESULTS)/6_final.spef)
 SYNTH_NETLIST ?= $(NETLIST)
-HOLD_CORNER   ?= FF
+HOLD_CORNERS  ?= SS TT FF
+HOLD_MODES    ?= func shift
+HOLD_JOBS     ?= 3
+HOLD_THREADS  ?= 1
+HOLD_TIMEOUT  ?= 1800
 CLOCK_CORNERS ?= SS TT FF
 CLOCK_MODES   ?= func shift
 
@@ -44,11 +48,26 @@ own-checks:
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# 1. Hold buffers by cause against 8% of the standard-cell area, with the hand-off table
+# 1. Hold buffers by cause against 8% of the standard-cell area, with the hand-off table.
+# Each mode and corner is timed in a session of its own, a few at a time, and the merge fails
+# on any session that left no complete file.
+HOLD_FOLDER    = $(CHECKS)/hold_buffers
+HOLD_SESSIONS := $(foreach corner,$(HOLD_CORNERS),$(foreach mode,$(HOLD_MODES),hold-session-$(mode)-$(corner)))
+
 hold-buffers:
-	$(call own_check,hold_buffers,$(LAYOUT_CHECK) SDC=$(abspath constraints/flow.sdc) \
-	  CORNER=$(HOLD_CORNER) LIBS='$(call corner_libs,$(HOLD_CORNER))' REPORT=$(CHECKS)/hold_buffers.rpt $(PNR) scripts/hold_buffers.tcl,\
-	  ^(cause|cross-domain|sram|scan|port|other|total|Standard-cell|[0-9]+ hold buffers) )
+	@rm -rf $(HOLD_FOLDER) && mkdir -p $(HOLD_FOLDER)
+	@$(MAKE) --no-print-directory -k -j $(HOLD_JOBS) THREADS=$(HOLD_THREADS) $(HOLD_SESSIONS) || true
+	$(call own_check,hold_buffers,python3 scripts/hold_table.py --database $(FINAL_ODB) --folder $(HOLD_FOLDER) \
+	  --modes '$(HOLD_MODES)' --corners '$(HOLD_CORNERS)' --report $(CHECKS)/hold_buffers.rpt \
+	  --table $(CHECKS)/hold_buffers_table.txt,^(cause|cross-domain|sram|scan|port|register|untimed|total|Standard-cell) )
+
+# A session that stops early or runs past the time-out leaves no file
+hold-session-%:
+	@$(LAYOUT_CHECK) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	  SDC=$(abspath constraints/$(word 1,$(subst -, ,$*)).sdc) LIBS='$(call corner_libs,$(word 2,$(subst -, ,$*)))' \
+	  OUT=$(HOLD_FOLDER)/$*.txt timeout $(HOLD_TIMEOUT) $(PNR) scripts/hold_buffers.tcl > $(HOLD_FOLDER)/$*.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|Hold buffers) ' $(HOLD_FOLDER)/$*.log; \
+	  test $$status -eq 0 || { rm -f $(HOLD_FOLDER)/$*.txt; echo "hold buffers $*: exit $$status, log in $(HOLD_FOLDER)/$*.log"; exit 1; }
 
 # 2. SLVT share of the cells
 vt-mix:

@@ -1,7 +1,9 @@
-# Hold buffers by cause, as a share of the standard-cell area
+# Hold cells of one mode at one corner, each with the slack and cause of its worst hold path
 
-set limit_pct 8.0
-set causes {cross-domain sram scan port other}
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out $::env(OUT)
+file delete $out
 
 foreach lib $::env(LIBS) {
   read_liberty $lib
@@ -10,7 +12,7 @@ read_db $::env(ODB)
 source [file join [file dirname [info script]] timing.tcl]
 set missing [missing_liberty]
 if {[llength $missing] > 0} {
-  puts "FAIL hold buffers: no Liberty cell for [llength $missing] masters, such as [lrange $missing 0 4]"
+  puts "FAIL hold buffers $mode $corner: no Liberty cell for [llength $missing] masters, such as [lrange $missing 0 4]"
   exit 1
 }
 set parasitics [load_parasitics]
@@ -26,33 +28,68 @@ proc area_um2 {master} {
   return [expr {[$master getWidth] * [$master getHeight] / ($::dbu * $::dbu)}]
 }
 
-# Standard-cell area: logic cells and ties, without taps, fill and decaps
+# Standard-cell area and hold cells
+# Hold repair names every cell that it adds holdN. It also sizes some existing cells (port
+# buffers among them) to the kit's hold cells, and those are listed apart because they add
+# no cell.
 set cell_area 0.0
-set hold_buffers {}
+set hold_cells {}
+set other_lines {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
     continue
   }
   set cell_area [expr {$cell_area + [area_um2 $master]}]
-  # The resizer names every buffer that it adds for hold holdN
   if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-    lappend hold_buffers $inst
+    lappend hold_cells $inst
+  } elseif {[regexp {^HB[1-4]xp67_} [$master getName]]} {
+    lappend other_lines [format "other_hold_cell %s %s %.5f" [$inst getName] [$master getName] [area_um2 $master]]
   }
 }
-if {[llength $hold_buffers] == 0} {
-  puts "FAIL hold buffers: none named holdN in $::env(ODB), so hold repair has not run or names them otherwise"
-  exit 1
+
+proc on_sram {pin} {
+  if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+    return 0
+  }
+  return [expr {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeregfile_128x64"}]
 }
 
-# The cause is read from the worst hold path through the buffer, in the order of the list above
-foreach cause $causes {
-  set count($cause) 0
-  set area($cause) 0.0
+# Cause of one hold path, first match in this order
+proc path_cause {path_end} {
+  set launch [get_property $path_end startpoint_clock]
+  set capture [get_property $path_end endpoint_clock]
+  set startpoint [get_property $path_end startpoint]
+  set endpoint [get_property $path_end endpoint]
+  set start_port [expr {[get_ports -quiet [get_full_name $startpoint]] ne ""}]
+  set end_port [expr {[get_ports -quiet [get_full_name $endpoint]] ne ""}]
+  if {$launch ne "" && $capture ne "" && [get_name $launch] ne [get_name $capture]} {
+    return cross-domain
+  }
+  if {[on_sram $startpoint] || [on_sram $endpoint]} {
+    return sram
+  }
+  if {!$end_port} {
+    set end_cell [get_property [get_cells -of_objects $endpoint] ref_name]
+    # Synthesis bars latches, so every latch is a lockup latch of the scan chains
+    if {([string match SDF* $end_cell] && [get_property $endpoint lib_pin_name] eq "SI")
+        || [regexp {^(DHL|DLL)} $end_cell]} {
+      return scan
+    }
+  }
+  if {$start_port || $end_port} {
+    return port
+  }
+  return register
 }
-set unconstrained 0
-foreach inst $hold_buffers {
-  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+
+# One line per hold cell, written under a temporary name so that a crash leaves no file
+set ps_per_unit [expr {[sta::unit_scale time] * 1e12}]
+set timed 0
+set lines {}
+foreach inst $hold_cells {
+  set name [$inst getName]
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
   set worst ""
   foreach path_end [find_timing_paths -through $output -path_delay min -group_path_count 1] {
     if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
@@ -60,63 +97,31 @@ foreach inst $hold_buffers {
     }
   }
   if {$worst eq ""} {
-    set cause other
-    incr unconstrained
+    set slack -
+    set cause untimed
   } else {
-    set launch [get_property $worst startpoint_clock]
-    set capture [get_property $worst endpoint_clock]
-    set launch [expr {$launch eq "" ? "" : [get_name $launch]}]
-    set capture [expr {$capture eq "" ? "" : [get_name $capture]}]
-    set endpoint [get_property $worst endpoint]
-    set end_cell ""
-    set end_pin ""
-    if {[get_ports -quiet [get_full_name $endpoint]] eq ""} {
-      set end_cell [get_property [get_cells -of_objects $endpoint] ref_name]
-      set end_pin [get_property $endpoint lib_pin_name]
-    }
-    set startpoint [get_property $worst startpoint]
-    if {$launch ne "" && $capture ne "" && $launch ne $capture} {
-      set cause cross-domain
-    } elseif {$end_cell eq "fakeregfile_128x64"} {
-      set cause sram
-    } elseif {([string match SDF* $end_cell] && $end_pin eq "SI") || [regexp {^(DHL|DLL)} $end_cell]} {
-      # Synthesis bars latches, so every latch is a lockup latch of the scan chains
-      set cause scan
-    } elseif {[get_ports -quiet [get_full_name $startpoint]] ne ""} {
-      set cause port
-    } else {
-      set cause other
-    }
+    set slack [format %.3f [expr {[get_property $worst slack] * $ps_per_unit}]]
+    set cause [path_cause $worst]
+    incr timed
   }
-  incr count($cause)
-  set area($cause) [expr {$area($cause) + [area_um2 [$inst getMaster]]}]
+  set master [$inst getMaster]
+  lappend lines [format "cell %s %s %s %s %.5f" $name $slack $cause [$master getName] [area_um2 $master]]
 }
 
-# Hand-off table
-set lines {}
-lappend lines [format "%-13s %7s %10s %8s" cause count area_um2 share_pct]
-set total_count 0
-set total_area 0.0
-foreach cause $causes {
-  lappend lines [format "%-13s %7d %10.2f %8.2f" $cause $count($cause) $area($cause) \
-                   [expr {100.0 * $area($cause) / $cell_area}]]
-  incr total_count $count($cause)
-  set total_area [expr {$total_area + $area($cause)}]
+set file [open $out.part w]
+puts $file "session $mode $corner"
+puts $file "database [file normalize $::env(ODB)]"
+puts $file "parasitics $parasitics"
+puts $file [format "cell_area %.5f" $cell_area]
+if {[llength $lines] > 0} {
+  puts $file [join $lines \n]
 }
-set share_pct [expr {100.0 * $total_area / $cell_area}]
-lappend lines [format "%-13s %7d %10.2f %8.2f" total $total_count $total_area $share_pct]
-lappend lines [format "Standard-cell area %.2f um2, %s corner, parasitics %s" $cell_area $::env(CORNER) $parasitics]
-if {$unconstrained > 0} {
-  lappend lines "$unconstrained hold buffers lie on no timed path and are counted as other"
+if {[llength $other_lines] > 0} {
+  puts $file [join $other_lines \n]
 }
-puts [join $lines \n]
-if {[info exists ::env(REPORT)]} {
-  set report [open $::env(REPORT) w]
-  puts $report [join $lines \n]
-  close $report
-}
+puts $file "end [llength $lines]"
+close $file
+file rename -force $out.part $out
 
-set verdict [expr {$share_pct < $limit_pct ? "PASS" : "FAIL"}]
-puts [format "%s hold buffers: %d cells, %.2f um2, %.2f%% of standard-cell area (limit under %.0f%%)" $verdict \
-        $total_count $total_area $share_pct $limit_pct]
-exit [expr {$verdict ne "PASS"}]
+puts "Hold buffers $mode $corner: [llength $hold_cells] named holdN, $timed of them on a timed hold path,\
+      [llength $other_lines] HB cells named otherwise, parasitics $parasitics"
