@@ -55,7 +55,9 @@ export CTE_TREE_CLOCKS      = core_clk cap_clk cfg_clk
 
 # Clock trees
 export PRE_CTS_TCL          = $(DESIGN_DIR)/cts_setup.tcl
-export CTE_CLOCK_BUFFER     = BUFx12_ASAP7_75t_L
+# SLVT clock buffers: every input timed from our pins needs about 1.05 times the port
+# registers' insertion delay in hold cells, so the tree is kept as short as it can be.
+export CTE_CLOCK_BUFFER     = BUFx12_ASAP7_75t_SL
 export CTS_ARGS             = -buf_list $(CTE_CLOCK_BUFFER) $(CTE_TREE_OPTIONS)
 export CTE_SRAM_CLOCK_PINS  = rclk wclk
 # Tree levels lie about 35 ps apart, so each SRAM is clocked at the level nearest to the
