@@ -103,6 +103,48 @@ foreach pair $mode_pairs($mode) {
   }
 }
 
+# Port registers: the first registers behind each functional input. Their insertion delay is
+# what the hold cells between the pins and these registers make up for.
+set port_rows {}
+if {$mode eq "func"} {
+  set port_inputs(core_clk) {m2s_valid m2s_flit[*] s2m_valid s2m_flit[*]}
+  set port_inputs(cap_clk) {res_ready}
+  set port_inputs(cfg_clk) {reg_req reg_write reg_addr[*] reg_wdata[*]}
+  foreach clock {core_clk cap_clk cfg_clk} {
+    if {![info exists sinks($clock)]} {
+      continue
+    }
+    set latency [dict create]
+    foreach sink $sinks($clock) {
+      dict set latency [lindex $sink 0] [lrange $sink 1 2]
+    }
+    set found {}
+    foreach end [get_fanout -from [get_ports $port_inputs($clock)] -endpoints_only] {
+      foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_clock"] {
+        if {[dict exists $latency [get_full_name $pin]]} {
+          lappend found [get_full_name $pin]
+        }
+      }
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] == 0} {
+      lappend failures "no port register of $clock found behind its inputs"
+      continue
+    }
+    set total 0.0
+    set earliest 1e9
+    set latest -1e9
+    foreach pin $found {
+      lassign [dict get $latency $pin] early late
+      set total [expr {$total + ($early + $late) / 2.0}]
+      set earliest [expr {min($earliest, $early)}]
+      set latest [expr {max($latest, $late)}]
+    }
+    lappend port_rows [format "%-18s %6d %11.1f %9.1f %7.1f  mean %.1f ps" "$clock ports" [llength $found] $earliest \
+                         $latest [expr {$latest - $earliest}] [expr {$total / [llength $found]}]]
+  }
+}
+
 # In shift mode scan_clk must reach every register and SRAM clock pin
 if {$mode eq "shift"} {
   set all_sinks [all_registers -clock_pins]
@@ -119,7 +161,7 @@ if {$mode eq "shift"} {
 
 puts "Clock trees, $mode mode, $corner corner, parasitics $parasitics, without derates"
 puts [format "%-18s %6s %11s %9s %7s  %s" clock sinks earliest_ps latest_ps skew_ps "latest sink"]
-puts [join $rows \n]
+puts [join [concat $rows $port_rows] \n]
 set figures [format "insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f)" $worst_insertion $insertion_limit_ps \
                $worst_skew $skew_limit_ps]
 if {[llength $failures] > 0} {
