@@ -29,22 +29,18 @@ proc area_um2 {master} {
 }
 
 # Standard-cell area and hold cells
-# Hold repair names every cell that it adds holdN. It also sizes some existing cells (port
-# buffers among them) to the kit's hold cells, and those are listed apart because they add
-# no cell.
 set cell_area 0.0
 set hold_cells {}
-set other_lines {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
     continue
   }
   set cell_area [expr {$cell_area + [area_um2 $master]}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  # The resizer names the cells that it adds for hold holdN. It also sizes some port and
+  # repair buffers to the kit's hold cells, and those count as hold cells too.
+  if {[regexp {^hold[0-9]+$} [$inst getName]] || [regexp {^HB[1-4]xp67_} [$master getName]]} {
     lappend hold_cells $inst
-  } elseif {[regexp {^HB[1-4]xp67_} [$master getName]]} {
-    lappend other_lines [format "other_hold_cell %s %s %.5f" [$inst getName] [$master getName] [area_um2 $master]]
   }
 }
 
@@ -116,12 +112,9 @@ puts $file [format "cell_area %.5f" $cell_area]
 if {[llength $lines] > 0} {
   puts $file [join $lines \n]
 }
-if {[llength $other_lines] > 0} {
-  puts $file [join $other_lines \n]
-}
 puts $file "end [llength $lines]"
 close $file
 file rename -force $out.part $out
 
-puts "Hold buffers $mode $corner: [llength $hold_cells] named holdN, $timed of them on a timed hold path,\
-      [llength $other_lines] HB cells named otherwise, parasitics $parasitics"
+puts "Hold buffers $mode $corner: [llength $hold_cells] hold cells, $timed of them on a timed hold path,\
+      parasitics $parasitics"
