@@ -49,7 +49,7 @@ ROUTE_SCRIPTS     := flow/config.mk flow/sram_pin_access.tcl flow/write_def.tcl
 FINAL_SCRIPTS     := flow/config.mk flow/final_setup.tcl
 
 .PHONY: ci function model synth floorplan place timing check-flow check-floorplan equivalence early pins picture bad-cases \
-        cts grt route final signoff signoff-timing hand-off clean FORCE
+        cts grt route final signoff signoff-timing hand-off check-handoff check-handoff-bad-cases picture-final clean FORCE
 
 ci:
 	tclsh flow/ci.tcl
@@ -190,22 +190,200 @@ signoff-timing: $(FINAL_GDS)
 # constraints for these views, or it would count in every arc of the model.
 HANDOFF         ?= build/handoff
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+HANDOFF_LOGS     = $(HANDOFF)/logs
+HANDOFF_RECORD   = $(HANDOFF)/readback.log
+HANDOFF_PORTS    = $(HANDOFF_LOGS)/netlist_ports.txt
+HANDOFF_VIEWS   := netlist spef $(addprefix sdc_,$(HANDOFF_MODES)) lef $(addprefix liberty_,$(HANDOFF_CORNERS)) \
+                   pin_order pin_order_source gds
+HOLD_TABLE       = $(CHECKS)/hold_buffers_table.txt
+HANDOFF_SPEF     = $(RESULTS)/6_final.spef
+
+define HANDOFF_README
+Hand-off views of $(TOP)
+
+They come from the final routed layout, and readback.log tells how each was read back.
+
+$(TOP).gds
+    The layout merged with the platform's cells. fakeregfile_128x64 is an empty cell,
+    because the platform has no layout for the SRAM.
+$(TOP).lef
+    Abstract with the signal pins on M5 and M7 at the south and north edges, VDD and VSS
+    on M9, and obstructions over the block.
+$(TOP)_SS.lib, $(TOP)_TT.lib, $(TOP)_FF.lib
+    One timing model per corner, each written with that corner's libraries alone, from the
+    routed layout and its SPEF, timed with the func constraints without set_driving_cell.
+    The models leave out exceptions with -to, which in the func mode are the bounds between
+    cfg_clk and core_clk. Each functional port's arcs relate to its own clock, and those of
+    scan_in to the clock of the first register of its chain.
+$(TOP).v, $(TOP).spef
+    The routed netlist, and its parasitics from the final layout. The platform has one set of
+    extraction rules (rcx_patterns.rules), so the SPEF is that single extraction and serves
+    SS, TT and FF alike. The models above were timed with it at each corner.
+$(TOP)_func.sdc, $(TOP)_shift.sdc
+    The constraints of the two modes, flattened on the final layout, so they need no other
+    file. A -reference_pin is the register clock pin nearest the mean arrival of its clock.
+pin_order.txt
+    The link layer's lane order along the south edge and the register and scan pins along
+    the north edge, as the pin generator writes it.
+hold_buffers.txt
+    Hold buffers by cause, with their share of the standard-cell area.
+endef
+export HANDOFF_README
 
 hand-off: $(FINAL_GDS)
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF)/views/constraints
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_LOGS)/constraints
+	@if [ ! $(HOLD_TABLE) -nt $(FINAL_ODB) ]; then \
+	  $(MAKE) --no-print-directory hold-buffers || echo "hand-off: the hold-buffer check failed, see above"; fi
+	@test $(HOLD_TABLE) -nt $(FINAL_ODB) \
+	  || { echo "hand-off: no hold-buffer table newer than $(FINAL_ODB) in $(HOLD_TABLE)"; exit 1; }
+	cp $(HOLD_TABLE) $(HANDOFF)/hold_buffers.txt
 	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(TOP).spef
-	cp constraints/*.sdc $(HANDOFF)/constraints/
-	cp flow/pin_order.txt $(HANDOFF)/
-	for file in constraints/*.sdc; do sed '/^set_driving_cell/d' $$file > $(HANDOFF)/views/$$file; done
+	cp $(HANDOFF_SPEF) $(HANDOFF)/$(TOP).spef
+	tclsh flow/pin_order.tcl > $(HANDOFF)/pin_order.txt
+	for file in constraints/*.sdc; do sed '/^set_driving_cell/d' $$file > $(HANDOFF_LOGS)/$$file; done
 	@$(foreach corner,$(HANDOFF_CORNERS),\
-	  ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(abspath $(HANDOFF)/views/constraints/func.sdc) \
+	  echo "hand-off: Liberty at $(corner)$(if $(filter SS,$(corner)), and the LEF)"; \
+	  ODB=$(FINAL_ODB) SPEF=$(HANDOFF_SPEF) SDC=$(abspath $(HANDOFF_LOGS))/constraints/func.sdc \
 	  LIBS='$(call corner_libs,$(corner))' LIBRARY=$(TOP)_$(corner) LIBERTY=$(HANDOFF)/$(TOP)_$(corner).lib \
 	  $(if $(filter SS,$(corner)),LEF=$(HANDOFF)/$(TOP).lef) \
-	  $(PNR) flow/handoff_views.tcl > $(HANDOFF)/views/$(corner).log 2>&1 \
-	  || { tail -20 $(HANDOFF)/views/$(corner).log; exit 1; };)
+	  $(PNR) flow/handoff_views.tcl > $(HANDOFF_LOGS)/views_$(corner).log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/views_$(corner).log; exit 1; };)
+	@$(foreach mode,$(HANDOFF_MODES),\
+	  echo "hand-off: $(mode) constraints"; \
+	  ODB=$(FINAL_ODB) SPEF=$(HANDOFF_SPEF) SDC=$(abspath constraints/$(mode).sdc) MODE=$(mode) \
+	  LIBS='$(call corner_libs,SS)' SDC_OUT=$(HANDOFF)/$(TOP)_$(mode).sdc \
+	  $(PNR) flow/handoff_views.tcl > $(HANDOFF_LOGS)/sdc_$(mode).log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/sdc_$(mode).log; exit 1; };)
+	@printf '%s\n' "$$HANDOFF_README" > $(HANDOFF)/README.txt
+	@$(MAKE) --no-print-directory check-handoff
 	@ls $(HANDOFF)
+
+# Read-back of each view by the open tools that a chip team reads it with, rather than by the
+# tool that wrote it. Each session adds its findings and a verdict line per view to the record.
+READ_BACK = openroad -exit -no_init -threads $(THREADS)
+
+# $(call readback_netlist,RECORD,LOG,VARIABLES): the netlist, and the SPEF and SDC that VARIABLES name
+readback_netlist = TOP=$(TOP) LEFS='$(KIT_LEFS)' LIBS='$(call corner_libs,SS)' NETLIST=$(HANDOFF)/$(TOP).v \
+                   RECORD=$(1) $(3) $(READ_BACK) flow/readback_netlist.tcl > $(2) 2>&1
+
+# $(call readback_block,RECORD,LOG,CORNER,VARIABLES): LEF and Liberty in a top of the netlist's ports
+readback_block = TOP=$(TOP) TECH_LEF=$(firstword $(KIT_LEFS)) LEF=$(HANDOFF)/$(TOP).lef CORNER=$(3) \
+                 LIBRARY=$(TOP)_$(3) LIBERTY=$(HANDOFF)/$(TOP)_$(3).lib PORTS=$(HANDOFF_PORTS) WORK=$(HANDOFF_LOGS) \
+                 VIEWS=liberty RECORD=$(1) $(4) $(READ_BACK) flow/readback_block.tcl > $(2) 2>&1
+
+# $(call readback_gds,RECORD,LOG,GDS): labels and outline against the LEF pins of the SS session
+readback_gds = python3 flow/readback_gds.py --gds $(3) --lef-pins $(HANDOFF_LOGS)/lef_pins.txt \
+               --technology $(KIT)/KLayout/asap7.lyt --top $(TOP) --record $(1) > $(2) 2>&1
+
+check-handoff:
+	@rm -f $(HANDOFF_RECORD) && mkdir -p $(HANDOFF_LOGS)
+	@status=0; \
+	$(call readback_netlist,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_func.log,\
+	  PORTS=$(HANDOFF_PORTS) SPEF=$(HANDOFF)/$(TOP).spef MODE=func SDC=$(HANDOFF)/$(TOP)_func.sdc) || status=1; \
+	$(call readback_netlist,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_shift.log,\
+	  MODE=shift SDC=$(HANDOFF)/$(TOP)_shift.sdc) || status=1; \
+	$(call readback_block,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_SS.log,SS,\
+	  VIEWS='lef liberty pin_order' PIN_ORDER=$(HANDOFF)/pin_order.txt LEF_PINS=$(HANDOFF_LOGS)/lef_pins.txt) || status=1; \
+	$(call readback_block,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_TT.log,TT,SLOWER=SS) || status=1; \
+	$(call readback_block,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_FF.log,FF,SLOWER=TT) || status=1; \
+	$(call readback_gds,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_gds.log,$(HANDOFF)/$(TOP).gds) || status=1; \
+	if cmp -s $(HANDOFF)/pin_order.txt flow/pin_order.txt; then \
+	  echo "pin_order_source: PASS pin_order.txt from flow/pin_order.tcl equals flow/pin_order.txt" >> $(HANDOFF_RECORD); \
+	else \
+	  echo "pin_order_source: FAIL pin_order.txt from flow/pin_order.tcl differs from flow/pin_order.txt (make pins)" >> $(HANDOFF_RECORD); \
+	fi; \
+	grep -E '^[a-z_A-Z]+: (PASS|FAIL) ' $(HANDOFF_RECORD); \
+	for view in $(HANDOFF_VIEWS); do \
+	  grep -q "^$$view: PASS " $(HANDOFF_RECORD) || { echo "FAIL hand-off read-back: no pass for $$view, see $(HANDOFF_LOGS)"; status=1; }; \
+	done; \
+	if grep -q '^[a-z_A-Z]*: FAIL ' $(HANDOFF_RECORD); then status=1; fi; \
+	exit $$status
+
+# Bad inputs: each read-back must reject the view that one case in tests/cases spoils, for the
+# case's reason
+HANDOFF_BAD       = $(HANDOFF)/bad_cases
+HANDOFF_BAD_CASES := lef_missing_pin netlist_missing_port liberty_direction liberty_slow_as_fast \
+                     sdc_misspelt_port spef_unknown_net pin_order_swapped gds_label
+
+check-handoff-bad-cases:
+	@test -s $(HANDOFF_RECORD) || { echo "check-handoff-bad-cases: no hand-off in $(HANDOFF), run make hand-off"; exit 1; }
+	@mkdir -p $(HANDOFF_BAD)
+	@passed=0; failed=0; \
+	for case in $(HANDOFF_BAD_CASES); do \
+	  echo "=== $$case"; \
+	  if $(MAKE) --no-print-directory handoff-bad-$$case; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "check-handoff-bad-cases: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# $(call handoff_reject,CASE,VIEW,PATTERN,COMMAND): COMMAND fails, and its record gives VIEW a
+# FAIL verdict and a line that matches PATTERN
+define handoff_reject
+	@if $(4); then cat $(HANDOFF_BAD)/$(1).log; echo "FAIL bad case $(1): the $(2) read-back passed it"; exit 1; fi
+	@grep -E '^$(2): FAIL ' $(HANDOFF_BAD)/$(1).log && grep -qE '$(3)' $(HANDOFF_BAD)/$(1).log \
+	  || { tail -5 $(HANDOFF_BAD)/$(1).out; echo "FAIL bad case $(1): the $(2) read-back failed for another reason"; exit 1; }
+	@echo "PASS bad case $(1): the $(2) read-back rejects it"
+endef
+
+# $(call spoil,CASE,VIEW_FILE,SPOILED_FILE): the view with the case's edit, and an empty record
+define spoil
+	@sed -f tests/cases/handoff_$(1).sed $(2) > $(3)
+	@rm -f $(HANDOFF_BAD)/$(1).log
+endef
+
+handoff-bad-lef_missing_pin:
+	$(call spoil,lef_missing_pin,$(HANDOFF)/$(TOP).lef,$(HANDOFF_BAD)/lef_missing_pin.lef)
+	$(call handoff_reject,lef_missing_pin,lef,in the netlist but not the LEF: res_valid,\
+	  $(call readback_block,$(HANDOFF_BAD)/lef_missing_pin.log,$(HANDOFF_BAD)/lef_missing_pin.out,SS,\
+	    VIEWS=lef LEF=$(HANDOFF_BAD)/lef_missing_pin.lef WORK=$(HANDOFF_BAD)))
+
+# The netlist's own read-back may pass it; the LEF's must not
+handoff-bad-netlist_missing_port:
+	$(call spoil,netlist_missing_port,$(HANDOFF)/$(TOP).v,$(HANDOFF_BAD)/netlist_missing_port.v)
+	$(call handoff_reject,netlist_missing_port,lef,in the LEF but not the netlist: res_valid,\
+	  { $(call readback_netlist,$(HANDOFF_BAD)/netlist_missing_port.log,$(HANDOFF_BAD)/netlist_missing_port.net.out,\
+	      NETLIST=$(HANDOFF_BAD)/netlist_missing_port.v PORTS=$(HANDOFF_BAD)/netlist_missing_port.ports); \
+	    $(call readback_block,$(HANDOFF_BAD)/netlist_missing_port.log,$(HANDOFF_BAD)/netlist_missing_port.out,SS,\
+	      VIEWS=lef PORTS=$(HANDOFF_BAD)/netlist_missing_port.ports WORK=$(HANDOFF_BAD)); })
+
+handoff-bad-liberty_direction:
+	$(call spoil,liberty_direction,$(HANDOFF)/$(TOP)_TT.lib,$(HANDOFF_BAD)/liberty_direction.lib)
+	$(call handoff_reject,liberty_direction,liberty_TT,with another direction \(Liberty/netlist\).*reg_ack input/output,\
+	  $(call readback_block,$(HANDOFF_BAD)/liberty_direction.log,$(HANDOFF_BAD)/liberty_direction.out,TT,\
+	    LIBERTY=$(HANDOFF_BAD)/liberty_direction.lib WORK=$(HANDOFF_BAD)))
+
+# The slow model in place of the fast one, compared with the good TT model's delays
+handoff-bad-liberty_slow_as_fast:
+	$(call spoil,liberty_slow_as_fast,$(HANDOFF)/$(TOP)_SS.lib,$(HANDOFF_BAD)/liberty_slow_as_fast.lib)
+	@grep '^probe TT:' $(HANDOFF_RECORD) > $(HANDOFF_BAD)/liberty_slow_as_fast.log
+	$(call handoff_reject,liberty_slow_as_fast,liberty_FF,reg_ack .* ps at FF.* not below .* ps at TT,\
+	  $(call readback_block,$(HANDOFF_BAD)/liberty_slow_as_fast.log,$(HANDOFF_BAD)/liberty_slow_as_fast.out,FF,\
+	    LIBERTY=$(HANDOFF_BAD)/liberty_slow_as_fast.lib SLOWER=TT WORK=$(HANDOFF_BAD)))
+
+handoff-bad-sdc_misspelt_port:
+	$(call spoil,sdc_misspelt_port,$(HANDOFF)/$(TOP)_func.sdc,$(HANDOFF_BAD)/sdc_misspelt_port.sdc)
+	$(call handoff_reject,sdc_misspelt_port,sdc_func,res_vaild.* not found,\
+	  $(call readback_netlist,$(HANDOFF_BAD)/sdc_misspelt_port.log,$(HANDOFF_BAD)/sdc_misspelt_port.out,\
+	    MODE=func SDC=$(HANDOFF_BAD)/sdc_misspelt_port.sdc))
+
+handoff-bad-spef_unknown_net:
+	$(call spoil,spef_unknown_net,$(HANDOFF)/$(TOP).spef,$(HANDOFF_BAD)/spef_unknown_net.spef)
+	$(call handoff_reject,spef_unknown_net,spef,_renamed not found,\
+	  $(call readback_netlist,$(HANDOFF_BAD)/spef_unknown_net.log,$(HANDOFF_BAD)/spef_unknown_net.out,\
+	    SPEF=$(HANDOFF_BAD)/spef_unknown_net.spef))
+
+handoff-bad-pin_order_swapped:
+	$(call spoil,pin_order_swapped,$(HANDOFF)/pin_order.txt,$(HANDOFF_BAD)/pin_order_swapped.txt)
+	$(call handoff_reject,pin_order_swapped,pin_order,south pin [0-9]+ from the west end,\
+	  $(call readback_block,$(HANDOFF_BAD)/pin_order_swapped.log,$(HANDOFF_BAD)/pin_order_swapped.out,SS,\
+	    VIEWS=pin_order PIN_ORDER=$(HANDOFF_BAD)/pin_order_swapped.txt WORK=$(HANDOFF_BAD)))
+
+handoff-bad-gds_label:
+	@python3 tests/cases/handoff_gds_label.py $(HANDOFF)/$(TOP).gds $(HANDOFF_BAD)/gds_label.gds
+	@rm -f $(HANDOFF_BAD)/gds_label.log
+	$(call handoff_reject,gds_label,gds,label res_vaild on M[0-9]+ is no LEF pin,\
+	  $(call readback_gds,$(HANDOFF_BAD)/gds_label.log,$(HANDOFF_BAD)/gds_label.out,$(HANDOFF_BAD)/gds_label.gds))
 
 # Placed timing at the slow corner: WNS, TNS and the worst paths
 timing: $(BUILD)/timing.rpt
@@ -253,6 +431,24 @@ picture: $(PLACED_DEF)
 	@QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) LEFS='$(KIT_LEFS)' IMAGE=runs/$(TOP)_placed.png \
 	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
 	@test -s runs/$(TOP)_placed.png
+
+# Pictures of the final layout: cells, SRAMs, clock muxes and pins, then the same with the hold
+# cells. The viewer saves RGB, which becomes a small palette PNG.
+PICTURE_WORK ?= build/pictures
+
+# $(call final_picture,STYLE,PNG)
+define final_picture
+	@QT_QPA_PLATFORM=offscreen STYLE=$(1) DEF=$(FINAL_DEF) LEFS='$(KIT_LEFS)' IMAGE=$(abspath $(PICTURE_WORK))/$(1).ppm \
+	  openroad -exit -no_init flow/picture.tcl > $(PICTURE_WORK)/$(1).log 2>&1 || { tail $(PICTURE_WORK)/$(1).log; exit 1; }
+	@grep '^Picture:' $(PICTURE_WORK)/$(1).log
+	@python3 flow/png_palette.py $(PICTURE_WORK)/$(1).ppm $(2)
+	@test $$(stat -c %s $(2)) -lt 300000 || { echo "picture-final: $(2) is 300 kB or more"; exit 1; }
+endef
+
+picture-final: $(FINAL_GDS)
+	@mkdir -p $(PICTURE_WORK)
+	$(call final_picture,final,runs/$(TOP)_final.png)
+	$(call final_picture,hold,runs/$(TOP)_hold_cells.png)
 
 clean:
 	rm -rf $(BUILD) $(SYNTH)
