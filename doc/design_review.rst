@@ -140,13 +140,12 @@ Second review of the plan
        flit bit may change at 40 ps while its register samples at up to
        350 ps, so hold is about 300 ps short on 1,090 inputs.
      - high
-     - Open. The sign-off command times port budgets from the mean clock
-       arrival at the port registers, which assumes that chip integration
-       clocks the link layer's launch registers from a balanced tree
-       level. The integration notes state that requirement; a timing
-       check from the pin edge, and the hold-buffer cost of meeting it,
-       are still to be run.
-     - listed in the sign-off pending list
+     - Closed. Every functional port budget now counts from the clock
+       edge at our clock pins, with no reference pin, and the hold repair
+       places hold cells between each input pin and its port register
+       (see the third review below).
+     - whole sign-off f3: hold met from the pins at SS, TT and FF in both
+       modes
    * - S4
      - The cap_clk logic samples core's synchronized reset only at every
        second core edge, so a one-cycle core reset cleared the write
@@ -173,6 +172,57 @@ Second review of the plan
        the ages), the window width stops at 16,383 and TIMEOUT is 14 bits,
        so every response before its timeout is judged exactly.
      - test=timeout: a read returned late with TIMEOUT at 16,383
+
+Review of the clock tree and hold plan
+--------------------------------------
+
+Once the port budgets counted from our pins, the clock tree and hold plan
+was reviewed against them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - P1
+     - The platform's don't-use list bars every xp cell, the hold cells
+       among them, so hold repair had BUFx2 and larger only. At about
+       14 ps a stage at FF, each flit bit needs about seven BUFx2, and
+       the hold buffers come to about 10% of cell area against 8%.
+     - high
+     - Hold repair may use HB1xp67 to HB4xp67, and only while it runs.
+       A trial layout went through detailed routing with them.
+     - runs t1 and t4: 0 router violations, slew and DRC clean,
+       hold cells 6.25% and 6.01% of cell area at SS, TT and FF
+   * - P2
+     - Clocking only the flit registers early moves the hold check to the
+       parsed registers that copy them with no logic between (1,172
+       endpoints), and their repair costs most of what the pins save.
+     - high
+     - No band of early registers is used. The whole tree is made short:
+       SLVT clock buffers cut the insertion delay by 31 ps at SS and 9 ps
+       at FF, and larger buffers with larger clusters saved no level.
+     - runs t1, t3 and t4 in runs/pin_budgets.rst: port and register
+       rows of the hold-cell check before and after
+   * - P3
+     - "As early as the 80 ps skew allows" left no margin, because the
+       latest sink moved by several ps from run to run.
+     - medium
+     - No band is used, so the skew is the tree's own.
+     - own skew check at SS, TT and FF in both modes (run t4: 50.8 ps
+       at SS in func mode)
+   * - P4
+     - Sized at SS alone, the chains fall short at TT and FF, because the
+       hold cells slow down about 2.2 times from FF to SS and the tree
+       only about 1.6 times.
+     - medium
+     - The plan gives the insertion delay and the chain at all three
+       corners, and every repair step sees SS, TT and FF.
+     - whole sign-off f3: hold from the pins at SS, TT and FF
 
 Protocol models
 ---------------

@@ -312,21 +312,104 @@ Timing budgets
    * - Vt
      - SLVT at most 35% of cells, LVT free
 
-Port delays count from the mean clock arrival at the port registers, as
-the sign-off command measures them. A flit input then has 941 - 400 - 30
-= 511 ps less the register's setup time, the 5% derate and up to 47 ps of
-port-register skew (5% of the period), which leaves about 420 to 470 ps
-from the pin to its register. So the port registers are the first cells
-that the pins see, and they sit in a band along the south edge under
-their pins.
+Port delays count from the clock edge at our clock pins, with no credit
+for the insertion delay L of our own trees. Nothing at chip level
+promises that the link layer, capture memory or register master launch
+as late as our registers are clocked, and a reference pin inside the
+block is not something that integration can see. Setup at the inputs
+gains L: a flit input has 941 + L - 400 - 30 ps, less the register's
+setup time and the derates, which is over 600 ps at SS. The outputs
+launch L late, which the 750 ps and 4.5 ns budgets absorb.
 
-The sign-off budget assumes that chip integration clocks the link layer's
-launch registers from a tree level balanced to our mean arrival. Measured
-from the clock edge at our pin instead, a 40 ps minimum input delay
-against an insertion delay of 300 ps or more would leave hold about
-300 ps short on 1,090 inputs, which the hold-buffer budget cannot pay for.
-The integration notes state the requirement, and that case stays open in
-the review table (S3).
+Hold is then the binding side at every input. A flit bit may change 40 ps
+after the core_clk edge at our pin. Its register samples at L,
+late-derated by 5%, plus 10 ps of uncertainty and its hold time t_h
+(about -12 ps for SDFHx1). With the data early-derated by 5%, the delay d
+from the pin to the register must meet
+
+.. code-block:: text
+
+   40 + 0.95 d >= 1.05 L + 10 + t_h
+
+res_ready and the 42 register inputs have a 0 ps minimum and need 40 ps
+more. The port registers are the first cells that the pins see, so the
+hold cells between pin and register are the only delay on these paths.
+
+The kit's hold cells give the most delay for their area. The platform
+bars every xp cell, so the flow allows HB1xp67 to HB4xp67 in the hold
+repair steps only, and bars them again afterwards. One stage of a chain,
+driving the next stage, takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - area (um2)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - HB4xp67
+     - 0.102
+     - 105
+     - 68
+     - 47
+   * - HB1xp67
+     - 0.058
+     - 27
+     - 18
+     - 12
+   * - BUFx2
+     - 0.073
+     - 28
+     - 18
+     - 13
+
+The hold cells slow down 2.2 times from FF to SS, the tree about 1.6
+times, so a chain sized at SS falls short at TT and FF. Every repair step
+therefore sees all three corners. With the SLVT clock tree of run t4, the
+flit port registers are clocked as follows, and FF binds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - L at the flit port registers, mean and latest (ps)
+     - d needed (ps)
+     - HB4xp67 stages per bit
+   * - SS
+     - 182, 193
+     - 169
+     - 1.6
+   * - TT
+     - 139, 147
+     - 118
+     - 1.7
+   * - FF
+     - 116, 124
+     - 93
+     - 2.0
+
+So each flit bit needs two HB4xp67, 0.204 um2, and 222 um2 for the 1,090
+bits. In BUFx2, about seven stages a bit at FF would cost 557 um2 for the
+flit inputs alone.
+
+The budget is 8% of the standard-cell area, about 680 um2 at 8,500 um2.
+On run t4 the SRAM, scan, crossing and register paths took 129 um2 in
+hold cells, and res_ready and the register inputs need about 13 um2 at
+three HB4xp67 a bit, which leaves about 540 um2 for the flit inputs. The
+repair does not build the minimum chain: it adds cells in several passes
+and sizes, with 10 ps of margin at each corner, and used about four cells
+and 0.34 um2 a bit (366 um2) on run t4, or about 270 ps of delay at FF per
+um2.
+
+That sets the insertion-delay target of the port registers. The 170 um2
+left would buy each flit bit about 40 ps more at FF, and each ps of L
+needs 1.05 / 0.95 = 1.1 ps of delay, so the latest port register may be
+clocked at up to about 160 ps at FF (about 250 ps at SS) before the hold
+cells reach 8%. The tree is built well inside that, as short as its sinks
+allow, with SLVT clock buffers. No band of early port registers is used:
+each port register is copied into a parsed register with no logic
+between, so a band would move the hold check there.
 
 Floorplan
 ---------
