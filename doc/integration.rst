@@ -2,82 +2,274 @@ Integration notes
 =================
 
 Alfreton-CTE is delivered as one hardened block, ``alfreton_cte``, and
-the chip holds two copies, one per x16 port. This page lists what chip
-integration must provide and what it gets. The interface specification
-gives the behaviour at the pins, and the plan gives the design.
+the chip holds two copies, one per x16 port. This page is for the chip
+team that places them: what the block hands over, what it assumes at its
+pins and what is still open. The interface specification gives the
+behaviour at the pins, and the plan gives the design. Figures are from the
+whole sign-off f3 and its own checks (see runs/README.rst), on the layout
+that ``make final`` rebuilds from the commit that the README names.
 
 Hand-off views
 --------------
 
-``make hand-off`` writes these into build/handoff from a clean checkout.
+``make hand-off`` builds every view from the final database into
+build/handoff, and then reads each one back with the open tools
+(``make check-handoff``). Nothing in build/handoff is committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - notes
-   * - GDS
-     - merged with the platform's cells; the ten SRAMs are black boxes
-       (the platform ships no GDS for fakeregfile_128x64)
-   * - LEF
-     - abstract of the block: pins on M5 and M7, supply pins on M9
-   * - Liberty
-     - one per corner (SS, TT, FF), each written in a session with that
-       corner alone, from constraints without a driving cell
-   * - netlist
-     - the routed netlist with scan chains and clock trees
-   * - SPEF
-     - parasitics of the final layout
-   * - SDC
-     - constraints/func.sdc and constraints/shift.sdc with the files they
-       source
-   * - pin order
-     - flow/pin_order.txt, written by flow/pin_order.tcl
+   * - file
+     - contents and how it is made
+   * - alfreton_cte.gds
+     - the routed layout merged with the platform's cells. The ten SRAMs
+       (fakeregfile_128x64) are empty cells, because the platform has no
+       layout for them.
+   * - alfreton_cte.lef
+     - the abstract: signal pins on M5 and M7 along the south and north
+       edges, VDD and VSS on the M9 straps, obstructions over the block
+   * - alfreton_cte_SS.lib, _TT.lib, _FF.lib
+     - one timing model per corner, each written in a session with that
+       corner's libraries alone, from the routed layout and its SPEF,
+       with the func constraints less their set_driving_cell line
+   * - alfreton_cte.v
+     - the routed netlist, with scan chains, clock trees and hold cells
+   * - alfreton_cte.spef
+     - parasitics of the final layout. The platform has one set of
+       extraction rules, so this one file serves SS, TT and FF.
+   * - alfreton_cte_func.sdc, alfreton_cte_shift.sdc
+     - the constraints of each mode, written out flat on the final
+       layout, so they need no other file
+   * - pin_order.txt
+     - the pin order, written by its generator (flow/pin_order.tcl) from
+       the link layer's lane order
+   * - hold_buffers.txt
+     - the hold-cell table below, written by scripts/hold_table.py
+   * - readback.log
+     - what each read-back found, a verdict line per view
+
+The read-back links the netlist with the kit's LEFs and the block's LEF
+as a top would, compares each Liberty model's pins, directions and bus
+widths with the LEF and the netlist, reads each SDC against the netlist
+and fails on any name that matches nothing, checks the pin order against
+the LEF's pin positions, and checks the GDS's outline and pin labels
+against the LEF. ``make check-handoff-bad-cases`` shows that each of
+these read-backs rejects a view spoiled on purpose.
 
 Clocks
 ------
 
-core_clk (0.941 ns) and cap_clk (1.882 ns) must come from one PLL with
-their rising edges aligned at our pins, because paths between them are
-timed as synchronous paths with no exception. cfg_clk (10 ns) is
-asynchronous to both. scan_clk (10 ns) is used in shift mode only.
+All four clocks enter at the middle of the south edge. Each passes a
+clock mux that scan_mode selects, placed just inside its pin, and then a
+tree of SLVT buffers.
 
-Each clock enters at the middle of the south edge and passes a clock mux
-that scan_mode selects. The three functional trees are built to the same
-mean latency, so that scan_clk sees one balanced tree in shift mode.
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - period
+     - mode
+     - reaches
+   * - core_clk
+     - 0.941 ns
+     - func
+     - everything except the result and register ports
+   * - cap_clk
+     - 1.882 ns
+     - func
+     - the result port side of the record queue
+   * - cfg_clk
+     - 10 ns
+     - func
+     - the register port
+   * - scan_clk
+     - 10 ns
+     - shift
+     - every flop and SRAM, through the three muxes
+
+core_clk and cap_clk must come from one PLL with their rising edges
+aligned at our pins, because the paths between them are timed as
+synchronous paths with no exception. cfg_clk is asynchronous to both.
+
+The insertion delay below is from each clock pin to the registers'
+clock pins, without derates, from the own clock-tree check on the final
+layout. The chip's clock tree does not need to match it, because the
+port budgets count from the pins (next section). It is published so that
+the chip team can place the link layer's and capture memory's clocks
+knowingly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - SS, earliest to latest (ps)
+     - TT (ps)
+     - FF (ps)
+   * - core_clk, func
+     - 164.2 to 215.0
+     - 124.8 to 166.7
+     - 103.6 to 141.2
+   * - core_clk port registers, mean
+     - 181.6
+     - 139.2
+     - 116.4
+   * - cap_clk, func
+     - 181.0 to 194.3
+     - 133.8 to 143.8
+     - 107.4 to 115.7
+   * - cfg_clk, func
+     - 169.5 to 180.9
+     - 122.9 to 132.4
+     - 97.0 to 105.7
+   * - scan_clk, shift
+     - 184.7 to 235.6
+     - 138.6 to 182.2
+     - 109.9 to 153.7
 
 Port timing
 -----------
 
-Port budgets count from the mean clock arrival at our port registers, as
-the sign-off command times them. For the flit buses this assumes that the
-link layer's launch registers are clocked from a point of the chip's
-clock distribution balanced to that mean arrival. Counted from the clock
-edge at our pin instead, the 40 ps minimum input delay would leave hold
-about 300 ps short on every flit input, because our insertion delay is
-above 200 ps. Chip integration must therefore balance the link layer's
-launch clock to our port registers' mean arrival, within the 80 ps skew
-budget, and the same holds for capture memory on the result port. This
-item is open (review case S3).
+Every port budget counts from the clock edge at our clock pin, with no
+credit for our insertion delay. The block meets hold at every input by
+its own hold cells, placed between the pin and the port register, so the
+chip needs no latency balancing between the link layer, capture memory or
+register master and our trees.
 
-In shift mode the tester must drive every input, scan_in and scan_en
-included, at mid-period of scan_clk and strobe every output before the
-next rising edge, because the shift-mode constraints time the pins that
-way. In functional mode scan_in must be held steady, and every scan_out
-pin is 0, since each leaves through a gate that scan_mode holds.
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, min and max
+     - output delay, min and max
+   * - m2s_valid, m2s_flit, s2m_valid, s2m_flit
+     - core_clk
+     - 40 ps, 400 ps
+     -
+   * - res_ready
+     - cap_clk
+     - 0, 800 ps
+     -
+   * - res_valid, res_record
+     - cap_clk
+     -
+     - 0, 750 ps
+   * - reg_req, reg_write, reg_addr, reg_wdata
+     - cfg_clk
+     - 0, 4.5 ns
+     -
+   * - reg_ack, reg_rdata
+     - cfg_clk
+     -
+     - 0, 4.5 ns
+
+The three reset pins are asynchronous. Each is bounded to one core
+period and has no hold check.
+
+The timing assumes that a BUFx4_ASAP7_75t_R drives every input and that
+every output sees 2 fF, one abutted pin and a short wire, because the
+link layer and capture memory abut the block. The Liberty models leave
+the driving cell out, so the chip's own drivers time correctly. They also
+leave out the bounds between cfg_clk and core_clk inside the block.
 
 Resets and modes
 ----------------
 
-Each domain's reset is asynchronous and active low at the pin, and is
-synchronized inside. In functional mode scan_mode and scan_en must be
-low. The interface specification's Resets section gives what each reset
-clears.
+Each domain's reset is active low at its pin and synchronized inside. The
+interface specification's Resets section gives what each one clears.
+
+In the func mode scan_mode and scan_en must be low. Every scan_out pin is
+then 0, since each leaves through a gate that scan_mode holds, and
+scan_in must be held steady.
+
+In the shift mode scan_mode and scan_en are high and scan_clk clocks
+every flop. The tester must drive every input, scan_in and scan_en
+included, at mid-period of scan_clk, and strobe every output before the
+next rising edge, because the shift constraints time the pins so. The
+functional inputs must be held steady.
+
+Scan chains
+-----------
+
+There are 16 chains, scan_in[15:0] to scan_out[15:0], of 671 or 672
+flops each, 10,741 flops in all, stitched by placement. Every flop is an
+SDFH, which has only an inverted output, so each flop inverts the bit it
+passes on: the 11 chains of 671 flops invert from end to end, and the
+five of 672 do not. Nine lockup latches sit where a chain passes from one clock
+tree to another. The own scan-shift simulation of the routed netlist
+(``make scan-sim``) shifts patterns through every chain.
 
 Power
 -----
 
-The block's supplies are VDD and VSS on its M9 straps. The static drop
-limit of 2.5% per rail is the block's share, with 4 mW assumed per SRAM;
-the chip's grid and bumps add their own drop on top. Power and drop
-figures rest on the SRAM's typical-only view and are estimates.
+The supplies are VDD and VSS on the block's M9 straps, which lie 5.4 um
+apart. M8 straps join them to the followpin rails on M1 and M2, and a
+macro grid joins each SRAM's M4 pins. Signals use M1 to M7.
+
+The static drop limit of 2.5% per rail is the block's share of the chip's
+budget, with 4 mW assumed per SRAM, since the SRAM has no power view. The
+drop is computed with the supply fed at every M9 strap, so the chip's own
+grid and bumps add their drop on top.
+
+SRAM model
+----------
+
+The SRAM, fakeregfile_128x64, has a typical Liberty view only. The same
+view serves every corner, derated by 10% early and late. So every timing
+figure on a path that starts or ends at an SRAM, the power and the static
+drop are estimates.
+
+Hold cells
+----------
+
+Hold repair uses the kit's hold cells (HB1xp67 to HB4xp67) besides
+buffers. Each hold cell is counted under the cause of its worst hold path
+over both modes and SS, TT and FF. The table is the hand-off's
+hold_buffers.txt for the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - cells
+     - area (um2)
+     - share of standard-cell area
+   * - port paths
+     - 4,793
+     - 408.53
+     - 4.82%
+   * - scan
+     - 1,247
+     - 74.27
+     - 0.88%
+   * - SRAM
+     - 628
+     - 48.00
+     - 0.57%
+   * - register to register, one clock
+     - 112
+     - 6.68
+     - 0.08%
+   * - cross-domain
+     - 4
+     - 0.25
+     - 0.00%
+   * - on no timed hold path
+     - 2
+     - 0.13
+     - 0.00%
+   * - total
+     - 6,786
+     - 537.86
+     - 6.35% (limit under 8%)
+
+The standard-cell area is 8,467.79 um2. The port paths are the flit,
+res_ready and register inputs, which need 1.05 times the port registers'
+insertion delay less about 25 ps, since their budgets count from the
+pins.
+
+Open items
+----------
+
+None of the specification's targets is open. The figures that rest on
+the SRAM's typical view are estimates, as said above.
