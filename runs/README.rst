@@ -5,6 +5,8 @@ One row per run that decided something. Figures are from the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 10% on the SRAM, ideal clocks before
 the clock tree, unless a record says otherwise. WNS and TNS are setup,
 hold is the worst hold slack, area is standard cells without the SRAMs.
+From run t1 on, overflow is the total of the global router's final
+congestion report, and hold is over SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +171,56 @@ hold is the worst hold slack, area is standard cells without the SRAMs.
      - 0
      - 8,203
      - second_signoff.rst
+   * - t1
+     - a6fdb71
+     - final, GDS; slack, electrical, own checks
+     - met
+     - 0
+     - +6.7 (shift, FF)
+     - 58
+     - 0
+     - 8,493
+     - pin_budgets.rst
+   * - t2
+     - scratch
+     - final, GDS; own measures
+     -
+     -
+     -
+     -
+     - 0
+     - 8,468
+     - pin_budgets.rst
+   * - t3
+     - scratch
+     - final, GDS; own measures
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - pin_budgets.rst
+   * - t4
+     - 8604230
+     - final, GDS; slack, electrical, own checks
+     - +27.1
+     - 0
+     - +8.2 (FF)
+     - 96
+     - 0
+     - 8,468
+     - pin_budgets.rst
+   * - t5
+     - scratch
+     - final, GDS; own measures
+     -
+     -
+     -
+     -
+     - 0
+     - 8,520
+     - pin_budgets.rst
 
 Records
 -------
@@ -189,3 +241,5 @@ Records
   first sign-off
 - second_signoff.rst: the whole sign-off that passed, and the SRAM clock
   levels chosen by measurement
+- pin_budgets.rst: closure with the port budgets counted from our pins,
+  class by class, the hold cells and the shorter clock tree
