@@ -129,8 +129,8 @@ knowingly.
 Port timing
 -----------
 
-Every port budget counts from the clock edge at our clock pin, with no
-credit for our insertion delay. The block meets hold at every input by
+In the func mode every port budget counts from the clock edge at our
+clock pin, with no credit for our insertion delay. The block meets hold at every input by
 its own hold cells, placed between the pin and the port register, so the
 chip needs no latency balancing between the link layer, capture memory or
 register master and our trees.
@@ -162,6 +162,10 @@ register master and our trees.
      - cfg_clk
      -
      - 0, 4.5 ns
+
+In the shift mode the pins change at mid-period of scan_clk, and the
+constraints count those 5 ns from the mean arrival of scan_clk at our
+registers, which 5 ns of margin makes immaterial at chip level.
 
 The three reset pins are asynchronous. Each is bounded to one core
 period and has no hold check.
