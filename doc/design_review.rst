@@ -196,8 +196,10 @@ was reviewed against them.
      - high
      - Hold repair may use HB1xp67 to HB4xp67, and only while it runs.
        A trial layout went through detailed routing with them.
-     - runs t1 and t4: 0 router violations, slew and DRC clean,
-       hold cells 6.25% and 6.01% of cell area at SS, TT and FF
+     - whole sign-off f3: no router violation, slew and electrical
+       items met, no DRC marker beyond the stock rules on the 40 windows
+       checked (some in the south band of hold cells); own check: hold
+       cells 6.35% of cell area
    * - P2
      - Clocking only the flit registers early moves the hold check to the
        parsed registers that copy them with no logic between (1,172
@@ -206,15 +208,15 @@ was reviewed against them.
      - No band of early registers is used. The whole tree is made short:
        SLVT clock buffers cut the insertion delay by 31 ps at SS and 9 ps
        at FF, and larger buffers with larger clusters saved no level.
-     - runs t1, t3 and t4 in runs/pin_budgets.rst: port and register
-       rows of the hold-cell check before and after
+     - runs t1 to t5 in runs/pin_budgets.rst: port and register rows
+       of the hold-cell check before and after
    * - P3
      - "As early as the 80 ps skew allows" left no margin, because the
        latest sink moved by several ps from run to run.
      - medium
      - No band is used, so the skew is the tree's own.
-     - own skew check at SS, TT and FF in both modes (run t4: 50.8 ps
-       at SS in func mode)
+     - own skew check at SS, TT and FF in both modes (run f3: 50.8 ps
+       at SS in func mode, 50.9 ps in shift mode)
    * - P4
      - Sized at SS alone, the chains fall short at TT and FF, because the
        hold cells slow down about 2.2 times from FF to SS and the tree
