@@ -221,6 +221,46 @@ congestion report, and hold is over SS, TT and FF.
      - 0
      - 8,520
      - pin_budgets.rst
+   * - c4
+     - a18be43
+     - global placement (CI, clean clone, empty HOME)
+     - +4.5
+     - 0
+     - +23.4
+     -
+     -
+     - 6,674 at synthesis
+     - release.rst
+   * - r7
+     - a18be43
+     - final, GDS (clean clone)
+     - +27.1
+     - 0
+     - +8.2 (FF)
+     - 96
+     - 0
+     - 8,468
+     - release.rst
+   * - f3
+     - a18be43
+     - whole sign-off on r7: PASS, own checks pass
+     - +27.1
+     - 0
+     - +8.2 (FF)
+     -
+     - 0
+     - 8,468
+     - release.rst
+   * - f4
+     - 5fba786
+     - release run: layout, whole sign-off with the release bars: PASS, own checks pass
+     - +27.1
+     - 0
+     - +8.2 (FF)
+     -
+     - 0
+     - 8,468
+     - release.rst
 
 Records
 -------
@@ -243,3 +283,5 @@ Records
   levels chosen by measurement
 - pin_budgets.rst: closure with the port budgets counted from our pins,
   class by class, the hold cells and the shorter clock tree
+- release.rst: the whole sign-off f3 that renewed the record, and the
+  release run f4
