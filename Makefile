@@ -454,3 +454,5 @@ clean:
 	rm -rf $(BUILD) $(SYNTH)
 
 FORCE:
+
+include eco/eco.mk

@@ -588,8 +588,10 @@ The flit sequence number of each direction counts the flits taken
 0 and wrapping at 65,536. A flit's sequence number is the count before
 it. The cycles outside the window stop at 65,535 in the record.
 
-No record is written while CHECK_EN is 0. Records are written for
-failures only: a module that behaves keeps the port silent.
+No record is written while CHECK_EN is 0, nor a record whose kind has
+its bit set in RECORD_MASK (added in release 1.1; see Record-kind mask).
+Records are written for failures only: a module that behaves keeps the
+port silent.
 
 Latency and drops
 ~~~~~~~~~~~~~~~~~
@@ -608,6 +610,65 @@ reported in the dropped field of the next record that leaves.
 While res_ready is low the record in the output register waits, and
 later records may then be dropped. The record waiting at the port is
 never dropped.
+
+Record-kind mask
+~~~~~~~~~~~~~~~~
+
+Added in release 1.1. RECORD_MASK (0x02) has one bit for each record
+kind: bit k masks kind k, from bit 1 (DATA_MISMATCH) to bit 9
+(STORE_CORRUPT). A test program sets a kind's bit once it has logged
+enough records of that kind, so that a module failing one way no longer
+fills the queue and the records of the other kinds still reach the port.
+
+A record whose kind is masked is not written, exactly as while CHECK_EN
+is 0: it is neither queued nor dropped, and RECORDS_QUEUED,
+RECORDS_DROPPED and the dropped field do not count it. Nothing else
+changes: the tag tracker, the DRAM model, the store and the other
+counters work as before, and the tag of a masked LATE response is
+released as that of a written one. The bit is chosen by the record's own
+kind, so one event that gives records of several kinds is masked kind by
+kind: a bad flit gives a CRC_ERROR record and one LOST_MESSAGE record for
+each message it lost, and with bit 8 alone set only the CRC_ERROR record
+is written; a response to a tag that is not outstanding is an
+UNEXPECTED_TAG record, masked by bit 4 and by no other.
+
+Where the mask meets a record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a record is due to be written (loaded into its source's holding
+       register) in a cycle
+     - the mask is read in that cycle, beside CHECK_EN: the record is
+       written when CHECK_EN is 1 and its kind's bit is 0
+   * - a write to RECORD_MASK
+     - takes effect in the cycle after the write, as every setting: a
+       record due in the cycle of the write's core_clk edge is judged by
+       the old mask, one due in the next cycle by the new mask
+   * - a record already written, in its holding register, in the queue or
+       in the output register, when its kind's bit is set
+     - sent, or dropped by its age, as before; the mask never takes a
+       record back
+   * - a masked record due while its source's holding register is full
+       and not granted
+     - nothing happens: no drop is counted, and the held record stays
+   * - a record of a masked kind and a record of an unmasked kind due from
+       one source in one cycle
+     - never happens: a source gives at most one record a cycle
+   * - CHECK_EN and RECORD_MASK together
+     - a record is written only when CHECK_EN is 1 and its kind's bit is
+       0; setting a bit with CHECK_EN at 0 changes nothing that is seen
+   * - cfg_rst_n alone
+     - clears RECORD_MASK (and CHECK_EN, with the other settings); an
+       access in the first cfg_clk cycle after the reset reads 0
+   * - core_rst_n alone
+     - leaves RECORD_MASK as it was (it clears CHECK_EN); once core is out
+       of reset, an access reads the mask that was written before
+   * - cap_rst_n alone
+     - leaves RECORD_MASK as it was; records lost from the queue by the
+       reset are not counted, as before
 
 Registers
 ---------
@@ -657,6 +718,13 @@ cycle after the write. Fields that are not listed read 0.
      - 0 CHECK_EN
      - 0
      - cfg_rst_n and core_rst_n
+   * - 0x02
+     - RECORD_MASK (release 1.1)
+     - RW
+     - 9:1, bit k masks kind k (1 DATA_MISMATCH to 9 STORE_CORRUPT);
+       bit 0 and 31:10 read 0
+     - 0
+     - cfg_rst_n
    * - 0x04
      - T_CL
      - RW
@@ -782,8 +850,8 @@ Counters wrap. FLITS_M2S and FLITS_S2M count the flits taken, good or bad.
 RESPONSES counts responses matched to a request. RECORDS_QUEUED counts
 records that entered the queue, and RECORDS_DROPPED those dropped from a
 holding register or the queue. They count whether or not CHECK_EN is set,
-except that a record that is not written because CHECK_EN is 0 is neither
-queued nor dropped.
+except that a record that is not written, because CHECK_EN is 0 or its
+kind is masked in RECORD_MASK, is neither queued nor dropped.
 
 BANK_LSB above 29 and ROW_LSB above 16 are stored, and read back, as 29
 and 16.
@@ -812,8 +880,8 @@ rises.
      - the record queue and the result port
      - everything else
    * - cfg_rst_n
-     - the register port, every setting (CHECK_EN too) and the store's
-       valid bits
+     - the register port, every setting (CHECK_EN and RECORD_MASK too) and
+       the store's valid bits
      - tags, DRAM model state and counters
 
 While core is in reset, flits are ignored. While core or cap is in reset,
