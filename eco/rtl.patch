@@ -98,7 +98,15 @@ diff -ru a/rtl/cte_regs.sv b/rtl/cte_regs.sv
    localparam logic [7:0] ADDR_T_CL = 8'h04;
    localparam logic [7:0] ADDR_T_RCD = 8'h05;
    localparam logic [7:0] ADDR_T_RP = 8'h06;
-@@ -95,6 +98,16 @@
+@@ -73,6 +76,7 @@
+   logic [4:0]  write_bank_lsb;
+   logic [4:0]  write_row_lsb;
+   logic [31:0] read_value;
++  logic [31:0] mask_value;
+ 
+   logic [31:0] flits_m2s;
+   logic [31:0] flits_s2m;
+@@ -95,6 +99,16 @@
      end
    end
  
@@ -115,11 +123,22 @@ diff -ru a/rtl/cte_regs.sv b/rtl/cte_regs.sv
    // Settings
  
    // Out-of-range shifts are stored reduced, so the DRAM model gets a plain register
-@@ -170,6 +183,7 @@
-     case (access_addr)
-       ADDR_ID: read_value = ID_VALUE;
-       ADDR_CONTROL: read_value = {31'd0, check_en};
-+      ADDR_RECORD_MASK: read_value = {22'd0, record_mask, 1'b0};
-       ADDR_T_CL: read_value = {24'd0, t_cl};
-       ADDR_T_RCD: read_value = {24'd0, t_rcd};
-       ADDR_T_RP: read_value = {24'd0, t_rp};
+@@ -194,6 +208,9 @@
+     endcase
+   end
+ 
++  // RECORD_MASK joins the read map beside it, so the map of release 1.0 stays as it was
++  assign mask_value = (access_addr == ADDR_RECORD_MASK) ? {22'd0, record_mask, 1'b0} : '0;
++
+   // Access response
+ 
+   always_ff @(posedge clk) begin
+@@ -207,7 +224,7 @@
+   // No reset, so the word stays stable while the cfg_clk side may be sampling it
+   always_ff @(posedge clk) begin
+     if (access_valid) begin
+-      access_rdata <= read_value;
++      access_rdata <= read_value | mask_value;
+     end
+   end
+ 
