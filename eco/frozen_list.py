@@ -1,18 +1,21 @@
 #!/usr/bin/env python3
-"""Writes the frozen check's exceptions of ECO 1: the cells that the ECO added, removed, resized
-or moved, found by comparing the ECO's final DEF with the 1.0 final DEF."""
+"""Writes the frozen check's exceptions of ECO 1, found by comparing the ECO's final DEF with the
+1.0 final DEF: the new clock sinks, and the start cells removed or moved. Added and resized
+cells change neither the placement of the start cells nor the clock tree, so they need none."""
 
 import argparse
 import re
 import sys
 
 GROUPS = [
-    ("added", "added by the ECO: the mask logic copied from the patched netlist, the nine mask scan "
-              "flops (new sinks of the core_clk tree), and the buffers and hold cells of its timing repair"),
-    ("removed", "removed by the ECO: 1.0 gates that drive nothing once the changed points take the new logic"),
-    ("resized", "resized by the ECO's timing repair"),
-    ("moved", "moved by legalization; every cell that kept its size was locked"),
+    ("sinks", "new sinks of the core_clk tree: the nine RECORD_MASK scan flops, which take the clock leaf of "
+              "the settings register beside them"),
+    ("removed", "1.0 gates that drive nothing once the changed points take the new logic, removed by the ECO"),
+    ("moved", "cells moved by the ECO's legalization; every cell that kept its size was locked"),
 ]
+
+# Masters of registers, whose clock pins are sinks of a clock tree
+SINK = ("SDF", "DFF", "DHL", "DLL")
 
 
 def components(path):
@@ -47,15 +50,17 @@ def main():
 
     start = components(arguments.start)
     final = components(arguments.final)
+    fill = tuple(arguments.fill)
+    added = sorted(name for name, (master, _) in final.items() if name not in start and not master.startswith(fill))
     groups = {
-        "added": sorted(name for name, (master, _) in final.items()
-                        if name not in start and not master.startswith(tuple(arguments.fill))),
+        "added": added,
+        "sinks": [name for name in added if final[name][0].startswith(SINK)],
         "removed": sorted(name for name, (master, _) in start.items()
-                          if name not in final and not master.startswith(tuple(arguments.fill))),
+                          if name not in final and not master.startswith(fill)),
         "resized": sorted(name for name in start if name in final and start[name][0] != final[name][0]
-                          and not start[name][0].startswith(tuple(arguments.fill))),
+                          and not start[name][0].startswith(fill)),
         "moved": sorted(name for name in start if name in final and start[name][1] != final[name][1]
-                        and not start[name][0].startswith(tuple(arguments.fill))),
+                        and not start[name][0].startswith(fill)),
     }
     lines = ["# Exceptions of the frozen check of ECO 1, one group each, written by eco/frozen_list.py from",
              "# the 1.0 and ECO final DEFs (make eco-frozen). Filler and decap cells are left out.", "",
@@ -70,7 +75,8 @@ def main():
     if arguments.added:
         with open(arguments.added, "w") as handle:
             handle.write("".join(name + "\n" for name in groups["added"]))
-    print("Frozen exceptions: " + ", ".join(f"{len(groups[group])} {group}" for group, _ in GROUPS))
+    print("Frozen exceptions: " + ", ".join(f"{len(groups[group])} {group}" for group, _ in GROUPS)
+          + f"; besides them {len(groups['added'])} cells added and {len(groups['resized'])} resized")
     return 0
 
 
