@@ -18,6 +18,7 @@ SYNTH    := build/synth
 NETLIST  := $(SYNTH)/$(TOP).v
 WORK     := $(abspath $(BUILD))
 RESULTS  := $(WORK)/results/asap7/$(TOP)/base
+BASE_RESULTS := $(WORK)/results/asap7/$(TOP)/base
 SUMS     := $(BUILD)/sums
 KIT      := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -48,8 +49,10 @@ GRT_SCRIPTS       := flow/config.mk flow/grt_setup.tcl flow/hold_repair.tcl flow
 ROUTE_SCRIPTS     := flow/config.mk flow/sram_pin_access.tcl flow/write_def.tcl
 FINAL_SCRIPTS     := flow/config.mk flow/final_setup.tcl
 
+include eco/eco.mk
+
 .PHONY: ci function model synth floorplan place timing check-flow check-floorplan equivalence early pins picture bad-cases \
-        cts grt route final signoff signoff-timing hand-off check-handoff check-handoff-bad-cases picture-final clean FORCE
+        cts grt route final signoff signoff-base signoff-eco1 signoff-timing hand-off hand-off-views check-handoff check-handoff-bad-cases picture-final clean FORCE
 
 ci:
 	tclsh flow/ci.tcl
@@ -175,10 +178,27 @@ SIGNOFF_OUT  ?= build/signoff
 SIGNOFF_VARS  = -D synth=$(SYNTH) -D results=$(RESULTS)
 SIGNOFF_ARGS ?=
 
-signoff: $(FINAL_GDS)
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+# Release 1.0 and ECO 1 are signed off side by side, each with its own checks, and each runs
+# whatever the other gives.
+SIGNOFF_THREADS ?= 7
+
+signoff: $(FINAL_GDS) $(ECO_GDS)
+	@$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-eco1
+
+signoff-base: $(FINAL_GDS)
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full \
+	  > $(SIGNOFF_OUT)/full.log 2>&1 || status=1; \
+	tail -3 $(SIGNOFF_OUT)/full.log; \
+	$(MAKE) --no-print-directory own-checks THREADS=$(SIGNOFF_THREADS) || status=1; \
+	exit $$status
+
+signoff-eco1: $(ECO_GDS)
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco1 \
+	  > $(SIGNOFF_OUT)/eco1.log 2>&1 || status=1; \
+	tail -3 $(SIGNOFF_OUT)/eco1.log; \
+	$(MAKE) --no-print-directory own-checks THREADS=$(SIGNOFF_THREADS) $(ECO_CHECK_VARS) || status=1; \
 	exit $$status
 
 # Slack, limits and clocks between layouts
@@ -194,7 +214,7 @@ HANDOFF_MODES   := func shift
 HANDOFF_LOGS     = $(HANDOFF)/logs
 HANDOFF_RECORD   = $(HANDOFF)/readback.log
 HANDOFF_PORTS    = $(HANDOFF_LOGS)/netlist_ports.txt
-HANDOFF_VIEWS   := netlist spef $(addprefix sdc_,$(HANDOFF_MODES)) lef $(addprefix liberty_,$(HANDOFF_CORNERS)) \
+HANDOFF_VIEWS   := netlist spef $(addprefix sdc_,$(HANDOFF_MODES)) lef lef_pins_1.0 $(addprefix liberty_,$(HANDOFF_CORNERS)) \
                    pin_order pin_order_source gds
 HOLD_TABLE       = $(CHECKS)/hold_buffers_table.txt
 HANDOFF_SPEF     = $(RESULTS)/6_final.spef
@@ -231,7 +251,13 @@ hold_buffers.txt
 endef
 export HANDOFF_README
 
-hand-off: $(FINAL_GDS)
+# Release 1.1's views come from the ECO layout, whose LEF must keep the pins of release 1.0
+HANDOFF_RELEASE_VARS = RESULTS=$(ECO_RESULTS) FINAL_GDS=$(ECO_GDS) $(ECO_CHECK_VARS)
+
+hand-off: $(ECO_GDS) $(FINAL_GDS)
+	@$(MAKE) --no-print-directory hand-off-views $(HANDOFF_RELEASE_VARS)
+
+hand-off-views:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_LOGS)/constraints
 	@if [ ! $(HOLD_TABLE) -nt $(FINAL_ODB) ]; then \
 	  $(MAKE) --no-print-directory hold-buffers || echo "hand-off: the hold-buffer check failed, see above"; fi
@@ -256,6 +282,11 @@ hand-off: $(FINAL_GDS)
 	  LIBS='$(call corner_libs,SS)' SDC_OUT=$(HANDOFF)/$(TOP)_$(mode).sdc \
 	  $(PNR) flow/handoff_views.tcl > $(HANDOFF_LOGS)/sdc_$(mode).log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/sdc_$(mode).log; exit 1; };)
+	@echo "hand-off: LEF of release 1.0 for its pins"
+	@ODB=$(BASE_RESULTS)/6_final.odb SPEF=$(BASE_RESULTS)/6_final.spef SDC=$(abspath $(HANDOFF_LOGS))/constraints/func.sdc \
+	  LIBS='$(call corner_libs,SS)' LEF=$(HANDOFF_LOGS)/release_1.0.lef \
+	  $(PNR) flow/handoff_views.tcl > $(HANDOFF_LOGS)/views_1.0.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/views_1.0.log; exit 1; }
 	@printf '%s\n' "$$HANDOFF_README" > $(HANDOFF)/README.txt
 	@$(MAKE) --no-print-directory check-handoff
 	@ls $(HANDOFF)
@@ -289,6 +320,8 @@ check-handoff:
 	$(call readback_block,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_TT.log,TT,SLOWER=SS) || status=1; \
 	$(call readback_block,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_FF.log,FF,SLOWER=TT) || status=1; \
 	$(call readback_gds,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_gds.log,$(HANDOFF)/$(TOP).gds) || status=1; \
+	python3 flow/compare_lef_pins.py --reference $(HANDOFF_LOGS)/release_1.0.lef --lef $(HANDOFF)/$(TOP).lef \
+	  --view lef_pins_1.0 --record $(HANDOFF_RECORD) > $(HANDOFF_LOGS)/lef_pins.log 2>&1 || status=1; \
 	if cmp -s $(HANDOFF)/pin_order.txt flow/pin_order.txt; then \
 	  echo "pin_order_source: PASS pin_order.txt from flow/pin_order.tcl equals flow/pin_order.txt" >> $(HANDOFF_RECORD); \
 	else \
@@ -304,7 +337,7 @@ check-handoff:
 # Bad inputs: each read-back must reject the view that one case in tests/cases spoils, for the
 # case's reason
 HANDOFF_BAD       = $(HANDOFF)/bad_cases
-HANDOFF_BAD_CASES := lef_missing_pin netlist_missing_port liberty_direction liberty_slow_as_fast \
+HANDOFF_BAD_CASES := lef_missing_pin lef_pin_moved netlist_missing_port liberty_direction liberty_slow_as_fast \
                      sdc_misspelt_port spef_unknown_net pin_order_swapped gds_label
 
 check-handoff-bad-cases:
@@ -337,6 +370,12 @@ handoff-bad-lef_missing_pin:
 	$(call handoff_reject,lef_missing_pin,lef,in the netlist but not the LEF: res_valid,\
 	  $(call readback_block,$(HANDOFF_BAD)/lef_missing_pin.log,$(HANDOFF_BAD)/lef_missing_pin.out,SS,\
 	    VIEWS=lef LEF=$(HANDOFF_BAD)/lef_missing_pin.lef WORK=$(HANDOFF_BAD)))
+
+handoff-bad-lef_pin_moved:
+	$(call spoil,lef_pin_moved,$(HANDOFF)/$(TOP).lef,$(HANDOFF_BAD)/lef_pin_moved.lef)
+	$(call handoff_reject,lef_pin_moved,lef_pins_1.0,pin res_valid differs,\
+	  python3 flow/compare_lef_pins.py --reference $(HANDOFF_LOGS)/release_1.0.lef --lef $(HANDOFF_BAD)/lef_pin_moved.lef \
+	    --view lef_pins_1.0 --record $(HANDOFF_BAD)/lef_pin_moved.log > $(HANDOFF_BAD)/lef_pin_moved.out 2>&1)
 
 # The netlist's own read-back may pass it; the LEF's must not
 handoff-bad-netlist_missing_port:
@@ -454,5 +493,3 @@ clean:
 	rm -rf $(BUILD) $(SYNTH)
 
 FORCE:
-
-include eco/eco.mk

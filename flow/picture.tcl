@@ -1,11 +1,12 @@
-# Pictures of a layout DEF: the placed design, or the final layout with or without its hold cells
+# Pictures of a layout DEF: the placed design, or the final layout alone, with its hold cells or
+# with the cells that an ECO added
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
 set style [expr {[info exists ::env(STYLE)] ? $::env(STYLE) : "placed"}]
-if {$style ni {placed final hold}} {
-  error "picture: STYLE is placed, final or hold, not $style"
+if {$style ni {placed final hold eco}} {
+  error "picture: STYLE is placed, final, hold or eco, not $style"
 }
 
 set block [ord::get_db_block]
@@ -92,6 +93,21 @@ proc draw_final {} {
     add_label -position [list [expr {0.03 * [$die dx] / $::dbu}] [expr {0.42 * [$die dy] / $::dbu}]] \
       -anchor "bottom left" -color white -size 14 "[llength $cells] hold cells in green"
     puts "Picture: [llength $cells] hold cells"
+  }
+
+  if {$::style eq "eco"} {
+    set names [split [string trim [read [open $::env(ECO_CELLS)]]] "\n"]
+    set cells [lmap name $names {expr {[$::block findInst $name] eq "NULL" ? [continue] : [$::block findInst $name]}}]
+    if {[llength $cells] == 0 || [llength $cells] != [llength $names]} {
+      error "picture: [llength $cells] of the [llength $names] ECO cells in $::env(ECO_CELLS) are in $::env(DEF)"
+    }
+    foreach cell $cells {
+      gui::highlight_inst [$cell getName] 1
+    }
+    set die [$::block getDieArea]
+    add_label -position [list [expr {0.03 * [$die dx] / $::dbu}] [expr {0.42 * [$die dy] / $::dbu}]] \
+      -anchor "bottom left" -color white -size 14 "[llength $cells] cells added by ECO 1 in yellow"
+    puts "Picture: [llength $cells] ECO cells"
   }
 
   # Cells under about a pixel are not drawn, and they reach a pixel at this width

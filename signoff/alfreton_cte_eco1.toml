@@ -65,8 +65,8 @@ start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the new clock sinks (the RECORD_MASK scan flops), the 1.0 gates that the ECO removed, and the cells that its legalization moved, as the included list groups them"
 
-# Targets of the ECO, from the figures derived from the patch before the layout run: 445 cells
-# added (436 gates and 9 scan flops), 227 removed and 1,232 nets to reroute. Timing repair and
+# Targets of the ECO, from the figures derived from the patch before the layout run: 433 cells
+# added (424 gates and 9 scan flops), 227 removed and 1,220 nets to reroute. Timing repair and
 # hold cells may add a fifth to the cells; legalization moves only resized cells. The detailed
 # router also rips up and reroutes neighbours of the changed nets, which no derivation gives:
 # the first goal for nets, a fifth over the derived figure (1,480), was missed at 1,528, so the
