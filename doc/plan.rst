@@ -510,3 +510,60 @@ from the specification, not from the RTL. Tag matching and the tracker
 pipeline are the block's main job, so both were model-checked in Murphi
 before the tracker's RTL was written; the models and what they found are
 described in the protocol models document.
+
+ECO 1: record-kind mask
+-----------------------
+
+Release 1.1 adds RECORD_MASK (see the interface specification, Record-kind
+mask) as a functional ECO on the routed database of release 1.0, whose RTL,
+constraints and flow scripts stay as they are. The RTL change lives in
+eco/rtl.patch and touches three modules: the settings (the register and its
+read-back), the record queue (each source's valid is narrowed by the mask
+bit of the record's own kind, where the holding register loads, beside
+CHECK_EN) and the top. The testbench change lives in eco/tb.patch. make
+applies both to copies under build/eco/src.
+
+The ECO is built from the 1.0 database in these steps, each a make target:
+
+#. ``eco-synth``: the patched RTL through the block's own synthesis script.
+#. ``eco-patch``: the changed points, found by proving the 1.0 synthesized
+   netlist against the patched one at every register, clock-gate enable,
+   SRAM input and port, with registers as cut points (a SAT sweep of one
+   miter of all points, then one SAT call for each point that the sweep
+   leaves). From each changed point the patched netlist's logic is walked
+   back to nets that are proved equal to nets of the 1.0 routed netlist.
+   A 1.0 net whose arrival at SS leaves too little time for the logic
+   behind it is passed, and the walk goes further back. The copied logic is
+   then synthesized again as a module of its own, for the arrival of each
+   input and a required time at the changed points, and the 1.0 gates left
+   without loads are removed. The change list, the cells added and removed
+   and the nets to reroute are written before any layout run.
+#. ``eco-layout``: an edit pass on a copy of the 1.0 final database applies
+   the change list, places new cells beside the cells they meet with every
+   other cell locked, stitches the mask flops into the chain at the nearest
+   settings register (taking its clock leaf and scan enable), repairs
+   setup and hold at SS, TT and FF with the flow's hold cells, and routes
+   the changed nets incrementally. A repair pass then mends timing with the
+   edit's own extracted parasitics. Each pass ends in the flow's fill, final
+   report and GDS stages.
+#. ``eco-frozen``: the cells added, removed, resized and moved, from the
+   1.0 and ECO final DEFs, for the frozen check of the ECO's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - figure
+   * - new registers
+     - 9 mask flops, scan flops in core_clk
+   * - changed points
+     - by proof: 58 (52 registers and 6 clock-gate enables)
+   * - cells added and removed, derived before the layout
+     - 433 added (424 gates, 9 scan flops), 227 removed, 1,220 nets to
+       reroute; goals of the ECO's sign-off allow a fifth more for repair
+   * - utilization
+     - 53.1% to about 53.3%, inside the 1.0 outline
+   * - scan
+     - one chain grows by 9 flops and changes polarity
+   * - hold cells
+     - under 8% of standard-cell area, by cause as before
