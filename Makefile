@@ -214,15 +214,17 @@ HANDOFF_MODES   := func shift
 HANDOFF_LOGS     = $(HANDOFF)/logs
 HANDOFF_RECORD   = $(HANDOFF)/readback.log
 HANDOFF_PORTS    = $(HANDOFF_LOGS)/netlist_ports.txt
-HANDOFF_VIEWS   := netlist spef $(addprefix sdc_,$(HANDOFF_MODES)) lef lef_pins_1.0 $(addprefix liberty_,$(HANDOFF_CORNERS)) \
+HANDOFF_VIEWS   := netlist spef $(addprefix sdc_,$(HANDOFF_MODES)) lef lef_release_pins $(addprefix liberty_,$(HANDOFF_CORNERS)) \
                    pin_order pin_order_source gds
 HOLD_TABLE       = $(CHECKS)/hold_buffers_table.txt
-HANDOFF_SPEF     = $(RESULTS)/6_final.spef
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF_SPEF     = $(HANDOFF_RESULTS)/6_final.spef
 
 define HANDOFF_README
-Hand-off views of $(TOP)
+Hand-off views of $(TOP), release 1.1
 
-They come from the final routed layout, and readback.log tells how each was read back.
+They come from the routed layout of ECO 1, made on the database of release 1.0, and
+readback.log tells how each was read back. The LEF's pins equal those of release 1.0.
 
 $(TOP).gds
     The layout merged with the platform's cells. fakeregfile_128x64 is an empty cell,
@@ -252,7 +254,7 @@ endef
 export HANDOFF_README
 
 # Release 1.1's views come from the ECO layout, whose LEF must keep the pins of release 1.0
-HANDOFF_RELEASE_VARS = RESULTS=$(ECO_RESULTS) FINAL_GDS=$(ECO_GDS) $(ECO_CHECK_VARS)
+HANDOFF_RELEASE_VARS = HANDOFF_RESULTS=$(ECO_RESULTS) $(ECO_CHECK_VARS)
 
 hand-off: $(ECO_GDS) $(FINAL_GDS)
 	@$(MAKE) --no-print-directory hand-off-views $(HANDOFF_RELEASE_VARS)
@@ -264,8 +266,8 @@ hand-off-views:
 	@test $(HOLD_TABLE) -nt $(FINAL_ODB) \
 	  || { echo "hand-off: no hold-buffer table newer than $(FINAL_ODB) in $(HOLD_TABLE)"; exit 1; }
 	cp $(HOLD_TABLE) $(HANDOFF)/hold_buffers.txt
-	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
 	cp $(HANDOFF_SPEF) $(HANDOFF)/$(TOP).spef
 	tclsh flow/pin_order.tcl > $(HANDOFF)/pin_order.txt
 	for file in constraints/*.sdc; do sed '/^set_driving_cell/d' $$file > $(HANDOFF_LOGS)/$$file; done
@@ -321,7 +323,7 @@ check-handoff:
 	$(call readback_block,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_FF.log,FF,SLOWER=TT) || status=1; \
 	$(call readback_gds,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_gds.log,$(HANDOFF)/$(TOP).gds) || status=1; \
 	python3 flow/compare_lef_pins.py --reference $(HANDOFF_LOGS)/release_1.0.lef --lef $(HANDOFF)/$(TOP).lef \
-	  --view lef_pins_1.0 --record $(HANDOFF_RECORD) > $(HANDOFF_LOGS)/lef_pins.log 2>&1 || status=1; \
+	  --view lef_release_pins --record $(HANDOFF_RECORD) > $(HANDOFF_LOGS)/lef_pins.log 2>&1 || status=1; \
 	if cmp -s $(HANDOFF)/pin_order.txt flow/pin_order.txt; then \
 	  echo "pin_order_source: PASS pin_order.txt from flow/pin_order.tcl equals flow/pin_order.txt" >> $(HANDOFF_RECORD); \
 	else \
@@ -373,9 +375,9 @@ handoff-bad-lef_missing_pin:
 
 handoff-bad-lef_pin_moved:
 	$(call spoil,lef_pin_moved,$(HANDOFF)/$(TOP).lef,$(HANDOFF_BAD)/lef_pin_moved.lef)
-	$(call handoff_reject,lef_pin_moved,lef_pins_1.0,pin res_valid differs,\
+	$(call handoff_reject,lef_pin_moved,lef_release_pins,pin res_valid differs,\
 	  python3 flow/compare_lef_pins.py --reference $(HANDOFF_LOGS)/release_1.0.lef --lef $(HANDOFF_BAD)/lef_pin_moved.lef \
-	    --view lef_pins_1.0 --record $(HANDOFF_BAD)/lef_pin_moved.log > $(HANDOFF_BAD)/lef_pin_moved.out 2>&1)
+	    --view lef_release_pins --record $(HANDOFF_BAD)/lef_pin_moved.log > $(HANDOFF_BAD)/lef_pin_moved.out 2>&1)
 
 # The netlist's own read-back may pass it; the LEF's must not
 handoff-bad-netlist_missing_port:

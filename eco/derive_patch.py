@@ -390,7 +390,8 @@ def main():
     records, alias = read_patch_netlist(arguments.patch_netlist, cells, module_inputs, module_outputs, cuts)
 
     # Names in the layout: new cells and nets, and the layout net behind each cut
-    new_cell_name = {instance: instance for instance in flops}
+    # The database keeps the brackets of a register's name escaped, as the netlist reader gives them
+    new_cell_name = {instance: instance.replace("[", "\\[").replace("]", "\\]") for instance in flops}
     new_net_name = {}
     for name, _, _ in records:
         new_cell_name[name] = name

@@ -22,7 +22,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reference", required=True, help="LEF of the released layout")
     parser.add_argument("--lef", required=True, help="LEF to compare")
-    parser.add_argument("--view", default="lef_pins")
+    parser.add_argument("--view", default="lef_release_pins")
     parser.add_argument("--record", required=True)
     arguments = parser.parse_args()
 
