@@ -5,16 +5,72 @@ Alfreton-CTE is delivered as one hardened block, ``alfreton_cte``, and
 the chip holds two copies, one per x16 port. This page is for the chip
 team that places them: what the block hands over, what it assumes at its
 pins and what is still open. The interface specification gives the
-behaviour at the pins, and the plan gives the design. Figures are from the
-whole sign-off f3 and its own checks (see runs/README.rst), on the layout
-that ``make final`` rebuilds from the commit that the README names.
+behaviour at the pins, and the plan gives the design. Release 1.1 is the
+layout of ECO 1, made on the routed database of release 1.0 (next
+section). Figures are from the whole sign-off f3 of release 1.0 and its
+own checks, and from the ECO's layout e6 where release 1.1 differs (see
+runs/README.rst and runs/eco1.rst).
+
+Release 1.1
+-----------
+
+Release 1.1 adds one register, RECORD_MASK at 0x02 (bits 9:1, one per
+record kind, cleared by cfg_rst_n), which stops the records of chosen kinds
+before they reach the record queue. The interface specification gives its
+behaviour in the section Record-kind mask.
+
+Nothing changes at the pins. The LEF's pins, layers, shapes and outline
+equal those of release 1.0, which the hand-off's read-back checks, and the
+port budgets and their constraints are unchanged. The chip team must take:
+
+- the new views of release 1.1 (GDS, netlist, SPEF, Liberty, SDC); the
+  Liberty arcs differ from 1.0's by a few ps at most, and the LEF is the
+  same;
+- the new register in the test program's register map;
+- scan chain 9 at its new length and polarity for test patterns (see Scan
+  chains).
+
+Timing of the ECO layout e6 by the sign-off, with extracted parasitics,
+5% OCV and 10% on the SRAM, against release 1.0 (f3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS, 1.1 (1.0), ps
+     - hold WNS, 1.1 (1.0), ps
+   * - func, SS
+     - +13.7 (+27.1)
+     - +28.5 (+23.8)
+   * - func, TT
+     - +241.2 (+241.3)
+     - +16.9 (+15.5)
+   * - func, FF
+     - +304.5 (+304.9)
+     - +8.2 (+8.2)
+   * - shift, SS
+     - +865.0 (+865.0)
+     - +28.5 (+24.8)
+   * - shift, TT
+     - +890.0 (+890.0)
+     - +16.9 (+16.2)
+   * - shift, FF
+     - +903.8 (+903.8)
+     - +8.2 (+8.2)
+
+The worst setup path of release 1.1 runs from the queue's taken bits to
+the drop counters, through logic that the ECO copied. Insertion delay and
+skew are those of release 1.0 within 0.5 ps (func SS: 215.0 ps, skew
+50.5 ps), and the ECO added no hold cell (6,786 cells, 6.33% of the
+standard-cell area). Utilization of the patched netlist at the floorplan
+is 53.35%, and 63.72% in the layout.
 
 Hand-off views
 --------------
 
-``make hand-off`` builds every view from the final database into
-build/handoff, and then reads each one back with the open tools
-(``make check-handoff``). Nothing in build/handoff is committed.
+``make hand-off`` builds every view of release 1.1 from the ECO's final
+database into build/handoff, and then reads each one back with the open
+tools (``make check-handoff``). Nothing in build/handoff is committed.
 
 .. list-table::
    :header-rows: 1
@@ -52,9 +108,10 @@ The read-back links the netlist with the kit's LEFs and the block's LEF
 as a top would, compares each Liberty model's pins, directions and bus
 widths with the LEF and the netlist, reads each SDC against the netlist
 and fails on any name that matches nothing, checks the pin order against
-the LEF's pin positions, and checks the GDS's outline and pin labels
-against the LEF. ``make check-handoff-bad-cases`` shows that each of
-these read-backs rejects a view spoiled on purpose.
+the LEF's pin positions, checks the GDS's outline and pin labels
+against the LEF, and compares the LEF's pins and outline with a LEF
+written from the release 1.0 database. ``make check-handoff-bad-cases``
+shows that each of these read-backs rejects a view spoiled on purpose.
 
 Clocks
 ------
@@ -195,11 +252,14 @@ functional inputs must be held steady.
 Scan chains
 -----------
 
-There are 16 chains, scan_in[15:0] to scan_out[15:0], of 671 or 672
-flops each, 10,741 flops in all, stitched by placement. Every flop is an
-SDFH, which has only an inverted output, so each flop inverts the bit it
-passes on: the 11 chains of 671 flops invert from end to end, and the
-five of 672 do not. Nine lockup latches sit where a chain passes from one clock
+There are 16 chains, scan_in[15:0] to scan_out[15:0], 10,750 flops in
+all, stitched by placement. Every flop is an SDFH, which has only an
+inverted output, so each flop inverts the bit it passes on: the 11 chains
+of 671 flops invert from end to end, and the four of 672 do not. In
+release 1.1 the nine RECORD_MASK flops joined chain 9 (scan_in[9] to
+scan_out[9]) between u_regs.row_lsb[4] and u_regs.row_lsb[3], so chain 9
+grew from 672 to 681 flops and now inverts; in release 1.0 it had 672
+flops and did not. Nine lockup latches sit where a chain passes from one clock
 tree to another. The own scan-shift simulation of the routed netlist
 (``make scan-sim``) shifts patterns through every chain.
 
