@@ -286,3 +286,103 @@ specification, and each counterexample is a testbench case.
      - No fix: the engine cannot know. The specification states both
        outcomes.
      - models cases 6 and 7, test=resync
+
+Review of ECO 1
+---------------
+
+The plan of ECO 1, the record-kind mask of release 1.1, was reviewed
+against the requirements, with the released RTL and the interface
+specification for facts. Each case below was checked against the RTL
+before the plan changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - E1
+     - With only LATE masked (RECORD_MASK = 0x008), a response to a tag
+       that is not outstanding has neither early nor late set, and a
+       mask bit chosen between EARLY and LATE by early picks bit 3, so
+       the UNEXPECTED_TAG record is lost.
+     - high
+     - The bit is chosen by the record's own kind field, so a response
+       record is masked by bit 2, 3 or 4 as its kind says.
+     - test=record_mask on the patched copies: each kind masked alone in
+       mid-traffic, with UNEXPECTED_TAG, EARLY and LATE all present
+   * - E2
+     - The flit units give CRC_ERROR and LOST_MESSAGE records, and the
+       compare unit DATA_MISMATCH and STORE_CORRUPT. One bit per source
+       masks both kinds or neither.
+     - high
+     - As E1: every record is masked by the bit of its own kind, in
+       every source.
+     - test=record_mask: a bad S2M flit while two responses owe data
+       (CRC_ERROR and LOST_MESSAGE from one source) and a corrupt store
+       line beside data mismatches, each kind masked alone
+   * - E3
+     - A masked record that meets a full holding register would still
+       count a drop in the 1.0 gates, and the holding registers' clock-gate
+       enables are no register inputs, so an ECO that copies register cones
+       never reaches them and equivalence fails.
+     - high
+     - The changed points come from a proof of the 1.0 synthesized
+       netlist against the patched one at every register, clock-gate
+       enable, SRAM input and port. It found 58 changed points: access_rdata bits 9 to 1, hold_full, hold_age, the drop totals, drops_pending and dropped_inc (52 registers) and the six holding registers' clock-gate enables, besides the nine new mask registers.
+     - test=record_mask: records due at a full holding register with
+       LATE masked count no drop; the proof's list in the ECO record;
+       equivalence of the ECO layout in the sign-off of alfreton_cte_eco1
+   * - E4
+     - Copied back to registers, the cones of access_rdata, hold_full and
+       the drop counters take in the read mux, the timeout search and the
+       judge's subtractor, 300 to 1,000 cells with second loads on
+       judge_stamp.
+     - high
+     - The new logic is copied back only to nets proved equal to nets of
+       the 1.0 layout, and the 1.0 gates left without loads are removed.
+       The synthesis of the patched RTL keeps no net equal to a 1.0
+       source valid, so the proved cuts lie further back than the plan
+       assumed, at 484 nets. A cut is also passed where its 1.0 arrival
+       leaves too little time for the logic behind it, and the copied logic
+       is synthesized again for the arrivals at its cuts (424 gates).
+     - the ECO record (runs/eco1.rst): 58 changed points, 433 cells
+       added and 227 removed by derivation against 437, 227, 16 resized
+       and 1 moved on layout e6; the worst setup path before and after
+   * - E5
+     - A frozen check that excepts only the ECO's own cells fails on every
+       swept gate and on every cell that repair resizes or legalization
+       moves.
+     - high
+     - The exceptions are written from the 1.0 and ECO final DEFs, in
+       groups of added, removed, resized and moved cells, and the
+       configuration gives the reason for each group.
+     - frozen check of the ECO's sign-off on layout e6, with 9 sinks,
+       227 removed and 1 moved cell excepted
+   * - E6
+     - Carrying the masked valids a cycle ahead reads the mask a cycle
+       early and adds flops.
+     - low
+     - Not done: the mask is read where the record loads its holding
+       register, beside CHECK_EN.
+     - test=record_mask: RECORD_MASK moved between LATE and
+       UNEXPECTED_TAG while one of them is due in every cycle
+   * - E7
+     - The new scan flops invert, so the chain that takes them changes
+       polarity, and the scan shift check and the integration notes must
+       follow.
+     - low
+     - The scan shift simulation counts length and polarity from the
+       netlist; the integration notes give the chain.
+     - own scan shift simulation on layout e6 (chain 9: 681 flops, now
+       inverting); integration notes, Scan chains
+   * - E8
+     - The 1.0 register test writes 0xFFFF_FFFF to 0x02 as an unmapped
+       word and expects 0 back.
+     - low
+     - The testbench patch takes 0x02 out of the unmapped words and
+       checks that bits 0 and 31:10 of RECORD_MASK read 0.
+     - test=registers on the patched copies

@@ -157,15 +157,7 @@ module = "cte_clock_gate"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
-module = "cte_sram_1r1w"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
 module = "cte_reg_port"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "cte_crc16"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
