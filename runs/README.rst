@@ -261,6 +261,36 @@ congestion report, and hold is over SS, TT and FF.
      - 0
      - 8,468
      - release.rst
+   * - e1
+     - working tree on 734122b
+     - ECO 1, the patched gates copied as they are: setup missed by 13 endpoints
+     - -114.4
+     -
+     - +9.5 (FF)
+     -
+     -
+     -
+     - eco1.rst
+   * - e4
+     - working tree on 734122b
+     - ECO 1, copied logic synthesized again for its arrivals: setup met, 124 1.0 endpoints padded for hold
+     - +1.8 (router's timing)
+     -
+     - +10.4 (router's timing)
+     -
+     -
+     -
+     - eco1.rst
+   * - e6
+     - 36ea540
+     - ECO 1, required 970 ps, hold margin under 0, escaped register names: layout of release 1.1
+     - +13.7
+     - 0
+     - +8.2 (FF)
+     -
+     - 0
+     - 8,491
+     - eco1.rst
 
 Records
 -------
@@ -285,3 +315,6 @@ Records
   class by class, the hold cells and the shorter clock tree
 - release.rst: the whole sign-off f3 that renewed the record, and the
   release run f4
+- eco1.rst: ECO 1, the record-kind mask of release 1.1: the changed points,
+  the derived patch, the runs e1 to e6 that closed its timing, the frozen
+  check and the scan chain that grew

@@ -36,3 +36,25 @@ the discard-count mutant only when an idle cycle falls inside a discard,
 about half the time in each of its eight rounds, and the overload phase
 needs an S2M record to wait long enough in its holding register. Both
 fire with the committed seeds.
+
+ECO 1
+-----
+
+The ECO's configuration draws its mutants from the modules that ECO 1
+changes (the settings, the record queue and the top), on the patched
+copies, and keeps the others as written, since release 1.0's draw covers
+them. Run ``--only mutants`` on commit 0a60708 with the patched testbench
+caught 28 of 30 and 20 of 20. Two survivors remain, both listed as misses:
+
+- survivor 6, record queue line 53: bit 0 of a holding register's age
+  stuck at 0 where it is advanced, so a record's age stops at 1 while it
+  waits in its holding register. A record that waits there for several
+  cycles then reaches the queue younger than it is, which shows only if it
+  would have expired in the queue: an old record, a full queue and a
+  cap_clk edge at the 14-cycle limit together. No entry of the testbench
+  brings those together; a directed case for it is still to write.
+- survivor 21, record queue line 283: the output register's clock-gate
+  test enable stuck at 0. It shows only when scan_en rises, which the
+  functional testbench never does; the scan shift simulation of the
+  layout exercises that pin. The sign-off's proof did not set it aside
+  within its time limit.
