@@ -43,7 +43,7 @@ diff -ru a/tb/alfreton_cte_tb.sv b/tb/alfreton_cte_tb.sv
      reg_write_value(REG_T_CL, 32'd9);
      reg_write_value(REG_T_RCD, 32'd11);
      reg_write_value(REG_SLACK, 32'd77);
-@@ -2265,6 +2275,598 @@
+@@ -2265,6 +2275,619 @@
      read_counters();
    endtask
  
@@ -388,48 +388,69 @@ diff -ru a/tb/alfreton_cte_tb.sv b/tb/alfreton_cte_tb.sv
 +
 +  // Records already written wait at the port and in the queue while RECORD_MASK changes: res_ready rises
 +  // some cycles after the write starts, and what leaves and what is dropped must not depend on the bit
-+  // that the write sets
++  // that the write sets. The records come one per core cycle and all before the request goes up, which
++  // is at the third falling cfg_clk edge, about 32 core cycles on.
 +  task automatic mask_write_while_waiting(input logic [31:0] value, input int ready_delay, output int received,
 +                                          output int dropped_count);
-+    int          spare [10];
++    int          spare [6];
 +    int          first_received;
++    int          order [$];
 +    longint      base;
 +    logic [31:0] queued [2];
 +    logic [31:0] dropped [2];
++    logic [31:0] unused;
 +
 +    write_mask(32'h0);
 +    read_record_counters(queued[0], dropped[0]);
-+    for (int k = 0; k < 10; k++)
++    for (int k = 0; k < 6; k++)
 +      reserve_tag(spare[k]);
 +    first_received = records_so_far();
 +    ready_mode = 1;
 +    @(negedge cfg_clk);
-+    base = now() + 2;
++    base = now();
 +    base = base + (base % 2);
-+    for (int k = 0; k < 10; k++)
-+      void'(send_response(OP_CMP, spare[k], '0, base + 8 + k));
++    for (int k = 0; k < 6; k++)
++      void'(send_response(OP_CMP, spare[k], '0, base + 25 + k));
 +    fork
 +      begin
-+        wait_until(base + 20);
-+        reg_write_value(REG_RECORD_MASK, value);
++        repeat (3) @(negedge cfg_clk);
++        reg_access(1'b1, REG_RECORD_MASK, value, unused, 1'b1);
 +      end
 +      begin
-+        wait_until(base + 20 + ready_delay);
++        wait_until(base + 30 + ready_delay);
 +        ready_mode = 0;
 +      end
 +    join
 +    wait_cycles(40);
 +    received = records_so_far() - first_received;
-+    for (int k = 0; k < 10; k++)
++
++    // Oldest first, starting with the record that waited at the port
++    for (int k = received_index(first_received); k < u_model.received_log.size(); k++)
++      for (int j = 0; j < 6; j++)
++        if (k >= 0 && record_kind(u_model.received_log[k]) == KIND_UNEXPECTED_TAG &&
++            record_tag(u_model.received_log[k]) == spare[j])
++          order.push_back(j);
++    if (order.size() != received || received == 0 || order[0] != 0)
++      fail($sformatf("records held at the port: %p of six left, the first of them first", order));
++    for (int k = 1; k < order.size(); k++)
++      if (order[k] <= order[k - 1])
++        fail($sformatf("records held at the port left as %p, not oldest first", order));
++    for (int k = 0; k < 6; k++)
 +      unreserve_tag(spare[k]);
 +    write_mask(32'h0);
 +    unexpected_cmp();
 +    wait_cycles(40);
 +    read_record_counters(queued[1], dropped[1]);
 +    dropped_count = dropped[1] - dropped[0];
-+    if (record_dropped(u_model.received_log[u_model.received_log.size() - 1]) != dropped_count)
-+      fail($sformatf("RECORDS_DROPPED rose by %0d, the next record says %0d", dropped_count,
-+                     record_dropped(u_model.received_log[u_model.received_log.size() - 1])));
++    begin
++      int reported;
++      reported = 0;
++      for (int k = received_index(first_received); k < u_model.received_log.size(); k++)
++        if (k >= 0)
++          reported += record_dropped(u_model.received_log[k]);
++      if (reported != dropped_count)
++        fail($sformatf("RECORDS_DROPPED rose by %0d, the dropped fields add up to %0d", dropped_count, reported));
++    end
 +    check_queued("records waiting through a write of RECORD_MASK", queued, dropped, records_so_far() - first_received);
 +  endtask
 +
@@ -442,7 +463,7 @@ diff -ru a/tb/alfreton_cte_tb.sv b/tb/alfreton_cte_tb.sv
 +    logic [31:0] value;
 +    logic [31:0] queued [2];
 +    logic [31:0] dropped [2];
-+    int          delays [5];
++    int          delays [7];
 +
 +    reg_write_value(REG_T_RFC, 32'd0);
 +    reg_write_value(REG_SLACK, 32'd60);
@@ -549,7 +570,7 @@ diff -ru a/tb/alfreton_cte_tb.sv b/tb/alfreton_cte_tb.sv
 +
 +    phase("RECORD_MASK written while records wait at the port and in the queue with res_ready low");
 +    u_model.allow_drops = 1'b1;
-+    delays = '{4, 8, 12, 16, 70};
++    delays = '{2, 4, 6, 8, 10, 12, 70};
 +    foreach (delays[k]) begin
 +      mask_write_while_waiting(32'h0000_0200, delays[k], received[0], dropped_count[0]);
 +      mask_write_while_waiting(32'h0000_0010, delays[k], received[1], dropped_count[1]);
@@ -642,7 +663,7 @@ diff -ru a/tb/alfreton_cte_tb.sv b/tb/alfreton_cte_tb.sv
    // Tests by name
  
    task automatic run_test(string name);
-@@ -2280,6 +2882,7 @@
+@@ -2280,6 +2903,7 @@
        "dram":          test_dram();
        "store":         test_store();
        "collisions":    test_collisions();
@@ -702,7 +723,15 @@ diff -ru a/tb/cte_ref_model.sv b/tb/cte_ref_model.sv
      bit      absent_ok;
      bit      may_drop;
      bit      timed;
-@@ -435,7 +463,9 @@
+@@ -396,6 +424,7 @@
+     record_t record;
+     longint  cycle;
+     longint  ready_low;
++    bit      prompt;
+   } received_t;
+ 
+   expected_t expected [$];
+@@ -435,7 +464,9 @@
      for (int k = 0; k < 4; k++) begin
        item.record[k] = '0;
        item.mask[k] = '0;
@@ -712,7 +741,7 @@ diff -ru a/tb/cte_ref_model.sv b/tb/cte_ref_model.sv
      item.absent_ok = 1'b0;
      item.may_drop = 1'b0;
      item.timed = 1'b1;
-@@ -472,6 +502,73 @@
+@@ -472,6 +503,73 @@
      return text;
    endfunction
  
@@ -786,7 +815,7 @@ diff -ru a/tb/cte_ref_model.sv b/tb/cte_ref_model.sv
    // 0: no record is written, 1: it is written, 2: it may be written
    function automatic int record_gate(int epoch_at_event);
      if (!core_active)
-@@ -500,6 +597,16 @@
+@@ -500,6 +598,16 @@
        return 0;
      if (gate == 2)
        item.absent_ok = 1'b1;
@@ -803,7 +832,7 @@ diff -ru a/tb/cte_ref_model.sv b/tb/cte_ref_model.sv
      if (cap_disturbed()) begin
        item.absent_ok = 1'b1;
        item.timed = 1'b0;
-@@ -557,6 +664,8 @@
+@@ -557,6 +665,8 @@
    endfunction
  
    function automatic bit alternative_matches(expected_t item, int k, record_t record);
@@ -812,7 +841,7 @@ diff -ru a/tb/cte_ref_model.sv b/tb/cte_ref_model.sv
      if (((record ^ item.record[k]) & item.mask[k]) != '0)
        return 1'b0;
      if (record_kind(item.record[k]) == KIND_TIMEOUT)
-@@ -572,10 +681,9 @@
+@@ -572,10 +682,9 @@
      if (index < 0)
        return;
      if (kind == KIND_TIMEOUT) begin
@@ -825,7 +854,16 @@ diff -ru a/tb/cte_ref_model.sv b/tb/cte_ref_model.sv
      end else begin
        expected.delete(index);
      end
-@@ -610,6 +718,14 @@
+@@ -601,7 +710,7 @@
+         tags[tag].outstanding = 1'b0;
+         tags[tag].expiring = 1'b0;
+       end
+-    end else if (item.timed && steady) begin
++    end else if (item.timed && (steady || got.prompt)) begin
+       if (latency > LATENCY_LIMIT)
+         fail($sformatf("record latency %0d cycles over %0d: %s", latency, LATENCY_LIMIT, record_text(got.record)));
+       if (latency > max_latency)
+@@ -610,6 +719,14 @@
      trace($sformatf("matched %s latency %0d", record_text(got.record), latency));
    endfunction
  
@@ -840,7 +878,7 @@ diff -ru a/tb/cte_ref_model.sv b/tb/cte_ref_model.sv
    function automatic void try_match();
      int i;
      i = 0;
-@@ -624,6 +740,11 @@
+@@ -624,6 +741,11 @@
          accept(expected[found], unmatched[i]);
          expected.delete(found);
          unmatched.delete(i);
@@ -852,7 +890,26 @@ diff -ru a/tb/cte_ref_model.sv b/tb/cte_ref_model.sv
        end else begin
          i++;
        end
-@@ -689,7 +810,9 @@
+@@ -635,7 +757,9 @@
+            cycle < core_reset_cycle + 80 || last_crowd >= cycle - 80;
+   endfunction
+ 
+-  function automatic void receive(record_t record);
++  // A record that transfers at the first cap_clk edge after it was loaded into the output register
++  // is prompt, and was loaded only because it could still make the latency limit
++  function automatic void receive(record_t record, bit prompt);
+     received_t got;
+     int dropped;
+     records_received++;
+@@ -660,6 +784,7 @@
+     got.record = record;
+     got.cycle = cycle;
+     got.ready_low = last_ready_low;
++    got.prompt = prompt;
+     unmatched.push_back(got);
+     try_match();
+   endfunction
+@@ -689,7 +814,9 @@
      int i;
      j = 0;
      while (j < expected.size()) begin
@@ -863,7 +920,7 @@ diff -ru a/tb/cte_ref_model.sv b/tb/cte_ref_model.sv
          int twin;
          twin = -1;
          foreach (unmatched[i])
-@@ -850,11 +973,10 @@
+@@ -850,11 +977,10 @@
        index = tags[tag].expiring ? find_expected(tags[tag].timeout_id) : -1;
        if (index >= 0 && cycle >= tags[tag].reported_by - 3) begin
          // In the report's cycle or the three before it: TIMEOUT for the old request alone
@@ -877,7 +934,7 @@ diff -ru a/tb/cte_ref_model.sv b/tb/cte_ref_model.sv
        end else begin
          expected_t item;
          item = new_expected("duplicate", cycle);
-@@ -913,10 +1035,8 @@
+@@ -913,10 +1039,8 @@
          // Two cycles or less before the report: the TIMEOUT, and then UNEXPECTED_TAG for the response
          int index;
          index = find_expected(state.timeout_id);
@@ -890,7 +947,7 @@ diff -ru a/tb/cte_ref_model.sv b/tb/cte_ref_model.sv
          expect_record(make_record(KIND_UNEXPECTED_TAG, 1'b1, tag, seq, '0, {50'd0, opcode}), cycle,
                        "response at its tag's timeout");
          message.check = 1'b0;
-@@ -935,7 +1055,7 @@
+@@ -935,7 +1059,7 @@
          if (index >= 0) begin
            expected[index].partner = partner;
            if (kind != 0)
@@ -899,7 +956,7 @@ diff -ru a/tb/cte_ref_model.sv b/tb/cte_ref_model.sv
            else
              expected[index].absent_ok = 1'b1;
          end else if (kind != 0) begin
-@@ -1336,6 +1456,10 @@
+@@ -1336,6 +1460,10 @@
            make_recent_optional(cycle - 16);
          set_check_state(2);
        end
@@ -910,7 +967,7 @@ diff -ru a/tb/cte_ref_model.sv b/tb/cte_ref_model.sv
      end else if (mask != 0 && (data & mask) != settings[addr]) begin
        settings_write_pending = 1'b1;
      end
-@@ -1355,6 +1479,10 @@
+@@ -1355,6 +1483,10 @@
        if (addr == REG_CONTROL)
          set_check_state(int'(data[0]));
      end
@@ -921,7 +978,7 @@ diff -ru a/tb/cte_ref_model.sv b/tb/cte_ref_model.sv
      if (settings_write_pending) begin
        settings_write_pending = 1'b0;
        settings_fuzzy_until = cycle + 4;
-@@ -1531,6 +1659,10 @@
+@@ -1531,6 +1663,10 @@
      was_on = check_state != 0;
      if (dram_settings_differ_from_defaults())
        settings_fuzzy_until = cycle + 8;
@@ -932,7 +989,16 @@ diff -ru a/tb/cte_ref_model.sv b/tb/cte_ref_model.sv
      settings_defaults();
      settings_write_pending = 1'b0;
      if (was_on) begin
-@@ -1653,6 +1785,7 @@
+@@ -1634,7 +1770,7 @@
+         if ($isunknown(res_record))
+           fail("res_record has unknown bits at a transfer");
+         else
+-          receive(res_record);
++          receive(res_record, !(port_valid_q && !port_ready_q));
+       end
+     end
+     port_valid_q = res_valid === 1'b1;
+@@ -1653,6 +1789,7 @@
  
      if (check_state == 2 && cycle >= check_settle_cycle)
        set_check_state(check_settle_state);
@@ -940,7 +1006,7 @@ diff -ru a/tb/cte_ref_model.sv b/tb/cte_ref_model.sv
  
      if (core_active) begin
        dram_tick();
-@@ -1695,8 +1828,8 @@
+@@ -1695,8 +1832,8 @@
  
    function automatic void report_pending();
      foreach (expected[j])
@@ -951,7 +1017,7 @@ diff -ru a/tb/cte_ref_model.sv b/tb/cte_ref_model.sv
      foreach (unmatched[i])
        $display("  received, not yet matched: %s", record_text(unmatched[i].record));
    endfunction
-@@ -1712,6 +1845,7 @@
+@@ -1712,6 +1849,7 @@
      for (int k = 0; k < 16; k++) begin
        received_by_kind[k] = 0;
        expected_by_kind[k] = 0;
