@@ -15,3 +15,19 @@ alfreton_cte,setup_slack_ns,0.027059
 alfreton_cte,synth_cells,43675
 alfreton_cte,timed_endpoints,44420
 alfreton_cte,wire_length_um,501479
+alfreton_cte_eco1,bench_cycles,4371
+alfreton_cte_eco1,bench_flit_rate_pct,100
+alfreton_cte_eco1,bench_record_latency_cycles,11
+alfreton_cte_eco1,cell_area_um2,8491.36
+alfreton_cte_eco1,core_area_um2,17859.9
+alfreton_cte_eco1,die_area_um2,18478.1
+alfreton_cte_eco1,excepted_endpoints,456
+alfreton_cte_eco1,exceptions,12
+alfreton_cte_eco1,hold_slack_ns,0.008223
+alfreton_cte_eco1,max_delays_ns,0.941
+alfreton_cte_eco1,period_ns,0.941
+alfreton_cte_eco1,power_mw,124.316
+alfreton_cte_eco1,setup_slack_ns,0.013705
+alfreton_cte_eco1,synth_cells,43760
+alfreton_cte_eco1,timed_endpoints,44456
+alfreton_cte_eco1,wire_length_um,505823
