@@ -3,9 +3,12 @@ ECO 1: record-kind mask
 
 ECO 1 adds RECORD_MASK to the routed database of release 1.0. Runs e1 to
 e6 are ``make eco-layout`` in the working tree, each from the 1.0 final
-database that ``make final`` rebuilds; e6 is the layout of release 1.1.
-Timing figures are the sign-off's (extracted parasitics, 5% OCV, 10% on the
-SRAM) unless a line says otherwise.
+database that ``make final`` rebuilds; e6 is the layout of release 1.1,
+and run f5 is its sign-off with ``--record``: every check but those of the
+testbench on e6 at commit 36ea540, and the testbench's checks on the
+patched copies, whose figures the final testbench patch (e54e3a8) gives
+again. Timing figures are the sign-off's (extracted
+parasitics, 5% OCV, 10% on the SRAM) unless a line says otherwise.
 
 Changed points and the derived patch
 ------------------------------------
@@ -201,4 +204,11 @@ What failed or went unchecked
 - The first goal for rerouted nets, a fifth over the derived 1,220, was
   missed at 1,528, because the detailed router rips up neighbours of the
   changed nets; the goal allows half again.
-- RUN_UNCHECKED
+- The DRC deck ran on 40 of the die's 200 windows, as for release 1.0;
+  markers lie only in the 16 rules that stock blocks break too.
+- In run f5 the sign-off's RTL check rests 184 of its 33,873 compare
+  points (write-data pins of the SRAMs) on random simulation, not proof.
+- Two mutants of the ECO's draw survive (runs/mutants.rst).
+- The proof of the changed points holds registers as cut points, so it
+  compares next-state functions; the sign-off's equivalence and RTL checks
+  of the ECO layout are the proof of the whole design.
