@@ -291,6 +291,26 @@ congestion report, and hold is over SS, TT and FF.
      - 0
      - 8,491
      - eco1.rst
+   * - f5
+     - 36ea540, e54e3a8
+     - sign-off of e6 with --record, the testbench's checks on the patched copies: every check passes
+     - +13.7
+     - 0
+     - +8.2 (FF)
+     -
+     - 0
+     - 8,491
+     - eco1.rst
+   * - c5
+     - e54e3a8
+     - CI on a clean clone with an empty HOME: 7 passed, 0 failed in 16 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - release.rst
 
 Records
 -------

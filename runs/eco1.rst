@@ -193,6 +193,24 @@ grew from 672 to 681 flops, and its end-to-end polarity changed from
 non-inverting to inverting, since nine more flops invert. The scan shift
 simulation passes through all 16 chains at their new lengths.
 
+Hand-off of release 1.1
+-----------------------
+
+``make hand-off`` on e6 built the views of release 1.1 from the ECO
+database, and every read-back passed:
+
+.. code-block:: text
+
+   netlist: PASS 56291 instances, 1336 port bits in 24 ports (8 buses), linked with no warning
+   lef: PASS 1336 pins match the netlist's ports in name and direction, every one tied in the top
+   lef_release_pins: PASS 1338 pins and the outline equal those of build/handoff/logs/release_1.0.lef
+   gds: PASS top cell alfreton_cte, 192.24 x 96.12 um as the LEF, 273 cells, empty only fakeregfile_128x64
+
+The SPEF, both SDCs, the three Liberty models and the pin order passed as
+for release 1.0, and ``make check-handoff-bad-cases`` rejected all nine
+spoiled views, among them a LEF with res_valid moved by one nanometre.
+The LEF's 1,338 pins are the 1,336 signal pins and the two supplies.
+
 What failed or went unchecked
 -----------------------------
 
@@ -209,6 +227,8 @@ What failed or went unchecked
 - In run f5 the sign-off's RTL check rests 184 of its 33,873 compare
   points (write-data pins of the SRAMs) on random simulation, not proof.
 - Two mutants of the ECO's draw survive (runs/mutants.rst).
+- Two of the 6,786 hold cells now lie on no timed hold path in any mode
+  or corner; the hold-cell check counts them as untimed.
 - The proof of the changed points holds registers as cut points, so it
   compares next-state functions; the sign-off's equivalence and RTL checks
   of the ECO layout are the proof of the whole design.
