@@ -301,9 +301,29 @@ congestion report, and hold is over SS, TT and FF.
      - 0
      - 8,491
      - eco1.rst
+   * - f6
+     - c66c622
+     - release run of 1.1: both layouts, both sign-offs with the release bars: PASS, own checks pass on both
+     - +13.7 (1.0: +27.1)
+     - 0
+     - +8.2 (FF)
+     -
+     - 0
+     - 8,491 (1.0: 8,468)
+     - release.rst
    * - c5
      - e54e3a8
      - CI on a clean clone with an empty HOME: 7 passed, 0 failed in 16 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - release.rst
+   * - c6
+     - 9ecf143
+     - CI on a clean clone with an empty HOME: 7 passed, 0 failed in 17 minutes
      -
      -
      -

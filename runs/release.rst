@@ -165,3 +165,44 @@ rules. The flow's own KLayout deck on the whole die did not
 finish in 90 minutes (one step held 17 GB) and was stopped, so the other
 160 windows are unchecked. Two mutants survive, as on run m2 (see
 mutants.rst). The power and drop rest on the SRAM's typical view.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of ECO 1 (runs/eco1.rst). Run f5 recorded its
+figures: the sign-off of layout e6 with ``--record`` in the working tree,
+all checks but the testbench's, and the testbench's checks on the patched
+copies with ``--record`` in a clean clone. Its verdicts, without the
+checks of the other part:
+
+.. code-block:: text
+
+   f5: alfreton_cte_eco1: 24 passed; not applicable: antenna, rebuilt, levels, faults, record;
+       goals: 5 of 7, the two testbench goals not measured in that part
+   f5: alfreton_cte_eco1, testbench part: design, bench, coverage, gatesim pass; mutants 28 of 30 and 20 of 20
+
+Run f6 is the release run of release 1.1, ``make signoff
+SIGNOFF_ARGS=--release`` in a clean clone of commit c66c622 from an empty
+build folder. It synthesizes both netlists, rebuilds the 1.0 layout,
+derives and applies ECO 1, and signs off both configurations side by
+side, each with its own checks:
+
+.. code-block:: text
+
+   f6: SIGNOFF PASS alfreton_cte: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+       own-checks: 6 passed, 0 failed
+   f6: SIGNOFF PASS alfreton_cte_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+       own-checks: 6 passed, 0 failed
+
+The lock and record checks passed for both, every recorded figure equal
+to f3's and f5's, and the ECO layout came out byte for byte as e6 in the
+working tree (the same final DEF). The run took 104 minutes, of which
+the two sign-offs took about 85 in parallel, most of it in the
+constraint audits.
+
+Run c5 is CI (``.ci/run``) on a clean clone of commit e54e3a8 with an
+empty HOME: 7 passed, 0 failed in 16 minutes, with ECO 1's design,
+testbench, coverage and mutants on the patched copies beside release
+1.0's. Run c6 repeated it on commit 9ecf143, whose later changes are to
+documents and a hand-off bad case only: 7 passed, 0 failed in 17
+minutes.
