@@ -83,7 +83,8 @@
       "+test=overload",
       "+test=dram",
       "+test=store",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=record_mask"
     ]
   },
   "spec": "doc/interface.rst",

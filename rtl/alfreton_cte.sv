@@ -112,6 +112,7 @@ module alfreton_cte #(
   logic        access_done;
   logic [31:0] access_rdata;
   logic        check_en;
+  logic [9:1]  record_mask;
   logic [7:0]  t_cl;
   logic [7:0]  t_rcd;
   logic [7:0]  t_rp;
@@ -387,6 +388,7 @@ module alfreton_cte #(
     .cap_rst       (cap_rst),
     .test_enable   (scan_en),
     .check_en      (check_en),
+    .record_mask   (record_mask),
     .source_valid  ({s2m_record_valid, m2s_record_valid, timeout_valid,
                      compare_record_valid, response_record_valid, duplicate_valid}),
     .source_record ({s2m_record, m2s_record, timeout_record,
@@ -411,6 +413,7 @@ module alfreton_cte #(
     .access_done        (access_done),
     .access_rdata       (access_rdata),
     .check_en           (check_en),
+    .record_mask        (record_mask),
     .t_cl               (t_cl),
     .t_rcd              (t_rcd),
     .t_rp               (t_rp),

@@ -6,6 +6,12 @@
 // that can no longer transfer within 14 core cycles and loads the oldest of the
 // others into the output register. An entry is full while its core-side written
 // bit differs from its cap-side taken bit, so each clock only toggles its own bits.
+//
+// A record whose kind has its bit set in the record-kind mask (release 1.1) is not
+// written, exactly as with check_en low: it is neither queued nor dropped. The mask
+// is read where the record would load its holding register, and the bit is chosen by
+// the record's own kind field, so a source that emits several kinds is masked kind
+// by kind.
 
 module cte_record_queue #(
   parameter int SOURCES = 6
@@ -16,6 +22,7 @@ module cte_record_queue #(
   input  logic                      cap_rst,
   input  logic                      test_enable,
   input  logic                      check_en,
+  input  logic [9:1]                record_mask,
 
   input  logic [SOURCES-1:0]        source_valid,
   // The sources leave the dropped field and detail bits 127 to 112 at 0
@@ -55,13 +62,19 @@ module cte_record_queue #(
   logic [SOURCES-1:0] hold_load;
   logic [SOURCES-1:0] hold_drop;
   logic [SOURCES-1:0] grant;
+  logic [SOURCES-1:0] source_kept;
+  logic [15:0]        kind_masked;
   body_t              hold_body [SOURCES];
   logic [3:0]         hold_age [SOURCES];
 
+  // Kinds 1 to 9 have a mask bit; kind 0 and kinds 10 to 15 are never masked
+  assign kind_masked = {6'd0, record_mask, 1'b0};
+
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
-      hold_load[source] = check_en && source_valid[source] && (!hold_full[source] || grant[source]);
-      hold_drop[source] = check_en && source_valid[source] && hold_full[source] && !grant[source];
+      source_kept[source] = source_valid[source] && !kind_masked[source_record[source][3:0]];
+      hold_load[source] = check_en && source_kept[source] && (!hold_full[source] || grant[source]);
+      hold_drop[source] = check_en && source_kept[source] && hold_full[source] && !grant[source];
     end
   end
 

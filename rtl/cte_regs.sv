@@ -2,6 +2,7 @@
 // one-cycle pulse: a write updates its register at that edge, a read registers the addressed
 // word, and access_done follows one cycle later. The settings are cleared by the cfg reset
 // brought into core_clk, the counters by the core reset, and CHECK_EN by either.
+// RECORD_MASK (release 1.1) is a setting: one bit per record kind, 9 to 1.
 
 module cte_regs (
   input  logic        clk,
@@ -16,6 +17,7 @@ module cte_regs (
   output logic [31:0] access_rdata,
 
   output logic        check_en,
+  output logic [9:1]  record_mask,
   output logic [7:0]  t_cl,
   output logic [7:0]  t_rcd,
   output logic [7:0]  t_rp,
@@ -45,6 +47,7 @@ module cte_regs (
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h01;
+  localparam logic [7:0] ADDR_RECORD_MASK = 8'h02;
   localparam logic [7:0] ADDR_T_CL = 8'h04;
   localparam logic [7:0] ADDR_T_RCD = 8'h05;
   localparam logic [7:0] ADDR_T_RP = 8'h06;
@@ -73,6 +76,7 @@ module cte_regs (
   logic [4:0]  write_bank_lsb;
   logic [4:0]  write_row_lsb;
   logic [31:0] read_value;
+  logic [31:0] mask_value;
 
   logic [31:0] flits_m2s;
   logic [31:0] flits_s2m;
@@ -92,6 +96,16 @@ module cte_regs (
       check_en <= 1'b0;
     end else if (write_strobe && access_addr == ADDR_CONTROL) begin
       check_en <= access_wdata[0];
+    end
+  end
+
+  // Record-kind mask, a setting
+
+  always_ff @(posedge clk) begin
+    if (settings_rst) begin
+      record_mask <= '0;
+    end else if (write_strobe && access_addr == ADDR_RECORD_MASK) begin
+      record_mask <= access_wdata[9:1];
     end
   end
 
@@ -194,6 +208,9 @@ module cte_regs (
     endcase
   end
 
+  // RECORD_MASK joins the read map beside it, so the map of release 1.0 stays as it was
+  assign mask_value = (access_addr == ADDR_RECORD_MASK) ? {22'd0, record_mask, 1'b0} : '0;
+
   // Access response
 
   always_ff @(posedge clk) begin
@@ -207,7 +224,7 @@ module cte_regs (
   // No reset, so the word stays stable while the cfg_clk side may be sampling it
   always_ff @(posedge clk) begin
     if (access_valid) begin
-      access_rdata <= read_value;
+      access_rdata <= read_value | mask_value;
     end
   end
 

@@ -62,6 +62,13 @@ module cte_ref_model
   longint check_settle_cycle = NEVER;
   int     check_settle_state = 0;
 
+  // RECORD_MASK as the model knows it. A kind whose bit may be either, while a write is under way
+  // or after a cfg reset, is changing, and so is an event that came before its bit settled.
+  logic [15:0] mask_changing = '0;
+  bit          mask_write_pending = 1'b0;
+  longint      mask_settle_cycle = -1;
+  longint      mask_settled [16];
+
   // Requests made while a setting changes get a window that the model cannot know
   bit     settings_write_pending = 1'b0;
   longint settings_fuzzy_until = -1;
@@ -98,6 +105,25 @@ module cte_ref_model
       trace($sformatf("CHECK_EN state %0d", state));
     end
     check_settle_cycle = NEVER;
+  endfunction
+
+  // 0: a record of this kind is not written, 1: it is written, 2: it may be written
+  function automatic int kind_gate(int kind, longint flit_cycle);
+    if (kind < KIND_DATA_MISMATCH || kind > KIND_STORE_CORRUPT)
+      return 1;
+    if (mask_changing[kind] || flit_cycle < mask_settled[kind])
+      return 2;
+    return settings[REG_RECORD_MASK][kind] ? 0 : 1;
+  endfunction
+
+  function automatic void settle_mask();
+    if (mask_changing == '0 || mask_write_pending || cycle < mask_settle_cycle)
+      return;
+    for (int kind = 0; kind < 16; kind++)
+      if (mask_changing[kind])
+        mask_settled[kind] = cycle;
+    mask_changing = '0;
+    trace($sformatf("RECORD_MASK settled at 0x%03h", settings[REG_RECORD_MASK]));
   endfunction
 
   function automatic bit dram_settings_differ_from_defaults();
@@ -381,6 +407,8 @@ module cte_ref_model
     int      count;
     record_t record [4];
     record_t mask [4];
+    bit      masked_kind [4];
+    bit      masked;
     bit      absent_ok;
     bit      may_drop;
     bit      timed;
@@ -396,6 +424,7 @@ module cte_ref_model
     record_t record;
     longint  cycle;
     longint  ready_low;
+    bit      prompt;
   } received_t;
 
   expected_t expected [$];
@@ -435,7 +464,9 @@ module cte_ref_model
     for (int k = 0; k < 4; k++) begin
       item.record[k] = '0;
       item.mask[k] = '0;
+      item.masked_kind[k] = 1'b0;
     end
+    item.masked = 1'b0;
     item.absent_ok = 1'b0;
     item.may_drop = 1'b0;
     item.timed = 1'b1;
@@ -472,6 +503,73 @@ module cte_ref_model
     return text;
   endfunction
 
+  // Outcomes of a masked kind stay in the table, so that a record of that kind is caught as soon as
+  // it arrives, but are never waited for. An item whose outcomes are all masked is no record at all.
+  function automatic void apply_mask(inout expected_t item);
+    int written;
+    written = 0;
+    for (int k = 0; k < item.count; k++) begin
+      int gate;
+      gate = kind_gate(record_kind(item.record[k]), item.flit_cycle);
+      item.masked_kind[k] = gate == 0;
+      if (gate == 2)
+        item.absent_ok = 1'b1;
+      if (gate != 0)
+        written++;
+    end
+    if (written == 0)
+      item.masked = 1'b1;
+    else if (written < item.count)
+      item.absent_ok = 1'b1;
+  endfunction
+
+  // Another outcome for an item already waiting, judged by the mask as it stands now
+  function automatic void extend_expected(int index, record_t record, record_t mask);
+    int place;
+    int gate;
+    place = expected[index].count;
+    add_alternative(expected[index], record, mask);
+    if (expected[index].count == place)
+      return;
+    gate = kind_gate(record_kind(record), cycle);
+    expected[index].masked_kind[place] = gate == 0;
+    if (gate != 1 || expected[index].masked)
+      expected[index].absent_ok = 1'b1;
+    if (gate != 0 && expected[index].masked) begin
+      expected[index].masked = 1'b0;
+      written_max++;
+    end
+  endfunction
+
+  // The first outcome alone remains, and must come unless its kind is masked or changing
+  function automatic void keep_first_alternative(int index);
+    expected[index].count = 1;
+    expected[index].absent_ok = kind_gate(record_kind(expected[index].record[0]), cycle) == 2;
+    if (expected[index].masked_kind[0])
+      expected[index].masked = 1'b1;
+  endfunction
+
+  // A mask bit starts to change: records of that kind that may still be loaded may or may not come.
+  // A TIMEOUT is loaded when it is reported, which may be long after its item was made.
+  function automatic void start_mask_change(logic [15:0] kinds);
+    mask_changing |= kinds;
+    foreach (expected[j])
+      for (int k = 0; k < expected[j].count; k++) begin
+        int kind;
+        kind = record_kind(expected[j].record[k]);
+        if (kinds[kind] && (kind == KIND_TIMEOUT || expected[j].flit_cycle >= cycle - 16)) begin
+          expected[j].absent_ok = 1'b1;
+          expected[j].may_drop = 1'b1;
+          expected[j].masked_kind[k] = 1'b0;
+          if (expected[j].masked) begin
+            expected[j].masked = 1'b0;
+            written_max++;
+          end
+        end
+      end
+    trace($sformatf("RECORD_MASK changing for kinds 0x%04h", kinds));
+  endfunction
+
   // 0: no record is written, 1: it is written, 2: it may be written
   function automatic int record_gate(int epoch_at_event);
     if (!core_active)
@@ -500,6 +598,16 @@ module cte_ref_model
       return 0;
     if (gate == 2)
       item.absent_ok = 1'b1;
+    apply_mask(item);
+    if (item.masked) begin
+      if (item.deadline < cycle)
+        item.deadline = cycle;
+      item.id = next_expected_id++;
+      trace($sformatf("masked %s", expected_text(item)));
+      expected.push_back(item);
+      try_match();
+      return item.id;
+    end
     if (cap_disturbed()) begin
       item.absent_ok = 1'b1;
       item.timed = 1'b0;
@@ -557,6 +665,8 @@ module cte_ref_model
   endfunction
 
   function automatic bit alternative_matches(expected_t item, int k, record_t record);
+    if (item.masked_kind[k])
+      return 1'b0;
     if (((record ^ item.record[k]) & item.mask[k]) != '0)
       return 1'b0;
     if (record_kind(item.record[k]) == KIND_TIMEOUT)
@@ -572,10 +682,9 @@ module cte_ref_model
     if (index < 0)
       return;
     if (kind == KIND_TIMEOUT) begin
-      expected[index].absent_ok = 1'b0;
+      expected[index].absent_ok = kind_gate(record_kind(expected[index].record[0]), cycle) == 2;
     end else if (kind == KIND_UNEXPECTED_TAG) begin
-      expected[index].count = 1;
-      expected[index].absent_ok = 1'b0;
+      keep_first_alternative(index);
     end else begin
       expected.delete(index);
     end
@@ -601,13 +710,21 @@ module cte_ref_model
         tags[tag].outstanding = 1'b0;
         tags[tag].expiring = 1'b0;
       end
-    end else if (item.timed && steady) begin
+    end else if (item.timed && (steady || got.prompt)) begin
       if (latency > LATENCY_LIMIT)
         fail($sformatf("record latency %0d cycles over %0d: %s", latency, LATENCY_LIMIT, record_text(got.record)));
       if (latency > max_latency)
         max_latency = int'(latency);
     end
     trace($sformatf("matched %s latency %0d", record_text(got.record), latency));
+  endfunction
+
+  function automatic int masked_twin(record_t record);
+    foreach (expected[j])
+      for (int k = 0; k < expected[j].count; k++)
+        if (expected[j].masked_kind[k] && ((record ^ expected[j].record[k]) & expected[j].mask[k]) == '0)
+          return j;
+    return -1;
   endfunction
 
   function automatic void try_match();
@@ -624,6 +741,11 @@ module cte_ref_model
         accept(expected[found], unmatched[i]);
         expected.delete(found);
         unmatched.delete(i);
+      end else if (masked_twin(unmatched[i].record) >= 0) begin
+        unexpected_records++;
+        fail($sformatf("record of a kind masked in RECORD_MASK: %s", record_text(unmatched[i].record)));
+        expected.delete(masked_twin(unmatched[i].record));
+        unmatched.delete(i);
       end else begin
         i++;
       end
@@ -635,7 +757,9 @@ module cte_ref_model
            cycle < core_reset_cycle + 80 || last_crowd >= cycle - 80;
   endfunction
 
-  function automatic void receive(record_t record);
+  // A record that transfers at the first cap_clk edge after it was loaded into the output register
+  // is prompt, and was loaded only because it could still make the latency limit
+  function automatic void receive(record_t record, bit prompt);
     received_t got;
     int dropped;
     records_received++;
@@ -660,6 +784,7 @@ module cte_ref_model
     got.record = record;
     got.cycle = cycle;
     got.ready_low = last_ready_low;
+    got.prompt = prompt;
     unmatched.push_back(got);
     try_match();
   endfunction
@@ -689,7 +814,9 @@ module cte_ref_model
     int i;
     j = 0;
     while (j < expected.size()) begin
-      if (cycle > expected[j].deadline + 2) begin
+      if (cycle > expected[j].deadline + 2 && expected[j].masked) begin
+        expected.delete(j);
+      end else if (cycle > expected[j].deadline + 2) begin
         int twin;
         twin = -1;
         foreach (unmatched[i])
@@ -850,11 +977,10 @@ module cte_ref_model
       index = tags[tag].expiring ? find_expected(tags[tag].timeout_id) : -1;
       if (index >= 0 && cycle >= tags[tag].reported_by - 3) begin
         // In the report's cycle or the three before it: TIMEOUT for the old request alone
-        expected[index].count = 1;
-        expected[index].absent_ok = 1'b0;
+        keep_first_alternative(index);
       end else if (index >= 0) begin
         // TIMEOUT for the old request, or DUPLICATE_TAG if the report is further off
-        add_alternative(expected[index], duplicate, RECORD_COMPARE_MASK);
+        extend_expected(index, duplicate, RECORD_COMPARE_MASK);
       end else begin
         expected_t item;
         item = new_expected("duplicate", cycle);
@@ -913,10 +1039,8 @@ module cte_ref_model
         // Two cycles or less before the report: the TIMEOUT, and then UNEXPECTED_TAG for the response
         int index;
         index = find_expected(state.timeout_id);
-        if (index >= 0) begin
-          expected[index].count = 1;
-          expected[index].absent_ok = 1'b0;
-        end
+        if (index >= 0)
+          keep_first_alternative(index);
         expect_record(make_record(KIND_UNEXPECTED_TAG, 1'b1, tag, seq, '0, {50'd0, opcode}), cycle,
                       "response at its tag's timeout");
         message.check = 1'b0;
@@ -935,7 +1059,7 @@ module cte_ref_model
         if (index >= 0) begin
           expected[index].partner = partner;
           if (kind != 0)
-            add_alternative(expected[index], judged, RECORD_COMPARE_MASK);
+            extend_expected(index, judged, RECORD_COMPARE_MASK);
           else
             expected[index].absent_ok = 1'b1;
         end else if (kind != 0) begin
@@ -1336,6 +1460,10 @@ module cte_ref_model
           make_recent_optional(cycle - 16);
         set_check_state(2);
       end
+    end else if (addr == REG_RECORD_MASK) begin
+      mask_write_pending = 1'b1;
+      if (16'((data & mask) ^ settings[addr]) != '0)
+        start_mask_change(16'((data & mask) ^ settings[addr]));
     end else if (mask != 0 && (data & mask) != settings[addr]) begin
       settings_write_pending = 1'b1;
     end
@@ -1354,6 +1482,10 @@ module cte_ref_model
       end
       if (addr == REG_CONTROL)
         set_check_state(int'(data[0]));
+    end
+    if (addr == REG_RECORD_MASK) begin
+      mask_write_pending = 1'b0;
+      settle_mask();
     end
     if (settings_write_pending) begin
       settings_write_pending = 1'b0;
@@ -1531,6 +1663,10 @@ module cte_ref_model
     was_on = check_state != 0;
     if (dram_settings_differ_from_defaults())
       settings_fuzzy_until = cycle + 8;
+    if (settings[REG_RECORD_MASK] != '0) begin
+      start_mask_change(16'(settings[REG_RECORD_MASK]));
+      mask_settle_cycle = cycle + 8;
+    end
     settings_defaults();
     settings_write_pending = 1'b0;
     if (was_on) begin
@@ -1634,7 +1770,7 @@ module cte_ref_model
         if ($isunknown(res_record))
           fail("res_record has unknown bits at a transfer");
         else
-          receive(res_record);
+          receive(res_record, !(port_valid_q && !port_ready_q));
       end
     end
     port_valid_q = res_valid === 1'b1;
@@ -1653,6 +1789,7 @@ module cte_ref_model
 
     if (check_state == 2 && cycle >= check_settle_cycle)
       set_check_state(check_settle_state);
+    settle_mask();
 
     if (core_active) begin
       dram_tick();
@@ -1695,8 +1832,8 @@ module cte_ref_model
 
   function automatic void report_pending();
     foreach (expected[j])
-      $display("  pending (%s, flit cycle %0d, deadline %0d): %s", expected[j].what, expected[j].flit_cycle,
-               expected[j].deadline, expected_text(expected[j]));
+      $display("  pending (%s, flit cycle %0d, deadline %0d): %s%s", expected[j].what, expected[j].flit_cycle,
+               expected[j].deadline, expected_text(expected[j]), expected[j].masked ? ", masked" : "");
     foreach (unmatched[i])
       $display("  received, not yet matched: %s", record_text(unmatched[i].record));
   endfunction
@@ -1712,6 +1849,7 @@ module cte_ref_model
     for (int k = 0; k < 16; k++) begin
       received_by_kind[k] = 0;
       expected_by_kind[k] = 0;
+      mask_settled[k] = -1000;
     end
     for (int k = 0; k < HISTORY; k++)
       history[k].cycle = -1;

@@ -34,6 +34,7 @@ package cte_tb_pkg;
   // Register map
   localparam logic [7:0] REG_ID              = 8'h00;
   localparam logic [7:0] REG_CONTROL         = 8'h01;
+  localparam logic [7:0] REG_RECORD_MASK     = 8'h02;
   localparam logic [7:0] REG_T_CL            = 8'h04;
   localparam logic [7:0] REG_T_RCD           = 8'h05;
   localparam logic [7:0] REG_T_RP            = 8'h06;
@@ -61,6 +62,7 @@ package cte_tb_pkg;
   function automatic logic [31:0] setting_mask(logic [7:0] addr);
     case (addr)
       REG_CONTROL:  return 32'h0000_0001;
+      REG_RECORD_MASK: return 32'h0000_03FE;
       REG_T_CL:     return 32'h0000_00FF;
       REG_T_RCD:    return 32'h0000_00FF;
       REG_T_RP:     return 32'h0000_00FF;
@@ -105,6 +107,7 @@ package cte_tb_pkg;
     case (addr)
       REG_ID:              return "ID";
       REG_CONTROL:         return "CONTROL";
+      REG_RECORD_MASK:     return "RECORD_MASK";
       REG_T_CL:            return "T_CL";
       REG_T_RCD:           return "T_RCD";
       REG_T_RP:            return "T_RP";
