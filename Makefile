@@ -49,10 +49,8 @@ GRT_SCRIPTS       := flow/config.mk flow/grt_setup.tcl flow/hold_repair.tcl flow
 ROUTE_SCRIPTS     := flow/config.mk flow/sram_pin_access.tcl flow/write_def.tcl
 FINAL_SCRIPTS     := flow/config.mk flow/final_setup.tcl
 
-include eco/eco.mk
-
 .PHONY: ci function model synth floorplan place timing check-flow check-floorplan equivalence early pins picture bad-cases \
-        cts grt route final signoff signoff-base signoff-eco1 signoff-timing hand-off hand-off-views check-handoff check-handoff-bad-cases picture-final clean FORCE
+        cts grt route final signoff signoff-timing hand-off check-handoff check-handoff-bad-cases release-pins picture-final clean FORCE
 
 ci:
 	tclsh flow/ci.tcl
@@ -178,27 +176,12 @@ SIGNOFF_OUT  ?= build/signoff
 SIGNOFF_VARS  = -D synth=$(SYNTH) -D results=$(RESULTS)
 SIGNOFF_ARGS ?=
 
-# Release 1.0 and ECO 1 are signed off side by side, each with its own checks, and each runs
-# whatever the other gives.
-SIGNOFF_THREADS ?= 7
-
-signoff: $(FINAL_GDS) $(ECO_GDS)
-	@$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-eco1
-
-signoff-base: $(FINAL_GDS)
+signoff: $(FINAL_GDS)
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full \
 	  > $(SIGNOFF_OUT)/full.log 2>&1 || status=1; \
 	tail -3 $(SIGNOFF_OUT)/full.log; \
-	$(MAKE) --no-print-directory own-checks THREADS=$(SIGNOFF_THREADS) || status=1; \
-	exit $$status
-
-signoff-eco1: $(ECO_GDS)
-	@mkdir -p $(SIGNOFF_OUT); status=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco1 \
-	  > $(SIGNOFF_OUT)/eco1.log 2>&1 || status=1; \
-	tail -3 $(SIGNOFF_OUT)/eco1.log; \
-	$(MAKE) --no-print-directory own-checks THREADS=$(SIGNOFF_THREADS) $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # Slack, limits and clocks between layouts
@@ -253,13 +236,7 @@ hold_buffers.txt
 endef
 export HANDOFF_README
 
-# Release 1.1's views come from the ECO layout, whose LEF must keep the pins of release 1.0
-HANDOFF_RELEASE_VARS = HANDOFF_RESULTS=$(ECO_RESULTS) $(ECO_CHECK_VARS)
-
-hand-off: $(ECO_GDS) $(FINAL_GDS)
-	@$(MAKE) --no-print-directory hand-off-views $(HANDOFF_RELEASE_VARS)
-
-hand-off-views:
+hand-off: $(FINAL_GDS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_LOGS)/constraints
 	@if [ ! $(HOLD_TABLE) -nt $(FINAL_ODB) ]; then \
 	  $(MAKE) --no-print-directory hold-buffers || echo "hand-off: the hold-buffer check failed, see above"; fi
@@ -284,14 +261,23 @@ hand-off-views:
 	  LIBS='$(call corner_libs,SS)' SDC_OUT=$(HANDOFF)/$(TOP)_$(mode).sdc \
 	  $(PNR) flow/handoff_views.tcl > $(HANDOFF_LOGS)/sdc_$(mode).log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/sdc_$(mode).log; exit 1; };)
-	@echo "hand-off: LEF of release 1.0 for its pins"
-	@ODB=$(BASE_RESULTS)/6_final.odb SPEF=$(BASE_RESULTS)/6_final.spef SDC=$(abspath $(HANDOFF_LOGS))/constraints/func.sdc \
-	  LIBS='$(call corner_libs,SS)' LEF=$(HANDOFF_LOGS)/release_1.0.lef \
-	  $(PNR) flow/handoff_views.tcl > $(HANDOFF_LOGS)/views_1.0.log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/views_1.0.log; exit 1; }
 	@printf '%s\n' "$$HANDOFF_README" > $(HANDOFF)/README.txt
 	@$(MAKE) --no-print-directory check-handoff
 	@ls $(HANDOFF)
+
+# Pins and outline of release 1.1, the start of the frozen check and the reference of the LEF's pins.
+# The target builds release 1.1 from its own commit in a clone and writes the DEF from its final
+# layout.
+RELEASE_PINS        := signoff/release_1.1_pins.def
+RELEASE_PINS_COMMIT := c66c622
+RELEASE_PINS_CLONE  := build/release_1.1
+
+release-pins:
+	rm -rf $(RELEASE_PINS_CLONE) && git clone -q . $(RELEASE_PINS_CLONE)
+	git -C $(RELEASE_PINS_CLONE) checkout -q $(RELEASE_PINS_COMMIT)
+	$(MAKE) -C $(RELEASE_PINS_CLONE) --no-print-directory eco-layout THREADS=$(THREADS)
+	python3 flow/pins_def.py --def $(RELEASE_PINS_CLONE)/build/flow/results/asap7/$(TOP)/eco1/6_final.def \
+	  --release 1.1 --commit $(RELEASE_PINS_COMMIT) --out $(RELEASE_PINS)
 
 # Read-back of each view by the open tools that a chip team reads it with, rather than by the
 # tool that wrote it. Each session adds its findings and a verdict line per view to the record.
@@ -322,7 +308,7 @@ check-handoff:
 	$(call readback_block,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_TT.log,TT,SLOWER=SS) || status=1; \
 	$(call readback_block,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_FF.log,FF,SLOWER=TT) || status=1; \
 	$(call readback_gds,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_gds.log,$(HANDOFF)/$(TOP).gds) || status=1; \
-	python3 flow/compare_lef_pins.py --reference $(HANDOFF_LOGS)/release_1.0.lef --lef $(HANDOFF)/$(TOP).lef \
+	python3 flow/compare_lef_pins.py --reference $(RELEASE_PINS) --lef $(HANDOFF)/$(TOP).lef \
 	  --view lef_release_pins --record $(HANDOFF_RECORD) > $(HANDOFF_LOGS)/lef_pins.log 2>&1 || status=1; \
 	if cmp -s $(HANDOFF)/pin_order.txt flow/pin_order.txt; then \
 	  echo "pin_order_source: PASS pin_order.txt from flow/pin_order.tcl equals flow/pin_order.txt" >> $(HANDOFF_RECORD); \
@@ -376,7 +362,7 @@ handoff-bad-lef_missing_pin:
 handoff-bad-lef_pin_moved:
 	$(call spoil,lef_pin_moved,$(HANDOFF)/$(TOP).lef,$(HANDOFF_BAD)/lef_pin_moved.lef)
 	$(call handoff_reject,lef_pin_moved,lef_release_pins,pin res_valid differs,\
-	  python3 flow/compare_lef_pins.py --reference $(HANDOFF_LOGS)/release_1.0.lef --lef $(HANDOFF_BAD)/lef_pin_moved.lef \
+	  python3 flow/compare_lef_pins.py --reference $(RELEASE_PINS) --lef $(HANDOFF_BAD)/lef_pin_moved.lef \
 	    --view lef_release_pins --record $(HANDOFF_BAD)/lef_pin_moved.log > $(HANDOFF_BAD)/lef_pin_moved.out 2>&1)
 
 # The netlist's own read-back may pass it; the LEF's must not

@@ -16,8 +16,6 @@ proc finish {step status} {
 file mkdir build/ci
 set function_log build/ci/function.log
 set function_run [open "|make --no-print-directory function THREADS=4 > $function_log 2>@1" w]
-set eco_log build/ci/eco_function.log
-set eco_run [open "|make --no-print-directory eco-function THREADS=4 > $eco_log 2>@1" w]
 
 foreach step {tools place check-floorplan equivalence early} {
     puts "=== $step"
@@ -31,14 +29,6 @@ set log [open $function_log]
 puts [read $log]
 close $log
 finish function $status
-
-# The same checks on the patched copies of ECO 1, with mutants in the changed modules
-puts "=== eco-function"
-set status [catch {close $eco_run}]
-set log [open $eco_log]
-puts [read $log]
-close $log
-finish eco-function $status
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

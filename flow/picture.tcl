@@ -1,12 +1,12 @@
 # Pictures of a layout DEF: the placed design, or the final layout alone, with its hold cells or
-# with the cells that an ECO added
+# with the spare cells
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
 set style [expr {[info exists ::env(STYLE)] ? $::env(STYLE) : "placed"}]
-if {$style ni {placed final hold eco}} {
-  error "picture: STYLE is placed, final, hold or eco, not $style"
+if {$style ni {placed final hold spares}} {
+  error "picture: STYLE is placed, final, hold or spares, not $style"
 }
 
 set block [ord::get_db_block]
@@ -95,19 +95,19 @@ proc draw_final {} {
     puts "Picture: [llength $cells] hold cells"
   }
 
-  if {$::style eq "eco"} {
-    set names [split [string trim [read [open $::env(ECO_CELLS)]]] "\n"]
-    set cells [lmap name $names {expr {[$::block findInst $name] eq "NULL" ? [continue] : [$::block findInst $name]}}]
-    if {[llength $cells] == 0 || [llength $cells] != [llength $names]} {
-      error "picture: [llength $cells] of the [llength $names] ECO cells in $::env(ECO_CELLS) are in $::env(DEF)"
+  if {$::style eq "spares"} {
+    set cells [lmap inst [$::block getInsts] {expr {[string match spare_* [$inst getName]] ? $inst : [continue]}}]
+    if {[llength $cells] == 0} {
+      error "picture: no spare cells in $::env(DEF)"
     }
     foreach cell $cells {
       gui::highlight_inst [$cell getName] 1
     }
+    set groups [lsort -unique [lmap cell $cells {lindex [split [$cell getName] _] 1}]]
     set die [$::block getDieArea]
     add_label -position [list [expr {0.03 * [$die dx] / $::dbu}] [expr {0.42 * [$die dy] / $::dbu}]] \
-      -anchor "bottom left" -color white -size 14 "[llength $cells] cells added by ECO 1 in yellow"
-    puts "Picture: [llength $cells] ECO cells"
+      -anchor "bottom left" -color white -size 14 "[llength $groups] spare groups, [llength $cells] cells, in yellow"
+    puts "Picture: [llength $cells] spare cells in [llength $groups] groups"
   }
 
   # Cells under about a pixel are not drawn, and they reach a pixel at this width

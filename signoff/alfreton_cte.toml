@@ -15,6 +15,12 @@ synth = "$synth/alfreton_cte.v"
 def = "$results/$stage.def"
 gds = "$results/6_final.gds"
 
+# Release 1.2 is a new layout of release 1.1's function, and its chip-level view must not move
+[frozen]
+start = "signoff/release_1.1_pins.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the chip team places release 1.2 where release 1.1 stood: the same ports, pin shapes, pin order, die and core"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
