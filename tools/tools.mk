@@ -24,10 +24,6 @@ tools:
 # Place and route, with OpenROAD's command line
 PNR := $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
-# Repair in the ECO passes may spend more area for slack than the flow's stages do: the ECO's
-# cells are few, and the router's repair stops at its default price of area against slack.
-export CTE_ECO_REPAIR_OPTIONS := CTE_ECO_REPAIR_HOOK=$(abspath tools/eco_repair.tcl)
-
 # Tree builder options of laypnr, which the flow adds to CTS_ARGS. Without a skew bound the
 # builder spends skew on timing, and the SRAM clock step walks trees of buffers alone.
 export CTE_TREE_OPTIONS := -max_skew 60 -no_inverters
