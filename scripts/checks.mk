@@ -59,7 +59,7 @@ hold-buffers:
 	@$(MAKE) --no-print-directory -k -j $(HOLD_JOBS) THREADS=$(HOLD_THREADS) $(HOLD_SESSIONS) || true
 	$(call own_check,hold_buffers,python3 scripts/hold_table.py --database $(FINAL_ODB) --folder $(HOLD_FOLDER) \
 	  --modes '$(HOLD_MODES)' --corners '$(HOLD_CORNERS)' --report $(CHECKS)/hold_buffers.rpt \
-	  --table $(CHECKS)/hold_buffers_table.txt,^(cause|cross-domain|sram|scan|port|register|untimed|total|Standard-cell) )
+	  --table $(CHECKS)/hold_buffers_table.txt,^(cause|cross-domain|sram|scan|port|register|untimed|spare|functional|all cells|Standard-cell) )
 
 # A session that stops early or runs past the time-out leaves no file
 hold-session-%:
@@ -80,7 +80,7 @@ clock-trees:
 clock-tree-%:
 	$(call own_check,clock_trees_$(subst -,_,$*),$(LAYOUT_CHECK) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 	  SDC=$(abspath constraints/$(word 1,$(subst -, ,$*)).sdc) LIBS='$(call corner_libs,$(word 2,$(subst -, ,$*)))' \
-	  $(PNR) scripts/clock_trees.tcl,^(Clock trees|clock |core_clk|cap_clk|cfg_clk|scan_clk))
+	  $(PNR) scripts/clock_trees.tcl,^(Clock trees|clock |core_clk|cap_clk|cfg_clk|scan_clk|Spare cells))
 
 # 4. Utilization of the floorplan and the 2:1 outline
 utilization:

@@ -19,6 +19,7 @@ foreach lib $::env(LIBS) {
 }
 read_db $::env(ODB)
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set missing [missing_liberty]
 if {[llength $missing] > 0} {
   puts "FAIL clock trees: no Liberty cell for [llength $missing] masters, such as [lrange $missing 0 4]"
@@ -31,10 +32,21 @@ set_propagated_clock [all_clocks]
 # The limits are those of the tree as built, so the OCV derates of the constraints are taken off
 unset_timing_derate
 
-# Sinks: register and latch clock pins, and every SRAM input that carries a clock
+# The spare clock gates' CLK pins are sinks of whichever clock reaches them, because an ECO
+# that uses the spare flops behind them needs them balanced with the registers
+set spare_gate_pins {}
+foreach item [spare_cells] {
+  if {[lindex $item 2] eq "icg"} {
+    lappend spare_gate_pins [get_pins [[lindex $item 0] getName]/CLK]
+  }
+}
+
+# Sinks: register and latch clock pins, every SRAM input that carries a clock, and the spare
+# clock gates' CLK pins
 proc clock_sinks {clock} {
   set sinks [all_registers -clock_pins -clock $clock]
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] -filter "direction == input"] {
+  foreach pin [concat [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] \
+                         -filter "direction == input"] $::spare_gate_pins] {
     if {$clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
       lappend sinks $pin
     }
@@ -145,23 +157,58 @@ if {$mode eq "func"} {
   }
 }
 
-# In shift mode scan_clk must reach every register and SRAM clock pin
+# Spare clock gates and the spare flops behind them among the sinks of each clock. The timer
+# passes the clock through a spare gate in func mode too, although its ENA is tied low, so the
+# spare flops are sinks in both modes.
+set spare_rows {}
+set gates_reached {}
+foreach clock $mode_clocks($mode) {
+  if {![info exists sinks($clock)]} {
+    continue
+  }
+  set gates 0
+  set flops 0
+  foreach sink $sinks($clock) {
+    if {[regexp {^spare_g[0-9]+_icg_[0-9]+/CLK$} [lindex $sink 0]]} {
+      incr gates
+      lappend gates_reached [lindex $sink 0]
+    } elseif {[regexp {^spare_g[0-9]+_flop_[0-9]+/CLK$} [lindex $sink 0]]} {
+      incr flops
+    }
+  }
+  lappend spare_rows "Spare cells among the sinks of $clock: $gates clock gates, $flops flops"
+}
+set unclocked [expr {[llength $spare_gate_pins] - [llength [lsort -unique $gates_reached]]}]
+if {$unclocked > 0} {
+  lappend failures "$unclocked spare clock gates reached by no clock of the $mode mode"
+}
+
+# In shift mode scan_clk must reach every register and SRAM clock pin, and every spare clock gate
 if {$mode eq "shift"} {
-  set all_sinks [all_registers -clock_pins]
+  set all_sinks [concat [all_registers -clock_pins] $spare_gate_pins]
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] -filter "direction == input"] {
     if {[llength [get_property $pin clocks]] > 0} {
       lappend all_sinks $pin
     }
   }
-  set missed [expr {[llength [lsort -unique $all_sinks]] - [llength $sinks(scan_clk)]}]
-  if {$missed != 0} {
-    lappend failures "scan_clk misses $missed clock pins"
+  set reached [dict create]
+  foreach sink $sinks(scan_clk) {
+    dict set reached [lindex $sink 0] 1
+  }
+  set missed [lmap pin [lsort -unique [lmap pin $all_sinks {get_full_name $pin}]] {
+    expr {[dict exists $reached $pin] ? [continue] : $pin}
+  }]
+  if {[llength $missed] != 0} {
+    lappend failures "scan_clk misses [llength $missed] clock pins, such as [lrange $missed 0 2]"
   }
 }
 
 puts "Clock trees, $mode mode, $corner corner, parasitics $parasitics, without derates"
 puts [format "%-18s %6s %11s %9s %7s  %s" clock sinks earliest_ps latest_ps skew_ps "latest sink"]
 puts [join [concat $rows $port_rows] \n]
+if {[llength $spare_gate_pins] > 0} {
+  puts [join $spare_rows \n]
+}
 set figures [format "insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f)" $worst_insertion $insertion_limit_ps \
                $worst_skew $skew_limit_ps]
 if {[llength $failures] > 0} {

@@ -10,6 +10,7 @@ foreach lib $::env(LIBS) {
 }
 read_db $::env(ODB)
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set missing [missing_liberty]
 if {[llength $missing] > 0} {
   puts "FAIL hold buffers $mode $corner: no Liberty cell for [llength $missing] masters, such as [lrange $missing 0 4]"
@@ -28,19 +29,33 @@ proc area_um2 {master} {
   return [expr {[$master getWidth] * [$master getHeight] / ($::dbu * $::dbu)}]
 }
 
-# Standard-cell area and hold cells
+# Standard-cell area and hold cells. A spare hold cell counts as one only once an ECO has
+# connected it, and an idle one is listed apart, so that the table gives both shares.
+set idle [dict create]
+foreach inst [idle_spares] {
+  dict set idle $inst 1
+}
 set cell_area 0.0
+set spare_area 0.0
 set hold_cells {}
+set spare_hold_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
     continue
   }
   set cell_area [expr {$cell_area + [area_um2 $master]}]
+  if {[dict exists $idle $inst]} {
+    set spare_area [expr {$spare_area + [area_um2 $master]}]
+  }
   # The resizer names the cells that it adds for hold holdN. It also sizes some port and
   # repair buffers to the kit's hold cells, and those count as hold cells too.
   if {[regexp {^hold[0-9]+$} [$inst getName]] || [regexp {^HB[1-4]xp67_} [$master getName]]} {
-    lappend hold_cells $inst
+    if {[dict exists $idle $inst]} {
+      lappend spare_hold_cells $inst
+    } else {
+      lappend hold_cells $inst
+    }
   }
 }
 
@@ -103,12 +118,17 @@ foreach inst $hold_cells {
   set master [$inst getMaster]
   lappend lines [format "cell %s %s %s %s %.5f" $name $slack $cause [$master getName] [area_um2 $master]]
 }
+foreach inst $spare_hold_cells {
+  set master [$inst getMaster]
+  lappend lines [format "cell %s - spare %s %.5f" [$inst getName] [$master getName] [area_um2 $master]]
+}
 
 set file [open $out.part w]
 puts $file "session $mode $corner"
 puts $file "database [file normalize $::env(ODB)]"
 puts $file "parasitics $parasitics"
 puts $file [format "cell_area %.5f" $cell_area]
+puts $file [format "spare_area %.5f" $spare_area]
 if {[llength $lines] > 0} {
   puts $file [join $lines \n]
 }
@@ -117,4 +137,4 @@ close $file
 file rename -force $out.part $out
 
 puts "Hold buffers $mode $corner: [llength $hold_cells] hold cells, $timed of them on a timed hold path,\
-      parasitics $parasitics"
+      [llength $spare_hold_cells] idle spare hold cells, parasitics $parasitics"

@@ -5,7 +5,8 @@ import os
 import sys
 
 LIMIT_PCT = 8.0
-CAUSES = ["cross-domain", "sram", "scan", "port", "register", "untimed"]
+CAUSES = ["cross-domain", "sram", "scan", "port", "register", "untimed", "spare"]
+UNTIMED_CAUSES = ("untimed", "spare")
 MEANINGS = {
     "cross-domain": "launch and capture clocks differ",
     "sram": "starts or ends at an SRAM pin",
@@ -13,6 +14,7 @@ MEANINGS = {
     "port": "starts at an input or ends at an output of the block",
     "register": "between registers of one clock",
     "untimed": "on no timed hold path in any session",
+    "spare": "idle spare hold cell of an ECO group, its input on a tie net",
 }
 
 
@@ -26,7 +28,7 @@ def read_session(path, mode, corner):
     with open(path) as handle:
         lines = handle.read().splitlines()
     session = {"cells": {}}
-    header = ["session", "database", "parasitics", "cell_area"]
+    header = ["session", "database", "parasitics", "cell_area", "spare_area"]
     ended = False
     for number, line in enumerate(lines, 1):
         words = line.split()
@@ -47,7 +49,7 @@ def read_session(path, mode, corner):
                 area = float(area)
             except ValueError:
                 raise SessionError(f"unparsed {where}: {line!r}")
-            if (slack is None) != (cause == "untimed"):
+            if (slack is None) != (cause in UNTIMED_CAUSES):
                 raise SessionError(f"unparsed {where}: {line!r}")
             session["cells"][name] = (slack, cause, master, area)
         elif words[:1] == ["end"] and len(words) == 2 and words[1].isdigit():
@@ -62,6 +64,7 @@ def read_session(path, mode, corner):
         raise SessionError(f"{path} holds session {session['session']}, not {mode} {corner}")
     try:
         session["cell_area"] = float(session["cell_area"])
+        session["spare_area"] = float(session["spare_area"])
     except ValueError:
         raise SessionError(f"unparsed header of {path}")
     return session
@@ -72,12 +75,13 @@ def merge(sessions, database):
     for mode, corner, session in sessions:
         if os.path.realpath(session["database"]) != os.path.realpath(database):
             raise SessionError(f"the {mode} {corner} session read {session['database']}, not {database}")
-        if abs(session["cell_area"] - first["cell_area"]) > 1e-3:
-            raise SessionError(f"the {mode} {corner} session gives another standard-cell area")
-        cells = {name: found[2:] for name, found in session["cells"].items()}
-        if cells != {name: found[2:] for name, found in first["cells"].items()}:
+        for area in ("cell_area", "spare_area"):
+            if abs(session[area] - first[area]) > 1e-3:
+                raise SessionError(f"the {mode} {corner} session gives another standard-cell or spare area")
+        cells = {name: (found[1] == "spare",) + found[2:] for name, found in session["cells"].items()}
+        if cells != {name: (found[1] == "spare",) + found[2:] for name, found in first["cells"].items()}:
             raise SessionError(f"the {mode} {corner} session lists other hold cells than the first")
-    if not first["cells"]:
+    if not any(found[1] != "spare" for found in first["cells"].values()):
         raise SessionError(f"no hold cells in {database}, so hold repair has not run")
 
     # Worst slack over the sessions, the earlier session on a tie
@@ -89,26 +93,38 @@ def merge(sessions, database):
             if name not in worst or slack < worst[name][0]:
                 worst[name] = (slack, cause, f"{mode} {corner}")
     merged = {}
-    for name, (_, _, master, area) in first["cells"].items():
-        slack, cause, source = worst.get(name, (None, "untimed", None))
+    for name, (_, first_cause, master, area) in first["cells"].items():
+        slack, cause, source = worst.get(name, (None, "spare" if first_cause == "spare" else "untimed", None))
         merged[name] = (slack, cause, source, master, area)
     return merged
 
 
-def table_lines(merged, cell_area):
+def table_lines(merged, cell_area, spare_area):
+    """Rows by cause, with each share over the functional cells (idle spares left out of both the
+    hold cells and the area) and over all cells (idle spare hold cells counted as hold cells)."""
     count = {cause: 0 for cause in CAUSES}
     area = {cause: 0.0 for cause in CAUSES}
     for _, cause, _, _, cell in merged.values():
         count[cause] += 1
         area[cause] += cell
-    lines = [f"{'cause':<13} {'count':>7} {'area_um2':>10} {'share_pct':>9}"]
+    functional_area = cell_area - spare_area
+    lines = [f"{'cause':<13} {'count':>7} {'area_um2':>10} {'functional_pct':>14} {'all_cells_pct':>13}"]
     for cause in CAUSES:
-        lines.append(f"{cause:<13} {count[cause]:>7} {area[cause]:>10.2f} {100 * area[cause] / cell_area:>9.2f}")
-    total_area = sum(area.values())
-    share = 100 * total_area / cell_area
-    lines.append(f"{'total':<13} {len(merged):>7} {total_area:>10.2f} {share:>9.2f}  (limit under {LIMIT_PCT:.0f}%)")
-    lines.append(f"Standard-cell area {cell_area:.2f} um2 (logic cells and ties, without taps, fill and decaps)")
-    return lines, len(merged), total_area, share
+        functional = "-" if cause == "spare" else f"{100 * area[cause] / functional_area:.2f}"
+        lines.append(f"{cause:<13} {count[cause]:>7} {area[cause]:>10.2f} {functional:>14} "
+                     f"{100 * area[cause] / cell_area:>13.2f}")
+    functional_count = len(merged) - count["spare"]
+    functional_hold = sum(area.values()) - area["spare"]
+    all_hold = sum(area.values())
+    shares = {"functional": 100 * functional_hold / functional_area, "all cells": 100 * all_hold / cell_area}
+    lines.append(f"{'functional':<13} {functional_count:>7} {functional_hold:>10.2f} {shares['functional']:>14.2f} "
+                 f"{'-':>13}  (limit under {LIMIT_PCT:.0f}%)")
+    lines.append(f"{'all cells':<13} {len(merged):>7} {all_hold:>10.2f} {'-':>14} {shares['all cells']:>13.2f}  "
+                 f"(limit under {LIMIT_PCT:.0f}%)")
+    lines.append(f"Standard-cell area {cell_area:.2f} um2 (logic cells and ties, without taps, fill and decaps), "
+                 f"functional {functional_area:.2f} um2 without {spare_area:.2f} um2 of idle spare cells")
+    totals = {"functional": (functional_count, functional_hold), "all cells": (len(merged), all_hold)}
+    return lines, totals, shares
 
 
 def main():
@@ -139,7 +155,7 @@ def main():
         return 1
 
     cell_area = sessions[0][2]["cell_area"]
-    lines, total_count, total_area, share = table_lines(merged, cell_area)
+    lines, totals, shares = table_lines(merged, cell_area, sessions[0][2]["spare_area"])
     modes = " and ".join(args.modes.split())
     corners = ", ".join(args.corners.split())
     title = f"Hold cells by cause of their worst hold path over modes {modes} at corners {corners}"
@@ -176,9 +192,11 @@ def main():
         handle.write("\n".join(report) + "\n")
     print("\n".join(report))
 
-    verdict = "PASS" if share < LIMIT_PCT else "FAIL"
-    print(f"{verdict} hold buffers: {total_count} cells, {total_area:.2f} um2, {share:.2f}% of standard-cell area "
-          f"(limit under {LIMIT_PCT:.0f}%)")
+    verdict = "PASS" if max(shares.values()) < LIMIT_PCT else "FAIL"
+    (functional_count, functional_area), (all_count, all_area) = totals["functional"], totals["all cells"]
+    print(f"{verdict} hold buffers: {functional_count} cells, {functional_area:.2f} um2, {shares['functional']:.2f}% "
+          f"of standard-cell area without idle spares, and {all_count} cells, {all_area:.2f} um2, "
+          f"{shares['all cells']:.2f}% with them (limit under {LIMIT_PCT:.0f}% each)")
     return 0 if verdict == "PASS" else 1
 
 

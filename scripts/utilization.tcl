@@ -6,6 +6,7 @@ set aspect_target 2.0
 set aspect_tolerance 0.001
 
 read_db $::env(ODB)
+source [file join [file dirname [info script]] spares.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -62,10 +63,21 @@ if {[llength $unknown] > 0 || $instances == 0} {
 }
 set floorplan_pct [expr {100.0 * $floorplan_area / $core_area}]
 
+# The spare cells come after synthesis, so they are reported on top of the floorplan's figure
+# and not judged against its target
+set spare_area 0.0
+set spares [spare_cells]
+foreach item $spares {
+  set spare_area [expr {$spare_area + [area_um2 [[lindex $item 0] getMaster]]}]
+}
+set spare_pct [expr {100.0 * ($floorplan_area + $spare_area) / $core_area}]
+
 puts [format "Outline: die %.3f x %.3f um (%.3f:1), core %.3f x %.3f um, %.1f um2" [expr {[$die dx] / $dbu}] \
         [expr {[$die dy] / $dbu}] $aspect [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $core_area]
 puts [format "Floorplan: %d synthesized cells and macros, %.1f um2, %.2f%% of the core" $instances $floorplan_area \
         $floorplan_pct]
+puts [format "Floorplan: with %d spare cells of %.1f um2 added, %.1f um2, %.2f%% of the core" [llength $spares] \
+        $spare_area [expr {$floorplan_area + $spare_area}] $spare_pct]
 puts [format "Layout: standard cells %.1f um2 and macros %.1f um2, %.2f%% of the core" $cell_area $macro_area $layout_pct]
 
 set failures {}
@@ -79,5 +91,5 @@ if {[llength $failures] > 0} {
   puts "FAIL utilization: [join $failures {, }]"
   exit 1
 }
-puts [format "PASS utilization: floorplan %.2f%% (target %.0f +/- %.0f%%), outline %.3f:1, layout %.2f%%" $floorplan_pct \
-        $target_pct $margin_pct $aspect $layout_pct]
+puts [format "PASS utilization: floorplan %.2f%% (target %.0f +/- %.0f%%), %.2f%% with the spares, outline %.3f:1,\
+              layout %.2f%%" $floorplan_pct $target_pct $margin_pct $spare_pct $aspect $layout_pct]
