@@ -14,11 +14,12 @@ HOLD_THREADS  ?= 1
 HOLD_TIMEOUT  ?= 1800
 CLOCK_CORNERS ?= SS TT FF
 CLOCK_MODES   ?= func shift
+SPARE_LIST    ?= $(RESULTS)/spare_cells.txt
 
-OWN_CHECKS := hold-buffers vt-mix clock-trees utilization reset-sim scan-sim
+OWN_CHECKS := hold-buffers vt-mix clock-trees utilization reset-sim scan-sim spare-cells
 CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),clock-tree-$(mode)-$(corner)))
 
-.PHONY: own-checks $(OWN_CHECKS) check-bad-cases
+.PHONY: own-checks $(OWN_CHECKS) check-bad-cases spare-list
 
 # Libraries of one corner: the dated cell sets that the flow reads, then the SRAM's only view
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -97,10 +98,25 @@ scan-sim:
 	$(call own_check,scan_sim,FLOW_HOME=$(FLOW_HOME) SIM_COMMAND='$(SIM_COMMAND)' python3 scripts/gate_sim.py scan \
 	  --netlist $(FINAL_NETLIST) --folder $(CHECKS)/scan_sim,^(scan shift:|scan chains:|chain [0-9]+:))
 
+# 7. Spare cells: the list read back against the final netlist, and the DEF for placement and rows
+spare-cells:
+	$(call own_check,spare_cells,python3 flow/check_spares.py --list $(SPARE_LIST) --netlist $(FINAL_NETLIST) \
+	  --def $(FINAL_DEF) $(addprefix --lef ,$(KIT_LEFS)),^(Spare|Tie nets|Reach|Scan chains|Problem))
+
+# Spare-cell list of the final database, for metal-only ECOs
+SPARE_LIST_LOG = $(basename $(SPARE_LIST)).log
+
+spare-list:
+	@mkdir -p $(dir $(SPARE_LIST))
+	@ODB=$(FINAL_ODB) OUT=$(SPARE_LIST) $(PNR) flow/spare_list.tcl > $(SPARE_LIST_LOG) 2>&1 \
+	  || { tail -3 $(SPARE_LIST_LOG); exit 1; }
+	@grep '^Spare list:' $(SPARE_LIST_LOG)
+
 # Bad inputs: each check must reject the database or netlist that one case in tests/cases spoils,
 # and for that case's reason
 BAD_CASES := $(CHECKS)/bad_cases
-BAD_CASE_RUNS := hold_heavy slvt_heavy late_sram_clock tall_outline reg_ack_unknown stuck_scan_enable
+BAD_CASE_RUNS := hold_heavy slvt_heavy late_sram_clock tall_outline reg_ack_unknown stuck_scan_enable \
+                 spares_none spares_missing spares_gated_clock
 
 check-bad-cases:
 	@passed=0; failed=0; \
@@ -127,6 +143,12 @@ define reject
 	@echo "PASS bad case $(1): $(2) rejects it"
 endef
 
+# $(call edited,INPUT,EDITED,COMMAND): EDITED from INPUT by COMMAND, which must change it
+define edited
+	@mkdir -p $(BAD_CASES)
+	@$(3) && ! cmp -s $(1) $(2) || { echo "FAIL bad case $(notdir $(basename $(2))): no edit of $(1)"; exit 1; }
+endef
+
 bad-case-hold_heavy:
 	$(call bad_input,hold_heavy)
 	$(call reject,hold_heavy,hold-buffers,FINAL_ODB=$(BAD_CASES)/hold_heavy.odb,^FAIL hold buffers: .* of standard-cell area)
@@ -150,3 +172,21 @@ bad-case-reg_ack_unknown:
 bad-case-stuck_scan_enable:
 	$(call bad_input,stuck_scan_enable)
 	$(call reject,stuck_scan_enable,scan-sim,FINAL_NETLIST=$(BAD_CASES)/stuck_scan_enable.v,^chain 5: )
+
+MISSING_SPARE_PROBLEM := ^Problem: spare_g31_nand2_1 is in the netlist but not in the list
+GATED_CLOCK_PROBLEM   := ^Problem: clock of spare_g[0-9]+_flop_[01] comes from .*/GCLK .ICG.* not spare_g[0-9]+_icg_0
+
+bad-case-spares_none:
+	$(call edited,$(FINAL_NETLIST),$(BAD_CASES)/spares_none.v,\
+	  sed -f tests/cases/spares_none.sed $(FINAL_NETLIST) > $(BAD_CASES)/spares_none.v)
+	$(call reject,spares_none,spare-cells,FINAL_NETLIST=$(BAD_CASES)/spares_none.v,^FAIL spare cells: no spare cells)
+
+bad-case-spares_missing:
+	$(call edited,$(SPARE_LIST),$(BAD_CASES)/spares_missing.txt,\
+	  sed -f tests/cases/spares_missing.sed $(SPARE_LIST) > $(BAD_CASES)/spares_missing.txt)
+	$(call reject,spares_missing,spare-cells,SPARE_LIST=$(BAD_CASES)/spares_missing.txt,$(MISSING_SPARE_PROBLEM))
+
+bad-case-spares_gated_clock:
+	$(call edited,$(FINAL_NETLIST),$(BAD_CASES)/spares_gated_clock.v,\
+	  python3 tests/cases/spares_gated_clock.py $(FINAL_NETLIST) $(BAD_CASES)/spares_gated_clock.v)
+	$(call reject,spares_gated_clock,spare-cells,FINAL_NETLIST=$(BAD_CASES)/spares_gated_clock.v,$(GATED_CLOCK_PROBLEM))

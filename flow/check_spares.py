@@ -1,0 +1,582 @@
+#!/usr/bin/env python3
+"""Read-back of the spare-cell list against the final netlist and DEF."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+GROUP_COUNT = 64
+TIE_FANOUT_LIMIT = 16
+REACH_AIM_UM = 15.0
+REACH_STEP_UM = 0.5
+GROUP_MIX = {
+    "inv": ("INVx1", 2), "nand2": ("NAND2x1", 2), "nor2": ("NOR2x1", 1), "aoi22": ("AOI22xp5", 1),
+    "oai22": ("OAI22xp5", 1), "xor2": ("XOR2xp5", 1), "buf": ("BUFx4", 1), "hb4": ("HB4xp67", 1),
+    "hb2": ("HB2xp67", 1), "icg": ("ICGx1", 1), "flop": ("SDFHx1", 2), "tiehi": ("TIEHIx1", 1),
+    "tielo": ("TIELOx1", 1),
+}
+SPARE_VT = "_ASAP7_75t_L"
+SPARE_NAME = re.compile(r"spare_(g\d\d)_([a-z0-9]+)_(\d+)$")
+SEQUENTIAL_KINDS = ("icg", "flop")
+TIE_KINDS = ("tiehi", "tielo")
+BUFFER = re.compile(r"(BUF|HB\d)")
+INVERTER = re.compile(r"(INV|CKINV)")
+CLOCK_MUX = re.compile(r"u_(\w+)_clock_mux\.u_mux$")
+SPARE_DOMAINS = ("core_clk", "cap_clk")
+MAX_HOPS = 64
+SHOWN_PROBLEMS = 3
+SHOWN_PROBLEM_LINES = 40
+
+
+class ReadError(Exception):
+    pass
+
+
+def plain(name):
+    """Net and instance names without the escapes of Verilog and DEF."""
+    return name.replace("\\", "")
+
+
+# Kit LEFs: pin directions and the row site
+
+def read_lefs(paths):
+    masters = {}
+    sites = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^SITE (\S+)\n(.*?)^END \1$", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+            if size:
+                sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+        for match in re.finditer(r"^MACRO (\S+)\n(.*?)^END \1$", text, re.S | re.M):
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1$", match.group(2), re.S | re.M):
+                direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+                use = re.search(r"USE (\w+)", pin.group(2))
+                pins[pin.group(1)] = (direction.group(1) if direction else "INPUT", use.group(1) if use else "SIGNAL")
+            masters[match.group(1)] = pins
+    if not masters or not sites:
+        raise ReadError(f"no cells or no site in the LEFs {' '.join(paths)}")
+    return masters, sites
+
+
+# Final netlist: one flat module
+
+TOKEN = re.compile(r"//[^\n]*|/\*.*?\*/|\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBdDhHoO][0-9a-fA-FxXzZ_]+|\d+|\S", re.S)
+
+
+class Netlist:
+    def __init__(self, path, masters):
+        self.path = path
+        self.masters = masters
+        self.cells = {}
+        self.pins = {}
+        self.ports = {}
+        self.parse([token for token in TOKEN.findall(Path(path).read_text()) if not token.startswith(("//", "/*"))])
+        self.drivers = {}
+        self.loads = {}
+        for name, direction in self.ports.items():
+            if direction == "input":
+                self.drivers.setdefault(name, []).append(("port", name))
+            else:
+                self.loads.setdefault(name, []).append(("port", name))
+        unknown = sorted({cell for cell in self.cells.values() if cell not in masters})
+        if unknown:
+            raise ReadError(f"{len(unknown)} cells of the netlist are in no LEF, such as {', '.join(unknown[:4])}")
+        for instance, pins in self.pins.items():
+            lef_pins = masters[self.cells[instance]]
+            for pin, net in pins.items():
+                if pin not in lef_pins:
+                    raise ReadError(f"{instance} connects {pin}, which {self.cells[instance]} lacks")
+                side = self.drivers if lef_pins[pin][0] == "OUTPUT" else self.loads
+                side.setdefault(net, []).append((instance, pin))
+
+    def parse(self, stream):
+        position = 0
+
+        def fail(what):
+            raise ReadError(f"{self.path}: {what} at token {position} ('{' '.join(stream[position:position + 6])}')")
+
+        def take(expected=None):
+            nonlocal position
+            if position >= len(stream):
+                fail("unexpected end")
+            token = stream[position]
+            if expected is not None and token != expected:
+                fail(f"'{expected}' expected")
+            position += 1
+            return token
+
+        def bit_list():
+            name = plain(take())
+            if "'" in name:
+                fail("constant connection, which this read-back does not follow")
+            if stream[position] == "[":
+                take("[")
+                name += f"[{take()}]"
+                take("]")
+                return [name]
+            return [f"{name}[{index}]" for index in widths.get(name, [])] or [name]
+
+        def width():
+            if stream[position] != "[":
+                return []
+            take("[")
+            high = int(take())
+            take(":")
+            low = int(take())
+            take("]")
+            step = -1 if high >= low else 1
+            return list(range(high, low + step, step))
+
+        widths = {}
+        modules = 0
+        while position < len(stream):
+            keyword = take()
+            if keyword == "module":
+                modules += 1
+                while take() != ";":
+                    pass
+            elif keyword == "endmodule":
+                continue
+            elif keyword in ("input", "output", "inout", "wire"):
+                bits = width()
+                while True:
+                    name = plain(take())
+                    widths[name] = bits
+                    if keyword != "wire":
+                        for bit in [f"{name}[{index}]" for index in bits] or [name]:
+                            self.ports[bit] = keyword
+                    if take() == ";":
+                        break
+            elif keyword == "assign":
+                fail("assign statement, which this read-back does not follow")
+            else:
+                instance = plain(take())
+                take("(")
+                pins = {}
+                while stream[position] != ")":
+                    take(".")
+                    pin = take()
+                    take("(")
+                    bits = []
+                    if stream[position] == "{":
+                        take("{")
+                        while True:
+                            bits += bit_list()
+                            if take() == "}":
+                                break
+                    elif stream[position] != ")":
+                        bits = bit_list()
+                    take(")")
+                    if len(bits) == 1:
+                        pins[pin] = bits[0]
+                    else:
+                        # Buses run from the most significant bit, as the LEF names them
+                        for index, bit in enumerate(bits):
+                            pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+                    if stream[position] == ",":
+                        take(",")
+                take(")")
+                take(";")
+                self.cells[instance] = keyword
+                self.pins[instance] = pins
+        if modules != 1:
+            raise ReadError(f"{self.path} holds {modules} modules, not one flat module")
+
+    def driver(self, net):
+        found = self.drivers.get(net, [])
+        return found[0] if len(found) == 1 else None
+
+    def trace_back(self, net):
+        """Drivers from a net back through buffers and inverters: the cells passed, and the first
+        driver that is neither (an instance and pin, or ('port', name)), or None."""
+        passed = []
+        for _ in range(MAX_HOPS):
+            driver = self.driver(net)
+            if driver is None or driver[0] == "port":
+                return passed, driver
+            instance, _ = driver
+            cell = self.cells[instance]
+            if not (BUFFER.match(cell) or INVERTER.match(cell)):
+                return passed, driver
+            lef_pins = self.masters[cell]
+            inputs = [pin for pin in self.pins[instance] if lef_pins[pin][0] == "INPUT"]
+            if len(inputs) != 1:
+                return passed, driver
+            passed.append(instance)
+            net = self.pins[instance][inputs[0]]
+        return passed, None
+
+
+# Spare list and final DEF
+
+def read_list(path):
+    if not Path(path).is_file():
+        raise ReadError(f"no spare list {path} (make spare-list)")
+    lines = Path(path).read_text().splitlines()
+    if not lines or not lines[0].startswith("#"):
+        raise ReadError(f"{path} has no '#' header line")
+    spares = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            name, master, x, y, group, clock = fields
+            x, y = float(x), float(y)
+        except ValueError:
+            raise ReadError(f"unparsed line {number} of {path}: {line!r}")
+        if name in spares:
+            raise ReadError(f"{name} is listed twice in {path}")
+        spares[name] = {"master": master, "x": x, "y": y, "group": group, "clock": clock}
+    return spares
+
+
+def read_def(path):
+    """Units, rows, and the placement of the spare cells; reading stops after the components."""
+    units = None
+    rows = []
+    components = {}
+    pending = ""
+    in_components = False
+    with open(path) as handle:
+        for line in handle:
+            if in_components:
+                if line.startswith("END COMPONENTS"):
+                    break
+                pending += line
+                if not line.rstrip().endswith(";"):
+                    continue
+                words = pending.split()
+                pending = ""
+                if len(words) >= 3 and words[0] == "-" and words[1].startswith("spare_"):
+                    placed = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", " ".join(words))
+                    components[plain(words[1])] = {
+                        "master": words[2],
+                        "location": (int(placed.group(2)), int(placed.group(3))) if placed else None,
+                    }
+                continue
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[:1] == ["ROW"]:
+                if len(words) < 12 or words[6] != "DO" or words[10] != "STEP":
+                    raise ReadError(f"unparsed row in {path}: {line.strip()}")
+                rows.append({"site": words[2], "x": int(words[3]), "y": int(words[4]),
+                             "count": int(words[7]), "step": int(words[11])})
+            elif words[:1] == ["COMPONENTS"]:
+                in_components = True
+    if units is None or not rows or not in_components:
+        raise ReadError(f"{path} has no units, rows or components")
+    return units, rows, components
+
+
+# Checks
+
+class Checker:
+    def __init__(self, netlist, spares, components, units):
+        self.netlist = netlist
+        self.spares = spares
+        self.components = components
+        self.units = units
+        self.problems = []
+        self.domains = {}
+
+    def problem(self, text):
+        self.problems.append(text)
+
+    def net(self, instance, pin):
+        return self.netlist.pins.get(instance, {}).get(pin)
+
+    def membership(self):
+        in_netlist = {name for name in self.netlist.cells if name.startswith("spare_")}
+        for name in sorted(in_netlist - set(self.spares)):
+            self.problem(f"{name} is in the netlist but not in the list")
+        for name in sorted(set(self.spares) - in_netlist):
+            self.problem(f"{name} is listed but not in the netlist")
+        for name in sorted(in_netlist & set(self.spares)):
+            if self.netlist.cells[name] != self.spares[name]["master"]:
+                self.problem(f"{name} is {self.netlist.cells[name]} in the netlist, {self.spares[name]['master']} in the list")
+
+    def mix(self, names):
+        expected = {}
+        for index in range(GROUP_COUNT):
+            group = f"g{index:02d}"
+            for kind, (cell, count) in GROUP_MIX.items():
+                for number in range(count):
+                    expected[f"spare_{group}_{kind}_{number}"] = cell + SPARE_VT
+        for name in sorted(set(expected) - names):
+            self.problem(f"{name} ({expected[name]}) is missing from the netlist")
+        for name in sorted(names - set(expected)):
+            self.problem(f"{name} is no cell of the spare groups g00 to g{GROUP_COUNT - 1:02d}")
+        for name in sorted(names & set(expected)):
+            if self.netlist.cells[name] != expected[name]:
+                self.problem(f"{name} is {self.netlist.cells[name]}, not {expected[name]}")
+            group = SPARE_NAME.match(name).group(1)
+            if name in self.spares and self.spares[name]["group"] != group:
+                self.problem(f"{name} is listed in group {self.spares[name]['group']}")
+
+    def placement(self):
+        for name, spare in sorted(self.spares.items()):
+            component = self.components.get(name)
+            if component is None:
+                self.problem(f"{name} is not in the DEF")
+            elif component["location"] is None:
+                self.problem(f"{name} is not placed in the DEF")
+            else:
+                listed = (round(spare["x"] * self.units), round(spare["y"] * self.units))
+                if listed != component["location"] or component["master"] != spare["master"]:
+                    self.problem(f"{name} is listed at ({spare['x']:.3f}, {spare['y']:.3f}), "
+                                 f"the DEF places {component['master']} at {component['location']}")
+
+    def clock(self, name, group):
+        kind = SPARE_NAME.match(name).group(2)
+        clock = self.net(name, "CLK")
+        if clock is None:
+            self.problem(f"CLK of {name} is unconnected")
+            return
+        if name in self.spares and plain(self.spares[name]["clock"]) != clock:
+            self.problem(f"clock net of {name} is {clock} in the netlist, {self.spares[name]['clock']} in the list")
+        _, source = self.netlist.trace_back(clock)
+        where = self.describe(source)
+        if kind == "flop":
+            icg = f"spare_{group}_icg_0"
+            if source != (icg, "GCLK"):
+                self.problem(f"clock of {name} comes from {where}, not {icg}")
+            return
+        gclk = self.net(name, "GCLK")
+        if gclk != f"spare_{group}_clock":
+            self.problem(f"GCLK of {name} is on {gclk or 'no net'}, not spare_{group}_clock")
+        domain = None
+        if source is not None and source[0] == "port":
+            domain = source[1]
+        elif source is not None and CLOCK_MUX.search(source[0]) and source[1] == "Y":
+            domain = CLOCK_MUX.search(source[0]).group(1) + "_clk"
+        if domain not in SPARE_DOMAINS:
+            self.problem(f"clock of {name} comes from {where}, not from a core_clk or cap_clk mux through "
+                         f"buffers alone")
+        else:
+            self.domains.setdefault(domain, []).append(group)
+
+    def describe(self, source):
+        if source is None:
+            return "no single driver"
+        if source[0] == "port":
+            return f"port {source[1]}"
+        return f"{source[0]}/{source[1]} ({self.netlist.cells[source[0]]})"
+
+    def scan_enable(self, name):
+        net = self.net(name, "SE")
+        passed, source = self.netlist.trace_back(net) if net else ([], None)
+        inversions = sum(1 for instance in passed if INVERTER.match(self.netlist.cells[instance]))
+        if source != ("port", "scan_en") or inversions % 2:
+            self.problem(f"SE of {name} comes from {self.describe(source)}, not scan_en through buffers")
+
+    def inputs(self, name, group, masters):
+        kind = SPARE_NAME.match(name).group(2)
+        high, low = f"spare_{group}_high", f"spare_{group}_low"
+        pins = masters[self.netlist.cells[name]]
+        if kind == "tiehi" and self.net(name, "H") != high:
+            self.problem(f"H of {name} is on {self.net(name, 'H')}, not {high}")
+        if kind == "tielo" and self.net(name, "L") != low:
+            self.problem(f"L of {name} is on {self.net(name, 'L')}, not {low}")
+        if kind in TIE_KINDS:
+            return
+        if kind in SEQUENTIAL_KINDS:
+            for pin in ("ENA",) if kind == "icg" else ("D",):
+                if self.net(name, pin) != low:
+                    self.problem(f"{pin} of {name} is on {self.net(name, pin)}, not {low}")
+            self.scan_enable(name)
+            self.clock(name, group)
+            return
+        for pin, (direction, use) in sorted(pins.items()):
+            if use != "SIGNAL":
+                continue
+            net = self.net(name, pin)
+            if direction == "INPUT" and net not in (high, low):
+                self.problem(f"input {pin} of {name} is on {net or 'no net'}, not {high} or {low}")
+            if direction == "OUTPUT" and net is not None and (self.netlist.loads.get(net) or
+                                                              len(self.netlist.drivers.get(net, [])) > 1):
+                self.problem(f"output {pin} of {name} drives {net}, which has loads")
+
+    def ties(self, groups):
+        worst = (0, None)
+        for group in groups:
+            for level, kind, pin in (("high", "tiehi", "H"), ("low", "tielo", "L")):
+                net = f"spare_{group}_{level}"
+                drivers = self.netlist.drivers.get(net, [])
+                if drivers != [(f"spare_{group}_{kind}_0", pin)]:
+                    self.problem(f"{net} is driven by {', '.join(map(str, drivers)) or 'nothing'}")
+                loads = self.netlist.loads.get(net, [])
+                strangers = [load for load in loads if not load[0].startswith(f"spare_{group}_")]
+                if strangers:
+                    self.problem(f"{net} reaches {len(strangers)} pins outside its group, such as {strangers[0]}")
+                if len(loads) > TIE_FANOUT_LIMIT:
+                    self.problem(f"{net} drives {len(loads)} pins, over the limit of {TIE_FANOUT_LIMIT}")
+                worst = max(worst, (len(loads), net))
+        return worst
+
+
+# Reach from the rows to the nearest spare
+
+def reach(rows, site_height, units, locations):
+    """Largest Manhattan distance from a row point to the nearest spare's lower-left corner."""
+    step = round(REACH_STEP_UM * units)
+    spares = sorted((x, y, name) for name, (x, y) in locations.items())
+    worst = (-1, None, None)
+    points = 0
+    for row in rows:
+        y = row["y"] + site_height // 2
+        end = row["x"] + row["count"] * row["step"]
+        xs = list(range(row["x"], end + 1, step))
+        points += len(xs)
+        best = [(float("inf"), None)] * len(xs)
+        # From the west: x - sx + |sy - y| for spares at or left of x
+        index = 0
+        lowest = (float("inf"), None)
+        for position, x in enumerate(xs):
+            while index < len(spares) and spares[index][0] <= x:
+                sx, sy, name = spares[index]
+                lowest = min(lowest, (abs(sy - y) - sx, name))
+                index += 1
+            best[position] = min(best[position], (x + lowest[0], lowest[1]))
+        # From the east: sx - x + |sy - y| for spares at or right of x
+        index = len(spares) - 1
+        lowest = (float("inf"), None)
+        for position in range(len(xs) - 1, -1, -1):
+            x = xs[position]
+            while index >= 0 and spares[index][0] >= x:
+                sx, sy, name = spares[index]
+                lowest = min(lowest, (abs(sy - y) + sx, name))
+                index -= 1
+            best[position] = min(best[position], (lowest[0] - x, lowest[1]))
+        for position, (distance, name) in enumerate(best):
+            if distance > worst[0]:
+                worst = (distance, (xs[position], y), name)
+    return worst, points
+
+
+# Scan chains, walked forward from scan_in through buffers, inverters and lockup latches
+
+def chain_successors(netlist, net, depth=0):
+    found = []
+    if depth > MAX_HOPS:
+        return found
+    for instance, pin in netlist.loads.get(net, []):
+        if instance == "port":
+            continue
+        cell = netlist.cells[instance]
+        if cell.startswith("SDF") and pin == "SI":
+            found.append(("flop", instance))
+        elif re.match(r"(DLL|DHL)", cell) and pin == "D":
+            found.append(("latch", instance))
+        elif (BUFFER.match(cell) or INVERTER.match(cell)) and netlist.pins[instance].get("Y"):
+            found += chain_successors(netlist, netlist.pins[instance]["Y"], depth + 1)
+    return found
+
+
+def scan_chains(netlist):
+    chains = []
+    index = 0
+    while f"scan_in[{index}]" in netlist.ports:
+        net = f"scan_in[{index}]"
+        flops = []
+        seen = set()
+        while True:
+            found = chain_successors(netlist, net)
+            if len(found) != 1 or found[0][1] in seen:
+                break
+            kind, instance = found[0]
+            seen.add(instance)
+            if kind == "flop":
+                flops.append(instance)
+            net = netlist.pins[instance].get("QN" if kind == "flop" else "Q")
+            if net is None:
+                break
+        chains.append(flops)
+        index += 1
+    return chains
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--list", required=True, help="spare list of flow/spare_list.tcl")
+    parser.add_argument("--netlist", required=True, help="final Verilog netlist")
+    parser.add_argument("--def", dest="def_path", required=True, help="final DEF")
+    parser.add_argument("--lef", action="append", required=True, help="kit LEF, once per file")
+    arguments = parser.parse_args()
+
+    try:
+        masters, sites = read_lefs(arguments.lef)
+        spares = read_list(arguments.list)
+        netlist = Netlist(arguments.netlist, masters)
+        units, rows, components = read_def(arguments.def_path)
+    except (ReadError, OSError) as error:
+        print(f"FAIL spare cells: {error}")
+        return 1
+
+    names = {name for name in netlist.cells if name.startswith("spare_")}
+    print(f"Spare list: {len(spares)} cells in {len({spare['group'] for spare in spares.values()})} groups, "
+          f"from {arguments.list}")
+    print(f"Spare cells in the netlist: {len(names)} of {len(netlist.cells)} instances in {arguments.netlist}")
+    if not names or not spares:
+        print(f"FAIL spare cells: no spare cells (instances named spare_*) in the "
+              f"{'netlist' if not names else 'list'}")
+        return 1
+
+    checker = Checker(netlist, spares, components, units)
+    checker.membership()
+    checker.mix(names)
+    checker.placement()
+    groups = sorted({SPARE_NAME.match(name).group(1) for name in names if SPARE_NAME.match(name)})
+    for name in sorted(names):
+        match = SPARE_NAME.match(name)
+        if match and netlist.cells[name] in masters:
+            checker.inputs(name, match.group(1), masters)
+    fanout, fanout_net = checker.ties(groups)
+    print(f"Tie nets: {2 * len(groups)}, fan-out at most {fanout} ({fanout_net}), limit {TIE_FANOUT_LIMIT}")
+    domains = ", ".join(f"{len(found)} to {domain}" for domain, found in sorted(checker.domains.items()))
+    print(f"Spare ICG clocks traced ungated, through buffers and inverters alone: {domains or 'none'}")
+
+    site_names = {row["site"] for row in rows}
+    if not site_names <= set(sites):
+        print(f"FAIL spare cells: the row sites {' '.join(sorted(site_names - set(sites)))} are in no LEF")
+        return 1
+    site_height = max(round(sites[site][1] * units) for site in site_names)
+    locations = {name: component["location"] for name, component in components.items() if component["location"]}
+    if locations:
+        (distance, point, nearest), points = reach(rows, site_height, units, locations)
+        print(f"Reach: {distance / units:.3f} um from row point ({point[0] / units:.3f}, {point[1] / units:.3f}) to "
+              f"{nearest}, the largest distance to the nearest spare's lower-left corner over {points} points "
+              f"every {REACH_STEP_UM} um along {len(rows)} rows (aim at most {REACH_AIM_UM:.0f} um, not judged)")
+    else:
+        print("Reach: not measured, no spare cell is placed in the DEF")
+
+    flops = {name for name in names if SPARE_NAME.match(name) and SPARE_NAME.match(name).group(2) == "flop"}
+    chains = scan_chains(netlist)
+    if chains and any(chains):
+        counts = [(len(chain), len(flops.intersection(chain))) for chain in chains]
+        print(f"Scan chains: {len(chains)} chains walked, spare flops per chain "
+              f"{' '.join(str(spare) for _, spare in counts)}, flops per chain "
+              f"{' '.join(str(total) for total, _ in counts)}")
+        lost = len(flops) - sum(spare for _, spare in counts)
+        if lost:
+            print(f"Scan chains: {lost} spare flops on no chain that the walk followed")
+    else:
+        print("Scan chains: cannot tell, the walk from scan_in found no flops")
+
+    for text in checker.problems[:SHOWN_PROBLEM_LINES]:
+        print(f"Problem: {text}")
+    if len(checker.problems) > SHOWN_PROBLEM_LINES:
+        print(f"Problem: and {len(checker.problems) - SHOWN_PROBLEM_LINES} more")
+    if checker.problems:
+        shown = "; ".join(checker.problems[:SHOWN_PROBLEMS])
+        print(f"FAIL spare cells: {len(checker.problems)} problems, first {shown}")
+        return 1
+    print(f"PASS spare cells: {len(names)} cells in {len(groups)} groups match the list and the DEF, "
+          f"tie fan-out at most {fanout} (limit {TIE_FANOUT_LIMIT}), clocks ungated through their group's ICG")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
