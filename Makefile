@@ -25,6 +25,7 @@ KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/a
             $(KIT)/lef/fakeregfile_128x64.lef
 
 FLOORPLAN_DEF := $(RESULTS)/2_floorplan.def
+SPARES_DEF    := $(RESULTS)/2_5_spares.def
 PLACED_ODB    := $(RESULTS)/3_3_place_gp.odb
 PLACED_DEF    := $(RESULTS)/3_3_place_gp.def
 CTS_DEF       := $(RESULTS)/4_cts.def
@@ -43,13 +44,14 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl \
                      flow/macros.tcl flow/pdn.tcl flow/write_def.tcl
+SPARES_SCRIPTS    := flow/config.mk flow/spares.tcl
 PLACE_SCRIPTS     := flow/config.mk flow/scan_stitch.tcl flow/write_def.tcl
 CTS_SCRIPTS       := flow/config.mk tools/tools.mk flow/clock_entry.tcl flow/cts_setup.tcl flow/cts_repair.tcl flow/hold_repair.tcl flow/write_def.tcl
 GRT_SCRIPTS       := flow/config.mk flow/grt_setup.tcl flow/hold_repair.tcl flow/write_def.tcl
 ROUTE_SCRIPTS     := flow/config.mk flow/sram_pin_access.tcl flow/write_def.tcl
 FINAL_SCRIPTS     := flow/config.mk flow/final_setup.tcl
 
-.PHONY: ci function model synth floorplan place timing check-flow check-floorplan equivalence early pins picture bad-cases \
+.PHONY: ci function model synth floorplan spares place timing check-flow check-floorplan equivalence early pins picture bad-cases \
         cts grt route final signoff signoff-timing hand-off check-handoff check-handoff-bad-cases release-pins picture-final clean FORCE
 
 ci:
@@ -101,10 +103,26 @@ $(FLOORPLAN_DEF): $(SUMS)/floorplan
 	  || { tail -30 $(BUILD)/floorplan.log; exit 1; }
 	@grep -E '^(Outline:|Placed [0-9]+ pins|Scan swap:|Macros:)' $(BUILD)/floorplan.log
 
+# Spare cells, placed and fixed before global placement. Placement starts from 2_floorplan.odb,
+# so the spare stage's database takes that name as well.
+spares: $(SPARES_DEF)
+
+$(SUMS)/spares: $(FLOORPLAN_DEF) $(SPARES_SCRIPTS) FORCE
+	$(checksum)
+
+$(SPARES_DEF): $(SUMS)/spares
+	rm -f $(RESULTS)/2_5_*
+	@echo "spares: log in $(BUILD)/spares.log"
+	@ODB=$(RESULTS)/2_4_floorplan_pdn.odb OUT_ODB=$(RESULTS)/2_5_spares.odb OUT_DEF=$@ \
+	  PLACE_DENSITY=$$(awk '$$2 == "PLACE_DENSITY" {print $$4}' flow/config.mk) \
+	  $(PNR) flow/spares.tcl > $(BUILD)/spares.log 2>&1 || { tail -20 $(BUILD)/spares.log; exit 1; }
+	cp $(RESULTS)/2_5_spares.odb $(RESULTS)/2_floorplan.odb
+	@grep '^Spares:' $(BUILD)/spares.log
+
 # Placement: a first placement for the scan chains, then timing-driven global placement
 place: $(PLACED_DEF) $(BUILD)/timing.rpt check-flow
 
-$(SUMS)/place: $(FLOORPLAN_DEF) $(PLACE_SCRIPTS) FORCE
+$(SUMS)/place: $(SPARES_DEF) $(PLACE_SCRIPTS) FORCE
 	$(checksum)
 
 $(PLACED_DEF): $(SUMS)/place

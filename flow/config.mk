@@ -26,6 +26,7 @@ export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 export CTE_UTILIZATION   = 53
 export CTE_CORE_MARGIN   = 1.08
+export CTE_DIE_HEIGHT    = 96.12
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
 export FOOTPRINT_TCL     = $(DESIGN_DIR)/pins.tcl
 export CTE_PIN_ORDER     = $(DESIGN_DIR)/pin_order.txt

@@ -1,4 +1,4 @@
-# Core and die from the synthesized area, for CTE_UTILIZATION at a 2:1 outline
+# Core and die at a 2:1 outline
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,12 +23,19 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-# The die is twice as wide as it is high, with the same margin on all sides
+# The die is twice as wide as it is high, with the same margin on all sides. Its height came from
+# the synthesized area at CTE_UTILIZATION when the RTL was frozen, and the outline has been kept
+# since, so later netlists are placed in CTE_DIE_HEIGHT.
 set margin $::env(CTE_CORE_MARGIN)
-set core_target [expr {($cell_area + $macro_area) / ($::env(CTE_UTILIZATION) / 100.0)}]
-set core_height [expr {(-2.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin}]
+if {[info exists ::env(CTE_DIE_HEIGHT)]} {
+  set die_height $::env(CTE_DIE_HEIGHT)
+  set core_height [expr {$die_height - 2.0 * $margin}]
+} else {
+  set core_target [expr {($cell_area + $macro_area) / ($::env(CTE_UTILIZATION) / 100.0)}]
+  set core_height [expr {(-2.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
+  set core_height [expr {round($core_height / $row_height) * $row_height}]
+  set die_height [expr {$core_height + 2.0 * $margin}]
+}
 set die_width [expr {2.0 * $die_height}]
 set core_width [expr {floor(($die_width - 2.0 * $margin) / $site_width + 1e-6) * $site_width}]
 

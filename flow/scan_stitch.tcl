@@ -104,6 +104,15 @@ foreach item $flops {
                                 || [string match *first_stage* [$inst getName]]}]
 }
 
+# Spare flops apart: the same number in every chain
+set spares [lmap item $flops {expr {[string match spare_* [[lindex $item 0] getName]] ? $item : [continue]}}]
+set spares [lsort -integer -index 1 $spares]
+set flops [lmap item $flops {expr {[string match spare_* [[lindex $item 0] getName]] ? [continue] : $item}}]
+if {[llength $spares] % $chain_count != 0} {
+  error "scan stitch: [llength $spares] spare flops do not share evenly over $chain_count chains"
+}
+set spares_per_chain [expr {[llength $spares] / $chain_count}]
+
 # Columns of equal count from west to east, two to a chain: down the first, up the second
 set flops [lsort -integer -index 1 $flops]
 set total [llength $flops]
@@ -113,6 +122,22 @@ for {set column 0} {$column < $column_count} {incr column} {
   set to [expr {$total * ($column + 1) / $column_count - 1}]
   set order [expr {$column % 2 ? "-increasing" : "-decreasing"}]
   set columns($column) [lsort -integer $order -index 2 [lrange $flops $from $to]]
+}
+
+# Each chain takes the next spare flops from west to east, each one after its nearest member
+proc insert_nearest {members item} {
+  lassign $item inst x y
+  set best 0
+  set best_distance ""
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    lassign [lindex $members $index] other other_x other_y
+    set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  return [linsert $members [expr {$best + 1}] $item]
 }
 
 set lockup_total 0
@@ -129,6 +154,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # timing between each other, and a lockup latch from one to the other would make a path
   # that the flow's constraints time as synchronous.
   set members [concat $columns([expr {2 * $chain}]) $columns([expr {2 * $chain + 1}])]
+  foreach item [lrange $spares [expr {$chain * $spares_per_chain}] [expr {($chain + 1) * $spares_per_chain - 1}]] {
+    set members [insert_nearest $members $item]
+  }
   array unset ::domain_size
   foreach item $members {
     incr ::domain_size($domain([lindex $item 0]))
@@ -215,4 +243,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $report
 close $listing
 global_connect
-puts "Scan stitch: $total flops in $chain_count chains, $lockup_total lockup latches"
+puts "Scan stitch: [expr {$total + [llength $spares]}] flops in $chain_count chains, $spares_per_chain spare flops a chain,\
+      $lockup_total lockup latches"
