@@ -386,3 +386,95 @@ before the plan changed.
      - The testbench patch takes 0x02 out of the unmapped words and
        checks that bits 0 and 31:10 of RECORD_MASK read 0.
      - test=registers on the patched copies
+
+Review of release 1.2
+---------------------
+
+The spare-cell plan of release 1.2 was reviewed against what a metal-only
+ECO can and cannot change, with the spare stage, the scan stitch and the
+flow's constraints for facts. Each case below failed on the plan as it
+then stood. Figures of the runs that cover the rows are in the run record
+runs/release_1_2.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - F1
+     - Spare flops hung on the nearest leaf of the tree, which is often a
+       gated one, so a register that an ECO builds on such a flop runs
+       only while a functional clock gate is open. A spare flop must also
+       be in the clock of the registers it joins, core_clk or cap_clk.
+     - high
+     - Each group has its own clock gate (ICGx1, LVT), whose CLK is on the
+       ungated root of its domain before the tree is built, so it hangs on
+       an ungated leaf. The two grid groups over the result port take
+       cap_clk, the rest core_clk.
+     - own check spare-cells (``make spare-cells``): the clock of every
+       spare flop traced to its group's gate and each gate's clock traced
+       ungated to the core_clk or cap_clk mux, with the bad case
+       spares_gated_clock; own scan shift simulation (``make scan-sim``)
+       through the spare flops; own skew check (``make clock-trees``) with
+       the spare gates as sinks
+   * - F2
+     - Nothing in a group could fix hold, so an ECO that makes a short
+       path had no delay cell to put in it.
+     - high
+     - An HB4xp67 and an HB2xp67 in each group. An idle spare hold cell
+       is not counted as a hold cell until an ECO connects it.
+     - the group table in the plan (Spare cells); own hold-cell check
+       (``make hold-buffers``), which reports idle spare hold cells apart
+       from the functional ones
+   * - F3
+     - A regular grid over the core leaves the six SRAM channels without
+       spares, and a change at an SRAM's inputs would need wire from the
+       area south of the SRAM row.
+     - medium
+     - 18 groups in the channels, three on each channel's centre line,
+       and 46 on the grid south of the SRAMs.
+     - reach of the spare list in the own check spare-cells (aim 15 um),
+       figure in runs/release_1_2.rst
+   * - F4
+     - The changes that the spares serve had no setup margin for the
+       spare stage and the wire that an ECO adds, about 50 ps at SS, and
+       the ECO cannot resize the cells around them.
+     - high
+     - The flow's constraints ask the holding registers, the settings and
+       the counters for 50 ps more setup slack than the specification.
+       Sign-off keeps the specification's uncertainty. The spares are LVT.
+     - ECO-margin report of flow/eco_margin.tcl (``make eco-margin``) on
+       the first placed run and on the final layout, figures in
+       runs/release_1_2.rst
+   * - F5
+     - dont_touch on every spare would block the changes that the scan
+       stitch, the tree builder and hold repair must make on the spare
+       flops and clock gates, so their shift-mode hold could not be
+       repaired.
+     - high
+     - dont_touch on the 832 logic, hold, buffer and tie instances and on
+       the 128 tie nets only. The clock gates and flops have none, which
+       also avoids ODB-0370 at the stitch. Their fixed places and their
+       loads keep them, and the spare-cell check reads their masters back.
+     - whole sign-off (``make signoff``): shift-mode hold at SS, TT and
+       FF, in runs/release_1_2.rst
+   * - F6
+     - Minor findings. The 128 spare flops change the length of every
+       chain. The area budget's share needs a fixed base to be checked
+       against. Idle spares in the count would dilute the SLVT and
+       hold-cell shares. One tie cell for all 24 tied pins of a group
+       would exceed the fan-out limit of 16.
+     - low
+     - 8 spare flops in each chain, with the lengths and polarities in
+       the integration notes. The budget is 1.52% of release 1.1's final
+       standard-cell area. The SLVT and hold-cell shares are given over
+       the functional cells as well as over all cells. Each group has a
+       TIEHI and a TIELO of 12 pins each, against a limit of 16.
+     - own scan shift simulation (``make scan-sim``) and the integration
+       notes (Scan chains); own checks ``make utilization``,
+       ``make vt-mix`` and ``make hold-buffers``; the tie fan-out line of
+       the own check spare-cells

@@ -424,6 +424,13 @@ of 17,892 um2. A 2:1 core of that area, rounded to the row and track
 grid, is 190.08 x 93.96 um (17,860 um2, 53.1%). With a margin of 1.08 um
 on each side the die is 192.24 x 96.12 um, 18,478 um2.
 
+Later netlists are placed in that same outline, whose die height of
+96.12 um is kept as CTE_DIE_HEIGHT in flow/config.mk. Without it the
+outline would be sized again from each synthesis, and the netlist of
+release 1.1's function would size a larger die. The synthesized netlist of
+release 1.2 (6,719.6 um2 of cells) and the SRAMs' 2,809.0 um2 fill the
+core to 53.35% before the spare cells are added.
+
 The design is about 13% under the planned 50,000 cells with NUM_BANKS at
 32, the top of its range. The bank state is only about 4,000 cells, and
 the rest (flit units, store and compare datapaths, record queue) does not
@@ -448,6 +455,11 @@ tracker sit in the middle under the tracker and line tag SRAMs, the
 register block at the north centre, and the record queue and cap_clk logic
 in the south-east corner beside the result port. The clock entry and its
 muxes are at the south centre.
+
+The spare cells are placed and fixed after the power grid and before
+global placement, in the SRAM channels and on a grid between the port
+band and the SRAM row (see Spare cells). The placer and fill then work
+around them.
 
 Pins
 ~~~~
@@ -490,6 +502,13 @@ the skew limit. The port registers on the flit buses must see their clock
 within 5% of the period of the mean, which needs a balanced band along the
 south edge.
 
+Release 1.2 adds 64 more sinks, the spare clock gates (62 on core_clk, 2 on
+cap_clk). Each gate's clock pin is connected to the output of its
+domain's clock mux before the tree is built, so the tree builder hangs it
+on an ungated leaf. The skew limit holds for the gates as for the
+registers, because a register that an ECO builds on a spare flop must time
+against the registers around it.
+
 Scan
 ----
 
@@ -498,7 +517,306 @@ invert), in 16 chains of about equal length, stitched by placement. A
 lockup latch sits wherever a chain passes from one clock tree to another,
 and no chain ends on a synchronizer's first stage. Shift-mode hold sees
 the full mismatch between the three trees at FF, which the lockup latches
-absorb.
+absorb. The spare flops of release 1.2 join the chains as described under
+Spare cells (Spare flops in the chains).
+
+Spare cells
+-----------
+
+Release 1.2 is a new layout of release 1.1's function, with RECORD_MASK
+now in the RTL, and it carries spare cells for later metal-only ECOs. Such
+an ECO changes only metal and via layers. It can add no cell, resize none
+and cannot build the clock tree again, so whatever it needs must already
+be placed: a clock it can switch on, delay for hold and drive for distance.
+The spares come in 64 identical groups of 16 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - cells
+     - 64 groups of 16, 1,024 cells
+   * - area
+     - 128.8 um2, 1.52% of release 1.1's final standard-cell area of
+       8,491 um2
+   * - utilization
+     - about 54.1% with the spares, which count like any other cell
+
+Contents of a group
+~~~~~~~~~~~~~~~~~~~
+
+The mix follows the cells that ECO 1 added and the three kinds of change
+that this block gets. ECO 1 added 437 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells added by ECO 1
+     - count
+     - share
+   * - inverters
+     - 92
+     - 21%
+   * - two-input AND, NAND, OR and NOR
+     - 60
+     - 14%
+   * - AND-OR and OR-AND gates (AO, OA, AOI, OAI) of 3 to 8 inputs
+     - 207
+     - 47%
+   * - wide AND and OR (AND3 to AND5, OR3, OR4)
+     - 39
+     - 9%
+   * - XOR and XNOR
+     - 18
+     - 4%
+   * - MAJ
+     - 8
+     - 2%
+   * - scan flops
+     - 9
+     - 2%
+   * - buffers
+     - 4
+     - 1%
+
+The complex gates come from synthesis of the changed logic. A metal-only
+ECO builds the same functions from AOI22, OAI22 and inverters, and the
+wide gates from two-input gates, so the group holds no complex or wide
+cell. The three kinds of change need these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells
+   * - a register bit with its decode and read-back
+     - a flop, NAND2 or NOR2 decode, an AOI22 in the read mux and an
+       inverter
+   * - a gate on a record valid
+     - a NAND2 or NOR2, or an AOI22 with an inverter
+   * - a counter bit
+     - an XOR2, a NAND2 for the carry and a flop
+
+Each group therefore holds the following cells, all LVT
+(``_ASAP7_75t_L``) to keep the most setup slack on the paths that an ECO
+lengthens. The areas are for one cell, and a group takes 2.012 um2 by the
+kit's unrounded areas.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area (um2)
+     - use
+   * - INVx1
+     - 2
+     - 0.044
+     - inversion, and complex gates with the AOI22 and OAI22
+   * - NAND2x1
+     - 2
+     - 0.087
+     - decode, carry, gate on a valid
+   * - NOR2x1
+     - 1
+     - 0.087
+     - decode, gate on a valid
+   * - AOI22xp5
+     - 1
+     - 0.087
+     - read mux, AND-OR functions
+   * - OAI22xp5
+     - 1
+     - 0.087
+     - OR-AND functions
+   * - XOR2xp5
+     - 1
+     - 0.131
+     - counter bit
+   * - BUFx4
+     - 1
+     - 0.102
+     - drive over distance
+   * - HB4xp67
+     - 1
+     - 0.102
+     - hold delay
+   * - HB2xp67
+     - 1
+     - 0.073
+     - hold delay
+   * - ICGx1
+     - 1
+     - 0.262
+     - clock gate of the group's flops
+   * - SDFHx1
+     - 2
+     - 0.365
+     - register bits (the design's scan flop)
+   * - TIEHIx1
+     - 1
+     - 0.044
+     - tie-high
+   * - TIELOx1
+     - 1
+     - 0.044
+     - tie-low
+
+An idle spare hold cell is not a hold cell in the 8% budget. It counts
+only once an ECO connects it. The own checks give the hold-cell and SLVT
+shares over the functional cells as well as over all cells, because the
+idle spares would otherwise dilute both.
+
+Placement
+~~~~~~~~~
+
+Eighteen groups sit in the six SRAM channels (the west end, the four gaps
+between pairs and the east end), three to a channel on its centre line at
+1/6, 1/2 and 5/6 of the SRAM height. The channels hold the hold buffers at
+the SRAM inputs and the logic beside each slice's SRAM, and a grid over
+the core would leave them empty.
+
+The other 46 groups sit south of the SRAMs on a grid of four rows of 12,
+11, 12 and 11 columns, so that the columns of one row fall between those
+of the next. The rows are evenly spaced from one cell row above the south
+port band to 7.5 um below the SRAM row. Each group takes two cell rows
+at its site, half of its width in each.
+
+No group sits in the port band, which holds the flit and result registers
+under their pins together with their hold cells. The band's height comes
+from the netlist. It is twice the area of the registers on the south
+pins, spread over the core width at the placement density of 0.62 and
+rounded up to whole rows. The factor of two leaves about as much area
+again for hold cells, as release 1.1's port hold cells took. With 1,203
+flit and result registers the band is 7.56 um high.
+
+The two grid groups over the result port pins (x from 171.07 to
+191.07 um) in the two lowest rows take cap_clk, for the registers of the
+record queue's cap side. All other groups take core_clk. The register
+port gets no group, because its cfg_clk logic is small.
+
+The reach is the largest Manhattan distance from a point of a
+standard-cell row to the nearest spare cell, and we aim for 15 um. The
+spare-cell check measures it on the final layout's spare list, and the
+figure is in runs/release_1_2.rst. An even grid of 46 groups over the
+190 x 59 um of rows south of the SRAMs, with the band kept clear, reaches
+about 16 um at best, and we accept that.
+
+Tie-offs
+~~~~~~~~
+
+Each group has its own tie cells, and every input of an unused spare is on
+one of them. Outputs are left open, so the spare gates never switch. A tie
+cell may drive at most 16 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tie net
+     - driver
+     - loads
+   * - ``spare_<group>_low``
+     - TIELOx1
+     - the clock gate's ENA, D of both flops, both inverters, the NOR2,
+       the XOR2, the BUFx4 and both hold cells (12 pins)
+   * - ``spare_<group>_high``
+     - TIEHIx1
+     - both NAND2, the AOI22 and the OAI22 (12 pins)
+
+Clock gate and flops
+~~~~~~~~~~~~~~~~~~~~
+
+A spare flop hung on the nearest leaf of the tree would often sit behind
+one of the design's clock gates, and a register built on it would run only
+while that gate is open. Each group therefore has its own clock gate, the
+cell behind cte_clock_gate (ICGx1) in LVT, with CLK, ENA, SE and GCLK used
+as the wrapper uses them.
+
+The gate's CLK is connected to the ungated root of its domain, the output
+of the domain's clock mux, before the clock tree is built, so the tree
+builder hangs it on an ungated leaf. ENA is tied low and SE is on scan_en.
+GCLK (net ``spare_<group>_clock``) clocks the group's two flops, whose D
+is tied low. In functional mode the gate is off, so the flops never
+toggle. In shift mode SE opens it and the flops shift with their chains.
+
+Spare flops in the chains
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan stitch sorts the 128 spare flops from west to east and gives 8 to
+each of the 16 chains, the westernmost 8 to chain 0, which also takes the
+westernmost columns of functional flops. Each spare flop goes into its
+chain after the member nearest to it. The spare flops invert like every
+SDFH, and the integration notes give the chain lengths and polarities
+(Scan chains).
+
+Names
+~~~~~
+
+ECO scripts and the sign-off's frozen check find the spares by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - name
+   * - group
+     - g00 to g63, the channel groups first (west to east, and bottom to
+       top within a channel), then the grid rows south to north, each
+       west to east
+   * - cell
+     - ``spare_<group>_<cell>_<n>``, where cell is inv, nand2, nor2,
+       aoi22, oai22, xor2, buf, hb4, hb2, icg, flop, tiehi or tielo and
+       n counts from 0
+   * - tie nets
+     - ``spare_<group>_high`` and ``spare_<group>_low``
+   * - gated clock
+     - ``spare_<group>_clock``
+
+Protection
+~~~~~~~~~~
+
+The spare stage (``make spares``) places every spare cell and fixes it
+(FIRM), so the placer and fill go around the groups.
+
+dont_touch is set on the 832 logic, hold, buffer and tie instances and on
+the 128 tie nets. The clock gates and flops carry none, because dont_touch
+on an instance forbids any change to its pins' connections, and the scan
+stitch, the tree builder and hold repair must make such changes there.
+With dont_touch on a spare flop, the router stops with ODB-0370 when the
+stitch reconnects its scan input. The fixed places and the loads of the
+gates and flops keep them from being moved or removed, and the read-back
+of the spare list checks their masters.
+
+ECO setup margin
+~~~~~~~~~~~~~~~~
+
+A metal-only ECO puts a spare stage and up to 30 um of wire into a path,
+about 50 ps at SS, and cannot resize the cells around it. The changes that
+the spares serve end at the holding registers, the settings and the
+counters, so the flow's constraints ask these registers for 50 ps more
+setup slack than the specification. They do it as a core_clk setup
+uncertainty of 80 ps at the registers' clock pins. Sign-off times them
+with the specification's uncertainty. The margins of the first placed run
+and of the final layout are in runs/release_1_2.rst.
+
+Using a group
+~~~~~~~~~~~~~
+
+The spare list (``make spare-list``), which goes out with the hand-off,
+gives the instance, master, location, group and clock net of every spare
+cell. An ECO takes what it needs from the groups nearest to the change,
+and only metal and via layers change:
+
+#. A spare's inputs are disconnected from the tie net and connected to
+   the new signals, and its output is connected to its loads.
+#. A new register takes a spare flop. Its D carries the data, and the
+   ENA of the group's clock gate carries the register's enable. The
+   flop's clock is already in the tree and the flop is already in a
+   chain. Both flops of a group share the gate, so they serve one
+   enable.
+#. A path that needs hold delay takes an HB4xp67 or HB2xp67, and a long
+   wire takes the BUFx4.
 
 Verification
 ------------
