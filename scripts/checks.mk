@@ -125,7 +125,7 @@ spare-list:
 # and for that case's reason
 BAD_CASES := $(CHECKS)/bad_cases
 BAD_CASE_RUNS := hold_heavy slvt_heavy late_sram_clock tall_outline reg_ack_unknown stuck_scan_enable \
-                 spares_none spares_missing spares_gated_clock pins_outline_moved
+                 spare_gate_unclocked spares_none spares_missing spares_gated_clock pins_outline_moved
 
 check-bad-cases:
 	@passed=0; failed=0; \
@@ -182,8 +182,13 @@ bad-case-stuck_scan_enable:
 	$(call bad_input,stuck_scan_enable)
 	$(call reject,stuck_scan_enable,scan-sim,FINAL_NETLIST=$(BAD_CASES)/stuck_scan_enable.v,^chain 5: )
 
+UNCLOCKED_GATE        := ^FAIL clock trees func FF: .*1 of [0-9]+ spare clock gates reached by no clock
 MISSING_SPARE_PROBLEM := ^Problem: spare_g31_nand2_1 is in the netlist but not in the list
 GATED_CLOCK_PROBLEM   := ^Problem: clock of spare_g[0-9]+_flop_[01] comes from .*/GCLK .ICG.* not spare_g[0-9]+_icg_0
+
+bad-case-spare_gate_unclocked:
+	$(call bad_input,spare_gate_unclocked)
+	$(call reject,spare_gate_unclocked,clock-tree-func-FF,FINAL_ODB=$(BAD_CASES)/spare_gate_unclocked.odb,$(UNCLOCKED_GATE))
 
 bad-case-spares_none:
 	$(call edited,$(FINAL_NETLIST),$(BAD_CASES)/spares_none.v,\

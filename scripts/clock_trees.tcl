@@ -55,14 +55,28 @@ proc clock_sinks {clock} {
 }
 
 # Latency of the rising edge at each sink, in ps. Every flop and lockup latch of the design
-# acts on the rising edge of its clock pin, and the SRAM samples on it.
+# acts on the rising edge of its clock pin, and the SRAM samples on it. A pin that no clock
+# reaches reads +1e30 early and -1e30 late, so both ends are checked. In func mode an idle
+# spare clock gate holds its output low (ENA tied low, SE held at 0), so the timer gives the
+# pins behind it no arrival although all_registers lists them under the clock. Those pins are
+# set apart, and any other pin without an arrival is an error.
+set behind_spare_gates [dict create]
+foreach pin [spare_gate_loads] {
+  dict set behind_spare_gates $pin 1
+}
+
 proc latencies {clock} {
   set edge [lindex [[lindex [get_clocks $clock] 0] waveform] 0]
   set found {}
+  set ::unclocked_pins($clock) {}
   foreach pin [clock_sinks $clock] {
     set early [expr {1e12 * ([$pin arrival rise min] - $edge)}]
     set late [expr {1e12 * ([$pin arrival rise max] - $edge)}]
-    if {$early < -1e6 || $late > 1e6} {
+    if {abs($early) > 1e6 || abs($late) > 1e6} {
+      if {$::mode eq "func" && [dict exists $::behind_spare_gates [get_full_name $pin]]} {
+        lappend ::unclocked_pins($clock) [get_full_name $pin]
+        continue
+      }
       error "clock trees: [get_full_name $pin] has no arrival of $clock"
     }
     lappend found [list [get_full_name $pin] $early $late]
@@ -157,9 +171,7 @@ if {$mode eq "func"} {
   }
 }
 
-# Spare clock gates and the spare flops behind them among the sinks of each clock. The timer
-# passes the clock through a spare gate in func mode too, although its ENA is tied low, so the
-# spare flops are sinks in both modes.
+# Spare clock gates and the spare flops behind them among the sinks of each clock
 set spare_rows {}
 set gates_reached {}
 foreach clock $mode_clocks($mode) {
@@ -176,11 +188,14 @@ foreach clock $mode_clocks($mode) {
       incr flops
     }
   }
-  lappend spare_rows "Spare cells among the sinks of $clock: $gates clock gates, $flops flops"
+  set others [lsearch -all -inline -not -regexp $unclocked_pins($clock) {^spare_g[0-9]+_flop_[0-9]+/CLK$}]
+  set spare_flops [expr {[llength $unclocked_pins($clock)] - [llength $others]}]
+  lappend spare_rows [join [concat [list "Spare cells among the sinks of $clock: $gates clock gates, $flops flops;\
+                                          no clock behind idle spare gates: $spare_flops spare flops"] $others] ", "]
 }
-set unclocked [expr {[llength $spare_gate_pins] - [llength [lsort -unique $gates_reached]]}]
-if {$unclocked > 0} {
-  lappend failures "$unclocked spare clock gates reached by no clock of the $mode mode"
+set unclocked_gates [expr {[llength $spare_gate_pins] - [llength [lsort -unique $gates_reached]]}]
+if {$unclocked_gates > 0} {
+  lappend failures "$unclocked_gates of [llength $spare_gate_pins] spare clock gates reached by no clock of the $mode mode"
 }
 
 # In shift mode scan_clk must reach every register and SRAM clock pin, and every spare clock gate

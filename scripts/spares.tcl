@@ -44,3 +44,34 @@ proc idle_spares {} {
   }
   return $idle
 }
+
+# Clock pins that the spare clock gates drive, through buffers and inverters, named as the
+# timer names them
+proc spare_gate_loads {} {
+  set found {}
+  foreach item [spare_cells] {
+    lassign $item inst group cell
+    if {$cell ne "icg"} {
+      continue
+    }
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {^(BUF|HB[0-9]|INV|CKINV)} [[$load getMaster] getName]]} {
+          lappend nets [[$load getFirstOutput] getNet]
+        } else {
+          lappend found [string map {\\ {}} [$load getName]]/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+  }
+  return $found
+}
