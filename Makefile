@@ -49,9 +49,9 @@ PLACE_SCRIPTS     := flow/config.mk flow/scan_stitch.tcl flow/write_def.tcl
 CTS_SCRIPTS       := flow/config.mk tools/tools.mk flow/clock_entry.tcl flow/cts_setup.tcl flow/cts_repair.tcl flow/hold_repair.tcl flow/write_def.tcl
 GRT_SCRIPTS       := flow/config.mk flow/grt_setup.tcl flow/hold_repair.tcl flow/write_def.tcl
 ROUTE_SCRIPTS     := flow/config.mk flow/sram_pin_access.tcl flow/write_def.tcl
-FINAL_SCRIPTS     := flow/config.mk flow/final_setup.tcl
+FINAL_SCRIPTS     := flow/config.mk flow/final_setup.tcl flow/spare_list.tcl
 
-.PHONY: ci function model synth floorplan spares place timing check-flow check-floorplan equivalence early pins picture bad-cases \
+.PHONY: ci function model synth floorplan spares place eco-margin eco-margin-placed timing check-flow check-floorplan equivalence early pins picture bad-cases \
         cts grt route final signoff signoff-timing hand-off check-handoff check-handoff-bad-cases release-pins picture-final clean FORCE
 
 ci:
@@ -187,6 +187,7 @@ $(FINAL_GDS): $(SUMS)/final
 	@echo "final: log in $(BUILD)/final.log and $(WORK)/logs"
 	@{ $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; } > $(BUILD)/final.log 2>&1 \
 	  || { tail -30 $(BUILD)/final.log; exit 1; }
+	@$(MAKE) --no-print-directory spare-list
 	@ls -l $(FINAL_DEF) $@
 
 # The whole sign-off of the final layout, then the own checks; each runs whatever the other gives
@@ -216,16 +217,16 @@ HANDOFF_LOGS     = $(HANDOFF)/logs
 HANDOFF_RECORD   = $(HANDOFF)/readback.log
 HANDOFF_PORTS    = $(HANDOFF_LOGS)/netlist_ports.txt
 HANDOFF_VIEWS   := netlist spef $(addprefix sdc_,$(HANDOFF_MODES)) lef lef_release_pins $(addprefix liberty_,$(HANDOFF_CORNERS)) \
-                   pin_order pin_order_source gds
+                   pin_order pin_order_source gds spare_list
 HOLD_TABLE       = $(CHECKS)/hold_buffers_table.txt
 HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_SPEF     = $(HANDOFF_RESULTS)/6_final.spef
 
 define HANDOFF_README
-Hand-off views of $(TOP), release 1.1
+Hand-off views of $(TOP), release 1.2
 
-They come from the routed layout of ECO 1, made on the database of release 1.0, and
-readback.log tells how each was read back. The LEF's pins equal those of release 1.0.
+They come from the routed layout of release 1.2, and readback.log tells how each was read back.
+The LEF's pins and outline equal those of release 1.1.
 
 $(TOP).gds
     The layout merged with the platform's cells. fakeregfile_128x64 is an empty cell,
@@ -250,7 +251,11 @@ pin_order.txt
     The link layer's lane order along the south edge and the register and scan pins along
     the north edge, as the pin generator writes it.
 hold_buffers.txt
-    Hold buffers by cause, with their share of the standard-cell area.
+    Hold buffers by cause, with their share of the standard-cell area over the functional
+    cells and over all cells.
+spare_cells.txt
+    The spare cells for metal-only ECOs: instance, master, location (lower left, um), group
+    and clock net, written from the final database and read back against the netlist.
 endef
 export HANDOFF_README
 
@@ -261,6 +266,7 @@ hand-off: $(FINAL_GDS)
 	@test $(HOLD_TABLE) -nt $(FINAL_ODB) \
 	  || { echo "hand-off: no hold-buffer table newer than $(FINAL_ODB) in $(HOLD_TABLE)"; exit 1; }
 	cp $(HOLD_TABLE) $(HANDOFF)/hold_buffers.txt
+	cp $(SPARE_LIST) $(HANDOFF)/spare_cells.txt
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
 	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
 	cp $(HANDOFF_SPEF) $(HANDOFF)/$(TOP).spef
@@ -328,6 +334,12 @@ check-handoff:
 	$(call readback_gds,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_gds.log,$(HANDOFF)/$(TOP).gds) || status=1; \
 	python3 flow/compare_lef_pins.py --reference $(RELEASE_PINS) --lef $(HANDOFF)/$(TOP).lef \
 	  --view lef_release_pins --record $(HANDOFF_RECORD) > $(HANDOFF_LOGS)/lef_pins.log 2>&1 || status=1; \
+	if python3 flow/check_spares.py --list $(HANDOFF)/spare_cells.txt --netlist $(HANDOFF)/$(TOP).v --def $(FINAL_DEF) \
+	  $(addprefix --lef ,$(KIT_LEFS)) > $(HANDOFF_LOGS)/spare_list.log 2>&1; then \
+	  echo "spare_list: PASS $$(grep '^PASS spare cells' $(HANDOFF_LOGS)/spare_list.log)" >> $(HANDOFF_RECORD); \
+	else \
+	  echo "spare_list: FAIL $$(grep -m1 '^FAIL' $(HANDOFF_LOGS)/spare_list.log), see $(HANDOFF_LOGS)/spare_list.log" >> $(HANDOFF_RECORD); \
+	fi; \
 	if cmp -s $(HANDOFF)/pin_order.txt flow/pin_order.txt; then \
 	  echo "pin_order_source: PASS pin_order.txt from flow/pin_order.tcl equals flow/pin_order.txt" >> $(HANDOFF_RECORD); \
 	else \
@@ -438,6 +450,20 @@ $(BUILD)/timing.rpt: $(PLACED_DEF) $(SDC_FILES) flow/report_timing.tcl
 	  $(PNR) flow/report_timing.tcl > $(BUILD)/timing.log 2>&1 || { tail $(BUILD)/timing.log; exit 1; }
 	@tail -3 $@
 
+# Setup slack at SS on the registers that metal-only ECOs change, by the functional constraints:
+# at placement with ideal clocks, and on the final layout with its parasitics and trees
+ECO_MARGIN = FLOW_HOME=$(FLOW_HOME) SDC=$(abspath constraints/func.sdc) LIBS='$(SLOW_LIBS)' $(PNR) flow/eco_margin.tcl
+
+eco-margin-placed: $(PLACED_DEF)
+	@ODB=$(PLACED_ODB) REPORT=$(BUILD)/eco_margin_placed.rpt $(ECO_MARGIN) > $(BUILD)/eco_margin_placed.log 2>&1 \
+	  || { tail $(BUILD)/eco_margin_placed.log; exit 1; }
+	@grep '^ECO margin' $(BUILD)/eco_margin_placed.log
+
+eco-margin: $(FINAL_GDS)
+	@ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef REPORT=$(BUILD)/eco_margin_final.rpt $(ECO_MARGIN) \
+	  > $(BUILD)/eco_margin_final.log 2>&1 || { tail $(BUILD)/eco_margin_final.log; exit 1; }
+	@grep '^ECO margin' $(BUILD)/eco_margin_final.log
+
 # The flow fails on unmatched constraints, unconstrained endpoints, illegal macros and open supplies.
 check-flow: $(PLACED_DEF)
 	@ODB=$(PLACED_ODB) SDC=$(abspath $(FLOW_SDC)) LIBS='$(SLOW_LIBS)' $(PNR) flow/checks.tcl > $(BUILD)/checks.log 2>&1; \
@@ -494,6 +520,7 @@ picture-final: $(FINAL_GDS)
 	@mkdir -p $(PICTURE_WORK)
 	$(call final_picture,final,runs/$(TOP)_final.png)
 	$(call final_picture,hold,runs/$(TOP)_hold_cells.png)
+	$(call final_picture,spares,runs/$(TOP)_spares.png)
 
 clean:
 	rm -rf $(BUILD) $(SYNTH)

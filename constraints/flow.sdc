@@ -19,6 +19,17 @@ set_false_path -from [get_clocks cfg_clk] -to [get_clocks cap_clk]
 
 source $constraints_dir/common.sdc
 
+# ECO margin
+# A metal-only ECO on the holding registers, the settings or the counters adds a spare gate and up
+# to 30 um of wire, about 50 ps at SS, and cannot resize the cells around it. The flow asks these
+# core_clk registers for that much setup slack on top of the specification's, as more setup
+# uncertainty at their clock pins; sign-off times them with the specification's uncertainty.
+set eco_registers [get_cells -quiet -filter "is_sequential == true" {u_record_queue.g_hold* u_record_queue.hold_*
+  u_record_queue.drops_* u_record_queue.*_inc* u_regs.*}]
+if {[llength $eco_registers] > 0} {
+  set_clock_uncertainty -setup 80 [get_pins -of_objects $eco_registers -filter "is_clock == true"]
+}
+
 source $constraints_dir/ports_func.sdc
 source $constraints_dir/scan_ports.sdc
 

@@ -24,7 +24,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 # Endpoint groups: register name patterns of the RTL
 set groups {
   {holding  "record valids into the holding registers" {u_record_queue.g_hold* u_record_queue.hold_*}}
-  {settings "register decode and read-back"            {u_regs.* u_reg_port.*}}
+  {settings "register decode and read-back"            {u_regs.*}}
   {counters "counters"                                 {u_regs.flits_* u_regs.responses* u_regs.records_*
                                                         u_regs.protocol_errors* u_regs.crc_errors_*
                                                         u_record_queue.drops_* u_record_queue.*_inc*
