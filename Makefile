@@ -31,6 +31,7 @@ PLACED_DEF    := $(RESULTS)/3_3_place_gp.def
 CTS_DEF       := $(RESULTS)/4_cts.def
 GRT_DEF       := $(RESULTS)/5_1_grt.def
 ROUTE_DEF     := $(RESULTS)/5_route.def
+ROUTE_ECO_DEF := $(RESULTS)/5_4_route_eco.def
 FINAL_DEF     := $(RESULTS)/6_final.def
 FINAL_GDS     := $(RESULTS)/6_final.gds
 
@@ -49,9 +50,10 @@ PLACE_SCRIPTS     := flow/config.mk flow/scan_stitch.tcl flow/write_def.tcl
 CTS_SCRIPTS       := flow/config.mk tools/tools.mk flow/clock_entry.tcl flow/cts_setup.tcl flow/cts_repair.tcl flow/hold_repair.tcl flow/write_def.tcl
 GRT_SCRIPTS       := flow/config.mk flow/grt_setup.tcl flow/hold_repair.tcl flow/write_def.tcl
 ROUTE_SCRIPTS     := flow/config.mk flow/sram_pin_access.tcl flow/write_def.tcl
+ROUTE_ECO_SCRIPTS := flow/config.mk tools/tools.mk flow/route_eco.tcl flow/write_def.tcl
 FINAL_SCRIPTS     := flow/config.mk flow/final_setup.tcl flow/spare_list.tcl
 
-.PHONY: ci function model synth floorplan spares place eco-margin eco-margin-placed timing check-flow check-floorplan equivalence early pins picture bad-cases \
+.PHONY: ci function model synth floorplan spares route-eco place eco-margin eco-margin-placed timing check-flow check-floorplan equivalence early pins picture bad-cases \
         cts grt route final signoff signoff-timing hand-off check-handoff check-handoff-bad-cases release-pins picture-final clean FORCE
 
 ci:
@@ -176,10 +178,26 @@ $(ROUTE_DEF): $(SUMS)/route
 	  || { tail -30 $(BUILD)/route.log; exit 1; }
 	@grep -E 'DRT-0199|Total wire length =' $(BUILD)/route.log | tail -2
 
+# Post-route ECO: timing repair on the routed wires, and the changed nets routed again. The final
+# stage starts from 5_route.odb, so the ECO's database takes that name as well.
+route-eco: $(ROUTE_ECO_DEF)
+
+$(SUMS)/route_eco: $(ROUTE_DEF) $(SDC_FILES) $(ROUTE_ECO_SCRIPTS) FORCE
+	$(checksum)
+
+$(ROUTE_ECO_DEF): $(SUMS)/route_eco
+	rm -f $(RESULTS)/5_4_*
+	@echo "route ECO: log in $(BUILD)/route_eco.log"
+	@$(ORFS) run RUN_SCRIPT=$(abspath flow/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco > $(BUILD)/route_eco.log 2>&1; \
+	  test -s $(RESULTS)/5_4_route_eco.odb || { tail -30 $(BUILD)/route_eco.log; exit 1; }
+	cp $(RESULTS)/5_4_route_eco.odb $(RESULTS)/5_route.odb
+	@$(call stage_defs,5_4_route_eco)
+	@grep -E '^Route ECO:|DRT-0199' $(BUILD)/route_eco.log
+
 # Final database, DEF, netlist and SPEF, and the GDS merged with the platform's cells
 final: $(FINAL_GDS)
 
-$(SUMS)/final: $(ROUTE_DEF) $(FINAL_SCRIPTS) FORCE
+$(SUMS)/final: $(ROUTE_ECO_DEF) $(FINAL_SCRIPTS) FORCE
 	$(checksum)
 
 $(FINAL_GDS): $(SUMS)/final
