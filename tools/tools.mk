@@ -28,6 +28,10 @@ PNR := $(PNR_EXE) -exit -no_init -threads $(THREADS)
 # builder spends skew on timing, and the SRAM clock step walks trees of buffers alone.
 export CTE_TREE_OPTIONS := -max_skew 60 -no_inverters
 
+# Setup repair of the post-route ECO: laypnr's repair otherwise resizes every cell for area and
+# slack together before detailed routing, and this keeps it to the cells of failing paths.
+export CTE_ECO_SETUP_OPTIONS := -few_cells
+
 # Synthesis: $(call synthesize,OUTPUT_FOLDER)
 define synthesize
 	@echo "synthesis: $(SYNTH_EXE) tools/synth.tcl, log in $(1)/synth.log"
