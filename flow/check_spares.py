@@ -383,9 +383,9 @@ class Checker:
         if kind in TIE_KINDS:
             return
         if kind in SEQUENTIAL_KINDS:
-            for pin in ("ENA",) if kind == "icg" else ("D",):
-                if self.net(name, pin) != low:
-                    self.problem(f"{pin} of {name} is on {self.net(name, pin)}, not {low}")
+            pin, tie = ("ENA", high) if kind == "icg" else ("D", low)
+            if self.net(name, pin) != tie:
+                self.problem(f"{pin} of {name} is on {self.net(name, pin)}, not {tie}")
             self.scan_enable(name)
             self.clock(name, group)
             return

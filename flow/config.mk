@@ -65,9 +65,6 @@ export CTE_SRAM_CLOCK_PINS  = rclk wclk
 # registers' mean rather than one chosen ahead
 export CTE_SRAM_CLOCK_LEAD  = 0
 export CTE_TREE_DELAY_CELL  = BUFx2_ASAP7_75t_L
-# A spare clock gate's pin is aimed this much before the registers' mean arrival, the gate's
-# own delay at SS, so that the idle spare flops behind it are clocked at the mean
-export CTE_SPARE_GATE_LEAD  = 20
 
 # Timing repair after the tree, against constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1

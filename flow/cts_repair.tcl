@@ -94,35 +94,6 @@ foreach clock [lrange $::env(CTE_TREE_CLOCKS) 1 end] {
           $clock $arrival $added $reference $target]
 }
 
-# Spare clock gates
-# The tree builder balances the spare flops behind each spare clock gate, so the gate's own clock
-# pin, which counts as a sink of the tree, comes about 25 ps before the earliest register. Delay
-# buffers ahead of the pin bring it to the registers' mean less the gate's delay, and the idle
-# spare flops then sit at the mean too.
-set spare_gates [lmap inst [$block getInsts] {expr {[regexp {^spare_g[0-9]+_icg_} [$inst getName]] ? $inst : [continue]}}]
-set delayed 0
-foreach gate $spare_gates {
-  set pin [get_pins [$gate getName]/CLK]
-  set clock [get_name [lindex [get_property $pin clocks] 0]]
-  set aim [expr {[mean_clock_arrival $clock slow] - $::env(CTE_SPARE_GATE_LEAD)}]
-  set arrival [clock_arrival $pin $clock slow]
-  lassign [$gate getLocation] x y
-  set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
-  set step 15.0
-  while {$aim - $arrival > $step / 2} {
-    if {[incr delayed] > 4 * [llength $spare_gates]} {
-      error "cts repair: [$gate getName] still [expr {$aim - $arrival}] ps early"
-    }
-    insert_buffer -load_pins $pin -buffer_cell $::env(CTE_TREE_DELAY_CELL) -location $location \
-      -buffer_name spare_clock_delay -net_name spare_clock_delay
-    estimate_parasitics -placement
-    set later [clock_arrival $pin $clock slow]
-    set step [expr {max(1.0, $later - $arrival)}]
-    set arrival $later
-  }
-}
-puts [format "CTS repair: %d spare clock gates, %d delay buffers ahead of their clock pins" [llength $spare_gates] $delayed]
-
 # SRAM clocks
 # An SRAM clock pin loads the tree as much as 50 registers do, so each SRAM gets a buffer of
 # its own, driven from the net above the leaf buffer nearest to it. The buffer then moves up

@@ -252,11 +252,13 @@ foreach site $sites {
   [[lindex $by_cell(tiehi) 0] findITerm H] connect $high
   [[lindex $by_cell(tielo) 0] findITerm L] connect $low
 
-  # Clock gate and flops: enable off, test enable on the scan enable, clocked from the domain's root
+  # Clock gate and flops, clocked from the domain's root. The gate's enable is tied high, so the
+  # flops load their tied-low D every cycle and hold a constant: with the gate shut they would only
+  # keep whatever they powered up with, which no equivalence proof can pair with the RTL.
   set icg [lindex $by_cell(icg) 0]
   set gated [odb::dbNet_create $block spare_${name}_clock]
   [$icg findITerm CLK] connect $clock_net($clock)
-  [$icg findITerm ENA] connect $low
+  [$icg findITerm ENA] connect $high
   [$icg findITerm SE] connect $scan_enable
   [$icg findITerm GCLK] connect $gated
   foreach flop $by_cell(flop) {

@@ -32,8 +32,9 @@ set_propagated_clock [all_clocks]
 # The limits are those of the tree as built, so the OCV derates of the constraints are taken off
 unset_timing_derate
 
-# The spare clock gates' CLK pins are sinks of whichever clock reaches them, because an ECO
-# that uses the spare flops behind them needs them balanced with the registers
+# Spare clock gates pass the clock in both modes (enable tied high in func, scan enable in shift),
+# so the spare flops behind them are sinks like the registers behind the design's own clock
+# gates, and a gate's CLK pin is no sink of its own. Each gate must still be reached by a clock.
 set spare_gate_pins {}
 foreach item [spare_cells] {
   if {[lindex $item 2] eq "icg"} {
@@ -41,12 +42,10 @@ foreach item [spare_cells] {
   }
 }
 
-# Sinks: register and latch clock pins, every SRAM input that carries a clock, and the spare
-# clock gates' CLK pins
+# Sinks: register and latch clock pins, and every SRAM input that carries a clock
 proc clock_sinks {clock} {
   set sinks [all_registers -clock_pins -clock $clock]
-  foreach pin [concat [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] \
-                         -filter "direction == input"] $::spare_gate_pins] {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] -filter "direction == input"] {
     if {$clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
       lappend sinks $pin
     }
@@ -56,27 +55,14 @@ proc clock_sinks {clock} {
 
 # Latency of the rising edge at each sink, in ps. Every flop and lockup latch of the design
 # acts on the rising edge of its clock pin, and the SRAM samples on it. A pin that no clock
-# reaches reads +1e30 early and -1e30 late, so both ends are checked. In func mode an idle
-# spare clock gate holds its output low (ENA tied low, SE held at 0), so the timer gives the
-# pins behind it no arrival although all_registers lists them under the clock. Those pins are
-# set apart, and any other pin without an arrival is an error.
-set behind_spare_gates [dict create]
-foreach pin [spare_gate_loads] {
-  dict set behind_spare_gates $pin 1
-}
-
+# reaches reads +1e30 early and -1e30 late, so both ends are checked, and such a pin is an error.
 proc latencies {clock} {
   set edge [lindex [[lindex [get_clocks $clock] 0] waveform] 0]
   set found {}
-  set ::unclocked_pins($clock) {}
   foreach pin [clock_sinks $clock] {
     set early [expr {1e12 * ([$pin arrival rise min] - $edge)}]
     set late [expr {1e12 * ([$pin arrival rise max] - $edge)}]
     if {abs($early) > 1e6 || abs($late) > 1e6} {
-      if {$::mode eq "func" && [dict exists $::behind_spare_gates [get_full_name $pin]]} {
-        lappend ::unclocked_pins($clock) [get_full_name $pin]
-        continue
-      }
       error "clock trees: [get_full_name $pin] has no arrival of $clock"
     }
     lappend found [list [get_full_name $pin] $early $late]
@@ -171,7 +157,7 @@ if {$mode eq "func"} {
   }
 }
 
-# Spare clock gates and the spare flops behind them among the sinks of each clock
+# Spare flops among the sinks of each clock, and the spare clock gates that each clock reaches
 set spare_rows {}
 set gates_reached {}
 foreach clock $mode_clocks($mode) {
@@ -179,28 +165,23 @@ foreach clock $mode_clocks($mode) {
     continue
   }
   set gates 0
-  set flops 0
-  foreach sink $sinks($clock) {
-    if {[regexp {^spare_g[0-9]+_icg_[0-9]+/CLK$} [lindex $sink 0]]} {
+  foreach pin $spare_gate_pins {
+    if {$clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
       incr gates
-      lappend gates_reached [lindex $sink 0]
-    } elseif {[regexp {^spare_g[0-9]+_flop_[0-9]+/CLK$} [lindex $sink 0]]} {
-      incr flops
+      lappend gates_reached [get_full_name $pin]
     }
   }
-  set others [lsearch -all -inline -not -regexp $unclocked_pins($clock) {^spare_g[0-9]+_flop_[0-9]+/CLK$}]
-  set spare_flops [expr {[llength $unclocked_pins($clock)] - [llength $others]}]
-  lappend spare_rows [join [concat [list "Spare cells among the sinks of $clock: $gates clock gates, $flops flops;\
-                                          no clock behind idle spare gates: $spare_flops spare flops"] $others] ", "]
+  set flops [llength [lsearch -all -regexp [lmap sink $sinks($clock) {lindex $sink 0}] {^spare_g[0-9]+_flop_[0-9]+/CLK$}]]
+  lappend spare_rows "Spare cells of $clock: $gates clock gates reached, $flops spare flops among the sinks"
 }
 set unclocked_gates [expr {[llength $spare_gate_pins] - [llength [lsort -unique $gates_reached]]}]
 if {$unclocked_gates > 0} {
   lappend failures "$unclocked_gates of [llength $spare_gate_pins] spare clock gates reached by no clock of the $mode mode"
 }
 
-# In shift mode scan_clk must reach every register and SRAM clock pin, and every spare clock gate
+# In shift mode scan_clk must reach every register and SRAM clock pin
 if {$mode eq "shift"} {
-  set all_sinks [concat [all_registers -clock_pins] $spare_gate_pins]
+  set all_sinks [all_registers -clock_pins]
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] -filter "direction == input"] {
     if {[llength [get_property $pin clocks]] > 0} {
       lappend all_sinks $pin
