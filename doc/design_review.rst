@@ -414,13 +414,19 @@ runs/release_1_2.rst.
      - Each group has its own clock gate (ICGx1, LVT), whose CLK is on the
        ungated root of its domain before the tree is built, so it hangs on
        an ungated leaf. The two grid groups over the result port take
-       cap_clk, the rest core_clk.
+       cap_clk, the rest core_clk. The gate's enable is tied high, so the
+       spare flops are clocked in both modes and load their tied-low D.
+       With the enable tied low, as first planned, the sign-off's
+       equivalence check left 100 of the 128 spare flops undecided (run
+       s2), because a flop behind a shut gate only keeps its power-up
+       value.
      - own check spare-cells (``make spare-cells``): the clock of every
        spare flop traced to its group's gate and each gate's clock traced
        ungated to the core_clk or cap_clk mux, with the bad case
        spares_gated_clock; own scan shift simulation (``make scan-sim``)
        through the spare flops; own skew check (``make clock-trees``) with
-       the spare gates as sinks
+       the spare flops as sinks in both modes and every spare gate reached
+       by its clock; equivalence in the whole sign-off
    * - F2
      - Nothing in a group could fix hold, so an ECO that makes a short
        path had no delay cell to put in it.
@@ -473,7 +479,7 @@ runs/release_1_2.rst.
        the integration notes. The budget is 1.52% of release 1.1's final
        standard-cell area. The SLVT and hold-cell shares are given over
        the functional cells as well as over all cells. Each group has a
-       TIEHI and a TIELO of 12 pins each, against a limit of 16.
+       TIEHI of 13 pins and a TIELO of 11, against a limit of 16.
      - own scan shift simulation (``make scan-sim``) and the integration
        notes (Scan chains); own checks ``make utilization``,
        ``make vt-mix`` and ``make hold-buffers``; the tie fan-out line of

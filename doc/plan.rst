@@ -718,11 +718,11 @@ cell may drive at most 16 pins.
      - loads
    * - ``spare_<group>_low``
      - TIELOx1
-     - the clock gate's ENA, D of both flops, both inverters, the NOR2,
-       the XOR2, the BUFx4 and both hold cells (12 pins)
+     - D of both flops, both inverters, the NOR2, the XOR2, the BUFx4 and
+       both hold cells (11 pins)
    * - ``spare_<group>_high``
      - TIEHIx1
-     - both NAND2, the AOI22 and the OAI22 (12 pins)
+     - the clock gate's ENA, both NAND2, the AOI22 and the OAI22 (13 pins)
 
 Clock gate and flops
 ~~~~~~~~~~~~~~~~~~~~
@@ -735,10 +735,20 @@ as the wrapper uses them.
 
 The gate's CLK is connected to the ungated root of its domain, the output
 of the domain's clock mux, before the clock tree is built, so the tree
-builder hangs it on an ungated leaf. ENA is tied low and SE is on scan_en.
-GCLK (net ``spare_<group>_clock``) clocks the group's two flops, whose D
-is tied low. In functional mode the gate is off, so the flops never
-toggle. In shift mode SE opens it and the flops shift with their chains.
+builder hangs it on an ungated leaf and balances the flops behind it like
+those behind the design's own gates. ENA is tied high and SE is on
+scan_en. GCLK (net ``spare_<group>_clock``) clocks the group's two flops,
+whose D is tied low. In functional mode the flops load 0 every cycle, so
+their outputs never switch and only their clock pins do. In shift mode
+they shift with their chains.
+
+The enable was first tied low, so that the flops would not be clocked at
+all. A flop behind a shut gate keeps whatever it powered up with, and the
+sign-off's equivalence check could not pair such a register with anything
+in the RTL: 100 of the 128 spare flops were undecided (run s2). With the
+gate open, each spare flop's next state is the constant 0 of its D. A
+metal-only ECO that uses a flop moves ENA from the tie-high net to the
+register's enable.
 
 Spare flops in the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -831,6 +841,10 @@ described in the protocol models document.
 
 ECO 1: record-kind mask
 -----------------------
+
+This section records how release 1.1 was made. Release 1.2 has RECORD_MASK
+in its RTL, and the ECO's patches, scripts and make targets named below
+stand at commit c66c622, from which release 1.1 is rebuilt.
 
 Release 1.1 adds RECORD_MASK (see the interface specification, Record-kind
 mask) as a functional ECO on the routed database of release 1.0, whose RTL,
