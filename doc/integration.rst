@@ -5,11 +5,45 @@ Alfreton-CTE is delivered as one hardened block, ``alfreton_cte``, and
 the chip holds two copies, one per x16 port. This page is for the chip
 team that places them: what the block hands over, what it assumes at its
 pins and what is still open. The interface specification gives the
-behaviour at the pins, and the plan gives the design. Release 1.1 is the
-layout of ECO 1, made on the routed database of release 1.0 (next
-section). Figures are from the whole sign-off f3 of release 1.0 and its
-own checks, and from the ECO's layout e6 where release 1.1 differs (see
-runs/README.rst and runs/eco1.rst).
+behaviour at the pins, and the plan gives the design. Release 1.2 is a
+new layout of release 1.1's function with spare cells for metal-only
+ECOs (next section). Figures are from run f7, the whole sign-off of
+release 1.2 from a clean checkout, and its own checks (see
+runs/README.rst and runs/release_1_2.rst).
+
+Release 1.2
+-----------
+
+Release 1.2 has the same function as release 1.1. RECORD_MASK, which
+release 1.1 added as an ECO, is now part of the RTL, and the block was
+implemented again from the RTL with 64 groups of spare cells for
+metal-only ECOs (see the plan, Spare cells).
+
+Nothing changes at the pins. The LEF's pins, layers, shapes and outline
+equal those of release 1.1, which the hand-off's read-back checks against
+a pins-and-outline DEF of release 1.1 (signoff/release_1.1_pins.def), and
+the port budgets and their constraints are unchanged. The chip team must
+take:
+
+- the new views of release 1.2 (GDS, netlist, SPEF, Liberty, SDC). Every
+  cell moved, so the Liberty arcs and the insertion delays below are new;
+- the spare-cell list, spare_cells.txt, which a later metal-only ECO of
+  this block will use;
+- the new scan chain lengths and polarities for test patterns (see Scan
+  chains). Every chain now holds 8 spare flops.
+
+Timing of release 1.2 by the sign-off (run f7), with extracted parasitics,
+5% OCV and 10% on the SRAM, against release 1.1 (run f5):
+
+TIMING_TABLE
+
+Insertion delay at SS in func mode is 229.2 ps, against 215.0 ps in
+release 1.1, and the port registers of core_clk are clocked at a mean of
+200.3 ps, against 181.6 ps. The inputs timed from our pins need hold
+cells in proportion to that mean, so the hold cells take 6.72% of the
+functional standard-cell area, against 6.33% (Hold cells). Utilization at
+the floorplan is 53.35% for the synthesized netlist and 54.07% with the
+spares, and 64.88% in the layout.
 
 Release 1.1
 -----------
@@ -68,7 +102,7 @@ is 53.35%, and 63.72% in the layout.
 Hand-off views
 --------------
 
-``make hand-off`` builds every view of release 1.1 from the ECO's final
+``make hand-off`` builds every view of release 1.2 from the final
 database into build/handoff, and then reads each one back with the open
 tools (``make check-handoff``). Nothing in build/handoff is committed.
 
@@ -101,6 +135,10 @@ tools (``make check-handoff``). Nothing in build/handoff is committed.
        the link layer's lane order
    * - hold_buffers.txt
      - the hold-cell table below, written by scripts/hold_table.py
+   * - spare_cells.txt
+     - the spare cells: instance, master, location of the lower-left
+       corner in um, group and clock net, written by flow/spare_list.tcl
+       from the final database
    * - readback.log
      - what each read-back found, a verdict line per view
 
@@ -109,8 +147,10 @@ as a top would, compares each Liberty model's pins, directions and bus
 widths with the LEF and the netlist, reads each SDC against the netlist
 and fails on any name that matches nothing, checks the pin order against
 the LEF's pin positions, checks the GDS's outline and pin labels
-against the LEF, and compares the LEF's pins and outline with a LEF
-written from the release 1.0 database. ``make check-handoff-bad-cases``
+against the LEF, compares the LEF's pins and outline with the
+pins-and-outline DEF of release 1.1, and reads the spare list back
+against the netlist (every spare in both, its master, its clock traced to
+its group's clock gate and that gate's clock to an ungated clock mux). ``make check-handoff-bad-cases``
 shows that each of these read-backs rejects a view spoiled on purpose.
 
 Clocks
@@ -163,25 +203,28 @@ knowingly.
      - TT (ps)
      - FF (ps)
    * - core_clk, func
-     - 164.2 to 215.0
-     - 124.8 to 166.7
-     - 103.6 to 141.2
+     - 166.4 to 229.2
+     - 127.1 to 178.2
+     - 105.4 to 153.0
    * - core_clk port registers, mean
-     - 181.6
-     - 139.2
-     - 116.4
+     - 200.3
+     - 153.7
+     - 129.0
    * - cap_clk, func
-     - 181.0 to 194.3
-     - 133.8 to 143.8
-     - 107.4 to 115.7
+     - 174.5 to 195.7
+     - 127.9 to 143.6
+     - 101.5 to 114.5
    * - cfg_clk, func
-     - 169.5 to 180.9
-     - 122.9 to 132.4
-     - 97.0 to 105.7
+     - 181.4 to 197.0
+     - 136.9 to 150.0
+     - 111.5 to 123.5
    * - scan_clk, shift
-     - 184.7 to 235.6
-     - 138.6 to 182.2
-     - 109.9 to 153.7
+     - 187.0 to 250.0
+     - 142.8 to 193.8
+     - 114.4 to 165.7
+
+The spare flops are among the core_clk and cap_clk registers above, and
+the SRAM clock pins among the core_clk sinks.
 
 Port timing
 -----------
@@ -252,16 +295,44 @@ functional inputs must be held steady.
 Scan chains
 -----------
 
-There are 16 chains, scan_in[15:0] to scan_out[15:0], 10,750 flops in
-all, stitched by placement. Every flop is an SDFH, which has only an
-inverted output, so each flop inverts the bit it passes on: the 11 chains
-of 671 flops invert from end to end, and the four of 672 do not. In
-release 1.1 the nine RECORD_MASK flops joined chain 9 (scan_in[9] to
-scan_out[9]) between u_regs.row_lsb[4] and u_regs.row_lsb[3], so chain 9
-grew from 672 to 681 flops and now inverts; in release 1.0 it had 672
-flops and did not. Nine lockup latches sit where a chain passes from one clock
-tree to another. The own scan-shift simulation of the routed netlist
-(``make scan-sim``) shifts patterns through every chain.
+There are 16 chains, scan_in[15:0] to scan_out[15:0], 10,878 flops in
+all, stitched by placement: the 10,750 functional flops and 128 spare
+flops, 8 in each chain. Every flop is an SDFH, which has only an inverted
+output, so each flop inverts the bit it passes on. A chain of odd length
+inverts from end to end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - end to end
+   * - 0 and 8
+     - 679
+     - inverts
+   * - 1 to 7 and 9 to 15
+     - 680
+     - does not invert
+
+Ten lockup latches sit where a chain passes from one clock tree to
+another. In release 1.1 the chains held 671 to 681 flops and 12 of them
+inverted. The own scan-shift simulation of the routed netlist
+(``make scan-sim``) shifts patterns through every chain, the spare flops
+included.
+
+Spare cells
+-----------
+
+The block carries 64 groups of 16 spare cells (1,024 cells, 128.8 um2)
+for metal-only ECOs, named ``spare_<group>_<cell>_<n>``. spare_cells.txt
+in the hand-off lists each one with its master, location, group and clock
+net. An idle spare has its inputs on its group's tie cells and its
+outputs open, so it never switches, and the spare flops load a constant
+0 on every clock edge. The spare flops are clocked by their group's own
+clock gate, which passes core_clk (cap_clk for the two groups over the
+result port) in func mode and scan_clk in shift mode. Their leakage is in
+the power figure. A metal-only ECO of this block rewires only metal and
+via layers among these cells, so the chip's base layers stay as they are.
 
 Power
 -----
@@ -289,7 +360,11 @@ Hold cells
 Hold repair uses the kit's hold cells (HB1xp67 to HB4xp67) besides
 buffers. Each hold cell is counted under the cause of its worst hold path
 over both modes and SS, TT and FF. The table is the hand-off's
-hold_buffers.txt for the final layout.
+hold_buffers.txt for the final layout. The idle spare hold cells (an
+HB4xp67 and an HB2xp67 in each group) count as hold cells only once an
+ECO connects them, so the functional share leaves them and the other
+spares out of both the cells and the area, and the share over all cells
+takes both in.
 
 .. list-table::
    :header-rows: 1
@@ -297,43 +372,52 @@ hold_buffers.txt for the final layout.
    * - cause
      - cells
      - area (um2)
-     - share of standard-cell area
+     - share of functional area
    * - port paths
-     - 4,793
-     - 408.53
-     - 4.82%
+     - 5,182
+     - 465.50
+     - 5.43%
    * - scan
-     - 1,247
-     - 74.27
-     - 0.88%
+     - 1,344
+     - 81.69
+     - 0.95%
    * - SRAM
-     - 628
-     - 48.00
-     - 0.57%
+     - 378
+     - 22.76
+     - 0.27%
    * - register to register, one clock
-     - 112
-     - 6.68
-     - 0.08%
+     - 88
+     - 5.28
+     - 0.06%
    * - cross-domain
-     - 4
-     - 0.25
-     - 0.00%
+     - 13
+     - 0.79
+     - 0.01%
    * - on no timed hold path
-     - 2
-     - 0.13
+     - 1
+     - 0.06
      - 0.00%
-   * - total
-     - 6,786
-     - 537.86
-     - 6.35% (limit under 8%)
+   * - functional total
+     - 7,006
+     - 576.07
+     - 6.72% (limit under 8%)
+   * - with the 128 idle spare hold cells, over all cells
+     - 7,134
+     - 587.27
+     - 6.75% (limit under 8%)
 
-The standard-cell area is 8,467.79 um2. The port paths are the flit,
-res_ready and register inputs, which need 1.05 times the port registers'
-insertion delay less about 25 ps, since their budgets count from the
-pins.
+The functional standard-cell area is 8,569.7 um2, and 8,698.5 um2 with
+the spares. The port paths are the flit, res_ready and register inputs,
+which need 1.05 times the port registers' insertion delay less about
+25 ps, since their budgets count from the pins. Release 1.1 had 6,786
+hold cells, 6.33%, with the port registers clocked 18.7 ps earlier.
 
 Open items
 ----------
 
-None of the specification's targets is open. The figures that rest on
-the SRAM's typical view are estimates, as said above.
+The frozen check of the sign-off cannot start from the pins-and-outline
+DEF of release 1.1, which holds no cells, so it stays open with a tool
+row in signoff/pending, and the own check pins-outline compares the
+final layout's die, rows and pins with that DEF instead (it passes). The
+figures that rest on the SRAM's typical view are estimates, as said
+above.

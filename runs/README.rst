@@ -331,6 +331,86 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - release.rst
+   * - v1
+     - ff2e7b6
+     - release 1.2, first layout with spares (gate enables tied low), final, GDS
+     - +18.6
+     - 0
+     -
+     -
+     - 0
+     - hold cells 7.27%
+     - release_1_2.rst
+   * - v2
+     - 39e1978
+     - ECO margin in the flow's constraints, final, GDS
+     - +31.0
+     - 0
+     -
+     -
+     - 0
+     - 8,686 (hold cells 6.74%)
+     - release_1_2.rst
+   * - s2
+     - 39e1978
+     - whole sign-off on v2, stopped before the clock and constraint checks: equivalence fails (100 spare flops undecided)
+     - met
+     -
+     - met
+     -
+     - none (40 of 200 windows)
+     -
+     - release_1_2.rst
+   * - x1
+     - 39e1978
+     - equivalence alone on v2's DEF with the spare gates' enables tied high: passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_2.rst
+   * - v3
+     - 40f70a3
+     - post-route ECO stage, delay buffers ahead of the spare gates (skew 57.9 ps with the gates as sinks)
+     - +25.0
+     - 0
+     -
+     -
+     - 0
+     -
+     - release_1_2.rst
+   * - v4
+     - b667c58
+     - spare gates pass the clock, their flops clock-tree sinks, final, GDS
+     - +25.7
+     - 0
+     - +10.1 (flow)
+     -
+     - 0
+     - 8,769 (hold cells 7.63%)
+     - release_1_2.rst
+   * - s3
+     - b667c58
+     - whole sign-off on v4, own checks 8 of 8
+     - met
+     -
+     - met
+     -
+     - none (40 of 200 windows)
+     -
+     - release_1_2.rst
+   * - v5
+     - f71bd49
+     - spare gates join the built tree, final, GDS; own checks 8 of 8
+     - +17.5
+     - 0
+     - +10.1 (flow)
+     -
+     - 0
+     - 8,698 (hold cells 6.72%)
+     - release_1_2.rst
 
 Records
 -------
@@ -358,3 +438,5 @@ Records
 - eco1.rst: ECO 1, the record-kind mask of release 1.1: the changed points,
   the derived patch, the runs e1 to e6 that closed its timing, the frozen
   check and the scan chain that grew
+- release_1_2.rst: release 1.2: the spare stage, the reach, the closure
+  runs v1 to v5, the ECO margin and the sign-off

@@ -1,0 +1,170 @@
+Release 1.2
+===========
+
+Release 1.2 is a new layout of release 1.1's function. RECORD_MASK is in
+the RTL now, and 64 groups of spare cells are placed before global
+placement, so that a later change can be made in metal alone. The runs
+below are named as in runs/README.rst, and each one's commit is given
+there.
+
+Spare stage
+-----------
+
+``make spares`` (flow/spares.tcl) runs after the power grid and places
+the groups from the floorplan it finds: the six SRAM channels from the
+placed macros, the south port band from the registers on the south pins,
+and the result port from its pins.
+
+.. code-block:: text
+
+   Spares: 64 groups, 1024 cells, 128.8 um2, 832 dont_touch, 18 in channels, 46 on the grid, 2 on cap_clk
+   Spares: port band 7.56 um (1203 port registers), grid rows from 8.91 to 53.94 um, result port 171.07 to 191.07 um
+
+The spare-cell check (``make spare-cells``) on the final layout reads the
+list back against the netlist and the DEF:
+
+.. code-block:: text
+
+   Tie nets: 128, fan-out at most 13 (spare_g63_high), limit 16
+   Spare ICG clocks traced ungated, through buffers and inverters alone: 2 to cap_clk, 62 to core_clk
+   Reach: 13.879 um from row point (191.080, 30.915) to spare_g40_xor2_0 ... (aim at most 15 um, not judged)
+   Scan chains: 16 chains walked, spare flops per chain 8 8 8 8 8 8 8 8 8 8 8 8 8 8 8 8
+
+The reach is 13.9 um, inside the aim of 15 um, because it is measured to
+the nearest spare cell and a group spreads over about 4 um of two rows.
+The mix, the tie-offs and the reasons are in the plan (Spare cells).
+
+Closure
+-------
+
+Each row is a layout from the RTL to the GDS, on the committed scripts of
+its commit. Slacks are by the functional constraints at SS with
+extracted parasitics; hold cells are the functional share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - worst setup (ps)
+     - ECO margin: holding, settings, counters (ps)
+     - insertion, skew at SS (ps)
+     - hold cells
+   * - v1
+     - spares, enable of the spare gates tied low
+     - +18.6
+     - +18.6, +55.2, +33.9
+     - 243.7, 52.4 (without the gates)
+     - 7.27%
+   * - v2
+     - ECO margin in the flow's constraints
+     - +31.0
+     - +86.5, +78.8, +78.8
+     - 245.3, 75.7 (gates as sinks)
+     - 6.74%
+   * - v4
+     - spare gates pass the clock; post-route ECO stage
+     - +25.7
+     - +109.9, +70.0, +70.0
+     - 251.6, 60.7
+     - 7.63%
+   * - v5
+     - spare gates join the built tree
+     - +17.5
+     - +98.6, +109.1, +64.6
+     - 229.2, 62.8
+     - 6.72%
+
+v1 missed the ECO margin that the plan aims at. On the first placed run
+the holding registers had +43.9 ps, the settings +58.8 ps and the
+counters +25.0 ps (ideal clocks). After routing, the limiting paths were
+judge_stamp to held_body[77] (+18.6 ps) and tag_valid to drops_pending
+(+33.9 ps). v2 asks those registers for 50 ps more in the flow's
+constraints, as an 80 ps setup uncertainty at their clock pins. Placement
+and repair then gave +102.9, +109.5 and +70.7 ps at placement, and every
+group stayed over 50 ps to the end, while the design's worst path rose
+from +18.6 to +31.0 ps.
+
+The whole sign-off s2 on v2 failed only equivalence, besides the frozen
+check that the tool cannot run (below), among the checks that had ended
+when it was stopped for v4 (all but clocks, sdc, constrained, exceptions,
+goals and record). With the spare gates' enable tied
+low, a spare flop only keeps its power-up value, and 100 of the 128 spare
+flops were undecided:
+
+.. code-block:: text
+
+   ERROR equiv  5 of 6 items passed
+           error registers: 100 of 10852 registers' next states are undecided: spare_g00_flop_0, ...
+
+The same check on v2's DEF with every spare gate's enable moved to the
+tie-high net passed (run x1, 6 of 6 items), so v4 ties the enable high.
+The spare flops then load 0 on every edge and are clocked sinks in
+both modes, like the registers behind the design's own gates, and the
+gates' pins no longer count as sinks of the skew check. v3, between them,
+had put delay buffers ahead of the spare gates, while the gates still
+counted as sinks (skew 57.9 ps at SS). Four such trials with the enable
+high, aiming the gates' pins or their flops at the registers' mean, gave
+77.8 to 82.2 ps: either a channel group's flops came 25 to 35 ps later
+than the placement estimate had them, or the gates' pins were the
+earliest sinks. v4 has no delay buffers.
+
+v4 closed every check, but its tree was about 30 ps later than release
+1.1's, and the hold cells rose with it. The tree builder balances every
+branch behind a clock gate against the rest of the tree, and it had hung
+the scattered spare gates at leaves, so their flops came a gate's delay
+after the registers. Its own report gave the difference:
+
+.. code-block:: text
+
+   v4:  CTS-0901  Latency 210.7 - 240.0 ps, skew 29.3 ps
+   1.1: CTS-0901  Latency 181.3 - 203.9 ps, skew 22.7 ps
+   v5:  CTS-0901  Latency 185.4 - 204.9 ps, skew 19.5 ps
+
+In v5 the spare gates leave the clock net before the tree is built and
+join it afterwards, as the SRAM clock pins do, at the nearest leaf's net
+(22 gates) or the net above it (42), whichever brings their flops nearer
+the mean. Insertion fell from 251.6 to 229.2 ps at SS and the hold cells
+from 8,172 to 7,006.
+
+The post-route ECO stage (``make route-eco``) repaired v5 after detailed
+routing:
+
+.. code-block:: text
+
+   Route ECO: routed, setup 63.4 ps, hold -15.0 ps
+   Route ECO: 75 cells added, 0 resized, 152 nets routed again
+   Route ECO: repaired, setup -10.9 ps, hold 10.1 ps
+
+These slacks are by the flow's constraints, which hold the ECO margin's
+80 ps uncertainty and time shift paths with the functional clocks. The
+hold misses were scan paths, which the sign-off's shift mode times with
+scan_clk, and the negative setup figure is the ECO margin, not a
+specification target. By the functional constraints the worst path is
++17.5 ps. A first version of the stage let the router's setup repair run
+on the routed layout with nothing failing, and it resized 8,395 cells and
+lost 65 ps, so setup repair now runs only where setup fails, and only on
+the cells of failing paths.
+
+ECO margin
+----------
+
+``make eco-margin-placed`` and ``make eco-margin`` (flow/eco_margin.tcl)
+report the worst setup slack at SS into each group of registers that a
+metal-only ECO changes, by the functional constraints. On the final
+layout (v5):
+
+.. code-block:: text
+
+   ECO margin: holding     670 registers, worst    98.6 ps, u_tag_tracker.tag_age[84][0] to u_record_queue.hold_drop_total[3]
+   ECO margin: settings    403 registers, worst   109.1 ps, u_regs.records_dropped[0] to u_regs.records_dropped[31]
+   ECO margin: counters    248 registers, worst    64.6 ps, u_tag_tracker.tag_age[84][0] to u_record_queue.drops_pending[1]
+   ECO margin: worst path of the design 17.5 ps; 0 of 3 groups under the aim of 50 ps
+
+Every group has more than the 50 ps that the plan aims at. The design's
+worst path (+17.5 ps) ends at none of these registers.
+
+Sign-off
+--------
+
+SIGNOFF_SECTION
