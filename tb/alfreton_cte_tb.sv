@@ -1808,9 +1808,46 @@ module alfreton_cte_tb;
     $display("RECORDS_DROPPED %0d, records missing %0d", dropped, u_model.missing_dropped);
   endtask
 
+  // A TIMEOUT record's seq is the S2M sequence number at its report. While S2M carries a flit in every cycle
+  // that number names the report cycle, so the record's latency can be judged from the port.
+  bit     s2m_seq_watch = 1'b0;
+  longint s2m_seq_cycle [int];
+
+  always @(negedge core_clk)
+    if (s2m_seq_watch && s2m_valid === 1'b1 && u_model.core_active)
+      s2m_seq_cycle[int'((u_model.flits[1] - 1) & 32'hFFFF)] = now();
+
+  task automatic check_timeout_latency(longint since);
+    int     count;
+    int     worst;
+    longint latency;
+    count = 0;
+    worst = 0;
+    foreach (u_model.received_log[k]) begin
+      if (u_model.received_cycles[k] < since || record_kind(u_model.received_log[k]) != KIND_TIMEOUT)
+        continue;
+      if (!s2m_seq_cycle.exists(record_seq(u_model.received_log[k]))) begin
+        fail($sformatf("TIMEOUT record names no S2M flit of the phase: %s", record_text(u_model.received_log[k])));
+        continue;
+      end
+      latency = u_model.received_cycles[k] - s2m_seq_cycle[record_seq(u_model.received_log[k])];
+      count++;
+      if (latency > worst)
+        worst = int'(latency);
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("TIMEOUT record latency %0d cycles over %0d from its report: %s", latency, LATENCY_LIMIT,
+                       record_text(u_model.received_log[k])));
+    end
+    $display("TIMEOUT records: %0d, largest latency from the report %0d", count, worst);
+    if (count == 0)
+      fail("no TIMEOUT record to judge from its report");
+    s2m_seq_cycle.delete();
+  endtask
+
   task automatic test_overload();
-    int saturated;
-    int first;
+    int     saturated;
+    int     first;
+    longint start;
 
     set_checking(1'b1);
     u_model.allow_drops = 1'b1;
@@ -1844,6 +1881,41 @@ module alfreton_cte_tb;
       fail("the records after the port was held do not carry a dropped count of 255 once");
     settle();
     check_drops();
+
+    // Duplicate tags, timeouts and bad M2S flits are rare sources, so each of their records waits in its own
+    // holding register while the queue is full, and may reach the age limit there. TIMEOUT = 400 reports a
+    // withheld read 405 to 604 cycles after its header, later than any traffic response.
+    phase("Every read early and wrong, with duplicate tags, timeouts and bad M2S flits whose records wait behind the full queue");
+    reg_write_value(REG_TIMEOUT, 32'd400);
+    start = now();
+    s2m_seq_watch = 1'b1;
+    traffic_on = 1'b1;
+    wait_cycles(60);
+    for (int k = 0; k < 28; k++) begin
+      int fault_count;
+      int tag;
+      int withheld_id;
+      int older_id;
+      if (k < 16)
+        traffic_read(RESPOND_NONE, 0, '0, withheld_id);
+      reserve_tag(tag);
+      older_id = issue(1'b0, tag, traffic_address(), '0, RESPOND_NONE, 0, '0, 0);
+      wait_request_taken(older_id);
+      wait_cycles(pick(4));
+      void'(issue(1'b0, tag, traffic_address(), '0, RESPOND_LO, -1, '0, 0));
+      unreserve_tag(tag);
+      wait_cycles(8 + pick(16));
+      fault_count = m2s_sender.faults_done;
+      m2s_sender.arm_fault(FAULT_CRC, ON_NEXT);
+      wait_fault(m2s_sender, fault_count);
+      wait_cycles(8 + pick(16));
+    end
+    traffic_on = 1'b0;
+    drain();
+    s2m_seq_watch = 1'b0;
+    check_timeout_latency(start);
+    check_drops();
+    reg_write_value(REG_TIMEOUT, 32'd8000);
 
     // The S2M flit unit is the last record source, so its records wait longest for their turn
     phase("Every read early and wrong, with bad S2M flits whose records wait behind the full queue");
