@@ -1,60 +1,201 @@
 Mutants
 =======
 
+History
+-------
+
 The first draw on the full testbench caught 25 of 30 mutants over all
-modules (bar 26) and 18 of 20 in control logic (bar 14). The survivors
-were the DRAM model's column and precharge countdown writes, the holding
-registers' ageing in the record queue, and the M2S flit unit's discard
-count.
+modules and 18 of 20 in control logic. Three phases were then added from
+the specification's outcomes (commit f8c84f5): row hits 1 to 10 cycles
+after a row opens in every bank (dram), bad S2M flits during a record
+flood (overload), and idle cycles inside an M2S discard phase (resync).
+Run m2 then caught 28 of 30 and 20 of 20. ECO 1's draw over the settings,
+the record queue and the top also caught 28 of 30 and 20 of 20, with two
+survivors in the record queue.
 
-Three phases were added to existing runs, from the specification's
-outcomes at the pins (commit f8c84f5):
+Release 1.2 draw
+----------------
 
-- dram: with T_RCD at 200 and T_CCD at 15, every bank opens a row and
-  takes a hit 1, 2, 3 or 10 cycles later, answered at lo - 1 or lo, and
-  exactly 64 EARLY records must come;
-- overload: bad S2M flits during the record flood, so records wait in a
-  holding register behind a full queue and must still leave within 14
-  cycles or be counted as dropped;
-- resync: a write lost to a bad M2S flit, a second write during the
-  discard phase, idle cycles with random bus bits, and the second line
-  read back with no mismatch.
+Run mutants_h1 is ``signoff run signoff/alfreton_cte.toml -j 4 --only
+lock,design,bench,coverage,mutants`` on the release 1.1 RTL (ECO 1 folded
+in) with the overload phase below. Every check passed in 15 min 48 s of
+wall time.
 
-Run m2 (``--only bench,mutants``) then caught 28 of 30 and 20 of 20.
+=========================  ==========================================
+Figure                     Run mutants_h1
+=========================  ==========================================
+Mutants, all modules       28 of 30 caught, 1 more proved equivalent
+Mutants, control logic     20 of 20 caught, 1 more proved equivalent
+Line coverage              99.24 % (783 of 789)
+Branch coverage            97.89 % (279 of 285)
+Bench simulation           7.7 s for the 12 runs
+Largest record latency     11 cycles in the workload run
+=========================  ==========================================
 
-Two survivors remain, and we found no test at the pins that can catch
-them. Both change only what a core reset writes: one clears bank 25's
-precharge countdown in place of bank 9's, the other resets one bank's
-column countdown to 1. The same reset closes every bank, so the first
-request to a bank is a miss, which reads only the ACT countdown and
-writes new column and precharge countdowns. The stale values are never
-read. The sign-off's proof did not settle either within its time limit,
-so they count as survivors.
+A run on the bench without the new phase drew the same mutants, with the
+same result. The draw keeps the two DRAM model survivors of the earlier
+draws:
 
-The new phases depend on chance in two places: the resync phase catches
-the discard-count mutant only when an idle cycle falls inside a discard,
-about half the time in each of its eight rounds, and the overload phase
-needs an S2M record to wait long enough in its holding register. Both
-fire with the committed seeds.
+- survivor 20: bit 4 of the address of a write into ``bank_pre`` inverted,
+  so a core reset clears bank 25's precharge countdown in place of bank
+  9's, and bank 9 keeps its old value;
+- survivor 26: bit 0 of a constant inverted in the reset branch at
+  ``rtl/cte_dram_model.sv`` line 351. In the mutated netlist it enables
+  bank 1's countdown write during a reset, so the reset counts bank 1's
+  column countdown down by one instead of clearing it.
 
-ECO 1
------
+The two record queue survivors of ECO 1's draw are not drawn by this
+configuration, which draws over all modules. They were rebuilt by hand on
+copies of the RTL and answered below.
 
-The ECO's configuration draws its mutants from the modules that ECO 1
-changes (the settings, the record queue and the top), on the patched
-copies, and keeps the others as written, since release 1.0's draw covers
-them. Run ``--only mutants`` on commit 0a60708 with the patched testbench
-caught 28 of 30 and 20 of 20. Two survivors remain, both listed as misses:
+=================================  ==============  ======================================
+Mutant                             Draw            Answer
+=================================  ==============  ======================================
+DRAM model, bank 9 precharge       h1, 20          proof, equivalent
+DRAM model, bank 1 column          h1, 26          proof undecided, open
+Record queue, holding age bit 0    ECO 1, 6        overload phase, caught
+Record queue, output gate SE       ECO 1, 21       none at the pins (see below)
+=================================  ==============  ======================================
 
-- survivor 6, record queue line 53: bit 0 of a holding register's age
-  stuck at 0 where it is advanced, so a record's age stops at 1 while it
-  waits in its holding register. A record that waits there for several
-  cycles then reaches the queue younger than it is, which shows only if it
-  would have expired in the queue: an old record, a full queue and a
-  cap_clk edge at the 14-cycle limit together. No entry of the testbench
-  brings those together; a directed case for it is still to write.
-- survivor 21, record queue line 283: the output register's clock-gate
-  test enable stuck at 0. It shows only when scan_en rises, which the
-  functional testbench never does; the scan shift simulation of the
-  layout exercises that pin. The sign-off's proof did not set it aside
-  within its time limit.
+DRAM model countdowns after a core reset
+----------------------------------------
+
+Both survivors change only what a core reset writes into a bank's column
+or precharge countdown. The same reset clears every open flag, so the
+first request to a bank after it is a miss. A miss reads the ACT
+countdown alone and writes both the column and the precharge countdown.
+The stale values are never read into a window that the tag tracker takes.
+
+Note that the window outputs themselves do differ. In the cycle after a
+reset the request stage may still hold a hit or a conflict from before
+it, so ``window_start`` is computed from the stale countdown. The tracker
+takes the window only in its request3 stage, two cycles after a request
+that was not cut off by reset, so a proof over every cycle of the outputs
+fails, and a comparison at the top level was left undecided by the
+sign-off.
+
+We proved it on the module. ``tests/proofs/dram_reset_miter.sv`` holds
+the DRAM model and a patched copy with shared inputs, and two flops that
+follow the tracker's request2 and request3 valid bits. The main assertion
+is that both copies give the same window start and width whenever the
+tracker takes a window. The others state the correspondence that makes
+it hold: every register is equal in both copies, except the column and
+precharge countdowns of a closed bank, and the window registers outside
+the cycles in which the tracker takes them. Every setting, address and
+reset is a free input in every cycle, and both copies start from zeros.
+``dram_pre_bank9.patch`` and ``dram_col_bank1.patch`` are survivors 20
+and 26 as the mutated netlist has them.
+
+``make -f tests/proofs/proofs.mk proofs`` builds each miter with Yosys and
+writes it as AIGER. ABC first looks 6 cycles deep for a counterexample,
+then matches the registers of the two copies by 3-step induction
+(``scorr -F 3``) and closes the rest with PDR. Only ABC's status
+line decides the verdict, so an undecided proof or a time-out fails the
+target. A proof by k-induction alone, with SymbiYosys and Yices, did not
+finish a single induction step in 30 minutes, because the solver must
+show that two copies of the same arithmetic agree.
+
+===========================================  ==============================
+Case                                         Result
+===========================================  ==============================
+``dram_pre_bank9.patch``                     proved, 11 min 51 s
+``dram_col_bank1.patch``                     undecided after 30 min
+``tests/cases/proof_dram_act_bank9.patch``   counterexample, 24 s
+===========================================  ==============================
+
+Survivor 20 is proved equivalent. The proof of survivor 26 did not
+finish in 30 minutes, so it is no proof and the mutant stays a survivor.
+The ``proofs`` target runs survivor 20 and the bad case, and
+``proof-col-bank1`` is left as a target of its own. A copy whose reset
+writes free values into every bank's column and precharge countdowns,
+which would have covered both survivors, was also undecided after 30
+minutes.
+
+The bad case sets bank 9's ACT countdown to 1 at a reset, as survivor 26
+does to a column countdown. The first miss reads that countdown, so the
+window moves, and the proof must fail. It fails one cycle after the
+reset, where the ACT countdowns of the two copies first differ.
+
+Holding register age in the record queue
+----------------------------------------
+
+ECO 1's survivor 6 sticks bit 0 of a holding register's age at 0 where
+the age is advanced (``older()`` at ``rtl/cte_record_queue.sv`` line 53,
+called at line 110). A record that waits there stops ageing, so it
+reaches the queue younger than it is. It shows only when such a record
+is later loaded into the output register after it should have expired,
+which takes an old record, a full queue and a cap_clk edge at the
+14-cycle limit together. The draw does not say which of the six holding
+registers was mutated, so we built the mutant once for each source.
+Sources 1, 2 and 5 (responses, data checks and the S2M flit unit) were
+already caught by the bench. Sources 0, 3 and 4 (duplicate tags,
+timeouts and the M2S flit unit) fire rarely and survived every run.
+
+The overload run gains a phase from the specification's latency and drop
+rules (interface specification, Result records, Latency and drops).
+While every read is early and wrong, so that the queue stays full, each
+of 28 rounds sends a duplicate tag and a bad M2S flit, and the first 16
+also withhold a read. With TIMEOUT = 400 a withheld read is reported 405
+to 604 cycles after its header, while the flood still runs. Every record
+that transfers with res_ready high must do so within 14 cycles, or be
+counted as dropped.
+
+A TIMEOUT record's latency runs from its report, which the port shows
+only through its seq field, the S2M sequence number at the report. The
+S2M sender keeps a flit on the bus in every cycle, so the phase logs the
+cycle of each S2M sequence number and judges every TIMEOUT record from
+it. A phase with no TIMEOUT record to judge fails.
+
+The table gives the records over 14 cycles in the overload run, with the
+bench's default seed and seeds 2 to 6. The real RTL passes every seed,
+and its largest TIMEOUT latency from the report is 14 cycles.
+
+=========================  ===========  ==========================
+Mutated holding register   Default      Seeds 2, 3, 4, 5, 6
+=========================  ===========  ==========================
+0, duplicate tags          5            5, 6, 7, 5, 6
+3, timeouts                1            3, 4, 1, 3, 2
+4, M2S flit unit           6            4, 8, 8, 4, 6
+=========================  ===========  ==========================
+
+The timeout source is the weakest case. A TIMEOUT record is caught only
+when it waits long enough behind the flood, which happened once with the
+default seed.
+
+Output register clock gate
+--------------------------
+
+ECO 1's survivor 21 ties the test enable of the output register's clock
+gate (``u_out_gate``, ``rtl/cte_record_queue.sv`` line 283) to 0. It
+changes the design only while scan_en is high.
+
+The interface specification allows scan_en high only in shift mode. In
+functional mode scan_mode and scan_en must be 0, and no outcome is given
+for scan_en high there. The plan (Clocks and modes) says that the
+clock gates take their test enable from scan_en, so that scan_clk reaches
+every flop while the chains shift. The chains exist only in the stitched
+netlist, and the RTL ties scan_out to 0, so no pin of the RTL shows a
+shift. A phase that raised scan_en in functional mode would test a case
+that the specification rules out, with an outcome that we would have to
+take from the RTL. We therefore added none.
+
+The test enable is checked on the layout instead. The scan shift
+simulation of the routed netlist (``make scan-sim``, integration notes,
+Scan chains) shifts a pattern through every chain. A flop behind a gate
+whose test enable is stuck low misses shift edges and breaks its chain,
+and the bad case ``tests/cases/stuck_scan_enable.tcl`` shows that check
+failing on a stuck scan enable. The sign-off also sets aside a mutant
+that shows only when a clock gate's test pin rises, because
+``[[inserted]]`` holds scan_en at 0, where its analysis finishes.
+
+Open points
+-----------
+
+- The record queue mutants are not in this draw, so the sign-off does
+  not count them. They were checked by hand in the simulator on copies
+  under the build folder.
+- Survivor 26 has neither a test nor a proof. The argument above covers
+  it as it covers survivor 20, but the proof did not finish.
+- The DRAM proofs start from zeros rather than from any state. Both
+  copies are equal until the first reset, because the mutants change
+  only the reset branch.
