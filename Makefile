@@ -7,6 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 include scripts/checks.mk
+include tests/proofs/proofs.mk
 
 RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC       ?= constraints/flow.sdc
@@ -354,7 +355,7 @@ check-handoff:
 	  --view lef_release_pins --record $(HANDOFF_RECORD) > $(HANDOFF_LOGS)/lef_pins.log 2>&1 || status=1; \
 	if python3 flow/check_spares.py --list $(HANDOFF)/spare_cells.txt --netlist $(HANDOFF)/$(TOP).v --def $(FINAL_DEF) \
 	  $(addprefix --lef ,$(KIT_LEFS)) > $(HANDOFF_LOGS)/spare_list.log 2>&1; then \
-	  echo "spare_list: PASS $$(grep '^PASS spare cells' $(HANDOFF_LOGS)/spare_list.log)" >> $(HANDOFF_RECORD); \
+	  echo "spare_list: PASS $$(grep '^PASS spare cells' $(HANDOFF_LOGS)/spare_list.log | sed 's/^PASS //')" >> $(HANDOFF_RECORD); \
 	else \
 	  echo "spare_list: FAIL $$(grep -m1 '^FAIL' $(HANDOFF_LOGS)/spare_list.log), see $(HANDOFF_LOGS)/spare_list.log" >> $(HANDOFF_RECORD); \
 	fi; \
