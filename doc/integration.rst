@@ -35,7 +35,35 @@ take:
 Timing of release 1.2 by the sign-off (run f7), with extracted parasitics,
 5% OCV and 10% on the SRAM, against release 1.1 (run f5):
 
-TIMING_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS, 1.2 (1.1), ps
+     - hold WNS, 1.2 (1.1), ps
+   * - func, SS
+     - +26.4 (+13.7)
+     - +19.8 (+28.5)
+   * - func, TT
+     - +259.7 (+241.2)
+     - +14.3 (+16.9)
+   * - func, FF
+     - +318.2 (+304.5)
+     - +7.4 (+8.2)
+   * - shift, SS
+     - +864.3 (+865.0)
+     - +19.8 (+28.5)
+   * - shift, TT
+     - +889.6 (+890.0)
+     - +14.3 (+16.9)
+   * - shift, FF
+     - +903.4 (+903.8)
+     - +7.4 (+8.2)
+
+The worst setup path of release 1.2 runs inside the DRAM model, from a
+bank's ACT countdown to the bus counter. The worst hold path at FF runs
+from a spare flop to the scan input of the next flop in its chain, with
+7.4 ps to spare.
 
 Insertion delay at SS in func mode is 229.2 ps, against 215.0 ps in
 release 1.1, and the port registers of core_clk are clocked at a mean of

@@ -411,6 +411,36 @@ congestion report, and hold is over SS, TT and FF.
      - 0
      - 8,698 (hold cells 6.72%)
      - release_1_2.rst
+   * - c7
+     - 4915c6c
+     - CI on a clean clone with an empty HOME: 6 passed, 0 failed in 17 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_2.rst
+   * - mutants_h1
+     - 968aa70
+     - lock, design, bench, coverage and mutants: 28 of 30 and 20 of 20, one more proved equivalent
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
+   * - f7
+     - f71bd49
+     - make signoff --record from a clean clone: OPEN (frozen, tool row), 28 passed; own checks 8 of 8
+     - +26.4
+     - 0
+     - +7.4 (FF)
+     -
+     - 0
+     - 8,698 (hold cells 6.72%)
+     - release_1_2.rst
 
 Records
 -------

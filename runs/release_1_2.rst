@@ -167,4 +167,98 @@ worst path (+17.5 ps) ends at none of these registers.
 Sign-off
 --------
 
-SIGNOFF_SECTION
+Run f7 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+f71bd49 with an empty build folder: synthesis, the layout, the whole
+sign-off and the own checks, in 79 minutes, 14 of them for synthesis and the layout.
+Its layout is v5's to the byte (the same final DEF), and it renewed
+runs/signoff.csv.
+
+.. code-block:: text
+
+   f7: SIGNOFF OPEN alfreton_cte (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+       own-checks: 8 passed, 0 failed
+
+Every check passed but ``frozen``. The frozen check writes a netlist
+from its start and stops when that holds no cell, and the start that
+release 1.2 must keep is the pins-and-outline DEF of release 1.1, which by
+design holds no cells or nets:
+
+.. code-block:: text
+
+   ERROR frozen  0 of 1 items passed
+           error run: .../frozen/start.v holds no cell in alfreton_cte
+
+The row in signoff/pending starts with 'tool:', and the own check
+``pins-outline`` stands in: the final DEF's die, 993 rows and 1,338 pins
+equal release 1.1's. The hand-off's read-back compares the LEF's pins
+and outline with the same DEF and passes. A release run allows nothing
+open, so it was not made.
+
+Against release 1.1 (f5), by the sign-off and the own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (f7)
+     - release 1.1 (f5)
+   * - setup WNS func SS, TT, FF (ps)
+     - +26.4, +259.7, +318.2
+     - +13.7, +241.2, +304.5
+   * - setup WNS shift SS, TT, FF (ps)
+     - +864.3, +889.6, +903.4
+     - +865.0, +890.0, +903.8
+   * - hold WNS SS, TT, FF, both modes (ps)
+     - +19.8, +14.3, +7.4
+     - +28.5, +16.9, +8.2
+   * - insertion, func SS (ps)
+     - 229.2
+     - 215.0
+   * - skew SS, TT, FF, func (ps)
+     - 62.8, 51.1, 51.5
+     - 50.5, 41.7, 37.5
+   * - skew SS, TT, FF, shift (ps)
+     - 63.0, 51.0, 51.3
+     - 50.7, 44.0, 44.1
+   * - hold cells, functional share
+     - 7,006 cells, 576.07 um2, 6.72%
+     - 6,786 cells, 537.86 um2, 6.33%
+   * - hold cells, over all cells
+     - 7,134 cells, 587.27 um2, 6.75%
+     -
+   * - SLVT share, functional and all cells
+     - 8.9%, 8.7%
+     - 7.5%
+   * - IR drop VDD, VSS
+     - 1.11%, 1.18%
+     - 0.97%, 1.21%
+   * - power at TT
+     - 125.1 mW, of which the spares 0.31 mW (leakage 1 uW)
+     - 124.3 mW
+   * - standard-cell area
+     - 8,698.5 um2 (8,569.7 without the spares)
+     - 8,491 um2
+   * - utilization, floorplan and layout
+     - 53.35% (54.07% with the spares), 64.88%
+     - 53.35%, 63.72%
+   * - wire length
+     - 501,054 um
+     - 501,479 um (1.0)
+
+Hold cells by cause (functional share): port paths 5,182 (5.43%), scan
+1,344 (0.95%), SRAM 378 (0.27%), register 88 (0.06%), cross-domain 13
+(0.01%), on no timed hold path 1. The port paths grew by 389 cells,
+because the port registers of core_clk are clocked at a mean of 200.3 ps,
+against 181.6 ps in release 1.1. The spare flops' clock pins and their
+clock gates draw 0.26 mW of internal power, since the gates pass the
+clock.
+
+The worst setup path runs inside the DRAM model (bank_act to bus_count,
++26.4 ps). The worst hold path at FF runs from spare_g32_flop_0 to the
+scan input of the next flop of its chain, +7.4 ps, in both modes.
+
+What failed or went unchecked: the frozen check (above); the DRC deck on
+40 of the die's 200 windows; 184 of the RTL check's 33,975 compare
+points (SRAM write data) on random simulation; mutant survivor 26
+(runs/mutants.rst); SRAM timing, power and drop on its typical view only.
+
