@@ -698,10 +698,10 @@ port gets no group, because its cfg_clk logic is small.
 
 The reach is the largest Manhattan distance from a point of a
 standard-cell row to the nearest spare cell, and we aim for 15 um. The
-spare-cell check measures it on the final layout's spare list, and the
-figure is in runs/release_1_2.rst. An even grid of 46 groups over the
-190 x 59 um of rows south of the SRAMs, with the band kept clear, reaches
-about 16 um at best, and we accept that.
+spare-cell check measures it on the final layout's spare list. It is
+13.9 um in run f7 (runs/release_1_2.rst), inside the aim, although the
+groups' sites alone would reach about 16 um, because each group spreads
+over about 4 um of two rows.
 
 Tie-offs
 ~~~~~~~~
