@@ -441,6 +441,16 @@ congestion report, and hold is over SS, TT and FF.
      - 0
      - 8,698 (hold cells 6.72%)
      - release_1_2.rst
+   * - c8
+     - b1c959a
+     - CI on a clean clone with an empty HOME: 6 passed, 0 failed in 16 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_2.rst
 
 Records
 -------

@@ -257,6 +257,10 @@ The worst setup path runs inside the DRAM model (bank_act to bus_count,
 +26.4 ps). The worst hold path at FF runs from spare_g32_flop_0 to the
 scan input of the next flop of its chain, +7.4 ps, in both modes.
 
+CI on a clean clone with an empty HOME passed at 4915c6c (run c7) and at
+b1c959a (run c8, after the bench's new overload phase and the proofs): 6
+passed, 0 failed in 16 and 17 minutes.
+
 What failed or went unchecked: the frozen check (above); the DRC deck on
 40 of the die's 200 windows; 184 of the RTL check's 33,975 compare
 points (SRAM write data) on random simulation; mutant survivor 26
