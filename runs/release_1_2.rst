@@ -259,7 +259,7 @@ scan input of the next flop of its chain, +7.4 ps, in both modes.
 
 CI on a clean clone with an empty HOME passed at 4915c6c (run c7) and at
 b1c959a (run c8, after the bench's new overload phase and the proofs): 6
-passed, 0 failed in 16 and 17 minutes.
+passed, 0 failed in 17 and 16 minutes.
 
 What failed or went unchecked: the frozen check (above); the DRC deck on
 40 of the die's 200 windows; 184 of the RTL check's 33,975 compare
