@@ -308,10 +308,10 @@ hand-off: $(FINAL_GDS)
 	@$(MAKE) --no-print-directory check-handoff
 	@ls $(HANDOFF)
 
-# Pins and outline of release 1.1, the start of the frozen check and the reference of the LEF's pins.
+# Pins, outline and SRAMs of release 1.1, the start of the frozen check and the reference of the LEF's pins.
 # The target builds release 1.1 from its own commit in a clone and writes the DEF from its final
 # layout.
-RELEASE_PINS        := signoff/release_1.1_pins.def
+RELEASE_PINS        := signoff/release_1.1_pins_macros.def
 RELEASE_PINS_COMMIT := c66c622
 RELEASE_PINS_CLONE  := build/release_1.1
 
@@ -319,8 +319,8 @@ release-pins:
 	rm -rf $(RELEASE_PINS_CLONE) && git clone -q . $(RELEASE_PINS_CLONE)
 	git -C $(RELEASE_PINS_CLONE) checkout -q $(RELEASE_PINS_COMMIT)
 	$(MAKE) -C $(RELEASE_PINS_CLONE) --no-print-directory eco-layout THREADS=$(THREADS)
-	python3 flow/pins_def.py --def $(RELEASE_PINS_CLONE)/build/flow/results/asap7/$(TOP)/eco1/6_final.def \
-	  --release 1.1 --commit $(RELEASE_PINS_COMMIT) --out $(RELEASE_PINS)
+	python3 flow/pins_macros_def.py --def $(RELEASE_PINS_CLONE)/build/flow/results/asap7/$(TOP)/eco1/6_final.def \
+	  $(foreach lef,$(KIT_LEFS),--lef $(lef)) --macros 10 --release 1.1 --commit $(RELEASE_PINS_COMMIT) --out $(RELEASE_PINS)
 
 # Read-back of each view by the open tools that a chip team reads it with, rather than by the
 # tool that wrote it. Each session adds its findings and a verdict line per view to the record.

@@ -16,7 +16,7 @@ CLOCK_CORNERS ?= SS TT FF
 CLOCK_MODES   ?= func shift
 SPARE_LIST    ?= $(RESULTS)/spare_cells.txt
 
-OWN_CHECKS := hold-buffers vt-mix clock-trees utilization reset-sim scan-sim spare-cells pins-outline
+OWN_CHECKS := hold-buffers vt-mix clock-trees utilization reset-sim scan-sim spare-cells
 CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),clock-tree-$(mode)-$(corner)))
 
 .PHONY: own-checks $(OWN_CHECKS) check-bad-cases spare-list
@@ -103,15 +103,6 @@ spare-cells:
 	$(call own_check,spare_cells,python3 flow/check_spares.py --list $(SPARE_LIST) --netlist $(FINAL_NETLIST) \
 	  --def $(FINAL_DEF) $(addprefix --lef ,$(KIT_LEFS)),^(Spare|Tie nets|Reach|Scan chains|Problem))
 
-# 8. Pins and outline of release 1.1, which the sign-off's frozen check cannot take as a start
-# without cells
-PINS_OUTLINE = $(CHECKS)/pins_outline.def
-compare_pins = python3 scripts/compare_pins_def.py --reference $(RELEASE_PINS) --def $(1)
-
-pins-outline:
-	$(call own_check,pins_outline,{ python3 flow/pins_def.py --def $(FINAL_DEF) --release 1.2 --commit - \
-	  --out $(PINS_OUTLINE) && $(call compare_pins,$(PINS_OUTLINE)); },^(Pins and outline|Differs|pins_def):)
-
 # Spare-cell list of the final database, for metal-only ECOs
 SPARE_LIST_LOG = $(basename $(SPARE_LIST)).log
 
@@ -125,7 +116,7 @@ spare-list:
 # and for that case's reason
 BAD_CASES := $(CHECKS)/bad_cases
 BAD_CASE_RUNS := hold_heavy slvt_heavy late_sram_clock tall_outline reg_ack_unknown stuck_scan_enable \
-                 spare_gate_unclocked spares_none spares_missing spares_gated_clock pins_outline_moved
+                 spare_gate_unclocked spares_none spares_missing spares_gated_clock
 
 check-bad-cases:
 	@passed=0; failed=0; \
@@ -204,15 +195,3 @@ bad-case-spares_gated_clock:
 	$(call edited,$(FINAL_NETLIST),$(BAD_CASES)/spares_gated_clock.v,\
 	  python3 tests/cases/spares_gated_clock.py $(FINAL_NETLIST) $(BAD_CASES)/spares_gated_clock.v)
 	$(call reject,spares_gated_clock,spare-cells,FINAL_NETLIST=$(BAD_CASES)/spares_gated_clock.v,$(GATED_CLOCK_PROBLEM))
-
-# The pins-and-outline DEF is spoilt after it is written, so the comparison runs here alone
-bad-case-pins_outline_moved:
-	@mkdir -p $(BAD_CASES)
-	@python3 flow/pins_def.py --def $(FINAL_DEF) --release 1.2 --commit - --out $(BAD_CASES)/pins_outline.def
-	$(call edited,$(BAD_CASES)/pins_outline.def,$(BAD_CASES)/pins_outline_moved.def,\
-	  sed -f tests/cases/pins_outline_moved.sed $(BAD_CASES)/pins_outline.def > $(BAD_CASES)/pins_outline_moved.def)
-	@if $(call compare_pins,$(BAD_CASES)/pins_outline_moved.def) > $(BAD_CASES)/pins_outline_moved.out 2>&1; then \
-	  cat $(BAD_CASES)/pins_outline_moved.out; echo "FAIL bad case pins_outline_moved: pins-outline passed it"; exit 1; fi
-	@grep -E '^FAIL pins and outline: .*pin res_valid' $(BAD_CASES)/pins_outline_moved.out \
-	  || { cat $(BAD_CASES)/pins_outline_moved.out; echo "FAIL bad case pins_outline_moved: pins-outline failed for another reason"; exit 1; }
-	@echo "PASS bad case pins_outline_moved: pins-outline rejects it"
