@@ -484,3 +484,16 @@ runs/release_1_2.rst.
        notes (Scan chains); own checks ``make utilization``,
        ``make vt-mix`` and ``make hold-buffers``; the tie fan-out line of
        the own check spare-cells
+   * - F7
+     - The frozen check's start was release 1.1's pins-and-outline DEF,
+       with no cells or nets. The sign-off's frozen check builds a netlist
+       from its start and stops when that holds no cell ("start.v holds
+       no cell in alfreton_cte", run f7), so release 1.2 could not pass.
+     - high
+     - The start is a view of release 1.1's final layout with its die,
+       rows, pins and the ten SRAMs as placed components, written by
+       flow/pins_macros_def.py (``make release-pins``). [frozen] keeps
+       ports, placement (the SRAMs), pins, pin order and outline. The own
+       check pins-outline, which stood in, was removed.
+     - frozen check in the whole sign-off of release 1.2 and its release
+       run (runs/release_1_2.rst)

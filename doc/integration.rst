@@ -21,7 +21,8 @@ metal-only ECOs (see the plan, Spare cells).
 
 Nothing changes at the pins. The LEF's pins, layers, shapes and outline
 equal those of release 1.1, which the hand-off's read-back checks against
-a pins-and-outline DEF of release 1.1 (signoff/release_1.1_pins.def), and
+a view of release 1.1's pins, outline and SRAMs
+(signoff/release_1.1_pins_macros.def), and
 the port budgets and their constraints are unchanged. The chip team must
 take:
 
@@ -176,7 +177,7 @@ widths with the LEF and the netlist, reads each SDC against the netlist
 and fails on any name that matches nothing, checks the pin order against
 the LEF's pin positions, checks the GDS's outline and pin labels
 against the LEF, compares the LEF's pins and outline with the
-pins-and-outline DEF of release 1.1, and reads the spare list back
+pins of release 1.1's pins-and-macros view, and reads the spare list back
 against the netlist (every spare in both, its master, its clock traced to
 its group's clock gate and that gate's clock to an ungated clock mux). ``make check-handoff-bad-cases``
 shows that each of these read-backs rejects a view spoiled on purpose.
@@ -443,9 +444,5 @@ hold cells, 6.33%, with the port registers clocked 18.7 ps earlier.
 Open items
 ----------
 
-The frozen check of the sign-off cannot start from the pins-and-outline
-DEF of release 1.1, which holds no cells, so it stays open with a tool
-row in signoff/pending, and the own check pins-outline compares the
-final layout's die, rows and pins with that DEF instead (it passes). The
-figures that rest on the SRAM's typical view are estimates, as said
+The figures that rest on the SRAM's typical view are estimates, as said
 above.

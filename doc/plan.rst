@@ -820,13 +820,31 @@ and only metal and via layers change:
 
 #. A spare's inputs are disconnected from the tie net and connected to
    the new signals, and its output is connected to its loads.
-#. A new register takes a spare flop. Its D carries the data, and the
-   ENA of the group's clock gate carries the register's enable. The
-   flop's clock is already in the tree and the flop is already in a
-   chain. Both flops of a group share the gate, so they serve one
-   enable.
+#. A new register takes a spare flop. Its D carries the data, with any
+   load condition and synchronous reset built in front of it from the
+   group's gates, since the group's clock gate keeps its enable tied
+   high. A flop behind a gate that opens only on a write would keep its
+   power-up value until then, and the sign-off's equivalence cannot pair
+   it. The flop's clock is already in the tree and the flop is already
+   in a chain.
 #. A path that needs hold delay takes an HB4xp67 or HB2xp67, and a long
    wire takes the BUFx4.
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 must sit where release 1.1 stood at chip level. The sign-off's
+frozen check compares the final layout with a reduced view of release
+1.1's final layout: its die, rows and pins, and its ten SRAMs as placed
+components, with no standard cells, nets or wiring.
+``make release-pins`` builds release 1.1 from its commit c66c622 in a
+clone and writes that view, signoff/release_1.1_pins_macros.def, with
+flow/pins_macros_def.py, which finds the macros by their LEF class and
+fails unless there are ten. The check keeps the ports, the placement of
+the start's cells (the SRAMs), the pin shapes, the pin order and the
+outline. The SRAMs are in the view because the check builds a netlist
+from its start and cannot compare from one without cells. The hand-off's
+LEF pin comparison reads the same file.
 
 Verification
 ------------
