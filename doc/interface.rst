@@ -590,6 +590,8 @@ it. The cycles outside the window stop at 65,535 in the record.
 
 No record is written while CHECK_EN is 0, nor a record whose kind has
 its bit set in RECORD_MASK (added in release 1.1; see Record-kind mask).
+With STOP_ON_FAIL set (added in release 1.3), the block clears CHECK_EN
+itself shortly after the first failure (see Stop on first failure).
 Records are written for failures only: a module that behaves keeps the
 port silent.
 
@@ -670,6 +672,209 @@ Where the mask meets a record:
      - leaves RECORD_MASK as it was; records lost from the queue by the
        reset are not counted, as before
 
+Stop on first failure
+~~~~~~~~~~~~~~~~~~~~~
+
+Added in release 1.3. A test program that screens a module wants the
+first failure of a test, not the records that follow from it. Clearing
+CHECK_EN through the register port takes over 40 cycles, while a record
+can leave in every cap_clk cycle. With STOP_ON_FAIL (CONTROL bit 1) set,
+the block therefore clears CHECK_EN itself a fixed D = 6 cycles after
+the first failure. Software sets CHECK_EN and STOP_ON_FAIL together
+(CONTROL = 3) to arm it, and after a stop reads CONTROL = 2. Software
+that must run on releases 1.0 to 1.2 as well tells them apart by ID,
+since there bit 1 of CONTROL is ignored and reads 0.
+
+A record is due in the cycle whose CHECK_EN and RECORD_MASK decide
+whether it is written, that is loaded into its source's holding
+register, or dropped there and counted because the register is still
+full and not granted. A record's age is the number of cycles from the
+cycle of the flit that its seq names to the cycle in which it is due. A
+TIMEOUT record's seq is the S2M count at its report, and its age counts
+from the report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - kinds
+     - age counted from
+     - age when due
+   * - M2S and S2M flit units
+     - CRC_ERROR
+     - the bad flit
+     - 1
+   * - M2S and S2M flit units
+     - LOST_MESSAGE
+     - the bad flit
+     - 2 for the first message lost and 3 for the second, one more for
+       each bad flit of the same direction in between (below)
+   * - tag tracker, responses
+     - UNEXPECTED_TAG, EARLY, LATE
+     - the S2M header flit
+     - 3
+   * - tag tracker, duplicates
+     - DUPLICATE_TAG
+     - the M2S header flit
+     - 3
+   * - tag tracker, timeouts
+     - TIMEOUT
+     - the report
+     - 0
+   * - compare unit
+     - DATA_MISMATCH, STORE_CORRUPT
+     - the S2M flit with the fourth chunk
+     - 5
+
+A flit unit gives one record per cycle. The CRC_ERROR of a bad flit
+sampled in cycle m is due in cycle m + 1 and goes before any
+LOST_MESSAGE still waiting in that unit. A bad flit of cycle n, with no
+earlier loss waiting, therefore gives its LOST_MESSAGE records in the
+first one or two cycles from n + 2 on in which the unit has no
+CRC_ERROR to give.
+
+The rule. In a cycle t in which CHECK_EN and STOP_ON_FAIL are both 1
+and a record of a kind that RECORD_MASK does not mask is due from any
+source, a stop is triggered, and CHECK_EN is 0 from cycle t + 6 on.
+Records due in cycles t to t + 5 are judged as usual. No record due from
+cycle t + 6 on is written. The stop changes nothing else: records that
+were written are sent or dropped as before, and the counters, the tag
+tracker, the DRAM model and the store work on.
+
+D is one more than the spread of the ages, 5 - 0. Take a triggering
+record of age b for the flit of cycle g, so t = g + b, and any record of
+age a for a flit of cycle f no later than g. It is due in cycle
+f + a <= g + 5 <= t + 5, so it is written. Every failure of the
+triggering flit and of the flits before it therefore reaches the
+queue, and those of a few later flits may as well. Records carry the
+sequence number of their flit, so software can put them in order. The
+one exception is a LOST_MESSAGE whose age has grown past 5, which takes
+three or more bad flits of its direction in the cycles straight after
+its own.
+
+A clear after fewer cycles would lose the first failure. The example is
+an S2M MemData whose line has wrong data, followed by a flit with a bad
+CRC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - n
+     - S2M flit with sequence number s is sampled. It carries the fourth
+       chunk of the line, and the data is wrong
+   * - n + 1
+     - S2M flit s + 1 is sampled, and its CRC is bad
+   * - n + 2
+     - CRC_ERROR of flit s + 1 is due (age 1) and written. The stop is
+       triggered, t = n + 2
+   * - n + 5
+     - DATA_MISMATCH of flit s is due (age 5) and written
+   * - n + 7
+     - last cycle with CHECK_EN at 1 (t + 5)
+   * - n + 8
+     - CHECK_EN is 0 (t + 6), and no later record is written
+
+Both records leave, the CRC_ERROR first, and the sequence numbers show
+that flit s failed first. Had CHECK_EN cleared at t + 2 (cycle n + 4),
+the DATA_MISMATCH would never have been written, and the log would
+blame flit s + 1. With a TIMEOUT reported in cycle t as the trigger, its
+seq is the number of S2M flits taken before cycle t, and the
+DATA_MISMATCH of an S2M flit sampled in cycle t, due in cycle t + 5, is
+still written.
+
+A write to CONTROL in cycle w cancels every stop pending at its
+core_clk edge, one triggered in cycle w included, and CHECK_EN and
+STOP_ON_FAIL take the written bits from cycle w + 1, as every setting
+does. The last write therefore always stands. Records due while
+CHECK_EN is 0, and records of masked kinds, never trigger a stop.
+
+The dropped field keeps its definition across a stop. It counts the
+records dropped since the previous record was loaded into the output
+register, up to 255. Records written before the stop may still be
+dropped after it, and the first record after software sets CHECK_EN
+again carries every drop that no record has reported yet, those from
+before the stop included. A core or cap reset clears that count.
+RECORDS_DROPPED counts every drop as before. Without a reset, every record
+written before the clear has left or been dropped and counted by cycle
+t + 30, apart from the record that waits at the port while res_ready is
+low. Software that wants to know whether the first failure was lost
+reads RECORDS_DROPPED, and RECORDS_QUEUED, before it arms the stop again.
+
+Where a stop meets other requests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - records from several sources due in cycle t
+     - each is written, or dropped at its holding register and counted,
+       as without the stop. They trigger one stop
+   * - a further failure due in cycles t + 1 to t + 5
+     - written as usual. The stop that it triggers only clears CHECK_EN
+       again, and the next CONTROL write cancels it with the first
+   * - a record due in cycle t + 6 or later
+     - not written and not counted, and it triggers nothing
+   * - a CONTROL write in cycle w, for each w from t to t + 5
+     - the stop is cancelled, and from cycle w + 1 CHECK_EN and
+       STOP_ON_FAIL are the written bits. A write of 3 keeps the block
+       armed, and the next unmasked record due from cycle w + 1 on
+       triggers a new stop. A write of 1 keeps checking without a stop,
+       and a write of 0 or 2 stops checking from cycle w + 1. A write in
+       cycle t + 5 wins over the clear at that edge
+   * - a CONTROL write in cycle t - 1
+     - takes effect in cycle t, so the records due in cycle t are judged
+       by the written bits and trigger a stop only if both are 1
+   * - a CONTROL write in cycle t + 6 or later
+     - the stop has acted. The write sets CHECK_EN and STOP_ON_FAIL as
+       written, and arms the block again when it writes 3
+   * - a RECORD_MASK write in the stop's window
+     - the stop stays. Records due from the cycle after the write are
+       judged by the new mask, as before
+   * - a record of a masked kind due while the block is armed
+     - not written, and no stop
+   * - STOP_ON_FAIL at 1 with CHECK_EN at 0
+     - nothing is written and nothing stops. STOP_ON_FAIL reads back 1
+   * - the triggering record due while its holding register is full and
+       not granted
+     - dropped and counted in RECORDS_DROPPED and in the dropped field of
+       the next record that leaves. The stop is triggered all the same
+   * - result port stalled (res_ready low) in the window
+     - the stop is not affected. The record waiting at the port is never
+       dropped, and queued records that can no longer transfer within 14
+       cycles are dropped and counted, which can take the triggering
+       record
+   * - a burst from every source, with the triggering record among them
+     - the queue takes the holding registers in round-robin order, one a
+       cycle while it has room, and drains one record per cap_clk cycle.
+       The triggering record can wait behind the other sources until it
+       can no longer transfer within 14 cycles, and is then dropped and
+       counted while records of later flits are sent
+   * - core_rst_n alone, in mid-traffic during the window
+     - clears CHECK_EN and every pending stop, and leaves STOP_ON_FAIL.
+       Records are lost as the Resets section says. An access in the
+       first cycle after the reset reads CONTROL as 2 if STOP_ON_FAIL was
+       set and 0 if not, and a CONTROL write then arms the block as usual
+   * - cap_rst_n alone, in mid-traffic during the window
+     - CONTROL and the stop are not affected, and CHECK_EN clears in
+       cycle t + 6. Records in the queue and the output register are lost
+       and not counted. Records in the holding registers wait and enter
+       the queue after the reset, or are dropped by their age and
+       counted. An access in the first cycle after the reset reads
+       CONTROL as it stands
+   * - cfg_rst_n alone, in mid-traffic during the window
+     - clears CHECK_EN and STOP_ON_FAIL once the reset reaches the core
+       domain, and records due until then are written as usual. A stop
+       still pending has no effect, because only a CONTROL write can set
+       CHECK_EN again and that write cancels it. An access in the first
+       cfg_clk cycle after the reset reads CONTROL as 0
+   * - reads of CONTROL around a stop
+     - a read returns CHECK_EN as it stands in the cycle of the access:
+       1 up to cycle t + 5 and 0 from cycle t + 6. A write returns the
+       value from before the write, as every write does
+
 Registers
 ---------
 
@@ -710,14 +915,15 @@ cycle after the write. Fields that are not listed read 0.
      - ID
      - RO
      - 31:0
-     - 0xC7E0_0001
+     - 0xC7E0_0002 from release 1.3 (0xC7E0_0001 in releases 1.0 to 1.2)
      -
    * - 0x01
      - CONTROL
      - RW
-     - 0 CHECK_EN
+     - 0 CHECK_EN, 1 STOP_ON_FAIL (release 1.3); 31:2 read 0
      - 0
-     - cfg_rst_n and core_rst_n
+     - CHECK_EN: cfg_rst_n, core_rst_n and a stop (see Stop on first
+       failure); STOP_ON_FAIL: cfg_rst_n
    * - 0x02
      - RECORD_MASK (release 1.1)
      - RW
@@ -874,14 +1080,14 @@ rises.
    * - core_rst_n
      - flit units (open messages, sequence numbers), outstanding tags and
        ages, DRAM model state, the store's valid bits, record sources and
-       the record queue, counters, CHECK_EN
-     - the other settings
+       the record queue, counters, CHECK_EN and pending stops
+     - the other settings, STOP_ON_FAIL among them
    * - cap_rst_n
      - the record queue and the result port
      - everything else
    * - cfg_rst_n
-     - the register port, every setting (CHECK_EN and RECORD_MASK too) and
-       the store's valid bits
+     - the register port, every setting (CHECK_EN, STOP_ON_FAIL and
+       RECORD_MASK too) and the store's valid bits
      - tags, DRAM model state and counters
 
 While core is in reset, flits are ignored. While core or cap is in reset,
