@@ -497,3 +497,100 @@ runs/release_1_2.rst.
        check pins-outline, which stood in, was removed.
      - frozen check in the whole sign-off of release 1.2 and its release
        run (runs/release_1_2.rst)
+
+Review of ECO 2
+---------------
+
+The plan of ECO 2, stop on first failure and the revision ID of release
+1.3 as a metal-only ECO, was reviewed against the requirements, with the
+released RTL, the interface specification and the spare-cell plan for
+facts. Each case below was checked against the RTL before the plan
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - G1
+     - The sources give their records at different ages after the flit
+       they name (TIMEOUT 0, CRC_ERROR 1, LOST_MESSAGE 2 and 3, responses
+       and duplicates 3, DATA_MISMATCH and STORE_CORRUPT 5). With CHECK_EN
+       cleared two cycles after the trigger, an S2M flit n with wrong data
+       (DATA_MISMATCH due at n + 5) followed by flit n + 1 with a bad CRC
+       (CRC_ERROR due at n + 2, the trigger) clears CHECK_EN from n + 4,
+       and the first failure is never written.
+     - high
+     - CHECK_EN is 0 from t + D, with D one more than the spread of the
+       ages, D = 6 (interface specification, Stop on first failure). The
+       pending stops are a delay line of five registers beside the record
+       queue.
+     - testbench on the patched copies (``make eco2-function``): this
+       order of flits, and a TIMEOUT as the trigger with a data mismatch
+       of the same cycle's S2M flit; the same runs on the ECO's netlist
+       in the gate-level check of its sign-off
+   * - G2
+     - If STOP_ON_FAIL loads through its group's clock gate (enable =
+       CONTROL write or reset), the group's other spare flop, D tied low,
+       is clocked only on that enable, and its state depends on its
+       power-up value until the first write. That is the case that left
+       100 spare flops undecided in the equivalence check of run s2.
+     - high
+     - Every spare clock gate keeps its enable tied high. STOP_ON_FAIL
+       has its load and reset in front of D, from one group's 2 INV,
+       AOI22 and NOR2 with the flop's QN.
+     - equivalence and RTL checks in the sign-off of the ECO layout
+   * - G3
+     - A CONTROL write in the cycle after a trigger was undone by the
+       pending stop one cycle later, so software could not take the
+       stop back.
+     - medium
+     - A CONTROL write cancels every stop pending at its edge, one
+       triggered in the write's own cycle included, so the last write
+       stands.
+     - testbench: a CONTROL write in each cycle of the stop window, from
+       t to t + 5
+   * - G4
+     - A cap reset or a stalled result port can lose the triggering
+       record after CHECK_EN has cleared, and a burst from all six
+       sources can age the first failure out in the round robin. The
+       plan gave no outcome for either.
+     - medium
+     - The specification's table of requests that meet a stop gives each
+       outcome. A record lost from the queue by age is counted in
+       RECORDS_DROPPED, which software reads before it arms the stop
+       again.
+     - testbench: a cap reset and a stall of res_ready during the stop
+       window
+   * - G5
+     - The dropped field of the first record after software sets
+       CHECK_EN again can carry drops from before the stop, which the
+       plan did not define.
+     - low
+     - The field keeps its definition across a stop: drops since the
+       previous record was loaded into the output register, those from
+       before the stop included, cleared only by a core or cap reset.
+     - testbench: drops before a stop, then a record after the block is
+       armed again
+   * - G6
+     - An ECO route that keeps the old wires of a net whose pins change
+       leaves a moved input's stub on its spare tie net, which shorts the
+       new net to the tie.
+     - high
+     - The plan removes the wires of every net whose pins change, the
+       spare tie nets included, before the changed nets are routed.
+     - routing and LVS in the sign-off of the ECO layout
+   * - G7
+     - Spares used by master is no figure that the sign-off measures, so
+       a goal on it could not be judged.
+     - low
+     - The goals are on cells added, removed, resized and moved (0) and
+       on nets rerouted, with a bound derived from the patch. The spares
+       used are counted by master by the project's spare-cell check
+       against the spare list.
+     - goals in the sign-off of the ECO layout; own spare-cell check on
+       the ECO layout

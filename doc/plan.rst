@@ -917,3 +917,200 @@ The ECO is built from the 1.0 database in these steps, each a make target:
      - one chain grows by 9 flops and changes polarity
    * - hold cells
      - under 8% of standard-cell area, by cause as before
+
+ECO 2: stop on first failure
+----------------------------
+
+Release 1.3 adds STOP_ON_FAIL (CONTROL bit 1) and changes ID to
+0xC7E0_0002 (see the interface specification, Stop on first failure). It
+is the first metal-only ECO: it is made on release 1.2's routed database,
+changes only metal and via layers, and takes every cell it needs from the
+spare groups that release 1.2 placed. rtl/ and tb/ stay release 1.2's, so
+``make`` still rebuilds that database. The RTL change is eco2/rtl.patch,
+the testbench and reference-model change eco2/tb.patch, and
+``make eco2-sources`` applies both, in that order, to copies under
+build/eco2/src. ``make eco2-synth`` synthesizes the patched copy with the
+block's own script and constraints, and ``make eco2-function`` runs the
+sign-off's design, bench, coverage and mutant checks on it with the
+configuration alfreton_cte_eco2.
+
+The change
+~~~~~~~~~~
+
+The patch touches three modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+   * - cte_regs
+     - ID_VALUE 0xC7E0_0002. STOP_ON_FAIL is a new setting, loaded by a
+       CONTROL write and cleared by the settings reset (cfg_rst_n brought
+       into core_clk), like RECORD_MASK. CHECK_EN gains a clear term,
+       stop_due, below the CONTROL write in priority. The read map
+       returns STOP_ON_FAIL in bit 1 of CONTROL. The CONTROL write strobe
+       goes out as control_write
+   * - cte_record_queue
+     - the trigger, check_en and stop_on_fail and any source_kept, and
+       the pending stops, five registers in a line whose last stage is
+       stop_due. control_write or the core reset clears the line
+   * - alfreton_cte
+     - the three new nets between them
+
+The trigger uses source_kept, the source's valid narrowed by the mask,
+and not the holding registers' load. A record is due when CHECK_EN and
+its mask bit say it is written, whether it loads its holding register or
+is dropped there, and the load also waits for the round-robin grant. So
+the trigger sees exactly the records that the interface specification
+calls due, and it adds no logic behind the grant.
+
+Stop delay
+~~~~~~~~~~
+
+The records reach the queue at different ages after the flit they name,
+because each source has its own pipeline. The ages are read from the RTL,
+where each source gives its record's age to the queue with the record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - record
+     - age
+     - where it comes from
+   * - tag tracker
+     - TIMEOUT
+     - 0
+     - reported in the cycle that the expired tag is picked
+   * - flit units
+     - CRC_ERROR
+     - 1
+     - judged in the parsed stage, one cycle after the port register
+   * - flit units
+     - LOST_MESSAGE
+     - 2, 3
+     - one a cycle after the bad flit's own record, later behind further
+       bad flits
+   * - tag tracker
+     - UNEXPECTED_TAG, EARLY, LATE, DUPLICATE_TAG
+     - 3
+     - response and request pipelines, cycle 3
+   * - compare unit
+     - DATA_MISMATCH, STORE_CORRUPT
+     - 5
+     - line valid (2), store read (3), compare (4), reduce (5)
+
+If CHECK_EN cleared in the cycle after the trigger, a failure of an
+earlier flit from a slower source would be lost. The review case G1 is
+an S2M flit with wrong data followed by one with a bad CRC: the
+CRC_ERROR is due 3 cycles before the DATA_MISMATCH. The stop therefore
+waits one cycle more than the spread of the ages, 5, so D = 6: CHECK_EN
+is 0 from cycle t + 6, and every record of the triggering flit and of
+the flits before it is due by cycle t + 5. A TIMEOUT counts from its
+report, so a timeout that triggers still lets the data check of the S2M
+flit of the same cycle through. A LOST_MESSAGE held back by three or more
+bad flits in a row is the one record that can be later than that, and
+the specification says so.
+
+A stop is pending in cycles t + 1 to t + 5, and the pending stops are a
+delay line of D - 1 = 5 registers. Stage 1 loads the trigger, each stage
+loads the one before it, and stage 5, high in cycle t + 5, clears
+CHECK_EN at the end of that cycle. A
+CONTROL write or a core reset clears every stage, so a write cancels a
+stop triggered in its own cycle or in any of the five before, and the
+last write stands. A stop triggered while another is pending runs down
+the line behind it, which only clears an already cleared CHECK_EN.
+
+A three-bit counter would need three registers instead of five, but also
+an incrementer with a load and a cancel, about ten gates with the XOR2
+that each group has only one of. Each stage of the line is one spare
+flop and one two-input gate, D = NOR2(QN of the stage before, cancel),
+and spare flops are the cheaper resource: 128 are placed against 64 XOR2.
+
+A cfg reset clears CHECK_EN and STOP_ON_FAIL but leaves the line. A stop
+still pending then has no effect, because CHECK_EN can only be set again
+by a CONTROL write, which clears the line.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only ECO uses only the cells that are placed, so the patch is
+written for what a group holds. Every register resets synchronously,
+since the spare flops have no reset pin. No clock gate is added or moved.
+Every spare clock gate keeps its enable tied high, because its two flops
+share it: a flop behind a gate that opens only on a write keeps its
+power-up value until then, and the sign-off's equivalence cannot pair it
+(review row G2). A register that loads only on a write, STOP_ON_FAIL here,
+therefore has its load and reset in front of D. With the flop's QN, Q is
+INV(QN) and D = NOR2(reset, AOI22(write, data, INV(write), Q)), which is
+2 INV, 1 AOI22 and 1 NOR2 from one group. The pending stops load every
+cycle and need no load term.
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - registers
+     - gates by reasoning
+   * - STOP_ON_FAIL with load and reset in D
+     - 1
+     - 4
+   * - trigger over six sources with CHECK_EN and STOP_ON_FAIL
+     -
+     - 8 to 10
+   * - pending stops with the cancel (CONTROL write or core reset)
+     - 5
+     - 7
+   * - CHECK_EN's clear term
+     -
+     - 2
+   * - read-back of bit 1, ID bits 0 and 1
+     -
+     - 3 to 6
+   * - total
+     - 6
+     - 24 to 29
+
+The six registers are spare flops of core_clk groups, STOP_ON_FAIL in a
+group near the register block and the delay line in groups near the
+record queue. Their clock and scan connections stay as placed, so the
+clock tree and the chains do not change. The gates come from the groups'
+INVx1, NAND2x1, NOR2x1, AOI22xp5, OAI22xp5 and XOR2xp5, with a BUFx4
+where a wire is long and the HB4xp67 and HB2xp67 where a changed path
+needs hold delay at TT or FF. The inputs that a used spare leaves free
+stay on its group's tie nets.
+
+The exact cells come from the patch derivation, not from this count. As
+in ECO 1, the changed points are found by proving the 1.2 synthesized
+netlist against the patched one, and the new logic is cut at nets proved
+equal to 1.2 nets. It is then synthesized with the spare masters alone,
+and each patch cell is given a free spare of its master near the pins it
+connects. By reasoning the changed points are check_en, the six new
+registers and access_rdata bits 0 and 1. Synthesized whole, the patched
+RTL gives 44,344 cells and 10,756 registers (``make eco2-synth``)
+against 43,770 and 10,750 for release 1.2 (``make synth``). The difference in gates comes from the synthesis
+of the whole design and says nothing about the patch, whose size is
+derived before the layout run.
+
+Layout
+~~~~~~
+
+No cell is added, removed, resized or moved, and fill stays. The wires
+of every net whose pins change, the spare tie nets included, are
+removed, and the changed nets are routed again by incremental global
+routing and detailed routing. A moved input that kept its old wire would
+short its new net to the tie net. Setup on the changed paths is met by
+the choice of spares and, where needed, a spare BUFx4, and hold by the
+groups' hold cells. No repair that adds or resizes a cell is run.
+
+Signal wires use M1 to M7, and the layers that carry only power (V7, M8,
+V8 and M9) keep every shape. The changed layers, which are the masks to
+make again, are listed for the chip team from the ECO's layout.
+
+The ECO has its own sign-off configuration, alfreton_cte_eco2, with the
+block's locked limits. Its frozen start is release 1.2's final database,
+and its goals are 0 cells added, removed, resized and moved and a bound
+on the nets rerouted that is derived from the patch. The spares used are
+counted by master by the project's spare-cell check against the spare
+list.
