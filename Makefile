@@ -55,6 +55,7 @@ ROUTE_ECO_SCRIPTS := flow/config.mk tools/tools.mk flow/route_eco.tcl flow/write
 FINAL_SCRIPTS     := flow/config.mk flow/final_setup.tcl flow/spare_list.tcl
 
 include eco2/eco2.mk
+include eco2/layout.mk
 
 .PHONY: ci function model synth floorplan spares route-eco place eco-margin eco-margin-placed timing check-flow check-floorplan equivalence early pins picture bad-cases \
         cts grt route final signoff signoff-timing hand-off check-handoff check-handoff-bad-cases release-pins picture-final clean FORCE

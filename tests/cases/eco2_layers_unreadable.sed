@@ -1,0 +1,2 @@
+# Final DEF cut short: the nets have no END
+/^END NETS$/d
