@@ -10,11 +10,38 @@ related_clocks = [["core_clk", "cap_clk"]]
 synth = "build/eco2/synth"
 results = "build/flow/results/asap7/alfreton_cte/eco2"
 stage = "6_final"
+start = "build/flow/results/asap7/alfreton_cte/base/6_final.def"
 
 [files]
 synth = "$synth/alfreton_cte.v"
 def = "$results/$stage.def"
 gds = "$results/6_final.gds"
+
+# ECO 2 against release 1.2's final layout, built at the head. The netlist changes by design
+# through spare cells that are already placed, so every cell keeps its master and place, and
+# only signal metal and vias may differ. The DEF is the start, because the sign-off's tools read it.
+[frozen]
+start = "$start"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only ECO: the chip team remakes only the masks of signal metal and vias, so cells, fill, pins, outline and clock tree stay as release 1.2 placed them, and the layers that carry only the power grid (V7, M8, V8 and M9, since signals end at M7) keep every shape"
+
+# Targets of the ECO: no cell added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[mode]]
 name = "func"
