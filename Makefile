@@ -8,6 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include scripts/checks.mk
 include tests/proofs/proofs.mk
+include tb/units.mk
 
 RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC       ?= constraints/flow.sdc

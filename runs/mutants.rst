@@ -54,7 +54,7 @@ Mutant                             Draw            Answer
 DRAM model, bank 9 precharge       h1, 20          proof, equivalent
 DRAM model, bank 1 column          h1, 26          proof undecided, open
 Record queue, holding age bit 0    ECO 1, 6        overload phase, caught
-Record queue, output gate SE       ECO 1, 21       none at the pins (see below)
+Record queue, output gate SE       ECO 1, 21       unit bench, caught
 =================================  ==============  ======================================
 
 DRAM model countdowns after a core reset
@@ -171,29 +171,64 @@ changes the design only while scan_en is high.
 
 The interface specification allows scan_en high only in shift mode. In
 functional mode scan_mode and scan_en must be 0, and no outcome is given
-for scan_en high there. The plan (Clocks and modes) says that the
-clock gates take their test enable from scan_en, so that scan_clk reaches
-every flop while the chains shift. The chains exist only in the stitched
-netlist, and the RTL ties scan_out to 0, so no pin of the RTL shows a
-shift. A phase that raised scan_en in functional mode would test a case
-that the specification rules out, with an outcome that we would have to
-take from the RTL. We therefore added none.
+for scan_en high there. The chains exist only in the stitched netlist,
+and the RTL ties scan_out to 0, so no pin of the RTL shows a shift. A
+phase of the top-level bench that raised scan_en in functional mode would
+test a case that the specification rules out, so the bench has none.
 
-The test enable is checked on the layout instead. The scan shift
-simulation of the routed netlist (``make scan-sim``, integration notes,
-Scan chains) shifts a pattern through every chain. A flop behind a gate
-whose test enable is stuck low misses shift edges and breaks its chain,
-and the bad case ``tests/cases/stuck_scan_enable.tcl`` shows that check
-failing on a stuck scan enable. The sign-off also sets aside a mutant
-that shows only when a clock gate's test pin rises, because
-``[[inserted]]`` holds scan_en at 0, where its analysis finishes.
+The rule itself is in the plan (Clocks and modes): the clock gates take
+their test enable from scan_en, so that scan_clk reaches every flop
+while the chains shift. We test it on the record queue alone.
+``tb/cte_record_queue_gate_tb.sv`` puts the module where shift mode
+leaves it: scan_clk on both core_clk and cap_clk, and both resets low
+after one functional reset. check_en and every source_valid stay 0, so
+the queue stays empty and the functional enables of all eleven gates
+(six holding registers, four queue entries and the output register) stay
+low. In each of 8 rounds the bench offers a new random record on every
+source and raises test_enable for 4 edges. Every gated register must
+then hold the new value: each holding register its own source's record,
+each queue entry holding register 0's body, and res_record the body of
+entry 0 with a dropped field of 0. It then offers other records with
+test_enable low for 4 edges, and every gated register must keep its
+value. The holding registers and queue entries are read by hierarchical
+reference, which this bench may do because the sign-off does not run it.
+
+``make units`` runs it in the simulator (176 checks, 0 errors, 0.2 s).
+``make unit-bad-cases`` applies ``tests/cases/record_queue_out_gate_te.patch``,
+which is survivor 21, to a copy of the RTL. The bench then fails, because
+the output register never loads: res_record stays unknown and all 16
+checks of it fail. The same tie on the test enable of the holding
+register gates and of the queue entry gates, made by hand on copies,
+failed 176 and 80 checks.
+
+=================================  =======================================
+Case                               Result
+=================================  =======================================
+``rtl/``                           176 checks, 0 errors, BENCH PASS
+Output gate test enable at 0       16 errors (output register), BENCH FAIL
+Holding gates test enable at 0     176 errors, BENCH FAIL (by hand)
+Entry gates test enable at 0       80 errors, BENCH FAIL (by hand)
+=================================  =======================================
+
+The bench covers exactly this: each of the record queue's eleven gates
+passes the clock while its test enable is high and its enable is low, and
+stops it when both are low. It does not cover the functional enables,
+which the top-level bench exercises, the clock gates of other modules, or
+the gates in the netlist. On the layout, the scan shift simulation
+(``make scan-sim``, integration notes, Scan chains) shifts a pattern
+through every chain, and a flop behind a gate whose test enable is stuck
+low breaks its chain. The bad case ``tests/cases/stuck_scan_enable.tcl``
+shows that check failing. The sign-off sets aside a mutant that shows
+only when a clock gate's test pin rises, because ``[[inserted]]`` holds
+scan_en at 0, and ``make units`` is not part of its run or of CI.
 
 Open points
 -----------
 
 - The record queue mutants are not in this draw, so the sign-off does
-  not count them. They were checked by hand in the simulator on copies
-  under the build folder.
+  not count them. Survivor 6 was checked by hand in the simulator on
+  copies under the build folder. Survivor 21 is a bad case of ``make
+  unit-bad-cases``, which no CI run calls.
 - Survivor 26 has neither a test nor a proof. The argument above covers
   it as it covers survivor 20, but the proof did not finish.
 - The DRAM proofs start from zeros rather than from any state. Both
