@@ -34,7 +34,9 @@ Largest record latency     11 cycles in the workload run
 
 A run on the bench without the new phase drew the same mutants, with the
 same result. The draw keeps the two DRAM model survivors of the earlier
-draws:
+draws, which our own proofs below show to be equivalent (the sign-off
+still counts them as survivors, because it looks for a proof on the whole
+design):
 
 - survivor 20: bit 4 of the address of a write into ``bank_pre`` inverted,
   so a core reset clears bank 25's precharge countdown in place of bank
@@ -52,7 +54,7 @@ copies of the RTL and answered below.
 Mutant                             Draw            Answer
 =================================  ==============  ======================================
 DRAM model, bank 9 precharge       h1, 20          proof, equivalent
-DRAM model, bank 1 column          h1, 26          proof undecided, open
+DRAM model, bank 1 column          h1, 26          proof, equivalent
 Record queue, holding age bit 0    ECO 1, 6        overload phase, caught
 Record queue, output gate SE       ECO 1, 21       unit bench, caught
 =================================  ==============  ======================================
@@ -86,8 +88,8 @@ reset is a free input in every cycle, and both copies start from zeros.
 ``dram_pre_bank9.patch`` and ``dram_col_bank1.patch`` are survivors 20
 and 26 as the mutated netlist has them.
 
-``make -f tests/proofs/proofs.mk proofs`` builds each miter with Yosys and
-writes it as AIGER. ABC first looks 6 cycles deep for a counterexample,
+``make proof-pre-bank9`` builds the miter with Yosys and writes it as
+AIGER. ABC first looks 6 cycles deep for a counterexample,
 then matches the registers of the two copies by 3-step induction
 (``scorr -F 3``) and closes the rest with PDR. Only ABC's status
 line decides the verdict, so an undecided proof or a time-out fails the
@@ -103,18 +105,104 @@ Case                                         Result
 ``tests/cases/proof_dram_act_bank9.patch``   counterexample, 24 s
 ===========================================  ==============================
 
-Survivor 20 is proved equivalent. The proof of survivor 26 did not
-finish in 30 minutes, so it is no proof and the mutant stays a survivor.
-The ``proofs`` target runs survivor 20 and the bad case, and
-``proof-col-bank1`` is left as a target of its own. A copy whose reset
-writes free values into every bank's column and precharge countdowns,
-which would have covered both survivors, was also undecided after 30
-minutes.
+Survivor 20 is proved equivalent. On this route survivor 26 was
+undecided after 30 minutes, and so was a copy whose reset writes free
+values into every bank's column and precharge countdowns, which would
+have covered both survivors. Survivor 26 is proved in the next section.
 
 The bad case sets bank 9's ACT countdown to 1 at a reset, as survivor 26
 does to a column countdown. The first miss reads that countdown, so the
 window moves, and the proof must fail. It fails one cycle after the
 reset, where the ACT countdowns of the two copies first differ.
+
+Survivor 26 and the closed-bank check
+-------------------------------------
+
+The argument above rests on one property of the model, which the
+register matching leaves for PDR to find: a row hit is the only case
+that reads a bank's column countdown, and a hit is only ever classified
+for an open bank. ``tb/cte_dram_open_bank_check.sv`` states it as an
+assertion on the model's own registers (whenever stage_valid and row_hit
+are high, every bank in stage_bank is open) and binds it into every
+cte_dram_model.
+
+The check holds in every state that has a predecessor. row_hit and
+stage_bank are loaded from the same request, at the same edge, as the
+open flags they depend on, and a reset clears stage_valid with the
+flags. It is therefore proved by k-induction on the model alone, in
+seconds: ``make proof-open-bank`` runs SymbiYosys with Yices on
+``tests/proofs/dram_open_bank.sby`` (depth 4, every register starting at
+zero).
+
+The same check runs in every run of the bench. ``make open-bank-bench``
+runs the 12 runs of design.json in the simulator with the check bound
+in, and a run passes only on exit 0 with BENCH PASS. The sign-off's own
+bench cannot carry the check, because a bench that binds into the design
+fails the sign-off's design check. With the file added to the bench's
+list in a scratch clone, ``signoff run signoff/alfreton_cte.toml --only
+design`` (run k13) reported:
+
+.. code-block:: text
+
+   fail bench/inside: 1 places where the bench reaches inside the design:
+   tb/cte_dram_open_bank_check.sv:24 bind cte_dram_model
+
+design.json therefore does not list it. ``make function`` is unchanged,
+and its lock, design and bench checks pass with the new files in tb/
+(run k14).
+
+The bad case ``tests/cases/dram_hit_on_closed_bank.patch`` drops the open
+flag from the hit, so a request to a closed bank whose stale row matches
+is taken as a hit and reads the bank's column countdown. The proof finds
+a counterexample two cycles from the start, and the check fails in three
+bench runs. Of those three, the bench alone fails only reset_core.
+
+With the check in hand, ``tests/proofs/dram_col_miter.sv`` compares the
+model with survivor 26's copy. Its correspondence is inductive in one
+step once the check holds: every register is equal in both copies except
+the column countdown of a closed bank, the window registers are equal in
+the cycles in which the tracker takes them, and the miter's copy of the
+tracker's request2_valid equals the model's stage_valid. Unlike the first
+miter, the precharge countdowns are equal in every bank, since survivor
+26 never touches them. The check stays bound into the model as an
+assertion, so the induction proves it again beside the correspondence
+and the miter assumes nothing. ``make proof-col-bank1`` runs it after
+``proof-open-bank``.
+
+=====  ================================  ==================================
+Run    Command                           Result
+=====  ================================  ==================================
+k1     ``make proof-open-bank``          proved, depth 4, 7 s
+k2     ``make proof-bad-hit-closed-      counterexample at step 2, 7 s
+       bank``
+k3     ``make open-bank-bench``          12 of 12 runs pass, no
+                                         closed-bank error
+k4     ``make open-bank-bench-bad``      3 runs fail on the check:
+                                         reset_core (27 errors), resync
+                                         (23), record_mask (23)
+k5     ``make proof-col-bank1``          proved, depth 2, 24 min 12 s
+=====  ================================  ==================================
+
+Runs k3 and k4 took 36 s together. Survivor 26 is proved equivalent.
+Nearly all of k5's time goes into the last induction step, where the
+solver must show that the next states of the two copies agree. The
+miter took about that long in every form that closed, and the forms that
+took the check as an assumption did not close at all:
+
+=====  ==============================================  ====================
+Run    Miter and engine                                Result
+=====  ==============================================  ====================
+k6     check asserted, depth 2 (as committed)          proved, 22 min 25 s
+k7     as k6, only bank 1's column may differ          proved, 21 min 14 s
+k8     as k6, depth 3                                  proved, 24 min 15 s
+k9     check assumed, depth 2                          undecided, 60 min
+k10    check assumed, depth 1                          undecided, 50 min
+k11    k7's miter in ABC, PDR, check as a constraint   stopped in frame 2
+                                                       after 25 min
+k12    k7's miter in ABC, scorr, check as a            stopped after 25
+       constraint                                      min, 5,097 classes
+                                                       left
+=====  ==============================================  ====================
 
 Holding register age in the record queue
 ----------------------------------------
@@ -229,8 +317,10 @@ Open points
   not count them. Survivor 6 was checked by hand in the simulator on
   copies under the build folder. Survivor 21 is a bad case of ``make
   unit-bad-cases``, which no CI run calls.
-- Survivor 26 has neither a test nor a proof. The argument above covers
-  it as it covers survivor 20, but the proof did not finish.
+- The proofs of survivors 20 and 26 take 12 and 24 minutes and run only
+  through ``make proofs``, which no CI run calls. The closed-bank check
+  runs in the simulator through the same target, not in the sign-off's
+  bench.
 - The DRAM proofs start from zeros rather than from any state. Both
   copies are equal until the first reset, because the mutants change
   only the reset branch.

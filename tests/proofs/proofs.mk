@@ -4,9 +4,11 @@ PROOF_WORK     := build/proofs
 PROOF_TIMEOUT  := 1800
 PROOF_MODEL     = rtl/cte_dram_model.sv tests/proofs/dram_reset_miter.sv
 
-.PHONY: proofs proof-pre-bank9 proof-col-bank1 proof-bad-act-bank9
+.PHONY: proofs proof-pre-bank9 proof-col-bank1 proof-bad-act-bank9 proof-open-bank proof-bad-hit-closed-bank \
+        open-bank-bench open-bank-bench-bad
 
-proofs: proof-pre-bank9 proof-bad-act-bank9
+proofs: proof-pre-bank9 proof-bad-act-bank9 proof-open-bank proof-bad-hit-closed-bank proof-col-bank1 \
+        open-bank-bench open-bank-bench-bad
 
 # $(call dram_proof,CASE,PATCH,DEFINES): a miter of the model and its patched copy, written as AIGER
 # from a start of zeros. A search of 6 cycles looks for a counterexample first. Without one, the
@@ -34,12 +36,6 @@ define dram_proof
 	@cat $(PROOF_WORK)/$(1)/verdict.txt
 endef
 
-# The reset keeps counting bank 1's column countdown down instead of clearing it. Undecided after
-# 30 minutes, so it stays out of the proofs target.
-proof-col-bank1:
-	$(call dram_proof,col_bank1,tests/proofs/dram_col_bank1.patch,)
-	@grep -q ': proved$$' $(PROOF_WORK)/col_bank1/verdict.txt
-
 # The reset clears bank 25's precharge countdown in place of bank 9's
 proof-pre-bank9:
 	$(call dram_proof,pre_bank9,tests/proofs/dram_pre_bank9.patch,)
@@ -51,3 +47,88 @@ proof-bad-act-bank9:
 	@grep -q ': counterexample' $(PROOF_WORK)/bad_act_bank9/verdict.txt \
 	  || { echo "FAIL bad case act_bank9: the proof did not find the counterexample"; exit 1; }
 	@echo "PASS bad case act_bank9: the proof rejects it"
+
+# Closed-bank check of the DRAM model: a row hit never reads the column countdown of a bank
+# that is not open. It is proved by k-induction on the model alone, and bound into every run
+# of the bench.
+OPEN_BANK_CHECK   := tb/cte_dram_open_bank_check.sv
+INDUCTION_TIMEOUT := 3600
+
+# $(call dram_induction,CASE,JOB,MODEL_PATCH,MUTANT_PATCH): tests/proofs/JOB.sby on the model,
+# patched if MODEL_PATCH is given, beside the check, the miter and a mutant copy patched with
+# MUTANT_PATCH. Every register starts at zero. The verdict comes from the last line of the run:
+# PASS is "proved", FAIL "counterexample" (in the base case), UNKNOWN "not proved" (the induction
+# step fails) and anything else, a time-out included, "undecided".
+define dram_induction
+	@rm -rf $(PROOF_WORK)/$(1) && mkdir -p $(PROOF_WORK)/$(1)
+	@$(if $(3),patch -s -o - rtl/cte_dram_model.sv $(3),cat rtl/cte_dram_model.sv) > $(PROOF_WORK)/$(1)/cte_dram_model.sv
+	@$(if $(4),patch -s -o - rtl/cte_dram_model.sv $(4) | sed 's/^module cte_dram_model /module cte_dram_model_mutant /',true) \
+	  > $(PROOF_WORK)/$(1)/cte_dram_model_mutant.sv
+	@cp $(OPEN_BANK_CHECK) tests/proofs/dram_col_miter.sv $(PROOF_WORK)/$(1)/
+	@start=$$(date +%s); cd $(PROOF_WORK)/$(1) && timeout $(INDUCTION_TIMEOUT) sby -f $(abspath tests/proofs/$(2).sby) -d run \
+	  > sby.log 2>&1; seconds=$$(( $$(date +%s) - start )); \
+	  case "$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' sby.log)" in \
+	    PASS) echo "$(1): proved by induction of depth $(shell sed -n 's/^depth //p' tests/proofs/$(2).sby) in $$seconds s" ;; \
+	    FAIL) echo "$(1): counterexample ($$(grep -m1 'failed assertion' sby.log | sed 's/.*summary: *//'))" ;; \
+	    UNKNOWN) echo "$(1): not proved, the induction step fails (see $(PROOF_WORK)/$(1)/sby.log)" ;; \
+	    *) echo "$(1): undecided after $$seconds s (see $(PROOF_WORK)/$(1)/sby.log)" ;; \
+	  esac > verdict.txt
+	@cat $(PROOF_WORK)/$(1)/verdict.txt
+endef
+
+proof-open-bank:
+	$(call dram_induction,open_bank,dram_open_bank,,)
+	@grep -q ': proved ' $(PROOF_WORK)/open_bank/verdict.txt
+
+# Survivor 26: the reset counts bank 1's column countdown down instead of clearing it. The check
+# is bound into the miter's model too, so the induction proves it again beside the correspondence.
+proof-col-bank1: proof-open-bank
+	$(call dram_induction,col_bank1,dram_col_miter,,tests/proofs/dram_col_bank1.patch)
+	@grep -q ': proved ' $(PROOF_WORK)/col_bank1/verdict.txt
+
+# Bad case: a row hit that ignores the open flag, so a request to a closed bank whose stale row
+# matches reads its column countdown
+proof-bad-hit-closed-bank:
+	$(call dram_induction,bad_hit_closed_bank,dram_open_bank,tests/cases/dram_hit_on_closed_bank.patch,)
+	@grep -q ': counterexample' $(PROOF_WORK)/bad_hit_closed_bank/verdict.txt \
+	  || { echo "FAIL bad case hit_closed_bank: the proof did not find the counterexample"; exit 1; }
+	@echo "PASS bad case hit_closed_bank: the proof rejects it"
+
+# Every run of the bench in the simulator, with the closed-bank check bound into the DRAM model.
+# The sign-off's bench may not reach inside the design, so the check stays out of its file list.
+BENCH_TOP    = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# $(call open_bank_bench,CASE,DRAM_MODEL): one line per run, with the run's verdict and the number
+# of closed-bank errors. A run passes on exit 0 with BENCH PASS and no BENCH FAIL.
+define open_bank_bench
+	@test -n '$(SIM_COMMAND)' || { echo "FAIL $(1): no simulator command, run this through the project's Makefile"; exit 1; }
+	@rm -rf $(PROOF_WORK)/$(1) && mkdir -p $(PROOF_WORK)/$(1)
+	@printf '%s\n' $(KIT_CELL_MODELS) $(patsubst rtl/cte_dram_model.sv,$(2),$(BENCH_FILES)) $(OPEN_BANK_CHECK) \
+	  > $(PROOF_WORK)/$(1)/files.f
+	@for test in $(BENCH_TESTS); do \
+	  log=$(PROOF_WORK)/$(1)/$$test.log; \
+	  $(subst {top},$(BENCH_TOP),$(subst {files},$(PROOF_WORK)/$(1)/files.f,$(SIM_COMMAND))) +test=$$test \
+	    +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
+	  else verdict="fail (exit $$status)"; fi; \
+	  echo "$$test: $$verdict, $$(grep -c 'row hit on closed bank' $$log) closed-bank errors"; \
+	done > $(PROOF_WORK)/$(1)/runs.txt
+	@cat $(PROOF_WORK)/$(1)/runs.txt
+endef
+
+open-bank-bench:
+	@test $(words $(BENCH_TESTS)) -gt 0 || { echo "FAIL open-bank-bench: design.json lists no run"; exit 1; }
+	$(call open_bank_bench,open_bank_bench,rtl/cte_dram_model.sv)
+	@test $$(grep -c ': pass, 0 closed-bank errors$$' $(PROOF_WORK)/open_bank_bench/runs.txt) -eq $(words $(BENCH_TESTS)) \
+	  || { echo "FAIL open-bank-bench: not every run passed"; exit 1; }
+	@echo "PASS open-bank-bench: $(words $(BENCH_TESTS)) runs with the closed-bank check"
+
+open-bank-bench-bad:
+	@mkdir -p $(PROOF_WORK)/open_bank_bench_bad
+	@patch -s -o - rtl/cte_dram_model.sv tests/cases/dram_hit_on_closed_bank.patch > $(PROOF_WORK)/hit_closed_bank.sv
+	$(call open_bank_bench,open_bank_bench_bad,$(PROOF_WORK)/hit_closed_bank.sv)
+	@grep -qv ', 0 closed-bank errors$$' $(PROOF_WORK)/open_bank_bench_bad/runs.txt \
+	  || { echo "FAIL bad case hit_closed_bank: no run of the bench saw the closed-bank error"; exit 1; }
+	@echo "PASS bad case hit_closed_bank: the check fails in $$(grep -vc ', 0 closed-bank errors$$' \
+	  $(PROOF_WORK)/open_bank_bench_bad/runs.txt) runs"
