@@ -281,22 +281,23 @@ test_enable low for 4 edges, and every gated register must keep its
 value. The holding registers and queue entries are read by hierarchical
 reference, which this bench may do because the sign-off does not run it.
 
-``make units`` runs it in the simulator (176 checks, 0 errors, 0.2 s).
+``make units`` runs it in the simulator (run u1: 176 checks, 0 errors,
+0.2 s).
 ``make unit-bad-cases`` applies ``tests/cases/record_queue_out_gate_te.patch``,
-which is survivor 21, to a copy of the RTL. The bench then fails, because
-the output register never loads: res_record stays unknown and all 16
-checks of it fail. The same tie on the test enable of the holding
-register gates and of the queue entry gates, made by hand on copies,
-failed 176 and 80 checks.
+which is survivor 21, to a copy of the RTL. The bench then fails (run
+u2), because the output register never loads: res_record stays unknown
+and all 16 checks of it fail. The same tie on the test enable of the
+holding register gates and of the queue entry gates, made by hand on
+copies, failed 176 and 80 checks (runs u3 and u4).
 
-=================================  =======================================
-Case                               Result
-=================================  =======================================
-``rtl/``                           176 checks, 0 errors, BENCH PASS
-Output gate test enable at 0       16 errors (output register), BENCH FAIL
-Holding gates test enable at 0     176 errors, BENCH FAIL (by hand)
-Entry gates test enable at 0       80 errors, BENCH FAIL (by hand)
-=================================  =======================================
+=====  ==============================  =======================================
+Run    Case                            Result
+=====  ==============================  =======================================
+u1     ``rtl/``                        176 checks, 0 errors, BENCH PASS
+u2     Output gate test enable at 0    16 errors (output register), BENCH FAIL
+u3     Holding gates test enable at 0  176 errors, BENCH FAIL
+u4     Entry gates test enable at 0    80 errors, BENCH FAIL
+=====  ==============================  =======================================
 
 The bench covers exactly this: each of the record queue's eleven gates
 passes the clock while its test enable is high and its enable is low, and

@@ -6,8 +6,8 @@ UNIT_WORK ?= build/units
 
 units: unit-record-queue-gates
 
-# $(call unit_run,NAME,TOP,FILES): one run in the simulator. It passes on exit 0 with a
-# BENCH PASS line and no BENCH FAIL line, and its log stays in $(UNIT_WORK).
+# $(call unit_run,NAME,TOP,FILES): one run in the simulator, with its log in $(UNIT_WORK). The run
+# passes on exit 0 with a BENCH PASS line and no BENCH FAIL line, and NAME.verdict says which.
 define unit_run
 	@test -n '$(SIM_COMMAND)' || { echo "FAIL $(1): no simulator command, run this through the project's Makefile"; exit 1; }
 	@mkdir -p $(UNIT_WORK)
@@ -15,7 +15,7 @@ define unit_run
 	@$(subst {top},$(2),$(subst {files},$(UNIT_WORK)/$(1).f,$(SIM_COMMAND))) > $(UNIT_WORK)/$(1).log 2>&1; status=$$?; \
 	  grep -E '^(record queue gates|ERROR|BENCH)' $(UNIT_WORK)/$(1).log | head -12; \
 	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(UNIT_WORK)/$(1).log && ! grep -q 'BENCH FAIL' $(UNIT_WORK)/$(1).log; \
-	  then echo "PASS $(1)"; else echo "FAIL $(1): exit $$status, log in $(UNIT_WORK)/$(1).log"; exit 1; fi
+	  then echo pass; else echo "fail (exit $$status)"; fi > $(UNIT_WORK)/$(1).verdict
 endef
 
 # Record queue clock gates with scan_clk on both clocks, test_enable toggled and every functional
@@ -25,19 +25,20 @@ RECORD_QUEUE_GATE_FILES = $(KIT_CELL_MODELS) rtl/cte_clock_gate.sv $(1) tb/cte_r
 
 unit-record-queue-gates:
 	$(call unit_run,record_queue_gates,cte_record_queue_gate_tb,$(call RECORD_QUEUE_GATE_FILES,rtl/cte_record_queue.sv))
+	@grep -qx pass $(UNIT_WORK)/record_queue_gates.verdict \
+	  || { echo "FAIL record_queue_gates: $$(cat $(UNIT_WORK)/record_queue_gates.verdict), log in $(UNIT_WORK)"; exit 1; }
+	@echo "PASS record_queue_gates"
 
-# Bad case: the output register's gate with its test enable tied low (mutant 21 of ECO 1's draw)
-# must fail the bench
+# Bad case: the output register's gate with its test enable tied low (survivor 21 of ECO 1's
+# draw) must fail the bench on the output register
 unit-bad-cases: unit-bad-record-queue-out-gate
 
 unit-bad-record-queue-out-gate:
 	@mkdir -p $(UNIT_WORK)
 	@patch -s -o - rtl/cte_record_queue.sv tests/cases/record_queue_out_gate_te.patch > $(UNIT_WORK)/out_gate_te.sv
-	@if $(MAKE) --no-print-directory unit-record-queue-gates-on UNIT_RECORD_QUEUE=$(UNIT_WORK)/out_gate_te.sv \
-	  UNIT_NAME=bad_out_gate_te; then echo "FAIL bad case record_queue_out_gate_te: the bench passed it"; exit 1; fi
-	@grep -q 'ERROR .*output register' $(UNIT_WORK)/bad_out_gate_te.log \
+	$(call unit_run,bad_out_gate_te,cte_record_queue_gate_tb,$(call RECORD_QUEUE_GATE_FILES,$(UNIT_WORK)/out_gate_te.sv))
+	@if grep -qx pass $(UNIT_WORK)/bad_out_gate_te.verdict; then \
+	  echo "FAIL bad case record_queue_out_gate_te: the bench passed it"; exit 1; fi
+	@grep -q '^ERROR .*output register' $(UNIT_WORK)/bad_out_gate_te.log \
 	  || { echo "FAIL bad case record_queue_out_gate_te: the bench failed for another reason"; exit 1; }
 	@echo "PASS bad case record_queue_out_gate_te: the bench rejects it"
-
-unit-record-queue-gates-on:
-	$(call unit_run,$(UNIT_NAME),cte_record_queue_gate_tb,$(call RECORD_QUEUE_GATE_FILES,$(UNIT_RECORD_QUEUE)))
