@@ -147,9 +147,10 @@ design`` (run k13) reported:
    fail bench/inside: 1 places where the bench reaches inside the design:
    tb/cte_dram_open_bank_check.sv:24 bind cte_dram_model
 
-design.json therefore does not list it. ``make function`` is unchanged,
-and its lock, design and bench checks pass with the new files in tb/
-(run k14).
+design.json therefore does not list it, and ``make function`` is
+unchanged. Its lock, design, bench, coverage and mutants checks all pass
+with the new files in tb/ (run k14, 20 min with three jobs), and its draw
+keeps survivors 20 and 26.
 
 The bad case ``tests/cases/dram_hit_on_closed_bank.patch`` drops the open
 flag from the hit, so a request to a closed bank whose stale row matches
@@ -181,6 +182,8 @@ k4     ``make open-bank-bench-bad``      3 runs fail on the check:
                                          reset_core (27 errors), resync
                                          (23), record_mask (23)
 k5     ``make proof-col-bank1``          proved, depth 2, 24 min 12 s
+k15    k1, k2 and k5 again on            the same verdicts, k5 in 22 min
+       commit 04df721                    7 s
 =====  ================================  ==================================
 
 Runs k3 and k4 took 36 s together. Survivor 26 is proved equivalent.
