@@ -57,6 +57,7 @@ FINAL_SCRIPTS     := flow/config.mk flow/final_setup.tcl flow/spare_list.tcl
 
 include eco2/eco2.mk
 include eco2/layout.mk
+include eco2/patch.mk
 
 .PHONY: ci function model synth floorplan spares route-eco place eco-margin eco-margin-placed timing check-flow check-floorplan equivalence early pins picture bad-cases \
         cts grt route final signoff signoff-timing hand-off check-handoff check-handoff-bad-cases release-pins picture-final clean FORCE
