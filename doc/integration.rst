@@ -7,9 +7,11 @@ team that places them: what the block hands over, what it assumes at its
 pins and what is still open. The interface specification gives the
 behaviour at the pins, and the plan gives the design. Release 1.2 is a
 new layout of release 1.1's function with spare cells for metal-only
-ECOs (next section). Figures are from run f7, the whole sign-off of
-release 1.2 from a clean checkout, and its own checks (see
-runs/README.rst and runs/release_1_2.rst).
+ECOs (next section). It is commit c6cd1b1, signed off by its release
+run f9 (SIGNOFF PASS, every own check passing). Figures are from run f7,
+the whole sign-off of the same layout from a clean clone, and its own
+checks; f8 and f9 rebuilt that layout to the byte and gave the same
+figures (see runs/README.rst and runs/release_1_2.rst).
 
 Release 1.2
 -----------

@@ -451,6 +451,26 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - release_1_2.rst
+   * - f8
+     - 9e70e88
+     - make signoff --record from a clean clone, frozen start with release 1.1's SRAMs: PASS, 28 passed (lock N/A outside the project's folder); own checks 7 of 7; layout equals f7's
+     - +26.4
+     - 0
+     - +7.4 (FF)
+     -
+     - 0
+     - 8,698 (hold cells 6.72%)
+     - release_1_2.rst
+   * - f9
+     - c6cd1b1
+     - make signoff --release from a clean checkout: PASS, 30 passed; own checks 7 of 7; release 1.2
+     - +26.4
+     - 0
+     - +7.4 (FF)
+     -
+     - 0
+     - 8,698 (hold cells 6.72%)
+     - release_1_2.rst
 
 Records
 -------

@@ -179,20 +179,52 @@ runs/signoff.csv.
        own-checks: 8 passed, 0 failed
 
 Every check passed but ``frozen``. The frozen check writes a netlist
-from its start and stops when that holds no cell, and the start that
-release 1.2 must keep is the pins-and-outline DEF of release 1.1, which by
-design holds no cells or nets:
+from its start and stops when that holds no cell, and the start then was
+a pins-and-outline DEF of release 1.1, with no cells or nets:
 
 .. code-block:: text
 
    ERROR frozen  0 of 1 items passed
            error run: .../frozen/start.v holds no cell in alfreton_cte
 
-The row in signoff/pending starts with 'tool:', and the own check
-``pins-outline`` stands in: the final DEF's die, 993 rows and 1,338 pins
-equal release 1.1's. The hand-off's read-back compares the LEF's pins
-and outline with the same DEF and passes. A release run allows nothing
-open, so it was not made.
+The start was at fault, not the check. It is now a view of release 1.1's
+final layout with its die, rows, pins and ten SRAMs as placed components
+(signoff/release_1.1_pins_macros.def, from flow/pins_macros_def.py), and
+[frozen] keeps ports, placement, pins, pin order and outline. On the f7
+layout, ``signoff run ... --only frozen`` passed 5 of 5 items with
+cells_removed 0 and cells_moved 0 (the ten SRAMs where release 1.1 has
+them) and cells_added 57,452 (every standard cell). The tool row and the
+own check pins-outline, which stood in for it, were removed.
+
+Run f8 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+9e70e88 with an empty build folder, 91 minutes. Its final DEF equals
+f7's byte for byte, and it wrote runs/signoff.csv with the same 16
+figures:
+
+.. code-block:: text
+
+   f8: SIGNOFF PASS alfreton_cte: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+       own-checks: 7 passed, 0 failed
+
+The lock check had nothing to compare in that clone, which stood outside
+the project's working folder. The release run below ran where it could.
+
+Run f9 is the release run, ``make signoff SIGNOFF_ARGS=--release`` in a
+clean checkout of c6cd1b1 with an empty build folder, beside the
+project's locked limits, 70 minutes. Its final DEF again equals f7's, and
+its figures equal runs/signoff.csv (record, 18 of 18 items):
+
+.. code-block:: text
+
+   f9: SIGNOFF PASS alfreton_cte: 30 passed; not applicable: antenna, rebuilt, levels, faults
+       own-checks: 7 passed, 0 failed
+
+Release 1.2 is therefore commit c6cd1b1. The frozen check passed 5 of 5
+items (ports, placement, pins, pin order and outline) with 0 cells
+removed and 0 moved. The hand-off's read-back of the 1.2 views against
+the new start also passed (lef_release_pins: 1,338 pins and the outline
+equal those of signoff/release_1.1_pins_macros.def), and its bad cases
+were rejected, 9 of 9.
 
 Against release 1.1 (f5), by the sign-off and the own checks:
 
@@ -261,8 +293,7 @@ CI on a clean clone with an empty HOME passed at 4915c6c (run c7) and at
 b1c959a (run c8, after the bench's new overload phase and the proofs): 6
 passed, 0 failed in 17 and 16 minutes.
 
-What failed or went unchecked: the frozen check (above); the DRC deck on
-40 of the die's 200 windows; 184 of the RTL check's 33,975 compare
-points (SRAM write data) on random simulation; mutant survivor 26
-(runs/mutants.rst); SRAM timing, power and drop on its typical view only.
-
+What failed or went unchecked: the DRC deck on 40 of the die's 200
+windows; 184 of the RTL check's 33,975 compare points (SRAM write data)
+on random simulation; mutant survivor 26 (runs/mutants.rst); SRAM
+timing, power and drop on its typical view only.
