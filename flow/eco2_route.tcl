@@ -30,15 +30,30 @@ if {$v4_blockages == 0} {
   source [file join [file dirname [info script]] sram_pin_access.tcl]
 }
 
+# The detailed router moves the wires of other nets to make way, 92 of them for the first change
+# list, and neither dont_touch nor -first_nets keeps them. It leaves the wires of special nets as
+# they are, so every other signal net is special while the changed nets are routed.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getName] ni $names && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    $net setSpecial
+    lappend held $net
+  }
+}
+
 # The pins changed and the wires went in earlier sessions, outside this incremental session.
 # The router still takes them, because it routes every net that has no wire.
 global_route -start_incremental
 global_route -end_incremental
-set drc_report $::env(REPORTS_DIR)/5_3_eco2_route_drc.rpt
-detailed_route -output_drc $drc_report \
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco2_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+foreach net $held {
+  $net clearSpecial
+}
 
-# Violations, opens and unrouted nets
+# Violations of the whole layout once every net is a signal net again, opens and unrouted nets
+set drc_report $::env(REPORTS_DIR)/5_3_eco2_check_drc.rpt
+detailed_route -check_only -output_drc $drc_report
 set file [open $drc_report]
 set text [read $file]
 close $file
@@ -77,7 +92,7 @@ puts $file [join [lsort $rerouted] \n]
 close $file
 
 puts "ECO 2 route: [dict size $start_cells] cells before, [dict size $end_cells] after"
-puts "ECO 2 route: [llength $names] nets with changed pins, [llength $rerouted] nets rerouted, [llength $neighbours] of them neighbours"
+puts "ECO 2 route: [llength $names] nets with changed pins, [llength $held] other nets held, [llength $rerouted] nets rerouted, [llength $neighbours] of them neighbours"
 puts "ECO 2 route: $violations routing violations, $wiring_faults wiring faults, [llength $unrouted] changed nets without a wire"
 report_cell_changes route [cell_changes $start_cells $end_cells]
 if {$violations > 0 || $wiring_faults > 0 || [llength $unrouted] > 0} {
