@@ -154,17 +154,17 @@ signoff-eco2: $(ECO2_GDS) $(ECO2_NETLIST)
 
 # Quick timing of both modes at SS, TT and FF, one session each, on release 1.2's final layout
 # and on the ECO's, each with its own SPEF, and the worst paths through the changed nets
-ECO2_TIMING := $(ECO2_LAYOUT)/timing
+ECO2_LAYOUT_TIMING := $(ECO2_LAYOUT)/timing
 
 .PHONY: eco2-timing
 
 eco2-timing: $(ECO2_GDS)
-	@mkdir -p $(ECO2_TIMING)
+	@mkdir -p $(ECO2_LAYOUT_TIMING)
 	@$(foreach layout,base eco2,$(foreach mode,func shift,$(foreach corner,SS TT FF,\
 	  LIBS='$(call corner_libs,$(corner))' ODB=$(if $(filter base,$(layout)),$(RESULTS),$(ECO2_RESULTS))/6_final.odb \
 	  SPEF=$(if $(filter base,$(layout)),$(RESULTS),$(ECO2_RESULTS))/6_final.spef SDC=$(abspath constraints/$(mode).sdc) \
 	  NETS=$(ECO2_LAYOUT_RECORD)/changed_nets.txt MODE=$(mode) CORNER=$(corner) LABEL=$(layout) \
-	  REPORT=$(ECO2_TIMING)/$(layout)_$(mode)_$(corner).rpt \
-	  $(PNR) flow/eco2_timing.tcl > $(ECO2_TIMING)/$(layout)_$(mode)_$(corner).log 2>&1 \
-	  || { tail -5 $(ECO2_TIMING)/$(layout)_$(mode)_$(corner).log; exit 1; }; \
-	  grep '^ECO 2 timing:' $(ECO2_TIMING)/$(layout)_$(mode)_$(corner).log;)))
+	  REPORT=$(ECO2_LAYOUT_TIMING)/$(layout)_$(mode)_$(corner).rpt \
+	  $(PNR) flow/eco2_timing.tcl > $(ECO2_LAYOUT_TIMING)/$(layout)_$(mode)_$(corner).log 2>&1 \
+	  || { tail -5 $(ECO2_LAYOUT_TIMING)/$(layout)_$(mode)_$(corner).log; exit 1; }; \
+	  grep '^ECO 2 timing:' $(ECO2_LAYOUT_TIMING)/$(layout)_$(mode)_$(corner).log;)))
