@@ -16,12 +16,11 @@ ECO2_PATCH_SCRIPTS := eco2/derive_patch.py eco2/map_patch.py eco2/verify_patch.p
 eco2-patch: $(ECO2_CHANGES)
 
 # Release 1.2's netlists, layout and spare list, copied so that a rebuild of the base layout
-# during the ECO changes nothing here. They are read, never made: make final and make spare-list
-# build them.
+# during the ECO changes nothing here. The final stage builds them and writes the spare list.
 ECO2_BASE_FILES := $(NETLIST) $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(RESULTS)/6_final.odb \
                    $(RESULTS)/6_final.spef $(SPARE_LIST)
 
-$(ECO2_PATCH_SUMS)/base: FORCE
+$(ECO2_PATCH_SUMS)/base: $(FINAL_GDS) FORCE
 	@mkdir -p $(dir $@)
 	@sha256sum $(ECO2_BASE_FILES) > $@.new || { echo "eco2-patch: release 1.2 is not built (make final)"; exit 1; }
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
