@@ -471,6 +471,26 @@ congestion report, and hold is over SS, TT and FF.
      - 0
      - 8,698 (hold cells 6.72%)
      - release_1_2.rst
+   * - l1
+     - 8decf07
+     - ECO 2 layout to GDS: 96 nets changed, 188 rerouted (92 neighbours)
+     -
+     -
+     -
+     -
+     - 0
+     - 8,698 (no cell changed)
+     - eco2_layout.rst
+   * - l2
+     - 0ec064f
+     - ECO 2 layout to GDS, other wires held: 96 nets changed, 96 rerouted
+     - +17.6 (own SPEF, not the sign-off's)
+     - 0
+     - +7.3 (shift FF)
+     -
+     - 0
+     - 8,698 (no cell changed)
+     - eco2_layout.rst
 
 Records
 -------
@@ -500,3 +520,6 @@ Records
   check and the scan chain that grew
 - release_1_2.rst: release 1.2: the spare stage, the reach, the closure
   runs v1 to v5, the ECO margin and the sign-off
+- eco2_layout.rst: ECO 2 in metal and vias, runs l1 and l2: the
+  neighbours that the router moved and how the route holds them, the
+  frozen check, the changed layers and quick timing
