@@ -75,7 +75,7 @@ $(ECO2_UNWIRE): $(ECO2_LAYOUT_SUMS)/unwire
 
 # Route: incremental global routing and detailed routing of those nets
 $(ECO2_LAYOUT_SUMS)/route: $(ECO2_UNWIRE) flow/eco2_route.tcl flow/eco2_records.tcl flow/grt_setup.tcl flow/hold_repair.tcl \
-                           flow/sram_pin_access.tcl flow/config.mk FORCE
+                           flow/sram_pin_access.tcl flow/config.mk tools/tools.mk tools/eco2_wiring.tcl FORCE
 	$(checksum)
 
 $(ECO2_ROUTE): $(ECO2_LAYOUT_SUMS)/route

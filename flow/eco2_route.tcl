@@ -31,8 +31,8 @@ if {$v4_blockages == 0} {
 }
 
 # The detailed router moves the wires of other nets to make way, 92 of them for the first change
-# list, and neither dont_touch nor -first_nets keeps them. It leaves the wires of special nets as
-# they are, so every other signal net is special while the changed nets are routed.
+# list, and dont_touch does not keep them. It leaves the wires of special nets as they are, so
+# every other signal net is special while the changed nets are routed.
 set held {}
 foreach net [$block getNets] {
   if {[$net getName] ni $names && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -53,7 +53,7 @@ foreach net $held {
 
 # Violations of the whole layout once every net is a signal net again, opens and unrouted nets
 set drc_report $::env(REPORTS_DIR)/5_3_eco2_check_drc.rpt
-detailed_route -check_only -output_drc $drc_report
+drt::check_drc -output_file $drc_report
 set file [open $drc_report]
 set text [read $file]
 close $file
@@ -61,7 +61,7 @@ set violations [regexp -all -line {^\s*violation type} $text]
 if {$violations == 0 && [string trim $text] ne ""} {
   error "ECO 2 route: no violation counted in the non-empty $drc_report"
 }
-set wiring_faults [check_wiring]
+source $::env(CTE_ECO2_WIRING_CHECK)
 set unrouted {}
 foreach name $names {
   set net [$block findNet $name]

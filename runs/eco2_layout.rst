@@ -24,15 +24,16 @@ The detailed router started from 77 violations and cleared them by
 pushing loaded wires aside. One of them, _011106_, gained a detour of
 M5, M6 and M7 near (137, 67) um around a new net. Each such net is a net
 rerouted for the frozen check, so l1 was over the derived bound of 96.
-Setting dont_touch on every other net, or giving them all as
-``-first_nets``, left the same 188 nets rerouted. Routing without the
+Setting dont_touch on every other net, or giving those nets priority in
+the router, left the same 188 nets rerouted. Routing without the
 incremental global route was worse, with 343.
 
 The fix holds the other wires: the route stage makes every other signal
 net that has a wire special while the changed nets are routed, then
 signal again, and checks the whole layout afterwards with
-``detailed_route -check_only``. The router leaves special nets' wires as
-they are. In l2 (commit 0ec064f):
+``drt::check_drc``. The router leaves special nets' wires as they are.
+In l2 (commit 0ec064f, and again with that check in place of the
+router's own, with the same figures):
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +58,7 @@ they are. In l2 (commit 0ec064f):
      - 0, 0, 0, 0
 
 The router warned once in l2 that a non-default rule's spacing is not
-kept at one place beside the held wires (DRT-9933). The clock nets are
+kept at one place beside the held wires. The clock nets are
 the only ones with such a rule (CTS_NDR_0), so at that place a new wire
 runs closer to a clock wire than the rule asks, though within the
 kit's spacing.
