@@ -60,7 +60,7 @@ include eco2/layout.mk
 include eco2/patch.mk
 
 .PHONY: ci function model synth floorplan spares route-eco place eco-margin eco-margin-placed timing check-flow check-floorplan equivalence early pins picture bad-cases \
-        cts grt route final signoff signoff-timing hand-off check-handoff check-handoff-bad-cases release-pins picture-final clean FORCE
+        cts grt route final signoff signoff-base signoff-timing hand-off check-handoff check-handoff-bad-cases release-pins picture-final clean FORCE
 
 ci:
 	tclsh flow/ci.tcl
@@ -219,12 +219,19 @@ SIGNOFF_OUT  ?= build/signoff
 SIGNOFF_VARS  = -D synth=$(SYNTH) -D results=$(RESULTS)
 SIGNOFF_ARGS ?=
 
-signoff: $(FINAL_GDS)
+# Release 1.2 and ECO 2 (release 1.3) are signed off side by side, each with its own checks, and
+# each runs whatever the other gives
+SIGNOFF_THREADS ?= 7
+
+signoff: $(FINAL_GDS) $(ECO2_GDS) $(ECO2_NETLIST)
+	@$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-eco2
+
+signoff-base: $(FINAL_GDS)
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full \
 	  > $(SIGNOFF_OUT)/full.log 2>&1 || status=1; \
 	tail -3 $(SIGNOFF_OUT)/full.log; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks THREADS=$(SIGNOFF_THREADS) || status=1; \
 	exit $$status
 
 # Slack, limits and clocks between layouts

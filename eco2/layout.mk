@@ -144,10 +144,10 @@ ECO2_CHECK_VARS   = FINAL_ODB=$(ECO2_RESULTS)/6_final.odb FINAL_NETLIST=$(ECO2_R
 
 signoff-eco2: $(ECO2_GDS) $(ECO2_NETLIST)
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
-	signoff run $(ECO2_CONFIG) -j $(THREADS) $(ECO2_SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco2 \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) $(ECO2_SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco2 \
 	  > $(SIGNOFF_OUT)/eco2.log 2>&1 || status=1; \
 	tail -3 $(SIGNOFF_OUT)/eco2.log; \
-	$(MAKE) --no-print-directory own-checks $(ECO2_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory own-checks THREADS=$(SIGNOFF_THREADS) $(ECO2_CHECK_VARS) || status=1; \
 	echo "=== changed layers"; \
 	$(MAKE) --no-print-directory eco2-layers || status=1; \
 	exit $$status
