@@ -134,11 +134,13 @@ eco2-layers-bad-cases: $(ECO2_GDS)
 
 # Whole sign-off of the ECO layout against release 1.2's final DEF, then the own checks on the
 # ECO's database and netlist, and its changed layers; each runs whatever the others give. The
-# spare cells are read back against release 1.2's list, from which the ECO took them.
+# spare cells are read back against release 1.2's list, from which the ECO took them, and against
+# the change list, which says which of them are used.
 ECO2_SIGNOFF_VARS = -D synth=$(ECO2_SYNTH) -D results=$(ECO2_RESULTS) -D start=$(FINAL_DEF)
 ECO2_CHECK_VARS   = FINAL_ODB=$(ECO2_RESULTS)/6_final.odb FINAL_NETLIST=$(ECO2_RESULTS)/6_final.v \
                     FINAL_SPEF=$(ECO2_RESULTS)/6_final.spef FINAL_DEF=$(ECO2_FINAL_DEF) SYNTH_NETLIST=$(ECO2_NETLIST) \
-                    SPARE_LIST=$(RESULTS)/spare_cells.txt CHECKS=build/checks/eco2
+                    SPARE_LIST=$(RESULTS)/spare_cells.txt CHECKS=build/checks/eco2 \
+                    SPARE_CHANGES=$(ECO2_LAYOUT_CHANGES) SPARE_DERIVED=$(ECO2_PATCH)/derived.txt
 
 .PHONY: signoff-eco2
 

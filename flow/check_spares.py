@@ -221,15 +221,64 @@ def read_list(path):
     spares = {}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
+        # The list of an ECO layout adds a column: used or free
+        if len(fields) == 6:
+            fields.append(None)
         try:
-            name, master, x, y, group, clock = fields
+            name, master, x, y, group, clock, use = fields
             x, y = float(x), float(y)
         except ValueError:
             raise ReadError(f"unparsed line {number} of {path}: {line!r}")
+        if use not in (None, "used", "free"):
+            raise ReadError(f"line {number} of {path} gives {use!r}, not used or free")
         if name in spares:
             raise ReadError(f"{name} is listed twice in {path}")
-        spares[name] = {"master": master, "x": x, "y": y, "group": group, "clock": clock}
+        spares[name] = {"master": master, "x": x, "y": y, "group": group, "clock": clock, "use": use}
     return spares
+
+
+def read_changes(path):
+    """{instance: {pin: net}} from the connect lines of an ECO change list, names as the netlist reads them."""
+    if not Path(path).is_file():
+        raise ReadError(f"no change list {path}")
+    changes = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 4 or words[0] != "connect":
+            raise ReadError(f"unparsed line {number} of {path}: {line!r}")
+        instance, pin, net = plain(words[1]), words[2], plain(words[3])
+        if pin in changes.setdefault(instance, {}):
+            raise ReadError(f"{instance} {pin} is connected twice in {path}")
+        changes[instance][pin] = net
+    if not changes:
+        raise ReadError(f"{path} has no connect line")
+    return changes
+
+
+def read_derived(path):
+    """Spares used by master, and the count of used spare inputs left on tie nets, as the patch derived them."""
+    if not Path(path).is_file():
+        raise ReadError(f"no derived figures {path}")
+    used = {}
+    tied = None
+    block = False
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("spares used:"):
+            block = True
+            continue
+        words = line.split()
+        if block and line.startswith("  ") and len(words) == 2 and words[1].isdigit():
+            used[words[0]] = int(words[1])
+            continue
+        block = False
+        found = re.match(r"inputs left on tie nets: (\d+)$", line)
+        if found:
+            tied = int(found.group(1))
+    if not used:
+        raise ReadError(f"{path} gives no spares used by master")
+    return used, tied
 
 
 def read_def(path):
@@ -274,19 +323,41 @@ def read_def(path):
 # Checks
 
 class Checker:
-    def __init__(self, netlist, spares, components, units):
+    def __init__(self, netlist, spares, components, units, changes=None):
         self.netlist = netlist
         self.spares = spares
         self.components = components
         self.units = units
+        self.changes = changes
         self.problems = []
         self.domains = {}
+        self.left_tied = 0
 
     def problem(self, text):
         self.problems.append(text)
 
     def net(self, instance, pin):
         return self.netlist.pins.get(instance, {}).get(pin)
+
+    def listed_use(self):
+        """The used or free column of an ECO layout's list against the change list."""
+        for name, spare in sorted(self.spares.items()):
+            if spare["use"] is None:
+                continue
+            if self.changes is None:
+                if spare["use"] == "used":
+                    self.problem(f"{name} is listed as used, but no change list was given")
+            elif (spare["use"] == "used") != self.used(name):
+                self.problem(f"{name} is listed as {spare['use']}, but the change list "
+                             f"{'names' if self.used(name) else 'does not name'} it")
+
+    def other_changes(self, masters):
+        """Cells of the design in the change list (a register whose D input moves), and names in no netlist."""
+        for name in sorted(self.changes):
+            if name not in self.netlist.cells:
+                self.problem(f"the change list names {name}, which is not in the netlist")
+            elif not name.startswith("spare_"):
+                self.changed_pins(name, masters)
 
     def membership(self):
         in_netlist = {name for name in self.netlist.cells if name.startswith("spare_")}
@@ -372,10 +443,36 @@ class Checker:
         if source != ("port", "scan_en") or inversions % 2:
             self.problem(f"SE of {name} comes from {self.describe(source)}, not scan_en through buffers")
 
+    def used(self, name):
+        return self.changes is not None and name in self.changes
+
+    def changed_pins(self, name, masters):
+        """Each pin that the change list connects must be on the net it gives, read back from the netlist."""
+        lef_pins = masters[self.netlist.cells[name]]
+        group = SPARE_NAME.match(name).group(1) if SPARE_NAME.match(name) else None
+        ties = (f"spare_{group}_high", f"spare_{group}_low") if group else ()
+        for pin, net in sorted(self.changes[name].items()):
+            if pin not in lef_pins:
+                self.problem(f"the change list connects {pin} of {name}, which {self.netlist.cells[name]} lacks")
+                continue
+            found = self.net(name, pin)
+            if found == net:
+                if lef_pins[pin][0] == "OUTPUT" and not self.netlist.loads.get(net):
+                    self.problem(f"output {pin} of {name} drives {net}, which has no load")
+                continue
+            if found in ties:
+                self.problem(f"{pin} of used spare {name} is still on its tie net {found}, the change list puts it on {net}")
+            else:
+                self.problem(f"{pin} of {name} is on {found or 'no net'}, the change list puts it on {net}")
+
     def inputs(self, name, group, masters):
         kind = SPARE_NAME.match(name).group(2)
         high, low = f"spare_{group}_high", f"spare_{group}_low"
         pins = masters[self.netlist.cells[name]]
+        changed = self.changes.get(name, {}) if self.used(name) else {}
+        free = "" if self.changes is None or changed else ", though it is a free spare, in no line of the change list"
+        if changed:
+            self.changed_pins(name, masters)
         if kind == "tiehi" and self.net(name, "H") != high:
             self.problem(f"H of {name} is on {self.net(name, 'H')}, not {high}")
         if kind == "tielo" and self.net(name, "L") != low:
@@ -383,21 +480,25 @@ class Checker:
         if kind in TIE_KINDS:
             return
         if kind in SEQUENTIAL_KINDS:
+            # A used flop keeps its clock and scan pins, and only the pins that the change list gives move
             pin, tie = ("ENA", high) if kind == "icg" else ("D", low)
-            if self.net(name, pin) != tie:
-                self.problem(f"{pin} of {name} is on {self.net(name, pin)}, not {tie}")
+            if pin not in changed and self.net(name, pin) != tie:
+                self.problem(f"{pin} of {name} is on {self.net(name, pin)}, not {tie}{free}")
             self.scan_enable(name)
             self.clock(name, group)
             return
         for pin, (direction, use) in sorted(pins.items()):
-            if use != "SIGNAL":
+            if use != "SIGNAL" or pin in changed:
                 continue
             net = self.net(name, pin)
             if direction == "INPUT" and net not in (high, low):
-                self.problem(f"input {pin} of {name} is on {net or 'no net'}, not {high} or {low}")
+                self.problem(f"input {pin} of {name} is on {net or 'no net'}, not {high} or {low}"
+                             f"{free}")
+            elif direction == "INPUT" and changed:
+                self.left_tied += 1
             if direction == "OUTPUT" and net is not None and (self.netlist.loads.get(net) or
                                                               len(self.netlist.drivers.get(net, [])) > 1):
-                self.problem(f"output {pin} of {name} drives {net}, which has loads")
+                self.problem(f"output {pin} of {name} drives {net}, which has loads{free}")
 
     def ties(self, groups):
         worst = (0, None)
@@ -504,6 +605,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="final Verilog netlist")
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF")
     parser.add_argument("--lef", action="append", required=True, help="kit LEF, once per file")
+    parser.add_argument("--changes", help="change list of a metal-only ECO on this layout (connect INSTANCE PIN NET)")
+    parser.add_argument("--derived", help="figures derived from the ECO's patch, for the spares used by master")
     arguments = parser.parse_args()
 
     try:
@@ -511,8 +614,13 @@ def main():
         spares = read_list(arguments.list)
         netlist = Netlist(arguments.netlist, masters)
         units, rows, components = read_def(arguments.def_path)
+        changes = read_changes(arguments.changes) if arguments.changes else None
+        derived = read_derived(arguments.derived) if arguments.derived else None
     except (ReadError, OSError) as error:
         print(f"FAIL spare cells: {error}")
+        return 1
+    if derived and changes is None:
+        print("FAIL spare cells: derived figures without a change list to count against")
         return 1
 
     names = {name for name in netlist.cells if name.startswith("spare_")}
@@ -524,8 +632,11 @@ def main():
               f"{'netlist' if not names else 'list'}")
         return 1
 
-    checker = Checker(netlist, spares, components, units)
+    checker = Checker(netlist, spares, components, units, changes)
     checker.membership()
+    checker.listed_use()
+    if changes is not None:
+        checker.other_changes(masters)
     checker.mix(names)
     checker.placement()
     groups = sorted({SPARE_NAME.match(name).group(1) for name in names if SPARE_NAME.match(name)})
@@ -537,6 +648,36 @@ def main():
     print(f"Tie nets: {2 * len(groups)}, fan-out at most {fanout} ({fanout_net}), limit {TIE_FANOUT_LIMIT}")
     domains = ", ".join(f"{len(found)} to {domain}" for domain, found in sorted(checker.domains.items()))
     print(f"Spare ICG clocks traced ungated, through buffers and inverters alone: {domains or 'none'}")
+
+    # Spares used and free by master; a spare is used when the change list names it
+    by_master = {}
+    for name in names:
+        counts = by_master.setdefault(netlist.cells[name], [0, 0])
+        counts[0 if checker.used(name) else 1] += 1
+    used_names = sorted(name for name in names if checker.used(name))
+    if changes is None:
+        print("Spares used: none, since no change list was given, so every spare must be free")
+    else:
+        used_groups = sorted({SPARE_NAME.match(name).group(1) for name in used_names if SPARE_NAME.match(name)})
+        design_cells = len([name for name in changes if not name.startswith("spare_")])
+        print(f"Spares used: {len(used_names)} in {len(used_groups)} groups ({', '.join(used_groups)}), "
+              f"{len(names) - len(used_names)} free, from {arguments.changes} "
+              f"({sum(len(pins) for pins in changes.values())} connections, {design_cells} on cells of the design)")
+        print(f"Spares used: {checker.left_tied} inputs of used spares left on their group's tie nets")
+    for master in sorted(by_master):
+        used, free = by_master[master]
+        print(f"Spares by master: {master:<22} used {used:>3}  free {free:>4}")
+    if derived:
+        derived_used, derived_tied = derived
+        for master in sorted(set(derived_used) | {master for master, (used, _) in by_master.items() if used}):
+            counted = by_master.get(master, [0, 0])[0]
+            if counted != derived_used.get(master, 0):
+                checker.problem(f"{counted} spares of {master} used by the change list, "
+                                f"{derived_used.get(master, 0)} in {arguments.derived}")
+        if derived_tied is not None and derived_tied != checker.left_tied:
+            checker.problem(f"{checker.left_tied} inputs of used spares left on tie nets, {derived_tied} in {arguments.derived}")
+        print(f"Spares used by master against {arguments.derived}: "
+              f"{sum(derived_used.values())} derived, {len(used_names)} counted")
 
     site_names = {row["site"] for row in rows}
     if not site_names <= set(sites):
@@ -573,8 +714,10 @@ def main():
         shown = "; ".join(checker.problems[:SHOWN_PROBLEMS])
         print(f"FAIL spare cells: {len(checker.problems)} problems, first {shown}")
         return 1
+    use = "" if changes is None else (f", {len(used_names)} used on the nets of the change list and "
+                                      f"{len(names) - len(used_names)} free and tied")
     print(f"PASS spare cells: {len(names)} cells in {len(groups)} groups match the list and the DEF, "
-          f"tie fan-out at most {fanout} (limit {TIE_FANOUT_LIMIT}), clocks ungated through their group's ICG")
+          f"tie fan-out at most {fanout} (limit {TIE_FANOUT_LIMIT}), clocks ungated through their group's ICG{use}")
     return 0
 
 

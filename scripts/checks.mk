@@ -15,6 +15,8 @@ HOLD_TIMEOUT  ?= 1800
 CLOCK_CORNERS ?= SS TT FF
 CLOCK_MODES   ?= func shift
 SPARE_LIST    ?= $(RESULTS)/spare_cells.txt
+SPARE_CHANGES ?=
+SPARE_DERIVED ?=
 
 OWN_CHECKS := hold-buffers vt-mix clock-trees utilization reset-sim scan-sim spare-cells
 CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),clock-tree-$(mode)-$(corner)))
@@ -60,7 +62,7 @@ hold-buffers:
 	@$(MAKE) --no-print-directory -k -j $(HOLD_JOBS) THREADS=$(HOLD_THREADS) $(HOLD_SESSIONS) || true
 	$(call own_check,hold_buffers,python3 scripts/hold_table.py --database $(FINAL_ODB) --folder $(HOLD_FOLDER) \
 	  --modes '$(HOLD_MODES)' --corners '$(HOLD_CORNERS)' --report $(CHECKS)/hold_buffers.rpt \
-	  --table $(CHECKS)/hold_buffers_table.txt,^(cause|cross-domain|sram|scan|port|register|untimed|spare|functional|all cells|Standard-cell) )
+	  --table $(CHECKS)/hold_buffers_table.txt,^(cause|cross-domain|sram|scan|port|register|untimed|spare|functional|all cells|Standard-cell|Used spare) )
 
 # A session that stops early or runs past the time-out leaves no file
 hold-session-%:
@@ -98,17 +100,24 @@ scan-sim:
 	$(call own_check,scan_sim,FLOW_HOME=$(FLOW_HOME) SIM_COMMAND='$(SIM_COMMAND)' python3 scripts/gate_sim.py scan \
 	  --netlist $(FINAL_NETLIST) --folder $(CHECKS)/scan_sim,^(scan shift:|scan chains:|chain [0-9]+:))
 
-# 7. Spare cells: the list read back against the final netlist, and the DEF for placement and rows
+# 7. Spare cells: the list read back against the final netlist, and the DEF for placement and rows.
+# On the layout of a metal-only ECO, SPARE_CHANGES gives its change list: the spares it names are
+# used and must sit on the nets it gives, and every other spare stays tied. SPARE_DERIVED gives
+# the patch's figures, to which the count of used spares by master must come.
+SPARE_ECO_ARGS = $(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES)) $(if $(SPARE_DERIVED),--derived $(SPARE_DERIVED))
+
 spare-cells:
 	$(call own_check,spare_cells,python3 flow/check_spares.py --list $(SPARE_LIST) --netlist $(FINAL_NETLIST) \
-	  --def $(FINAL_DEF) $(addprefix --lef ,$(KIT_LEFS)),^(Spare|Tie nets|Reach|Scan chains|Problem))
+	  --def $(FINAL_DEF) $(addprefix --lef ,$(KIT_LEFS)) $(SPARE_ECO_ARGS),^(Spare|Tie nets|Reach|Scan chains|Problem))
 
-# Spare-cell list of the final database, for metal-only ECOs
+# Spare-cell list of the final database, for metal-only ECOs. With SPARE_CHANGES the list gains a
+# column of used and free spares; write it elsewhere than the list of the layout that the ECO started
+# from, since the spare check reads that one.
 SPARE_LIST_LOG = $(basename $(SPARE_LIST)).log
 
 spare-list:
 	@mkdir -p $(dir $(SPARE_LIST))
-	@ODB=$(FINAL_ODB) OUT=$(SPARE_LIST) $(PNR) flow/spare_list.tcl > $(SPARE_LIST_LOG) 2>&1 \
+	@ODB=$(FINAL_ODB) OUT=$(SPARE_LIST) CHANGES=$(SPARE_CHANGES) $(PNR) flow/spare_list.tcl > $(SPARE_LIST_LOG) 2>&1 \
 	  || { tail -3 $(SPARE_LIST_LOG); exit 1; }
 	@grep '^Spare list:' $(SPARE_LIST_LOG)
 
@@ -116,7 +125,8 @@ spare-list:
 # and for that case's reason
 BAD_CASES := $(CHECKS)/bad_cases
 BAD_CASE_RUNS := hold_heavy slvt_heavy late_sram_clock tall_outline reg_ack_unknown stuck_scan_enable \
-                 spare_gate_unclocked spares_none spares_missing spares_gated_clock
+                 spare_gate_unclocked spares_none spares_missing spares_gated_clock \
+                 $(if $(SPARE_CHANGES),eco2_spare_left_on_tie eco2_free_spare_connected)
 
 check-bad-cases:
 	@passed=0; failed=0; \
@@ -195,3 +205,13 @@ bad-case-spares_gated_clock:
 	$(call edited,$(FINAL_NETLIST),$(BAD_CASES)/spares_gated_clock.v,\
 	  python3 tests/cases/spares_gated_clock.py $(FINAL_NETLIST) $(BAD_CASES)/spares_gated_clock.v)
 	$(call reject,spares_gated_clock,spare-cells,FINAL_NETLIST=$(BAD_CASES)/spares_gated_clock.v,$(GATED_CLOCK_PROBLEM))
+
+# On the ECO 2 layout, with its change list: a used spare's input left on its tie net, and a free
+# spare wired to a net of the patch
+TIE_LEFT_PROBLEM       := ^Problem: A1 of used spare spare_g07_aoi22_0 is still on its tie net spare_g07_high, the change list puts it on eco2_0
+FREE_CONNECTED_PROBLEM := ^Problem: input A of spare_g00_nand2_0 is on eco2_0, not .*, though it is a free spare
+
+bad-case-eco2_spare_left_on_tie bad-case-eco2_free_spare_connected: bad-case-%:
+	@test -n "$(SPARE_CHANGES)" || { echo "FAIL bad case $*: no change list (SPARE_CHANGES) for the ECO layout"; exit 1; }
+	$(call edited,$(FINAL_NETLIST),$(BAD_CASES)/$*.v,sed -f tests/cases/$*.sed $(FINAL_NETLIST) > $(BAD_CASES)/$*.v)
+	$(call reject,$*,spare-cells,FINAL_NETLIST=$(BAD_CASES)/$*.v,$(if $(filter eco2_spare_left_on_tie,$*),$(TIE_LEFT_PROBLEM),$(FREE_CONNECTED_PROBLEM)))

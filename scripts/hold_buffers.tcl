@@ -30,13 +30,17 @@ proc area_um2 {master} {
 }
 
 # Standard-cell area and hold cells. A spare hold cell counts as one only once an ECO has
-# connected it, and an idle one is listed apart, so that the table gives both shares.
+# connected it, and an idle one is listed apart, so that the table gives both shares. A spare
+# that an ECO connected is a functional cell, and a connected spare hold cell is timed and
+# given its cause like any other hold cell.
 set idle [dict create]
 foreach inst [idle_spares] {
   dict set idle $inst 1
 }
 set cell_area 0.0
 set spare_area 0.0
+set used_spares 0
+set used_spare_area 0.0
 set hold_cells {}
 set spare_hold_cells {}
 foreach inst [$block getInsts] {
@@ -47,6 +51,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [area_um2 $master]}]
   if {[dict exists $idle $inst]} {
     set spare_area [expr {$spare_area + [area_um2 $master]}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    incr used_spares
+    set used_spare_area [expr {$used_spare_area + [area_um2 $master]}]
   }
   # The resizer names the cells that it adds for hold holdN. It also sizes some port and
   # repair buffers to the kit's hold cells, and those count as hold cells too.
@@ -129,6 +136,7 @@ puts $file "database [file normalize $::env(ODB)]"
 puts $file "parasitics $parasitics"
 puts $file [format "cell_area %.5f" $cell_area]
 puts $file [format "spare_area %.5f" $spare_area]
+puts $file [format "used_spares %d %.5f" $used_spares $used_spare_area]
 if {[llength $lines] > 0} {
   puts $file [join $lines \n]
 }
@@ -136,5 +144,13 @@ puts $file "end [llength $lines]"
 close $file
 file rename -force $out.part $out
 
+set used_spare_hold 0
+foreach inst $hold_cells {
+  if {[string match spare_* [$inst getName]]} {
+    incr used_spare_hold
+  }
+}
 puts "Hold buffers $mode $corner: [llength $hold_cells] hold cells, $timed of them on a timed hold path,\
       [llength $spare_hold_cells] idle spare hold cells, parasitics $parasitics"
+puts "Hold buffers $mode $corner: $used_spares spare cells connected by an ECO count as functional,\
+      $used_spare_hold of them hold cells among the [llength $hold_cells]"

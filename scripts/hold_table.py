@@ -28,7 +28,7 @@ def read_session(path, mode, corner):
     with open(path) as handle:
         lines = handle.read().splitlines()
     session = {"cells": {}}
-    header = ["session", "database", "parasitics", "cell_area", "spare_area"]
+    header = ["session", "database", "parasitics", "cell_area", "spare_area", "used_spares"]
     ended = False
     for number, line in enumerate(lines, 1):
         words = line.split()
@@ -65,6 +65,8 @@ def read_session(path, mode, corner):
     try:
         session["cell_area"] = float(session["cell_area"])
         session["spare_area"] = float(session["spare_area"])
+        count, area = session["used_spares"].split()
+        session["used_spares"] = (int(count), float(area))
     except ValueError:
         raise SessionError(f"unparsed header of {path}")
     return session
@@ -78,6 +80,8 @@ def merge(sessions, database):
         for area in ("cell_area", "spare_area"):
             if abs(session[area] - first[area]) > 1e-3:
                 raise SessionError(f"the {mode} {corner} session gives another standard-cell or spare area")
+        if session["used_spares"][0] != first["used_spares"][0]:
+            raise SessionError(f"the {mode} {corner} session counts other used spares than the first")
         cells = {name: (found[1] == "spare",) + found[2:] for name, found in session["cells"].items()}
         if cells != {name: (found[1] == "spare",) + found[2:] for name, found in first["cells"].items()}:
             raise SessionError(f"the {mode} {corner} session lists other hold cells than the first")
@@ -99,9 +103,11 @@ def merge(sessions, database):
     return merged
 
 
-def table_lines(merged, cell_area, spare_area):
+def table_lines(merged, cell_area, spare_area, used_spares):
     """Rows by cause, with each share over the functional cells (idle spares left out of both the
-    hold cells and the area) and over all cells (idle spare hold cells counted as hold cells)."""
+    hold cells and the area) and over all cells (idle spare hold cells counted as hold cells).
+    Spares that an ECO connected are functional cells, and its spare hold cells sit in the rows of
+    their causes."""
     count = {cause: 0 for cause in CAUSES}
     area = {cause: 0.0 for cause in CAUSES}
     for _, cause, _, _, cell in merged.values():
@@ -123,6 +129,10 @@ def table_lines(merged, cell_area, spare_area):
                  f"(limit under {LIMIT_PCT:.0f}%)")
     lines.append(f"Standard-cell area {cell_area:.2f} um2 (logic cells and ties, without taps, fill and decaps), "
                  f"functional {functional_area:.2f} um2 without {spare_area:.2f} um2 of idle spare cells")
+    used_hold = sorted(name for name, found in merged.items() if name.startswith("spare_") and found[1] != "spare")
+    lines.append(f"Used spare cells {used_spares[0]}, {used_spares[1]:.2f} um2, counted as functional cells; "
+                 f"{len(used_hold)} of them hold cells, counted under their causes{': ' if used_hold else ''}"
+                 f"{' '.join(used_hold)}")
     totals = {"functional": (functional_count, functional_hold), "all cells": (len(merged), all_hold)}
     return lines, totals, shares
 
@@ -155,7 +165,7 @@ def main():
         return 1
 
     cell_area = sessions[0][2]["cell_area"]
-    lines, totals, shares = table_lines(merged, cell_area, sessions[0][2]["spare_area"])
+    lines, totals, shares = table_lines(merged, cell_area, sessions[0][2]["spare_area"], sessions[0][2]["used_spares"])
     modes = " and ".join(args.modes.split())
     corners = ", ".join(args.corners.split())
     title = f"Hold cells by cause of their worst hold path over modes {modes} at corners {corners}"
