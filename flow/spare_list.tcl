@@ -27,9 +27,34 @@ proc clock_net {inst} {
   return [string map {\\ {}} [[$iterm getNet] getName]]
 }
 
+# Spares that an ECO's change list names are used. The database must agree: a used spare has an
+# input off its group's tie nets, and a free one has none.
+set changes [expr {[info exists ::env(CHANGES)] ? $::env(CHANGES) : ""}]
+set named [dict create]
+if {$changes ne ""} {
+  source [file join [file dirname [info script]] .. scripts spares.tcl]
+  set file [open $changes]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^connect (spare_\S+) \S+ \S+$} $line -> name]} {
+      dict set named $name 1
+    }
+  }
+  close $file
+  if {[dict size $named] == 0} {
+    puts "FAIL spare list: no spare is connected in $changes"
+    exit 1
+  }
+  set idle [dict create]
+  foreach inst [idle_spares] {
+    dict set idle [$inst getName] 1
+  }
+}
+
 set lines {}
 set groups {}
 set unplaced 0
+set used 0
+set disagree {}
 foreach item [lsort -index 0 $spares] {
   lassign $item name inst
   set group -
@@ -39,14 +64,40 @@ foreach item [lsort -index 0 $spares] {
     incr unplaced
   }
   set box [$inst getBBox]
-  lappend lines [format "%s\t%s\t%.3f\t%.3f\t%s\t%s" $name [[$inst getMaster] getName] [expr {[$box xMin] / $dbu}] \
-                   [expr {[$box yMin] / $dbu}] $group [clock_net $inst]]
+  set line [format "%s\t%s\t%.3f\t%.3f\t%s\t%s" $name [[$inst getMaster] getName] [expr {[$box xMin] / $dbu}] \
+              [expr {[$box yMin] / $dbu}] $group [clock_net $inst]]
+  if {$changes ne ""} {
+    set use [expr {[dict exists $named $name] ? "used" : "free"}]
+    if {($use eq "used") == [dict exists $idle $name]} {
+      lappend disagree $name
+    }
+    if {$use eq "used"} {
+      incr used
+    }
+    append line \t$use
+  }
+  lappend lines $line
+}
+if {[llength $disagree] > 0} {
+  puts "FAIL spare list: [llength $disagree] spares are used by the change list but idle in the database, or the\
+        other way round, such as [lrange $disagree 0 4]"
+  exit 1
 }
 
 set file [open $out.part w]
-puts $file "# instance\tmaster\tx_um\ty_um\tgroup\tclock_net (lower-left corner; clock net on CLK of the ICG and flops)"
+set header "# instance\tmaster\tx_um\ty_um\tgroup\tclock_net"
+set note "lower-left corner; clock net on CLK of the ICG and flops"
+if {$changes ne ""} {
+  append header \tuse
+  append note "; used when the ECO's change list connects it"
+}
+puts $file "$header ($note)"
 puts $file [join $lines \n]
 close $file
 file rename -force $out.part $out
 
-puts "Spare list: [llength $lines] cells in [llength [lsort -unique $groups]] groups, $unplaced unplaced, in $out"
+set figures "[llength $lines] cells in [llength [lsort -unique $groups]] groups, $unplaced unplaced"
+if {$changes ne ""} {
+  append figures ", $used used and [expr {[llength $lines] - $used}] free by [file tail $changes]"
+}
+puts "Spare list: $figures, in $out"

@@ -115,7 +115,10 @@ spare-cells:
 # from, since the spare check reads that one.
 SPARE_LIST_LOG = $(basename $(SPARE_LIST)).log
 
+SPARE_LIST_OWN  = test "$(abspath $(SPARE_LIST))" != "$(abspath $(RESULTS)/spare_cells.txt)"
+
 spare-list:
+	@$(if $(SPARE_CHANGES),$(SPARE_LIST_OWN) || { echo "spare-list: give the ECO's list its own SPARE_LIST"; exit 1; })
 	@mkdir -p $(dir $(SPARE_LIST))
 	@ODB=$(FINAL_ODB) OUT=$(SPARE_LIST) CHANGES=$(SPARE_CHANGES) $(PNR) flow/spare_list.tcl > $(SPARE_LIST_LOG) 2>&1 \
 	  || { tail -3 $(SPARE_LIST_LOG); exit 1; }
