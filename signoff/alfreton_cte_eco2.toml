@@ -138,3 +138,51 @@ scheme = "qualified"
 from = ["u_regs.access_rdata"]
 to = ["u_reg_port.reg_rdata"]
 reason = "read data loaded once per access and held in core_clk until the next; cfg_clk loads it only once the synchronized done level is seen"
+
+# Mutants
+
+# ECO 2 changes the settings, the record queue and the top, so the mutants are drawn there; the
+# release 1.2 configuration draws over every module
+[[mutants.keep]]
+module = "cte_sync"
+reason = "unchanged since release 1.2, whose sign-off draws mutants over it"
+
+[[mutants.keep]]
+module = "cte_reset_sync"
+reason = "unchanged since release 1.2"
+
+[[mutants.keep]]
+module = "cte_clock_mux"
+reason = "unchanged since release 1.2"
+
+[[mutants.keep]]
+module = "cte_clock_gate"
+reason = "unchanged since release 1.2"
+
+[[mutants.keep]]
+module = "cte_reg_port"
+reason = "unchanged since release 1.2"
+
+[[mutants.keep]]
+module = "cte_flit_rx"
+reason = "unchanged since release 1.2"
+
+[[mutants.keep]]
+module = "cte_dram_model"
+reason = "unchanged since release 1.2"
+
+[[mutants.keep]]
+module = "cte_tag_tracker"
+reason = "unchanged since release 1.2"
+
+[[mutants.keep]]
+module = "cte_expect_store"
+reason = "unchanged since release 1.2"
+
+[[mutants.keep]]
+module = "cte_pattern_gen"
+reason = "unchanged since release 1.2"
+
+[[mutants.keep]]
+module = "cte_compare"
+reason = "unchanged since release 1.2"
