@@ -529,10 +529,12 @@ changed.
        ages, D = 6 (interface specification, Stop on first failure). The
        pending stops are a delay line of five registers beside the record
        queue.
-     - testbench on the patched copies (``make eco2-function``): this
-       order of flits, and a TIMEOUT as the trigger with a data mismatch
-       of the same cycle's S2M flit; the same runs on the ECO's netlist
-       in the gate-level check of its sign-off
+     - test=collisions on the patched copies (``make eco2-function``,
+       stop phases at its end): this order of flits, and a TIMEOUT as the
+       trigger, each with a probe record due at t + 5 that must be
+       written and one due at t + 6 that must not; the bad case
+       eco2_stop_after_three fails it (runs/eco2_bench.rst). The same
+       runs on the ECO's netlist in the gate-level check of its sign-off
    * - G2
      - If STOP_ON_FAIL loads through its group's clock gate (enable =
        CONTROL write or reset), the group's other spare flop, D tied low,
@@ -552,8 +554,8 @@ changed.
      - A CONTROL write cancels every stop pending at its edge, one
        triggered in the write's own cycle included, so the last write
        stands.
-     - testbench: a CONTROL write in each cycle of the stop window, from
-       t to t + 5
+     - test=collisions: CONTROL writes of 3, 1, 0 and 2 in each cycle
+       from t - 1 to t + 6; the bad case eco2_write_keeps_stop fails it
    * - G4
      - A cap reset or a stalled result port can lose the triggering
        record after CHECK_EN has cleared, and a burst from all six
@@ -564,8 +566,10 @@ changed.
        outcome. A record lost from the queue by age is counted in
        RECORDS_DROPPED, which software reads before it arms the stop
        again.
-     - testbench: a cap reset and a stall of res_ready during the stop
-       window
+     - test=collisions: a cap reset, a core reset and a cfg reset each
+       alone in mid-traffic with an access in the first cycle after it,
+       res_ready held low over the window, and all six sources due in
+       one cycle
    * - G5
      - The dropped field of the first record after software sets
        CHECK_EN again can carry drops from before the stop, which the
@@ -574,8 +578,9 @@ changed.
      - The field keeps its definition across a stop: drops since the
        previous record was loaded into the output register, those from
        before the stop included, cleared only by a core or cap reset.
-     - testbench: drops before a stop, then a record after the block is
-       armed again
+     - test=collisions: the trigger dropped and counted with res_ready
+       low, then the first record after the block is armed again carries
+       the earlier drops
    * - G6
      - An ECO route that keeps the old wires of a net whose pins change
        leaves a moved input's stub on its spare tie net, which shorts the
