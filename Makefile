@@ -60,7 +60,8 @@ include eco2/layout.mk
 include eco2/patch.mk
 
 .PHONY: ci function model synth floorplan spares route-eco place eco-margin eco-margin-placed timing check-flow check-floorplan equivalence early pins picture bad-cases \
-        cts grt route final signoff signoff-base signoff-timing hand-off check-handoff check-handoff-bad-cases release-pins picture-final clean FORCE
+        cts grt route final signoff signoff-base signoff-timing hand-off hand-off-views check-handoff handoff-readback \
+        check-handoff-bad-cases handoff-bad-cases release-pins picture-final clean FORCE
 
 ci:
 	tclsh flow/ci.tcl
@@ -247,17 +248,24 @@ HANDOFF_MODES   := func shift
 HANDOFF_LOGS     = $(HANDOFF)/logs
 HANDOFF_RECORD   = $(HANDOFF)/readback.log
 HANDOFF_PORTS    = $(HANDOFF_LOGS)/netlist_ports.txt
-HANDOFF_VIEWS   := netlist spef $(addprefix sdc_,$(HANDOFF_MODES)) lef lef_release_pins $(addprefix liberty_,$(HANDOFF_CORNERS)) \
-                   pin_order pin_order_source gds spare_list
+HANDOFF_VIEWS    = netlist spef $(addprefix sdc_,$(HANDOFF_MODES)) lef lef_release_pins $(addprefix liberty_,$(HANDOFF_CORNERS)) \
+                   pin_order pin_order_source gds spare_list $(if $(HANDOFF_START_DEF),changed_layers)
 HOLD_TABLE       = $(CHECKS)/hold_buffers_table.txt
 HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_SPEF     = $(HANDOFF_RESULTS)/6_final.spef
 
-define HANDOFF_README
-Hand-off views of $(TOP), release 1.2
+# Pins that the LEF must keep. After a metal-only ECO, the final DEF and GDS of the release that it
+# started from give the changed layers and their read-back.
+HANDOFF_PIN_REFERENCE ?= $(RELEASE_PINS)
+HANDOFF_START_DEF     ?=
+HANDOFF_START_GDS     ?=
 
-They come from the routed layout of release 1.2, and readback.log tells how each was read back.
-The LEF's pins and outline equal those of release 1.1.
+define HANDOFF_README
+Hand-off views of $(TOP), release 1.3
+
+They come from the layout of ECO 2, which changed release 1.2's routed database in metal and
+vias alone, and readback.log tells how each was read back. The LEF's pins and outline equal
+those of release 1.2.
 
 $(TOP).gds
     The layout merged with the platform's cells. fakeregfile_128x64 is an empty cell,
@@ -283,21 +291,40 @@ pin_order.txt
     the north edge, as the pin generator writes it.
 hold_buffers.txt
     Hold buffers by cause, with their share of the standard-cell area over the functional
-    cells and over all cells.
+    cells and over all cells. The spares that ECO 2 connected count as functional cells.
 spare_cells.txt
-    The spare cells for metal-only ECOs: instance, master, location (lower left, um), group
-    and clock net, written from the final database and read back against the netlist.
+    The spare cells for metal-only ECOs: instance, master, location (lower left, um), group,
+    clock net, and "used" for a spare that ECO 2 connected or "free" for one still tied.
+    Written from the final database and the ECO's change list, and read back against the
+    netlist.
+changed_layers.txt
+    The layers whose shapes differ from release 1.2, which are the masks to make again, with
+    the shapes gone and new and the nets on each. Cells and the power-only layers V7, M8, V8
+    and M9 are unchanged. Read back against the GDS of release 1.2.
 endef
 export HANDOFF_README
 
-hand-off: $(FINAL_GDS)
+# Release 1.3's views come from the ECO 2 layout. Its LEF must keep the pins of release 1.2's final
+# DEF, and its GDS may differ from release 1.2's on the listed layers alone.
+HANDOFF_RELEASE_VARS = HANDOFF_RESULTS=$(ECO2_RESULTS) $(ECO2_CHECK_VARS) HANDOFF_PIN_REFERENCE=$(BASE_RESULTS)/6_final.def \
+                       HANDOFF_START_DEF=$(BASE_RESULTS)/6_final.def HANDOFF_START_GDS=$(BASE_RESULTS)/6_final.gds
+
+hand-off: $(ECO2_GDS) $(FINAL_GDS)
+	@$(MAKE) --no-print-directory hand-off-views $(HANDOFF_RELEASE_VARS)
+
+hand-off-views:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_LOGS)/constraints
 	@if [ ! $(HOLD_TABLE) -nt $(FINAL_ODB) ]; then \
 	  $(MAKE) --no-print-directory hold-buffers || echo "hand-off: the hold-buffer check failed, see above"; fi
 	@test $(HOLD_TABLE) -nt $(FINAL_ODB) \
 	  || { echo "hand-off: no hold-buffer table newer than $(FINAL_ODB) in $(HOLD_TABLE)"; exit 1; }
 	cp $(HOLD_TABLE) $(HANDOFF)/hold_buffers.txt
-	cp $(SPARE_LIST) $(HANDOFF)/spare_cells.txt
+	@ODB=$(FINAL_ODB) OUT=$(HANDOFF)/spare_cells.txt CHANGES=$(SPARE_CHANGES) $(PNR) flow/spare_list.tcl \
+	  > $(HANDOFF_LOGS)/spare_list_write.log 2>&1 || { tail -3 $(HANDOFF_LOGS)/spare_list_write.log; exit 1; }
+	@grep '^Spare list:' $(HANDOFF_LOGS)/spare_list_write.log
+	$(if $(HANDOFF_START_DEF),@$(CHANGED_LAYERS) --start $(HANDOFF_START_DEF) --final $(FINAL_DEF) --out $(HANDOFF)/changed_layers.txt \
+	  > $(HANDOFF_LOGS)/changed_layers_write.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/changed_layers_write.log; exit 1; })
+	$(if $(HANDOFF_START_DEF),@grep '^PASS changed layers' $(HANDOFF_LOGS)/changed_layers_write.log)
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
 	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
 	cp $(HANDOFF_SPEF) $(HANDOFF)/$(TOP).spef
@@ -317,7 +344,7 @@ hand-off: $(FINAL_GDS)
 	  $(PNR) flow/handoff_views.tcl > $(HANDOFF_LOGS)/sdc_$(mode).log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/sdc_$(mode).log; exit 1; };)
 	@printf '%s\n' "$$HANDOFF_README" > $(HANDOFF)/README.txt
-	@$(MAKE) --no-print-directory check-handoff
+	@$(MAKE) --no-print-directory handoff-readback
 	@ls $(HANDOFF)
 
 # Pins, outline and SRAMs of release 1.1, the start of the frozen check and the reference of the LEF's pins.
@@ -351,7 +378,27 @@ readback_block = TOP=$(TOP) TECH_LEF=$(firstword $(KIT_LEFS)) LEF=$(HANDOFF)/$(T
 readback_gds = python3 flow/readback_gds.py --gds $(3) --lef-pins $(HANDOFF_LOGS)/lef_pins.txt \
                --technology $(KIT)/KLayout/asap7.lyt --top $(TOP) --record $(1) > $(2) 2>&1
 
+# $(call readback_spares,RECORD,LOG,LIST): the spare list against the netlist, the final DEF and the
+# ECO's change list, with a verdict line in the record
+define readback_spares
+if python3 flow/check_spares.py --list $(3) --netlist $(HANDOFF)/$(TOP).v --def $(FINAL_DEF) \
+	  $(addprefix --lef ,$(KIT_LEFS)) $(SPARE_ECO_ARGS) > $(2) 2>&1; then \
+	  echo "spare_list: PASS $$(grep '^PASS spare cells' $(2) | sed 's/^PASS //')" >> $(1); \
+	else \
+	  echo "spare_list: FAIL $$(grep -m1 '^FAIL' $(2) | sed 's/^FAIL //'), see $(2)" >> $(1); \
+	fi
+endef
+
+# $(call readback_layers,RECORD,LOG,LAYERS): the changed-layers list against the GDS of both releases
+readback_layers = python3 flow/readback_layers.py --gds $(HANDOFF)/$(TOP).gds --start-gds $(HANDOFF_START_GDS) \
+                  --layers $(3) --technology $(KIT)/KLayout/asap7.lyt --top $(TOP) --power-only $(ECO2_POWER_LAYERS) \
+                  --record $(1) > $(2) 2>&1
+
+# The read-back and its bad cases take release 1.3's variables, as the hand-off does
 check-handoff:
+	@$(MAKE) --no-print-directory handoff-readback $(HANDOFF_RELEASE_VARS)
+
+handoff-readback:
 	@rm -f $(HANDOFF_RECORD) && mkdir -p $(HANDOFF_LOGS)
 	@status=0; \
 	$(call readback_netlist,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_func.log,\
@@ -363,14 +410,10 @@ check-handoff:
 	$(call readback_block,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_TT.log,TT,SLOWER=SS) || status=1; \
 	$(call readback_block,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_FF.log,FF,SLOWER=TT) || status=1; \
 	$(call readback_gds,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_gds.log,$(HANDOFF)/$(TOP).gds) || status=1; \
-	python3 flow/compare_lef_pins.py --reference $(RELEASE_PINS) --lef $(HANDOFF)/$(TOP).lef \
+	python3 flow/compare_lef_pins.py --reference $(HANDOFF_PIN_REFERENCE) --lef $(HANDOFF)/$(TOP).lef \
 	  --view lef_release_pins --record $(HANDOFF_RECORD) > $(HANDOFF_LOGS)/lef_pins.log 2>&1 || status=1; \
-	if python3 flow/check_spares.py --list $(HANDOFF)/spare_cells.txt --netlist $(HANDOFF)/$(TOP).v --def $(FINAL_DEF) \
-	  $(addprefix --lef ,$(KIT_LEFS)) > $(HANDOFF_LOGS)/spare_list.log 2>&1; then \
-	  echo "spare_list: PASS $$(grep '^PASS spare cells' $(HANDOFF_LOGS)/spare_list.log | sed 's/^PASS //')" >> $(HANDOFF_RECORD); \
-	else \
-	  echo "spare_list: FAIL $$(grep -m1 '^FAIL' $(HANDOFF_LOGS)/spare_list.log), see $(HANDOFF_LOGS)/spare_list.log" >> $(HANDOFF_RECORD); \
-	fi; \
+	$(call readback_spares,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/spare_list.log,$(HANDOFF)/spare_cells.txt); \
+	$(if $(HANDOFF_START_DEF),$(call readback_layers,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/changed_layers.log,$(HANDOFF)/changed_layers.txt) || status=1;) \
 	if cmp -s $(HANDOFF)/pin_order.txt flow/pin_order.txt; then \
 	  echo "pin_order_source: PASS pin_order.txt from flow/pin_order.tcl equals flow/pin_order.txt" >> $(HANDOFF_RECORD); \
 	else \
@@ -386,10 +429,14 @@ check-handoff:
 # Bad inputs: each read-back must reject the view that one case in tests/cases spoils, for the
 # case's reason
 HANDOFF_BAD       = $(HANDOFF)/bad_cases
-HANDOFF_BAD_CASES := lef_missing_pin lef_pin_moved netlist_missing_port liberty_direction liberty_slow_as_fast \
-                     sdc_misspelt_port spef_unknown_net pin_order_swapped gds_label
+HANDOFF_BAD_CASES  = lef_missing_pin lef_pin_moved netlist_missing_port liberty_direction liberty_slow_as_fast \
+                     sdc_misspelt_port spef_unknown_net pin_order_swapped gds_label \
+                     $(if $(SPARE_CHANGES),spare_list_use) $(if $(HANDOFF_START_DEF),changed_layers_missing)
 
 check-handoff-bad-cases:
+	@$(MAKE) --no-print-directory handoff-bad-cases $(HANDOFF_RELEASE_VARS)
+
+handoff-bad-cases:
 	@test -s $(HANDOFF_RECORD) || { echo "check-handoff-bad-cases: no hand-off in $(HANDOFF), run make hand-off"; exit 1; }
 	@mkdir -p $(HANDOFF_BAD)
 	@passed=0; failed=0; \
@@ -423,7 +470,7 @@ handoff-bad-lef_missing_pin:
 handoff-bad-lef_pin_moved:
 	$(call spoil,lef_pin_moved,$(HANDOFF)/$(TOP).lef,$(HANDOFF_BAD)/lef_pin_moved.lef)
 	$(call handoff_reject,lef_pin_moved,lef_release_pins,pin res_valid differs,\
-	  python3 flow/compare_lef_pins.py --reference $(RELEASE_PINS) --lef $(HANDOFF_BAD)/lef_pin_moved.lef \
+	  python3 flow/compare_lef_pins.py --reference $(HANDOFF_PIN_REFERENCE) --lef $(HANDOFF_BAD)/lef_pin_moved.lef \
 	    --view lef_release_pins --record $(HANDOFF_BAD)/lef_pin_moved.log > $(HANDOFF_BAD)/lef_pin_moved.out 2>&1)
 
 # The netlist's own read-back may pass it; the LEF's must not
@@ -466,6 +513,19 @@ handoff-bad-pin_order_swapped:
 	$(call handoff_reject,pin_order_swapped,pin_order,south pin [0-9]+ from the west end,\
 	  $(call readback_block,$(HANDOFF_BAD)/pin_order_swapped.log,$(HANDOFF_BAD)/pin_order_swapped.out,SS,\
 	    VIEWS=pin_order PIN_ORDER=$(HANDOFF_BAD)/pin_order_swapped.txt WORK=$(HANDOFF_BAD)))
+
+# A used spare marked free in the list, and the changed-layers list without M7
+handoff-bad-spare_list_use:
+	$(call spoil,spare_list_use,$(HANDOFF)/spare_cells.txt,$(HANDOFF_BAD)/spare_list_use.txt)
+	$(call handoff_reject,spare_list_use,spare_list,spare_g07_inv_0 is listed as free. but the change list names it,\
+	  $(call readback_spares,$(HANDOFF_BAD)/spare_list_use.log,$(HANDOFF_BAD)/spare_list_use.out,$(HANDOFF_BAD)/spare_list_use.txt); \
+	  ! grep -q '^spare_list: FAIL' $(HANDOFF_BAD)/spare_list_use.log)
+
+handoff-bad-changed_layers_missing:
+	$(call spoil,changed_layers_missing,$(HANDOFF)/changed_layers.txt,$(HANDOFF_BAD)/changed_layers_missing.txt)
+	$(call handoff_reject,changed_layers_missing,changed_layers,layers differ in the GDS but are not listed: M7,\
+	  $(call readback_layers,$(HANDOFF_BAD)/changed_layers_missing.log,$(HANDOFF_BAD)/changed_layers_missing.out,\
+	    $(HANDOFF_BAD)/changed_layers_missing.txt))
 
 handoff-bad-gds_label:
 	@python3 tests/cases/handoff_gds_label.py $(HANDOFF)/$(TOP).gds $(HANDOFF_BAD)/gds_label.gds
