@@ -61,7 +61,7 @@ include eco2/patch.mk
 
 .PHONY: ci function model synth floorplan spares route-eco place eco-margin eco-margin-placed timing check-flow check-floorplan equivalence early pins picture bad-cases \
         cts grt route final signoff signoff-base signoff-timing hand-off hand-off-views check-handoff handoff-readback \
-        check-handoff-bad-cases handoff-bad-cases release-pins picture-final clean FORCE
+        check-handoff-bad-cases handoff-bad-cases release-pins picture-final picture-eco2 clean FORCE
 
 ci:
 	tclsh flow/ci.tcl
@@ -598,9 +598,9 @@ picture: $(PLACED_DEF)
 # cells. The viewer saves RGB, which becomes a small palette PNG.
 PICTURE_WORK ?= build/pictures
 
-# $(call final_picture,STYLE,PNG)
+# $(call final_picture,STYLE,PNG[,DEF,VARIABLES]), of the final DEF unless another is given
 define final_picture
-	@QT_QPA_PLATFORM=offscreen STYLE=$(1) DEF=$(FINAL_DEF) LEFS='$(KIT_LEFS)' IMAGE=$(abspath $(PICTURE_WORK))/$(1).ppm \
+	@QT_QPA_PLATFORM=offscreen STYLE=$(1) DEF=$(or $(3),$(FINAL_DEF)) $(4) LEFS='$(KIT_LEFS)' IMAGE=$(abspath $(PICTURE_WORK))/$(1).ppm \
 	  openroad -exit -no_init flow/picture.tcl > $(PICTURE_WORK)/$(1).log 2>&1 || { tail $(PICTURE_WORK)/$(1).log; exit 1; }
 	@grep '^Picture:' $(PICTURE_WORK)/$(1).log
 	@python3 flow/png_palette.py $(PICTURE_WORK)/$(1).ppm $(2)
@@ -612,6 +612,11 @@ picture-final: $(FINAL_GDS)
 	$(call final_picture,final,runs/$(TOP)_final.png)
 	$(call final_picture,hold,runs/$(TOP)_hold_cells.png)
 	$(call final_picture,spares,runs/$(TOP)_spares.png)
+
+# The ECO 2 layout with the spares that it used and the nets that it made
+picture-eco2: $(ECO2_GDS)
+	@mkdir -p $(PICTURE_WORK)
+	$(call final_picture,eco,runs/$(TOP)_eco2.png,$(ECO2_FINAL_DEF),CHANGES=$(abspath $(ECO2_LAYOUT_CHANGES)))
 
 clean:
 	rm -rf $(BUILD) $(SYNTH)

@@ -1,12 +1,12 @@
-# Pictures of a layout DEF: the placed design, or the final layout alone, with its hold cells or
-# with the spare cells
+# Pictures of a layout DEF: the placed design, or the final layout alone, with its hold cells,
+# with the spare cells, or with the spares and new nets of a metal-only ECO
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
 set style [expr {[info exists ::env(STYLE)] ? $::env(STYLE) : "placed"}]
-if {$style ni {placed final hold spares}} {
-  error "picture: STYLE is placed, final, hold or spares, not $style"
+if {$style ni {placed final hold spares eco}} {
+  error "picture: STYLE is placed, final, hold, spares or eco, not $style"
 }
 
 set block [ord::get_db_block]
@@ -40,6 +40,61 @@ proc hold_cells {} {
 
 proc west_first {a b} {
   expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+}
+
+# The spares that the change list CHANGES connects in red, the free ones in yellow, and the nets
+# that the ECO made (eco2_*, new with it) in cyan
+proc eco_spares {} {
+  set used [dict create]
+  set new_nets [dict create]
+  set file [open $::env(CHANGES)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^connect (\S+) \S+ (\S+)$} $line -> inst net]} {
+      if {[string match spare_* $inst]} {
+        dict set used $inst 1
+      }
+      if {[string match eco2_* $net]} {
+        dict set new_nets $net 1
+      }
+    }
+  }
+  close $file
+  if {[dict size $used] == 0} {
+    error "picture: no spare is connected in $::env(CHANGES)"
+  }
+  set free 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $used $name]} {
+      continue
+    } elseif {[string match spare_* $name]} {
+      gui::highlight_inst $name 1
+      incr free
+    }
+  }
+  foreach net [dict keys $new_nets] {
+    if {[$::block findNet $net] eq "NULL"} {
+      error "picture: no net $net in $::env(DEF)"
+    }
+    gui::highlight_net $net 2
+  }
+  # A used spare is a pixel or two wide at this size, so a dot marks it as well
+  foreach name [dict keys $used] {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      error "picture: no instance $name in $::env(DEF)"
+    }
+    gui::highlight_inst $name 4
+    set box [$inst getBBox]
+    add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]] \
+      -anchor center -color red -size 9 "\u25cf"
+  }
+  set die [$::block getDieArea]
+  add_label -position [list [expr {0.03 * [$die dx] / $::dbu}] [expr {0.42 * [$die dy] / $::dbu}]] \
+    -anchor "bottom left" -color white -size 14 "[dict size $used] spares used by ECO 2 in red, $free free in yellow"
+  add_label -position [list [expr {0.03 * [$die dx] / $::dbu}] [expr {0.36 * [$die dy] / $::dbu}]] \
+    -anchor "bottom left" -color white -size 14 "[dict size $new_nets] new nets in cyan"
+  puts "Picture: [dict size $used] used spares, $free free, [dict size $new_nets] new nets"
 }
 
 proc draw_final {} {
@@ -108,6 +163,10 @@ proc draw_final {} {
     add_label -position [list [expr {0.03 * [$die dx] / $::dbu}] [expr {0.42 * [$die dy] / $::dbu}]] \
       -anchor "bottom left" -color white -size 14 "[llength $groups] spare groups, [llength $cells] cells, in yellow"
     puts "Picture: [llength $cells] spare cells in [llength $groups] groups"
+  }
+
+  if {$::style eq "eco"} {
+    eco_spares
   }
 
   # Cells under about a pixel are not drawn, and they reach a pixel at this width
