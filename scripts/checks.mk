@@ -218,3 +218,18 @@ bad-case-eco2_spare_left_on_tie bad-case-eco2_free_spare_connected: bad-case-%:
 	@test -n "$(SPARE_CHANGES)" || { echo "FAIL bad case $*: no change list (SPARE_CHANGES) for the ECO layout"; exit 1; }
 	$(call edited,$(FINAL_NETLIST),$(BAD_CASES)/$*.v,sed -f tests/cases/$*.sed $(FINAL_NETLIST) > $(BAD_CASES)/$*.v)
 	$(call reject,$*,spare-cells,FINAL_NETLIST=$(BAD_CASES)/$*.v,$(if $(filter eco2_spare_left_on_tie,$*),$(TIE_LEFT_PROBLEM),$(FREE_CONNECTED_PROBLEM)))
+
+# The hold-buffer check on the ECO 2 layout with one spare hold cell connected: it must count as a
+# functional hold cell under the cause of its path. No ECO uses one yet, so this case shows the path.
+.PHONY: spare-hold-case
+
+spare-hold-case:
+	$(call bad_input,eco2_spare_hold_used)
+	@$(MAKE) --no-print-directory hold-buffers FINAL_ODB=$(abspath $(BAD_CASES))/eco2_spare_hold_used.odb FINAL_SPEF= \
+	  CHECKS=$(BAD_CASES)/eco2_spare_hold_used > $(BAD_CASES)/eco2_spare_hold_used.out 2>&1 \
+	  || { tail -5 $(BAD_CASES)/eco2_spare_hold_used.out; echo "FAIL spare-hold-case: the hold-buffer check failed"; exit 1; }
+	@grep -E '^Used spare cells [0-9]+, .* 1 of them hold cells, counted under their causes: spare_g09_hb4_0$$' \
+	  $(BAD_CASES)/eco2_spare_hold_used.out \
+	  || { echo "FAIL spare-hold-case: spare_g09_hb4_0 is not counted as a used hold cell"; exit 1; }
+	@echo "PASS spare-hold-case: the connected spare hold cell counts as a functional hold cell"
+
