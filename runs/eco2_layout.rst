@@ -160,3 +160,132 @@ Not run
 The whole sign-off of the ECO layout (``make signoff-eco2``), with its
 equivalence, DRC, LVS and timing, and the own checks on the ECO layout
 were not run here.
+
+Own checks and hand-off of release 1.3 (run h6)
+-----------------------------------------------
+
+Run h6 took the l2 layout as it stands in build/flow (variant eco2),
+release 1.2's spare list, and the change list and derived figures of p1,
+with the scripts of commits a765012 to 1830814 and 3 threads. Nothing of
+build/flow was rebuilt (``make -o`` on both final GDS files), and the
+inputs had the same checksums before and after the run.
+
+``make own-checks`` with ECO2_CHECK_VARS passed 7 of 7 in 1 min 38 s. We
+ran the same command on release 1.2 beside it, and its figures equal
+those of run f7 in the release 1.2 record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - release 1.2
+     - ECO 2 (l2)
+   * - hold cells, functional share
+     - 7,006 cells, 576.07 um2, 6.72%
+     - 7,006 cells, 576.07 um2, 6.72%
+   * - hold cells, over all cells
+     - 7,134 cells, 587.27 um2, 6.75%
+     - 7,134 cells, 587.27 um2, 6.75%
+   * - functional standard-cell area
+     - 8,569.72 um2
+     - 8,575.39 um2 (50 used spares, 5.67 um2)
+   * - SLVT share, functional and all cells
+     - 8.9% (5,006 of 56,428), 8.7%
+     - 8.9% (5,006 of 56,478), 8.7%
+   * - insertion and skew, func SS (ps)
+     - 229.2, 62.8
+     - 229.5, 63.1
+   * - skew func TT, FF and shift SS, TT, FF (ps)
+     - 51.1, 51.5, 63.0, 51.0, 51.3
+     - 51.0, 51.5, 63.2, 50.9, 51.3
+   * - utilization at the floorplan
+     - 53.35%, 54.07% with the spares
+     - 53.41%, 54.13% (the ECO's synthesized netlist)
+   * - reset and scan shift simulations
+     - pass
+     - pass, 16 chains, 10,878 flops
+   * - spare cells
+     - pass, every spare free and tied
+     - pass, 50 used and 974 free
+
+The spares that ECO 2 connected count as functional cells in the
+hold-cell and Vt checks, so 974 idle spares are left out of the
+functional figures instead of 1,024. None of them is a hold cell, since
+the patch needed no hold delay. ``make spare-hold-case`` shows what
+happens when one is used: spare_g09_hb4_0 wired ahead of the last
+pending-stop flop is counted as a functional hold cell under its path's
+cause (register). The clock tree is kept, as the frozen check of l2
+says, so the 0.3 ps in insertion and skew come with the ECO's own SPEF.
+We did not trace which wires cause it.
+
+The spare check now reads the change list. A spare that the list names
+is used, each pin that the list connects must be on the net it gives in
+the final netlist, and its other inputs may stay on the group's tie nets
+(an AOI22 that serves as a NOR2 keeps A2 and B2 on tie-high). The D
+inputs of the three changed registers are read back the same way. Every
+other spare must still have each input on its tie nets and its output
+open. Release 1.2, with no change list, is checked as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare master
+     - used
+     - free
+   * - AOI22xp5
+     - 8
+     - 56
+   * - BUFx4
+     - 2
+     - 62
+   * - INVx1
+     - 9
+     - 119
+   * - NAND2x1
+     - 11
+     - 117
+   * - NOR2x1
+     - 8
+     - 56
+   * - OAI22xp5
+     - 6
+     - 58
+   * - SDFHx1
+     - 6
+     - 122
+   * - HB2xp67, HB4xp67, ICGx1, XOR2xp5, TIEHIx1, TIELOx1
+     - 0
+     - 64 each
+   * - total
+     - 50, in 12 groups
+     - 974
+
+The used count of every master equals derived.txt, and so do the 16
+inputs of used spares left on tie nets. ``make check-bad-cases`` with
+ECO2_CHECK_VARS rejected 12 of 12, the two ECO cases among them:
+
+.. code-block:: text
+
+   Problem: A1 of used spare spare_g07_aoi22_0 is still on its tie net spare_g07_high, the change list puts it on eco2_0
+   Problem: input A of spare_g00_nand2_0 is on eco2_0, not spare_g00_high or spare_g00_low, though it is a free spare, in no line of the change list
+
+``make hand-off HANDOFF=build/handoff_13`` wrote release 1.3's views from
+the l2 layout in 4 minutes, and every read-back passed, 15 of 15. The
+lines that are new with this release:
+
+.. code-block:: text
+
+   lef_release_pins: PASS 1338 pins and the outline equal those of .../base/6_final.def
+   spare_list: PASS spare cells: 1024 cells in 64 groups match the list and the DEF, ..., 50 used on the nets of the change list and 974 free and tied
+   changed_layers: PASS the 13 listed layers (M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7) are the layers that differ from the GDS of the start, every cell instance is kept, and V7 M8 V8 M9 unchanged
+
+The changed layers are read back from the GDS files of both releases.
+The top cells differ by 519 via instances gone and 1,225 new, which are
+the DEF comparison's counts of V1 to V6 summed, and otherwise by shapes
+on M1 to M7 alone. ``make check-handoff-bad-cases`` rejected 11 of 11, among them a
+used spare listed as free and the layer list without M7. The picture
+runs/alfreton_cte_eco2.png (``make picture-eco2``) marks the used spares
+in red and the 44 new nets in cyan.
+
+The whole sign-off of the ECO layout (``make signoff-eco2``) was not run
+in h6. The hand-off takes its hold-buffer table from these own checks.
