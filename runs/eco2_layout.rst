@@ -270,7 +270,7 @@ ECO2_CHECK_VARS rejected 12 of 12, the two ECO cases among them:
    Problem: input A of spare_g00_nand2_0 is on eco2_0, not spare_g00_high or spare_g00_low, though it is a free spare, in no line of the change list
 
 ``make hand-off HANDOFF=build/handoff_13`` wrote release 1.3's views from
-the l2 layout in 4 minutes, and every read-back passed, 15 of 15. The
+the l2 layout in 4 minutes, and every read-back passed, 14 of 14. The
 lines that are new with this release:
 
 .. code-block:: text
