@@ -194,7 +194,10 @@ final layout with its die, rows, pins and ten SRAMs as placed components
 layout, ``signoff run ... --only frozen`` passed 5 of 5 items with
 cells_removed 0 and cells_moved 0 (the ten SRAMs where release 1.1 has
 them) and cells_added 57,452 (every standard cell). The tool row and the
-own check pins-outline, which stood in for it, were removed.
+own check pins-outline, which stood in for it, were removed. ``make
+release-pins THREADS=4`` then rebuilt release 1.1 from c66c622 in a
+clone (13 minutes) and wrote the view again, equal to the committed file
+byte for byte.
 
 Run f8 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
 9e70e88 with an empty build folder, 91 minutes. Its final DEF equals
