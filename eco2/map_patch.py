@@ -42,6 +42,10 @@ SETUP_MARGIN_PS = 10.0
 HOLD_MARGIN_PS = 5.0
 INPUT_SLEW_PS = 20.0
 
+# Estimated slew at SS above which a spare gate's output net gets a BUFx4. The estimate has no
+# wire resistance: its slowest net, 267 ps over 59 um, read 324 ps in the sign-off (limit 320).
+SLEW_BUFFER_PS = 150.0
+
 
 def master_kind(master):
     return master.split("_ASAP7")[0]
@@ -355,6 +359,8 @@ def main():
             return 0.0
         return libraries[corner][master].capacitance.get(pin, 0.0)
 
+    net_slews = {}
+
     def analyse(corner, late):
         """Arrival at every patch net's driver and at each register's D pin, and the added delay of
         each tapped layout net."""
@@ -419,6 +425,9 @@ def main():
             source = spot(driver) if driver not in ("port", "tie") else target
             wire = wire_delay(distance(source, target), pin_capacitance(register, "D", corner)) if late else 0.0
             endpoints[register] = (arrival[key] + wire, key)
+        if corner == "SS" and late:
+            net_slews.clear()
+            net_slews.update(slew)
         return arrival, endpoints, added
 
     def requirements(corner):
@@ -519,6 +528,19 @@ def main():
             insert("BUFx4_ASAP7_75t_L", longest, f"setup slack {slack:+.1f} ps at {register} with "
                    f"{net_length(longest):.1f} um of wire", spot(nets[longest]["driver"][0]) or centre)
     lines, worst, added = report("after setup buffers")
+
+    # Slew: a BUFx4 beside a spare gate whose output net is slow at SS, as long wires make it
+    for key in sorted(nets):
+        driver = nets[key]["driver"][0]
+        if driver not in objects or objects[driver] in ("BUFx4_ASAP7_75t_L", SPARE_FLOP):
+            continue
+        if net_slews.get(key, 0.0) > SLEW_BUFFER_PS:
+            insert("BUFx4_ASAP7_75t_L", key, f"estimated slew {net_slews[key]:.1f} ps at SS with "
+                   f"{net_length(key):.1f} um of wire", spot(driver))
+    lines, worst, added = report("after slew buffers")
+    for key in sorted(nets):
+        if key in net_slews and nets[key]["driver"][0] in objects:
+            lines.append(f"slew SS {key}: {net_slews[key]:.1f} ps estimated, {net_length(key):.1f} um of wire")
 
     # Hold: a spare hold cell before the D pin of a register whose hold fails at TT or FF
     for (corner, register), slack in sorted((k, v) for k, v in worst.items() if isinstance(k, tuple)):

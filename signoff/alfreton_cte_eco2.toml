@@ -44,10 +44,10 @@ figure = "cells_moved"
 max = 0
 
 # Nets rerouted: at most the nets whose pins change, as derived from the patch before the layout
-# run (96: 44 new, 32 of release 1.2 and 20 spare tie nets). The route holds every other wire.
+# run (99: 47 new, 32 of release 1.2 and 20 spare tie nets). The route holds every other wire.
 [[goal]]
 figure = "nets_rerouted"
-max = 96
+max = 99
 
 [[mode]]
 name = "func"
