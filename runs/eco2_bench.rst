@@ -142,7 +142,7 @@ Bad cases
 
 Two cases in tests/cases break the stop in the ECO copy. Each was
 applied to a copy of build/eco2/src (``patch -p1``) and run with
-test=collisions, in runs c1 and c2:
+test=collisions, in runs bc1 and bc2:
 
 .. list-table::
    :header-rows: 1
@@ -152,14 +152,14 @@ test=collisions, in runs c1 and c2:
      - result
    * - eco2_stop_after_three.patch
      - CHECK_EN clears three cycles after the trigger
-     - run c1: BENCH FAIL, 83 errors, first "G1 earlier flit: no DATA_MISMATCH
+     - run bc1: BENCH FAIL, 83 errors, first "G1 earlier flit: no DATA_MISMATCH
        record"
    * - eco2_write_keeps_stop.patch
      - a CONTROL write leaves the pending stops
-     - run c2: BENCH FAIL, 35 errors, first "CONTROL reads 0x00000000, CHECK_EN
+     - run bc2: BENCH FAIL, 35 errors, first "CONTROL reads 0x00000000, CHECK_EN
        expected 1"
 
-Runs c1 and c2, and run d1 below, used development builds of the bench
+Runs bc1 and bc2, and run d1 below, used development builds of the bench
 in build/h3 with the sign-off's Verilator options and the C++ compiled
 without optimisation. On the loaded machine such a build took about 6
 minutes, against about 30 with the usual optimisation.
