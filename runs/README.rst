@@ -491,6 +491,76 @@ congestion report, and hold is over SS, TT and FF.
      - 0
      - 8,698 (no cell changed)
      - eco2_layout.rst
+   * - k5
+     - 04df721
+     - proof of mutant survivor 26 by k-induction with the closed-bank assertion: proved in 24 min (k15 again: 22 min)
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
+   * - u1
+     - e0bc820
+     - unit bench of the record queue clock gates in shift mode: 176 checks pass; the survivor-21 change fails 16 (u2)
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
+   * - ep1
+     - 8decf07
+     - ECO 2 patch on the spares: 3 changed points, 6 new registers, 42 cells on 50 spares, 96 nets change; proof of the change list passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco2_patch.rst
+   * - eb1
+     - debbc1a
+     - ECO 2 design, bench, coverage and mutants on the patched copies: 18 of 18 bench items, 99.25% lines, 97.94% branches, mutants 29 of 30 and 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco2_bench.rst
+   * - h6
+     - 0bce319
+     - own checks on the ECO 2 layout, 7 of 7 (50 spares used, 974 free), and release 1.3 hand-off, 14 read-backs pass, bad cases 11 of 11
+     -
+     -
+     -
+     -
+     -
+     - 8,698 (hold cells 6.72%)
+     - eco2_layout.rst
+   * - c9
+     - 0bce319
+     - CI on a clean clone with an empty HOME: 8 passed, 0 failed in 16 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco2.rst
+   * - es1
+     - 898c1c1
+     - make signoff-eco2 --record on a clean clone, stopped after 15 checks: electrical failed (slew 323.8 ps against 320 at three pins of one 59 um patch net), the other 14 passed, frozen 10 of 10
+     -
+     -
+     -
+     -
+     -
+     - 8,698 (no cell changed)
+     - eco2.rst
 
 Records
 -------
@@ -520,6 +590,12 @@ Records
   check and the scan chain that grew
 - release_1_2.rst: release 1.2: the spare stage, the reach, the closure
   runs v1 to v5, the ECO margin and the sign-off
+- eco2.rst: ECO 2 (release 1.3) as a whole: what changed, the runs that
+  decided it, derived against measured figures and what is open
+- eco2_patch.rst: ECO 2's changed points, the patch logic over 1.2 nets,
+  the spares chosen and the timing before routing (run ep1)
+- eco2_bench.rst: ECO 2's reference model, bench cases, coverage and
+  mutants on the patched copies
 - eco2_layout.rst: ECO 2 in metal and vias, runs l1 and l2: the
   neighbours that the router moved and how the route holds them, the
   frozen check, the changed layers and quick timing

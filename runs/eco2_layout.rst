@@ -165,7 +165,7 @@ Own checks and hand-off of release 1.3 (run h6)
 -----------------------------------------------
 
 Run h6 took the l2 layout as it stands in build/flow (variant eco2),
-release 1.2's spare list, and the change list and derived figures of p1,
+release 1.2's spare list, and the change list and derived figures of ep1,
 with the scripts of commits a765012 to 1830814 and 3 threads. Nothing of
 build/flow was rebuilt (``make -o`` on both final GDS files), and the
 inputs had the same checksums before and after the run.

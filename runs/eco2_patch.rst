@@ -4,11 +4,11 @@ ECO 2: the patch on the spare cells
 ECO 2 adds STOP_ON_FAIL and the new ID to release 1.2's routed database
 in metal alone, so every gate and register of the change must be a spare
 that release 1.2 placed. ``make eco2-patch`` derives that patch before any
-layout run and hands the layout stages a change list. Run p1 is ``make
+layout run and hands the layout stages a change list. Run ep1 is ``make
 eco2-patch THREADS=3`` at commit 8decf07, on the release 1.2 final
 database in build/flow and the patched netlist of ``make eco2-synth``
 (eco2/rtl.patch of 4e19b5f). It took 10 minutes, most of it the search
-for the trigger's nets. Every figure below is from p1.
+for the trigger's nets. Every figure below is from ep1.
 
 Changed points
 --------------
@@ -50,7 +50,7 @@ ECO 1 copied the patched netlist's gates back to the first nets that
 equal 1.2 nets. In development trials that copied some 250 gates, because
 the patched synthesis folds the record-kind mask into the trigger and no
 1.2 net equals any source's kept record. The spares could
-not hold that, so p1 writes each changed point anew over 1.2 nets, from
+not hold that, so ep1 writes each changed point anew over 1.2 nets, from
 the top of its function down:
 
 #. a 1.2 net of equal function (or its complement) that arrives in time;
@@ -100,7 +100,7 @@ it meets and then given the nearest free spare of its master. Swaps and
 moves follow as long as the total wire falls. A group holds one NOR2, so
 a NOR2 may also take an AOI22 (A2 and B2 stay on tie-high) or an OAI22
 (A1 and A2 stay on tie-high). An inverter may take a NAND2 (B on
-tie-high) or a NOR2 (B on tie-low). In p1 six NOR2 sit on AOI22 spares,
+tie-high) or a NOR2 (B on tie-low). In ep1 six NOR2 sit on AOI22 spares,
 one on an OAI22, and one inverter each on a NAND2 and a NOR2. The new
 registers take SDFHx1 spares of core_clk groups (62 of the 64 groups,
 found by tracing each group's clock gate to the clock root of the
@@ -191,7 +191,7 @@ Derived figures
    :header-rows: 1
 
    * - figure
-     - p1
+     - ep1
    * - pins connected (lines of changes.txt)
      - 142
    * - nets whose pins change, the bound for nets rerouted
