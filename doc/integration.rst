@@ -13,6 +13,39 @@ the whole sign-off of the same layout from a clean clone, and its own
 checks; f8 and f9 rebuilt that layout to the byte and gave the same
 figures (see runs/README.rst and runs/release_1_2.rst).
 
+Release 1.3 (ECO 2)
+-------------------
+
+Release 1.3 is release 1.2's routed layout with ECO 2 made in metal and
+vias alone. It adds STOP_ON_FAIL, bit 1 of CONTROL, which clears
+CHECK_EN six core cycles after the first failure so that a test program
+gets the first failure and little after it, and ID reads 0xC7E0_0002
+(0xC7E0_0001 up to release 1.2), so that software can tell the two apart.
+The interface specification gives the behaviour in the section Stop on
+first failure. Software that arms the stop writes 3 to CONTROL, and reads
+RECORDS_DROPPED before it arms it again.
+
+No cell is added, removed, resized or moved, and the fill stays. The
+change uses 53 of release 1.2's spare cells in 12 groups, six of them
+spare flops that become the STOP_ON_FAIL register and the five-stage
+pending-stop line. Their clocks and scan connections are as before, so
+the clock tree and the scan chains keep their cells, lengths and
+polarities (Scan chains). The six flops now capture functional data in
+capture cycles, where they captured 0 before, so test patterns must be
+generated again for them.
+
+The chip team must take:
+
+- the masks of the layers that changed, the signal metal and vias M1 to
+  M7 and V1 to V6 (changed_layers.txt in the hand-off). Every base layer
+  and the power-only layers V7, M8, V8 and M9 are those of release 1.2;
+- the new views of release 1.3 (GDS, netlist, SPEF, Liberty, SDC). The
+  LEF's pins, layers, shapes and outline equal release 1.2's, which the
+  hand-off's read-back checks;
+- the spare-cell list with a column that tells used spares from free
+  ones, for the next metal-only ECO;
+- the new ID and CONTROL bit in the test program's register map.
+
 Release 1.2
 -----------
 

@@ -208,15 +208,58 @@ equal after 142 connections``. ``make eco2-patch-bad-case`` moves the
 first input of a spare NOR2 onto its tie-high net, and the proof rejects
 it: ``differs: state:u_regs.check_en$_DFFE_PP_``.
 
+Slew buffers, run ep2
+---------------------
+
+The whole sign-off of the ECO layout made from ep1 (run es1, runs/eco2.rst)
+failed the slew limit of 320 ps at SS at three pins of one patch net,
+eco2_6, which runs 59 um from spare_g58_aoi22_0 (an AOI22xp5 that serves
+as a NOR2) to OAI22 spares in g07 and g59:
+
+.. code-block:: text
+
+   fail slew/func/SS: 3 pins over; worst spare_g07_oai22_0/B1 0.3238 ns (at most 0.32), spare_g59_oai22_0/A2 0.3235 ns (at most 0.32)
+
+The estimate had no slew rule. It now writes each patch net's slew at SS
+to timing.txt, and a spare gate whose output net reads more than 150 ps
+gets a BUFx4 beside it. The estimate has no wire resistance, so the limit
+sits well under 320 ps: the net above reads 267 ps by it. Run ep2 (commit
+16c98c5, in the clean clone of run es2) put three more BUFx4 in, on
+nets of 267, 208 and 168 ps, and found the same changed points, patch
+cells and other spares as ep1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ep1
+     - ep2
+   * - spares used
+     - 50 in 12 groups, 2 BUFx4
+     - 53 in 12 groups, 5 BUFx4
+   * - pins connected
+     - 142
+     - 148
+   * - nets whose pins change
+     - 96: 44 new, 32 of 1.2, 20 tie nets
+     - 99: 47 new, 32 of 1.2, 20 tie nets
+   * - setup estimate, access_rdata[0] and [1]
+     - -49.5, -34.3 ps
+     - +61.5, -1.7 ps
+
+The proof of the change list passed again: ``PASS ECO 2 patch proof: 9
+points (6 on spare flops) equal after 148 connections``. The sign-off's
+slack check on es1's routed layout had already met setup at the read data
+registers, with extracted parasitics, so the estimate's misses there were
+its own pessimism.
+
 Open
 ----
 
-- Setup of access_rdata[0] and [1] misses by 49.5 and 34.3 ps in the
-  estimate. The two buffers did not close it, because the buffer step
-  takes the longest patch net and not the failing path's. The layout run
-  and its timing decide. If they confirm the miss, the read data cells
-  must move to the groups next to the register block, which the
-  placement's wire cost does not ask for now.
+- The setup estimate still reads -1.7 ps at access_rdata[1] in ep2. The
+  sign-off's timing of the routed layout decides, and met it in es1. The
+  buffer step for setup takes the longest patch net, not the failing
+  path's.
 - The estimate has no crosstalk and no detailed route. A spare flop's
   setup and hold offsets are those of the design's SDFHx1 R and x4
   registers, not of the LVT spare.
