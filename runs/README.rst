@@ -561,6 +561,16 @@ congestion report, and hold is over SS, TT and FF.
      -
      - 8,698 (no cell changed)
      - eco2.rst
+   * - es2
+     - 16c98c5
+     - make signoff-eco2 --record on a clean clone, patch ep2 with slew buffers (53 spares, 99 nets): PASS alfreton_cte_eco2, 29 passed; own checks 7 of 7; changed layers M1 to M7, V1 to V6
+     - +26.4
+     - 0
+     - +7.4 (FF)
+     -
+     - 0
+     - 8,698 (no cell changed)
+     - eco2.rst
 
 Records
 -------

@@ -31,3 +31,19 @@ alfreton_cte_eco1,setup_slack_ns,0.013705
 alfreton_cte_eco1,synth_cells,43760
 alfreton_cte_eco1,timed_endpoints,44456
 alfreton_cte_eco1,wire_length_um,505823
+alfreton_cte_eco2,bench_cycles,4371
+alfreton_cte_eco2,bench_flit_rate_pct,100
+alfreton_cte_eco2,bench_record_latency_cycles,11
+alfreton_cte_eco2,cell_area_um2,8698.49
+alfreton_cte_eco2,core_area_um2,17859.9
+alfreton_cte_eco2,die_area_um2,18478.1
+alfreton_cte_eco2,excepted_endpoints,468
+alfreton_cte_eco2,exceptions,12
+alfreton_cte_eco2,hold_slack_ns,0.007437
+alfreton_cte_eco2,max_delays_ns,0.941
+alfreton_cte_eco2,period_ns,0.941
+alfreton_cte_eco2,power_mw,125.099
+alfreton_cte_eco2,setup_slack_ns,0.026406
+alfreton_cte_eco2,synth_cells,44334
+alfreton_cte_eco2,timed_endpoints,44726
+alfreton_cte_eco2,wire_length_um,502215
