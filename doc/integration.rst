@@ -23,9 +23,10 @@ gets the first failure and little after it, and ID reads 0xC7E0_0002
 (0xC7E0_0001 up to release 1.2), so that software can tell the two apart.
 The interface specification gives the behaviour in the section Stop on
 first failure. Software that arms the stop writes 3 to CONTROL, and reads
-RECORDS_DROPPED before it arms it again. Release 1.3 has had no release
-run yet (runs/eco2.rst), so release 1.2 is the one to integrate until it
-has.
+RECORDS_DROPPED before it arms it again. The ECO layout passed its
+whole sign-off in run es2, with setup and hold within 1.1 ps of release
+1.2's at every mode and corner, but release 1.3 has had no release run
+yet (runs/eco2.rst), so release 1.2 is the one to integrate until it has.
 
 No cell is added, removed, resized or moved, and the fill stays. The
 change uses 53 of release 1.2's spare cells in 12 groups, six of them

@@ -1093,6 +1093,16 @@ against 43,770 and 10,750 for release 1.2 (``make synth``). The difference in ga
 of the whole design and says nothing about the patch, whose size is
 derived before the layout run.
 
+The derivation found the changed points that reasoning gave, and wrote
+the patch over 27 nets of release 1.2 as 42 cells. On the spares it takes
+53 cells in 12 groups: 6 SDFHx1, 11 NAND2x1, 9 INVx1, 8 NOR2x1, 8
+AOI22xp5, 6 OAI22xp5 and 5 BUFx4, a NOR2 or an inverter taking an AOI22,
+an OAI22, a NAND2 or a NOR2 where a group has run out. Two BUFx4 drive
+the long access_valid net and three drive spare gates' outputs whose
+estimated slew at SS exceeds 150 ps. No hold cell is needed. 148 pins
+change nets, and 99 nets (47 new, 32 of release 1.2 and 20 spare tie
+nets) are the bound on the nets rerouted (runs/eco2_patch.rst, run ep2).
+
 Layout
 ~~~~~~
 
