@@ -571,6 +571,16 @@ congestion report, and hold is over SS, TT and FF.
      - 0
      - 8,698 (no cell changed)
      - eco2.rst
+   * - h7
+     - 16c98c5
+     - release 1.3 hand-off of es2's layout: 14 read-backs pass, 11 of 11 spoiled views rejected; picture with the 53 used spares
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco2.rst
 
 Records
 -------

@@ -39,6 +39,12 @@ Runs
    * - es2
      - whole sign-off of the ECO layout on ep2's change list, on a clean
        clone: SIGNOFF PASS, own checks 7 of 7, changed layers pass
+   * - h7
+     - ``make hand-off`` and ``make check-handoff-bad-cases`` in es2's
+       clone, on its layout: 14 read-backs pass (LEF pins equal release
+       1.2's, spare list with 53 used and 971 free, changed layers equal
+       the GDS's), 11 of 11 spoiled views rejected; ``make picture-eco2``
+       drew runs/alfreton_cte_eco2.png from it
 
 Derived against measured
 ------------------------
@@ -155,9 +161,6 @@ What failed or went unchecked
   clean checkout, which signs off release 1.2 and ECO 2 side by side, has
   not been made. Release 1.3 is therefore not released, and the README
   and integration notes say so.
-- The hand-off of release 1.3 (run h6, 14 read-backs) was built from
-  ep1's layout, before the slew buffers; it has not been built from
-  ep2's.
 - Run es1 (ep1's change list) failed the slew limit, as above. It was
   stopped after 15 checks once the cause was known.
 - Survivor 22 of the ECO's mutants (the output clock gate's test enable)
