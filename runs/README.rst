@@ -581,6 +581,16 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - eco2.rst
+   * - c10
+     - 8fe03fb
+     - CI on a clean clone with an empty HOME: 8 passed, 0 failed in 14 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco2.rst
 
 Records
 -------

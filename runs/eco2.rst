@@ -39,6 +39,9 @@ Runs
    * - es2
      - whole sign-off of the ECO layout on ep2's change list, on a clean
        clone: SIGNOFF PASS, own checks 7 of 7, changed layers pass
+   * - c9, c10
+     - CI on clean clones with an empty HOME at 0bce319 and 8fe03fb: 8
+       passed, 0 failed, in 16 and 14 minutes
    * - h7
      - ``make hand-off`` and ``make check-handoff-bad-cases`` in es2's
        clone, on its layout: 14 read-backs pass (LEF pins equal release
