@@ -32,8 +32,8 @@ export CTE_TREE_OPTIONS := -max_skew 60 -no_inverters
 # slack together before detailed routing, and this keeps it to the cells of failing paths.
 export CTE_ECO_SETUP_OPTIONS := -few_cells
 
-# Wiring check of the ECO 2 route stage, which the flow's commands do not offer
-export CTE_ECO2_WIRING_CHECK := $(abspath tools/eco2_wiring.tcl)
+# Wiring check of the ECO route stage, which the flow's commands do not offer
+export CTE_ECO_WIRING_CHECK := $(abspath tools/eco_wiring.tcl)
 
 # Synthesis: $(call synthesize,OUTPUT_FOLDER)
 define synthesize

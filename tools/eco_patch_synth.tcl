@@ -1,4 +1,4 @@
-# ECO 2 patch onto the spare cells: gatesyn tools/eco2_patch_synth.tcl FOLDER
+# ECO patch onto the spare cells: gatesyn tools/eco_patch_synth.tcl FOLDER
 # FOLDER holds patch_module.v and patch_module.sdc and gets patch_synth.v
 
 lassign $argv folder
@@ -12,7 +12,7 @@ foreach group {AO INVBUF OA SEQ SIMPLE} {
 set_dont_use {*}
 unset_dont_use $::env(SPARE_MASTERS)
 
-read_rtl -top eco2_patch $folder/patch_module.v
+read_rtl -top eco_patch $folder/patch_module.v
 read_sdc $folder/patch_module.sdc
 
 synthesize -effort high

@@ -1,3 +1,0 @@
-# Opens, dead ends and rings in the routed wires, by laypnr's own wiring check, for the ECO 2 route
-# stage, which reads wiring_faults
-set wiring_faults [check_wiring]
