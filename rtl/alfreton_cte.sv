@@ -112,6 +112,9 @@ module alfreton_cte #(
   logic        access_done;
   logic [31:0] access_rdata;
   logic        check_en;
+  logic        stop_on_fail;
+  logic        control_write;
+  logic        stop_due;
   logic [9:1]  record_mask;
   logic [7:0]  t_cl;
   logic [7:0]  t_rcd;
@@ -389,6 +392,9 @@ module alfreton_cte #(
     .test_enable   (scan_en),
     .check_en      (check_en),
     .record_mask   (record_mask),
+    .stop_on_fail  (stop_on_fail),
+    .stop_cancel   (control_write),
+    .stop_due      (stop_due),
     .source_valid  ({s2m_record_valid, m2s_record_valid, timeout_valid,
                      compare_record_valid, response_record_valid, duplicate_valid}),
     .source_record ({s2m_record, m2s_record, timeout_record,
@@ -413,6 +419,9 @@ module alfreton_cte #(
     .access_done        (access_done),
     .access_rdata       (access_rdata),
     .check_en           (check_en),
+    .stop_on_fail       (stop_on_fail),
+    .control_write      (control_write),
+    .stop_due           (stop_due),
     .record_mask        (record_mask),
     .t_cl               (t_cl),
     .t_rcd              (t_rcd),

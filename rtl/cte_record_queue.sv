@@ -12,6 +12,13 @@
 // is read where the record would load its holding register, and the bit is chosen by
 // the record's own kind field, so a source that emits several kinds is masked kind
 // by kind.
+//
+// With stop_on_fail set (release 1.3), a cycle in which check_en is high and some
+// source has a record of an unmasked kind starts a stop, and stop_due rises
+// STOP_DELAY - 1 cycles later, so that check_en clears STOP_DELAY cycles after the
+// trigger. The delay covers the spread of the sources' record ages, so every failure
+// of a flit up to the one that triggered the stop is still written. A CONTROL write or
+// a core reset drops every pending stop.
 
 module cte_record_queue #(
   parameter int SOURCES = 6
@@ -23,6 +30,9 @@ module cte_record_queue #(
   input  logic                      test_enable,
   input  logic                      check_en,
   input  logic [9:1]                record_mask,
+  input  logic                      stop_on_fail,
+  input  logic                      stop_cancel,
+  output logic                      stop_due,
 
   input  logic [SOURCES-1:0]        source_valid,
   // The sources leave the dropped field and detail bits 127 to 112 at 0
@@ -85,6 +95,25 @@ module cte_record_queue #(
       hold_full <= hold_load | (hold_full & ~grant);
     end
   end
+
+  // Stop on first failure. Records age from 0 (TIMEOUT) to 5 (DATA_MISMATCH and
+  // STORE_CORRUPT) cycles after their flit when they are due here.
+  localparam int STOP_DELAY = 6;
+
+  logic                  stop_trigger;
+  logic [STOP_DELAY-1:1] stop_pending;
+
+  assign stop_trigger = check_en && stop_on_fail && (source_kept != '0);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || stop_cancel) begin
+      stop_pending <= '0;
+    end else begin
+      stop_pending <= {stop_pending[STOP_DELAY-2:1], stop_trigger};
+    end
+  end
+
+  assign stop_due = stop_pending[STOP_DELAY-1];
 
   for (genvar source = 0; source < SOURCES; source++) begin : g_hold
     logic  hold_clk;

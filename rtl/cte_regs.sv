@@ -3,6 +3,8 @@
 // word, and access_done follows one cycle later. The settings are cleared by the cfg reset
 // brought into core_clk, the counters by the core reset, and CHECK_EN by either.
 // RECORD_MASK (release 1.1) is a setting: one bit per record kind, 9 to 1.
+// STOP_ON_FAIL (release 1.3) is a setting in CONTROL bit 1. The record queue then asks for a
+// stop after a failure, and CHECK_EN clears unless CONTROL is written first.
 
 module cte_regs (
   input  logic        clk,
@@ -17,6 +19,9 @@ module cte_regs (
   output logic [31:0] access_rdata,
 
   output logic        check_en,
+  output logic        stop_on_fail,
+  output logic        control_write,
+  input  logic        stop_due,
   output logic [9:1]  record_mask,
   output logic [7:0]  t_cl,
   output logic [7:0]  t_rcd,
@@ -43,7 +48,7 @@ module cte_regs (
   input  logic [2:0]  dropped_inc
 );
 
-  localparam logic [31:0] ID_VALUE = 32'hC7E0_0001;
+  localparam logic [31:0] ID_VALUE = 32'hC7E0_0002;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h01;
@@ -88,14 +93,28 @@ module cte_regs (
   logic [31:0] protocol_errors;
 
   assign write_strobe = access_valid && access_write;
+  assign control_write = write_strobe && access_addr == ADDR_CONTROL;
 
-  // Check enable
+  // Check enable. A CONTROL write in the cycle of a stop wins, and the record queue drops
+  // every stop still pending at that edge.
 
   always_ff @(posedge clk) begin
     if (settings_rst || core_rst) begin
       check_en <= 1'b0;
-    end else if (write_strobe && access_addr == ADDR_CONTROL) begin
+    end else if (control_write) begin
       check_en <= access_wdata[0];
+    end else if (stop_due) begin
+      check_en <= 1'b0;
+    end
+  end
+
+  // Stop on first failure, a setting
+
+  always_ff @(posedge clk) begin
+    if (settings_rst) begin
+      stop_on_fail <= 1'b0;
+    end else if (control_write) begin
+      stop_on_fail <= access_wdata[1];
     end
   end
 
@@ -183,7 +202,7 @@ module cte_regs (
   always_comb begin
     case (access_addr)
       ADDR_ID: read_value = ID_VALUE;
-      ADDR_CONTROL: read_value = {31'd0, check_en};
+      ADDR_CONTROL: read_value = {30'd0, stop_on_fail, check_en};
       ADDR_T_CL: read_value = {24'd0, t_cl};
       ADDR_T_RCD: read_value = {24'd0, t_rcd};
       ADDR_T_RP: read_value = {24'd0, t_rp};

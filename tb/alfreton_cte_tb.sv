@@ -1411,12 +1411,20 @@ module alfreton_cte_tb;
     read_counters();
   endtask
 
+  task automatic expect_control(logic [31:0] want, string where);
+    logic [31:0] value;
+    reg_read_value(REG_CONTROL, value);
+    if (value != want)
+      fail($sformatf("%s: CONTROL reads 0x%08h, expected 0x%08h", where, value, want));
+  endtask
+
   // Register port
 
   task automatic test_registers();
     logic [7:0]  all [$];
     logic [7:0]  writable [$];
     logic [7:0]  unmapped [$];
+    logic [31:0] control_values [6];
 
     all.push_back(REG_ID);
     all.push_back(REG_CONTROL);
@@ -1424,6 +1432,7 @@ module alfreton_cte_tb;
     for (int addr = int'(REG_T_CL); addr <= int'(REG_SEED); addr++)
       writable.push_back(8'(addr));
     unmapped = '{8'h03, 8'h11, 8'h1F, 8'h27, 8'h40, 8'h81, 8'hFF};
+    control_values = '{32'hFFFF_FFFF, 32'hFFFF_FFFC, 32'h0000_0002, 32'h8000_0001, 32'h0000_0003, 32'h0};
 
     phase("Reset values");
     foreach (all[k])
@@ -1453,6 +1462,12 @@ module alfreton_cte_tb;
     reg_write_value(REG_CONTROL, 32'h0);
     reg_read_only(REG_CONTROL);
 
+    phase("CONTROL keeps STOP_ON_FAIL in bit 1 and CHECK_EN in bit 0, and its bits 31 to 2 read 0");
+    foreach (control_values[k]) begin
+      reg_write_value(REG_CONTROL, control_values[k]);
+      expect_control(control_values[k] & 32'h3, "CONTROL read back");
+    end
+
     phase("RECORD_MASK keeps bits 9 to 1, and its bits 0 and 31 to 10 read 0");
     write_mask(32'hFFFF_FFFF);
     write_mask(32'hFFFF_FC01);
@@ -1481,12 +1496,13 @@ module alfreton_cte_tb;
     repeat (12) @(negedge cfg_clk);
     reg_read_only(REG_T_CL);
 
-    phase("cfg reset brings every setting back");
+    phase("cfg reset brings every setting back, STOP_ON_FAIL and CHECK_EN included");
     foreach (writable[k])
       reg_write_value(writable[k], 32'(next_random(random_state)));
-    reg_write_value(REG_CONTROL, 32'h1);
+    reg_write_value(REG_CONTROL, 32'h3);
     cfg_reset(4);
     read_all_settings();
+    expect_control(32'h0, "after a cfg reset");
 
     phase("core reset leaves the settings and clears CHECK_EN");
     reg_write_value(REG_RECORD_MASK, 32'h0000_0154);
@@ -1495,10 +1511,11 @@ module alfreton_cte_tb;
     reg_write_value(REG_SLACK, 32'd77);
     reg_write_value(REG_SEED, 32'h0BAD_F00D);
     reg_write_value(REG_MAP, 32'h0000_0A05);
-    reg_write_value(REG_CONTROL, 32'h1);
+    reg_write_value(REG_CONTROL, 32'h3);
     core_reset(6);
     wait_cycles(10);
     read_all_settings();
+    expect_control(32'h2, "after a core reset");
 
     phase("Counters read while traffic runs, and once it has stopped");
     set_checking(1'b1);
@@ -2960,6 +2977,696 @@ module alfreton_cte_tb;
     read_counters();
   endtask
 
+  // Stop on first failure
+
+  // Sequence number of the flit sampled in each cycle, by direction
+  bit     flit_seq_watch = 1'b0;
+  int     m2s_seq [longint];
+  int     s2m_seq [longint];
+
+  always @(negedge core_clk)
+    if (flit_seq_watch && u_model.core_active) begin
+      if (m2s_valid === 1'b1)
+        m2s_seq[now()] = int'((u_model.flits[0] - 1) & 32'hFFFF);
+      if (s2m_valid === 1'b1)
+        s2m_seq[now()] = int'((u_model.flits[1] - 1) & 32'hFFFF);
+    end
+
+  function automatic int seq_at(bit dir, longint at);
+    if (!dir)
+      return m2s_seq.exists(at) ? m2s_seq[at] : -1;
+    return s2m_seq.exists(at) ? s2m_seq[at] : -1;
+  endfunction
+
+  // Index in the received log of a record of this kind, direction and seq since the given count, or -1
+  function automatic int find_received(int count, int kind, bit dir, int seq);
+    for (int k = received_index(count); k < u_model.received_log.size(); k++)
+      if (k >= 0 && record_kind(u_model.received_log[k]) == kind && record_dir(u_model.received_log[k]) == dir &&
+          record_seq(u_model.received_log[k]) == seq)
+        return k;
+    return -1;
+  endfunction
+
+  // A record of the flit sampled in the given cycle must have arrived, or must not
+  function automatic void require_record(int count, int kind, bit dir, longint flit_cycle, bit written, string where);
+    int seq;
+    seq = seq_at(dir, flit_cycle);
+    if (seq < 0)
+      fail($sformatf("%s: no %s flit was sampled in cycle %0d", where, dir ? "S2M" : "M2S", flit_cycle));
+    else if (written && find_received(count, kind, dir, seq) < 0)
+      fail($sformatf("%s: no %s record for the %s flit of cycle %0d (seq %0d)", where, kind_name(kind),
+                     dir ? "S2M" : "M2S", flit_cycle, seq));
+    else if (!written && find_received(count, kind, dir, seq) >= 0)
+      fail($sformatf("%s: a %s record for the %s flit of cycle %0d (seq %0d), due after CHECK_EN cleared", where,
+                     kind_name(kind), dir ? "S2M" : "M2S", flit_cycle, seq));
+  endfunction
+
+  // A flit with a bad CRC, sampled in the given cycle. The sender builds each flit at the falling edge
+  // before it, and a fault armed now lands on the flit after the one already built.
+  task automatic bad_flit_at(cte_link_sender sender, longint at);
+    int fault_count;
+    if (now() > at - 2)
+      fail($sformatf("bench: a bad %s flit for cycle %0d is asked for too late", sender.name, at));
+    wait_until(at - 2);
+    fault_count = sender.faults_done;
+    sender.arm_fault(FAULT_CRC, ON_NEXT);
+    wait_fault(sender, fault_count);
+  endtask
+
+  // A MemRd whose MemData, with wrong data, has its header in cycle at - 1 and its fourth chunk in
+  // cycle at. The read's bank must have no timer running, so that its window opens at once.
+  task automatic mismatch_completing_at(input int index, input int variant, input longint at, output int id);
+    int tag;
+    line_addr_t addr;
+    addr = directed_line(index, variant);
+    reserve_tag(tag);
+    id = issue(1'b0, tag, addr, '0, RESPOND_MANUAL, 0, '0, at - 4);
+    unreserve_tag(tag);
+    void'(send_response(OP_MEM_DATA, tag, flip_bytes(memory_line(addr), byte_mask(3, 40)), at - 1));
+  endtask
+
+  task automatic read_record_totals(output logic [31:0] totals [2]);
+    reg_read_value(REG_RECORDS_QUEUED, totals[0]);
+    reg_read_value(REG_RECORDS_DROPPED, totals[1]);
+  endtask
+
+  // Flit n carries the fourth chunk of a MemData with wrong data and flit n + 1 has a bad CRC, so the
+  // CRC_ERROR (age 1) is due three cycles before the DATA_MISMATCH (age 5). Probes from another source
+  // are due in the last cycle before the clear and in the first one after it.
+  task automatic stop_after_two_failures(int round);
+    int          id;
+    int          first;
+    int          crc_index;
+    int          mismatch_index;
+    longint      n;
+    longint      t;
+    logic [31:0] totals [2][2];
+
+    read_record_totals(totals[0]);
+    first = records_so_far();
+    n = now() + 20;
+    mismatch_completing_at(32 + round, 610, n, id);
+    bad_flit_at(s2m_sender, n + 1);
+    t = n + 2;
+    if (round == 0) begin
+      bad_flit_at(m2s_sender, t + STOP_DELAY - 2);
+      bad_flit_at(m2s_sender, t + STOP_DELAY - 1);
+    end else begin
+      // Unexpected Cmps, age 3, due in cycles t + 5 and t + 6
+      int tag;
+      reserve_tag(tag);
+      void'(send_response(OP_CMP, tag, '0, t + STOP_DELAY - 4));
+      void'(send_response(OP_CMP, tag, '0, t + STOP_DELAY - 3));
+      unreserve_tag(tag);
+    end
+    settle();
+    if (requests[id].sent != n - 4)
+      fail($sformatf("bench: the read for the mismatch went at cycle %0d, not %0d", requests[id].sent, n - 4));
+
+    require_record(first, KIND_CRC_ERROR, 1'b1, n + 1, 1'b1, "G1 trigger");
+    require_record(first, KIND_DATA_MISMATCH, 1'b1, n, 1'b1, "G1 earlier flit");
+    if (round == 0) begin
+      require_record(first, KIND_CRC_ERROR, 1'b0, t + STOP_DELAY - 2, 1'b1, "G1 record due in cycle t + 5");
+      require_record(first, KIND_CRC_ERROR, 1'b0, t + STOP_DELAY - 1, 1'b0, "G1 record due in cycle t + 6");
+    end else begin
+      require_record(first, KIND_UNEXPECTED_TAG, 1'b1, t + STOP_DELAY - 4, 1'b1, "G1 record due in cycle t + 5");
+      require_record(first, KIND_UNEXPECTED_TAG, 1'b1, t + STOP_DELAY - 3, 1'b0, "G1 record due in cycle t + 6");
+    end
+    crc_index = find_received(first, KIND_CRC_ERROR, 1'b1, seq_at(1'b1, n + 1));
+    mismatch_index = find_received(first, KIND_DATA_MISMATCH, 1'b1, seq_at(1'b1, n));
+    if (crc_index >= 0 && mismatch_index >= 0 && crc_index > mismatch_index)
+      fail("G1: the DATA_MISMATCH left before the CRC_ERROR that was due three cycles earlier");
+    expect_control(32'h2, "after a stop");
+    read_record_totals(totals[1]);
+    if (totals[1][1] != totals[0][1])
+      fail($sformatf("G1: RECORDS_DROPPED rose by %0d", totals[1][1] - totals[0][1]));
+    if (totals[1][0] - totals[0][0] != records_so_far() - first)
+      fail($sformatf("G1: RECORDS_QUEUED rose by %0d for %0d records", totals[1][0] - totals[0][0],
+                     records_so_far() - first));
+  endtask
+
+  // With TIMEOUT = 2 a tick comes every cycle, so a read that nothing answers is reported exactly
+  // 7 cycles after its header. A second read is answered with wrong data whose fourth chunk comes in
+  // the cycle of that report.
+  task automatic stop_by_timeout();
+    int          withheld;
+    int          answered;
+    int          tag;
+    int          first;
+    int          timeout_index;
+    longint      r;
+    longint      t;
+
+    reg_write_value(REG_TIMEOUT, 32'd2);
+    first = records_so_far();
+    r = now() + 20;
+    t = r + 7;
+    reserve_tag(tag);
+    withheld = issue(1'b0, tag, directed_line(36, 620), '0, RESPOND_NONE, 0, '0, r);
+    mismatch_completing_at(37, 620, t, answered);
+    bad_flit_at(m2s_sender, t + STOP_DELAY - 2);
+    bad_flit_at(m2s_sender, t + STOP_DELAY - 1);
+    settle();
+    unreserve_tag(tag);
+    if (requests[withheld].sent != r || requests[answered].sent != t - 4)
+      fail($sformatf("bench: the reads went at cycles %0d and %0d, not %0d and %0d", requests[withheld].sent,
+                     requests[answered].sent, r, t - 4));
+
+    timeout_index = -1;
+    for (int k = received_index(first); k < u_model.received_log.size(); k++)
+      if (k >= 0 && record_kind(u_model.received_log[k]) == KIND_TIMEOUT && record_tag(u_model.received_log[k]) == tag)
+        timeout_index = k;
+    if (timeout_index < 0)
+      fail("TIMEOUT trigger: no TIMEOUT record");
+    else if (record_seq(u_model.received_log[timeout_index]) != seq_at(1'b1, t))
+      fail($sformatf("TIMEOUT trigger: seq %0d, but %0d S2M flits were taken before cycle %0d",
+                     record_seq(u_model.received_log[timeout_index]), seq_at(1'b1, t), t));
+    require_record(first, KIND_DATA_MISMATCH, 1'b1, t, 1'b1, "TIMEOUT trigger, S2M flit of the report's cycle");
+    require_record(first, KIND_CRC_ERROR, 1'b0, t + STOP_DELAY - 2, 1'b1, "TIMEOUT trigger, record due in cycle t + 5");
+    require_record(first, KIND_CRC_ERROR, 1'b0, t + STOP_DELAY - 1, 1'b0, "TIMEOUT trigger, record due in cycle t + 6");
+    expect_control(32'h2, "after a stop by TIMEOUT");
+    reg_write_value(REG_TIMEOUT, 32'd600);
+  endtask
+
+  // Unexpected Cmps of one tag in every cycle, due from cycle t on, while a CONTROL write is under way.
+  // Records are dropped at this rate, so the count written is what leaves plus what RECORDS_DROPPED
+  // adds. It gives the write's cycle w whenever w falls in the stop's window, and reg_rdata, CHECK_EN
+  // as it stood in cycle w, tells t + 5 from t + 6. The request goes up at a falling cfg_clk edge, 10 or
+  // 11 core cycles after the one at which the stream is planned, so t - s is lead or lead - 1.
+  localparam int WINDOW_STREAM = 16;
+
+  int          window_seen [4][int];
+  logic [31:0] window_totals [2];
+  int          write_delays [$];
+
+  task automatic control_write_in_window(input logic [31:0] value, input int lead, input int shift, output int offset);
+    int          tag;
+    int          first;
+    int          written;
+    bit          known;
+    longint      t;
+    longint      s;
+    longint      a;
+    logic [31:0] previous;
+    logic [31:0] totals [2][2];
+
+    write_control_settled(32'h3);
+    totals[0] = window_totals;
+    first = records_so_far();
+    reserve_tag(tag);
+    wait_cycles(shift);
+    @(negedge cfg_clk);
+    t = now() + 10 + lead;
+    for (int k = 0; k < WINDOW_STREAM; k++)
+      void'(send_response(OP_CMP, tag, '0, t - 3 + k));
+    @(negedge cfg_clk);
+    s = now();
+    reg_access(1'b1, REG_CONTROL, value, previous, 1'b1);
+    a = now();
+    wait_until(t + WINDOW_STREAM + 20);
+    settle();
+    unreserve_tag(tag);
+    read_record_totals(totals[1]);
+    window_totals = totals[1];
+    written = records_so_far() - first + int'(totals[1][1] - totals[0][1]);
+
+    // The cycle of the write, where the count and the read value give it: -1 for a cycle before t,
+    // 0 to 5 for t to t + 5, 6 for t + 6 or later, and -2 for any cycle up to t + 5
+    case (value)
+      32'h3: begin
+        if (!previous[CONTROL_CHECK_EN]) begin
+          offset = 6;
+          known = written >= 6 && written <= 12;
+        end else begin
+          offset = written == 6 ? -1 : written - 7;
+          known = offset >= -1 && offset <= 5;
+        end
+      end
+      32'h1: begin
+        offset = previous[CONTROL_CHECK_EN] ? -2 : 6;
+        known = previous[CONTROL_CHECK_EN] ? written == WINDOW_STREAM : written >= 6 && written < WINDOW_STREAM;
+      end
+      default: begin
+        if (!previous[CONTROL_CHECK_EN]) begin
+          offset = 6;
+          known = written == 6;
+        end else begin
+          offset = written - 1;
+          known = offset >= -1 && offset <= 5;
+        end
+      end
+    endcase
+    if (!known)
+      fail($sformatf("CONTROL 0x%0h written from cycle %0d to %0d, stream due from %0d: %0d records written with CHECK_EN %0d before the write fit no cycle of the write",
+                     value, s, a, t, written, previous[CONTROL_CHECK_EN]));
+    else if ((offset == -1 && t - 1 <= s) || (offset >= 0 && offset <= 5 && (t + offset <= s || t + offset > a)) ||
+             (offset == 6 && t + 6 > a))
+      fail($sformatf("CONTROL 0x%0h: %0d records written with CHECK_EN %0d before the write put it at t + %0d, outside its access from cycle %0d to %0d (t = %0d)",
+                     value, written, previous[CONTROL_CHECK_EN], offset, s, a, t));
+    $display("CONTROL 0x%0h written from cycle %0d to %0d, stream due from %0d: %0d written, 0x%0h before, write at t %s",
+             value, s, a, t, written, previous,
+             offset == -2 ? "+ 5 or before" : offset == -1 ? "- 1 or before" : offset == 6 ? "+ 6 or later" : $sformatf("+ %0d", offset));
+    window_seen[value[1:0]][offset] = 1;
+    if (offset >= 0 && offset <= 5)
+      write_delays.push_back(int'(t + offset - s));
+  endtask
+
+  // A CONTROL write whose stop, if any, has acted, and no record still on its way
+  task automatic write_control_settled(logic [31:0] value);
+    reg_write_value(REG_CONTROL, value);
+    wait_cycles(20);
+  endtask
+
+  task automatic test_stop_on_fail();
+    int          offset;
+    int          delay;
+    int          landed;
+    logic [31:0] window_values [4];
+
+    restore_stop_settings();
+    flit_seq_watch = 1'b1;
+
+    phase("Stop: a DATA_MISMATCH of flit n, then a CRC_ERROR of flit n + 1 that triggers the stop (G1)");
+    for (int round = 0; round < 2; round++) begin
+      write_control_settled(32'h3);
+      stop_after_two_failures(round);
+    end
+
+    phase("Stop: a TIMEOUT triggers, and the mismatch of the S2M flit of its cycle is written");
+    drain();
+    write_control_settled(32'h3);
+    stop_by_timeout();
+
+    phase("Stop: records of five sources due in one cycle trigger one stop");
+    write_control_settled(32'h3);
+    stop_by_burst(1'b0);
+
+    phase("Stop: a burst from every source, the trigger among them");
+    drain();
+    write_control_settled(32'h3);
+    u_model.allow_drops = 1'b1;
+    stop_by_burst(1'b1);
+
+    phase("Stop: a CONTROL write of 3, 1, 0 and 2 in each cycle around the stop's window (G3)");
+    window_values = '{32'h3, 32'h1, 32'h0, 32'h2};
+    read_record_totals(window_totals);
+    // The write acts a whole number of core cycles after the request, which depends on where the falling
+    // cfg_clk edge lies in its core cycle, so a second pass moves that edge by a few core cycles
+    for (int lead = -1; lead <= 12; lead++)
+      foreach (window_values[k])
+        control_write_in_window(window_values[k], lead, 0, offset);
+    for (int lead = 3; lead <= 10; lead++)
+      for (int k = 0; k < 3; k++)
+        control_write_in_window(window_values[k], lead, 5, offset);
+    for (int w = -1; w <= 6; w++)
+      if (!window_seen[3].exists(w) || !window_seen[0].exists(w))
+        fail($sformatf("no CONTROL write of 3 and of 0 was seen in cycle t %s %0d", w < 0 ? "-" : "+", w < 0 ? -w : w));
+    if (!window_seen[1].exists(-2) || !window_seen[1].exists(6))
+      fail("no CONTROL write of 1 was seen on each side of the clear");
+    write_delays.sort();
+    delay = write_delays.size() > 0 ? write_delays[write_delays.size() / 2] : 10;
+    $display("CONTROL writes act %0d to %0d cycles after reg_req rises",
+             write_delays.size() > 0 ? write_delays[0] : -1, write_delays.size() > 0 ? write_delays[$] : -1);
+
+    phase("Stop: a RECORD_MASK write in the window leaves the stop");
+    landed = 0;
+    for (int lead = 2; lead <= 10; lead += 2) begin
+      mask_write_in_window(lead, offset);
+      if (offset >= 0 && offset <= 5)
+        landed++;
+    end
+    if (landed == 0)
+      fail("no RECORD_MASK write landed in the window");
+    u_model.allow_drops = 1'b0;
+
+    test_stop_masks();
+
+    phase("Stop: res_ready low through the window; the dropped field across the stop (G4, G5)");
+    u_model.allow_drops = 1'b1;
+    stop_with_port_stalled();
+
+    phase("Stop: the first record of the armed block is due at a full holding register");
+    stop_at_full_holding_register(delay + 4);
+    u_model.allow_drops = 1'b0;
+
+    test_stop_resets();
+    flit_seq_watch = 1'b0;
+    m2s_seq.delete();
+    s2m_seq.delete();
+    write_control_settled(32'h1);
+  endtask
+
+  // Five sources with records due in one cycle t (M2S and S2M CRC_ERROR, UNEXPECTED_TAG, DUPLICATE_TAG and
+  // DATA_MISMATCH), and with every_source also a TIMEOUT reported in cycle t. With TIMEOUT = 2 every
+  // request that is not answered within four cycles times out, so the duplicate's own TIMEOUT is due in
+  // cycle t + 4, inside the window.
+  task automatic stop_by_burst(bit every_source);
+    int          first;
+    int          written;
+    int          tag;
+    int          other_tag;
+    int          older;
+    int          withheld;
+    int          answered;
+    int          withheld_tag;
+    longint      f;
+    longint      t;
+    logic [31:0] totals [2][2];
+
+    if (every_source)
+      reg_write_value(REG_TIMEOUT, 32'd2);
+    read_record_totals(totals[0]);
+    first = records_so_far();
+    f = now() + 24;
+    t = f + 1;
+    reserve_tag(tag);
+    reserve_tag(other_tag);
+    // The duplicate comes more than three cycles before the older request could be reported
+    older = issue(1'b0, tag, directed_line(40, 630 + every_source), '0, RESPOND_NONE, 0, '0, f - 5);
+    if (every_source) begin
+      reserve_tag(withheld_tag);
+      withheld = issue(1'b0, withheld_tag, directed_line(41, 630 + every_source), '0, RESPOND_NONE, 0, '0, t - 7);
+    end
+    mismatch_completing_at(42, 630 + every_source, f - 4, answered);
+    void'(issue(1'b0, tag, directed_line(43, 630 + every_source), '0, every_source ? RESPOND_NONE : RESPOND_WINDOW, 8,
+                '0, f - 2));
+    void'(send_response(OP_CMP, other_tag, '0, f - 2));
+    fork
+      bad_flit_at(m2s_sender, f);
+      bad_flit_at(s2m_sender, f);
+    join
+    bad_flit_at(m2s_sender, t + STOP_DELAY - 2);
+    bad_flit_at(m2s_sender, t + STOP_DELAY - 1);
+    if (every_source)
+      drain();
+    settle();
+    unreserve_tag(tag);
+    unreserve_tag(other_tag);
+    if (every_source)
+      unreserve_tag(withheld_tag);
+    read_record_totals(totals[1]);
+    if (requests[older].sent != f - 5)
+      fail($sformatf("bench: the older request went at cycle %0d, not %0d", requests[older].sent, f - 5));
+
+    written = records_so_far() - first + int'(totals[1][1] - totals[0][1]);
+    $display("%s due in cycle %0d: %0d records received, RECORDS_QUEUED +%0d, RECORDS_DROPPED +%0d",
+             every_source ? "a burst from every source" : "five sources", t, records_so_far() - first,
+             totals[1][0] - totals[0][0], totals[1][1] - totals[0][1]);
+    // The five or six due in cycle t, the probe due in t + 5, and the duplicate's TIMEOUT in t + 4
+    if (written != (every_source ? 8 : 6))
+      fail($sformatf("%0d records written (received or dropped) for %0d due before the clear", written,
+                     every_source ? 8 : 6));
+    require_record(first, KIND_CRC_ERROR, 1'b0, t + STOP_DELAY - 1, 1'b0, "burst, record due in cycle t + 6");
+    expect_control(32'h2, "after a burst");
+    if (every_source)
+      reg_write_value(REG_TIMEOUT, 32'd600);
+  endtask
+
+  // A RECORD_MASK write in the window leaves the stop. Unexpected Cmps are due in every cycle from t to
+  // t + 5, and the write masks their kind, so the count written gives its cycle; a CRC_ERROR due in
+  // cycle t + 8 must then not be written.
+  task automatic mask_write_in_window(input int lead, output int offset);
+    int          tag;
+    int          first;
+    int          before_kind;
+    int          written;
+    longint      t;
+    longint      s;
+    longint      a;
+    logic [31:0] unused;
+    logic [31:0] totals [2][2];
+
+    write_control_settled(32'h3);
+    read_record_totals(totals[0]);
+    first = records_so_far();
+    before_kind = kind_count(KIND_UNEXPECTED_TAG);
+    reserve_tag(tag);
+    @(negedge cfg_clk);
+    t = now() + 10 + lead;
+    for (int k = 0; k < STOP_DELAY; k++)
+      void'(send_response(OP_CMP, tag, '0, t - 3 + k));
+    @(negedge cfg_clk);
+    s = now();
+    fork
+      reg_access(1'b1, REG_RECORD_MASK, 32'h0000_0010, unused, 1'b1);
+      bad_flit_at(m2s_sender, t + 7);
+    join
+    a = now();
+    wait_until(t + 40);
+    settle();
+    unreserve_tag(tag);
+    read_record_totals(totals[1]);
+    written = kind_count(KIND_UNEXPECTED_TAG) - before_kind + int'(totals[1][1] - totals[0][1]);
+    offset = written - 1;
+    if ((written == 0 && t - 1 <= s) || (written > 0 && written < STOP_DELAY && (t + offset <= s || t + offset > a)) ||
+        (written == STOP_DELAY && t + offset > a))
+      fail($sformatf("RECORD_MASK written from cycle %0d to %0d: %0d of the unexpected Cmps due from %0d written",
+                     s, a, written, t));
+    // Written before t, the mask leaves no trigger but the CRC_ERROR itself
+    require_record(first, KIND_CRC_ERROR, 1'b0, t + 7, written == 0, "RECORD_MASK written in the window");
+    expect_control(32'h2, "after a RECORD_MASK write in the window");
+    write_mask(32'h0);
+    $display("RECORD_MASK written from cycle %0d to %0d, unexpected Cmps due from %0d: %0d written, write at t %s",
+             s, a, t, written, offset < 0 ? "- 1 or before" : offset == 5 ? "+ 5 or later" : $sformatf("+ %0d", offset));
+  endtask
+
+  task automatic test_stop_masks();
+    int          first;
+    int          tag;
+    longint      c;
+
+    phase("Stop: a masked kind is not written and does not trigger; an unmasked one then does");
+    write_mask(32'h0000_0010);
+    write_control_settled(32'h3);
+    first = records_so_far();
+    reserve_tag(tag);
+    c = now() + 20;
+    void'(send_response(OP_CMP, tag, '0, c));
+    unreserve_tag(tag);
+    bad_flit_at(m2s_sender, c + 10);
+    bad_flit_at(m2s_sender, c + 10 + STOP_DELAY - 1);
+    bad_flit_at(m2s_sender, c + 10 + STOP_DELAY);
+    settle();
+    if (find_received(first, KIND_UNEXPECTED_TAG, 1'b1, seq_at(1'b1, c)) >= 0)
+      fail("a record of a masked kind was written while the block was armed");
+    require_record(first, KIND_CRC_ERROR, 1'b0, c + 10, 1'b1, "first unmasked record");
+    require_record(first, KIND_CRC_ERROR, 1'b0, c + 10 + STOP_DELAY - 1, 1'b1, "masked trigger, record due in t + 5");
+    require_record(first, KIND_CRC_ERROR, 1'b0, c + 10 + STOP_DELAY, 1'b0, "masked trigger, record due in t + 6");
+    expect_control(32'h2, "after an unmasked trigger");
+    write_mask(32'h0);
+
+    phase("Stop: STOP_ON_FAIL alone writes nothing and stops nothing");
+    write_control_settled(32'h2);
+    first = records_so_far();
+    c = now() + 10;
+    bad_flit_at(m2s_sender, c);
+    bad_flit_at(m2s_sender, c + 20);
+    settle();
+    if (records_so_far() != first)
+      fail($sformatf("%0d records written with CHECK_EN at 0", records_so_far() - first));
+    expect_control(32'h2, "STOP_ON_FAIL with CHECK_EN at 0");
+    write_control_settled(32'h3);
+    first = records_so_far();
+    c = now() + 10;
+    bad_flit_at(m2s_sender, c);
+    bad_flit_at(m2s_sender, c + STOP_DELAY);
+    settle();
+    require_record(first, KIND_CRC_ERROR, 1'b0, c, 1'b1, "first record once armed");
+    require_record(first, KIND_CRC_ERROR, 1'b0, c + STOP_DELAY, 1'b0, "record due in t + 6 once armed");
+    expect_control(32'h2, "after the first record once armed");
+  endtask
+
+  // The first record after the arming write finds its holding register full: unexpected Cmps come in
+  // every cycle through the write while res_ready is low, so the port holds one, the queue four and the
+  // holding register one, and the others are dropped. The block stops all the same.
+  task automatic stop_at_full_holding_register(int lead);
+    int          tag;
+    int          first;
+    int          written;
+    int          stream;
+    longint      t;
+    longint      s;
+    longint      a;
+    logic [31:0] unused;
+    logic [31:0] totals [2][2];
+
+    write_control_settled(32'h1);
+    read_record_totals(totals[0]);
+    first = records_so_far();
+    ready_mode = 1;
+    reserve_tag(tag);
+    t = now() + 40;
+    stream = 30;
+    for (int k = 0; k < stream; k++)
+      void'(send_response(OP_CMP, tag, '0, t - 3 + k));
+    while (now() < t + 12 - lead)
+      @(negedge cfg_clk);
+    s = now();
+    reg_access(1'b1, REG_CONTROL, 32'h3, unused, 1'b1);
+    a = now();
+    wait_until(t + stream + 30);
+    ready_mode = 0;
+    wait_cycles(20);
+    settle();
+    unreserve_tag(tag);
+    read_record_totals(totals[1]);
+    written = records_so_far() - first + int'(totals[1][1] - totals[0][1]);
+    $display("unexpected Cmps due in cycles %0d to %0d with res_ready low, CONTROL 3 written from %0d to %0d: %0d written, %0d received",
+             t, t + stream - 1, s, a, written, records_so_far() - first);
+    // Records due up to w + 6 are written, for w between s and a
+    if (t + written - 1 < s + STOP_DELAY || t + written - 1 > a + STOP_DELAY || written >= stream)
+      fail($sformatf("%0d records written, so the last was due in cycle %0d, not within %0d cycles of the write from %0d to %0d",
+                     written, t + written - 1, STOP_DELAY, s, a));
+    expect_control(32'h2, "after a trigger at a full holding register");
+  endtask
+
+  // The record waiting at the port is never dropped, the trigger that queues behind it is dropped by age,
+  // and the first record after the block is armed again carries every drop, those before the stop included
+  task automatic stop_with_port_stalled();
+    int          tag;
+    int          first;
+    int          last;
+    longint      c;
+    longint      t;
+    logic [31:0] totals [3][2];
+
+    write_control_settled(32'h1);
+    read_record_totals(totals[0]);
+    first = records_so_far();
+    ready_mode = 1;
+    reserve_tag(tag);
+    c = now() + 10;
+    void'(send_response(OP_CMP, tag, '0, c));
+    for (int k = 0; k < 6; k++)
+      void'(send_response(OP_CMP, tag, '0, c + 10 + k));
+    wait_until(c + 40);
+    reg_write_value(REG_CONTROL, 32'h3);
+    t = now() + 11;
+    bad_flit_at(m2s_sender, t - 1);
+    bad_flit_at(m2s_sender, t + STOP_DELAY);
+    wait_until(t + 30);
+    read_record_totals(totals[1]);
+    if (records_so_far() != first)
+      fail("a record left while res_ready was low");
+    if (totals[1][1] - totals[0][1] != 7)
+      fail($sformatf("res_ready low: RECORDS_DROPPED rose by %0d, not 7 (six records and the trigger)",
+                     totals[1][1] - totals[0][1]));
+    expect_control(32'h2, "after a stop with res_ready low");
+    ready_mode = 0;
+    wait_cycles(20);
+    if (records_so_far() - first != 1 || record_dropped(u_model.received_log[u_model.received_log.size() - 1]) != 0)
+      fail("the record that waited at the port did not leave alone with no drops in its dropped field");
+    write_control_settled(32'h3);
+    last = records_so_far();
+    void'(send_response(OP_CMP, tag, '0, now() + 10));
+    wait_cycles(40);
+    settle();
+    unreserve_tag(tag);
+    if (records_so_far() - last != 1)
+      fail($sformatf("%0d records after the block was armed again, not 1", records_so_far() - last));
+    else if (record_dropped(u_model.received_log[u_model.received_log.size() - 1]) != 7)
+      fail($sformatf("the first record after the block was armed again reports %0d dropped, not 7",
+                     record_dropped(u_model.received_log[u_model.received_log.size() - 1])));
+    read_record_totals(totals[2]);
+    if (totals[2][1] != totals[1][1])
+      fail("RECORDS_DROPPED moved after the stop had settled");
+    u_model.check_drop_accounting(totals[2][1], 1'b1);
+  endtask
+
+  // Each reset alone in mid-traffic while a stop is pending, and an access in the first cycle after it
+  task automatic test_stop_resets();
+    int          tag;
+    int          first;
+    longint      c;
+    logic [31:0] value;
+
+    traffic_flip_percent = 0;
+    traffic_early_percent = 0;
+    traffic_policy = RESPOND_WINDOW;
+    traffic_write_percent = 30;
+
+    phase("Stop: core reset alone in mid-traffic during the window clears CHECK_EN and leaves STOP_ON_FAIL");
+    write_control_settled(32'h3);
+    traffic_on = 1'b1;
+    wait_cycles(100);
+    reserve_tag(tag);
+    c = now() + 10;
+    void'(send_response(OP_CMP, tag, '0, c));
+    wait_until(c + 5);
+    traffic_on = 1'b0;
+    core_reset(6);
+    reg_access(1'b0, REG_CONTROL, '0, value, 1'b1);
+    if (value != 32'h2)
+      fail($sformatf("CONTROL reads 0x%08h in the first cycle after a core reset with STOP_ON_FAIL set", value));
+    traffic_on = 1'b1;
+    wait_cycles(60);
+    stop_in_traffic(tag, "after a core reset");
+
+    phase("Stop: cap reset alone in mid-traffic during the window, and CHECK_EN clears all the same");
+    write_control_settled(32'h3);
+    first = records_so_far();
+    c = now() + 20;
+    void'(send_response(OP_CMP, tag, '0, c));
+    void'(send_response(OP_CMP, tag, '0, c + STOP_DELAY + 1));
+    wait_until(c + 3);
+    cap_reset(20);
+    reg_access(1'b0, REG_CONTROL, '0, value, 1'b1);
+    if (value != 32'h2)
+      fail($sformatf("CONTROL reads 0x%08h in the first cycle after a cap reset during the window", value));
+    wait_cycles(60);
+    require_record(first, KIND_UNEXPECTED_TAG, 1'b1, c + STOP_DELAY + 1, 1'b0, "cap reset in the window");
+    stop_in_traffic(tag, "after a cap reset");
+
+    phase("Stop: cfg reset alone in mid-traffic during the window clears STOP_ON_FAIL and CHECK_EN");
+    traffic_on = 1'b0;
+    settle();
+    traffic_write_percent = 0;
+    traffic_on = 1'b1;
+    write_control_settled(32'h3);
+    c = now() + 40;
+    void'(send_response(OP_CMP, tag, '0, c));
+    wait_until(c - 12);
+    cfg_reset(3);
+    reg_access(1'b0, REG_CONTROL, '0, value, 1'b1);
+    if (value != 32'h0)
+      fail($sformatf("CONTROL reads 0x%08h in the first cycle after a cfg reset", value));
+    traffic_on = 1'b0;
+    settle();
+    restore_stop_settings();
+    traffic_on = 1'b1;
+    wait_cycles(60);
+    stop_in_traffic(tag, "after a cfg reset");
+    traffic_on = 1'b0;
+    unreserve_tag(tag);
+    drain();
+  endtask
+
+  // Armed again in traffic, an unexpected Cmp stops the block and one due six cycles later is not written
+  task automatic stop_in_traffic(int tag, string where);
+    int     first;
+    longint c;
+    write_control_settled(32'h3);
+    first = records_so_far();
+    c = now() + 10;
+    void'(send_response(OP_CMP, tag, '0, c));
+    void'(send_response(OP_CMP, tag, '0, c + STOP_DELAY));
+    wait_until(c + 40);
+    require_record(first, KIND_UNEXPECTED_TAG, 1'b1, c, 1'b1, $sformatf("armed again %s", where));
+    require_record(first, KIND_UNEXPECTED_TAG, 1'b1, c + STOP_DELAY, 1'b0, $sformatf("armed again %s", where));
+    expect_control(32'h2, $sformatf("stop %s", where));
+  endtask
+
+  task automatic restore_stop_settings();
+    reg_write_value(REG_T_RFC, 32'd0);
+    reg_write_value(REG_SLACK, 32'd60);
+    reg_write_value(REG_TIMEOUT, 32'd600);
+    reg_write_value(REG_BASE_LAT, 32'd0);
+    reg_write_value(REG_T_CL, 32'd0);
+    reg_write_value(REG_T_RCD, 32'd0);
+    reg_write_value(REG_T_RP, 32'd0);
+    reg_write_value(REG_T_RAS, 32'd0);
+  endtask
+
   // Tests by name
 
   task automatic run_test(string name);
@@ -2974,7 +3681,11 @@ module alfreton_cte_tb;
       "overload":      test_overload();
       "dram":          test_dram();
       "store":         test_store();
-      "collisions":    test_collisions();
+      "collisions": begin
+        test_collisions();
+        test_stop_on_fail();
+      end
+      "stop_on_fail":  test_stop_on_fail();
       "record_mask":   test_record_mask();
       default:         fail($sformatf("no test named %s", name));
     endcase

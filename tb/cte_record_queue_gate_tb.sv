@@ -24,6 +24,7 @@ module cte_record_queue_gate_tb;
   logic [127:0]              res_record;
   logic [2:0]                queued_inc;
   logic [2:0]                dropped_inc;
+  logic                      stop_due;
 
   cte_record_queue #(
     .SOURCES (SOURCES)
@@ -35,6 +36,9 @@ module cte_record_queue_gate_tb;
     .test_enable   (test_enable),
     .check_en      (1'b0),
     .record_mask   ('0),
+    .stop_on_fail  (1'b0),
+    .stop_cancel   (1'b0),
+    .stop_due      (stop_due),
     .source_valid  (source_valid),
     .source_record (source_record),
     .source_age    (source_age),

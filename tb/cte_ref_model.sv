@@ -32,6 +32,7 @@ module cte_ref_model
   localparam int RECEIVE_GRACE = 24;
 
   localparam int HISTORY = 256;
+  localparam int CFG_RESET_REACH = 40;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
   // Reporting
@@ -418,6 +419,10 @@ module cte_ref_model
     int      seq_low;
     int      partner;
     string   what;
+    longint  due_low;
+    longint  due_high;
+    bit      stopped;
+    bit      listed;
   } expected_t;
 
   typedef struct {
@@ -476,6 +481,10 @@ module cte_ref_model
     item.seq_low = 0;
     item.partner = 0;
     item.what = what;
+    item.due_low = -1;
+    item.due_high = -1;
+    item.stopped = 1'b0;
+    item.listed = 1'b0;
     return item;
   endfunction
 
@@ -531,6 +540,7 @@ module cte_ref_model
     add_alternative(expected[index], record, mask);
     if (expected[index].count == place)
       return;
+    widen_due(index, cycle + record_age(record_kind(record)), cycle + record_age(record_kind(record)));
     gate = kind_gate(record_kind(record), cycle);
     expected[index].masked_kind[place] = gate == 0;
     if (gate != 1 || expected[index].masked)
@@ -593,12 +603,17 @@ module cte_ref_model
 
   function automatic int add_expected(expected_t item, int epoch_at_event);
     int gate;
+    bit sure;
     gate = record_gate(epoch_at_event);
     if (gate == 0 || item.count == 0)
       return 0;
     if (gate == 2)
       item.absent_ok = 1'b1;
     apply_mask(item);
+    if (item.due_low < 0)
+      set_due(item);
+    // Written for sure unless CHECK_EN has been cleared by then, whether or not it reaches the port
+    sure = !item.absent_ok;
     if (item.masked) begin
       if (item.deadline < cycle)
         item.deadline = cycle;
@@ -633,6 +648,7 @@ module cte_ref_model
     if (item.deadline < cycle)
       item.deadline = cycle;
     item.id = next_expected_id++;
+    add_trigger(item, sure);
     written_max++;
     if (!item.absent_ok)
       expected_by_kind[record_kind(item.record[0])]++;
@@ -665,7 +681,7 @@ module cte_ref_model
   endfunction
 
   function automatic bit alternative_matches(expected_t item, int k, record_t record);
-    if (item.masked_kind[k])
+    if (item.masked_kind[k] || item.stopped)
       return 1'b0;
     if (((record ^ item.record[k]) & item.mask[k]) != '0)
       return 1'b0;
@@ -699,6 +715,8 @@ module cte_ref_model
     steady = got.ready_low < item.flit_cycle;
     if (got.cycle > item.void_after)
       fail($sformatf("stale record after a reset: %s", record_text(got.record)));
+    resolve_trigger(item.id, 2);
+    note_written(item, got);
     if (item.partner != 0)
       settle_partner(item, kind);
     if (kind == KIND_TIMEOUT) begin
@@ -727,6 +745,14 @@ module cte_ref_model
     return -1;
   endfunction
 
+  function automatic int stopped_twin(record_t record);
+    foreach (expected[j])
+      for (int k = 0; k < expected[j].count; k++)
+        if (expected[j].stopped && ((record ^ expected[j].record[k]) & expected[j].mask[k]) == '0)
+          return j;
+    return -1;
+  endfunction
+
   function automatic void try_match();
     int i;
     i = 0;
@@ -740,6 +766,16 @@ module cte_ref_model
       if (found >= 0) begin
         accept(expected[found], unmatched[i]);
         expected.delete(found);
+        unmatched.delete(i);
+      end else if (stopped_twin(unmatched[i].record) >= 0) begin
+        int twin;
+        twin = stopped_twin(unmatched[i].record);
+        unexpected_records++;
+        fail($sformatf("record due at cycle %0d, after STOP_ON_FAIL cleared CHECK_EN at cycle %0d: %s",
+                       expected[twin].due_low, stop_cycle_of(expected[twin].due_low),
+                       record_text(unmatched[i].record)));
+        resolve_trigger(expected[twin].id, 0);
+        expected.delete(twin);
         unmatched.delete(i);
       end else if (masked_twin(unmatched[i].record) >= 0) begin
         unexpected_records++;
@@ -814,7 +850,8 @@ module cte_ref_model
     int i;
     j = 0;
     while (j < expected.size()) begin
-      if (cycle > expected[j].deadline + 2 && expected[j].masked) begin
+      if (cycle > expected[j].deadline + 2 && (expected[j].masked || expected[j].stopped)) begin
+        resolve_trigger(expected[j].id, 0);
         expected.delete(j);
       end else if (cycle > expected[j].deadline + 2) begin
         int twin;
@@ -831,6 +868,7 @@ module cte_ref_model
           unmatched.delete(twin);
         end else if (expected[j].absent_ok) begin
           optional_absent++;
+          resolve_trigger(expected[j].id, 1);
           if (expected[j].partner != 0 && record_kind(expected[j].record[0]) == KIND_TIMEOUT) begin
             int index;
             index = find_expected(expected[j].partner);
@@ -843,6 +881,7 @@ module cte_ref_model
         end else if (expected[j].may_drop) begin
           missing_dropped++;
           drops_possible = 1'b1;
+          resolve_trigger(expected[j].id, 2);
         end else begin
           missing_records++;
           fail($sformatf("missing record (%s, flit cycle %0d): %s", expected[j].what, expected[j].flit_cycle,
@@ -878,6 +917,254 @@ module cte_ref_model
     foreach (expected[j])
       if (expected[j].flit_cycle >= since)
         expected[j].absent_ok = 1'b1;
+  endfunction
+
+  // Stop on first failure
+
+  // A period runs from one CONTROL write, core reset or cfg reset to the next, and holds the records
+  // due in it. In an armed period (CHECK_EN and STOP_ON_FAIL set by its write) the first record written
+  // clears CHECK_EN STOP_DELAY cycles after it is due. While records that may or may not be written are
+  // about, the model knows that cycle as a range: records due before stop_low are written, those due
+  // from stop_high on are not, and those between may be.
+  typedef struct {
+    longint opened;
+    longint closed;
+    bit     armed;
+    longint fuzzy_until;
+    longint stop_low;
+    longint stop_high;
+    longint kept_low;
+    longint kept_high;
+  } stop_period_t;
+
+  // A record that starts the stop if it is the first one written. A sure one is written unless CHECK_EN
+  // is already 0 when it is due, even if it is then lost on the way to the port.
+  typedef struct {
+    int     id;
+    longint due_low;
+    longint due_high;
+    bit     sure;
+  } trigger_t;
+
+  typedef struct {
+    longint  due_low;
+    longint  cycle;
+    record_t record;
+  } written_t;
+
+  localparam int STOP_MEMORY = 400;
+
+  stop_period_t stop_periods [$];
+  trigger_t     triggers [$];
+  written_t     written_log [$];
+  bit           control_write_open = 1'b0;
+
+  function automatic void set_due(inout expected_t item);
+    item.due_low = NEVER;
+    item.due_high = -1;
+    for (int k = 0; k < item.count; k++) begin
+      longint due;
+      due = item.flit_cycle + record_age(record_kind(item.record[k]));
+      if (due < item.due_low)
+        item.due_low = due;
+      if (due > item.due_high)
+        item.due_high = due;
+    end
+  endfunction
+
+  function automatic void widen_due(int index, longint low, longint high);
+    if (low < expected[index].due_low)
+      expected[index].due_low = low;
+    if (high > expected[index].due_high)
+      expected[index].due_high = high;
+    foreach (triggers[t])
+      if (triggers[t].id == expected[index].id) begin
+        triggers[t].due_low = expected[index].due_low;
+        triggers[t].due_high = expected[index].due_high;
+      end
+  endfunction
+
+  function automatic void open_period(bit armed);
+    stop_period_t period;
+    if (stop_periods.size() > 0)
+      stop_periods[stop_periods.size() - 1].closed = cycle;
+    period.opened = cycle;
+    period.closed = NEVER;
+    period.armed = armed;
+    period.fuzzy_until = -1;
+    period.stop_low = NEVER;
+    period.stop_high = NEVER;
+    period.kept_low = NEVER;
+    period.kept_high = NEVER;
+    stop_periods.push_back(period);
+  endfunction
+
+  function automatic int period_of(longint due);
+    for (int p = stop_periods.size() - 1; p >= 0; p--)
+      if (stop_periods[p].opened <= due)
+        return p;
+    return 0;
+  endfunction
+
+  function automatic bit period_recent(int p);
+    return stop_periods[p].closed == NEVER || stop_periods[p].closed > cycle - STOP_MEMORY;
+  endfunction
+
+  function automatic bit stop_relevant();
+    if (control_write_open)
+      return 1'b1;
+    for (int p = stop_periods.size() - 1; p >= 0 && period_recent(p); p--)
+      if (stop_periods[p].armed)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic longint stop_cycle_of(longint due);
+    return stop_periods[period_of(due)].stop_high;
+  endfunction
+
+  function automatic void add_trigger(inout expected_t item, input bit sure);
+    trigger_t trigger;
+    if (item.listed || item.masked || item.count == 0 || !stop_relevant())
+      return;
+    trigger.id = item.id;
+    trigger.due_low = item.due_low;
+    trigger.due_high = item.due_high;
+    trigger.sure = sure;
+    triggers.push_back(trigger);
+    item.listed = 1'b1;
+  endfunction
+
+  // Records already waiting when a CONTROL write starts or ends may be due in the period that it opens
+  function automatic void list_pending_triggers();
+    foreach (expected[j])
+      if (!expected[j].stopped)
+        add_trigger(expected[j], !expected[j].absent_ok);
+  endfunction
+
+  // 0: not written, 1: absent, written only if sure, 2: written
+  function automatic void resolve_trigger(int id, int outcome);
+    foreach (triggers[t])
+      if (triggers[t].id == id) begin
+        if (outcome == 2)
+          triggers[t].sure = 1'b1;
+        else if (outcome == 0 || !triggers[t].sure)
+          triggers.delete(t);
+        return;
+      end
+  endfunction
+
+  function automatic void note_written(expected_t item, received_t got);
+    written_t entry;
+    if (!stop_relevant())
+      return;
+    entry.due_low = item.due_low;
+    entry.cycle = got.cycle;
+    entry.record = got.record;
+    written_log.push_back(entry);
+  endfunction
+
+  // A record too old to change anything still bounds its period's stop
+  function automatic void forget_trigger(trigger_t trigger);
+    int p;
+    p = period_of(trigger.due_low);
+    if (!stop_periods[p].armed || trigger.due_low >= stop_periods[p].closed)
+      return;
+    if (trigger.due_low + STOP_DELAY < stop_periods[p].kept_low)
+      stop_periods[p].kept_low = trigger.due_low + STOP_DELAY;
+    if (trigger.sure && trigger.due_low > stop_periods[p].fuzzy_until &&
+        trigger.due_high + STOP_DELAY < stop_periods[p].kept_high)
+      stop_periods[p].kept_high = trigger.due_high + STOP_DELAY;
+  endfunction
+
+  function automatic void stop_update();
+    while (triggers.size() > 0 && triggers[0].due_high < cycle - STOP_MEMORY) begin
+      forget_trigger(triggers[0]);
+      void'(triggers.pop_front());
+    end
+    while (written_log.size() > 0 && written_log[0].cycle < cycle - STOP_MEMORY)
+      void'(written_log.pop_front());
+    if (!stop_relevant())
+      return;
+    for (int p = stop_periods.size() - 1; p >= 0 && period_recent(p); p--) begin
+      longint low;
+      longint high;
+      if (!stop_periods[p].armed)
+        continue;
+      low = NEVER;
+      high = NEVER;
+      foreach (triggers[t])
+        if (triggers[t].due_low >= stop_periods[p].opened && triggers[t].due_low < stop_periods[p].closed) begin
+          if (triggers[t].due_low < low)
+            low = triggers[t].due_low;
+          if (triggers[t].sure && triggers[t].due_low > stop_periods[p].fuzzy_until && triggers[t].due_high < high)
+            high = triggers[t].due_high;
+        end
+      if (low != NEVER)
+        low += STOP_DELAY;
+      if (high != NEVER)
+        high += STOP_DELAY;
+      if (stop_periods[p].kept_low < low)
+        low = stop_periods[p].kept_low;
+      if (stop_periods[p].kept_high < high)
+        high = stop_periods[p].kept_high;
+      if (high != stop_periods[p].stop_high && high != NEVER && high <= stop_periods[p].closed)
+        trace($sformatf("stop: CHECK_EN clears at cycle %0d to %0d", low, high));
+      stop_periods[p].stop_low = low;
+      stop_periods[p].stop_high = high;
+      if (low == NEVER)
+        continue;
+      foreach (expected[j])
+        if (!expected[j].masked && !expected[j].stopped && expected[j].due_low >= stop_periods[p].opened &&
+            expected[j].due_low < stop_periods[p].closed) begin
+          if (expected[j].due_low >= high) begin
+            expected[j].stopped = 1'b1;
+            trace($sformatf("not written, due after the stop: %s", expected_text(expected[j])));
+          end else if (expected[j].due_high >= low) begin
+            expected[j].absent_ok = 1'b1;
+          end
+        end
+      for (int w = written_log.size() - 1; w >= 0; w--)
+        if (written_log[w].due_low >= stop_periods[p].opened && written_log[w].due_low < stop_periods[p].closed &&
+            written_log[w].due_low >= high) begin
+          unexpected_records++;
+          fail($sformatf("record due at cycle %0d, after STOP_ON_FAIL cleared CHECK_EN at cycle %0d: %s",
+                         written_log[w].due_low, high, record_text(written_log[w].record)));
+          written_log.delete(w);
+        end
+    end
+  endfunction
+
+  // CHECK_EN as a read of CONTROL may show it, judged once every stop that it may see is known
+  typedef struct {
+    logic [31:0] value;
+    longint      start;
+    longint      done;
+    int          period;
+    bit          enabled;
+  } control_read_t;
+
+  control_read_t control_reads [$];
+
+  function automatic void run_control_reads();
+    while (control_reads.size() > 0 && cycle >= control_reads[0].done + 16) begin
+      control_read_t item;
+      stop_period_t  period;
+      bit            either;
+      bit            want;
+      item = control_reads.pop_front();
+      period = stop_periods[item.period];
+      want = item.enabled;
+      either = 1'b0;
+      if (item.enabled && period.armed) begin
+        if (period.stop_high <= item.start)
+          want = 1'b0;
+        else if (period.stop_low <= item.done + 1)
+          either = 1'b1;
+      end
+      if (!either && item.value[CONTROL_CHECK_EN] != want)
+        fail($sformatf("CONTROL reads 0x%08h, CHECK_EN expected %0d", item.value, want));
+    end
   endfunction
 
   // Flit units
@@ -940,6 +1227,8 @@ module cte_ref_model
   endfunction
 
   function automatic void bad_flit(int dir, int seq, logic [15:0] received, logic [15:0] computed);
+    int lost;
+    lost = 0;
     crc_errors[dir]++;
     expect_record(make_record(KIND_CRC_ERROR, dir[0], 0, seq, '0, {26'd0, computed, received}), cycle, "bad flit");
     for (int k = 0; k < owing[dir].size(); k++) begin
@@ -952,10 +1241,51 @@ module cte_ref_model
                                         {50'd0, owing[dir][k].opcode}), RECORD_COMPARE_MASK);
       add_alternative(item, make_record(KIND_LOST_MESSAGE, dir[0], owing[dir][k].tag, seq, owing[dir][k].addr,
                                         {50'd0, owing[dir][k].opcode}), RECORD_COMPARE_MASK);
-      void'(add_expected(item, check_epoch));
+      item.due_low = cycle + record_age(KIND_LOST_MESSAGE) + lost;
+      item.due_high = item.due_low + 8;
+      lost++;
+      wait_lost(dir, add_expected(item, check_epoch));
     end
     owing[dir].delete();
     resync[dir] = 1'b1;
+    bad_now[dir] = 1'b1;
+  endfunction
+
+  // A flit unit gives one record a cycle, a CRC_ERROR before any LOST_MESSAGE that waits
+  typedef struct {
+    int     id;
+    longint earliest;
+  } lost_wait_t;
+
+  lost_wait_t lost_waiting [2][$];
+  bit         bad_now [2];
+
+  function automatic void wait_lost(int dir, int id);
+    lost_wait_t item;
+    item.id = id;
+    item.earliest = cycle + record_age(KIND_LOST_MESSAGE);
+    lost_waiting[dir].push_back(item);
+  endfunction
+
+  // Which LOST_MESSAGE, if any, each unit gives in the next cycle
+  function automatic void schedule_lost();
+    for (int dir = 0; dir < 2; dir++) begin
+      if (!bad_now[dir] && lost_waiting[dir].size() > 0 && lost_waiting[dir][0].earliest <= cycle + 1) begin
+        int index;
+        index = lost_waiting[dir][0].id > 0 ? find_expected(lost_waiting[dir][0].id) : -1;
+        if (index >= 0) begin
+          expected[index].due_low = cycle + 1;
+          expected[index].due_high = cycle + 1;
+          foreach (triggers[t])
+            if (triggers[t].id == expected[index].id) begin
+              triggers[t].due_low = cycle + 1;
+              triggers[t].due_high = cycle + 1;
+            end
+        end
+        void'(lost_waiting[dir].pop_front());
+      end
+      bad_now[dir] = 1'b0;
+    end
   endfunction
 
   function automatic void take_request(int seq, logic [7:0] opcode, int tag, line_addr_t addr);
@@ -1293,6 +1623,8 @@ module cte_ref_model
     add_alternative(item, make_record(KIND_TIMEOUT, 1'b1, tag, 0, '0, '0), RECORD_COMPARE_MASK & ~RECORD_SEQ_MASK);
     item.seq_low = int'(flits[1] & 32'hFFFF);
     item.timed = 1'b0;
+    item.due_low = tags[tag].expire_low;
+    item.due_high = tags[tag].reported_by;
     item.deadline = tags[tag].expire_high + waiting + LATENCY_LIMIT + 2;
     // Many tags expiring on one tick report faster than the port drains
     if (waiting >= 5) begin
@@ -1449,17 +1781,22 @@ module cte_ref_model
   logic [7:0]  access_addr = '0;
   logic [31:0] access_wdata = '0;
   longint      access_start = 0;
+  int          access_period = 0;
   int          accesses_done = 0;
 
   function automatic void note_write_start(logic [7:0] addr, logic [31:0] data);
     logic [31:0] mask;
     mask = setting_mask(addr);
     if (addr == REG_CONTROL) begin
-      if (data[0] != settings[REG_CONTROL][0] || check_state == 2) begin
+      // A write cancels a pending stop and may start a new one, so it changes CHECK_EN whenever a stop is armed
+      if (data[1:0] != settings[REG_CONTROL][1:0] || check_state == 2 || stop_periods[stop_periods.size() - 1].armed) begin
         if (check_state == 1)
           make_recent_optional(cycle - 16);
         set_check_state(2);
       end
+      open_period(1'b0);
+      control_write_open = 1'b1;
+      list_pending_triggers();
     end else if (addr == REG_RECORD_MASK) begin
       mask_write_pending = 1'b1;
       if (16'((data & mask) ^ settings[addr]) != '0)
@@ -1481,7 +1818,13 @@ module cte_ref_model
           settings[addr][12:8] = 5'd16;
       end
       if (addr == REG_CONTROL)
-        set_check_state(int'(data[0]));
+        set_check_state(int'(data[CONTROL_CHECK_EN]));
+    end
+    if (addr == REG_CONTROL && control_write_open) begin
+      control_write_open = 1'b0;
+      stop_periods[stop_periods.size() - 1].armed = data[CONTROL_CHECK_EN] && data[CONTROL_STOP_ON_FAIL];
+      stop_periods[stop_periods.size() - 1].fuzzy_until = cycle;
+      list_pending_triggers();
     end
     if (addr == REG_RECORD_MASK) begin
       mask_write_pending = 1'b0;
@@ -1500,6 +1843,17 @@ module cte_ref_model
     if (addr == REG_ID) begin
       if (value != ID_VALUE)
         fail($sformatf("ID reads 0x%08h", value));
+    end else if (addr == REG_CONTROL) begin
+      control_read_t item;
+      if ((value & ~32'(1 << CONTROL_CHECK_EN)) != (settings[addr] & mask & ~32'(1 << CONTROL_CHECK_EN)))
+        fail($sformatf("CONTROL reads 0x%08h, STOP_ON_FAIL expected %0d and bits 31 to 2 zero", value,
+                       settings[addr][CONTROL_STOP_ON_FAIL]));
+      item.value = value;
+      item.start = access_start;
+      item.done = cycle;
+      item.period = access_period;
+      item.enabled = settings[addr][CONTROL_CHECK_EN];
+      control_reads.push_back(item);
     end else if (mask != 0) begin
       if (value != (settings[addr] & mask))
         fail($sformatf("%s reads 0x%08h, expected 0x%08h", register_name(addr), value, settings[addr] & mask));
@@ -1556,6 +1910,7 @@ module cte_ref_model
         access_addr = reg_addr;
         access_wdata = reg_wdata;
         access_start = cycle;
+        access_period = stop_periods.size() - 1;
         access_start_edge = cfg_edge;
         // A request made while the port's own reset is still being released waits for it
         access_disturbed = cfg_low_edges > 0 || cfg_high_edges <= 3;
@@ -1627,6 +1982,8 @@ module cte_ref_model
     clear_tags();
     owing[0].delete();
     owing[1].delete();
+    lost_waiting[0].delete();
+    lost_waiting[1].delete();
     dram_clear();
     store_invalidate();
     flits[0] = 0;
@@ -1645,9 +2002,11 @@ module cte_ref_model
     drops_possible = 1'b0;
     counter_reads.delete();
 
-    settings[REG_CONTROL] = '0;
+    // STOP_ON_FAIL is a setting and stays
+    settings[REG_CONTROL][CONTROL_CHECK_EN] = 1'b0;
     control_write_waits = access_open && access_write && access_addr == REG_CONTROL && access_wdata[0];
     set_check_state(control_write_waits ? 2 : 0);
+    open_period(1'b0);
   endfunction
 
   function automatic void leave_core_reset();
@@ -1661,18 +2020,21 @@ module cte_ref_model
     bit was_on;
     trace("cfg reset");
     was_on = check_state != 0;
+    // The pin is synchronized into cfg_clk and then into core_clk, so the settings clear up to three
+    // cfg_clk cycles and three core cycles after it falls
     if (dram_settings_differ_from_defaults())
-      settings_fuzzy_until = cycle + 8;
+      settings_fuzzy_until = cycle + CFG_RESET_REACH;
     if (settings[REG_RECORD_MASK] != '0) begin
       start_mask_change(16'(settings[REG_RECORD_MASK]));
-      mask_settle_cycle = cycle + 8;
+      mask_settle_cycle = cycle + CFG_RESET_REACH;
     end
     settings_defaults();
     settings_write_pending = 1'b0;
+    open_period(1'b0);
     if (was_on) begin
       make_recent_optional(cycle - 16);
       set_check_state(2);
-      check_settle_cycle = cycle + 8;
+      check_settle_cycle = cycle + CFG_RESET_REACH;
       check_settle_state = 0;
     end
     store_invalidate();
@@ -1800,7 +2162,9 @@ module cte_ref_model
       if (m2s_valid === 1'b1)
         take_flit(0, m2s_flit);
       run_data_checks(1'b0);
+      schedule_lost();
     end
+    stop_update();
 
     // The cap_clk rising edges are the core_clk edges at which cap_clk is already high
     if (cap_clk === 1'b1)
@@ -1808,6 +2172,7 @@ module cte_ref_model
 
     check_deadlines();
     run_counter_reads();
+    run_control_reads();
     history[cycle % HISTORY] = snapshot_now();
   end
 
@@ -1843,6 +2208,7 @@ module cte_ref_model
       verbose = 1'b1;
     settings_defaults();
     settings[REG_CONTROL] = '0;
+    open_period(1'b0);
     clear_tags();
     dram_clear();
     store_clear_all();

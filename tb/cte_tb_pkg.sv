@@ -56,12 +56,34 @@ package cte_tb_pkg;
   localparam logic [7:0] REG_RECORDS_DROPPED = 8'h25;
   localparam logic [7:0] REG_PROTOCOL_ERRORS = 8'h26;
 
-  localparam logic [31:0] ID_VALUE = 32'hC7E0_0001;
+  localparam logic [31:0] ID_VALUE = 32'hC7E0_0002;
+
+  // CONTROL bits
+  localparam int CONTROL_CHECK_EN     = 0;
+  localparam int CONTROL_STOP_ON_FAIL = 1;
+
+  // A stop triggered by a record due in cycle t clears CHECK_EN from cycle t + STOP_DELAY
+  localparam int STOP_DELAY = 6;
+
+  // Cycles from the flit that a record names (for TIMEOUT, from its report) to the cycle in which
+  // the record is due. LOST_MESSAGE records follow the bad flit's CRC_ERROR one a cycle.
+  function automatic int record_age(int kind);
+    case (kind)
+      KIND_TIMEOUT:        return 0;
+      KIND_CRC_ERROR:      return 1;
+      KIND_LOST_MESSAGE:   return 2;
+      KIND_EARLY, KIND_LATE, KIND_UNEXPECTED_TAG, KIND_DUPLICATE_TAG:
+                           return 3;
+      KIND_DATA_MISMATCH, KIND_STORE_CORRUPT:
+                           return 5;
+      default:             return 0;
+    endcase
+  endfunction
 
   // Writable bits of a setting, 0 for read-only and unmapped words
   function automatic logic [31:0] setting_mask(logic [7:0] addr);
     case (addr)
-      REG_CONTROL:  return 32'h0000_0001;
+      REG_CONTROL:  return 32'h0000_0003;
       REG_RECORD_MASK: return 32'h0000_03FE;
       REG_T_CL:     return 32'h0000_00FF;
       REG_T_RCD:    return 32'h0000_00FF;

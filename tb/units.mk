@@ -42,3 +42,31 @@ unit-bad-record-queue-out-gate:
 	@grep -q '^ERROR .*output register' $(UNIT_WORK)/bad_out_gate_te.log \
 	  || { echo "FAIL bad case record_queue_out_gate_te: the bench failed for another reason"; exit 1; }
 	@echo "PASS bad case record_queue_out_gate_te: the bench rejects it"
+
+# Bench bad cases: the whole testbench, run on RTL that one case in tests/cases breaks, must fail
+# in the named test with the named error
+BENCH_BAD_CASES := stop_after_three:collisions:G1.earlier.flit \
+                   control_write_keeps_stop:collisions:CHECK_EN.expected.1
+
+.PHONY: bench-bad-cases
+
+bench-bad-cases:
+	@test -n '$(SIM_COMMAND)' || { echo "FAIL bench-bad-cases: no simulator command"; exit 1; }
+	@failed=0; \
+	for entry in $(BENCH_BAD_CASES); do \
+	  case=$${entry%%:*}; rest=$${entry#*:}; test=$${rest%%:*}; pattern=$${rest#*:}; \
+	  work=$(UNIT_WORK)/bench_$$case; rm -rf $$work && mkdir -p $$work/src && cp -r rtl $$work/src/; \
+	  patch -d $$work/src -p1 -s --no-backup-if-mismatch < tests/cases/$$case.patch || { failed=$$((failed + 1)); continue; }; \
+	  printf '%s\n' $(KIT_CELL_MODELS) $(patsubst rtl/%,$$work/src/rtl/%,$(BENCH_FILES)) > $$work/files.f; \
+	  $(subst {top},$(BENCH_TOP),$(subst {files},$$work/files.f,$(SIM_COMMAND))) +test=$$test +period_ns=$(BENCH_PERIOD) \
+	    > $$work/bench.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$work/bench.log; then \
+	    echo "FAIL bad case $$case: the bench passed it"; failed=$$((failed + 1)); \
+	  elif grep -m 1 -E "^ERROR .*$$pattern" $$work/bench.log; then \
+	    echo "PASS bad case $$case: test=$$test fails, $$(grep -m 1 '^BENCH FAIL' $$work/bench.log)"; \
+	  else \
+	    grep -m 3 -E '^(ERROR|BENCH)' $$work/bench.log; echo "FAIL bad case $$case: the bench failed for another reason"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
