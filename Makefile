@@ -9,6 +9,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include tests/proofs/proofs.mk
 include tb/units.mk
+include flow/trial.mk
 
 RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC       ?= constraints/flow.sdc
@@ -55,13 +56,15 @@ ROUTE_SCRIPTS     := flow/config.mk flow/sram_pin_access.tcl flow/write_def.tcl
 ROUTE_ECO_SCRIPTS := flow/config.mk tools/tools.mk flow/route_eco.tcl flow/write_def.tcl
 FINAL_SCRIPTS     := flow/config.mk flow/final_setup.tcl flow/spare_list.tcl
 
-include eco2/eco2.mk
-include eco2/layout.mk
-include eco2/patch.mk
+include eco/eco.mk
+include eco/layout.mk
+include eco/patch.mk
+include tests/proofs/fold.mk
 
 .PHONY: ci function model synth floorplan spares route-eco place eco-margin eco-margin-placed timing check-flow check-floorplan equivalence early pins picture bad-cases \
         cts grt route final signoff signoff-base signoff-timing hand-off hand-off-views check-handoff handoff-readback \
-        check-handoff-bad-cases handoff-bad-cases release-pins picture-final picture-eco2 clean FORCE
+        check-handoff-bad-cases handoff-bad-cases release-pins picture-final picture-eco clean FORCE \
+        hand-off-eco check-handoff-eco check-handoff-eco-bad-cases final-timing
 
 ci:
 	tclsh flow/ci.tcl
@@ -220,12 +223,9 @@ SIGNOFF_OUT  ?= build/signoff
 SIGNOFF_VARS  = -D synth=$(SYNTH) -D results=$(RESULTS)
 SIGNOFF_ARGS ?=
 
-# Release 1.2 and ECO 2 (release 1.3) are signed off side by side, each with its own checks, and
-# each runs whatever the other gives
-SIGNOFF_THREADS ?= 7
+SIGNOFF_THREADS ?= $(THREADS)
 
-signoff: $(FINAL_GDS) $(ECO2_GDS) $(ECO2_NETLIST)
-	@$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-eco2
+signoff: signoff-base
 
 signoff-base: $(FINAL_GDS)
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
@@ -261,11 +261,11 @@ HANDOFF_START_DEF     ?=
 HANDOFF_START_GDS     ?=
 
 define HANDOFF_README
-Hand-off views of $(TOP), release 1.3
+Hand-off views of $(TOP)
 
-They come from the layout of ECO 2, which changed release 1.2's routed database in metal and
-vias alone, and readback.log tells how each was read back. The LEF's pins and outline equal
-those of release 1.2.
+They come from the final layout, and readback.log tells how each was read back. The LEF's pins
+and outline equal those of release 1.1 (signoff/release_1.1_pins_macros.def), or, after a
+metal-only ECO, those of the release that the ECO started from.
 
 $(TOP).gds
     The layout merged with the platform's cells. fakeregfile_128x64 is an empty cell,
@@ -291,26 +291,30 @@ pin_order.txt
     the north edge, as the pin generator writes it.
 hold_buffers.txt
     Hold buffers by cause, with their share of the standard-cell area over the functional
-    cells and over all cells. The spares that ECO 2 connected count as functional cells.
+    cells and over all cells. Spares that an ECO connected count as functional cells.
 spare_cells.txt
-    The spare cells for metal-only ECOs: instance, master, location (lower left, um), group,
-    clock net, and "used" for a spare that ECO 2 connected or "free" for one still tied.
-    Written from the final database and the ECO's change list, and read back against the
-    netlist.
-changed_layers.txt
-    The layers whose shapes differ from release 1.2, which are the masks to make again, with
-    the shapes gone and new and the nets on each. Cells and the power-only layers V7, M8, V8
-    and M9 are unchanged. Read back against the GDS of release 1.2.
+    The spare cells for metal-only ECOs: instance, master, location (lower left, um), group
+    and clock net, and after an ECO "used" for a spare that it connected or "free" for one
+    still tied. Written from the final database and read back against the netlist.
+changed_layers.txt (after a metal-only ECO only)
+    The layers whose shapes differ from the release that the ECO started from, which are the
+    masks to make again, with the shapes gone and new and the nets on each. Cells and the
+    power-only layers V7, M8, V8 and M9 are unchanged. Read back against both GDS files.
 endef
 export HANDOFF_README
 
-# Release 1.3's views come from the ECO 2 layout. Its LEF must keep the pins of release 1.2's final
-# DEF, and its GDS may differ from release 1.2's on the listed layers alone.
-HANDOFF_RELEASE_VARS = HANDOFF_RESULTS=$(ECO2_RESULTS) $(ECO2_CHECK_VARS) HANDOFF_PIN_REFERENCE=$(BASE_RESULTS)/6_final.def \
-                       HANDOFF_START_DEF=$(BASE_RESULTS)/6_final.def HANDOFF_START_GDS=$(BASE_RESULTS)/6_final.gds
+# The head's views come from its own final layout, whose LEF keeps release 1.1's pins. After a
+# metal-only ECO (make hand-off-eco), the views come from the ECO layout: its LEF must keep the
+# pins of the final DEF that it started from, and its GDS may differ from that layout's on the
+# listed layers alone.
+HANDOFF_ECO_VARS = HANDOFF_RESULTS=$(ECO_RESULTS) $(ECO_CHECK_VARS) HANDOFF_PIN_REFERENCE=$(BASE_RESULTS)/6_final.def \
+                   HANDOFF_START_DEF=$(BASE_RESULTS)/6_final.def HANDOFF_START_GDS=$(BASE_RESULTS)/6_final.gds
 
-hand-off: $(ECO2_GDS) $(FINAL_GDS)
-	@$(MAKE) --no-print-directory hand-off-views $(HANDOFF_RELEASE_VARS)
+hand-off: $(FINAL_GDS)
+	@$(MAKE) --no-print-directory hand-off-views
+
+hand-off-eco: $(ECO_GDS) $(FINAL_GDS)
+	@$(MAKE) --no-print-directory hand-off-views $(HANDOFF_ECO_VARS)
 
 hand-off-views:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_LOGS)/constraints
@@ -391,12 +395,15 @@ endef
 
 # $(call readback_layers,RECORD,LOG,LAYERS): the changed-layers list against the GDS of both releases
 readback_layers = python3 flow/readback_layers.py --gds $(HANDOFF)/$(TOP).gds --start-gds $(HANDOFF_START_GDS) \
-                  --layers $(3) --technology $(KIT)/KLayout/asap7.lyt --top $(TOP) --power-only $(ECO2_POWER_LAYERS) \
+                  --layers $(3) --technology $(KIT)/KLayout/asap7.lyt --top $(TOP) --power-only $(ECO_POWER_LAYERS) \
                   --record $(1) > $(2) 2>&1
 
-# The read-back and its bad cases take release 1.3's variables, as the hand-off does
+# The read-back and its bad cases of an ECO's views take the ECO's variables, as its hand-off does
 check-handoff:
-	@$(MAKE) --no-print-directory handoff-readback $(HANDOFF_RELEASE_VARS)
+	@$(MAKE) --no-print-directory handoff-readback
+
+check-handoff-eco:
+	@$(MAKE) --no-print-directory handoff-readback $(HANDOFF_ECO_VARS)
 
 handoff-readback:
 	@rm -f $(HANDOFF_RECORD) && mkdir -p $(HANDOFF_LOGS)
@@ -434,7 +441,10 @@ HANDOFF_BAD_CASES  = lef_missing_pin lef_pin_moved netlist_missing_port liberty_
                      $(if $(SPARE_CHANGES),spare_list_use) $(if $(HANDOFF_START_DEF),changed_layers_missing)
 
 check-handoff-bad-cases:
-	@$(MAKE) --no-print-directory handoff-bad-cases $(HANDOFF_RELEASE_VARS)
+	@$(MAKE) --no-print-directory handoff-bad-cases
+
+check-handoff-eco-bad-cases:
+	@$(MAKE) --no-print-directory handoff-bad-cases $(HANDOFF_ECO_VARS)
 
 handoff-bad-cases:
 	@test -s $(HANDOFF_RECORD) || { echo "check-handoff-bad-cases: no hand-off in $(HANDOFF), run make hand-off"; exit 1; }
@@ -541,6 +551,20 @@ $(BUILD)/timing.rpt: $(PLACED_DEF) $(SDC_FILES) flow/report_timing.tcl
 	  $(PNR) flow/report_timing.tcl > $(BUILD)/timing.log 2>&1 || { tail $(BUILD)/timing.log; exit 1; }
 	@tail -3 $@
 
+# Quick timing of the final layout in both modes at SS, TT and FF, one session each, with the
+# worst setup and hold path of each. FINAL_ODB and FINAL_SPEF can name another layout.
+FINAL_TIMING       ?= $(BUILD)/final_timing
+FINAL_TIMING_LABEL ?= final
+
+final-timing: $(FINAL_GDS)
+	@mkdir -p $(FINAL_TIMING)
+	@$(foreach mode,func shift,$(foreach corner,SS TT FF,\
+	  LIBS='$(call corner_libs,$(corner))' ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=$(abspath constraints/$(mode).sdc) \
+	  MODE=$(mode) CORNER=$(corner) LABEL=$(FINAL_TIMING_LABEL) REPORT=$(FINAL_TIMING)/$(mode)_$(corner).rpt \
+	  $(PNR) flow/final_timing.tcl > $(FINAL_TIMING)/$(mode)_$(corner).log 2>&1 \
+	  || { tail -5 $(FINAL_TIMING)/$(mode)_$(corner).log; exit 1; }; \
+	  grep '^Final timing:' $(FINAL_TIMING)/$(mode)_$(corner).log;))
+
 # Setup slack at SS on the registers that metal-only ECOs change, by the functional constraints:
 # at placement with ideal clocks, and on the final layout with its parasitics and trees
 ECO_MARGIN = FLOW_HOME=$(FLOW_HOME) SDC=$(abspath constraints/func.sdc) LIBS='$(SLOW_LIBS)' $(PNR) flow/eco_margin.tcl
@@ -613,10 +637,10 @@ picture-final: $(FINAL_GDS)
 	$(call final_picture,hold,runs/$(TOP)_hold_cells.png)
 	$(call final_picture,spares,runs/$(TOP)_spares.png)
 
-# The ECO 2 layout with the spares that it used and the nets that it made
-picture-eco2: $(ECO2_GDS)
+# The ECO layout with the spares that it used and the nets that it made
+picture-eco: $(ECO_GDS)
 	@mkdir -p $(PICTURE_WORK)
-	$(call final_picture,eco,runs/$(TOP)_eco2.png,$(ECO2_FINAL_DEF),CHANGES=$(abspath $(ECO2_LAYOUT_CHANGES)))
+	$(call final_picture,eco,runs/$(TOP)_eco.png,$(ECO_FINAL_DEF),CHANGES=$(abspath $(ECO_LAYOUT_CHANGES)))
 
 clean:
 	rm -rf $(BUILD) $(SYNTH)

@@ -17,7 +17,7 @@ file mkdir build/ci
 set function_log build/ci/function.log
 set function_run [open "|make --no-print-directory function THREADS=4 > $function_log 2>@1" w]
 
-foreach step {tools units unit-bad-cases place check-floorplan equivalence early} {
+foreach step {tools units unit-bad-cases bench-bad-cases place check-floorplan equivalence early} {
     puts "=== $step"
     finish $step [catch {exec make --no-print-directory $step >@ stdout 2>@ stderr}]
 }

@@ -43,7 +43,7 @@ proc west_first {a b} {
 }
 
 # The spares that the change list CHANGES connects in red, the free ones in yellow, and the nets
-# that the ECO made (eco2_*, new with it) in cyan
+# that the ECO made (eco_*, new with it) in cyan
 proc eco_spares {} {
   set used [dict create]
   set new_nets [dict create]
@@ -53,7 +53,7 @@ proc eco_spares {} {
       if {[string match spare_* $inst]} {
         dict set used $inst 1
       }
-      if {[string match eco2_* $net]} {
+      if {[string match eco_* $net]} {
         dict set new_nets $net 1
       }
     }
@@ -91,7 +91,7 @@ proc eco_spares {} {
   }
   set die [$::block getDieArea]
   add_label -position [list [expr {0.03 * [$die dx] / $::dbu}] [expr {0.42 * [$die dy] / $::dbu}]] \
-    -anchor "bottom left" -color white -size 14 "[dict size $used] spares used by ECO 2 in red, $free free in yellow"
+    -anchor "bottom left" -color white -size 14 "[dict size $used] spares used by ECO in red, $free free in yellow"
   add_label -position [list [expr {0.03 * [$die dx] / $::dbu}] [expr {0.36 * [$die dy] / $::dbu}]] \
     -anchor "bottom left" -color white -size 14 "[dict size $new_nets] new nets in cyan"
   puts "Picture: [dict size $used] used spares, $free free, [dict size $new_nets] new nets"

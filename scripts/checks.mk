@@ -129,7 +129,7 @@ spare-list:
 BAD_CASES := $(CHECKS)/bad_cases
 BAD_CASE_RUNS := hold_heavy slvt_heavy late_sram_clock tall_outline reg_ack_unknown stuck_scan_enable \
                  spare_gate_unclocked spares_none spares_missing spares_gated_clock \
-                 $(if $(SPARE_CHANGES),eco2_spare_left_on_tie eco2_free_spare_connected)
+                 $(if $(SPARE_CHANGES),eco_spare_left_on_tie eco_free_spare_connected)
 
 check-bad-cases:
 	@passed=0; failed=0; \
@@ -209,27 +209,27 @@ bad-case-spares_gated_clock:
 	  python3 tests/cases/spares_gated_clock.py $(FINAL_NETLIST) $(BAD_CASES)/spares_gated_clock.v)
 	$(call reject,spares_gated_clock,spare-cells,FINAL_NETLIST=$(BAD_CASES)/spares_gated_clock.v,$(GATED_CLOCK_PROBLEM))
 
-# On the ECO 2 layout, with its change list: a used spare's input left on its tie net, and a free
+# On the ECO layout, with its change list: a used spare's input left on its tie net, and a free
 # spare wired to a net of the patch
-TIE_LEFT_PROBLEM       := ^Problem: A1 of used spare spare_g07_aoi22_0 is still on its tie net spare_g07_high, the change list puts it on eco2_0
-FREE_CONNECTED_PROBLEM := ^Problem: input A of spare_g00_nand2_0 is on eco2_0, not .*, though it is a free spare
+TIE_LEFT_PROBLEM       := ^Problem: A1 of used spare spare_g07_aoi22_0 is still on its tie net spare_g07_high, the change list puts it on eco_0
+FREE_CONNECTED_PROBLEM := ^Problem: input A of spare_g00_nand2_0 is on eco_0, not .*, though it is a free spare
 
-bad-case-eco2_spare_left_on_tie bad-case-eco2_free_spare_connected: bad-case-%:
+bad-case-eco_spare_left_on_tie bad-case-eco_free_spare_connected: bad-case-%:
 	@test -n "$(SPARE_CHANGES)" || { echo "FAIL bad case $*: no change list (SPARE_CHANGES) for the ECO layout"; exit 1; }
 	$(call edited,$(FINAL_NETLIST),$(BAD_CASES)/$*.v,sed -f tests/cases/$*.sed $(FINAL_NETLIST) > $(BAD_CASES)/$*.v)
-	$(call reject,$*,spare-cells,FINAL_NETLIST=$(BAD_CASES)/$*.v,$(if $(filter eco2_spare_left_on_tie,$*),$(TIE_LEFT_PROBLEM),$(FREE_CONNECTED_PROBLEM)))
+	$(call reject,$*,spare-cells,FINAL_NETLIST=$(BAD_CASES)/$*.v,$(if $(filter eco_spare_left_on_tie,$*),$(TIE_LEFT_PROBLEM),$(FREE_CONNECTED_PROBLEM)))
 
-# The hold-buffer check on the ECO 2 layout with one spare hold cell connected: it must count as a
+# The hold-buffer check on the ECO layout with one spare hold cell connected: it must count as a
 # functional hold cell under the cause of its path. No ECO uses one yet, so this case shows the path.
 .PHONY: spare-hold-case
 
 spare-hold-case:
-	$(call bad_input,eco2_spare_hold_used)
-	@$(MAKE) --no-print-directory hold-buffers FINAL_ODB=$(abspath $(BAD_CASES))/eco2_spare_hold_used.odb FINAL_SPEF= \
-	  CHECKS=$(BAD_CASES)/eco2_spare_hold_used > $(BAD_CASES)/eco2_spare_hold_used.out 2>&1 \
-	  || { tail -5 $(BAD_CASES)/eco2_spare_hold_used.out; echo "FAIL spare-hold-case: the hold-buffer check failed"; exit 1; }
+	$(call bad_input,eco_spare_hold_used)
+	@$(MAKE) --no-print-directory hold-buffers FINAL_ODB=$(abspath $(BAD_CASES))/eco_spare_hold_used.odb FINAL_SPEF= \
+	  CHECKS=$(BAD_CASES)/eco_spare_hold_used > $(BAD_CASES)/eco_spare_hold_used.out 2>&1 \
+	  || { tail -5 $(BAD_CASES)/eco_spare_hold_used.out; echo "FAIL spare-hold-case: the hold-buffer check failed"; exit 1; }
 	@grep -E '^Used spare cells [0-9]+, .* 1 of them hold cells, counted under their causes: spare_g09_hb4_0$$' \
-	  $(BAD_CASES)/eco2_spare_hold_used.out \
+	  $(BAD_CASES)/eco_spare_hold_used.out \
 	  || { echo "FAIL spare-hold-case: spare_g09_hb4_0 is not counted as a used hold cell"; exit 1; }
 	@echo "PASS spare-hold-case: the connected spare hold cell counts as a functional hold cell"
 

@@ -15,14 +15,13 @@ synth = "$synth/alfreton_cte.v"
 def = "$results/$stage.def"
 gds = "$results/6_final.gds"
 
-# Release 1.2 is a new layout of release 1.1's function, and its chip-level view must not move.
-# The start is release 1.1's final layout reduced to die, rows, pins and the ten SRAMs
-# (flow/pins_macros_def.py, make release-pins); its only cells are the SRAMs, so placement
-# compares their places.
+# Every new layout of the block must sit where release 1.1 stood at chip level. The start is
+# release 1.1's final layout reduced to die, rows, pins and the ten SRAMs (flow/pins_macros_def.py,
+# make release-pins); its only cells are the SRAMs, so placement compares their places.
 [frozen]
 start = "signoff/release_1.1_pins_macros.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
-reason = "the chip team places release 1.2 where release 1.1 stood: the same ports, pin shapes, pin order, die and core, and the ten SRAMs where release 1.1 placed them"
+reason = "the chip team places every new layout of the block where release 1.1 stood: the same ports, pin shapes, pin order, die and core, and the ten SRAMs where release 1.1 placed them"
 
 [[mode]]
 name = "func"

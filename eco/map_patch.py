@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""ECO 2: the synthesized patch on the spare cells of release 1.2, and the change list.
+"""ECO: the synthesized patch on the spare cells of the base layout, and the change list.
 
 Each patch cell and each new register gets a free spare of its master, placed by the pins that
 it connects. Timing at SS, TT and FF is estimated from the layout's arrivals and the cells'
@@ -115,9 +115,9 @@ def layout_driver(layout, net):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--patch", required=True, help="folder of the cut stage and the patch synthesis")
-    parser.add_argument("--layout", required=True, help="1.2 routed netlist")
-    parser.add_argument("--def", dest="def_path", required=True, help="1.2 routed DEF")
-    parser.add_argument("--spares", required=True, help="1.2 spare list")
+    parser.add_argument("--layout", required=True, help="base routed netlist")
+    parser.add_argument("--def", dest="def_path", required=True, help="base routed DEF")
+    parser.add_argument("--spares", required=True, help="base spare list")
     parser.add_argument("--timing", nargs=3, required=True, metavar=("SS", "TT", "FF"))
     parser.add_argument("--out", required=True)
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
@@ -134,12 +134,12 @@ def main():
         if instance in spares:
             return spares[instance]["x"], spares[instance]["y"]
         if instance not in components:
-            raise LogicError(f"{instance} is not placed in the 1.2 layout")
+            raise LogicError(f"{instance} is not placed in the base layout")
         return components[instance][2], components[instance][3]
 
     def def_net(net):
         if net not in def_nets:
-            raise LogicError(f"net {net} is not in the 1.2 DEF")
+            raise LogicError(f"net {net} is not in the base DEF")
         return def_nets[net]
 
     def def_instance(instance):
@@ -560,7 +560,7 @@ def main():
 
     def new_net(key):
         if key not in net_names:
-            net_names[key] = f"eco2_{len(net_names)}"
+            net_names[key] = f"eco_{len(net_names)}"
         return net_names[key]
 
     def layout_name(key):
@@ -622,8 +622,8 @@ def main():
 
     used = collections.Counter(spares[assigned[name]]["master"] for name in objects)
     with open(os.path.join(arguments.out, "changes.txt"), "w") as handle:
-        handle.write("# ECO 2 change list on release 1.2's routed database: connect INSTANCE PIN NET\n")
-        handle.write("# Instance and net names as in the 1.2 DEF; new nets are eco2_*\n")
+        handle.write("# ECO change list on the base layout's routed database: connect INSTANCE PIN NET\n")
+        handle.write("# Instance and net names as in the base DEF; new nets are eco_*\n")
         handle.write("\n".join(changes) + "\n")
 
     with open(os.path.join(arguments.out, "assignment.txt"), "w") as handle:
@@ -657,11 +657,11 @@ def main():
     summary = [f"spares used: {len(objects)} in {len(spare_groups)} groups ({', '.join(spare_groups)})"]
     summary += [f"  {master} {count}" for master, count in sorted(used.items())]
     summary.append(f"nets whose pins change: {len(changed_nets)} ({len(net_names)} new, "
-                   f"{len(changed_nets) - len(net_names) - len(tie_nets)} of 1.2, {len(tie_nets)} tie nets)")
+                   f"{len(changed_nets) - len(net_names) - len(tie_nets)} of the base, {len(tie_nets)} tie nets)")
     summary.append(f"pins connected: {len(changes)}")
     summary.append(f"inputs left on tie nets: {len(tie_left)}")
     with open(os.path.join(arguments.out, "derived.txt"), "w") as handle:
-        handle.write("# ECO 2 figures derived from the patch before the layout run\n")
+        handle.write("# ECO figures derived from the patch before the layout run\n")
         handle.write("\n".join(summary) + "\n")
         handle.write("changed points:\n")
         with open(os.path.join(arguments.patch, "changed_points.txt")) as points_file:
@@ -681,5 +681,5 @@ if __name__ == "__main__":
     try:
         main()
     except (LogicError, cell_timing.TimingError) as error:
-        print(f"FAIL ECO 2 patch: {error}")
+        print(f"FAIL ECO patch: {error}")
         sys.exit(1)

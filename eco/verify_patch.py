@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""ECO 2: the 1.2 routed netlist with the change list applied, proved against the patched netlist.
+"""ECO: the base routed netlist with the change list applied, proved against the patched netlist.
 
 Every changed point and every new register is compared, the new registers through the spare
 flops that the assignment gives them. The proof fails on any point that differs or that the
@@ -36,7 +36,7 @@ def apply_changes(netlist, path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--layout", required=True, help="1.2 routed netlist")
+    parser.add_argument("--layout", required=True, help="base routed netlist")
     parser.add_argument("--changes", required=True)
     parser.add_argument("--assignment", required=True)
     parser.add_argument("--after", required=True, help="patched synthesized netlist")
@@ -75,14 +75,14 @@ def main():
     for key in failed:
         print(f"differs: {key}")
     if failed:
-        print(f"FAIL ECO 2 patch proof: {len(failed)} of {len(points)} points differ after {connections} connections")
+        print(f"FAIL ECO patch proof: {len(failed)} of {len(points)} points differ after {connections} connections")
         sys.exit(1)
-    print(f"PASS ECO 2 patch proof: {len(points)} points ({len(flops)} on spare flops) equal after {connections} connections")
+    print(f"PASS ECO patch proof: {len(points)} points ({len(flops)} on spare flops) equal after {connections} connections")
 
 
 if __name__ == "__main__":
     try:
         main()
     except LogicError as error:
-        print(f"FAIL ECO 2 patch proof: {error}")
+        print(f"FAIL ECO patch proof: {error}")
         sys.exit(1)

@@ -1,12 +1,12 @@
-# ECO 2, connect: the change list applied to release 1.2's routed database
+# ECO, connect: the change list applied to the base layout's routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(CTE_ECO2_START).odb $::env(CTE_ECO2_START).sdc
-source [file join [file dirname [info script]] eco2_records.tcl]
+load_design $::env(CTE_ECO_START).odb $::env(CTE_ECO_START).sdc
+source [file join [file dirname [info script]] eco_records.tcl]
 
 set block [ord::get_db_block]
-set record $::env(CTE_ECO2_RECORD)
-set out $::env(RESULTS_DIR)/5_1_eco2_connect.odb
+set record $::env(CTE_ECO_RECORD)
+set out $::env(RESULTS_DIR)/5_1_eco_connect.odb
 file delete $out
 file mkdir $record
 
@@ -24,7 +24,7 @@ proc find {kind name} {
 set changes {}
 set errors {}
 set seen [dict create]
-set file [open $::env(CTE_ECO2_CHANGES)]
+set file [open $::env(CTE_ECO_CHANGES)]
 set number 0
 while {[gets $file line] >= 0} {
   incr number
@@ -54,8 +54,8 @@ while {[gets $file line] >= 0} {
   }
   dict set seen "$name $pin" $number
   set net [find Net $net_name]
-  if {$net eq "NULL" && ![regexp {^eco2_\w+$} $net_name]} {
-    lappend errors "$where: no net $net_name, and a new net is named eco2_ and letters, digits or _"
+  if {$net eq "NULL" && ![regexp {^eco_\w+$} $net_name]} {
+    lappend errors "$where: no net $net_name, and a new net is named eco_ and letters, digits or _"
     continue
   }
   if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
@@ -70,11 +70,11 @@ while {[gets $file line] >= 0} {
 }
 close $file
 if {[llength $errors] > 0} {
-  puts [join [lmap error $errors {string cat "ECO 2 connect: " $error}] \n]
-  error "ECO 2 connect: [llength $errors] faults in $::env(CTE_ECO2_CHANGES)"
+  puts [join [lmap error $errors {string cat "ECO connect: " $error}] \n]
+  error "ECO connect: [llength $errors] faults in $::env(CTE_ECO_CHANGES)"
 }
 if {[llength $changes] == 0} {
-  error "ECO 2 connect: no change in $::env(CTE_ECO2_CHANGES)"
+  error "ECO connect: no change in $::env(CTE_ECO_CHANGES)"
 }
 
 # Start records: cells, pins of every net, wires of every net
@@ -130,15 +130,15 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $faults] > 0} {
-  puts [join [lmap fault $faults {string cat "ECO 2 connect: " $fault}] \n]
-  error "ECO 2 connect: [llength $faults] nets without exactly one driver"
+  puts [join [lmap fault $faults {string cat "ECO connect: " $fault}] \n]
+  error "ECO connect: [llength $faults] nets without exactly one driver"
 }
 set file [open $record/changed_nets.txt w]
 puts $file [join [lsort $changed] \n]
 close $file
 
 set end_cells [cell_states $block]
-puts "ECO 2 connect: [llength $changes] pins connected, [llength $created] nets created, [llength $changed] nets with changed pins"
-puts "ECO 2 connect: [dict size $start_cells] cells before, [dict size $end_cells] after"
+puts "ECO connect: [llength $changes] pins connected, [llength $created] nets created, [llength $changed] nets with changed pins"
+puts "ECO connect: [dict size $start_cells] cells before, [dict size $end_cells] after"
 report_cell_changes connect [cell_changes $start_cells $end_cells]
 write_db $out

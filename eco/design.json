@@ -1,22 +1,22 @@
 {
   "top": "alfreton_cte",
   "files": [
-    "build/eco2/src/rtl/cte_sync.sv",
-    "build/eco2/src/rtl/cte_reset_sync.sv",
-    "build/eco2/src/rtl/cte_clock_mux.sv",
-    "build/eco2/src/rtl/cte_clock_gate.sv",
-    "build/eco2/src/rtl/cte_sram_1r1w.sv",
-    "build/eco2/src/rtl/cte_reg_port.sv",
-    "build/eco2/src/rtl/cte_regs.sv",
-    "build/eco2/src/rtl/cte_crc16.sv",
-    "build/eco2/src/rtl/cte_flit_rx.sv",
-    "build/eco2/src/rtl/cte_dram_model.sv",
-    "build/eco2/src/rtl/cte_tag_tracker.sv",
-    "build/eco2/src/rtl/cte_expect_store.sv",
-    "build/eco2/src/rtl/cte_pattern_gen.sv",
-    "build/eco2/src/rtl/cte_compare.sv",
-    "build/eco2/src/rtl/cte_record_queue.sv",
-    "build/eco2/src/rtl/alfreton_cte.sv"
+    "build/eco/src/rtl/cte_sync.sv",
+    "build/eco/src/rtl/cte_reset_sync.sv",
+    "build/eco/src/rtl/cte_clock_mux.sv",
+    "build/eco/src/rtl/cte_clock_gate.sv",
+    "build/eco/src/rtl/cte_sram_1r1w.sv",
+    "build/eco/src/rtl/cte_reg_port.sv",
+    "build/eco/src/rtl/cte_regs.sv",
+    "build/eco/src/rtl/cte_crc16.sv",
+    "build/eco/src/rtl/cte_flit_rx.sv",
+    "build/eco/src/rtl/cte_dram_model.sv",
+    "build/eco/src/rtl/cte_tag_tracker.sv",
+    "build/eco/src/rtl/cte_expect_store.sv",
+    "build/eco/src/rtl/cte_pattern_gen.sv",
+    "build/eco/src/rtl/cte_compare.sv",
+    "build/eco/src/rtl/cte_record_queue.sv",
+    "build/eco/src/rtl/alfreton_cte.sv"
   ],
   "inc": [],
   "clocks": [
@@ -63,10 +63,10 @@
     "files": [
       "models/sram_fault_pkg.sv",
       "models/fakeregfile_128x64.sv",
-      "build/eco2/src/tb/cte_tb_pkg.sv",
-      "build/eco2/src/tb/cte_link_pkg.sv",
-      "build/eco2/src/tb/cte_ref_model.sv",
-      "build/eco2/src/tb/alfreton_cte_tb.sv"
+      "build/eco/src/tb/cte_tb_pkg.sv",
+      "build/eco/src/tb/cte_link_pkg.sv",
+      "build/eco/src/tb/cte_ref_model.sv",
+      "build/eco/src/tb/alfreton_cte_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -88,7 +88,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco2/src/tb/cte_ref_model.sv",
+  "model": "build/eco/src/tb/cte_ref_model.sv",
   "macros": [
     "fakeregfile_128x64"
   ],

@@ -24,7 +24,7 @@ close $file
 set report [open $::env(REPORT) w]
 set summary [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label \
                [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
-puts "ECO 2 timing: $summary"
+puts "ECO timing: $summary"
 puts $report $summary
 
 # Through each changed net that still exists and has a driver and a load
@@ -59,7 +59,7 @@ foreach kind {setup hold} {
     report_checks -through [get_nets [string map {\\ {}} $name]] -path_delay [expr {$kind eq "setup" ? "max" : "min"}] \
       -digits 1 -fields {slew cap fanout} >> $::env(REPORT)
   }
-  puts "ECO 2 timing: $line"
+  puts "ECO timing: $line"
   puts $report $line
 }
 close $report

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""ECO 2 patch logic over nets of release 1.2's routed netlist.
+"""ECO patch logic over nets of the base layout's routed netlist.
 
-The 1.2 synthesized netlist is proved against the patched one, and each point that differs is
+The base synthesized netlist is proved against the patched one, and each point that differs is
 written anew over layout nets: a net of equal function where one arrives in time, else a cover
 over a few layout nets, else the AND of its two inputs, each written in turn. The result is a
 module for synthesis onto the spare masters (map_patch.py takes it from there).
@@ -96,7 +96,7 @@ def read_def(path):
 
 
 def read_timing(path):
-    """Net arrivals, clock-pin arrivals and D-pin requirements of one corner from eco2/net_timing.tcl."""
+    """Net arrivals, clock-pin arrivals and D-pin requirements of one corner from eco/net_timing.tcl."""
     nets, clocks, data = {}, {}, {}
 
     def number(text):
@@ -159,7 +159,7 @@ def cut_stage(arguments, cells, graph, before, after, layout):
     added_points = [key for key in after.points if key not in before.points]
     lost_points = [key for key in before.points if key not in after.points]
     if lost_points:
-        raise LogicError(f"points of 1.2 missing from the patched netlist: {lost_points[:5]}")
+        raise LogicError(f"points of the base missing from the patched netlist: {lost_points[:5]}")
     bad_new = [key for key in added_points if not key.startswith("state:")]
     if bad_new:
         raise LogicError(f"new points that are not registers: {bad_new[:5]}")
@@ -169,11 +169,11 @@ def cut_stage(arguments, cells, graph, before, after, layout):
         if key.startswith("port:"):
             raise LogicError(f"output port {key} changed, and the patch does not rewire ports")
         if key not in layout.points:
-            raise LogicError(f"changed point {key} is not in the 1.2 layout")
+            raise LogicError(f"changed point {key} is not in the base layout")
     if not all(proved(graph, [(before.points[key], layout.points[key]) for key in changed], os.path.join(out, "layout_points"))):
-        raise LogicError("the 1.2 layout differs from the 1.2 synthesized netlist at a changed point")
+        raise LogicError("the base layout differs from the base synthesized netlist at a changed point")
     with open(os.path.join(out, "changed_points.txt"), "w") as handle:
-        handle.write("# 1.2 synthesized netlist against the patched one, register by register, at clock-gate\n"
+        handle.write("# base synthesized netlist against the patched one, register by register, at clock-gate\n"
                      "# enables, SRAM inputs and output ports\n")
         handle.write(f"# {len(common)} points compared, {len(common) - len(changed)} proved equal, "
                      f"{len(changed)} proved different, {len(added_points)} new registers\n")
@@ -415,8 +415,8 @@ def write_module(arguments, pieces, inputs, outputs, points, arrival, data_ss, c
             lines.append(f"  assign {name(function)} = {name(details[0])} & {name(details[1])};")
     declared = [f"input i{index}" for index in range(len(inputs))] + [f"output o{index}" for index in range(len(points))]
     with open(os.path.join(out, "patch_module.v"), "w") as handle:
-        handle.write("// ECO 2 patch logic between the layout nets and the changed points\n")
-        handle.write("module eco2_patch (\n  " + ",\n  ".join(declared) + "\n);\n")
+        handle.write("// ECO patch logic between the layout nets and the changed points\n")
+        handle.write("module eco_patch (\n  " + ",\n  ".join(declared) + "\n);\n")
         if names:
             handle.write("  wire " + ", ".join(sorted(names.values(), key=lambda item: int(item[1:]))) + ";\n")
         handle.write("\n".join(lines) + "\n")
@@ -429,7 +429,7 @@ def write_module(arguments, pieces, inputs, outputs, points, arrival, data_ss, c
     spare_clocks = [value[0] for key, value in clocks_ss.items() if key.startswith("spare_") and "_flop_" in key]
     flop_out = (sum(spare_clocks) / len(spare_clocks) if spare_clocks else 230.0) + 80.0
     with open(os.path.join(out, "patch_module.sdc"), "w") as handle:
-        handle.write("# ECO 2 patch at SS: input arrivals from the 1.2 layout, outputs due at the changed registers\n")
+        handle.write("# ECO patch at SS: input arrivals from the base layout, outputs due at the changed registers\n")
         handle.write(f"create_clock -name core_clk -period {PERIOD_PS:.0f}\n")
         for base, (kind, source) in inputs.items():
             time = flop_out if kind == "register" else (arrival.get(source, (0.0, 0.0))[0] or 0.0)
@@ -451,11 +451,11 @@ def write_module(arguments, pieces, inputs, outputs, points, arrival, data_ss, c
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("stage", choices=["cut", "map"])
-    parser.add_argument("--before", required=True, help="1.2 synthesized netlist")
+    parser.add_argument("--before", required=True, help="base synthesized netlist")
     parser.add_argument("--after", required=True, help="patched synthesized netlist")
-    parser.add_argument("--layout", required=True, help="1.2 routed netlist")
-    parser.add_argument("--def", dest="def_path", required=True, help="1.2 routed DEF")
-    parser.add_argument("--spares", required=True, help="1.2 spare list")
+    parser.add_argument("--layout", required=True, help="base routed netlist")
+    parser.add_argument("--def", dest="def_path", required=True, help="base routed DEF")
+    parser.add_argument("--spares", required=True, help="base spare list")
     parser.add_argument("--timing-ss", required=True)
     parser.add_argument("--timing-tt")
     parser.add_argument("--timing-ff")
@@ -471,8 +471,8 @@ def main():
     before = Model(graph, Netlist(arguments.before), cells, CONSTANTS)
     after = Model(graph, Netlist(arguments.after), cells, CONSTANTS)
     layout = Model(graph, Netlist(arguments.layout), cells, CONSTANTS)
-    print(f"Netlists: 1.2 {len(before.netlist.instances)} cells, patched {len(after.netlist.instances)}, "
-          f"1.2 layout {len(layout.netlist.instances)}")
+    print(f"Netlists: base {len(before.netlist.instances)} cells, patched {len(after.netlist.instances)}, "
+          f"base layout {len(layout.netlist.instances)}")
     if arguments.stage == "cut":
         cut_stage(arguments, cells, graph, before, after, layout)
     else:
@@ -483,5 +483,5 @@ if __name__ == "__main__":
     try:
         main()
     except (LogicError, cell_timing.TimingError) as error:
-        print(f"FAIL ECO 2 patch: {error}")
+        print(f"FAIL ECO patch: {error}")
         sys.exit(1)

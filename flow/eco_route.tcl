@@ -1,12 +1,12 @@
-# ECO 2, route: the unwired nets routed again, with every cell and the fill in place
+# ECO, route: the unwired nets routed again, with every cell and the fill in place
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_eco2_unwire.odb $::env(CTE_ECO2_START).sdc
-source [file join [file dirname [info script]] eco2_records.tcl]
+load_design 5_2_eco_unwire.odb $::env(CTE_ECO_START).sdc
+source [file join [file dirname [info script]] eco_records.tcl]
 
 set block [ord::get_db_block]
-set record $::env(CTE_ECO2_RECORD)
-set out $::env(RESULTS_DIR)/5_3_eco2_route.odb
+set record $::env(CTE_ECO_RECORD)
+set out $::env(RESULTS_DIR)/5_3_eco_route.odb
 file delete $out
 
 set file [open $record/changed_nets.txt]
@@ -45,23 +45,23 @@ foreach net [$block getNets] {
 # The router still takes them, because it routes every net that has no wire.
 global_route -start_incremental
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco2_route_drc.rpt \
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 foreach net $held {
   $net clearSpecial
 }
 
 # Violations of the whole layout once every net is a signal net again, opens and unrouted nets
-set drc_report $::env(REPORTS_DIR)/5_3_eco2_check_drc.rpt
+set drc_report $::env(REPORTS_DIR)/5_3_eco_check_drc.rpt
 drt::check_drc -output_file $drc_report
 set file [open $drc_report]
 set text [read $file]
 close $file
 set violations [regexp -all -line {^\s*violation type} $text]
 if {$violations == 0 && [string trim $text] ne ""} {
-  error "ECO 2 route: no violation counted in the non-empty $drc_report"
+  error "ECO route: no violation counted in the non-empty $drc_report"
 }
-source $::env(CTE_ECO2_WIRING_CHECK)
+source $::env(CTE_ECO_WIRING_CHECK)
 set unrouted {}
 foreach name $names {
   set net [$block findNet $name]
@@ -91,13 +91,13 @@ set file [open $record/rerouted_nets.txt w]
 puts $file [join [lsort $rerouted] \n]
 close $file
 
-puts "ECO 2 route: [dict size $start_cells] cells before, [dict size $end_cells] after"
-puts "ECO 2 route: [llength $names] nets with changed pins, [llength $held] other nets held, [llength $rerouted] nets rerouted, [llength $neighbours] of them neighbours"
-puts "ECO 2 route: $violations routing violations, $wiring_faults wiring faults, [llength $unrouted] changed nets without a wire"
+puts "ECO route: [dict size $start_cells] cells before, [dict size $end_cells] after"
+puts "ECO route: [llength $names] nets with changed pins, [llength $held] other nets held, [llength $rerouted] nets rerouted, [llength $neighbours] of them neighbours"
+puts "ECO route: $violations routing violations, $wiring_faults wiring faults, [llength $unrouted] changed nets without a wire"
 report_cell_changes route [cell_changes $start_cells $end_cells]
 if {$violations > 0 || $wiring_faults > 0 || [llength $unrouted] > 0} {
-  write_db $::env(RESULTS_DIR)/5_3_eco2_route-failed.odb
-  error "ECO 2 route: the changed nets are not routed clean, see 5_3_eco2_route-failed.odb"
+  write_db $::env(RESULTS_DIR)/5_3_eco_route-failed.odb
+  error "ECO route: the changed nets are not routed clean, see 5_3_eco_route-failed.odb"
 }
 
 write_db $out

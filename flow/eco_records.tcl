@@ -1,4 +1,4 @@
-# Records that the ECO 2 stages share: cells, pins of nets and routed wires
+# Records that the ECO stages share: cells, pins of nets and routed wires
 
 # Every instance with its master, place and orientation, fill and taps too
 proc cell_states {block} {
@@ -94,10 +94,10 @@ proc cell_changes {before after} {
 
 proc report_cell_changes {stage changes} {
   set counts [lmap group {added removed resized moved} {string cat [llength [dict get $changes $group]] " $group"}]
-  puts "ECO 2 $stage: cells [join $counts {, }]"
+  puts "ECO $stage: cells [join $counts {, }]"
   foreach group {added removed resized moved} {
     if {[llength [dict get $changes $group]] > 0} {
-      error "ECO 2 $stage: cells $group, first [lindex [dict get $changes $group] 0]"
+      error "ECO $stage: cells $group, first [lindex [dict get $changes $group] 0]"
     }
   }
 }

@@ -1,12 +1,12 @@
-# ECO 2, unwire: the old wires of every net whose pins changed are removed
+# ECO, unwire: the old wires of every net whose pins changed are removed
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_eco2_connect.odb $::env(CTE_ECO2_START).sdc
-source [file join [file dirname [info script]] eco2_records.tcl]
+load_design 5_1_eco_connect.odb $::env(CTE_ECO_START).sdc
+source [file join [file dirname [info script]] eco_records.tcl]
 
 set block [ord::get_db_block]
-set record $::env(CTE_ECO2_RECORD)
-set out $::env(RESULTS_DIR)/5_2_eco2_unwire.odb
+set record $::env(CTE_ECO_RECORD)
+set out $::env(RESULTS_DIR)/5_2_eco_unwire.odb
 file delete $out
 
 # A spare's input that moves keeps its stub on the tie net unless the tie net's wire goes too,
@@ -19,7 +19,7 @@ set emptied {}
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    error "ECO 2 unwire: no net $name"
+    error "ECO unwire: no net $name"
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -30,5 +30,5 @@ foreach name $names {
     odb::dbNet_destroy $net
   }
 }
-puts "ECO 2 unwire: [llength $names] nets with changed pins, $unwired wires removed, [llength $emptied] nets left without pins removed"
+puts "ECO unwire: [llength $names] nets with changed pins, $unwired wires removed, [llength $emptied] nets left without pins removed"
 write_db $out
