@@ -5,13 +5,16 @@ Alfreton-CTE is delivered as one hardened block, ``alfreton_cte``, and
 the chip holds two copies, one per x16 port. This page is for the chip
 team that places them: what the block hands over, what it assumes at its
 pins and what is still open. The interface specification gives the
-behaviour at the pins, and the plan gives the design. Release 1.2 is a
-new layout of release 1.1's function with spare cells for metal-only
-ECOs (next section). It is commit c6cd1b1, signed off by its release
-run f9 (SIGNOFF PASS, every own check passing). Figures are from run f7,
-the whole sign-off of the same layout from a clean clone, and its own
-checks; f8 and f9 rebuilt that layout to the byte and gave the same
-figures (see runs/README.rst and runs/release_1_2.rst).
+behaviour at the pins, and the plan gives the design. Release 1.3 is the
+release to integrate: release 1.2's layout with ECO 2 made in metal and
+vias alone (next section). It is commit 25e2668, signed off by its release
+run f10, which rebuilt release 1.2 and ECO 2 from an empty build folder
+and gave SIGNOFF PASS for both, every own check passing. Release 1.2 is a
+new layout of release 1.1's function with spare cells for metal-only ECOs.
+Figures of release 1.2 are from run f7, the whole sign-off of the same
+layout from a clean clone, and its own checks; f8, f9 and f10 rebuilt that
+layout to the byte and gave the same figures (see runs/README.rst,
+runs/release_1_2.rst and runs/release_1_3.rst).
 
 Release 1.3 (ECO 2)
 -------------------
@@ -24,9 +27,9 @@ gets the first failure and little after it, and ID reads 0xC7E0_0002
 The interface specification gives the behaviour in the section Stop on
 first failure. Software that arms the stop writes 3 to CONTROL, and reads
 RECORDS_DROPPED before it arms it again. The ECO layout passed its
-whole sign-off in run es2, with setup and hold within 1.1 ps of release
-1.2's at every mode and corner, but release 1.3 has had no release run
-yet (runs/eco2.rst), so release 1.2 is the one to integrate until it has.
+whole sign-off in runs es2 and f10, with setup and hold within 1.1 ps of
+release 1.2's at every mode and corner (runs/eco2.rst,
+runs/release_1_3.rst).
 
 No cell is added, removed, resized or moved, and the fill stays. The
 change uses 53 of release 1.2's spare cells in 12 groups, six of them
@@ -169,9 +172,13 @@ is 53.35%, and 63.72% in the layout.
 Hand-off views
 --------------
 
-``make hand-off`` builds every view of release 1.2 from the final
-database into build/handoff, and then reads each one back with the open
-tools (``make check-handoff``). Nothing in build/handoff is committed.
+At release 1.3's commit, 25e2668, ``make hand-off`` builds every view of
+release 1.3 from the ECO 2 layout into build/handoff, and then reads each
+one back with the open tools (``make check-handoff``); at release 1.2's
+commit, c6cd1b1, it builds those of release 1.2. Nothing in
+build/handoff is committed. Release 1.3's views add the spare list with
+used and free spares and the changed layers, and their LEF pins are
+compared with release 1.2's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -481,6 +488,10 @@ hold cells, 6.33%, with the port registers clocked 18.7 ps earlier.
 
 Open items
 ----------
+
+Commits after release 1.3 fold ECO 2 into the RTL and start a new layout
+from it, which is no release: it has no release run, and the chip team
+should take release 1.3 from its commit.
 
 The figures that rest on the SRAM's typical view are estimates, as said
 above.

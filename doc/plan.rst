@@ -921,12 +921,18 @@ The ECO is built from the 1.0 database in these steps, each a make target:
 ECO 2: stop on first failure
 ----------------------------
 
+This section records how release 1.3 was made. The head's RTL has
+STOP_ON_FAIL, and ECO 2's patches, sign-off configuration, goals and make
+targets named below stand at commit 25e2668, from which release 1.3 is
+rebuilt. The scripts stay at the head for the next metal-only ECO (see
+Metal-only ECOs at the head).
+
 Release 1.3 adds STOP_ON_FAIL (CONTROL bit 1) and changes ID to
 0xC7E0_0002 (see the interface specification, Stop on first failure). It
 is the first metal-only ECO: it is made on release 1.2's routed database,
 changes only metal and via layers, and takes every cell it needs from the
-spare groups that release 1.2 placed. rtl/ and tb/ stay release 1.2's, so
-``make`` still rebuilds that database. The RTL change is eco2/rtl.patch,
+spare groups that release 1.2 placed. rtl/ and tb/ stayed release 1.2's, so
+``make`` still rebuilt that database. The RTL change is eco2/rtl.patch,
 the testbench and reference-model change eco2/tb.patch, and
 ``make eco2-sources`` applies both, in that order, to copies under
 build/eco2/src. ``make eco2-synth`` synthesizes the patched copy with the
@@ -1124,3 +1130,72 @@ and its goals are 0 cells added, removed, resized and moved and a bound
 on the nets rerouted that is derived from the patch. The spares used are
 counted by master by the project's spare-cell check against the spare
 list.
+
+After release 1.3
+-----------------
+
+ECO 2's RTL and testbench changes are part of rtl/ and tb/, so the head's
+RTL is release 1.3's function written as ordinary RTL, and the next full
+implementation starts from it. The function is unchanged, and
+``make fold-proof`` shows it: the head's synthesized netlist is proved
+against release 1.3's RTL (release 1.2's files with eco2/rtl.patch, taken
+from commit 25e2668 by git), and release 1.3's synthesized netlist against
+the head's RTL, each by the project's equivalence flow. A copy of the
+head's RTL whose stop comes three cycles after its trigger must fail that
+proof (``make fold-proof-bad-case``).
+
+The head's ``make signoff`` signs off the head's own layout with
+alfreton_cte.toml, whose frozen start is still release 1.1's pins, pin
+order, outline and SRAM places. The spare groups stay in the layout, so a
+later release can again be made in metal alone.
+
+Metal-only ECOs at the head
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scripts that made ECO 2 stay at the head, named for any ECO. An ECO
+is given as an RTL change, ECO_RTL_PATCH (and ECO_TB_PATCH for the
+testbench), against the RTL that built the final layout, and as a
+sign-off configuration, ECO_CONFIG, with its frozen start and goals like
+ECO 2's. The steps are those of ECO 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - step
+   * - ``eco-sources``, ``eco-synth``
+     - patched copies under build/eco/src, and their synthesis
+   * - ``eco-function``
+     - design, bench, coverage and mutants of the copies
+   * - ``eco-patch``
+     - changed points by proof, the patch over nets of the final layout,
+       its cells on spares, the change list and its proof
+   * - ``eco-layout``
+     - connect, unwire and route on a copy of the final database, then
+       the final report and GDS as the flow variant eco
+   * - ``eco-layers``
+     - the changed layers against the final layout
+   * - ``signoff-eco``, ``hand-off-eco``
+     - the ECO's sign-off with its own checks, and its hand-off views
+
+The connect stage and the changed-layers list have bad cases that need
+only the final layout (``eco-connect-bad-case``,
+``eco-layers-bad-cases``). The patch proof's bad case and the spare
+check's bad cases on used and free spares need an ECO's change list and
+layout. tests/cases/eco_dry_run.patch is such an ECO, for the scripts
+alone: ID 0xC7E0_0003 and one more pending-stop stage, which no release
+carries.
+
+Trial at 1.2 GHz
+~~~~~~~~~~~~~~~~
+
+A faster speed grade would run core_clk at 1.2 GHz. ``make trial`` places
+the head's RTL at other periods, given on the command line
+(TRIAL_CORE_PERIOD and TRIAL_CAP_PERIOD in ps), from run-time copies of
+the constraints in build/trial, and reports setup at SS and hold at TT
+and FF on the placed database, the worst paths with a cause each, and the
+failing endpoints by unit. The committed constraints keep 1.0625 GHz.
+The copies keep cap_clk at exactly twice core_clk, because with periods
+that are not a multiple of each other the timer finds no common period
+and times the crossings between the two clocks against a window of a few
+picoseconds.

@@ -591,6 +591,46 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - eco2.rst
+   * - f10
+     - 25e2668
+     - release run of 1.3, make signoff --release on a clean checkout with an empty build folder: PASS alfreton_cte 30 passed and PASS alfreton_cte_eco2 30 passed, own checks 7 of 7 each, changed layers M1 to M7 and V1 to V6; both layouts equal es2's
+     - +26.4
+     - 0
+     - +7.4 (FF)
+     -
+     - 0
+     - 8,698 (ECO 2, no cell changed)
+     - release_1_3.rst
+   * - q1
+     - 70ec349
+     - make fold-proof: the head's synthesized netlist against release 1.3's patched RTL, and release 1.3's netlist against the head's RTL, both EQUIVALENT (162 outputs, 1,460 SRAM pins, 10,782 registers free); rtl/ equals the patched RTL as text
+     -
+     -
+     -
+     -
+     -
+     -
+     - fold.rst
+   * - q2
+     - 70ec349
+     - make fold-proof-bad-case: release 1.3's netlist against the head's RTL with the stop three cycles after its trigger, NOT-EQUIVALENT at res_record[62]
+     -
+     -
+     -
+     -
+     -
+     -
+     - fold.rst
+   * - bb1
+     - 003a6f4
+     - make bench-bad-cases: stop_after_three fails test=collisions with 84 errors, control_write_keeps_stop with 34
+     -
+     -
+     -
+     -
+     -
+     -
+     - fold.rst
 
 Records
 -------
@@ -626,6 +666,12 @@ Records
   the spares chosen and the timing before routing (run ep1)
 - eco2_bench.rst: ECO 2's reference model, bench cases, coverage and
   mutants on the patched copies
+- release_1_3.rst: the release run f10 of release 1.3, and its figures
+  against release 1.2's
+- fold.rst: ECO 2 folded into the RTL, the proof against release 1.3, the
+  head's function checks, its layout and the dry-run ECO
+- trial_1_2ghz.rst: the trial placement at 1.2 GHz, its failing paths by
+  unit and cause, and what each group needs
 - eco2_layout.rst: ECO 2 in metal and vias, runs l1 and l2: the
   neighbours that the router moved and how the route holds them, the
   frozen check, the changed layers and quick timing

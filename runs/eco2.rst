@@ -152,18 +152,91 @@ bench. Mutants over the changed modules: 29 of 30 and 20 of 20.
      - 43,760
 
 Insertion and skew rose by 0.3 ps at SS with no clock cell or clock wire
-changed. The cause was not traced; the new wires' coupling to the clock
-nets, one of them closer than the clock's own spacing rule at one place
-(runs/eco2_layout.rst), is the likely one. The worst setup path at SS is
-release 1.2's own, in the DRAM model.
+changed. The worst setup path at SS is release 1.2's own, in the DRAM
+model.
+
+Insertion delay after the ECO
+-----------------------------
+
+The 0.3 ps comes from coupling. Every one of the 481 clock nets of the
+four clocks has the same wires, pins and resistance in both layouts, but
+some of the 99 rerouted nets now run on the next track to a clock wire, at
+the layer's minimum spacing (24 nm on M4, 32 nm on M7). The extraction
+gives 127 clock nets a different capacitance, from -0.024 to +0.553 fF,
+and no other change. ``scripts/clock_parasitics.py`` compares the two
+final SPEFs net by net (127 of 481 clock nets differ, 15 s). It fails on a
+SPEF cut short inside a net (tests/cases/clock_parasitics_truncated.sed).
+
+The check was repeated on both layouts (``make clock-tree-func-SS``, one
+thread): 229.2/62.8 ps on release 1.2 and 229.5/63.1 ps on ECO 2, as
+recorded. The latest sink is the same in both,
+u_tag_tracker.bypass_word[1], and arrives 0.243 ps later (229.221 to
+229.464 ps, which rounds to 0.3). Of that, 0.213 ps is
+clknet_leaf_10__011392_, the leaf net that drives the tag tracker's bypass
+gate: the new patch net eco2_5 (spare_g10_buf_0 to six spare inputs in
+groups 7, 10, 11, 58 and 59) runs 5.3 um beside it on M4, x 96.3 to 101.7
+um at y 53.87 um, and adds 0.54 fF of coupling. The earliest sink, the
+write clock of u_expect_store.u_line_tag_ram, moves by 0.022 ps, so skew
+grows by 0.220 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock net
+     - capacitance (fF), 1.2 to ECO 2
+     - stage delay (ps)
+     - rerouted net beside it
+   * - _011400_ (record queue holding gate 1)
+     - 7.71 to 8.26
+     - +0.410
+     - _015542_, net7521
+   * - clknet_leaf_10__011392_
+     - 29.73 to 30.06
+     - +0.218
+     - eco2_5
+   * - clknet_leaf_42__011392_
+     - 9.02 to 9.33
+     - +0.175
+     - _016339_, eco2_5
+   * - clknet_leaf_77__011392_
+     - 7.50 to 7.74
+     - +0.119
+     - _017151_
+   * - clknet_3_1__f__011392_
+     - 10.88 to 11.12
+     - +0.146
+     - net7521
+   * - clknet_leaf_4__011404_
+     - 4.59 to 4.81
+     - +0.130
+     - _015321_
+   * - clknet_leaf_36__011392_
+     - 7.61 to 7.81
+     - +0.148
+     - _015527_
+   * - clknet_leaf_1__011396_
+     - 5.36 to 5.55
+     - +0.123
+     - _015532_
+   * - spare_g48_clock, spare_g59_clock
+     - 0.42 to 0.53, 0.60 to 0.70
+     - +0.643, +0.568
+     - their groups' tie-low nets, rerouted
+
+The spare clock nets move most because their gates are ICGx1 and drive
+only two flops; their sinks arrive up to 0.835 ps later and are not the
+latest. Of the 10,678 core_clk sinks 1,371 move by 0.1 ps or more; no
+cap_clk or cfg_clk sink moves by that much (largest +0.022 and +0.079
+ps). The SPEF lists coupling only from 0.1 fF, so smaller changes appear
+as ground capacitance, and the rerouted nets behind them were found by
+measuring the wires in both DEFs. The flow's double spacing for clock
+wires (48 nm on M4, 64 nm on M7) is not kept everywhere in either layout:
+1.94 mm of clock wire runs closer than that in release 1.2 and 2.01 mm in
+ECO 2. Only func mode at SS was traced; TT, FF and shift were not.
 
 What failed or went unchecked
 -----------------------------
 
-- The release run of 1.3, ``make signoff SIGNOFF_ARGS=--release`` on a
-  clean checkout, which signs off release 1.2 and ECO 2 side by side, has
-  not been made. Release 1.3 is therefore not released, and the README
-  and integration notes say so.
 - Run es1 (ep1's change list) failed the slew limit, as above. It was
   stopped after 15 checks once the cause was known.
 - Survivor 22 of the ECO's mutants (the output clock gate's test enable)
