@@ -27,8 +27,9 @@ foreach cell [get_cells *] {
     if {[get_property $pin direction] ne "output"} {
       continue
     }
+    # An output left open (such as SN of a full adder) has the net NULL
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
       continue
     }
     set late [time_of $pin arrival_max]
