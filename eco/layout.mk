@@ -177,3 +177,19 @@ eco-timing: $(ECO_GDS)
 	  $(PNR) flow/eco_timing.tcl > $(ECO_LAYOUT_TIMING)/$(layout)_$(mode)_$(corner).log 2>&1 \
 	  || { tail -5 $(ECO_LAYOUT_TIMING)/$(layout)_$(mode)_$(corner).log; exit 1; }; \
 	  grep '^ECO timing:' $(ECO_LAYOUT_TIMING)/$(layout)_$(mode)_$(corner).log;)))
+
+# Every bad case of the ECO scripts. The patch proof's and the spare check's cases need an ECO's
+# change list and layout; tests/cases/eco_dry_run.patch gives one (ECO_RTL_PATCH).
+.PHONY: eco-bad-cases
+
+eco-bad-cases: $(ECO_GDS)
+	@passed=0; failed=0; \
+	for step in eco-connect-bad-case eco-layers-bad-cases eco-patch-bad-case; do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	for step in check-bad-cases spare-hold-case; do \
+	  echo "=== $$step on the ECO layout"; \
+	  if $(MAKE) --no-print-directory $$step $(ECO_CHECK_VARS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "eco-bad-cases: $$passed passed, $$failed failed"; test $$failed -eq 0
