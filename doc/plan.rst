@@ -1184,7 +1184,9 @@ only the final layout (``eco-connect-bad-case``,
 check's bad cases on used and free spares need an ECO's change list and
 layout. tests/cases/eco_dry_run.patch is such an ECO, for the scripts
 alone: ID 0xC7E0_0003 and one more pending-stop stage, which no release
-carries.
+carries. On the head's layout it took 15 spares in 4 groups and rerouted
+35 nets with no cell changed, and ``make eco-bad-cases`` runs every bad
+case of the scripts on it (runs/fold.rst).
 
 Trial at 1.2 GHz
 ~~~~~~~~~~~~~~~~
@@ -1199,3 +1201,10 @@ The copies keep cap_clk at exactly twice core_clk, because with periods
 that are not a multiple of each other the timer finds no common period
 and times the crossings between the two clocks against a window of a few
 picoseconds.
+
+At 833 ps (runs/trial_1_2ghz.rst, run tr1) the placement misses setup by
+34 ps on 14 endpoints: 13 in the DRAM model's one-cycle update loop, from
+the bank select through the bus compare to bus_count, and 1 into the tag
+SRAM's write data. The first needs the compare restructured and the bank
+select moved a cycle earlier with a bypass, one more cycle of record
+latency (12 of 14), and the second sizing or Vt.

@@ -631,6 +631,56 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - fold.rst
+   * - fn1
+     - e7f69aa
+     - make function on the head's folded RTL: lock, design 14 of 14, bench 18 of 18, coverage 99.25% and 97.94%, mutants 28 of 30 and 20 of 20 (survivors 20 and 27, the DRAM model's two proved ones)
+     -
+     -
+     -
+     -
+     -
+     -
+     - fold.rst
+   * - v6
+     - e7f69aa
+     - make final on the folded RTL, 10.5 minutes; quick timing func SS setup +22.3, hold FF +12.8 (func) and +9.6 (shift); ECO margin +91.4, +70.7, +70.7
+     - +22.3 (quick timing)
+     - 0
+     - +9.6 (FF)
+     - 104
+     - 0
+     -
+     - fold.rst
+   * - tr1
+     - e7f69aa
+     - make trial at core_clk 833 ps and cap_clk 1,666 ps, placement: 14 failing endpoints, 13 in the DRAM model's update loop and 1 into the tag SRAM's write data; hold FF -3.8 before repair
+     - -34.3
+     - -196.2
+     - -3.8 (FF, before repair)
+     -
+     -
+     -
+     - trial_1_2ghz.rst
+   * - dr1
+     - a271bff
+     - dry-run ECO (tests/cases/eco_dry_run.patch) on v6's layout: 15 spares, 35 nets rerouted, 0 violations, 0 cells changed, patch proof PASS, changed layers M1 to M7
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - fold.rst
+   * - dr2
+     - 8efd672
+     - make eco-bad-cases on dr1's layout: 5 of 5 steps pass (connect, changed layers 3 of 3, patch proof, own checks 12 of 12, spare hold case)
+     -
+     -
+     -
+     -
+     -
+     -
+     - fold.rst
 
 Records
 -------
