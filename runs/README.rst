@@ -681,6 +681,36 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - fold.rst
+   * - s4
+     - 772673d
+     - make signoff --record on v6's layout: SIGNOFF PASS alfreton_cte, 29 passed; own checks 6 of 7, clock trees fail (skew 97.2 ps at SS, limit 80); runs/signoff.csv renewed for the head
+     - +30.6
+     - 0
+     - +9.3 (FF)
+     - 104
+     - 0
+     - 8,720
+     - fold.rst
+   * - v7
+     - 772673d with three spare gates at most on a net above the leaves (taken back)
+     - cts to final: skew 100.6 ps at SS, worse than v6
+     - +19.7 (quick timing)
+     - 0
+     - +12.5 (FF, func)
+     -
+     -
+     -
+     - fold.rst
+   * - c11
+     - 772673d
+     - CI on a clean clone with an empty HOME: 9 passed, 0 failed in 23 minutes (beside run s4)
+     -
+     -
+     -
+     -
+     -
+     -
+     - fold.rst
 
 Records
 -------

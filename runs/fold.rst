@@ -204,3 +204,101 @@ tie net, the 12 own-check bad cases fail on the ECO layout (a used spare
 left on its tie net and a free spare wired to a patch net among them),
 and a spare hold cell put ahead of the new stage's D counts as a used
 hold cell. 5 of 5 steps passed. The dry run was not signed off.
+
+Sign-off of the head's layout
+-----------------------------
+
+Run s4 is ``make signoff SIGNOFF_ARGS=--record SIGNOFF_THREADS=7`` on
+v6's layout (commit 772673d's files for the flow; 84 minutes). The
+sign-off passes, and one own check fails:
+
+.. code-block:: text
+
+   s4: SIGNOFF PASS alfreton_cte: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+       own-checks: 6 passed, 1 failed
+       FAIL clock trees func SS: insertion 258.3 ps (limit 350), skew 97.2 ps (limit 80)
+
+The frozen check kept release 1.1's ports, SRAM places, pins, pin order
+and outline (5 of 5). The record check had nothing to compare, since the
+run wrote its figures to runs/signoff.csv, which now holds the head's
+layout for alfreton_cte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - head (s4)
+     - release 1.2 (f7)
+   * - setup WNS func SS, TT, FF (ps)
+     - +30.6, +247.8, +273.8
+     - +26.4, +259.7, +318.2
+   * - setup WNS shift SS, TT, FF (ps)
+     - +863.9, +890.0, +904.0
+     - +864.3, +889.6, +903.4
+   * - hold WNS SS, TT, FF, both modes (ps)
+     - +29.4, +18.2, +9.3
+     - +19.8, +14.3, +7.4
+   * - insertion, skew func SS, TT, FF (ps)
+     - 258.3/97.2, 206.6/85.0, 180.5/82.5 (fail, limit 80)
+     - 229.2/62.8, 178.2/51.1, 153.0/51.5
+   * - insertion, skew shift SS, TT, FF (ps)
+     - 279.2/97.3, 222.3/84.8, 193.2/83.6 (fail)
+     - 250.0/63.0, 193.8/51.0, 165.7/51.3
+   * - hold cells, functional share
+     - 7,055 cells, 564.60 um2, 6.57%
+     - 7,006 cells, 576.07 um2, 6.72%
+   * - SLVT share, functional cells
+     - 6.1%
+     - 8.9%
+   * - utilization, floorplan and layout
+     - 53.41%, 65.00%
+     - 53.35%, 64.88%
+   * - IR drop (worst rail), power at TT
+     - 1.21%, 125.0 mW
+     - 1.18%, 125.1 mW
+   * - cells synthesized, standard-cell area
+     - 44,334, 8,720.2 um2
+     - 43,760, 8,698.5 um2
+
+Reset and scan-shift simulation (16 chains, 10,884 flops), spare cells
+(1,024 in 64 groups) and the other own checks pass. The sign-off's own
+clock check passes too; its skew figure, 84.7 ps, is below its limit,
+but the specification's 80 ps, which the own check applies to every sink
+and SRAM clock pin, is missed.
+
+Clock skew
+~~~~~~~~~~
+
+The tree builder reports 22 ps of skew among the registers (183 to 206
+ps), as for release 1.2. The skew comes after it, where the clock tree
+stage hangs the spare clock gates and the SRAM clock pins on the built
+tree, and it is already there on the tree stage's database (82.7 ps,
+insertion 252.5 ps, against 61.9 and 235.5 ps for release 1.2 at the same
+stage). The late sinks are the 232 registers of six leaves
+(clknet_leaf_58, 61, 65, 67, 68 and 69 of core_clk, later than 235 ps at the
+tree stage), the expected-data
+store's line_valid bits among them, all under clkbuf_3_2__f, one of the
+nets above the leaves. The spare-gate rule hangs a gate on its nearest
+leaf's net or on the net above it, whichever brings its flops nearer the
+mean arrival. On this placement twelve gates from groups across the die
+(g02 to g11, g56 to g58) chose that one net, and their wire made its
+load 64 fF against about 45 fF elsewhere, which delays its leaves.
+
+A first fix, run v7, limited a net above the leaves to three gates. The
+twelve went elsewhere (36 on leaf nets, 28 above, against 17 and 47),
+but it did not close: the six leaves stayed late by 20 ps, and the spare
+flops of gates on far leaves came later still (spare_g05_flop_0 at 266.1
+ps), so skew at SS rose to 100.6 ps at the final layout (TT 82.7, FF
+75.4). The change was taken back, so the committed flow builds v6's
+layout. The skew stays open for the next implementation, whose tree
+stage must balance the spare gates and SRAM pins with the registers (for
+example, build the tree with the gates among its sinks, or restore
+balance after hanging them), not only pick a net for each.
+
+CI
+--
+
+Run c11, ``.ci/run`` on a clean clone of 772673d with an empty HOME
+(beside run s4): 9 passed, 0 failed in 23 minutes, with the bench bad
+cases as a new step. Later commits change documents, records and
+runs/signoff.csv only.
