@@ -1149,6 +1149,14 @@ alfreton_cte.toml, whose frozen start is still release 1.1's pins, pin
 order, outline and SRAM places. The spare groups stay in the layout, so a
 later release can again be made in metal alone.
 
+On the head's first layout the spare clock gates, hung on the built tree
+as release 1.2 does, put twelve gates on one net above the leaves and
+missed the 80 ps skew limit (97.2 ps at SS). The head's flow therefore
+gives the gates to the tree builder as sinks again
+(CTE_SPARE_GATES_AFTER_TREE = 0), which costs about 20 ps of insertion
+and brings the hold cells to 7.88% of the area, and the post-route ECO
+stage takes a second round for the slew limit (runs/fold.rst).
+
 Metal-only ECOs at the head
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -711,6 +711,56 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - fold.rst
+   * - v8
+     - 5aecc8f
+     - spare gates among the tree builder's sinks, cts to final: skew 52.5/41.1/35.1 ps (func SS/TT/FF), insertion 250.6 ps, hold cells 7.88%
+     - +20.9 (quick timing)
+     - 0
+     - +7.5 (FF, func)
+     - 212
+     - 0
+     -
+     - fold.rst
+   * - s5
+     - 5aecc8f
+     - make signoff --record on v8, stopped: electrical fails, slew 484.3 ps at hold17664/Y (limit 320), a hold cell ahead of a far SRAM pin; the checks ended before it passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - fold.rst
+   * - v9
+     - b1cd892
+     - post-route ECO in two rounds: the second resized 3 cells and rerouted 2 nets, no pin over its slew limit; quick timing as v8
+     - +20.9 (quick timing)
+     - 0
+     - +7.5 (FF, func)
+     - 212
+     - 0
+     -
+     - fold.rst
+   * - s6
+     - b1cd892
+     - make signoff --record on v9: SIGNOFF PASS alfreton_cte, 29 passed; own checks 7 of 7 (run oc9 on the same database); runs/signoff.csv renewed
+     - +28.2
+     - 0
+     - +8.8 (FF)
+     - 212
+     - 0
+     - 8,832
+     - fold.rst
+   * - c12
+     - b1cd892
+     - CI on a clean clone with an empty HOME: 9 passed, 0 failed in 27 minutes (beside run s6)
+     -
+     -
+     -
+     -
+     -
+     -
+     - fold.rst
 
 Records
 -------

@@ -289,11 +289,138 @@ twelve went elsewhere (36 on leaf nets, 28 above, against 17 and 47),
 but it did not close: the six leaves stayed late by 20 ps, and the spare
 flops of gates on far leaves came later still (spare_g05_flop_0 at 266.1
 ps), so skew at SS rose to 100.6 ps at the final layout (TT 82.7, FF
-75.4). The change was taken back, so the committed flow builds v6's
-layout. The skew stays open for the next implementation, whose tree
-stage must balance the spare gates and SRAM pins with the registers (for
-example, build the tree with the gates among its sinks, or restore
-balance after hanging them), not only pick a net for each.
+75.4). The change was taken back.
+
+The second fix, run v8 (commit 5aecc8f), leaves the spare gates among the
+tree builder's sinks, as release 1.2's run v4 had them
+(CTE_SPARE_GATES_AFTER_TREE = 0 in flow/config.mk). The builder then
+balances the gates' branches with the rest, and the SRAM clock pins alone
+join the built tree. Its report gave latency 220.0 to 243.6 ps with 23.6
+ps of skew, and the own check at the tree stage 49.4 ps (insertion 260.1
+ps). On the final layout (``make cts final``, THREADS=8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - v8
+     - v6
+   * - insertion, skew func SS, TT, FF (ps)
+     - 250.6/52.5, 189.9/41.1, 156.6/35.1
+     - 258.3/97.2, 206.6/85.0, 180.5/82.5
+   * - insertion, skew shift SS, TT, FF (ps)
+     - 271.8/52.7, 205.8/41.0, 169.4/34.8
+     - 279.2/97.3, 222.3/84.8, 193.2/83.6
+   * - hold cells, functional share
+     - 8,292 cells, 685.52 um2, 7.88% (port 5,935)
+     - 7,055 cells, 564.60 um2, 6.57%
+   * - quick timing setup func SS, TT, FF (ps)
+     - +20.9, +248.8, +308.1
+     - +22.3, +239.5, +308.0
+   * - quick timing hold func SS, TT, FF; shift FF (ps)
+     - +34.6, +18.9, +7.5; +8.8
+     - +35.1, +20.0, +12.8; +9.6
+   * - ECO margin: holding, settings, counters (ps)
+     - +91.7, +92.3, +82.6
+     - +91.4, +70.7, +70.7
+   * - post-route ECO stage
+     - 43 hold cells, setup +18.9 ps by the flow
+     - 37 hold cells, 2 resized, +2.9 ps
+   * - global routing, edges over capacity
+     - 212, all with free tracks
+     - 104
+
+The tree is later by about 20 ps at the registers, as in release 1.2's
+v4, and the port paths, whose budgets count from the pins, need more hold
+cells: 7.88% of the functional area is under the limit of 8% with little
+room. The dry-run ECO (runs dr1, dr2) ran on v6's layout and was not
+repeated on the later layouts.
+
+The whole sign-off of v8, run s5, failed the electrical check on one pin
+and was stopped once the cause was known (the checks that had ended
+before it, frozen, parasitics, slack, corners, LVS and equivalence among
+them, passed):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst hold17664/Y 0.4843 ns (at most 0.32)
+
+hold17664 is an HB1xp67 that the hold repair after global routing put
+ahead of u_expect_store.u_data_ram6's wdata_in[53] at the driver's end, so
+that it drives about 80 um of wire to the SRAM pin. The post-route ECO
+stage saw no slew miss before its repair and one after it, and had no
+second look. It now works in up to two rounds, each on setup, hold and
+the slew limit (flow/route_eco.tcl, commit b1cd892). Run v9 rebuilt the
+layout from the ECO stage:
+
+.. code-block:: text
+
+   Route ECO: routed, setup 32.0 ps, hold -18.5 ps, 0 pins over their slew limit
+   Route ECO: round 1, 43 cells added, 0 resized, 88 nets routed again
+   Route ECO: round 1, setup 18.9 ps, hold 10.2 ps, 1 pins over their slew limit
+   Route ECO: round 2, 0 cells added, 3 resized, 2 nets routed again
+   Route ECO: round 2, setup 18.9 ps, hold 10.2 ps, 0 pins over their slew limit
+
+Quick timing and the ECO margin of v9 equal v8's above. The pictures in
+runs/ were redrawn from v9.
+
+Run oc9, ``make own-checks`` on v9 (3 threads, 12 minutes), and run s6,
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_THREADS=14`` on v9:
+
+.. code-block:: text
+
+   s6:  SIGNOFF PASS alfreton_cte: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   oc9: own-checks: 7 passed, 0 failed
+        PASS hold buffers: 8292 cells, 685.54 um2, 7.88% of standard-cell area without idle spares (limit under 8%)
+        PASS SLVT share: 9.9% of functional cells
+        PASS clock trees func SS: insertion 250.6 ps (limit 350), skew 52.5 ps (limit 80)
+        PASS clock trees func FF: insertion 156.6 ps (limit 350), skew 35.1 ps (limit 80)
+        PASS utilization: floorplan 53.41%, 54.13% with the spares, outline 2.000:1, layout 65.63%
+
+The sign-off took 69 minutes. Its own-check step ran again after it and
+had not ended when this record was written; oc9 ran the same checks on the
+same database. The frozen check kept release 1.1's ports, SRAM places,
+pins, pin order and outline, electrical passed (13 of 13), and
+runs/signoff.csv now holds s6's figures for alfreton_cte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - head (s6, oc9)
+     - release 1.3 (f10)
+   * - setup WNS func SS, TT, FF (ps)
+     - +28.2, +258.1, +316.0
+     - +26.4, +258.6, +317.5
+   * - setup WNS shift SS, TT, FF (ps)
+     - +861.0, +889.0, +902.8
+     - +864.3, +889.6, +903.4
+   * - hold WNS SS, TT, FF, both modes (ps)
+     - +23.8, +15.3, +8.8
+     - +19.8, +14.3, +7.4
+   * - insertion, skew func SS (ps)
+     - 250.6, 52.5
+     - 229.5, 63.1
+   * - hold cells, functional share
+     - 7.88% (8,292 cells)
+     - 6.72% (7,006 cells)
+   * - SLVT share, functional cells
+     - 9.9%
+     - 8.9%
+   * - utilization, layout
+     - 65.63%
+     - 64.88%
+   * - IR drop (worst rail), power at TT
+     - 1.19%, 125.5 mW
+     - 1.18%, 125.1 mW
+   * - cells synthesized, standard-cell area
+     - 44,334, 8,832.4 um2
+     - 43,760 (1.2's RTL), 8,698.5 um2
+
+The head's layout is signed off but is no release: it had no release run.
+Its hold cells stand at 7.88% against the limit of 8%, since the later
+tree needs more hold delay at the ports.
 
 CI
 --

@@ -2,19 +2,19 @@ name,figure,value
 alfreton_cte,bench_cycles,4371
 alfreton_cte,bench_flit_rate_pct,100
 alfreton_cte,bench_record_latency_cycles,11
-alfreton_cte,cell_area_um2,8720.17
+alfreton_cte,cell_area_um2,8832.43
 alfreton_cte,core_area_um2,17859.9
 alfreton_cte,die_area_um2,18478.1
 alfreton_cte,excepted_endpoints,468
 alfreton_cte,exceptions,12
-alfreton_cte,hold_slack_ns,0.009271
+alfreton_cte,hold_slack_ns,0.008806
 alfreton_cte,max_delays_ns,0.941
 alfreton_cte,period_ns,0.941
-alfreton_cte,power_mw,125.01
-alfreton_cte,setup_slack_ns,0.030586
+alfreton_cte,power_mw,125.476
+alfreton_cte,setup_slack_ns,0.028197
 alfreton_cte,synth_cells,44334
 alfreton_cte,timed_endpoints,44738
-alfreton_cte,wire_length_um,502242
+alfreton_cte,wire_length_um,504340
 alfreton_cte_eco1,bench_cycles,4371
 alfreton_cte_eco1,bench_flit_rate_pct,100
 alfreton_cte_eco1,bench_record_latency_cycles,11
