@@ -378,9 +378,8 @@ Run oc9, ``make own-checks`` on v9 (3 threads, 12 minutes), and run s6,
         PASS clock trees func FF: insertion 156.6 ps (limit 350), skew 35.1 ps (limit 80)
         PASS utilization: floorplan 53.41%, 54.13% with the spares, outline 2.000:1, layout 65.63%
 
-The sign-off took 69 minutes. Its own-check step ran again after it and
-had not ended when this record was written; oc9 ran the same checks on the
-same database. The frozen check kept release 1.1's ports, SRAM places,
+The sign-off took 69 minutes, and its own-check step after it gave the
+same 7 of 7 as oc9 (``make signoff`` exit 0). The frozen check kept release 1.1's ports, SRAM places,
 pins, pin order and outline, electrical passed (13 of 13), and
 runs/signoff.csv now holds s6's figures for alfreton_cte.
 
