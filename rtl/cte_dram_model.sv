@@ -4,8 +4,9 @@
 // column command and a precharge, and the rank keeps a data-bus and an
 // ACT-spacing countdown. A request reads its bank and the rank, computes its
 // window and writes the new state in one cycle, so the next request sees it.
-// To fit that cycle we check the bank's open row a cycle earlier, and work out
-// the hit, miss and conflict results side by side before choosing one.
+// To fit that cycle we select the request's bank a cycle earlier, with a
+// bypass from the request ahead, and work out the hit, miss and conflict
+// results side by side before choosing one.
 
 module cte_dram_model #(
   parameter int NUM_BANKS = 32
@@ -196,19 +197,49 @@ module cte_dram_model #(
     end
   end
 
-  // Selected bank
+  // Countdowns of the request's bank, selected in the request cycle. The bank
+  // counts down once before the update cycle, unless the request ahead goes
+  // to the same bank and writes it at the coming edge.
+  logic        same_bank;
+  logic [13:0] bank_now_act;
+  logic [13:0] bank_now_col;
+  logic [13:0] bank_now_pre;
+  logic [13:0] act_next;
+  logic [13:0] col_next;
+  logic [13:0] pre_next;
   logic [13:0] selected_act;
   logic [13:0] selected_col;
   logic [13:0] selected_pre;
+  logic [14:0] selected_rp_pre;
 
   always_comb begin
-    selected_act = '0;
-    selected_col = '0;
-    selected_pre = '0;
+    same_bank = 1'b0;
+    bank_now_act = '0;
+    bank_now_col = '0;
+    bank_now_pre = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      selected_act = selected_act | ({14{stage_bank[bank]}} & bank_act[bank]);
-      selected_col = selected_col | ({14{stage_bank[bank]}} & bank_col[bank]);
-      selected_pre = selected_pre | ({14{stage_bank[bank]}} & bank_pre[bank]);
+      if (32'(bank_index) == bank) begin
+        same_bank = stage_valid && stage_bank[bank];
+        bank_now_act = bank_act[bank];
+        bank_now_col = bank_col[bank];
+        bank_now_pre = bank_pre[bank];
+      end
+    end
+  end
+
+  // The ACT-spacing compare of a conflict takes tRP plus the precharge countdown
+  // from here, with tRP as the settings register will hold it in the update cycle.
+  always_ff @(posedge clk) begin
+    if (same_bank) begin
+      selected_act <= act_next;
+      selected_col <= col_next;
+      selected_pre <= pre_next;
+      selected_rp_pre <= 15'(t_rp) + 15'(pre_next);
+    end else begin
+      selected_act <= decrement(bank_now_act);
+      selected_col <= decrement(bank_now_col);
+      selected_pre <= decrement(bank_now_pre);
+      selected_rp_pre <= 15'(t_rp) + 15'(decrement(bank_now_pre));
     end
   end
 
@@ -228,7 +259,6 @@ module cte_dram_model #(
   logic [13:0] col_next_hit;
   logic [13:0] col_next_miss;
   logic [13:0] col_next_conflict;
-  logic [13:0] col_next;
 
   assign col_next_hit = next_count(col_value + wide_t'(ccd_m1));
   assign col_next_miss = next_count(act_value + wide_t'(rcd_ccd_m1));
@@ -237,7 +267,6 @@ module cte_dram_model #(
   // ACT delay
   logic [13:0] act_next_miss;
   logic [13:0] act_next_conflict;
-  logic [13:0] act_next;
 
   assign act_next_miss = next_count(act_value + wide_t'(ras_rp_m1));
   assign act_next_conflict = next_count(pre_value + wide_t'(rp_ras_rp_m1));
@@ -247,7 +276,6 @@ module cte_dram_model #(
   logic [13:0] pre_next_hit;
   logic [13:0] pre_next_miss;
   logic [13:0] pre_next_conflict;
-  logic [13:0] pre_next;
 
   assign write_recovery_later = stage_write && (col_value + wide_t'(t_wr) > pre_value);
   assign pre_next_hit = write_recovery_later ? next_count(col_value + wide_t'(wr_m1)) : decrement(selected_pre);
@@ -284,7 +312,7 @@ module cte_dram_model #(
   logic [13:0] act_space_next;
 
   assign act_space_over_miss = act_space_value - act_value;
-  assign act_space_over_conflict = act_space_value - wide_t'(rp) - pre_value;
+  assign act_space_over_conflict = act_space_value - wide_t'(selected_rp_pre);
   assign act_space_next_miss = next_count(act_value + wide_t'(rrd_m1));
   assign act_space_next_conflict = next_count(pre_value + wide_t'(rp_rrd_m1));
   assign act_space_next_shared = next_count(act_space_value + wide_t'(rrd_m1));
