@@ -65,9 +65,6 @@ export CTE_SRAM_CLOCK_PINS  = rclk wclk
 # registers' mean rather than one chosen ahead
 export CTE_SRAM_CLOCK_LEAD  = 0
 export CTE_TREE_DELAY_CELL  = BUFx2_ASAP7_75t_L
-# The spare clock gates are sinks of the tree builder. Hung on the built tree instead, twelve of
-# them on one branch made the head's first layout miss the skew limit (runs/fold.rst).
-export CTE_SPARE_GATES_AFTER_TREE = 0
 
 # Timing repair after the tree, against constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -94,49 +94,6 @@ foreach clock [lrange $::env(CTE_TREE_CLOCKS) 1 end] {
           $clock $arrival $added $reference $target]
 }
 
-# Spare clock gates
-# Each gate joins the tree at the leaf buffer nearest to it, on the leaf's own net or the net
-# above it, whichever brings the gate's flops nearer the registers' mean arrival. The flops
-# follow the gate's pin by the gate's delay, about 25 ps at SS with its two flops.
-set spare_gate_delay 25.0
-set levels_used {0 0}
-foreach entry $::spare_gate_pins {
-  lassign $entry iterm root
-  set driver [lindex [lmap pin [$root getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
-  set root_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-  set names [lmap found [get_property $root_pin clocks] {get_name $found}]
-  set clock [lindex [lmap name $::env(CTE_TREE_CLOCKS) {expr {$name in $names ? $name : [continue]}}] 0]
-  set aim [mean_clock_arrival $clock slow]
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  foreach leaf [tree_leaves $root] {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "cts repair: no leaf of the tree on [$root getName] for [[$iterm getInst] getName]"
-  }
-  set choice ""
-  foreach net [list [output_net $best] [input_net $best]] level {0 1} {
-    set driver [lindex [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
-    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    set error [expr {abs([clock_arrival $pin $clock slow] + $spare_gate_delay - $aim)}]
-    if {$choice eq "" || $error < $choice_error} {
-      set choice $net
-      set choice_error $error
-      set choice_level $level
-    }
-  }
-  $iterm connect $choice
-  lset levels_used $choice_level [expr {[lindex $levels_used $choice_level] + 1}]
-}
-estimate_parasitics -placement
-puts [format "CTS repair: %d spare clock gates on leaf nets, %d one level above" {*}$levels_used]
-
 # SRAM clocks
 # An SRAM clock pin loads the tree as much as 50 registers do, so each SRAM gets a buffer of
 # its own, driven from the net above the leaf buffer nearest to it. The buffer then moves up

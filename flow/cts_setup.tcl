@@ -44,19 +44,3 @@ foreach inst [$block getInsts] {
   }
 }
 puts "CTS setup: [llength $::sram_clock_pins] SRAM clock pins set aside"
-
-# Spare clock gates
-# The tree builder balances every branch behind a clock gate against the rest of the tree. It
-# hangs the scattered spare gates at leaves, and their flops then come a gate's delay after the
-# registers, so the whole tree was built about 30 ps later. With CTE_SPARE_GATES_AFTER_TREE set,
-# the gates leave the clock net here and join the built tree, as the SRAM clock pins do; that
-# costs skew where many gates end on one branch of the built tree.
-set ::spare_gate_pins {}
-foreach inst [$block getInsts] {
-  if {$::env(CTE_SPARE_GATES_AFTER_TREE) && [regexp {^spare_g[0-9]+_icg_[0-9]+$} [$inst getName]]} {
-    set iterm [$inst findITerm CLK]
-    lappend ::spare_gate_pins [list $iterm [$iterm getNet]]
-    $iterm disconnect
-  }
-}
-puts "CTS setup: [llength $::spare_gate_pins] spare clock gates set aside"

@@ -26,7 +26,6 @@ set contents {
   {buf   BUFx4      1}
   {hb4   HB4xp67    1}
   {hb2   HB2xp67    1}
-  {icg   ICGx1      1}
   {flop  SDFHx1     2}
   {tiehi TIEHIx1    1}
   {tielo TIELOx1    1}
@@ -252,18 +251,11 @@ foreach site $sites {
   [[lindex $by_cell(tiehi) 0] findITerm H] connect $high
   [[lindex $by_cell(tielo) 0] findITerm L] connect $low
 
-  # Clock gate and flops, clocked from the domain's root. The gate's enable is tied high, so the
-  # flops load their tied-low D every cycle and hold a constant: with the gate shut they would only
-  # keep whatever they powered up with, which no equivalence proof can pair with the RTL.
-  set icg [lindex $by_cell(icg) 0]
-  set gated [odb::dbNet_create $block spare_${name}_clock]
-  [$icg findITerm CLK] connect $clock_net($clock)
-  [$icg findITerm ENA] connect $high
-  [$icg findITerm SE] connect $scan_enable
-  [$icg findITerm GCLK] connect $gated
+  # Flops on the domain's ungated root, so that the tree builder takes them as ordinary sinks.
+  # D is tied low, so they load a constant every cycle, which the equivalence proof can pair.
   foreach flop $by_cell(flop) {
     set output [odb::dbNet_create $block [$flop getName]_qn]
-    [$flop findITerm CLK] connect $gated
+    [$flop findITerm CLK] connect $clock_net($clock)
     [$flop findITerm D] connect $low
     [$flop findITerm SE] connect $scan_enable
     [$flop findITerm QN] connect $output
@@ -273,7 +265,7 @@ foreach site $sites {
   # Logic inputs tied, outputs open
   foreach item $cells {
     lassign $item cell inst
-    if {$cell in {icg flop tiehi tielo}} {
+    if {$cell in {flop tiehi tielo}} {
       continue
     }
     set tie [expr {$cell in $tied_low ? $low : $high}]
@@ -322,10 +314,10 @@ foreach site $sites {
 
 # Protection: the logic cells and their ties. dont_touch on an instance also bars any change to its
 # pins' connections, which the scan stitching, the tree builder and hold repair must make on the
-# clock gates and flops, so those two keep no dont_touch. Their fixed places and their loads
-# (the chains and the gated clock) keep them from being moved or removed.
+# flops, so those keep no dont_touch. Their fixed places and the chains keep them from being moved
+# or removed.
 set protected [lmap inst [$block getInsts] {
-  expr {[regexp {^spare_g[0-9]+_(icg|flop)_} [$inst getName]] || ![string match spare_* [$inst getName]] ? [continue] : $inst}}]
+  expr {[regexp {^spare_g[0-9]+_flop_} [$inst getName]] || ![string match spare_* [$inst getName]] ? [continue] : $inst}}]
 set tie_nets [lmap net [$block getNets] {expr {[regexp {^spare_g[0-9]+_(high|low)$} [$net getName]] ? $net : [continue]}}]
 foreach inst $protected {
   $inst setDoNotTouch 1
