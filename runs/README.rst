@@ -761,6 +761,96 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - fold.rst
+   * - tr2
+     - 827c334 less tRP
+     - make trial at 833/1666 ps with the bank select in the request cycle only: parsers' parsed_good and the DRAM ACT-spacing loop fail
+     - -45.2
+     - -106.1
+     - -5.7 (FF, before repair)
+     -
+     -
+     -
+     - speed_grade_1200.rst
+   * - tr3
+     - 827c334
+     - make trial at 833/1666 ps with tRP plus the precharge countdown also registered: no failing endpoint
+     - +15.8
+     - 0
+     - -2.7 (FF, before repair)
+     -
+     -
+     -
+     - speed_grade_1200.rst
+   * - pr1
+     - 827c334
+     - make proofs: pre_bank9 proved, open_bank proved, both bad cases give counterexamples; col_bank1 and the open-bank bench stopped from outside
+     -
+     -
+     -
+     -
+     -
+     -
+     - speed_grade_1200.rst
+   * - fn2
+     - 6fe6fa6
+     - make function THREADS=4: lock, design, bench, coverage, mutants pass; 30 of 30 and 20 of 20 caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - speed_grade_1200.rst
+   * - w1
+     - 827c334
+     - make final at run-time constraints of 833 ps, spare gates in the tree: insertion 246.7 ps, hold cells 7.63%
+     - 0.0 (quick timing)
+     - 0
+     - +11.8 (FF)
+     -
+     -
+     -
+     - speed_grade_1200.rst
+   * - sg1
+     - 827c334
+     - signoff --only slack,electrical,clocks on w1 at 833 ps, run-time configuration: 3 passed
+     - +10.2
+     - 0
+     - +7.7 (FF)
+     -
+     -
+     -
+     - speed_grade_1200.rst
+   * - w2
+     - 6fe6fa6
+     - make final as w1 with the spare flops on the ungated root, no spare gate: insertion 216.6 ps, hold cells 6.33%
+     - +16.9 (quick timing)
+     - 0
+     - +8.4 (FF)
+     -
+     -
+     -
+     - speed_grade_1200.rst
+   * - sg2
+     - 6fe6fa6
+     - signoff, every check, on w2 at 833 ps, run-time configuration: 29 passed, record failed (no row for that name)
+     - +23.7
+     - 0
+     - +6.3 (FF)
+     -
+     - 0
+     -
+     - speed_grade_1200.rst
+   * - c14
+     - bf20232
+     - CI on a clean clone with an empty HOME: 9 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - speed_grade_1200.rst
 
 Records
 -------
@@ -802,6 +892,9 @@ Records
   head's function checks, its layout and the dry-run ECO
 - trial_1_2ghz.rst: the trial placement at 1.2 GHz, its failing paths by
   unit and cause, and what each group needs
+- speed_grade_1200.rst: release 2.0's first runs at 1200 MHz: the DRAM
+  model's earlier bank select, the spare flops without spare gates, and
+  the sign-off of that layout at 833 ps by a run-time configuration
 - eco2_layout.rst: ECO 2 in metal and vias, runs l1 and l2: the
   neighbours that the router moved and how the route holds them, the
   frozen check, the changed layers and quick timing
