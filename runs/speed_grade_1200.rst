@@ -119,6 +119,10 @@ port inputs, where the budget of 40 ps of hold against the insertion
 delay sets the count. In w1 those buffers, fast at FF, took the flit
 inputs' setup at SS to exactly zero.
 
+``make spare-cells`` on w2 fails with 192 problems, the first
+spare_g00_icg_0 missing from the netlist: the own spare check, the spare
+list and the ECO scripts' stock still expect a gate in every group.
+
 Sign-off at 833 ps
 ------------------
 
