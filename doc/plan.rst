@@ -21,6 +21,11 @@ The block is implemented flat as one level, ``alfreton_cte``. At about
 add abstracts and a second sign-off without saving anything, and the
 block is itself the hardened unit at chip level.
 
+The block comes in two speed grades, core_clk at 1.0625 GHz (releases 1.0
+to 1.3) and at 1200 MHz (release 2.0). Release 2.0 is one layout, built
+at 1200 MHz and signed off at both grades, so the chip team can integrate
+either grade from one GDS (see Release 2.0).
+
 Clocks and modes
 ----------------
 
@@ -28,31 +33,39 @@ Clocks and modes
    :header-rows: 1
 
    * - clock
-     - period
+     - period at 1.0625 GHz
+     - period at 1200 MHz
      - source
      - clocks
    * - core_clk
      - 0.941 ns
+     - 0.833 ns
      - port core_clk
      - everything but the two below
    * - cap_clk
      - 1.882 ns
+     - 1.666 ns
      - port cap_clk
      - result port and the read side of the record queue
    * - cfg_clk
+     - 10 ns
      - 10 ns
      - port cfg_clk
      - register port shell
    * - scan_clk
      - 10 ns
+     - 10 ns
      - port scan_clk
      - every flop, in shift mode only
 
-1.0625 GHz is 0.94118 ns. We round down to 0.941 ns so that the
-constraints are never looser than the requirement, and cap_clk is exactly
-twice that. core_clk and cap_clk come from one PLL and are edge-aligned at
-our pins, so paths between them are timed as ordinary synchronous paths.
-cfg_clk is asynchronous to both.
+1.0625 GHz is 0.94118 ns and 1200 MHz is 0.83333 ns. We round both down,
+to 0.941 and 0.833 ns, so that the constraints are never looser than the
+requirement, and cap_clk is exactly twice core_clk in each grade. With
+1.667 ns the timer would find no common period of the two clocks and
+would time the paths between them against a window of 1 ps. core_clk and
+cap_clk come from one PLL and are edge-aligned at our pins, so paths
+between them are timed as ordinary synchronous paths. cfg_clk is
+asynchronous to both.
 
 In the ``func`` mode scan_mode and scan_en are 0. In the ``shift`` mode
 both are 1, and a clock mux at the root of each functional tree selects
@@ -141,11 +154,13 @@ cycle in which a MemData's line is complete:
        written together at the next edge
    * - cte_dram_model
      - 1
-     - bank decode, open-row check with forwarding from the request
-       ahead
+     - bank decode; open-row check and the bank's ACT, column and
+       precharge countdowns registered, each with a bypass from the
+       request ahead
    * - cte_dram_model
      - 2
-     - one-cycle bank and rank update; window start and waits registered
+     - one-cycle bank and rank update from the registered countdowns;
+       window start and waits registered
    * - cte_tag_tracker
      - 3
      - tracker SRAM write, valid bit, age and upper stamp bits, duplicate
@@ -168,11 +183,82 @@ cycle in which a MemData's line is complete:
      - C+10 or C+11
      - transfer
 
-The bank select in the DRAM model comes first and the hit, miss and
-conflict sums follow it side by side, with the open-row compare moved a
-cycle earlier and forwarded from the request ahead. A copy of the sums in
-every bank has the same depth and costs far more area. Settings reach the
-model two cycles after a register write.
+The DRAM model selects the request's bank in cycle 1, a cycle ahead of
+its update. The open-row check and the bank's three countdowns are
+registered there, and cycle 2 computes the hit, miss and conflict sums
+side by side from those registers and picks one by the bank state. This
+keeps the 32-way select, about 200 ps of the loop at SS, out of the
+one-cycle update. A copy of the sums in every bank would also avoid the
+select but costs far more area. Settings reach the model two cycles
+after a register write.
+
+In cycle 1 the registers take the bank's countdowns less one, which is
+what the bank holds in cycle 2 when nothing writes it in between. When
+the request ahead, now in its cycle 2, goes to the same bank, it writes
+the bank at the coming edge, so the registers take its new countdowns
+instead. The ACT-spacing compare of a conflict needs tRP plus the
+precharge countdown, and that sum is registered in cycle 1 as well. Its
+tRP is taken from the settings register, whose value the model's own
+copy of tRP holds one cycle later, in cycle 2. The window register and
+every stage after it stay where they were in release 1.3, so each window
+is the one the interface specification gives, cycle for cycle.
+
+For a request A in the flit of cycle n (model cycles n + 1 and n + 2),
+these are the cases that meet the changed stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - in the changed stages
+     - outcome
+   * - request B to A's bank at n + 1
+     - B's cycle 1 is A's cycle 2, so B takes A's new countdowns through
+       the bypass
+     - B sees the bank as A left it
+   * - request B to A's bank at n + 2 or later
+     - A's countdowns are in the bank, and B takes them less one
+     - B sees the bank as A left it, counted down
+   * - request B to another bank at n + 1
+     - no bypass. B reads the rank countdowns that A left, in B's cycle
+       2 as before
+     - B sees the rank as A left it
+   * - request B with A's tag at n + 1 or later
+     - the model sees no tags, so B is one of the rows above by its bank
+     - DUPLICATE_TAG due at B's cycle 3, and B replaces A
+   * - response with A's tag at n or n + 1
+     - none. The response's stages are in the tag tracker
+     - UNEXPECTED_TAG, and A stays outstanding
+   * - response with A's tag at n + 2
+     - its read in cycle n + 3 meets A's tracker write, and the last-word
+       bypass gives it A's window, loaded into the window register at the
+       end of n + 2 as before
+     - judged against A's window
+   * - response with A's tag at n + 3 or later
+     - none. The tracker SRAM holds A's window from the end of n + 3
+     - judged against A's window
+   * - a timeout of an older request with A's tag, reported from n to
+       n + 3
+     - none. The valid bit, the age and the duplicate check stay at A's
+       cycle 3
+     - TIMEOUT for the older request, no DUPLICATE_TAG, and A is
+       outstanding
+   * - A's own timeout
+     - none. A's age starts at n + 4
+     - reported 2P + 5 to 3P + 4 cycles after n, as before
+   * - a write of T_RP, T_CL or BASE_LAT near A
+     - tRP in the registered sum is the model's tRP of A's cycle 2.
+       T_CL and BASE_LAT are not in the registers
+     - every setting reaches the window two cycles after its write
+   * - a core reset near A
+     - the reset clears the stage valid and the banks. The select
+       registers need no reset, because the stage valid qualifies the
+       bypass and a request after the reset selects the cleared banks
+     - as the interface specification's Resets section gives
+   * - a cfg reset with timings other than the defaults
+     - the settings return to their defaults and reach the model two
+       cycles later, and the bank state stays
+     - each window takes the defaults from that cycle on
 
 In the record queue, the oldest entry is the one with the largest age,
 and equal ages go to the lowest entry. A holding register that empties in
@@ -230,11 +316,11 @@ Units
      - cells and macros
 
 The DRAM model is the hardest unit. To fit its one-cycle update into
-0.941 ns at the slow corner, every bank computes its hit, miss and
-conflict delays in parallel from its own state, and the bank select comes
-last. The rank-wide countdowns are updated after the select in the same
-cycle, because requests to different banks in consecutive cycles must also
-see each other. The window's start depends on the bank's own countdowns
+0.833 ns at the slow corner, the request's bank is selected a cycle
+early, and the hit, miss and conflict delays are computed side by side
+from the selected countdowns. The rank-wide countdowns are updated in
+the same cycle, because requests to different banks in consecutive
+cycles must also see each other. The window's start depends on the bank's own countdowns
 only, because the module may serve banks in any order. Shared waits
 (data bus, ACT spacing and one refresh) widen only its end.
 
@@ -286,11 +372,31 @@ Timing budgets
    :header-rows: 1
 
    * - item
+     - 1.0625 GHz
+     - 1200 MHz
+   * - setup uncertainty, core_clk
+     - 30 ps
+     - 30 ps
+   * - setup uncertainty, cap_clk (3%)
+     - 56.5 ps
+     - 50 ps
+   * - setup uncertainty, cfg_clk and scan_clk
+     - 300 ps
+     - 300 ps
+   * - hold uncertainty, every clock
+     - 10 ps
+     - 10 ps
+   * - crossings and reset pins
+     - set_max_delay 0.941 ns
+     - set_max_delay 0.833 ns
+
+Every other budget is the same at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
      - figure
-   * - setup uncertainty
-     - core_clk 30 ps, cap_clk 56.5 ps (3%), cfg_clk and scan_clk 300 ps
-   * - hold uncertainty
-     - 10 ps on every clock
    * - flit inputs
      - 400 ps max, 40 ps min input delay (core_clk)
    * - result port
@@ -298,7 +404,7 @@ Timing budgets
    * - register port
      - 4.5 ns each way (cfg_clk)
    * - crossings and reset pins
-     - set_max_delay of one core period (0.941 ns), no hold check
+     - set_max_delay of one core period, no hold check
    * - derates
      - 5% early and late on cells and nets, 10% on the SRAM
    * - corners
@@ -317,9 +423,60 @@ for the insertion delay L of our own trees. Nothing at chip level
 promises that the link layer, capture memory or register master launch
 as late as our registers are clocked, and a reference pin inside the
 block is not something that integration can see. Setup at the inputs
-gains L: a flit input has 941 + L - 400 - 30 ps, less the register's
-setup time and the derates, which is over 600 ps at SS. The outputs
-launch L late, which the 750 ps and 4.5 ns budgets absorb.
+gains L, and the outputs launch L late. With T the core_clk period, each
+budget leaves this much inside the block, before the registers' setup
+and clock-to-Q times and the derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - time inside the block
+     - at 0.941 ns (ps)
+     - at 0.833 ns (ps)
+   * - flit input to its register
+     - T + L - 400 - 30
+     - 511 + L
+     - 403 + L
+   * - res_ready to a cap_clk register
+     - 2T + L - 800 - cap uncertainty
+     - 1,025.5 + L
+     - 816 + L
+   * - cap_clk register to res_valid or res_record
+     - 2T - L - 750 - cap uncertainty
+     - 1,075.5 - L
+     - 866 - L
+   * - register port input
+     - 10,000 + L - 4,500 - 300
+     - 5,200 + L
+     - 5,200 + L
+   * - register port output
+     - 10,000 - L - 4,500 - 300
+     - 5,200 - L
+     - 5,200 - L
+
+Less the register's setup time and the derates, a flit input has over
+600 ps at SS at 0.941 ns and over 500 ps at 0.833 ns, for one register
+level behind the pin. A result output at 0.833 ns with L near 230 ps
+keeps over 600 ps for one register and a wire, so no port budget needs
+changing for the faster grade.
+
+The crossings between cfg_clk and core_clk and the reset pins are bounded
+by set_max_delay of one core period of the grade, counted without clock
+latency and with no hold check. Each ends at a synchronizer's first flop
+or at handshake data that is held stable while the synchronized request
+is seen, so the bound only keeps the path short.
+
+The SRAM's typical view is derated by 10%. Its read data leave 218 ps
+after the clock, 240 ps derated, and every input has 50 ps of setup and
+50 ps of hold. With the SRAM clocked within the skew limit of the
+registers around it, a read path keeps T - 30 - 240 ps for its logic and
+the capturing register's setup, 671 ps at 0.941 ns and 563 ps at 0.833
+ns. A write path keeps T - 30 - 50 ps from the launching register's
+clock pin, 861 and 753 ps. In the trial at 0.833 ns no path of the worst
+20 started at an SRAM output, and the one path into an SRAM that fell
+short, the line-tag SRAM's write data from the line CRC, was 10 ps short
+at ideal clocks (runs/trial_1_2ghz.rst).
 
 Hold is then the binding side at every input. A flit bit may change 40 ps
 after the core_clk edge at our pin. Its register samples at L,
@@ -411,6 +568,43 @@ allow, with SLVT clock buffers. No band of early port registers is used:
 each port register is copied into a parsed register with no logic
 between, so a band would move the hold check there.
 
+Hold does not depend on the grade. Every hold check in either mode
+compares a launch and a capture at one edge, between core_clk and
+cap_clk too, because cap_clk's edges fall on every second core_clk edge
+at both grades, and the crossings and reset pins have no hold check. The
+budget by cause is therefore the same in ps at 0.833 ns as at 0.941 ns,
+and only the clock trees move it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - hold delay needed
+     - set by
+   * - flit inputs, 1,090 bits
+     - d >= (1.05 L + t_h - 30) / 0.95 on each bit
+     - L at the flit port registers
+   * - res_ready and the 42 register inputs
+     - d >= (1.05 L + t_h + 10) / 0.95 on each bit
+     - L at their registers
+   * - SRAM inputs
+     - data held 50 ps plus 10 ps of uncertainty after the SRAM's clock
+     - the SRAM's clock against its launching registers
+   * - register to register, core_clk to cap_clk
+     - skew beyond the path's own delay
+     - skew, at most 80 ps
+   * - scan, shift mode
+     - skew between the three trees on scan_clk
+     - the trees' latencies, with lockup latches between trees
+
+Each picosecond that the tree takes off L at the port registers saves
+1.05 / 0.95 = 1.1 ps on each of the 1,133 port inputs, about 1,250 ps of
+hold delay. Release 2.0 takes the spare clock gates out of the tree for
+that reason (see Spare cells). Its plan is an insertion delay of about
+230 ps at SS and hold cells at most 7.0% of the final standard-cell area,
+against the 8% limit, with the table above reported by cause for the 2.0
+layout beside release 1.3's.
+
 Floorplan
 ---------
 
@@ -485,8 +679,10 @@ Signals use M1 to M7, and M8 and M9 carry power. The grid is the M1 and
 M2 followpin rails, M8 and M9 straps over the whole core with via stacks
 down to the rails, and a macro grid that joins the SRAMs' M4 supply pins.
 The block's supply pins are its M9 straps. Static drop must stay under
-2.5% per rail with 4 mW per SRAM. Chip integration adds its own drop, so
-the 2.5% is the block's share.
+2.5% per rail with 4.0 mW per SRAM at 1.0625 GHz and 4.52 mW per SRAM at
+1200 MHz, which is 4.0 mW scaled by the clock (4.0 x 0.941 / 0.833), or
+45.2 mW for the ten. Chip integration adds its own drop, so the 2.5% is
+the block's share.
 
 Clock trees
 -----------
@@ -499,15 +695,17 @@ flop through all three trees and must meet the same 80 ps. The SRAM clock
 pins hang on the register tree rather than on a macro tree of their own,
 and may be clocked a little early to ease hold at their inputs, within
 the skew limit. The port registers on the flit buses must see their clock
-within 5% of the period of the mean, which needs a balanced band along the
-south edge.
+within 5% of the period of the mean (47 ps at 0.941 ns, 42 ps at 0.833
+ns), which needs a balanced band along the south edge.
 
-Release 1.2 adds 64 more sinks, the spare clock gates (62 on core_clk, 2 on
-cap_clk). Each gate's clock pin is connected to the output of its
-domain's clock mux before the tree is built, so the tree builder hangs it
-on an ungated leaf. The skew limit holds for the gates as for the
+The spare flops add 128 sinks (124 on core_clk, 4 on cap_clk). Each
+flop's clock pin is connected to the output of its domain's clock mux
+before the tree is built, so the tree builder hangs it on an ungated leaf
+like any other register. The skew limit holds for them as for the
 registers, because a register that an ECO builds on a spare flop must time
-against the registers around it.
+against the registers around it. Releases 1.2 and 1.3 clocked the spare
+flops through a spare clock gate in each group, and release 2.0 removes
+those gates (see Spare cells).
 
 Scan
 ----
@@ -527,8 +725,10 @@ Release 1.2 is a new layout of release 1.1's function, with RECORD_MASK
 now in the RTL, and it carries spare cells for later metal-only ECOs. Such
 an ECO changes only metal and via layers. It can add no cell, resize none
 and cannot build the clock tree again, so whatever it needs must already
-be placed: a clock it can switch on, delay for hold and drive for distance.
-The spares come in 64 identical groups of 16 cells.
+be placed: a clocked register, delay for hold and drive for distance.
+Every layout since carries them. The spares come in 64 identical groups
+of 15 cells. Releases 1.2 and 1.3 had 16, with a clock gate for the
+group's flops, which release 2.0 removes (see Spare flops).
 
 .. list-table::
    :header-rows: 1
@@ -536,12 +736,13 @@ The spares come in 64 identical groups of 16 cells.
    * - item
      - figure
    * - cells
-     - 64 groups of 16, 1,024 cells
+     - 64 groups of 15, 960 cells (1,024 with the gates)
    * - area
-     - 128.8 um2, 1.52% of release 1.1's final standard-cell area of
-       8,491 um2
+     - 112.0 um2, 1.32% of release 1.1's final standard-cell area of
+       8,491 um2 (128.8 um2 with the gates)
    * - utilization
-     - about 54.1% with the spares, which count like any other cell
+     - 0.63% of the core, about 54.0% with release 1.2's netlist, since
+       the spares count like any other cell
 
 Contents of a group
 ~~~~~~~~~~~~~~~~~~~
@@ -600,7 +801,7 @@ cell. The three kinds of change need these cells:
 
 Each group therefore holds the following cells, all LVT
 (``_ASAP7_75t_L``) to keep the most setup slack on the paths that an ECO
-lengthens. The areas are for one cell, and a group takes 2.012 um2 by the
+lengthens. The areas are for one cell, and a group takes 1.750 um2 by the
 kit's unrounded areas.
 
 .. list-table::
@@ -646,10 +847,6 @@ kit's unrounded areas.
      - 1
      - 0.073
      - hold delay
-   * - ICGx1
-     - 1
-     - 0.262
-     - clock gate of the group's flops
    * - SDFHx1
      - 2
      - 0.365
@@ -722,33 +919,34 @@ cell may drive at most 16 pins.
        both hold cells (11 pins)
    * - ``spare_<group>_high``
      - TIEHIx1
-     - the clock gate's ENA, both NAND2, the AOI22 and the OAI22 (13 pins)
+     - both NAND2, the AOI22 and the OAI22 (12 pins)
 
-Clock gate and flops
-~~~~~~~~~~~~~~~~~~~~
+Spare flops
+~~~~~~~~~~~
 
 A spare flop hung on the nearest leaf of the tree would often sit behind
 one of the design's clock gates, and a register built on it would run only
-while that gate is open. Each group therefore has its own clock gate, the
-cell behind cte_clock_gate (ICGx1) in LVT, with CLK, ENA, SE and GCLK used
-as the wrapper uses them.
+while that gate is open. Each spare flop's CLK is therefore connected to
+the ungated root of its domain, the output of the domain's clock mux,
+before the clock tree is built, so the tree builder takes it as an
+ordinary sink and hangs it on an ungated leaf. D is tied low and SE is on
+scan_en. In functional mode the flops load 0 every cycle, so their
+outputs never switch and only their clock pins do, and the sign-off's
+equivalence check pairs each with a constant. In shift mode they shift
+with their chains.
 
-The gate's CLK is connected to the ungated root of its domain, the output
-of the domain's clock mux, before the clock tree is built, so the tree
-builder hangs it on an ungated leaf and balances the flops behind it like
-those behind the design's own gates. ENA is tied high and SE is on
-scan_en. GCLK (net ``spare_<group>_clock``) clocks the group's two flops,
-whose D is tied low. In functional mode the flops load 0 every cycle, so
-their outputs never switch and only their clock pins do. In shift mode
-they shift with their chains.
-
-The enable was first tied low, so that the flops would not be clocked at
-all. A flop behind a shut gate keeps whatever it powered up with, and the
-sign-off's equivalence check could not pair such a register with anything
-in the RTL: 100 of the 128 spare flops were undecided (run s2). With the
-gate open, each spare flop's next state is the constant 0 of its D. A
-metal-only ECO that uses a flop moves ENA from the tie-high net to the
-register's enable.
+Releases 1.2 and 1.3 clocked a group's two flops through a spare clock
+gate (ICGx1) on the ungated root. Its enable was first tied low, and a
+flop behind a shut gate keeps whatever it powered up with, so the
+sign-off's equivalence check left 100 of the 128 spare flops undecided
+(run s2). Tied high, the gate only passed the clock, and ECO 2 showed
+that its enable could not serve as a register's load either, because the
+group's other flop would then keep its power-up value until the first
+load (review row G2). As a sink of the tree builder the gate still cost
+its delay: the builder balanced every branch against it, so every
+register was clocked about one gate later and the port inputs needed
+more hold delay. Layouts w1 and w2 of runs/speed_grade_1200.rst compare
+the two arrangements at 0.833 ns.
 
 Spare flops in the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -776,12 +974,12 @@ ECO scripts and the sign-off's frozen check find the spares by name.
        west to east
    * - cell
      - ``spare_<group>_<cell>_<n>``, where cell is inv, nand2, nor2,
-       aoi22, oai22, xor2, buf, hb4, hb2, icg, flop, tiehi or tielo and
-       n counts from 0
+       aoi22, oai22, xor2, buf, hb4, hb2, flop, tiehi or tielo and n
+       counts from 0
    * - tie nets
      - ``spare_<group>_high`` and ``spare_<group>_low``
-   * - gated clock
-     - ``spare_<group>_clock``
+   * - flop outputs
+     - ``spare_<group>_flop_<n>_qn``
 
 Protection
 ~~~~~~~~~~
@@ -790,13 +988,13 @@ The spare stage (``make spares``) places every spare cell and fixes it
 (FIRM), so the placer and fill go around the groups.
 
 dont_touch is set on the 832 logic, hold, buffer and tie instances and on
-the 128 tie nets. The clock gates and flops carry none, because dont_touch
-on an instance forbids any change to its pins' connections, and the scan
-stitch, the tree builder and hold repair must make such changes there.
-With dont_touch on a spare flop, the router stops with ODB-0370 when the
-stitch reconnects its scan input. The fixed places and the loads of the
-gates and flops keep them from being moved or removed, and the read-back
-of the spare list checks their masters.
+the 128 tie nets. The flops carry none, because dont_touch on an instance
+forbids any change to its pins' connections, and the scan stitch, the tree
+builder and hold repair must make such changes there. With dont_touch on
+a spare flop, the router stops with ODB-0370 when the stitch reconnects
+its scan input. The fixed places and the chains keep the flops from being
+moved or removed, and the read-back of the spare list checks their
+masters.
 
 ECO setup margin
 ~~~~~~~~~~~~~~~~
@@ -810,6 +1008,12 @@ uncertainty of 80 ps at the registers' clock pins. Sign-off times them
 with the specification's uncertainty. The margins of the first placed run
 and of the final layout are in runs/release_1_2.rst.
 
+The margin is the same 50 ps at 0.833 ns, where it takes a larger share
+of the period. The drop counters of the record queue (the tag ages to
+drops_pending) were about 18 ps short of it at the placement of trial tr3
+(runs/speed_grade_1200.rst), so for release 2.0 they are restructured,
+not only given SLVT.
+
 Using a group
 ~~~~~~~~~~~~~
 
@@ -822,11 +1026,11 @@ and only metal and via layers change:
    the new signals, and its output is connected to its loads.
 #. A new register takes a spare flop. Its D carries the data, with any
    load condition and synchronous reset built in front of it from the
-   group's gates, since the group's clock gate keeps its enable tied
-   high. A flop behind a gate that opens only on a write would keep its
-   power-up value until then, and the sign-off's equivalence cannot pair
-   it. The flop's clock is already in the tree and the flop is already
-   in a chain.
+   group's gates. For a register that loads on a write, D = NOR2(reset,
+   AOI22(write, data, INV(write), Q)) with Q = INV(QN), which is 2 INV,
+   1 AOI22 and 1 NOR2 from one group. The flop's clock is the ungated
+   root net of its domain, already balanced in the tree, and the flop is
+   already in a chain, so neither changes.
 #. A path that needs hold delay takes an HB4xp67 or HB2xp67, and a long
    wire takes the BUFx4.
 
@@ -856,6 +1060,9 @@ from the specification, not from the RTL. Tag matching and the tracker
 pipeline are the block's main job, so both were model-checked in Murphi
 before the tracker's RTL was written; the models and what they found are
 described in the protocol models document.
+
+Release 2.0 adds its own tests, model and proof (see Release 2.0,
+Verification of release 2.0).
 
 ECO 1: record-kind mask
 -----------------------
@@ -1149,13 +1356,14 @@ alfreton_cte.toml, whose frozen start is still release 1.1's pins, pin
 order, outline and SRAM places. The spare groups stay in the layout, so a
 later release can again be made in metal alone.
 
-On the head's first layout the spare clock gates, hung on the built tree
-as release 1.2 does, put twelve gates on one net above the leaves and
-missed the 80 ps skew limit (97.2 ps at SS). The head's flow therefore
-gives the gates to the tree builder as sinks again
-(CTE_SPARE_GATES_AFTER_TREE = 0), which costs about 20 ps of insertion
-and brings the hold cells to 7.88% of the area, and the post-route ECO
-stage takes a second round for the slew limit (runs/fold.rst).
+On the first layout after release 1.3 the spare clock gates, hung on the
+built tree as release 1.2 does, put twelve gates on one net above the
+leaves and missed the 80 ps skew limit (97.2 ps at SS). The flow then
+gave the gates to the tree builder as sinks again, which cost about
+20 ps of insertion and brought the hold cells to 7.88% of the area, and
+the post-route ECO stage took a second round for the slew limit
+(runs/fold.rst). Release 2.0 removes the spare gates, and with them the
+flow's choice between the two arrangements (see Spare flops).
 
 Metal-only ECOs at the head
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1204,11 +1412,11 @@ the head's RTL at other periods, given on the command line
 (TRIAL_CORE_PERIOD and TRIAL_CAP_PERIOD in ps), from run-time copies of
 the constraints in build/trial, and reports setup at SS and hold at TT
 and FF on the placed database, the worst paths with a cause each, and the
-failing endpoints by unit. The committed constraints keep 1.0625 GHz.
-The copies keep cap_clk at exactly twice core_clk, because with periods
-that are not a multiple of each other the timer finds no common period
-and times the crossings between the two clocks against a window of a few
-picoseconds.
+failing endpoints by unit. The trial predates the grade's own
+constraint files (see Release 2.0). The copies keep cap_clk at exactly
+twice core_clk, because with periods that are not a multiple of each
+other the timer finds no common period and times the crossings between
+the two clocks against a window of a few picoseconds.
 
 At 833 ps (runs/trial_1_2ghz.rst, run tr1) the placement misses setup by
 34 ps on 14 endpoints: 13 in the DRAM model's one-cycle update loop, from
@@ -1216,3 +1424,155 @@ the bank select through the bus compare to bus_count, and 1 into the tag
 SRAM's write data. The first needs the compare restructured and the bank
 select moved a cycle earlier with a bypass, one more cycle of record
 latency (12 of 14), and the second sizing or Vt.
+
+Release 2.0 moved the select a cycle earlier with a bypass inside the
+existing stages, so it added no cycle (see Pipeline).
+
+Release 2.0
+-----------
+
+Release 2.0 runs core_clk at 1200 MHz with release 1.3's function and
+with its ports, pins, pin order, outline and SRAM places, so the chip
+team can place it where release 1.1 stood. It is one new layout of the
+head's RTL, built and closed at 0.833 ns and signed off at both grades.
+Two changes make it fit. The DRAM model selects the request's bank a
+cycle early (see Pipeline), and the spare flops are clocked from the
+ungated root of their domain with no spare clock gate (see Spare flops).
+Each grade's clocks and budgets, with what they leave inside the block,
+are in Clocks and modes and Timing budgets.
+
+Function and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Everything that the ports and registers show stays as the interface
+specification gives it, cycle for cycle, except the cycle in which a
+record leaves the result port, which may move within 14 cycles. ECO 2's
+stop counts from the cycle in which a record is due, so no record kind
+may change its age when due, and keeping their spread is not enough
+(review row H2). No kind's age changes in release 2.0, so the stop delay
+stays D = 6. Had a stage been needed, it would have gone after the
+holding registers, where it moves only the leave time, with the queue's
+drop age lowered to match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0625 GHz
+     - 1200 MHz
+   * - stages added since release 1.3
+     - none
+     - none
+   * - largest record latency, locked testbench
+     - 11 cycles
+     - 10 cycles
+   * - record latency limit
+     - 14 cycles
+     - 14 cycles
+
+Both measured latencies lie in the 10 or 11 cycles after the completing
+flit that the stage table gives. The select adds 57 registers to the DRAM model, the
+three 14-bit countdowns and the 15-bit sum of tRP and the precharge
+countdown.
+
+Constraints and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Constraints are kept by mode and grade. A grade file sets the figures
+that differ between the grades (the core_clk and cap_clk periods,
+cap_clk's setup uncertainty and the one-period bound of the crossings
+and reset pins), and every mode file of that grade sources it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - 1.0625 GHz
+     - 1200 MHz
+   * - grade
+     - constraints/grade_941.sdc
+     - constraints/grade_1200.sdc
+   * - func mode
+     - constraints/func.sdc
+     - constraints/func_1200.sdc
+   * - shift mode
+     - constraints/shift.sdc
+     - constraints/shift_1200.sdc
+   * - flow, both modes
+     - constraints/flow.sdc
+     - constraints/flow_1200.sdc
+   * - design file
+     - design.json
+     - design_1200.json
+   * - sign-off configuration
+     - signoff/alfreton_cte.toml
+     - signoff/alfreton_cte_1200.toml
+   * - locked limits
+     - signoff/alfreton_cte.limits.toml
+     - signoff/alfreton_cte_1200.limits.toml
+
+The layout is built with flow_1200.sdc. Each design file gives its
+grade's periods, so the testbench runs at that period, and the locked
+testbench must pass unchanged at both. The two configurations sign off
+the same layout, each with its own grade's constraints, and
+``make signoff`` builds the layout at 1200 MHz and runs both side by
+side. At 0.941 ns every setup path of that layout has at least 100 ps
+more than at 0.833 ns and every hold check is the same, so the second
+sign-off mainly guards the hand-off of both grades' constraints.
+Metal-only ECOs of release 2.0 are signed off at both grades, and the
+dry-run ECO on the 2.0 layout is timed at 0.833 ns. Release 1.3 stays
+buildable at its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget at 1200 MHz
+     - figure
+   * - setup at SS, func
+     - WNS at least 0 after routing with the post-route ECO stage, and
+       no worse than -10 ps at placement
+   * - ECO margin at SS
+     - about 50 ps on the registers that metal-only ECOs change
+   * - hold cells
+     - under 8% of the standard-cell area, planned at most 7.0%
+   * - insertion and skew at SS
+     - at most 350 and 80 ps, planned about 230 ps and under 60 ps
+   * - SLVT
+     - at most 35% of cells
+   * - IR drop
+     - under 2.5% per rail at 4.52 mW per SRAM
+   * - cells
+     - within the locked ceiling of 100,000
+
+Verification of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench stays as it was at the fold, and tests of the new
+select go into files of their own. The figures of these runs will be in
+the run records once they are made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it covers
+   * - ``make grade-tests``
+     - new testbench tests: T_CL and BASE_LAT written while column
+       countdowns run, a cfg reset with timings other than the defaults,
+       responses two and three cycles behind their request, and the
+       same-bank bypass cases of the select
+   * - ``make grade-tests-bad-case``
+     - the same tests on a bad case kept in tests/cases/, which they must
+       reject
+   * - ``make model``
+     - the Murphi model of the DRAM select, with its bypass and the
+       decrement for the cycle between, beside the two protocol models.
+       ``make -C model model-fault`` runs its fault switches, each of
+       which must give its own error
+   * - ``make proofs``
+     - the DRAM model's proofs, with proof-select, which proves the new
+       model against release 1.3's (tests/proofs/dram_select_miter.sv).
+       Planned: the miter had no answer after 30 minutes in run pr1
+   * - ``make signoff``
+     - the layout at 1200 MHz, signed off by both configurations, with
+       the locked testbench at each grade's period
