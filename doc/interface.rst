@@ -27,7 +27,8 @@ Ports
      - in
      - 1
      -
-     - 1.0625 GHz (0.941 ns), everything but the two ports below
+     - the grade's core clock (see Speed grades), everything but the
+       two ports below
    * - cap_clk
      - in
      - 1
@@ -148,6 +149,50 @@ Ports
 In functional mode scan_mode and scan_en must be 0 and scan_clk may be
 stopped. Both flit buses are valid-only: a flit is taken in every core_clk
 cycle in which its valid is high, and there is no back-pressure.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block comes in two speed grades, which differ only in their clocks.
+Releases 1.0 to 1.3 have the 1.0625 GHz grade, and release 2.0 is one
+block signed off at both. Everything at the ports and registers is the same at both, cycle for
+cycle, except the cycle in which a record leaves the result port, which
+may differ within the latency limit (see Latency and drops). The
+uncertainties are those that the block is signed off with, for setup and
+for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - 1.0625 GHz
+     - 1200 MHz
+   * - core_clk period
+     - 0.941 ns
+     - 0.833 ns
+   * - cap_clk period
+     - 1.882 ns
+     - 1.666 ns
+   * - cfg_clk period
+     - 10 ns
+     - 10 ns
+   * - scan_clk period
+     - 10 ns
+     - 10 ns
+   * - setup uncertainty, core_clk
+     - 30 ps
+     - 30 ps
+   * - setup uncertainty, cap_clk
+     - 56.5 ps
+     - 50 ps
+   * - setup uncertainty, cfg_clk and scan_clk
+     - 300 ps
+     - 300 ps
+   * - hold uncertainty, every clock
+     - 10 ps
+     - 10 ps
+
+cap_clk's period is exactly twice core_clk's at each grade.
 
 Flit format
 -----------
@@ -393,7 +438,8 @@ expiring. TIMEOUT = 0 turns timeouts off.
 
 Latency is judged exactly for any response whose header comes more than
 two cycles before its tag's timeout is reported. TIMEOUT is 14 bits, so
-this holds up to about 24,600 cycles (23 us).
+this holds up to about 24,600 cycles (23 us at 1.0625 GHz, 20 us at
+1200 MHz).
 
 Lost messages and resynchronisation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -602,6 +648,9 @@ A record's latency runs from the core_clk edge that samples the flit that
 seq names to the cap_clk edge of its transfer, in core cycles. A TIMEOUT
 record's runs from the cycle in which it is reported. While
 res_ready stays high, every record transfers with a latency of at most 14.
+The cycle within that limit is not specified, and it may differ between
+releases and speed grades, so a testbench checks the limit and not an
+exact cycle.
 Behind the sources' holding registers sits a four-entry queue, and at each
 cap_clk edge the oldest entry that can still transfer within 14 cycles is
 loaded into the output register, and every entry that can no longer do
@@ -1124,4 +1173,5 @@ and every message is checked. With at most one message header per flit in
 each direction, the block judges one request and one response in every
 cycle. Records leave at up to one per cap_clk cycle, which is half a
 record per core cycle, so sustained failures above that rate are dropped
-and counted.
+and counted. A flit of 68 bytes in every cycle is 72.3 GB/s in each
+direction at 1.0625 GHz and 81.6 GB/s at 1200 MHz.
