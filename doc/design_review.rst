@@ -599,3 +599,104 @@ changed.
        against the spare list.
      - goals in the sign-off of the ECO layout; own spare-cell check on
        the ECO layout
+
+Review of release 2.0
+---------------------
+
+The plan of release 2.0, the 1200 MHz grade, was reviewed against the
+requirements, with the trial placement's and the head's layout records,
+the interface specification, the DRAM model, tag tracker and record
+queue RTL and the draft limits for facts. Each case below was checked
+against the RTL and records named before the plan changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - H1
+     - base_cl folded into each bank's column countdown changes the
+       windows. The countdown stops at 0, and a sum with base_cl would
+       keep falling past base_cl: with the reset settings (base_cl 57) a
+       row hit 100 cycles after its bank's last column command gets its
+       window at its own stamp instead of lo = 57. The sum also keeps the
+       base_cl of the cycle that wrote it. T_CL written from 17 to 27 ten
+       cycles after a miss gives lo 66 where the specification gives 76,
+       so a response at latency 70 passes where EARLY is due, and a cfg
+       reset alone in mid-traffic does the same. The sum needs 15 bits,
+       and the miss and conflict compares keep three operands, so the
+       loop keeps its adder row.
+     - high
+     - No merged sum. The 32-way bank select, about 200 ps of the worst
+       path, moves into the request cycle with a same-bank bypass and the
+       decrement for the cycle between, and the ACT-spacing compare of a
+       conflict takes tRP plus the precharge countdown from a register of
+       that cycle (plan, Pipeline). No offset had to leave the loop, so
+       the bus countdown keeps its meaning.
+     - ``make grade-tests``: T_CL and BASE_LAT written while column
+       countdowns run, a cfg reset with timings other than the defaults
+       and the same-bank bypass cases, with ``make
+       grade-tests-bad-case``; proof-select in ``make proofs``; the
+       locked testbench unchanged at both grades in ``make signoff``
+   * - H2
+     - The stop counts from the cycle in which a record is due. With the
+       duplicate check at request cycle 4, a duplicate of tag 9 sampled
+       at n triggers at n + 4 instead of n + 3, so a DATA_MISMATCH due at
+       n + 9 is written after the stop, and a stop triggered at t by a
+       CRC_ERROR loses a duplicate from the flit of t + 2. A later
+       valid-bit set shifts the timeout's report range (2P + 5 to
+       3P + 4) by a cycle. Keeping the spread of the ages within 0 to 5
+       is therefore not enough.
+     - high
+     - No record kind's age when due may change, so D stays 6. The
+       select added no stage, so the tracker write, the valid-bit set,
+       the age start and the duplicate check stay at request cycle 3 and
+       no second bypass is needed. A stage, if one were needed, would go
+       after the holding registers, with the queue's drop age lowered to
+       match.
+     - the locked testbench, whose reference model holds each kind's
+       age, at both grades in ``make signoff``; ``make model``, the
+       Murphi model of the DRAM select with its bypass and decrement,
+       and its fault switches in ``make -C model model-fault``;
+       ``make grade-tests``: responses two and three cycles behind their
+       request
+   * - H3
+     - With the spare clock gates among the tree builder's sinks every
+       layout came out about 20 ps later (release 1.2's v4 251.6 ps and
+       8,172 hold cells, run v8 after release 1.3 250.6 ps and 8,292,
+       7.88%), with the mux, gates and buffers sized in all of them. The
+       plan then gave about 7.9% hold cells, some 10 um2 under the 8%
+       limit, with no room for the 2.0 RTL's added registers or a later
+       ECO.
+     - high
+     - The spare flops are clocked from the ungated root net of their
+       domain as ordinary sinks of the tree builder, with no spare gate
+       (15 cells a group, 960 in all). A spare gate's enable could not
+       serve as a load anyway (G2), so each was tied open and only
+       passed the clock. A register built on a spare flop takes its load
+       and reset through D.
+     - layouts w1 and w2 (runs/speed_grade_1200.rst): insertion, skew
+       and hold cells by cause, compared on the final layouts; own checks
+       ``make clock-trees`` and ``make hold-buffers`` on the 2.0 layout,
+       and ``make spare-cells`` with each spare flop's clock traced to
+       its domain's ungated root; the dry-run ECO on the 2.0 layout
+   * - H4
+     - Minor findings. The ECO margin was not carried to 1200 MHz: the
+       drop counters (tag ages to drops_pending) had +5.3 ps at the
+       trial, so the flow's 50 ps ECO margin left them about 45 ps
+       short. The draft sign-off configuration still named the 0.941 ns
+       constraints, whose periods and bounds fail the 1200 MHz limits.
+     - low
+     - The 50 ps aim holds at 0.833 ns and the drop counters are
+       restructured for it. The dry-run ECO is timed at 0.833 ns, and
+       later metal-only ECOs of 2.0 are signed off at both grades.
+       Constraints are kept by mode and grade, each grade's with the
+       crossing and reset-pin bounds of its own period.
+     - ECO-margin report (``make eco-margin``) on the 2.0 layout at
+       0.833 ns; the dry-run ECO timed at 0.833 ns; ``make signoff``
+       with signoff/alfreton_cte_1200.toml and signoff/alfreton_cte.toml
+       side by side
