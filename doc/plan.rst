@@ -1471,9 +1471,9 @@ drop age lowered to match.
      - 14 cycles
 
 Both measured latencies lie in the 10 or 11 cycles after the completing
-flit that the stage table gives. The select adds 57 registers to the DRAM model, the
-three 14-bit countdowns and the 15-bit sum of tRP and the precharge
-countdown.
+flit that the stage table gives. The select adds 57 registers to the
+DRAM model, the three 14-bit countdowns and the 15-bit sum of tRP and
+the precharge countdown.
 
 Constraints and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1572,7 +1572,8 @@ the run records once they are made.
    * - ``make proofs``
      - the DRAM model's proofs, with proof-select, which proves the new
        model against release 1.3's (tests/proofs/dram_select_miter.sv).
-       Planned: the miter had no answer after 30 minutes in run pr1
+       Not yet proved: the miter had no answer after 30 minutes in run
+       pr1 (runs/speed_grade_1200.rst)
    * - ``make signoff``
      - the layout at 1200 MHz, signed off by both configurations, with
        the locked testbench at each grade's period
