@@ -26,15 +26,15 @@ set_output_delay -clock cfg_clk -min 0 $register_outputs
 # Each reset pin is asynchronous and enters a two-flop synchronizer of its
 # own domain, so it is bounded to one core period with no hold check.
 set reset_inputs [get_ports {core_rst_n cap_rst_n cfg_rst_n}]
-set_max_delay 941 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # cfg_clk and core_clk crossings
 # The register handshake crosses through cte_sync synchronizers and its data
 # is held stable while the synchronized request is seen, so each direction
 # is bounded to one core period and has no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # The same handshake in the other direction.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

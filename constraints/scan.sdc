@@ -1,4 +1,4 @@
-# Scan clock of alfreton_cte, sourced by shift.sdc and flow.sdc
+# Scan clock of alfreton_cte, sourced by the shift and flow constraints
 
 # scan_clk
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]

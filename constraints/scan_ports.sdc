@@ -1,5 +1,5 @@
-# Scan ports of alfreton_cte, from the mean arrival of scan_clk. Sourced
-# after clocks, case analysis and loads by shift.sdc and flow.sdc.
+# Scan ports of alfreton_cte, from the mean arrival of scan_clk. Sourced after clocks, case
+# analysis and loads by the shift and flow constraints.
 source /opt/signoff/sdc.tcl
 
 # The tester drives and strobes the chains at mid-period of scan_clk, so

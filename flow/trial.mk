@@ -45,14 +45,14 @@ trial-report:
 	$(call trial_session,FF,hold,$(call corner_libs,FF))
 	@python3 flow/trial_paths.py --sessions $(TRIAL_SESSIONS) --out $(TRIAL_REPORT)
 
-# The copies must be refused when the core_clk period has left its create_clock line
+# The copies must be refused when the core_clk period has left its set line in the grade file
 TRIAL_BAD_CASE = $(TRIAL)/bad_case
 
 trial-bad-case:
 	@rm -rf $(TRIAL_BAD_CASE) && mkdir -p $(TRIAL_BAD_CASE)/source
 	@cp constraints/*.sdc $(TRIAL_BAD_CASE)/source
-	@sed -i -f tests/cases/trial_constraints_missing_period.sed $(TRIAL_BAD_CASE)/source/core_domains.sdc
-	@! cmp -s constraints/core_domains.sdc $(TRIAL_BAD_CASE)/source/core_domains.sdc \
+	@sed -i -f tests/cases/trial_constraints_missing_period.sed $(TRIAL_BAD_CASE)/source/grade_941.sdc
+	@! cmp -s constraints/grade_941.sdc $(TRIAL_BAD_CASE)/source/grade_941.sdc \
 	  || { echo "trial-bad-case: FAIL the edit changed nothing"; exit 1; }
 	@! python3 flow/trial_constraints.py --core-period 833 --cap-period 1666 --source $(TRIAL_BAD_CASE)/source \
 	  --out $(TRIAL_BAD_CASE)/constraints > $(TRIAL_BAD_CASE)/run.log 2>&1 \

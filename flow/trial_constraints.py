@@ -11,9 +11,15 @@ SIGNOFF_CAP = "1882"
 SIGNOFF_CAP_SETUP = "56.5"
 CAP_SETUP_SHARE = 0.03
 
-# Sign-off figures that no copy may keep, with any digits around them taken as another number
+# The trial takes the entries of the 1.0625 GHz grade (func.sdc, flow.sdc) and rewrites the figures
+# in their grade file. The files of other grades are left out of the copy.
+GRADE_FILE = f"grade_{SIGNOFF_CORE}.sdc"
+OTHER_GRADES = re.compile(rf"_(?!{SIGNOFF_CORE}$)\d+$")
+
+# Sign-off figures that no copy may keep. Digits around a figure make it another number, and an
+# underscore before it makes it part of a name (grade_941.sdc).
 SIGNOFF_FIGURES = (SIGNOFF_CORE, SIGNOFF_CAP, SIGNOFF_CAP_SETUP)
-LEFTOVERS = re.compile(r"(?<!\d)(" + "|".join(re.escape(figure) for figure in SIGNOFF_FIGURES) + r")(?!\d)")
+LEFTOVERS = re.compile(r"(?<![\d_])(" + "|".join(re.escape(figure) for figure in SIGNOFF_FIGURES) + r")(?!\d)")
 
 
 def number(text):
@@ -26,18 +32,11 @@ def number(text):
 def edits(core, cap):
     """(file, label, pattern, replacement, expected count) for every figure that the trial changes."""
     cap_uncertainty = f"{round(float(cap) * CAP_SETUP_SHARE, 1):g}"
-    core_bound = rf"^(set_max_delay ){SIGNOFF_CORE}( -ignore_clock_latency )"
     return [
-        ("core_domains.sdc", "core_clk period",
-         rf"^(create_clock -name core_clk -period ){SIGNOFF_CORE}( )", rf"\g<1>{core}\2", 1),
-        ("core_domains.sdc", "cap_clk period and waveform",
-         rf"^(create_clock -name cap_clk -period ){SIGNOFF_CAP}( -waveform \{{0 ){SIGNOFF_CORE}(\}} )",
-         rf"\g<1>{cap}\g<2>{core}\3", 1),
-        ("core_domains.sdc", "cap_clk setup uncertainty",
-         rf"^(set_clock_uncertainty -setup ){re.escape(SIGNOFF_CAP_SETUP)}( \[get_clocks cap_clk\])$",
-         rf"\g<1>{cap_uncertainty}\2", 1),
-        ("ports_func.sdc", "one-core-period bounds", core_bound, rf"\g<1>{core}\2", 3),
-        ("shift.sdc", "one-core-period bounds", core_bound, rf"\g<1>{core}\2", 1),
+        (GRADE_FILE, "core_clk period", rf"^(set core_period ){SIGNOFF_CORE}$", rf"\g<1>{core}", 1),
+        (GRADE_FILE, "cap_clk period", rf"^(set cap_period ){SIGNOFF_CAP}$", rf"\g<1>{cap}", 1),
+        (GRADE_FILE, "cap_clk setup uncertainty", rf"^(set cap_setup_uncertainty ){re.escape(SIGNOFF_CAP_SETUP)}$",
+         rf"\g<1>{cap_uncertainty}", 1),
     ]
 
 
@@ -56,7 +55,7 @@ def main():
         sys.exit(f"trial constraints: FAIL cap_clk period {args.cap_period} ps is not twice the core_clk period "
                  f"{args.core_period} ps ({2 * float(args.core_period):g} ps would be)")
 
-    sources = sorted(args.source.glob("*.sdc"))
+    sources = sorted(path for path in args.source.glob("*.sdc") if not OTHER_GRADES.search(path.stem))
     texts = {path.name: path.read_text() for path in sources}
     problems = []
 
