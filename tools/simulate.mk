@@ -20,3 +20,7 @@ bench-sim:
 	    $(KIT_CELL_MODELS) $(BENCH_FILES) +test=$$test +period_ns=0.941 > build/bench/$$test.log 2>&1; \
 	  tail -n 1 build/bench/$$test.log | grep -qx 'BENCH PASS' && echo "PASS $$test" || { echo "FAIL $$test"; status=1; }; \
 	done; exit $$status
+
+# $(call SIM_THREADS_OPTION,N): caps the simulator's own threads, building included, at N for
+# runs that share a thread budget
+SIM_THREADS_OPTION = --threads $(1) --build-threads $(1)
