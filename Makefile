@@ -9,6 +9,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include tests/proofs/proofs.mk
 include tb/units.mk
+include tb/grade.mk
 include flow/trial.mk
 
 RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
