@@ -1254,8 +1254,8 @@ module cte_grade_tb;
     if (u_model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $error("%0d errors", u_model.errors);
       $display("BENCH FAIL: %0d errors", u_model.errors);
+      $error("%0d errors", u_model.errors);
     end
     $finish;
   endtask
@@ -1263,9 +1263,9 @@ module cte_grade_tb;
   initial begin
     #(1.0);
     #(watchdog_us * 1000.0);
-    $error("watchdog");
     $display("BENCH FAIL: watchdog after %0.1f us in test %s", watchdog_us, test_name);
     u_model.report_pending();
+    $error("watchdog");
     $finish;
   end
 

@@ -70,3 +70,29 @@ grade-tests-bad-case:
 .PHONY: grade-bad-case-runs
 grade-bad-case-runs:
 	$(call grade_runs,$(GRADE_RUN_WORK))
+
+# The same runs in Verilator, as sign-off runs the locked bench. The build takes some minutes, so
+# this target is not part of grade-tests.
+GRADE_VERILATOR_WORK := $(GRADE_WORK)/verilator
+
+.PHONY: grade-tests-verilator
+grade-tests-verilator:
+	@mkdir -p $(GRADE_VERILATOR_WORK)
+	@printf '%s\n' $(abspath $(call grade_files,rtl)) > $(GRADE_VERILATOR_WORK)/files.f
+	@cd $(GRADE_VERILATOR_WORK) && verilator --binary --timing --timescale 1ns/1ps -j $(GRADE_THREADS) \
+	  -Wno-fatal -Wno-lint -Wno-style --top-module cte_grade_tb -F files.f -o grade_tb > build.log 2>&1 \
+	  || { tail -20 $(GRADE_VERILATOR_WORK)/build.log; exit 1; }
+	@rm -f $(GRADE_VERILATOR_WORK)/verdicts
+	@for period in $(GRADE_PERIODS); do \
+	  for test in $(GRADE_TESTS); do \
+	    log=$(GRADE_VERILATOR_WORK)/$${test}_$$period.log; \
+	    $(GRADE_VERILATOR_WORK)/obj_dir/grade_tb +test=$$test +period_ns=$$period > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	      verdict=PASS; else verdict=FAIL; fi; \
+	    echo "$$verdict $$test $$period: $$(grep -c '^CASE PASS' $$log) cases passed, $$(grep -c '^CASE FAIL' $$log) failed" \
+	      | tee -a $(GRADE_VERILATOR_WORK)/verdicts; \
+	  done; \
+	done
+	@if grep -q '^FAIL' $(GRADE_VERILATOR_WORK)/verdicts; then \
+	  echo "FAIL grade-tests-verilator: $$(grep -c '^FAIL' $(GRADE_VERILATOR_WORK)/verdicts) runs failed"; exit 1; fi
+	@echo "PASS grade-tests-verilator: $$(grep -c '^PASS' $(GRADE_VERILATOR_WORK)/verdicts) runs"
