@@ -851,6 +851,46 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - speed_grade_1200.rst
+   * - gt1
+     - 74ad83e
+     - make grade-tests: 5 DRAM window tests at 0.833 and 0.941 ns, 10 of 10 runs pass (136 named cases each grade)
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_tests.rst
+   * - gt2
+     - 74ad83e
+     - make grade-tests-bad-case: dram_no_bypass fails 22 of 120 bypass cases, dram_no_decrement 112 of 120, at both grades; both caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_tests.rst
+   * - gt3
+     - 74ad83e
+     - make grade-tests-verilator: the same 10 runs in Verilator pass, with gt1's counts
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_tests.rst
+   * - gt4
+     - 2a3315b
+     - locked bench, test dram, on both bad-case copies at both grades: BENCH FAIL, 71 and 198 errors, exit 0
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_tests.rst
 
 Records
 -------
@@ -898,3 +938,5 @@ Records
 - eco2_layout.rst: ECO 2 in metal and vias, runs l1 and l2: the
   neighbours that the router moved and how the route holds them, the
   frozen check, the changed layers and quick timing
+- grade_tests.rst: the DRAM window tests at both speed grades, their bad
+  cases of the bank select, and the same tests in Verilator
