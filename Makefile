@@ -5,6 +5,23 @@ TOP       := alfreton_cte
 FLOW_HOME ?= /opt/orfs/flow
 .DEFAULT_GOAL := place
 
+# Speed grade of the layout and of the checks on it: 1200 (MHz, release 2.0) or 941 (ps, releases
+# 1.0 to 1.3). Each grade has its own design file, constraints and sign-off configuration, and the
+# 1.0625 GHz grade keeps the names without a suffix.
+GRADE  ?= 1200
+GRADES := 1200 941
+ifeq ($(filter $(GRADES),$(GRADE)),)
+$(error GRADE is 1200 or 941, not $(GRADE))
+endif
+grade_suffix = $(if $(filter 1200,$(1)),_1200)
+
+# $(call grade_sdc,MODE,GRADE): the full path of a mode's constraints at a grade
+grade_sdc = $(abspath constraints/$(1)$(call grade_suffix,$(2)).sdc)
+
+DESIGN_JSON    ?= design$(call grade_suffix,$(GRADE)).json
+FLOW_SDC       ?= constraints/flow$(call grade_suffix,$(GRADE)).sdc
+SIGNOFF_CONFIG ?= signoff/$(TOP)$(call grade_suffix,$(GRADE)).toml
+
 include tools/tools.mk
 include scripts/checks.mk
 include tests/proofs/proofs.mk
@@ -12,10 +29,8 @@ include tb/units.mk
 include tb/grade.mk
 include flow/trial.mk
 
-RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SDC       ?= constraints/flow.sdc
+RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FILES      := $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 BUILD    := build/flow
 SYNTH    := build/synth
@@ -74,7 +89,7 @@ ci:
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function$(call grade_suffix,$(GRADE))
 
 # Protocol models (outside CI)
 model:
@@ -219,20 +234,29 @@ $(FINAL_GDS): $(SUMS)/final
 	@$(MAKE) --no-print-directory spare-list
 	@ls -l $(FINAL_DEF) $@
 
-# The whole sign-off of the final layout, then the own checks; each runs whatever the other gives
+# The whole sign-off of the final layout by both grades' configurations side by side, each with
+# its own folder (full_1200 and full), then the own checks at GRADE. Each runs whatever the others
+# give, and the two sign-off runs share the machine, so each takes SIGNOFF_THREADS.
 SIGNOFF_OUT  ?= build/signoff
 SIGNOFF_VARS  = -D synth=$(SYNTH) -D results=$(RESULTS)
 SIGNOFF_ARGS ?=
 
-SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_THREADS ?= 7
+
+# $(call signoff_full,GRADE): the whole sign-off at a grade, with its log beside its folder
+signoff_full = signoff run signoff/$(TOP)$(call grade_suffix,$(1)).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_VARS) \
+               $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full$(call grade_suffix,$(1)) \
+               > $(SIGNOFF_OUT)/full$(call grade_suffix,$(1)).log 2>&1
 
 signoff: signoff-base
 
 signoff-base: $(FINAL_GDS)
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full \
-	  > $(SIGNOFF_OUT)/full.log 2>&1 || status=1; \
-	tail -3 $(SIGNOFF_OUT)/full.log; \
+	$(call signoff_full,1200) & fast=$$!; \
+	$(call signoff_full,941) & slow=$$!; \
+	wait $$fast || status=1; \
+	wait $$slow || status=1; \
+	for run in full_1200 full; do echo "$(SIGNOFF_OUT)/$$run:"; tail -3 $(SIGNOFF_OUT)/$$run.log; done; \
 	$(MAKE) --no-print-directory own-checks THREADS=$(SIGNOFF_THREADS) || status=1; \
 	exit $$status
 
@@ -242,14 +266,16 @@ signoff-timing: $(FINAL_GDS)
 
 # Hand-off views. Each corner's Liberty comes from a session of its own, because with several
 # corners loaded the fast view takes the slow clock-to-output. The ports' driving cell leaves the
-# constraints for these views, or it would count in every arc of the model.
+# constraints for these views, or it would count in every arc of the model. The constraints go
+# out for both modes at both grades, and the Liberty is timed at 1200 MHz.
 HANDOFF         ?= build/handoff
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES   := func shift
+HANDOFF_SDCS    := func shift func_1200 shift_1200
+HANDOFF_LIBERTY_SDC := func_1200
 HANDOFF_LOGS     = $(HANDOFF)/logs
 HANDOFF_RECORD   = $(HANDOFF)/readback.log
 HANDOFF_PORTS    = $(HANDOFF_LOGS)/netlist_ports.txt
-HANDOFF_VIEWS    = netlist spef $(addprefix sdc_,$(HANDOFF_MODES)) lef lef_release_pins $(addprefix liberty_,$(HANDOFF_CORNERS)) \
+HANDOFF_VIEWS    = netlist spef $(addprefix sdc_,$(HANDOFF_SDCS)) lef lef_release_pins $(addprefix liberty_,$(HANDOFF_CORNERS)) \
                    pin_order pin_order_source gds spare_list $(if $(HANDOFF_START_DEF),changed_layers)
 HOLD_TABLE       = $(CHECKS)/hold_buffers_table.txt
 HANDOFF_RESULTS ?= $(RESULTS)
@@ -276,7 +302,8 @@ $(TOP).lef
     on M9, and obstructions over the block.
 $(TOP)_SS.lib, $(TOP)_TT.lib, $(TOP)_FF.lib
     One timing model per corner, each written with that corner's libraries alone, from the
-    routed layout and its SPEF, timed with the func constraints without set_driving_cell.
+    routed layout and its SPEF, timed with the func constraints of the 1200 MHz grade
+    ($(TOP)_func_1200.sdc) without set_driving_cell.
     The models leave out exceptions with -to, which in the func mode are the bounds between
     cfg_clk and core_clk. Each functional port's arcs relate to its own clock, and those of
     scan_in to the clock of the first register of its chain.
@@ -284,9 +311,12 @@ $(TOP).v, $(TOP).spef
     The routed netlist, and its parasitics from the final layout. The platform has one set of
     extraction rules (rcx_patterns.rules), so the SPEF is that single extraction and serves
     SS, TT and FF alike. The models above were timed with it at each corner.
-$(TOP)_func.sdc, $(TOP)_shift.sdc
-    The constraints of the two modes, flattened on the final layout, so they need no other
-    file. A -reference_pin is the register clock pin nearest the mean arrival of its clock.
+$(TOP)_func_1200.sdc, $(TOP)_shift_1200.sdc, $(TOP)_func.sdc, $(TOP)_shift.sdc
+    The constraints of the two modes at 1200 MHz (core_clk 833 ps) and at 1.0625 GHz (941 ps),
+    flattened on the final layout, so they need no other file. The grades differ in the clock
+    periods, the cap_clk setup uncertainty and the one-period bounds of the reset pins and of
+    the crossings between cfg_clk and core_clk. A -reference_pin is the register clock pin
+    nearest the mean arrival of its clock.
 pin_order.txt
     The link layer's lane order along the south edge and the register and scan pins along
     the north edge, as the pin generator writes it.
@@ -337,17 +367,17 @@ hand-off-views:
 	for file in constraints/*.sdc; do sed '/^set_driving_cell/d' $$file > $(HANDOFF_LOGS)/$$file; done
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	  echo "hand-off: Liberty at $(corner)$(if $(filter SS,$(corner)), and the LEF)"; \
-	  ODB=$(FINAL_ODB) SPEF=$(HANDOFF_SPEF) SDC=$(abspath $(HANDOFF_LOGS))/constraints/func.sdc \
+	  ODB=$(FINAL_ODB) SPEF=$(HANDOFF_SPEF) SDC=$(abspath $(HANDOFF_LOGS))/constraints/$(HANDOFF_LIBERTY_SDC).sdc \
 	  LIBS='$(call corner_libs,$(corner))' LIBRARY=$(TOP)_$(corner) LIBERTY=$(HANDOFF)/$(TOP)_$(corner).lib \
 	  $(if $(filter SS,$(corner)),LEF=$(HANDOFF)/$(TOP).lef) \
 	  $(PNR) flow/handoff_views.tcl > $(HANDOFF_LOGS)/views_$(corner).log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/views_$(corner).log; exit 1; };)
-	@$(foreach mode,$(HANDOFF_MODES),\
-	  echo "hand-off: $(mode) constraints"; \
-	  ODB=$(FINAL_ODB) SPEF=$(HANDOFF_SPEF) SDC=$(abspath constraints/$(mode).sdc) MODE=$(mode) \
-	  LIBS='$(call corner_libs,SS)' SDC_OUT=$(HANDOFF)/$(TOP)_$(mode).sdc \
-	  $(PNR) flow/handoff_views.tcl > $(HANDOFF_LOGS)/sdc_$(mode).log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/sdc_$(mode).log; exit 1; };)
+	@$(foreach sdc,$(HANDOFF_SDCS),\
+	  echo "hand-off: $(sdc) constraints"; \
+	  ODB=$(FINAL_ODB) SPEF=$(HANDOFF_SPEF) SDC=$(abspath constraints/$(sdc).sdc) MODE=$(sdc) \
+	  LIBS='$(call corner_libs,SS)' SDC_OUT=$(HANDOFF)/$(TOP)_$(sdc).sdc \
+	  $(PNR) flow/handoff_views.tcl > $(HANDOFF_LOGS)/sdc_$(sdc).log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/sdc_$(sdc).log; exit 1; };)
 	@printf '%s\n' "$$HANDOFF_README" > $(HANDOFF)/README.txt
 	@$(MAKE) --no-print-directory handoff-readback
 	@ls $(HANDOFF)
@@ -411,8 +441,9 @@ handoff-readback:
 	@status=0; \
 	$(call readback_netlist,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_func.log,\
 	  PORTS=$(HANDOFF_PORTS) SPEF=$(HANDOFF)/$(TOP).spef MODE=func SDC=$(HANDOFF)/$(TOP)_func.sdc) || status=1; \
-	$(call readback_netlist,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_shift.log,\
-	  MODE=shift SDC=$(HANDOFF)/$(TOP)_shift.sdc) || status=1; \
+	$(foreach sdc,$(filter-out func,$(HANDOFF_SDCS)),\
+	  $(call readback_netlist,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_$(sdc).log,\
+	    MODE=$(sdc) SDC=$(HANDOFF)/$(TOP)_$(sdc).sdc) || status=1;) \
 	$(call readback_block,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_SS.log,SS,\
 	  VIEWS='lef liberty pin_order' PIN_ORDER=$(HANDOFF)/pin_order.txt LEF_PINS=$(HANDOFF_LOGS)/lef_pins.txt) || status=1; \
 	$(call readback_block,$(HANDOFF_RECORD),$(HANDOFF_LOGS)/readback_TT.log,TT,SLOWER=SS) || status=1; \
@@ -427,11 +458,11 @@ handoff-readback:
 	else \
 	  echo "pin_order_source: FAIL pin_order.txt from flow/pin_order.tcl differs from flow/pin_order.txt (make pins)" >> $(HANDOFF_RECORD); \
 	fi; \
-	grep -E '^[a-z_A-Z]+: (PASS|FAIL) ' $(HANDOFF_RECORD); \
+	grep -E '^[a-z_A-Z0-9]+: (PASS|FAIL) ' $(HANDOFF_RECORD); \
 	for view in $(HANDOFF_VIEWS); do \
 	  grep -q "^$$view: PASS " $(HANDOFF_RECORD) || { echo "FAIL hand-off read-back: no pass for $$view, see $(HANDOFF_LOGS)"; status=1; }; \
 	done; \
-	if grep -q '^[a-z_A-Z]*: FAIL ' $(HANDOFF_RECORD); then status=1; fi; \
+	if grep -q '^[a-z_A-Z0-9]*: FAIL ' $(HANDOFF_RECORD); then status=1; fi; \
 	exit $$status
 
 # Bad inputs: each read-back must reject the view that one case in tests/cases spoils, for the
@@ -552,23 +583,25 @@ $(BUILD)/timing.rpt: $(PLACED_DEF) $(SDC_FILES) flow/report_timing.tcl
 	  $(PNR) flow/report_timing.tcl > $(BUILD)/timing.log 2>&1 || { tail $(BUILD)/timing.log; exit 1; }
 	@tail -3 $@
 
-# Quick timing of the final layout in both modes at SS, TT and FF, one session each, with the
-# worst setup and hold path of each. FINAL_ODB and FINAL_SPEF can name another layout.
+# Quick timing of the final layout at both grades in both modes at SS, TT and FF, one session
+# each, with the worst setup and hold path of each. FINAL_ODB and FINAL_SPEF can name another
+# layout.
 FINAL_TIMING       ?= $(BUILD)/final_timing
 FINAL_TIMING_LABEL ?= final
 
 final-timing: $(FINAL_GDS)
 	@mkdir -p $(FINAL_TIMING)
-	@$(foreach mode,func shift,$(foreach corner,SS TT FF,\
-	  LIBS='$(call corner_libs,$(corner))' ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=$(abspath constraints/$(mode).sdc) \
-	  MODE=$(mode) CORNER=$(corner) LABEL=$(FINAL_TIMING_LABEL) REPORT=$(FINAL_TIMING)/$(mode)_$(corner).rpt \
-	  $(PNR) flow/final_timing.tcl > $(FINAL_TIMING)/$(mode)_$(corner).log 2>&1 \
-	  || { tail -5 $(FINAL_TIMING)/$(mode)_$(corner).log; exit 1; }; \
-	  grep '^Final timing:' $(FINAL_TIMING)/$(mode)_$(corner).log;))
+	@$(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,SS TT FF,\
+	  LIBS='$(call corner_libs,$(corner))' ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=$(call grade_sdc,$(mode),$(grade)) \
+	  MODE=$(mode) CORNER=$(corner) LABEL='$(FINAL_TIMING_LABEL) $(grade)' \
+	  REPORT=$(FINAL_TIMING)/$(mode)$(call grade_suffix,$(grade))_$(corner).rpt \
+	  $(PNR) flow/final_timing.tcl > $(FINAL_TIMING)/$(mode)$(call grade_suffix,$(grade))_$(corner).log 2>&1 \
+	  || { tail -5 $(FINAL_TIMING)/$(mode)$(call grade_suffix,$(grade))_$(corner).log; exit 1; }; \
+	  grep '^Final timing:' $(FINAL_TIMING)/$(mode)$(call grade_suffix,$(grade))_$(corner).log;)))
 
-# Setup slack at SS on the registers that metal-only ECOs change, by the functional constraints:
-# at placement with ideal clocks, and on the final layout with its parasitics and trees
-ECO_MARGIN = FLOW_HOME=$(FLOW_HOME) SDC=$(abspath constraints/func.sdc) LIBS='$(SLOW_LIBS)' $(PNR) flow/eco_margin.tcl
+# Setup slack at SS on the registers that metal-only ECOs change, by the functional constraints
+# of GRADE: at placement with ideal clocks, and on the final layout with its parasitics and trees
+ECO_MARGIN = FLOW_HOME=$(FLOW_HOME) SDC=$(call grade_sdc,func,$(GRADE)) LIBS='$(SLOW_LIBS)' $(PNR) flow/eco_margin.tcl
 
 eco-margin-placed: $(PLACED_DEF)
 	@ODB=$(PLACED_ODB) REPORT=$(BUILD)/eco_margin_placed.rpt $(ECO_MARGIN) > $(BUILD)/eco_margin_placed.log 2>&1 \

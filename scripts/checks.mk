@@ -1,4 +1,4 @@
-# Own checks of what the sign-off command does not measure
+# Own checks of what the sign-off command does not measure, on the constraints of GRADE
 
 include tools/simulate.mk
 
@@ -67,7 +67,7 @@ hold-buffers:
 # A session that stops early or runs past the time-out leaves no file
 hold-session-%:
 	@$(LAYOUT_CHECK) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
-	  SDC=$(abspath constraints/$(word 1,$(subst -, ,$*)).sdc) LIBS='$(call corner_libs,$(word 2,$(subst -, ,$*)))' \
+	  SDC=$(call grade_sdc,$(word 1,$(subst -, ,$*)),$(GRADE)) LIBS='$(call corner_libs,$(word 2,$(subst -, ,$*)))' \
 	  OUT=$(HOLD_FOLDER)/$*.txt timeout $(HOLD_TIMEOUT) $(PNR) scripts/hold_buffers.tcl > $(HOLD_FOLDER)/$*.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|Hold buffers) ' $(HOLD_FOLDER)/$*.log; \
 	  test $$status -eq 0 || { rm -f $(HOLD_FOLDER)/$*.txt; echo "hold buffers $*: exit $$status, log in $(HOLD_FOLDER)/$*.log"; exit 1; }
@@ -82,7 +82,7 @@ clock-trees:
 
 clock-tree-%:
 	$(call own_check,clock_trees_$(subst -,_,$*),$(LAYOUT_CHECK) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
-	  SDC=$(abspath constraints/$(word 1,$(subst -, ,$*)).sdc) LIBS='$(call corner_libs,$(word 2,$(subst -, ,$*)))' \
+	  SDC=$(call grade_sdc,$(word 1,$(subst -, ,$*)),$(GRADE)) LIBS='$(call corner_libs,$(word 2,$(subst -, ,$*)))' \
 	  $(PNR) scripts/clock_trees.tcl,^(Clock trees|clock |core_clk|cap_clk|cfg_clk|scan_clk|Spare cells))
 
 # 4. Utilization of the floorplan and the 2:1 outline

@@ -96,8 +96,8 @@ proof-bad-hit-closed-bank:
 
 # Every run of the bench in the simulator, with the closed-bank check bound into the DRAM model.
 # The sign-off's bench may not reach inside the design, so the check stays out of its file list.
-BENCH_TOP    = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_TOP    = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 # $(call open_bank_bench,CASE,DRAM_MODEL): one line per run, with the run's verdict and the number
 # of closed-bank errors. A run passes on exit 0 with BENCH PASS and no BENCH FAIL.
@@ -118,7 +118,7 @@ define open_bank_bench
 endef
 
 open-bank-bench:
-	@test $(words $(BENCH_TESTS)) -gt 0 || { echo "FAIL open-bank-bench: design.json lists no run"; exit 1; }
+	@test $(words $(BENCH_TESTS)) -gt 0 || { echo "FAIL open-bank-bench: $(DESIGN_JSON) lists no run"; exit 1; }
 	$(call open_bank_bench,open_bank_bench,rtl/cte_dram_model.sv)
 	@test $$(grep -c ': pass, 0 closed-bank errors$$' $(PROOF_WORK)/open_bank_bench/runs.txt) -eq $(words $(BENCH_TESTS)) \
 	  || { echo "FAIL open-bank-bench: not every run passed"; exit 1; }
