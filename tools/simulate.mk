@@ -10,14 +10,16 @@ SIM_COMMAND := $(SIM_EXE) sim -nospecify --timescale 1ns/1ps --seed 1 -f {files}
 # The sign-off command runs the same plusargs in Verilator.
 KIT_CELL_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_220101, \
                      $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
-BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
+# Every run of the bench at the core_clk period of the grade's design file
 bench-sim:
 	@mkdir -p build/bench
+	@echo "bench-sim: core_clk $(BENCH_PERIOD) ns from $(DESIGN_JSON)"
 	@status=0; for test in $(BENCH_TESTS); do \
 	  $(SIM_EXE) sim -nospecify --timescale 1ns/1ps --seed 1 --top alfreton_cte_tb \
-	    $(KIT_CELL_MODELS) $(BENCH_FILES) +test=$$test +period_ns=0.941 > build/bench/$$test.log 2>&1; \
+	    $(KIT_CELL_MODELS) $(BENCH_FILES) +test=$$test +period_ns=$(BENCH_PERIOD) > build/bench/$$test.log 2>&1; \
 	  tail -n 1 build/bench/$$test.log | grep -qx 'BENCH PASS' && echo "PASS $$test" || { echo "FAIL $$test"; status=1; }; \
 	done; exit $$status
 
