@@ -279,26 +279,10 @@ module cte_record_queue #(
   // and the cap side takes the difference at each of its edges
   logic [4:0] hold_drop_total;
   logic [4:0] hold_drop_seen;
-  logic [2:0] hold_drops;
   logic [4:0] hold_drops_new;
   logic [7:0] drops_unreported;
   logic [9:0] drops_now;
   logic [7:0] dropped_field;
-
-  always_comb begin
-    hold_drops = '0;
-    for (int source = 0; source < SOURCES; source++) begin
-      hold_drops = hold_drops + 3'(hold_drop[source]);
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (either_rst) begin
-      hold_drop_total <= '0;
-    end else begin
-      hold_drop_total <= hold_drop_total + 5'(hold_drops);
-    end
-  end
 
   // The running count wraps, so the difference must be taken in its own
   // five bits before it is widened.
@@ -342,7 +326,7 @@ module cte_record_queue #(
   logic       cap_phase_seen;
   logic [2:0] discards_last;
   logic [4:0] drops_pending;
-  logic [4:0] drops_total;
+  logic [4:0] drops_base;
 
   always_ff @(posedge cap_clk) begin
     if (either_rst) begin
@@ -354,9 +338,107 @@ module cte_record_queue #(
     end
   end
 
-  assign drops_total = drops_pending
-                     + 5'(hold_drops)
-                     + ((cap_phase != cap_phase_seen) ? 5'(discards_last) : 5'd0);
+  assign drops_base = (cap_phase != cap_phase_seen) ? drops_pending + 5'(discards_last) : drops_pending;
+
+  // Holding-register drops of this cycle. They settle late, behind the sources' record
+  // valids and kinds, and the duplicate and response records of the tag tracker (sources
+  // 0 and 1 at the top) settle last. So the counters' next values are formed from
+  // registers for every count of drops, the count of the other sources picks three of
+  // them, and the count of sources 0 and 1 picks the result.
+  localparam int LATE = 2;
+  localparam int EARLY = SOURCES - LATE;
+  localparam int LOWER = EARLY / 2;
+  localparam int UPPER = EARLY - LOWER;
+
+  // Next hold_drop_total, drops_pending and dropped_inc
+  typedef struct packed {
+    logic [4:0] total;
+    logic [4:0] pending;
+    logic [2:0] reported;
+  } drop_next_t;
+
+  drop_next_t       drop_next_by_count [SOURCES+1];
+  drop_next_t       drop_next_by_late [LATE+1];
+  drop_next_t       drop_next;
+  logic [LOWER:0]   lower_at_least;
+  logic [UPPER:0]   upper_at_least;
+  logic [EARLY:0]   early_at_least;
+  logic [LATE:0]    late_exactly;
+
+  // The five-bit sum drops_base + count wraps, so it is over 7 only where
+  // drops_base lies between 8 - count and 31 - count.
+  always_comb begin
+    logic over;
+
+    for (int count = 0; count <= SOURCES; count++) begin
+      over = (drops_base >= 5'(8 - count)) && (drops_base <= 5'(31 - count));
+      drop_next_by_count[count].total = hold_drop_total + 5'(count);
+      drop_next_by_count[count].pending = over ? drops_base - 5'(7 - count) : 5'd0;
+      drop_next_by_count[count].reported = over ? 3'd7 : drops_base[2:0] + 3'(count);
+    end
+  end
+
+  // Count of the early sources as a thermometer code, merged from two halves
+  always_comb begin
+    lower_at_least = '0;
+    for (int count = 0; count <= LOWER; count++) begin
+      lower_at_least[count] = ($countones(hold_drop[LATE+LOWER-1:LATE]) >= count);
+    end
+    upper_at_least = '0;
+    for (int count = 0; count <= UPPER; count++) begin
+      upper_at_least[count] = ($countones(hold_drop[SOURCES-1:LATE+LOWER]) >= count);
+    end
+
+    early_at_least = '0;
+    for (int count = 0; count <= EARLY; count++) begin
+      for (int lower = 0; lower <= LOWER; lower++) begin
+        if (count - lower >= 0 && count - lower <= UPPER) begin
+          early_at_least[count] = early_at_least[count]
+                                | (lower_at_least[lower] & upper_at_least[count - lower]);
+        end
+      end
+    end
+
+    for (int count = 0; count <= LATE; count++) begin
+      late_exactly[count] = ($countones(hold_drop[LATE-1:0]) == count);
+    end
+  end
+
+  // The early count picks through a tree of multiplexers, each selected by one bit of
+  // its thermometer code: a stage keeps the upper half of a span of counts where the
+  // count reaches that half.
+  localparam int PICK_TERMS = 1 << $clog2(EARLY + 1);
+
+  always_comb begin
+    drop_next_t            terms [PICK_TERMS];
+    logic [PICK_TERMS-1:0] reached;
+
+    reached = PICK_TERMS'(early_at_least);
+    for (int late = 0; late <= LATE; late++) begin
+      for (int count = 0; count < PICK_TERMS; count++) begin
+        terms[count] = (count <= EARLY) ? drop_next_by_count[count + late] : '0;
+      end
+      for (int step = 1; step < PICK_TERMS; step = step * 2) begin
+        for (int index = 0; index < PICK_TERMS; index = index + 2 * step) begin
+          terms[index] = reached[index + step] ? terms[index + step] : terms[index];
+        end
+      end
+      drop_next_by_late[late] = terms[0];
+    end
+
+    drop_next = '0;
+    for (int late = 0; late <= LATE; late++) begin
+      drop_next = drop_next | ({$bits(drop_next_t){late_exactly[late]}} & drop_next_by_late[late]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (either_rst) begin
+      hold_drop_total <= '0;
+    end else begin
+      hold_drop_total <= drop_next.total;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -364,7 +446,7 @@ module cte_record_queue #(
       drops_pending <= '0;
     end else begin
       cap_phase_seen <= cap_phase;
-      drops_pending <= (drops_total > 5'd7) ? drops_total - 5'd7 : 5'd0;
+      drops_pending <= drop_next.pending;
     end
   end
 
@@ -373,7 +455,7 @@ module cte_record_queue #(
       dropped_inc <= '0;
       queued_inc <= '0;
     end else begin
-      dropped_inc <= (drops_total > 5'd7) ? 3'd7 : drops_total[2:0];
+      dropped_inc <= drop_next.reported;
       queued_inc <= {2'b00, any_grant};
     end
   end
