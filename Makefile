@@ -25,6 +25,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP)$(call grade_suffix,$(GRADE)).toml
 include tools/tools.mk
 include scripts/checks.mk
 include tests/proofs/proofs.mk
+include tests/proofs/record_queue.mk
 include tb/units.mk
 include tb/grade.mk
 include flow/trial.mk
