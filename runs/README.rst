@@ -891,6 +891,56 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - grade_tests.rst
+   * - tr4
+     - 2a3315b
+     - make trial at 833/1666 ps on the head: s2m parsed_good -49.0, DRAM model 6 endpoints, compare 1; drops_pending +7.6, hold_drop_total +23.1
+     - -49.0
+     - -117.5
+     - -2.5 (FF, before repair)
+     -
+     -
+     -
+     - ecomargin_1200.rst
+   * - tr5
+     - 11f22ea
+     - make trial at 833/1666 ps, drop counters picked by the count of drops: drops_pending +64.1, hold_drop_total +77.0, dropped_inc +83.6; both parsed_good fail (-8.9, -7.8)
+     - -8.9
+     - -16.7
+     - -8.4 (FF, before repair)
+     -
+     -
+     -
+     - ecomargin_1200.rst
+   * - pr2
+     - e8f5285
+     - make proof-record-queue: the queue proved equal to 2a3315b's; make proof-bad-record-queue gives its counterexample
+     -
+     -
+     -
+     -
+     -
+     -
+     - ecomargin_1200.rst
+   * - fn3
+     - e8f5285
+     - signoff --only lock,design,bench,coverage,mutants at 0.941 ns: 5 passed, bench 18 of 18 (record latency 11), mutants 30 of 30 and 20 of 20 caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - ecomargin_1200.rst
+   * - fn4
+     - e8f5285
+     - signoff --only lock,design,bench at 0.833 ns, run-time configuration: 3 passed, bench 18 of 18 (flit rate 100%, record latency 10)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ecomargin_1200.rst
 
 Records
 -------
@@ -940,3 +990,6 @@ Records
   frozen check, the changed layers and quick timing
 - grade_tests.rst: the DRAM window tests at both speed grades, their bad
   cases of the bank select, and the same tests in Verilator
+- ecomargin_1200.rst: the drop counters' next values picked by the count
+  of drops, for the ECO margin at 833 ps, with the trial before and after
+  and the proof against the previous queue
