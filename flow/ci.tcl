@@ -21,7 +21,7 @@ set bench_941_log build/ci/bench_941.log
 set bench_941_run [open "|make --no-print-directory function GRADE=941 FUNCTION_CHECKS=lock,design,bench THREADS=2\
     > $bench_941_log 2>@1" w]
 
-foreach step {tools units unit-bad-cases bench-bad-cases place check-floorplan equivalence early} {
+foreach step {tools units unit-bad-cases bench-bad-cases grade-tests grade-tests-bad-case place check-floorplan equivalence early} {
     puts "=== $step"
     finish $step [catch {exec make --no-print-directory $step GRADE=1200 >@ stdout 2>@ stderr}]
 }
