@@ -1,4 +1,4 @@
-# Murphi models of the tag protocol and the tracker pipeline, checked with Rumur
+# Murphi models of the tag protocol, the tracker pipeline and the DRAM model's bank select, checked with Rumur
 
 BUILD   := ../build/model
 THREADS := 4
@@ -7,7 +7,7 @@ CC      ?= cc
 CFLAGS  := -std=c11 -O2 -mcx16
 SUDO    := $(if $(filter 0,$(shell id -u)),,sudo)
 
-MODELS := tag_protocol tracker_pipeline
+MODELS := tag_protocol tracker_pipeline dram_select
 
 .PHONY: all model-fault rumur clean
 
@@ -38,7 +38,10 @@ set_to = s/^  $(1) : [a-z0-9]*;/  $(1) : $(2);/
 
 FAULTS := tracker-last-word-bypass tracker-young-tag tracker-response-report \
           tracker-duplicate-report tracker-set-clear tracker-duplicate-row \
-          tracker-response-row protocol-late-response protocol-duplicate-keeps-older
+          tracker-response-row protocol-late-response protocol-duplicate-keeps-older \
+          select-same-bank-bypass select-decrement-between select-bypass-as-stored \
+          select-bypass-needs-valid select-reset-clears-stage select-rp-of-update-cycle \
+          select-open-row-forward
 
 tracker-last-word-bypass.model := tracker_pipeline
 tracker-last-word-bypass.edit := $(call set_to,LAST_WORD_BYPASS,false)
@@ -77,6 +80,38 @@ protocol-late-response.expect := response matched to another request
 protocol-duplicate-keeps-older.model := tag_protocol
 protocol-duplicate-keeps-older.edit := s/^    table\[t\] := q;$$/    if isundefined(table[t]) then table[t] := q; end;/
 protocol-duplicate-keeps-older.expect := response matched to another request
+
+# DRAM model bank select
+select_start := window start from the select registers matches the bank state
+select_end := window end from the select registers matches the bank state
+
+select-same-bank-bypass.model := dram_select
+select-same-bank-bypass.edit := $(call set_to,SAME_BANK_BYPASS,false)
+select-same-bank-bypass.expect := $(select_start)
+
+select-decrement-between.model := dram_select
+select-decrement-between.edit := $(call set_to,DECREMENT_BETWEEN,false)
+select-decrement-between.expect := $(select_start)
+
+select-bypass-as-stored.model := dram_select
+select-bypass-as-stored.edit := $(call set_to,BYPASS_AS_STORED,false)
+select-bypass-as-stored.expect := $(select_start)
+
+select-bypass-needs-valid.model := dram_select
+select-bypass-needs-valid.edit := $(call set_to,BYPASS_NEEDS_VALID,false)
+select-bypass-needs-valid.expect := $(select_start)
+
+select-reset-clears-stage.model := dram_select
+select-reset-clears-stage.edit := $(call set_to,RESET_CLEARS_STAGE,false)
+select-reset-clears-stage.expect := $(select_start)
+
+select-rp-of-update-cycle.model := dram_select
+select-rp-of-update-cycle.edit := $(call set_to,RP_OF_UPDATE_CYCLE,false)
+select-rp-of-update-cycle.expect := $(select_end)
+
+select-open-row-forward.model := dram_select
+select-open-row-forward.edit := $(call set_to,OPEN_ROW_FORWARD,false)
+select-open-row-forward.expect := $(select_start)
 
 model-fault: $(FAULTS:%=$(BUILD)/fault/%.found)
 	@cat $^
