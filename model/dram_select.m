@@ -1,9 +1,16 @@
 -- DRAM model bank select in the request cycle, one rule per core_clk edge, two banks
 
+-- Cut down to run in under five minutes: countdowns stop at 4 (at 5 the
+-- run took 273 s, and at 7 it had not finished after 8 million states),
+-- and every setting but T_RP is fixed. T_CL and BASE_LAT reach no select
+-- register, so their writes are left out. The RTL takes the other tRP
+-- terms of a conflict from derived settings one and two cycles older; the
+-- model gives them the update cycle's rp on both sides, so a window right
+-- after a T_RP write is checked only for the select's own term.
+
 const
-  -- Countdown limit in place of 16,383, and settings small enough that
-  -- every countdown reaches it. BASE_CL is BASE_LAT + T_CL and SLACK_RFC
-  -- is SLACK + T_RFC.
+  -- Countdown limit in place of 16,383. BASE_CL is BASE_LAT + T_CL and
+  -- SLACK_RFC is SLACK + T_RFC.
   COUNT_MAX : 4;
   BASE_CL : 1;
   SLACK_RFC : 1;
