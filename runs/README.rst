@@ -941,6 +941,26 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - ecomargin_1200.rst
+   * - md1
+     - 1a5026c
+     - make -C model THREADS=1: tag_protocol, tracker_pipeline and dram_select pass; dram_select 257,364 states in 86 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - dram_select_model.rst
+   * - md2
+     - 1a5026c
+     - make -C model model-fault: 16 of 16 broken variants report their own error, 7 of them in the DRAM select
+     -
+     -
+     -
+     -
+     -
+     -
+     - dram_select_model.rst
 
 Records
 -------
@@ -993,3 +1013,6 @@ Records
 - ecomargin_1200.rst: the drop counters' next values picked by the count
   of drops, for the ECO margin at 833 ps, with the trial before and after
   and the proof against the previous queue
+- dram_select_model.rst: the Murphi model of the DRAM model's bank select
+  in the request cycle, runs md1 and md2, its counterexamples as
+  testbench cases and the choices the specification should state
