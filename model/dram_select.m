@@ -341,7 +341,7 @@ begin
 end;
 
 -- Each firing is one core_clk cycle and the edge that ends it: the update
--- cycle of the staged request and the request cycle of the selected. bank, row
+-- cycle of the staged request and the request cycle of the next. bank, row
 -- and write are the request's, or the idle address bus when valid is
 -- false. reset is a core reset in the cycle, and rpWrite a new T_RP
 -- (0 for none) that the settings register takes at the edge.
