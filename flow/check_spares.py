@@ -13,12 +13,10 @@ REACH_STEP_UM = 0.5
 GROUP_MIX = {
     "inv": ("INVx1", 2), "nand2": ("NAND2x1", 2), "nor2": ("NOR2x1", 1), "aoi22": ("AOI22xp5", 1),
     "oai22": ("OAI22xp5", 1), "xor2": ("XOR2xp5", 1), "buf": ("BUFx4", 1), "hb4": ("HB4xp67", 1),
-    "hb2": ("HB2xp67", 1), "icg": ("ICGx1", 1), "flop": ("SDFHx1", 2), "tiehi": ("TIEHIx1", 1),
-    "tielo": ("TIELOx1", 1),
+    "hb2": ("HB2xp67", 1), "flop": ("SDFHx1", 2), "tiehi": ("TIEHIx1", 1), "tielo": ("TIELOx1", 1),
 }
 SPARE_VT = "_ASAP7_75t_L"
 SPARE_NAME = re.compile(r"spare_(g\d\d)_([a-z0-9]+)_(\d+)$")
-SEQUENTIAL_KINDS = ("icg", "flop")
 TIE_KINDS = ("tiehi", "tielo")
 BUFFER = re.compile(r"(BUF|HB\d)")
 INVERTER = re.compile(r"(INV|CKINV)")
@@ -331,6 +329,7 @@ class Checker:
         self.changes = changes
         self.problems = []
         self.domains = {}
+        self.group_domains = {}
         self.left_tied = 0
 
     def problem(self, text):
@@ -401,33 +400,26 @@ class Checker:
                                  f"the DEF places {component['master']} at {component['location']}")
 
     def clock(self, name, group):
-        kind = SPARE_NAME.match(name).group(2)
+        """A spare flop sits on the ungated root of core_clk or cap_clk, through the tree's buffers alone."""
         clock = self.net(name, "CLK")
         if clock is None:
             self.problem(f"CLK of {name} is unconnected")
             return
         if name in self.spares and plain(self.spares[name]["clock"]) != clock:
             self.problem(f"clock net of {name} is {clock} in the netlist, {self.spares[name]['clock']} in the list")
-        _, source = self.netlist.trace_back(clock)
-        where = self.describe(source)
-        if kind == "flop":
-            icg = f"spare_{group}_icg_0"
-            if source != (icg, "GCLK"):
-                self.problem(f"clock of {name} comes from {where}, not {icg}")
-            return
-        gclk = self.net(name, "GCLK")
-        if gclk != f"spare_{group}_clock":
-            self.problem(f"GCLK of {name} is on {gclk or 'no net'}, not spare_{group}_clock")
+        passed, source = self.netlist.trace_back(clock)
+        inversions = sum(1 for instance in passed if INVERTER.match(self.netlist.cells[instance]))
         domain = None
         if source is not None and source[0] == "port":
             domain = source[1]
         elif source is not None and CLOCK_MUX.search(source[0]) and source[1] == "Y":
             domain = CLOCK_MUX.search(source[0]).group(1) + "_clk"
-        if domain not in SPARE_DOMAINS:
-            self.problem(f"clock of {name} comes from {where}, not from a core_clk or cap_clk mux through "
-                         f"buffers alone")
-        else:
-            self.domains.setdefault(domain, []).append(group)
+        if domain not in SPARE_DOMAINS or inversions % 2:
+            self.problem(f"clock of {name} comes from {self.describe(source)}, not from a core_clk or cap_clk mux "
+                         f"through buffers alone")
+            return
+        self.domains.setdefault(domain, []).append(name)
+        self.group_domains.setdefault(group, set()).add(domain)
 
     def describe(self, source):
         if source is None:
@@ -479,11 +471,10 @@ class Checker:
             self.problem(f"L of {name} is on {self.net(name, 'L')}, not {low}")
         if kind in TIE_KINDS:
             return
-        if kind in SEQUENTIAL_KINDS:
+        if kind == "flop":
             # A used flop keeps its clock and scan pins, and only the pins that the change list gives move
-            pin, tie = ("ENA", high) if kind == "icg" else ("D", low)
-            if pin not in changed and self.net(name, pin) != tie:
-                self.problem(f"{pin} of {name} is on {self.net(name, pin)}, not {tie}{free}")
+            if "D" not in changed and self.net(name, "D") != low:
+                self.problem(f"D of {name} is on {self.net(name, 'D')}, not {low}{free}")
             self.scan_enable(name)
             self.clock(name, group)
             return
@@ -627,6 +618,8 @@ def main():
     print(f"Spare list: {len(spares)} cells in {len({spare['group'] for spare in spares.values()})} groups, "
           f"from {arguments.list}")
     print(f"Spare cells in the netlist: {len(names)} of {len(netlist.cells)} instances in {arguments.netlist}")
+    group_size = sum(count for _, count in GROUP_MIX.values())
+    print(f"Spare groups: {GROUP_COUNT} expected, {group_size} cells each, {GROUP_COUNT * group_size} in all")
     if not names or not spares:
         print(f"FAIL spare cells: no spare cells (instances named spare_*) in the "
               f"{'netlist' if not names else 'list'}")
@@ -646,8 +639,11 @@ def main():
             checker.inputs(name, match.group(1), masters)
     fanout, fanout_net = checker.ties(groups)
     print(f"Tie nets: {2 * len(groups)}, fan-out at most {fanout} ({fanout_net}), limit {TIE_FANOUT_LIMIT}")
+    for group, found in sorted(checker.group_domains.items()):
+        if len(found) > 1:
+            checker.problem(f"the spare flops of {group} are on {' and '.join(sorted(found))}, not on one domain")
     domains = ", ".join(f"{len(found)} to {domain}" for domain, found in sorted(checker.domains.items()))
-    print(f"Spare ICG clocks traced ungated, through buffers and inverters alone: {domains or 'none'}")
+    print(f"Spare flop clocks traced to the ungated domain roots, through buffers alone: {domains or 'none'}")
 
     # Spares used and free by master; a spare is used when the change list names it
     by_master = {}
@@ -717,7 +713,7 @@ def main():
     use = "" if changes is None else (f", {len(used_names)} used on the nets of the change list and "
                                       f"{len(names) - len(used_names)} free and tied")
     print(f"PASS spare cells: {len(names)} cells in {len(groups)} groups match the list and the DEF, "
-          f"tie fan-out at most {fanout} (limit {TIE_FANOUT_LIMIT}), clocks ungated through their group's ICG{use}")
+          f"tie fan-out at most {fanout} (limit {TIE_FANOUT_LIMIT}), spare flops on the ungated domain roots{use}")
     return 0
 
 

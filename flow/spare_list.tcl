@@ -86,7 +86,7 @@ if {[llength $disagree] > 0} {
 
 set file [open $out.part w]
 set header "# instance\tmaster\tx_um\ty_um\tgroup\tclock_net"
-set note "lower-left corner; clock net on CLK of the ICG and flops"
+set note "lower-left corner; clock net on CLK of the flops"
 if {$changes ne ""} {
   append header \tuse
   append note "; used when the ECO's change list connects it"

@@ -128,7 +128,7 @@ spare-list:
 # and for that case's reason
 BAD_CASES := $(CHECKS)/bad_cases
 BAD_CASE_RUNS := hold_heavy slvt_heavy late_sram_clock tall_outline reg_ack_unknown stuck_scan_enable \
-                 spare_gate_unclocked spares_none spares_missing spares_gated_clock \
+                 spare_flop_unclocked spares_none spares_missing spares_gated_clock \
                  $(if $(SPARE_CHANGES),eco_spare_left_on_tie eco_free_spare_connected)
 
 check-bad-cases:
@@ -186,13 +186,13 @@ bad-case-stuck_scan_enable:
 	$(call bad_input,stuck_scan_enable)
 	$(call reject,stuck_scan_enable,scan-sim,FINAL_NETLIST=$(BAD_CASES)/stuck_scan_enable.v,^chain 5: )
 
-UNCLOCKED_GATE        := ^FAIL clock trees func FF: .*1 of [0-9]+ spare clock gates reached by no clock
+UNCLOCKED_FLOP        := ^FAIL clock trees func FF: .*1 of 128 spare flops reached by no clock of the func mode, such as spare_g00_flop_0/CLK
 MISSING_SPARE_PROBLEM := ^Problem: spare_g31_nand2_1 is in the netlist but not in the list
-GATED_CLOCK_PROBLEM   := ^Problem: clock of spare_g[0-9]+_flop_[01] comes from .*/GCLK .ICG.* not spare_g[0-9]+_icg_0
+GATED_CLOCK_PROBLEM   := ^Problem: clock of spare_g[0-9]+_flop_[01] comes from .*/GCLK .ICG.*, not from a core_clk or cap_clk mux
 
-bad-case-spare_gate_unclocked:
-	$(call bad_input,spare_gate_unclocked)
-	$(call reject,spare_gate_unclocked,clock-tree-func-FF,FINAL_ODB=$(BAD_CASES)/spare_gate_unclocked.odb,$(UNCLOCKED_GATE))
+bad-case-spare_flop_unclocked:
+	$(call bad_input,spare_flop_unclocked)
+	$(call reject,spare_flop_unclocked,clock-tree-func-FF,FINAL_ODB=$(BAD_CASES)/spare_flop_unclocked.odb,$(UNCLOCKED_FLOP))
 
 bad-case-spares_none:
 	$(call edited,$(FINAL_NETLIST),$(BAD_CASES)/spares_none.v,\

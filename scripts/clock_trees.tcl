@@ -32,13 +32,12 @@ set_propagated_clock [all_clocks]
 # The limits are those of the tree as built, so the OCV derates of the constraints are taken off
 unset_timing_derate
 
-# Spare clock gates pass the clock in both modes (enable tied high in func, scan enable in shift),
-# so the spare flops behind them are sinks like the registers behind the design's own clock
-# gates, and a gate's CLK pin is no sink of its own. Each gate must still be reached by a clock.
-set spare_gate_pins {}
+# Spare flops hang on the ungated root of their domain, so each must be a sink of a clock of
+# the mode like any register
+set spare_flop_pins {}
 foreach item [spare_cells] {
-  if {[lindex $item 2] eq "icg"} {
-    lappend spare_gate_pins [get_pins [[lindex $item 0] getName]/CLK]
+  if {[lindex $item 2] eq "flop"} {
+    lappend spare_flop_pins [[lindex $item 0] getName]/CLK
   }
 }
 
@@ -157,26 +156,23 @@ if {$mode eq "func"} {
   }
 }
 
-# Spare flops among the sinks of each clock, and the spare clock gates that each clock reaches
+# Spare flops among the sinks of each clock
 set spare_rows {}
-set gates_reached {}
+set flops_reached [dict create]
 foreach clock $mode_clocks($mode) {
   if {![info exists sinks($clock)]} {
     continue
   }
-  set gates 0
-  foreach pin $spare_gate_pins {
-    if {$clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
-      incr gates
-      lappend gates_reached [get_full_name $pin]
-    }
+  set flops [lsearch -all -inline -regexp [lmap sink $sinks($clock) {lindex $sink 0}] {^spare_g[0-9]+_flop_[0-9]+/CLK$}]
+  foreach pin $flops {
+    dict set flops_reached $pin 1
   }
-  set flops [llength [lsearch -all -regexp [lmap sink $sinks($clock) {lindex $sink 0}] {^spare_g[0-9]+_flop_[0-9]+/CLK$}]]
-  lappend spare_rows "Spare cells of $clock: $gates clock gates reached, $flops spare flops among the sinks"
+  lappend spare_rows "Spare cells of $clock: [llength $flops] spare flops among the sinks"
 }
-set unclocked_gates [expr {[llength $spare_gate_pins] - [llength [lsort -unique $gates_reached]]}]
-if {$unclocked_gates > 0} {
-  lappend failures "$unclocked_gates of [llength $spare_gate_pins] spare clock gates reached by no clock of the $mode mode"
+set unclocked [lmap pin $spare_flop_pins {expr {[dict exists $flops_reached $pin] ? [continue] : $pin}}]
+if {[llength $unclocked] > 0} {
+  lappend failures "[llength $unclocked] of [llength $spare_flop_pins] spare flops reached by no clock of the $mode mode,\
+                    such as [lindex $unclocked 0]"
 }
 
 # In shift mode scan_clk must reach every register and SRAM clock pin
@@ -202,7 +198,7 @@ if {$mode eq "shift"} {
 puts "Clock trees, $mode mode, $corner corner, parasitics $parasitics, without derates"
 puts [format "%-18s %6s %11s %9s %7s  %s" clock sinks earliest_ps latest_ps skew_ps "latest sink"]
 puts [join [concat $rows $port_rows] \n]
-if {[llength $spare_gate_pins] > 0} {
+if {[llength $spare_flop_pins] > 0} {
   puts [join $spare_rows \n]
 }
 set figures [format "insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f)" $worst_insertion $insertion_limit_ps \

@@ -12,7 +12,7 @@ proc spare_cells {} {
 }
 
 # Spares that no ECO has used yet. A logic spare is idle while each of its inputs is on one of its
-# group's tie nets, the clock gate while ENA is, and a flop while D is. Tie cells stay spares.
+# group's tie nets, and a flop while D is. Tie cells stay spares.
 proc idle_spares {} {
   set idle {}
   foreach item [spare_cells] {
@@ -20,7 +20,6 @@ proc idle_spares {} {
     set tie_nets [list spare_${group}_high spare_${group}_low]
     switch -- $cell {
       tiehi - tielo { set pins {} }
-      icg { set pins ENA }
       flop { set pins D }
       default {
         set pins {}
@@ -43,35 +42,4 @@ proc idle_spares {} {
     }
   }
   return $idle
-}
-
-# Clock pins that the spare clock gates drive, through buffers and inverters, named as the
-# timer names them
-proc spare_gate_loads {} {
-  set found {}
-  foreach item [spare_cells] {
-    lassign $item inst group cell
-    if {$cell ne "icg"} {
-      continue
-    }
-    set nets [list [[$inst findITerm GCLK] getNet]]
-    while {[llength $nets] > 0} {
-      set nets [lassign $nets net]
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set load [$iterm getInst]
-        if {[regexp {^(BUF|HB[0-9]|INV|CKINV)} [[$load getMaster] getName]]} {
-          lappend nets [[$load getFirstOutput] getNet]
-        } else {
-          lappend found [string map {\\ {}} [$load getName]]/[[$iterm getMTerm] getName]
-        }
-      }
-    }
-  }
-  return $found
 }
