@@ -37,8 +37,6 @@ SPARE_LOGIC = {
 SPARE_FLOP = "SDFHx1_ASAP7_75t_L"
 SPARE_HOLD = {"HB2xp67_ASAP7_75t_L": "hb2", "HB4xp67_ASAP7_75t_L": "hb4"}
 
-PERIOD_PS = 941.0
-
 # A layout net serves only if its latest arrival at SS leaves STAGE_PS before the time at which
 # the patch needs it, and that time falls by half a stage for each AND level below the changed
 # point. STAGE_PS is a spare xp5 gate with about 15 um of wire at SS.
@@ -116,6 +114,16 @@ def read_timing(path):
     if len(nets) < 1000 or not clocks:
         raise LogicError(f"{path} times only {len(nets)} nets and {len(clocks)} clock pins")
     return nets, clocks, data
+
+
+def read_period(path):
+    """The core_clk period in ps by which eco/net_timing.tcl timed the layout."""
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:2] == ["period", "core_clk"] and len(words) == 3:
+                return float(words[2])
+    raise LogicError(f"{path} gives no core_clk period")
 
 
 def read_spares(path):
@@ -201,7 +209,8 @@ def cut_stage(arguments, cells, graph, before, after, layout):
     # Setup requirement at SS of each changed register, and of a spare flop for the new ones
     spare_clocks = [value[1] for key, value in timing_ss[1].items()
                     if key.startswith("spare_") and "_flop_" in key and value[1] is not None]
-    new_required = PERIOD_PS + min(spare_clocks) - SETUP_ESTIMATE_PS if spare_clocks else PERIOD_PS
+    period = arguments.period
+    new_required = period + min(spare_clocks) - SETUP_ESTIMATE_PS if spare_clocks else period
     point_required = {}
     for key in changed + added_points:
         register = key.split(":", 1)[1]
@@ -430,15 +439,15 @@ def write_module(arguments, pieces, inputs, outputs, points, arrival, data_ss, c
     flop_out = (sum(spare_clocks) / len(spare_clocks) if spare_clocks else 230.0) + 80.0
     with open(os.path.join(out, "patch_module.sdc"), "w") as handle:
         handle.write("# ECO patch at SS: input arrivals from the base layout, outputs due at the changed registers\n")
-        handle.write(f"create_clock -name core_clk -period {PERIOD_PS:.0f}\n")
+        handle.write(f"create_clock -name core_clk -period {arguments.period:.0f}\n")
         for base, (kind, source) in inputs.items():
             time = flop_out if kind == "register" else (arrival.get(source, (0.0, 0.0))[0] or 0.0)
             handle.write(f"set_input_delay -clock core_clk {time:.1f} [get_ports {ports[base]}]\n")
         for index, key in enumerate(points):
             required = data_ss.get(key.split(":", 1)[1], (None,))[0]
             if required is None:
-                required = PERIOD_PS + flop_out - 80.0 - SETUP_ESTIMATE_PS
-            handle.write(f"set_output_delay -clock core_clk {PERIOD_PS - required:.1f} [get_ports o{index}]\n")
+                required = arguments.period + flop_out - 80.0 - SETUP_ESTIMATE_PS
+            handle.write(f"set_output_delay -clock core_clk {arguments.period - required:.1f} [get_ports o{index}]\n")
         handle.write("set_load 1.0 [all_outputs]\n")
     with open(os.path.join(out, "patch_ports.txt"), "w") as handle:
         handle.write("# port kind source: a layout net or a new register for an input, a changed point for an output\n")
@@ -451,6 +460,7 @@ def write_module(arguments, pieces, inputs, outputs, points, arrival, data_ss, c
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("stage", choices=["cut", "map"])
+    parser.add_argument("--period", type=float, required=True, help="core_clk period of the grade, in ps")
     parser.add_argument("--before", required=True, help="base synthesized netlist")
     parser.add_argument("--after", required=True, help="patched synthesized netlist")
     parser.add_argument("--layout", required=True, help="base routed netlist")
@@ -464,6 +474,12 @@ def main():
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
+
+    # The timing must come from the grade's own constraints
+    timed = read_period(arguments.timing_ss)
+    if abs(timed - arguments.period) > 0.05:
+        raise LogicError(f"{arguments.timing_ss} is timed with core_clk at {timed:g} ps, the grade's period is "
+                         f"{arguments.period:g} ps")
 
     sys.setrecursionlimit(100000)
     cells = library(arguments.flow_home, os.path.join(arguments.out, "cells.pickle"))

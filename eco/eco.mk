@@ -13,6 +13,12 @@ ECO_NETLIST  := $(ECO_SYNTH)/$(TOP).v
 ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_STAMP    := $(ECO_SRC)/applied
 
+# Speed grade of the base layout, which sets the core_clk period and the mode constraints that the
+# ECO is timed by
+ECO_GRADES     := 1200:833 941:941
+ECO_PERIOD_PS   = $(or $(patsubst $(GRADE):%,%,$(filter $(GRADE):%,$(ECO_GRADES))),$(error GRADE is 1200 or 941, not $(GRADE)))
+eco_sdc         = $(call grade_sdc,$(1),$(GRADE))
+
 ECO_RTL_PATCH ?=
 ECO_TB_PATCH  ?=
 ECO_CONFIG    ?=

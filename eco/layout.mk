@@ -146,7 +146,7 @@ ECO_SIGNOFF_VARS = -D synth=$(ECO_SYNTH) -D results=$(ECO_RESULTS) -D start=$(FI
 ECO_CHECK_VARS   = FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
                     FINAL_SPEF=$(ECO_RESULTS)/6_final.spef FINAL_DEF=$(ECO_FINAL_DEF) SYNTH_NETLIST=$(ECO_NETLIST) \
                     SPARE_LIST=$(RESULTS)/spare_cells.txt CHECKS=build/checks/eco \
-                    SPARE_CHANGES=$(ECO_LAYOUT_CHANGES) SPARE_DERIVED=$(ECO_PATCH)/derived.txt
+                    SPARE_CHANGES=$(ECO_LAYOUT_CHANGES) SPARE_DERIVED=$(ECO_PATCH)/derived.txt MODE_SDC=$(ECO_MODE_SDC)
 
 .PHONY: signoff-eco
 
@@ -171,7 +171,7 @@ eco-timing: $(ECO_GDS)
 	@mkdir -p $(ECO_LAYOUT_TIMING)
 	@$(foreach layout,base eco,$(foreach mode,func shift,$(foreach corner,SS TT FF,\
 	  LIBS='$(call corner_libs,$(corner))' ODB=$(if $(filter base,$(layout)),$(RESULTS),$(ECO_RESULTS))/6_final.odb \
-	  SPEF=$(if $(filter base,$(layout)),$(RESULTS),$(ECO_RESULTS))/6_final.spef SDC=$(abspath constraints/$(mode).sdc) \
+	  SPEF=$(if $(filter base,$(layout)),$(RESULTS),$(ECO_RESULTS))/6_final.spef SDC=$(call eco_sdc,$(mode)) \
 	  NETS=$(ECO_LAYOUT_RECORD)/changed_nets.txt MODE=$(mode) CORNER=$(corner) LABEL=$(layout) \
 	  REPORT=$(ECO_LAYOUT_TIMING)/$(layout)_$(mode)_$(corner).rpt \
 	  $(PNR) flow/eco_timing.tcl > $(ECO_LAYOUT_TIMING)/$(layout)_$(mode)_$(corner).log 2>&1 \
@@ -184,7 +184,7 @@ eco-timing: $(ECO_GDS)
 
 eco-bad-cases: $(ECO_GDS)
 	@passed=0; failed=0; \
-	for step in eco-connect-bad-case eco-layers-bad-cases eco-patch-bad-case; do \
+	for step in eco-connect-bad-case eco-layers-bad-cases eco-patch-bad-case eco-grade-bad-case; do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \

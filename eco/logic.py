@@ -832,11 +832,27 @@ def sweep_miter(graph, pairs, folder, sweeper="yosys-abc", timeout=1800):
         handle.write(result.stdout + result.stderr)
     if result.returncode != 0 or not os.path.exists(swept):
         raise LogicError(f"the SAT sweep failed, see {folder}/sweep.log")
-    reduced, literals = read_aiger(swept)
+    _, literals = read_aiger(swept)
     if len(literals) != len(pairs):
         raise LogicError(f"the SAT sweep returned {len(literals)} outputs for {len(pairs)} pairs")
-    # Each output left by the sweep is settled on the reduced graph, where its cone is small
+    # Each output that the sweep left is taken alone, rewritten and swept again, then settled by
+    # SAT. Where the two netlists build a piece of unchanged logic in different shapes, its cone
+    # can be too large for the solver until it is rewritten.
     verdicts = []
-    for literal in literals:
-        verdicts.append(True if literal == 0 else reduced.equal(literal, 0, SOLVER))
+    for position, literal in enumerate(literals):
+        if literal == 0:
+            verdicts.append(True)
+            continue
+        cone = os.path.join(folder, f"cone_{position}.aig")
+        script = f"&r {swept}; &cone -O {position}; &st; &syn2; &syn2; &fraig -C 100000; &w {cone}"
+        try:
+            result = subprocess.run([sweeper, "-c", script], capture_output=True, text=True, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise LogicError(f"the sweep of output {position} ran out of its {timeout} s")
+        if result.returncode != 0 or not os.path.exists(cone):
+            raise LogicError(f"the sweep of output {position} failed: {(result.stdout + result.stderr)[-200:]}")
+        single, outputs = read_aiger(cone)
+        if len(outputs) != 1:
+            raise LogicError(f"the sweep of output {position} returned {len(outputs)} outputs")
+        verdicts.append(True if outputs[0] == 0 else single.equal(outputs[0], 0, SOLVER, timeout=300))
     return verdicts

@@ -18,7 +18,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cell_timing  # noqa: E402
 from cell_timing import arc_delay, corner_libraries, drive_resistance, read_cells, wire_capacitance, wire_delay  # noqa: E402
-from derive_patch import PERIOD_PS, SPARE_FLOP, SPARE_HOLD, SPARE_LOGIC, read_def, read_spares, read_timing  # noqa: E402
+from derive_patch import SPARE_FLOP, SPARE_HOLD, SPARE_LOGIC, read_def, read_spares, read_timing  # noqa: E402
 from logic import LogicError, Netlist  # noqa: E402
 
 OUTPUTS = {"INVx1": "Y", "NAND2x1": "Y", "NOR2x1": "Y", "AOI22xp5": "Y", "OAI22xp5": "Y", "XOR2xp5": "Y",
@@ -153,13 +153,15 @@ def main():
     new_registers = sorted({register for register in points.values() if register not in layout.instances} |
                            {source for kind, source in patch.ports.values() if kind == "register"})
 
-    # Spare flops of core_clk groups take the new registers
+    # Spare flops of core_clk groups take the new registers. A group is on core_clk when its flops'
+    # clock comes from the same root as that of a changed register.
     reference = next(register for register in points.values() if register in layout.instances)
     core_root = trace_clock_root(layout, layout.instances[reference][1]["CLK"][0])
-    core_groups = set()
+    group_roots = collections.defaultdict(set)
     for name, spare in spares.items():
-        if spare["master"].startswith("ICG") and trace_clock_root(layout, layout.instances[name][1]["CLK"][0]) == core_root:
-            core_groups.add(spare["group"])
+        if spare["master"] == SPARE_FLOP:
+            group_roots[spare["group"]].add(trace_clock_root(layout, layout.instances[name][1]["CLK"][0]))
+    core_groups = {group for group, roots in group_roots.items() if roots == {core_root}}
     print(f"Spare groups on core_clk: {len(core_groups)} of {len({spare['group'] for spare in spares.values()})}")
 
     # Movable objects: patch cells and new registers; fixed pins: layout cells

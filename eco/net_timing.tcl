@@ -20,6 +20,7 @@ puts $out "# $::env(CORNER), func mode, times in ps from the launching edge at i
 puts $out "# net NAME LATEST EARLIEST SETUP_SLACK (driver pin or input port)"
 puts $out "# clock INSTANCE LATEST EARLIEST (rising edge at the clock pin of a flop or clock gate)"
 puts $out "# data INSTANCE SETUP_REQUIRED HOLD_REQUIRED SETUP_SLACK HOLD_SLACK (D pin of a flop)"
+puts $out "period core_clk [format %.1f [get_property [get_clocks core_clk] period]]"
 
 set nets 0
 foreach cell [get_cells *] {

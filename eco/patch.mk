@@ -11,7 +11,7 @@ ECO_PATCH_THREADS ?= 3
 ECO_PATCH_SCRIPTS := eco/derive_patch.py eco/map_patch.py eco/verify_patch.py eco/logic.py eco/resub.py \
                       eco/cell_timing.py eco/net_timing.tcl tools/eco_patch.mk tools/eco_patch_synth.tcl
 
-.PHONY: eco-patch eco-patch-bad-case
+.PHONY: eco-patch eco-patch-bad-case eco-grade-bad-case
 
 eco-patch: $(ECO_CHANGES)
 
@@ -32,12 +32,13 @@ $(ECO_PATCH_BASE)/copied: $(ECO_PATCH_SUMS)/base
 	cp $(SPARE_LIST) $(ECO_PATCH_BASE)/spare_cells.txt
 	@touch $@
 
-# Arrivals of every net of the base layout at SS, TT and FF
-ECO_TIMING := $(addprefix $(ECO_PATCH)/timing_,$(addsuffix .txt,SS TT FF))
+# Arrivals of every net of the base layout at SS, TT and FF, by the grade's functional constraints
+ECO_TIMING   := $(addprefix $(ECO_PATCH)/timing_,$(addsuffix .txt,SS TT FF))
+ECO_FUNC_SDC  = $(call eco_sdc,func)
 
-$(ECO_PATCH)/timing_%.txt: $(ECO_PATCH_BASE)/copied eco/net_timing.tcl constraints/func.sdc
+$(ECO_PATCH)/timing_%.txt: $(ECO_PATCH_BASE)/copied eco/net_timing.tcl $(ECO_FUNC_SDC)
 	@mkdir -p $(ECO_PATCH)
-	@ODB=$(ECO_PATCH_BASE)/6_final.odb SPEF=$(ECO_PATCH_BASE)/6_final.spef SDC=$(abspath constraints/func.sdc) \
+	@ODB=$(ECO_PATCH_BASE)/6_final.odb SPEF=$(ECO_PATCH_BASE)/6_final.spef SDC=$(ECO_FUNC_SDC) \
 	  LIBS='$(call corner_libs,$*)' CORNER=$* OUT=$@ $(ECO_TIMING_RUN) eco/net_timing.tcl > $(ECO_PATCH)/timing_$*.log 2>&1 \
 	  || { tail -5 $(ECO_PATCH)/timing_$*.log; exit 1; }
 	@grep '^Net timing:' $(ECO_PATCH)/timing_$*.log
@@ -53,7 +54,7 @@ ECO_LAYOUT_ARGS = --layout $(ECO_PATCH_BASE)/6_final.v --def $(ECO_PATCH_BASE)/6
 $(ECO_CHANGES): $(ECO_PATCH_SUMS)/patch
 	rm -rf $(ECO_PATCH)/cut $(ECO_PATCH)/proof $(ECO_PATCH)/*.txt.new && mkdir -p $(ECO_PATCH)/cut
 	@echo "patch cut: log in $(ECO_PATCH)/cut.log"
-	@python3 eco/derive_patch.py cut --before $(ECO_PATCH_BASE)/synth.v --after $(ECO_NETLIST) $(ECO_LAYOUT_ARGS) \
+	@python3 eco/derive_patch.py cut --period $(ECO_PERIOD_PS) --before $(ECO_PATCH_BASE)/synth.v --after $(ECO_NETLIST) $(ECO_LAYOUT_ARGS) \
 	  --timing-ss $(ECO_PATCH)/timing_SS.txt --out $(ECO_PATCH)/cut > $(ECO_PATCH)/cut.log 2>&1 \
 	  || { tail -20 $(ECO_PATCH)/cut.log; exit 1; }
 	@grep -E '^(Changed points|  (changed|new) |Patch module)' $(ECO_PATCH)/cut.log
@@ -79,3 +80,17 @@ eco-patch-bad-case: $(ECO_CHANGES)
 	  tail -3 $(ECO_PATCH)/bad_case/proof.log; echo "FAIL bad case: the proof passed a wrong connection"; exit 1; fi
 	@grep -E '^(differs|FAIL)' $(ECO_PATCH)/bad_case/proof.log
 	@echo "PASS bad case: the proof rejects the change list with one wrong connection"
+
+# Bad case: net timing taken at another core_clk period than the grade's must stop the cut
+eco-grade-bad-case: $(ECO_PATCH)/timing_SS.txt
+	@mkdir -p $(ECO_PATCH)/grade_bad_case
+	@sed -f tests/cases/eco_timing_other_period.sed $< > $(ECO_PATCH)/grade_bad_case/timing_SS.txt
+	@! cmp -s $< $(ECO_PATCH)/grade_bad_case/timing_SS.txt || { echo "FAIL bad case: the edit changed nothing"; exit 1; }
+	@if python3 eco/derive_patch.py cut --period $(ECO_PERIOD_PS) --before $(ECO_PATCH_BASE)/synth.v --after $(ECO_NETLIST) \
+	  $(ECO_LAYOUT_ARGS) --timing-ss $(ECO_PATCH)/grade_bad_case/timing_SS.txt --out $(ECO_PATCH)/grade_bad_case/cut \
+	  > $(ECO_PATCH)/grade_bad_case/cut.log 2>&1; then \
+	  tail -3 $(ECO_PATCH)/grade_bad_case/cut.log; echo "FAIL bad case: the cut took timing at another period"; exit 1; fi
+	@grep -E '^FAIL ECO patch: .* timed with core_clk at 1000 ps, the grade.s period is $(ECO_PERIOD_PS) ps' \
+	  $(ECO_PATCH)/grade_bad_case/cut.log || { tail -3 $(ECO_PATCH)/grade_bad_case/cut.log; \
+	  echo "FAIL bad case: the cut failed for another reason"; exit 1; }
+	@echo "PASS bad case: the cut refuses net timing at another period than the grade's $(ECO_PERIOD_PS) ps"

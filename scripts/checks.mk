@@ -211,7 +211,7 @@ bad-case-spares_gated_clock:
 
 # On the ECO layout, with its change list: a used spare's input left on its tie net, and a free
 # spare wired to a net of the patch
-TIE_LEFT_PROBLEM       := ^Problem: A1 of used spare spare_g10_aoi22_0 is still on its tie net spare_g10_high, the change list puts it on eco_4
+TIE_LEFT_PROBLEM       := ^Problem: A1 of used spare spare_g10_oai22_0 is still on its tie net spare_g10_high, the change list puts it on eco_8
 FREE_CONNECTED_PROBLEM := ^Problem: input A of spare_g00_nand2_0 is on eco_0, not .*, though it is a free spare
 
 bad-case-eco_spare_left_on_tie bad-case-eco_free_spare_connected: bad-case-%:
