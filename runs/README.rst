@@ -961,6 +961,56 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - dram_select_model.rst
+   * - sc1
+     - 827c334
+     - make cts at run-time constraints of 833 ps, spare gates among the tree builder's sinks: insertion 261.0 ps, skew 55.2 ps, hold cells 5,884, 5.75% (port 4,127)
+     -
+     -
+     -
+     -
+     -
+     -
+     - spare_clocking.rst
+   * - sc2
+     - 2a3315b
+     - make cts as sc1 with the spare flops on the ungated root, no spare gate: insertion 224.4 ps, skew 52.9 ps, hold cells 4,869, 4.87% (port 3,388)
+     -
+     -
+     -
+     -
+     -
+     -
+     - spare_clocking.rst
+   * - sc3
+     - 2a3315b
+     - make final from sc2: insertion 216.6 ps, hold cells 6.33%; spare check (8206a69) PASS 960 cells in 64 groups, spare list 960; check-bad-cases 10 of 10
+     - +16.9 (quick timing)
+     - 0
+     - +6.4 (FF, shift)
+     -
+     - 0
+     - 8,729.7
+     - spare_clocking.rst
+   * - sc4
+     - be217e9
+     - dry-run ECO (tests/cases/eco_dry_run.patch) on sc3 at 833 ps: 19 spares in 6 groups, 45 nets rerouted, 0 violations, 0 cells changed, patch proof PASS, changed layers M1 to M7
+     - +16.9 (ECO timing)
+     - 0
+     - +6.4 (FF, shift)
+     -
+     - 0
+     -
+     - spare_clocking.rst
+   * - sc5
+     - be217e9
+     - make eco-bad-cases on sc4's layout: 6 of 6 steps pass (connect, changed layers 3 of 3, patch proof, grade, own checks 12 of 12, spare hold case)
+     -
+     -
+     -
+     -
+     -
+     -
+     - spare_clocking.rst
 
 Records
 -------
@@ -1016,3 +1066,7 @@ Records
 - dram_select_model.rst: the Murphi model of the DRAM model's bank select
   in the request cycle, runs md1 and md2, its counterexamples as
   testbench cases and the choices the specification should state
+- spare_clocking.rst: release 1.3's spare clock gates against the
+  gate-less groups at the tree stage at 833 ps, the spare check and the ECO
+  scripts brought to the gate-less groups and the grade, and the dry-run
+  ECO at 833 ps
