@@ -232,8 +232,11 @@ spare_g07_buf_0 free in place of spare_g07_inv_0.
 Not checked
 -----------
 
-The hand-off's bad case for the spare list was renamed but not run,
-because no hand-off of the ECO layout was built. The ECO's sign-off design
+No hand-off of the ECO layout was built. The hand-off's spare-list case
+ran alone (``make handoff-bad-spare_list_use``) on a folder holding sc4's
+netlist and its spare list with the change list, and was rejected as
+intended ("spare_g07_buf_0 is listed as free, but the change list names
+it"); the other hand-off cases were not run. The ECO's sign-off design
 file (eco/design.json) still gives core_clk at 0.941 ns, so a sign-off of
 an ECO at 1200 MHz needs a design file of its own. Neither sc3 nor sc4 was
 signed off, and sc1 was not taken past the tree stage.
