@@ -102,6 +102,18 @@ foreach item $flops {
   set first_stage($inst) [expr {($kind eq "port" && $source in $::env(CTE_ASYNC_INPUTS)) \
                                 || ($kind eq "flop" && $domain($source) ne $domain($inst)) \
                                 || [string match *first_stage* [$inst getName]]}]
+  if {$kind eq "flop"} {
+    set fed_by($inst) $source
+  }
+}
+
+# The flop that each first stage feeds in its own domain, normally the second stage
+foreach inst [array names fed_by] {
+  set source $fed_by($inst)
+  if {[info exists first_stage($source)] && $first_stage($source) && !$first_stage($inst)
+      && $domain($source) eq $domain($inst)} {
+    set follower($source) $inst
+  }
 }
 
 # Spare flops apart: the same number in every chain
@@ -149,14 +161,37 @@ set gate_master [$db findMaster $::env(CTE_SCAN_OUT_GATE)]
 set scan_mode_net [[$block findBTerm scan_mode] getNet]
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  # One run of flops for each clock domain, so the chain changes clock as seldom as it can. The
-  # largest domain runs in the middle, because the small ones (cap_clk and cfg_clk) have no
-  # timing between each other, and a lockup latch from one to the other would make a path
-  # that the flow's constraints time as synchronous.
   set members [concat $columns([expr {2 * $chain}]) $columns([expr {2 * $chain + 1}])]
   foreach item [lrange $spares [expr {$chain * $spares_per_chain}] [expr {($chain + 1) * $spares_per_chain - 1}]] {
     set members [insert_nearest $members $item]
   }
+  set chain_members($chain) $members
+  foreach item $members {
+    set chain_of([lindex $item 0]) $chain
+  }
+}
+
+# A first stage moves into the chain of the flop that it feeds. Left in another chain, it can be
+# the only flop of its domain there, and then it feeds that run's lockup latch as well.
+foreach source [array names follower] {
+  set from $chain_of($source)
+  set to $chain_of($follower($source))
+  if {$from == $to} {
+    continue
+  }
+  set index [lsearch -exact -index 0 $chain_members($from) $source]
+  set chain_members($to) [linsert $chain_members($to) [lsearch -exact -index 0 $chain_members($to) $follower($source)] \
+                            [lindex $chain_members($from) $index]]
+  set chain_members($from) [lreplace $chain_members($from) $index $index]
+  set chain_of($source) $to
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  # One run of flops for each clock domain, so the chain changes clock as seldom as it can. The
+  # largest domain runs in the middle, because the small ones (cap_clk and cfg_clk) have no
+  # timing between each other, and a lockup latch from one to the other would make a path
+  # that the flow's constraints time as synchronous.
+  set members $chain_members($chain)
   array unset ::domain_size
   foreach item $members {
     incr ::domain_size($domain([lindex $item 0]))
