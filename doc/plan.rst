@@ -189,19 +189,46 @@ registered there, and cycle 2 computes the hit, miss and conflict sums
 side by side from those registers and picks one by the bank state. This
 keeps the 32-way select, about 200 ps of the loop at SS, out of the
 one-cycle update. A copy of the sums in every bank would also avoid the
-select but costs far more area. Settings reach the model two cycles
-after a register write.
+select but costs far more area.
 
-In cycle 1 the registers take the bank's countdowns less one, which is
-what the bank holds in cycle 2 when nothing writes it in between. When
-the request ahead, now in its cycle 2, goes to the same bank, it writes
-the bank at the coming edge, so the registers take its new countdowns
-instead. The ACT-spacing compare of a conflict needs tRP plus the
-precharge countdown, and that sum is registered in cycle 1 as well. Its
-tRP is taken from the settings register, whose value the model's own
-copy of tRP holds one cycle later, in cycle 2. The window register and
-every stage after it stay where they were in release 1.3, so each window
-is the one the interface specification gives, cycle for cycle.
+A request must see its bank's countdowns as they stand in its update
+cycle, cycle 2. In cycle 1 the select registers (selected_act,
+selected_col and selected_pre) therefore take the bank's countdowns less
+one, stopping at 0, which is what the bank holds in cycle 2 when nothing
+writes it in between. When the request directly ahead, now in its cycle
+2, goes to the same bank, it writes the bank at the coming edge, and the
+registers take its new countdowns as the bank will store them, with no
+further decrement. A request two cycles ahead has written the bank
+before cycle 1, so only the request directly ahead needs the bypass.
+
+The stage registers load in every cycle from bits 65:32 of the M2S
+flit, whether it carries a header or not, so the bypass and the open-row
+forwarding both check stage_valid. A core reset clears stage_valid, and
+a request in its cycle 1 during the reset is dropped, so the select
+registers need no reset of their own.
+
+The ACT-spacing compare of a conflict needs tRP plus the precharge
+countdown, and that sum is registered in cycle 1 as well
+(selected_rp_pre). It adds T_RP as the settings register holds it in
+cycle 1, which is the model's own copy of tRP (rp) in cycle 2, so the
+compare takes tRP from the same cycle as in release 1.3. T_CL and
+BASE_LAT sit in no countdown and no select register, so a write of
+either, or a cfg reset, cannot leave an old value in the select.
+
+The terms of one window do not take their settings in one cycle. For a
+request whose header is in cycle h, the hit start takes BASE_LAT + T_CL
+as the settings registers hold them in cycle h, the miss and conflict
+starts those of h - 1, a hit's bus compare those of h + 1, and the tRP
+terms those of h - 1 to h + 1. A request whose header comes in the cycle
+of a DRAM setting's write or in the cycle after can therefore get a
+window that mixes old and new values, which the interface specification
+allows (Registers). From the second cycle after the write every term has
+the new value.
+
+The window register and every stage after it stay where they were in
+release 1.3, so each window is the one the interface specification
+gives, cycle for cycle. The Murphi model of the select checks these
+rules (protocol models document, DRAM select model).
 
 For a request A in the flit of cycle n (model cycles n + 1 and n + 2),
 these are the cases that meet the changed stages:
@@ -249,7 +276,8 @@ these are the cases that meet the changed stages:
    * - a write of T_RP, T_CL or BASE_LAT near A
      - tRP in the registered sum is the model's tRP of A's cycle 2.
        T_CL and BASE_LAT are not in the registers
-     - every setting reaches the window two cycles after its write
+     - A's window may mix old and new values when the write is in cycle
+       n or n - 1, and takes the new values when it is earlier
    * - a core reset near A
      - the reset clears the stage valid and the banks. The select
        registers need no reset, because the stage valid qualifies the
@@ -327,6 +355,20 @@ only, because the module may serve banks in any order. Shared waits
 The bank count is the sizing parameter NUM_BANKS, from 16 to 32. Bank
 index is an address field reduced modulo NUM_BANKS, and the throughput
 does not depend on it.
+
+The record queue's drop counters (hold_drop_total, drops_pending and
+dropped_inc) add up the holding-register drops of each cycle, and those
+settle late, behind every source's record valid and kind. Their next
+values are therefore formed from registers for each count of drops, 0 to
+6, and the count only picks one. The four early sources (compare,
+timeout, M2S and S2M) give their count as a thermometer code, which
+drives a tree of multiplexers down to three candidates, and the count of
+the tag tracker's duplicate and response sources, which settle last,
+picks among those. The queue discards are added to drops_pending by the
+cap_clk phase ahead of the pick (drops_base), and each candidate's over-7
+test is a range test on drops_base, so no test waits for a sum. No
+register was added for this, and every register holds the same value in
+every cycle as before the change (see Verification of release 2.0).
 
 Memories
 --------
@@ -600,7 +642,8 @@ and only the clock trees move it:
 Each picosecond that the tree takes off L at the port registers saves
 1.05 / 0.95 = 1.1 ps on each of the 1,133 port inputs, about 1,250 ps of
 hold delay. Release 2.0 takes the spare clock gates out of the tree for
-that reason (see Spare cells). Its plan is an insertion delay of about
+that reason (see Spare cells, and Release 2.0, Clock trees and hold
+cells). Its plan is an insertion delay of about
 230 ps at SS and hold cells at most 7.0% of the final standard-cell area,
 against the 8% limit, with the table above reported by cause for the 2.0
 layout beside release 1.3's.
@@ -741,8 +784,9 @@ group's flops, which release 2.0 removes (see Spare flops).
      - 112.0 um2, 1.32% of release 1.1's final standard-cell area of
        8,491 um2 (128.8 um2 with the gates)
    * - utilization
-     - 0.63% of the core, about 54.0% with release 1.2's netlist, since
-       the spares count like any other cell
+     - 0.63% of the core, since the spares count like any other cell.
+       Layout v11 of release 2.0 fills the core to 53.69% at the
+       floorplan and 54.32% with the spares
 
 Contents of a group
 ~~~~~~~~~~~~~~~~~~~
@@ -945,8 +989,9 @@ group's other flop would then keep its power-up value until the first
 load (review row G2). As a sink of the tree builder the gate still cost
 its delay: the builder balanced every branch against it, so every
 register was clocked about one gate later and the port inputs needed
-more hold delay. Layouts w1 and w2 of runs/speed_grade_1200.rst compare
-the two arrangements at 0.833 ns.
+more hold delay. Runs sc1 and sc2 compare the two arrangements at the
+tree stage at 0.833 ns (see Release 2.0, Clock trees and hold cells), and
+layouts w1 and w2 on final layouts (runs/speed_grade_1200.rst).
 
 Spare flops in the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1009,10 +1054,44 @@ with the specification's uncertainty. The margins of the first placed run
 and of the final layout are in runs/release_1_2.rst.
 
 The margin is the same 50 ps at 0.833 ns, where it takes a larger share
-of the period. The drop counters of the record queue (the tag ages to
-drops_pending) were about 18 ps short of it at the placement of trial tr3
-(runs/speed_grade_1200.rst), so for release 2.0 they are restructured,
-not only given SLVT.
+of the period. Before release 2.0 the drop counters' next values came
+after the holding-register drops, which leave the tag tracker's latency
+judgement at about 480 to 525 ps, followed by a six-input count, the add
+of the pending drops and the queue discards, the over-7 compare and the
+subtraction of 7, about ten levels and 280 ps. Release 2.0 forms them for
+each count of drops (see Units). At the trial placement at 833 ps
+(runs/ecomargin_1200.rst) the worst endpoint of each counter moved as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - before, trial tr4 (ps)
+     - release 2.0, trial tr5 (ps)
+   * - drops_pending
+     - +7.6
+     - +64.1
+   * - hold_drop_total
+     - +23.1
+     - +77.0
+   * - dropped_inc
+     - +31.9
+     - +83.6
+
+The change costs 961 cells after synthesis (43,593 to 44,554) and no
+register (10,813 in both). On layout v11, built from this RTL with the
+committed constraints, ``make eco-margin`` at SS in func mode at 1200 MHz
+gives the holding registers 81.0 ps, the settings 93.9 ps and the
+counters 81.0 ps.
+
+The two parsed_good registers of the flit units were the only failing
+endpoints of tr5 (-8.9 ps on S2M, -7.8 ps on M2S), and they were left as
+they are. With the flit unit's RTL unchanged, synthesis maps the CRC tree
+differently from run to run, and S2M parsed_good moved between -86.6 and
+-8.9 ps over the trials. On the final layouts it is not among the worst
+paths, and tr5's worst is inside the 10 ps that a placement may miss
+by, so a restructure would only chase that noise.
 
 Using a group
 ~~~~~~~~~~~~~
@@ -1351,9 +1430,9 @@ the head's RTL, each by the project's equivalence flow. A copy of the
 head's RTL whose stop comes three cycles after its trigger must fail that
 proof (``make fold-proof-bad-case``).
 
-The head's ``make signoff`` signs off the head's own layout with
-alfreton_cte.toml, whose frozen start is still release 1.1's pins, pin
-order, outline and SRAM places. The spare groups stay in the layout, so a
+Until release 2.0, the head's ``make signoff`` signed off the head's own
+layout with alfreton_cte.toml, whose frozen start is still release 1.1's
+pins, pin order, outline and SRAM places. The spare groups stay in the layout, so a
 later release can again be made in metal alone.
 
 On the first layout after release 1.3 the spare clock gates, hung on the
@@ -1372,7 +1451,12 @@ The scripts that made ECO 2 stay at the head, named for any ECO. An ECO
 is given as an RTL change, ECO_RTL_PATCH (and ECO_TB_PATCH for the
 testbench), against the RTL that built the final layout, and as a
 sign-off configuration, ECO_CONFIG, with its frozen start and goals like
-ECO 2's. The steps are those of ECO 2:
+ECO 2's. The patch is timed at the period and with the mode constraints
+of the grade being built, GRADE (1200 by default, at 833 ps, or 941).
+The net timing that the patch derivation reads records its period, and
+the cut stops when that is not the grade's. The spare flops of the
+core_clk groups are found by the root of their clock. The steps are
+those of ECO 2:
 
 .. list-table::
    :header-rows: 1
@@ -1396,13 +1480,35 @@ ECO 2's. The steps are those of ECO 2:
 
 The connect stage and the changed-layers list have bad cases that need
 only the final layout (``eco-connect-bad-case``,
-``eco-layers-bad-cases``). The patch proof's bad case and the spare
+``eco-layers-bad-cases``), and ``eco-grade-bad-case`` gives the cut net
+timing taken at 1,000 ps, which it must refuse. The patch proof's bad
+case and the spare
 check's bad cases on used and free spares need an ECO's change list and
 layout. tests/cases/eco_dry_run.patch is such an ECO, for the scripts
 alone: ID 0xC7E0_0003 and one more pending-stop stage, which no release
-carries. On the head's layout it took 15 spares in 4 groups and rerouted
-35 nets with no cell changed, and ``make eco-bad-cases`` runs every bad
-case of the scripts on it (runs/fold.rst).
+carries. ``make eco-bad-cases`` runs every bad case of the scripts on
+it. On the head's layout at 0.941 ns the dry run took 15 spares in 4
+groups and rerouted 35 nets with no cell changed (runs/fold.rst). At 833
+ps, on a layout with the gate-less groups (runs/spare_clocking.rst), it
+gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - dry-run ECO at 833 ps
+   * - spares used
+     - 19 in 6 groups (run sc4)
+   * - cells added, removed, resized and moved
+     - 0
+   * - nets rerouted
+     - 45, with 0 routing violations
+   * - changed layers
+     - M1 to M7 and V1 to V6
+   * - patch proof
+     - PASS
+   * - ``make eco-bad-cases``
+     - 6 of 6 steps pass (run sc5)
 
 Trial at 1.2 GHz
 ~~~~~~~~~~~~~~~~
@@ -1435,9 +1541,11 @@ Release 2.0 runs core_clk at 1200 MHz with release 1.3's function and
 with its ports, pins, pin order, outline and SRAM places, so the chip
 team can place it where release 1.1 stood. It is one new layout of the
 head's RTL, built and closed at 0.833 ns and signed off at both grades.
-Two changes make it fit. The DRAM model selects the request's bank a
-cycle early (see Pipeline), and the spare flops are clocked from the
-ungated root of their domain with no spare clock gate (see Spare flops).
+Three changes make it fit. The DRAM model selects the request's bank a
+cycle early (see Pipeline), the spare flops are clocked from the ungated
+root of their domain with no spare clock gate (see Spare flops), and the
+record queue forms its drop counters for each count of drops, which
+keeps the ECO margin (see Units and ECO setup margin).
 Each grade's clocks and budgets, with what they leave inside the block,
 are in Clocks and modes and Timing budgets.
 
@@ -1544,36 +1652,166 @@ buildable at its commit.
    * - cells
      - within the locked ceiling of 100,000
 
+Clock trees and hold cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs sc1 and sc2 (runs/spare_clocking.rst) build the clock trees and the
+first hold repair of the same RTL twice, with run-time constraints at 833
+and 1,666 ps: sc1 at 827c334 with a spare clock gate in every group
+among the tree builder's sinks, and sc2 at 2a3315b with the gate-less
+groups. The figures are from the tree stage, with parasitics estimated
+from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the tree stage
+     - sc1, spare gates among the sinks
+     - sc2, no spare gate
+   * - spare cells
+     - 1,024
+     - 960
+   * - insertion and skew, func SS (ps)
+     - 261.0, 55.2
+     - 224.4, 52.9
+   * - insertion and skew, func FF (ps)
+     - 169.3, 44.3
+     - 149.8, 41.4
+   * - hold cells, share of functional area
+     - 5,884, 5.75%
+     - 4,869, 4.87%
+   * - hold cells on cross-domain, SRAM, scan and port paths
+     - 4, 567, 1,157, 4,127
+     - 2, 484, 902, 3,388
+
+Without the gate in the spare flops' branches the builder no longer
+balances the whole tree about one gate late. Insertion at SS falls by
+36.6 ps, skew stays about the same, and the port paths, whose hold delay
+is set by the insertion delay at the port registers, give up 739 of the
+1,015 hold cells saved. The gate's delay has thus left the balance, and
+the hold budget needs no fallback: it stays under 8%, planned at most
+7.0%.
+
+On layout v11 (see below) the hold cells take 513.62 um2 of a functional
+standard-cell area of about 8,589 um2, 5.98% (6,244 cells, 6.03% with the
+idle spare hold cells), against 6.72% in release 1.3. That leaves a
+later ECO about 87 um2 of hold cells, some 850 HB4xp67, before the 7.0%
+aim, and about 173 um2 before the 8% limit. Insertion at SS in func mode
+is 221.7 ps with 58.4 ps of skew, against 229.2 ps and 62.8 ps in
+release 1.3.
+
+Layout v11
+~~~~~~~~~~
+
+Layout v11 is built from the RTL with the record queue change and the
+committed constraints (``make final THREADS=8``, 3 minutes 44 seconds
+from synthesis to the final stage). Its figures come from the flow, the
+quick timing of ``make final-timing`` and the own checks (run oc10), and
+not from the sign-off, whose runs on it have not finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout v11
+   * - cells and registers after synthesis
+     - 44,554 and 10,813
+   * - global routing overflow, detailed routing violations
+     - 0 and 0
+   * - post-route ECO stage
+     - setup +28.4 ps and hold -19.2 ps after routing, then one round
+       (46 cells added, 3 resized, 94 nets) to setup +9.8 ps and hold
+       +10.2 ps
+   * - utilization
+     - 53.69% at the floorplan, 54.32% with the spares, 64.92% in the
+       layout
+   * - SLVT
+     - 7.7% of cells
+   * - insertion and skew, func TT and FF (ps)
+     - 168.5 and 43.8, 140.4 and 36.6
+   * - insertion and skew, shift SS (ps)
+     - 242.9, 58.5
+   * - spare-cell check
+     - PASS, 960 cells, tie fan-out at most 12
+
+Quick timing of layout v11, WNS in ps (shift setup is the worst of the
+three corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, grade
+     - setup SS, TT, FF
+     - hold SS, TT, FF
+   * - func, 1200 MHz
+     - +20.9, +164.6, +226.3
+     - +21.5, +15.3, +10.2
+   * - shift, 1200 MHz
+     - +733.5
+     - +21.5, +15.3, +9.3
+   * - func, 1.0625 GHz
+     - +128.9, +272.6, +334.3
+     - +21.5, +15.3, +10.2
+   * - shift, 1.0625 GHz
+     - +841.5
+     - not listed
+
 Verification of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The locked testbench stays as it was at the fold, and tests of the new
-select go into files of their own. The figures of these runs will be in
-the run records once they are made.
+select go into files of their own. The runs named below are in the run
+records in runs/.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - what it covers
+     - run and result
    * - ``make grade-tests``
-     - new testbench tests: T_CL and BASE_LAT written while column
-       countdowns run, a cfg reset with timings other than the defaults,
-       responses two and three cycles behind their request, and the
-       same-bank bypass cases of the select
+     - tb/cte_grade_tb.sv at both grades: T_CL and BASE_LAT written
+       while column countdowns run, a cfg reset with timings other than
+       the defaults, responses two and three cycles behind their request,
+       and 120 named same-bank bypass cases of the select. The Murphi
+       model's counterexample cases go into the same bench as named
+       cases
+     - gt1: 136 named cases a grade, 10 of 10 runs pass at 0.833 and
+       0.941 ns (runs/grade_tests.rst)
    * - ``make grade-tests-bad-case``
-     - the same tests on a bad case kept in tests/cases/, which they must
-       reject
+     - the same tests on a select without the same-bank bypass
+       (tests/cases/dram_no_bypass.patch) and on one without the
+       decrement for the cycle between (dram_no_decrement.patch), which
+       they must reject
+     - gt2: both rejected at both grades, 22 and 112 of the 120 bypass
+       cases failing
    * - ``make model``
-     - the Murphi model of the DRAM select, with its bypass and the
-       decrement for the cycle between, beside the two protocol models.
-       ``make -C model model-fault`` runs its fault switches, each of
-       which must give its own error
+     - the Murphi model of the DRAM select (protocol models document,
+       DRAM select model) beside the two protocol models.
+       ``make -C model model-fault`` runs the broken variants of all
+       three, each of which must give its own error
+     - md1: dram_select 257,364 states in 86 s with no error, and the
+       two protocol models pass. md2: 16 of 16 variants, seven of them
+       the select's, report their own error
+       (runs/dram_select_model.rst)
+   * - ``make proof-record-queue``
+     - the record queue with the drop counters formed for each count,
+       proved equal to the queue before the change (2a3315b) from a start
+       of zeros with both clocks free
+       (tests/proofs/record_queue_miter.sv). ``make
+       proof-bad-record-queue`` gives a queue that reports a drop count
+       over 7 as 6, which must give a counterexample
+     - pr2: proved by ABC's dprove in about 5 s, and the bad case gives
+       its counterexample (runs/ecomargin_1200.rst)
    * - ``make proofs``
-     - the DRAM model's proofs, with proof-select, which proves the new
-       model against release 1.3's (tests/proofs/dram_select_miter.sv).
-       Not yet proved: the miter had no answer after 30 minutes in run
-       pr1 (runs/speed_grade_1200.rst)
+     - the DRAM model's reset proofs. The miter of the new select
+       against release 1.3's model (tests/proofs/dram_select_miter.sv)
+       has no target, because it had no answer after 30 minutes
+     - pr1: the select's equivalence is not proved
+       (runs/speed_grade_1200.rst)
    * - ``make signoff``
      - the layout at 1200 MHz, signed off by both configurations, with
        the locked testbench at each grade's period
+     - not finished for layout v11. The locked testbench alone passes
+       18 of 18 at both grades on this RTL (fn3 and fn4,
+       runs/ecomargin_1200.rst)
