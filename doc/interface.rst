@@ -951,6 +951,17 @@ Addresses are word addresses. Unmapped addresses read 0, and writes to
 them and to read-only registers are ignored. Settings take effect in the
 cycle after the write. Fields that are not listed read 0.
 
+A window takes the DRAM model's settings (T_CL to SLACK, 0x04 to 0x0D)
+term by term, and the terms of one request need not read them in the
+same cycle. For a request whose header flit comes in the cycle of a
+write to one of these settings, or in the cycle after, each term of its
+window may use the old or the new value. A request whose header comes
+two or more cycles after the write uses the new values alone. A
+testbench must therefore not judge such a request against one window.
+The reference model leaves the window of every request up to four cycles
+after a settings write open, and accepts EARLY, LATE or no record for
+its response.
+
 .. list-table::
    :header-rows: 1
 
