@@ -3,12 +3,14 @@ Protocol models
 
 Tag matching and the tracker pipeline are the engine's main job, so we
 check both in two small Murphi models before the tracker's RTL is final.
-The models live in ``model/`` and run under Rumur, which turns a model
-into a C program that explores every reachable state. Each model is as
-small as it can be while requests still collide: two tags, and for the
-protocol two lines that share one store index. ``make -C model`` runs both
-models, and ``make -C model model-fault`` runs the broken variants that
-give the counterexamples below. Neither runs in CI.
+A third model checks the DRAM model's bank select of release 2.0. The
+models live in ``model/`` and run under Rumur, which turns a model into
+a C program that explores every reachable state. Each model is as small
+as it can be while requests still collide: two tags, and for the
+protocol two lines that share one store index, and two banks with two
+rows for the select. ``make -C model`` runs the three models, and
+``make -C model model-fault`` runs the broken variants that give the
+counterexamples below. None runs in CI.
 
 Tag protocol model
 ------------------
@@ -289,6 +291,95 @@ cycle.
        while the module takes D2, then MemRd of X returning D2
      - CRC_ERROR for M2S, LOST_MESSAGE for the second MemWr, DATA_MISMATCH
        for the read, checked against D1
+
+DRAM select model
+-----------------
+
+Release 2.0 selects the request's bank countdowns in the request cycle
+(selected_act, selected_col, selected_pre and selected_rp_pre), with a
+same-bank bypass from the request ahead and otherwise the bank's
+countdowns less one for the cycle between (plan, Pipeline).
+``dram_select.m`` checks that select cycle by cycle. It is a model of its
+own, because the select added no stage: the window still leaves the DRAM
+model in request cycle 2, so the tracker pipeline and every record age
+are as before, and ``tracker_pipeline.m`` is unchanged. The select shares
+no state with the tracker, and a joint model would only multiply the two
+state spaces.
+
+Each rule firing is one core_clk cycle and the edge that ends it, the
+update cycle of the staged request and the request cycle of the next. In
+every cycle a read or a write may arrive at either of two banks with
+either of two rows, giving hits, misses and conflicts, or the cycle is
+idle, and a core reset or a write of T_RP may come in any cycle. A cfg
+reset is modelled as a write of T_RP's reset value. The model keeps each
+bank's open flag, row and three countdowns, the rank's bus and
+ACT-spacing countdowns, T_RP and the model's copy of it (rp), and the
+request stage registers, whose contents are undefined while the stage is
+empty.
+
+Three invariants compare what the RTL computes from the stage registers
+with what the interface specification's DRAM model section gives from
+the bank state of the update cycle: the window's start, its end, and the
+new bank and rank countdowns. The specification side is written from its
+formulas, not copied from the RTL, so the hit, miss and conflict sums are
+checked as well at the model's sizes.
+
+Each choice in the select is a switch, and each gives a counterexample
+when it is turned off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - switch
+     - logic
+   * - SAME_BANK_BYPASS
+     - a request to the bank of the request ahead takes that request's
+       new countdowns
+   * - DECREMENT_BETWEEN
+     - otherwise it takes the bank's countdowns less one, stopping at 0
+   * - BYPASS_AS_STORED
+     - the bypassed value is taken as the bank will store it, with no
+       further decrement
+   * - BYPASS_NEEDS_VALID
+     - the bypass is qualified by stage_valid
+   * - RESET_CLEARS_STAGE
+     - a core reset clears stage_valid, so the request in its request
+       cycle is dropped
+   * - OPEN_ROW_FORWARD
+     - the open-row check forwards the row of the request ahead
+   * - RP_OF_UPDATE_CYCLE
+     - selected_rp_pre adds T_RP as the settings register holds it in
+       the request cycle, which is rp in the update cycle
+
+The model is cut down to finish within the five-minute limit. The
+countdowns stop at 4 in place of 16,383, since at 5 the run took 273 s.
+The settings are fixed at small values, except T_RP, which takes 1 or 2.
+It leaves out:
+
+- T_CL and BASE_LAT and their writes, because no select register holds
+  them;
+- the ages of the derived settings. The RTL takes the other tRP terms of
+  a conflict from registers one and two cycles older than rp, and the
+  model gives both sides rp;
+- bank decode, NUM_BANKS, the stamps and the tracker.
+
+Run md1 (``make -C model THREADS=1``) finds no error in 257,364 states
+in 86 s and hits every coverage point of the select, and the tag protocol
+and tracker pipeline models pass in the same run. In run md2 (``make -C
+model model-fault``) all 16 broken variants report their own error, the
+seven of the select each within 12,324 states (runs/dram_select_model.rst).
+
+The select's counterexamples are short. Without the bypass, a hit in the
+cycle after a request to its bank reads a column countdown of 0 where
+the request ahead left 2. Without the decrement, a request after one idle
+cycle reads the countdown as it stands in its request cycle. Without
+stage_valid in the bypass, an idle cycle's address on the M2S bus is
+taken for a request. Without the reset clearing the stage, a request
+survives a core reset with countdowns selected before it. With T_RP of
+the update cycle in selected_rp_pre, a conflict right after a T_RP write
+gets an ACT-spacing wait that the specification does not give. The run
+record gives every trace, and the traces go into the DRAM window tests
+(tb/cte_grade_tb.sv) as named cases.
 
 Running the models
 ------------------
