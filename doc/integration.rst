@@ -5,16 +5,57 @@ Alfreton-CTE is delivered as one hardened block, ``alfreton_cte``, and
 the chip holds two copies, one per x16 port. This page is for the chip
 team that places them: what the block hands over, what it assumes at its
 pins and what is still open. The interface specification gives the
-behaviour at the pins, and the plan gives the design. Release 1.3 is the
-release to integrate: release 1.2's layout with ECO 2 made in metal and
-vias alone (next section). It is commit 25e2668, signed off by its release
-run f10, which rebuilt release 1.2 and ECO 2 from an empty build folder
+behaviour at the pins, and the plan gives the design. Release 2.0, the
+1200 MHz grade, is a new layout that serves both grades (next section).
+Its release commit and release run are still to come, and until then
+release 1.3 is the release to integrate: release 1.2's layout with ECO 2
+made in metal and vias alone. It is commit 25e2668, signed off by its
+release run f10, which rebuilt release 1.2 and ECO 2 from an empty build folder
 and gave SIGNOFF PASS for both, every own check passing. Release 1.2 is a
 new layout of release 1.1's function with spare cells for metal-only ECOs.
 Figures of release 1.2 are from run f7, the whole sign-off of the same
 layout from a clean clone, and its own checks; f8, f9 and f10 rebuilt that
 layout to the byte and gave the same figures (see runs/README.rst,
 runs/release_1_2.rst and runs/release_1_3.rst).
+
+Release 2.0
+-----------
+
+Release 2.0 runs core_clk at 1200 MHz (0.833 ns, cap_clk 1.666 ns) with
+release 1.3's function. It is one layout, built and closed at 1200 MHz
+and signed off at both grades, so the chip can run it at 1200 MHz or at
+1.0625 GHz (0.941 ns) from the same GDS. cfg_clk and scan_clk stay at
+10 ns.
+
+These are unchanged from release 1.3:
+
+- the ports, pins, pin order and outline. The LEF's pins, layers, shapes
+  and outline are release 1.1's, which the hand-off's read-back checks
+  against release 1.1's pins-and-macros view, so the block goes where
+  release 1.1 stood;
+- the register map and the behaviour at every port, cycle for cycle,
+  except the cycle in which a record leaves the result port. ID still
+  reads 0xC7E0_0002;
+- the port budgets in ns (Port timing), and the one-period bound of the
+  crossings and reset pins, which is 0.833 ns at 1200 MHz and 0.941 ns at
+  1.0625 GHz.
+
+A record leaves the result port at most 10 core cycles after the flit
+that completes it at 0.833 ns and 11 at 0.941 ns, as the locked testbench
+measures, within the limit of 14 at both grades. Software that times
+records by cycle must allow the 14.
+
+The chip team must take:
+
+- the new views of release 2.0 (GDS, netlist, SPEF, Liberty). The
+  Liberty models are timed with the constraints of 1200 MHz;
+- the constraints of the grade that the chip uses: alfreton_cte_func.sdc
+  and alfreton_cte_shift.sdc at 0.941 ns, alfreton_cte_func_1200.sdc and
+  alfreton_cte_shift_1200.sdc at 0.833 ns;
+- the spare list, spare_cells.txt, now 960 cells with no clock gates
+  (Spare cells). The release 1.3 list does not apply to this layout;
+- the new scan chain lengths and polarities for test patterns. Every
+  cell moved, and the DRAM model has 57 more registers.
 
 Release 1.3 (ECO 2)
 -------------------
@@ -172,13 +213,15 @@ is 53.35%, and 63.72% in the layout.
 Hand-off views
 --------------
 
-At release 1.3's commit, 25e2668, ``make hand-off`` builds every view of
-release 1.3 from the ECO 2 layout into build/handoff, and then reads each
-one back with the open tools (``make check-handoff``); at release 1.2's
-commit, c6cd1b1, it builds those of release 1.2. Nothing in
-build/handoff is committed. Release 1.3's views add the spare list with
-used and free spares and the changed layers, and their LEF pins are
-compared with release 1.2's final DEF.
+``make hand-off`` builds every view of the final layout into
+build/handoff, and then reads each one back with the open tools
+(``make check-handoff``). For release 2.0 it writes the constraints of
+both modes at both grades and times the Liberty models at 1200 MHz. At
+release 1.3's commit, 25e2668, it builds the views of release 1.3 from
+the ECO 2 layout, and at release 1.2's commit, c6cd1b1, those of release
+1.2. Nothing in build/handoff is committed. Release 1.3's views add the
+spare list with used and free spares and the changed layers, and their
+LEF pins are compared with release 1.2's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -195,15 +238,18 @@ compared with release 1.2's final DEF.
    * - alfreton_cte_SS.lib, _TT.lib, _FF.lib
      - one timing model per corner, each written in a session with that
        corner's libraries alone, from the routed layout and its SPEF,
-       with the func constraints less their set_driving_cell line
+       with the func constraints less their set_driving_cell line (from
+       release 2.0 those of 1200 MHz)
    * - alfreton_cte.v
      - the routed netlist, with scan chains, clock trees and hold cells
    * - alfreton_cte.spef
      - parasitics of the final layout. The platform has one set of
        extraction rules, so this one file serves SS, TT and FF.
    * - alfreton_cte_func.sdc, alfreton_cte_shift.sdc
-     - the constraints of each mode, written out flat on the final
-       layout, so they need no other file
+     - the constraints of each mode at 1.0625 GHz, written out flat on
+       the final layout, so they need no other file
+   * - alfreton_cte_func_1200.sdc, alfreton_cte_shift_1200.sdc
+     - the same at 1200 MHz, from release 2.0
    * - pin_order.txt
      - the pin order, written by its generator (flow/pin_order.tcl) from
        the link layer's lane order
@@ -223,8 +269,8 @@ and fails on any name that matches nothing, checks the pin order against
 the LEF's pin positions, checks the GDS's outline and pin labels
 against the LEF, compares the LEF's pins and outline with the
 pins of release 1.1's pins-and-macros view, and reads the spare list back
-against the netlist (every spare in both, its master, its clock traced to
-its group's clock gate and that gate's clock to an ungated clock mux). ``make check-handoff-bad-cases``
+against the netlist (every spare in both, its master, and each spare
+flop's clock traced through buffers alone to an ungated clock mux). ``make check-handoff-bad-cases``
 shows that each of these read-backs rejects a view spoiled on purpose.
 
 Clocks
@@ -238,22 +284,27 @@ tree of SLVT buffers.
    :header-rows: 1
 
    * - pin
-     - period
+     - period at 1.0625 GHz
+     - period at 1200 MHz
      - mode
      - reaches
    * - core_clk
      - 0.941 ns
+     - 0.833 ns
      - func
      - everything except the result and register ports
    * - cap_clk
      - 1.882 ns
+     - 1.666 ns
      - func
      - the result port side of the record queue
    * - cfg_clk
      - 10 ns
+     - 10 ns
      - func
      - the register port
    * - scan_clk
+     - 10 ns
      - 10 ns
      - shift
      - every flop and SRAM, through the three muxes
@@ -397,14 +448,16 @@ included.
 Spare cells
 -----------
 
-The block carries 64 groups of 16 spare cells (1,024 cells, 128.8 um2)
+The block carries 64 groups of 15 spare cells (960 cells, 112.0 um2)
 for metal-only ECOs, named ``spare_<group>_<cell>_<n>``. spare_cells.txt
 in the hand-off lists each one with its master, location, group and clock
 net. An idle spare has its inputs on its group's tie cells and its
 outputs open, so it never switches, and the spare flops load a constant
-0 on every clock edge. The spare flops are clocked by their group's own
-clock gate, which passes core_clk (cap_clk for the two groups over the
-result port) in func mode and scan_clk in shift mode. Their leakage is in
+0 on every clock edge. The spare flops are ordinary sinks of the clock
+tree, clocked from the ungated root of core_clk (cap_clk for the two
+groups over the result port) in func mode and from scan_clk in shift
+mode. Releases 1.2 and 1.3 had 16 cells a group (1,024 cells,
+128.8 um2), with a clock gate in front of the group's two flops. Their leakage is in
 the power figure. A metal-only ECO of this block rewires only metal and
 via layers among these cells, so the chip's base layers stay as they are.
 
@@ -489,9 +542,10 @@ hold cells, 6.33%, with the port registers clocked 18.7 ps earlier.
 Open items
 ----------
 
-Commits after release 1.3 fold ECO 2 into the RTL and start a new layout
-from it, which is no release: it has no release run, and the chip team
-should take release 1.3 from its commit.
+Release 2.0 has no release commit or release run yet, and its sign-off
+figures are not in these notes. Until it has, the chip team should take
+release 1.3 from its commit. The insertion delays, scan chains and hold
+cells in these notes are release 1.3's.
 
 The figures that rest on the SRAM's typical view are estimates, as said
 above.
