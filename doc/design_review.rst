@@ -640,8 +640,9 @@ against the RTL and records named before the plan changed.
      - ``make grade-tests``: T_CL and BASE_LAT written while column
        countdowns run, a cfg reset with timings other than the defaults
        and the same-bank bypass cases, with ``make
-       grade-tests-bad-case``; proof-select in ``make proofs``; the
-       locked testbench unchanged at both grades in ``make signoff``
+       grade-tests-bad-case`` (runs gt1 and gt2); ``make model``, the
+       Murphi model of the DRAM select (runs md1 and md2); the locked
+       testbench unchanged at both grades in ``make signoff``
    * - H2
      - The stop counts from the cycle in which a record is due. With the
        duplicate check at request cycle 4, a duplicate of tag 9 sampled
@@ -679,11 +680,15 @@ against the RTL and records named before the plan changed.
        serve as a load anyway (G2), so each was tied open and only
        passed the clock. A register built on a spare flop takes its load
        and reset through D.
-     - layouts w1 and w2 (runs/speed_grade_1200.rst): insertion, skew
-       and hold cells by cause, compared on the final layouts; own checks
-       ``make clock-trees`` and ``make hold-buffers`` on the 2.0 layout,
-       and ``make spare-cells`` with each spare flop's clock traced to
-       its domain's ungated root; the dry-run ECO on the 2.0 layout
+     - the tree-stage comparison of runs sc1 and sc2
+       (runs/spare_clocking.rst): insertion, skew and hold cells by
+       cause, 224.4 ps and 4.87% without the gates against 261.0 ps and
+       5.75% with them; layouts w1 and w2 on final layouts
+       (runs/speed_grade_1200.rst); own checks ``make clock-trees`` and
+       ``make hold-buffers`` on the 2.0 layout; ``make spare-cells`` on
+       the final layout, 960 cells with each spare flop's clock traced
+       to its domain's ungated root (sc3); the dry-run ECO at 833 ps
+       (sc4, sc5)
    * - H4
      - Minor findings. The ECO margin was not carried to 1200 MHz: the
        drop counters (tag ages to drops_pending) had +5.3 ps at the
@@ -691,12 +696,14 @@ against the RTL and records named before the plan changed.
        short. The draft sign-off configuration still named the 0.941 ns
        constraints, whose periods and bounds fail the 1200 MHz limits.
      - low
-     - The 50 ps aim holds at 0.833 ns and the drop counters are
-       restructured for it. The dry-run ECO is timed at 0.833 ns, and
+     - The 50 ps aim holds at 0.833 ns. The drop counters' next values
+       are formed for each count of drops and picked by the count, with
+       no register added (plan, Units). The dry-run ECO is timed at 0.833 ns, and
        later metal-only ECOs of 2.0 are signed off at both grades.
        Constraints are kept by mode and grade, each grade's with the
        crossing and reset-pin bounds of its own period.
      - ECO-margin report (``make eco-margin``) on the 2.0 layout at
-       0.833 ns; the dry-run ECO timed at 0.833 ns; ``make signoff``
+       0.833 ns, after trials tr4 and tr5 (runs/ecomargin_1200.rst);
+       ``make proof-record-queue`` (run pr2); the dry-run ECO timed at 0.833 ns; ``make signoff``
        with signoff/alfreton_cte_1200.toml and signoff/alfreton_cte.toml
        side by side
