@@ -1055,8 +1055,8 @@ and of the final layout are in runs/release_1_2.rst.
 
 The margin is the same 50 ps at 0.833 ns, where it takes a larger share
 of the period. Before release 2.0 the drop counters' next values came
-after the holding-register drops, which leave the tag tracker's latency
-judgement at about 480 to 525 ps, followed by a six-input count, the add
+after the holding-register drops, which come out of the tag tracker's
+latency judgement at about 480 to 525 ps, followed by a six-input count, the add
 of the pending drops and the queue discards, the over-7 compare and the
 subtraction of 7, about ten levels and 280 ps. Release 2.0 forms them for
 each count of drops (see Units). At the trial placement at 833 ps
@@ -1432,8 +1432,8 @@ proof (``make fold-proof-bad-case``).
 
 Until release 2.0, the head's ``make signoff`` signed off the head's own
 layout with alfreton_cte.toml, whose frozen start is still release 1.1's
-pins, pin order, outline and SRAM places. The spare groups stay in the layout, so a
-later release can again be made in metal alone.
+pins, pin order, outline and SRAM places. The spare groups stay in the
+layout, so a later release can again be made in metal alone.
 
 On the first layout after release 1.3 the spare clock gates, hung on the
 built tree as release 1.2 does, put twelve gates on one net above the
