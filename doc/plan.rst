@@ -643,10 +643,10 @@ Each picosecond that the tree takes off L at the port registers saves
 1.05 / 0.95 = 1.1 ps on each of the 1,133 port inputs, about 1,250 ps of
 hold delay. Release 2.0 takes the spare clock gates out of the tree for
 that reason (see Spare cells, and Release 2.0, Clock trees and hold
-cells). Its plan is an insertion delay of about
-230 ps at SS and hold cells at most 7.0% of the final standard-cell area,
-against the 8% limit, with the table above reported by cause for the 2.0
-layout beside release 1.3's.
+cells). Its plan is an insertion delay of about 230 ps at SS and hold
+cells at most 7.0% of the final standard-cell area, against the 8%
+limit, with the table above reported by cause for the 2.0 layout beside
+release 1.3's.
 
 Floorplan
 ---------
