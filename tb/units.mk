@@ -1,19 +1,22 @@
 # Unit benches: module-level runs in the simulator, outside the sign-off's bench
 
-UNIT_WORK ?= build/units
+UNIT_WORK    ?= build/units
+UNIT_THREADS ?= 2
 
 .PHONY: units unit-record-queue-gates unit-bad-cases unit-bad-record-queue-out-gate
 
-units: unit-record-queue-gates
+units: unit-record-queue-gates dram-select-unit
 
-# $(call unit_run,NAME,TOP,FILES): one run in the simulator, with its log in $(UNIT_WORK). The run
-# passes on exit 0 with a BENCH PASS line and no BENCH FAIL line, and NAME.verdict says which.
+# $(call unit_run,NAME,TOP,FILES[,PLUSARGS]): one run in the simulator, with its log in $(UNIT_WORK).
+# The run passes on exit 0 with a BENCH PASS line and no BENCH FAIL line, and NAME.verdict says
+# which.
 define unit_run
 	@test -n '$(SIM_COMMAND)' || { echo "FAIL $(1): no simulator command, run this through the project's Makefile"; exit 1; }
 	@mkdir -p $(UNIT_WORK)
 	@printf '%s\n' $(3) > $(UNIT_WORK)/$(1).f
-	@$(subst {top},$(2),$(subst {files},$(UNIT_WORK)/$(1).f,$(SIM_COMMAND))) > $(UNIT_WORK)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(record queue gates|ERROR|BENCH)' $(UNIT_WORK)/$(1).log | head -12; \
+	@$(subst {top},$(2),$(subst {files},$(UNIT_WORK)/$(1).f,$(SIM_COMMAND))) \
+	  $(call SIM_THREADS_OPTION,$(UNIT_THREADS)) $(4) > $(UNIT_WORK)/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(record queue gates|dram select|ERROR|BENCH)' $(UNIT_WORK)/$(1).log | head -12; \
 	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(UNIT_WORK)/$(1).log && ! grep -q 'BENCH FAIL' $(UNIT_WORK)/$(1).log; \
 	  then echo pass; else echo "fail (exit $$status)"; fi > $(UNIT_WORK)/$(1).verdict
 endef
@@ -42,6 +45,47 @@ unit-bad-record-queue-out-gate:
 	@grep -q '^ERROR .*output register' $(UNIT_WORK)/bad_out_gate_te.log \
 	  || { echo "FAIL bad case record_queue_out_gate_te: the bench failed for another reason"; exit 1; }
 	@echo "PASS bad case record_queue_out_gate_te: the bench rejects it"
+
+# Bank select of the DRAM model on a core reset of one cycle and a T_RP change between a conflict's
+# request and update cycles, which the block's ports cannot place
+DRAM_SELECT_FILES = $(1) tb/cte_dram_select_tb.sv
+
+.PHONY: dram-select-unit dram-select-unit-bad-cases
+
+dram-select-unit:
+	$(call unit_run,dram_select,cte_dram_select_tb,$(call DRAM_SELECT_FILES,rtl/cte_dram_model.sv))
+	@grep -qx pass $(UNIT_WORK)/dram_select.verdict \
+	  || { echo "FAIL dram_select: $$(cat $(UNIT_WORK)/dram_select.verdict), log in $(UNIT_WORK)"; exit 1; }
+	@echo "PASS dram_select: $$(grep -c '^cycle .*: case' $(UNIT_WORK)/dram_select.log) cases"
+
+# Select faults that only this bench reaches, each with the case that must catch it. A fault is
+# caught when the bench fails with an error of that case.
+DRAM_SELECT_BAD_CASES := dram_reset_keeps_stage:reset_drops_request \
+                         dram_rp_of_request_cycle:rp_change_before_conflict
+
+dram-select-unit-bad-cases:
+	@mkdir -p $(UNIT_WORK)
+	@failed=0; \
+	for entry in $(DRAM_SELECT_BAD_CASES); do \
+	  case=$${entry%%:*}; name=$${entry#*:}; \
+	  patch -s -o - rtl/cte_dram_model.sv tests/cases/$$case.patch > $(UNIT_WORK)/$$case.sv \
+	    || { echo "FAIL bad case $$case: the patch does not apply"; failed=$$((failed + 1)); continue; }; \
+	  $(MAKE) --no-print-directory dram-select-unit-run UNIT_RUN_NAME=bad_$$case \
+	    UNIT_RUN_MODEL=$(UNIT_WORK)/$$case.sv UNIT_RUN_CASE=$$name > /dev/null 2>&1; \
+	  log=$(UNIT_WORK)/bad_$$case.log; \
+	  if grep -qx pass $(UNIT_WORK)/bad_$$case.verdict; then \
+	    echo "FAIL bad case $$case: $$name passed it"; failed=$$((failed + 1)); \
+	  elif ! grep -q "^ERROR cycle [0-9]*: $$name:" $$log; then \
+	    echo "FAIL bad case $$case: $$name failed for another reason"; failed=$$((failed + 1)); \
+	  else \
+	    echo "PASS bad case $$case: $$name fails, $$(grep -m 1 '^ERROR cycle' $$log)"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+.PHONY: dram-select-unit-run
+dram-select-unit-run:
+	$(call unit_run,$(UNIT_RUN_NAME),cte_dram_select_tb,$(call DRAM_SELECT_FILES,$(UNIT_RUN_MODEL)),+case=$(UNIT_RUN_CASE))
 
 # Bench bad cases: the whole testbench, run on RTL that one case in tests/cases breaks, must fail
 # in the named test with the named error
