@@ -329,6 +329,8 @@ module cte_grade_tb;
     int          tag;
     edge_t       answer [2];
     int          value [2];
+    int          expect_lo;
+    int          expect_hi;
   } step_t;
 
   function automatic step_t step(int at, bit is_write, int bank, int row, edge_t answer, int value = 0, int tag = -1);
@@ -342,6 +344,15 @@ module cte_grade_tb;
     item.value[0] = value;
     item.answer[1] = EDGE_NONE;
     item.value[1] = 0;
+    item.expect_lo = -1;
+    item.expect_hi = -1;
+    return item;
+  endfunction
+
+  // A window worked out by hand, which the bench's own DRAM model must give as well
+  function automatic step_t with_window(step_t item, int lo, int hi);
+    item.expect_lo = lo;
+    item.expect_hi = hi;
     return item;
   endfunction
 
@@ -381,6 +392,9 @@ module cte_grade_tb;
   int        line_count = 0;
   int        next_tag = 64;
   bit        tag_held [128];
+
+  // Bits 65:32 of the M2S bus in given cycles without a header, by flit cycle
+  line_addr_t idle_m2s_addr [longint];
 
   cte_link_sender m2s_sender;
   cte_link_sender s2m_sender;
@@ -586,6 +600,16 @@ module cte_grade_tb;
 
     request_id = -1;
     m2s_sender.build(cycle + 1, valid, flit, header_id);
+    // A flit without header or chunks ignores its slots, so the address goes in and the CRC is made
+    // again
+    if (idle_m2s_addr.exists(cycle + 1)) begin
+      if (valid && flit[4:0] != 5'd0)
+        fail($sformatf("bench: cycle %0d was to have no M2S header or chunk", cycle + 1));
+      flit[65:32] = idle_m2s_addr[cycle + 1];
+      if (valid)
+        flit = seal_flit(flit[15:0], flit[527:16]);
+      idle_m2s_addr.delete(cycle + 1);
+    end
     m2s_valid <= valid;
     m2s_flit <= flit;
     if (header_id > 0 && requests.exists(header_id)) begin
@@ -599,6 +623,10 @@ module cte_grade_tb;
       request.unsure = settings_unsure(request.sent);
       dram_request(request.sent, request.addr, request.step.is_write, request.unsure, request.lo, request.hi,
                    request.state);
+      if (request.step.expect_lo >= 0 &&
+          (request.lo != request.step.expect_lo || request.hi != request.step.expect_hi))
+        fail($sformatf("bench: window of tag %0d is [%0d, %0d] by the specification, [%0d, %0d] in the case",
+                       request.tag, request.lo, request.hi, request.step.expect_lo, request.step.expect_hi));
       requests[header_id] = request;
       window_checks.push_back(header_id);
       for (int slot = 0; slot < 2; slot++)
@@ -1208,6 +1236,77 @@ module cte_grade_tb;
       fail("bench: some window edge was never met");
   endtask
 
+  // Counterexamples of the bank select's model, at the reset settings with the banks closed. The
+  // window figures are worked out by hand from the DRAM model section of the interface
+  // specification.
+
+  typedef struct {
+    int offset;
+    int bank;
+  } idle_bus_t;
+
+  int traces_run = 0;
+
+  task automatic trace_case(string name, step_t steps [$], idle_bus_t idle [$] = {});
+    longint start;
+    if (case_wanted != "" && case_wanted != name)
+      return;
+    $display("cycle %0d: case %s", now(), name);
+    core_restart();
+    case_start();
+    send_steps(steps, start);
+    foreach (idle[k]) begin
+      line_addr_t addr;
+      addr = line_addr_t'(idle[k].bank) << (setting(REG_MAP) & 31);
+      if (bank_of(addr) != idle[k].bank)
+        fail("bench: idle bus address outside its bank");
+      idle_m2s_addr[start + idle[k].offset] = addr;
+    end
+    wait_quiet();
+    show_requests();
+    case_check(name);
+    traces_run++;
+  endtask
+
+  task automatic test_select_traces();
+    step_t     steps [$];
+    idle_bus_t idle [$];
+    traces_run = 0;
+
+    // Two reads of one row in consecutive cycles: the second is a hit whose column countdown
+    // comes through the bypass, one lower than the first wrote it. Its answer at 74 is EARLY by
+    // one cycle, and at 75 it is on time.
+    steps = '{with_window(step(0, 1'b0, 0, 0, EDGE_LATENCY, 74), 74, 403),
+              with_window(step(1, 1'b0, 0, 0, EDGE_LATENCY, 74), 75, 404)};
+    trace_case("same_bank_next_early", steps);
+    steps = '{with_window(step(0, 1'b0, 0, 0, EDGE_LATENCY, 74), 74, 403),
+              with_window(step(1, 1'b0, 0, 0, EDGE_LATENCY, 75), 75, 404)};
+    trace_case("same_bank_next_on_time", steps);
+
+    // One cycle between them, idle or with a read of bank 1. An idle flit's slots are 0, which
+    // names bank 0, so the idle cycle names bank 9 to leave only the decrement for the cycle
+    // between at stake.
+    steps = '{with_window(step(0, 1'b0, 0, 0, EDGE_LATENCY, 74), 74, 403),
+              with_window(step(2, 1'b0, 0, 0, EDGE_LATENCY, 74), 74, 403)};
+    idle = '{'{1, 9}};
+    trace_case("same_bank_idle_between", steps, idle);
+    steps = '{with_window(step(0, 1'b0, 0, 0, EDGE_LATENCY, 74), 74, 403),
+              with_window(step(1, 1'b0, 1, 0, EDGE_LATENCY, 74), 74, 407),
+              with_window(step(2, 1'b0, 0, 0, EDGE_LATENCY, 74), 74, 405)};
+    trace_case("same_bank_other_between", steps);
+
+    // The request stage loads the bus's address bits in a cycle without a header too. Bank 0 in
+    // the cycle before the read must not reach the read through the bypass, and bank 9 the cycle
+    // before that keeps a broken bypass to a single stale cycle.
+    steps = '{with_window(step(0, 1'b0, 0, 0, EDGE_LATENCY, 74), 74, 403)};
+    idle = '{'{-2, 9}, '{-1, 0}};
+    trace_case("stale_stage_bank", steps, idle);
+
+    $display("select traces: %0d cases", traces_run);
+    if (traces_run == 0)
+      fail($sformatf("no case named %s", case_wanted));
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "t_cl_in_flight":      test_t_cl_in_flight();
@@ -1215,6 +1314,7 @@ module cte_grade_tb;
       "cfg_reset_in_flight": test_cfg_reset_in_flight();
       "response_two_behind": test_response_two_behind();
       "bank_bypass":         test_bank_bypass();
+      "select_traces":       test_select_traces();
       default:               fail($sformatf("no test named %s", name));
     endcase
   endtask

@@ -3,10 +3,14 @@
 GRADE_WORK    ?= build/grade
 GRADE_THREADS ?= 2
 GRADE_PERIODS := 0.833 0.941
-GRADE_TESTS   := t_cl_in_flight base_lat_in_flight cfg_reset_in_flight response_two_behind bank_bypass
+GRADE_TESTS   := t_cl_in_flight base_lat_in_flight cfg_reset_in_flight response_two_behind bank_bypass \
+                 select_traces
 
 # Bad cases of the DRAM model's bank select, each with the test that must catch it at both grades
-GRADE_BAD_CASES := dram_no_bypass:bank_bypass dram_no_decrement:bank_bypass
+GRADE_BAD_CASES := dram_no_bypass:bank_bypass dram_no_decrement:bank_bypass \
+                   dram_no_bypass:select_traces dram_no_decrement:select_traces \
+                   dram_bypass_decremented:select_traces dram_no_open_row_forward:select_traces \
+                   dram_bypass_without_valid:select_traces
 
 # $(call grade_files,RTL_FOLDER): the design from RTL_FOLDER with the bench's models and packages
 grade_files = $(KIT_CELL_MODELS) $(patsubst rtl/%,$(1)/%,$(filter-out tb/alfreton_cte_tb.sv,$(BENCH_FILES))) \
@@ -40,18 +44,20 @@ grade-tests:
 	@if grep -q '^FAIL' $(GRADE_WORK)/verdicts; then \
 	  echo "FAIL grade-tests: $$(grep -c '^FAIL' $(GRADE_WORK)/verdicts) runs failed, logs in $(GRADE_WORK)"; exit 1; fi
 	@echo "PASS grade-tests: $$(grep -c '^PASS' $(GRADE_WORK)/verdicts) runs"
+	@$(MAKE) --no-print-directory dram-select-unit
 
-# Each bad case patches a copy of rtl/ in the work folder. It is caught when its test fails at
-# both grades on records (a missing, unexpected or different record), with no bench error.
+# Each bad case patches a copy of rtl/ in the work folder and runs its own test there. It is caught
+# when that test fails at both grades on records (a missing, unexpected or different record), with
+# no bench error. The select faults that only the unit bench reaches follow.
 grade-tests-bad-case:
 	@failed=0; \
 	for entry in $(GRADE_BAD_CASES); do \
-	  case=$${entry%%:*}; test=$${entry#*:}; work=$(GRADE_WORK)/bad_$$case; \
+	  case=$${entry%%:*}; test=$${entry#*:}; work=$(GRADE_WORK)/bad_$${case}_$$test; \
 	  rm -rf $$work && mkdir -p $$work/src && cp -r rtl $$work/src/; \
 	  patch -d $$work/src -p1 -s --no-backup-if-mismatch < tests/cases/$$case.patch \
 	    || { echo "FAIL bad case $$case: the patch does not apply"; failed=$$((failed + 1)); continue; }; \
 	  printf '%s\n' $(call grade_files,$$work/src/rtl) > $$work/files.f; \
-	  $(MAKE) --no-print-directory grade-bad-case-runs GRADE_RUN_WORK=$$work > $$work/runs.txt 2>&1; \
+	  $(MAKE) --no-print-directory grade-bad-case-runs GRADE_RUN_WORK=$$work GRADE_TESTS=$$test > $$work/runs.txt 2>&1; \
 	  sed "s/^/$$case: /" $$work/verdicts; \
 	  for period in $(GRADE_PERIODS); do \
 	    log=$$work/$${test}_$$period.log; \
@@ -66,6 +72,7 @@ grade-tests-bad-case:
 	  done; \
 	done; \
 	test $$failed -eq 0
+	@$(MAKE) --no-print-directory dram-select-unit-bad-cases
 
 .PHONY: grade-bad-case-runs
 grade-bad-case-runs:
