@@ -1011,6 +1011,36 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - spare_clocking.rst
+   * - gt5
+     - 6a5dc64
+     - make grade-tests with select_traces and the select unit bench: 12 of 12 runs pass (select_traces 5 of 5 cases each grade), dram_select 2 of 2 cases
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_tests.rst
+   * - gt6
+     - 6a5dc64
+     - make grade-tests-bad-case: 7 of 7 grade bad cases caught at both grades (3 new for select_traces), 2 of 2 unit bad cases (reset keeps stage, tRP a cycle early)
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_tests.rst
+   * - gt7
+     - 6a5dc64
+     - by hand: the two unit-only select faults pass all 12 grade runs, so they are misses at the ports
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_tests.rst
 
 Records
 -------
@@ -1059,7 +1089,8 @@ Records
   neighbours that the router moved and how the route holds them, the
   frozen check, the changed layers and quick timing
 - grade_tests.rst: the DRAM window tests at both speed grades, their bad
-  cases of the bank select, and the same tests in Verilator
+  cases of the bank select, the same tests in Verilator, and the select
+  model's counterexamples as grade and unit bench cases
 - ecomargin_1200.rst: the drop counters' next values picked by the count
   of drops, for the ECO margin at 833 ps, with the trial before and after
   and the proof against the previous queue

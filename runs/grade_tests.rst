@@ -158,3 +158,149 @@ not tested from the ports. cfg_reset_in_flight does not catch the missing
 bypass. It has one same-bank pair in consecutive cycles, and that pair's
 second response is at hi, which the bus wait carried across the reset
 sets whatever the column countdown.
+
+Counterexamples of the select model
+-----------------------------------
+
+The seven counterexamples of ``model/dram_select.m`` are now tests. The
+five that can be placed at the ports are the cases of a sixth grade test,
+select_traces, at the reset settings with the banks closed. Each step
+carries the window that we worked out by hand from the DRAM model section
+of the interface specification, and the bench fails with a bench error
+when its own model gives another. All five agreed with the figures in the
+model's run record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+     - windows
+     - fault that it catches
+   * - same_bank_next_early
+     - MemRd bank 0 row 0 at c and c + 1, the second answered at 74
+     - [74, 403], [75, 404], one EARLY (outside 1, width 329)
+     - no bypass (lo 57), bypass one lower (lo 74), no open-row
+       forwarding (lo 124)
+   * - same_bank_next_on_time
+     - as above, the second answered at 75
+     - as above, no record
+     - no open-row forwarding
+   * - same_bank_idle_between
+     - MemRd at c and c + 2, the idle cycle naming bank 9
+     - [74, 403] twice, no record
+     - no decrement for the cycle between (lo 75)
+   * - same_bank_other_between
+     - as above with a MemRd to bank 1 at c + 1
+     - [74, 403], [74, 407], [74, 405], no record
+     - no decrement
+   * - stale_stage_bank
+     - header-less flits naming bank 9 at c - 2 and bank 0 at c - 1,
+       MemRd bank 0 row 0 at c answered at 74
+     - [74, 403], no record
+     - bypass without stage_valid
+
+A header-less cycle carries a valid M2S flit with its slots at 0, which
+names bank 0, so the bench writes the address into bits 65:32 of that
+flit and seals it again. The idle cycle of same_bank_idle_between names
+bank 9 for the same reason.
+
+The core reset of one cycle and the T_RP change between a conflict's
+request and update cycles cannot be placed from the ports, so they are
+cases of a unit bench of cte_dram_model, tb/cte_dram_select_tb.sv, which
+drives the model's ports and checks window_start and window_width two
+cycles after each request. ``make dram-select-unit`` runs it, and
+``make grade-tests`` runs it after the grade tests.
+
+- reset_drops_request: reads of bank 0 row 0 in cycles 0 and 1 with rst
+  in cycle 1 alone, then a read of row 1 in cycle 3. The last read is a
+  miss of a closed bank, start stamp + 74 and width 329.
+- rp_change_before_conflict: the model's settings, reads A bank 0 row 0,
+  B bank 1 row 0, C bank 1 row 1 in cycles 0 to 2, T_RP from 1 to 2 at
+  the edge after cycle 2, and D a write to bank 0 row 1 in cycle 3.
+  Windows A stamp + 2 width 1, B stamp + 2 width 2, C stamp + 4 width 1,
+  D width 1. D is a write because a read gets a bus wait that depends on
+  its start, and its start takes T_RP from older derived settings.
+
+The model's run record gives D as a read of width 1 against 2. At the
+real countdown widths the data bus adds a wait of 1 to a read there, so
+the case uses a write.
+
+Five new RTL bad cases in tests/cases join the two existing ones:
+dram_bypass_decremented, dram_bypass_without_valid and
+dram_no_open_row_forward for select_traces, and dram_reset_keeps_stage
+(stage_valid without reset) and dram_rp_of_request_cycle (rp in place of
+t_rp in selected_rp_pre) for the unit bench, which
+``make dram-select-unit-bad-cases`` runs. ``make grade-tests-bad-case``
+now runs each bad case on its own test alone, and then the unit bench's
+bad cases.
+
+Runs gt5 and gt6 are on 6a5dc64. Run gt7 is the grade-bad-case-runs
+target by hand with all six tests on the two unit-only bad cases, and
+the unit bench on the other five.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - result
+   * - gt5
+     - ``make grade-tests``
+     - 12 of 12 runs pass, select_traces 5 of 5 cases at both grades,
+       dram_select 2 of 2 cases, 9 s
+   * - gt6
+     - ``make grade-tests-bad-case``
+     - 7 of 7 grade bad cases caught at both grades, 2 of 2 unit bad
+       cases caught, 17 s
+   * - gt7
+     - by hand
+     - dram_reset_keeps_stage and dram_rp_of_request_cycle pass all 12
+       grade runs. The unit bench fails dram_no_bypass and
+       dram_bypass_decremented (C starts at stamp + 3) and passes the
+       other three
+
+In gt6 the select_traces cases fail as intended, with the same cases at
+both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad case
+     - select_traces cases that fail
+   * - dram_no_bypass
+     - same_bank_next_early
+   * - dram_bypass_decremented
+     - same_bank_next_early
+   * - dram_no_open_row_forward
+     - same_bank_next_early, same_bank_next_on_time
+   * - dram_no_decrement
+     - same_bank_idle_between, same_bank_other_between
+   * - dram_bypass_without_valid
+     - same_bank_next_early, stale_stage_bank
+
+From gt6::
+
+   PASS bad case dram_no_open_row_forward: select_traces fails at 0.833 ns, ERROR cycle 272:
+     record detail differs (latency, flit cycle 255): received EARLY ... outside=50 width=329,
+     predicted EARLY ... outside=1 width=329
+   PASS bad case dram_reset_keeps_stage: reset_drops_request fails, ERROR cycle 19:
+     reset_drops_request: read after the reset window start is stamp + 122, expected stamp + 74
+   PASS bad case dram_rp_of_request_cycle: rp_change_before_conflict fails, ERROR cycle 20:
+     rp_change_before_conflict: D window width is 2, expected 1
+
+Two faults stay misses at the block's ports (gt7), because the core reset
+synchronizer holds reset for at least two cycles and a T_RP write cannot
+be placed on one core cycle through the register port. Only the unit
+bench catches them.
+
+The bypass without stage_valid also breaks same_bank_next_early, because
+every idle flit at the top names bank 0 and the first read takes the
+stale stage's countdowns. In stale_stage_bank run alone on that bad case,
+the DUT gives an EARLY that the case does not expect, but the reference
+model reports neither a missing nor an unexpected record (``records: 1
+received, 0 missing, 0 unexpected``). Only the case's record count
+catches it (``stale_stage_bank: 1 EARLY records, expected 0 to 0``). We
+did not find which expected record of the reference model took it. The
+make target asks only that the test as a whole fails on a record, which
+same_bank_next_early gives.
