@@ -1041,6 +1041,16 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - grade_tests.rst
+   * - gt8
+     - 6a5dc64
+     - make grade-tests-verilator: 12 of 12 runs pass in Verilator, select_traces included
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_tests.rst
 
 Records
 -------

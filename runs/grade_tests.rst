@@ -235,7 +235,7 @@ t_rp in selected_rp_pre) for the unit bench, which
 now runs each bad case on its own test alone, and then the unit bench's
 bad cases.
 
-Runs gt5 and gt6 are on 6a5dc64. Run gt7 is the grade-bad-case-runs
+Runs gt5, gt6 and gt8 are on 6a5dc64. Run gt7 is the grade-bad-case-runs
 target by hand with all six tests on the two unit-only bad cases, and
 the unit bench on the other five.
 
@@ -259,6 +259,10 @@ the unit bench on the other five.
        grade runs. The unit bench fails dram_no_bypass and
        dram_bypass_decremented (C starts at stamp + 3) and passes the
        other three
+   * - gt8
+     - ``make grade-tests-verilator``
+     - 12 of 12 runs pass in Verilator, select_traces 5 of 5 cases at
+       both grades
 
 In gt6 the select_traces cases fail as intended, with the same cases at
 both grades:
