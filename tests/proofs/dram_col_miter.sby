@@ -1,9 +1,17 @@
+[tasks]
+prove
+search
+
+# One step of induction is enough, since the miter asserts every invariant that it needs. A
+# search from zeros finds the counterexample of a bad case.
 [options]
-mode prove
-depth 2
+prove: mode prove
+prove: depth 1
+search: mode bmc
+search: depth 6
 
 [engines]
-smtbmc yices
+smtbmc z3
 
 # The closed-bank check is bound into the model here as well, so the induction proves it beside
 # the correspondence of the two copies

@@ -81,7 +81,7 @@ module dram_col_miter #(
    && model.stage_start_conflict == copy.stage_start_conflict;
 
   // Bank and rank state. Only a closed bank's column countdown may differ: by the closed-bank
-  // check, a hit never reads it, and the miss that opens the bank writes it.
+  // check, a hit never uses it, and the miss that opens the bank writes it.
   logic [NUM_BANKS-1:0] bank_equal;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
@@ -102,8 +102,33 @@ module dram_col_miter #(
   assign held_equal = model.window_start == copy.window_start && model.bus_wait_held == copy.bus_wait_held
                    && model.act_wait_held == copy.act_wait_held;
 
+  // Countdowns selected in the request cycle. A column countdown may differ only where no hit
+  // takes it, which is a request to a bank that was closed when it was read.
+  logic selected_equal;
+
+  assign selected_equal = model.selected_act == copy.selected_act && model.selected_pre == copy.selected_pre
+                       && model.selected_rp_pre == copy.selected_rp_pre;
+
+  // The closed-bank check on the current cycle. The bound check samples its inputs at the clock
+  // edge, so it speaks of the cycle before, which a one-step induction does not constrain.
+  logic hit_current;
+
+  always_comb begin
+    hit_current = 1'b1;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (model.stage_bank[bank] && (!model.bank_open[bank] || model.selected_col != model.bank_col[bank])) begin
+        hit_current = 1'b0;
+      end
+    end
+  end
+
   always_comb begin
     assert (window_taken_next == model.stage_valid);
+    assert (selected_equal);
+    if (model.stage_valid && model.row_hit) begin
+      assert (hit_current);
+      assert (model.selected_col == copy.selected_col);
+    end
     assert (settings_equal);
     assert (stage_equal);
     assert (rank_equal);

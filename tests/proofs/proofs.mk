@@ -5,10 +5,10 @@ PROOF_TIMEOUT  := 1800
 PROOF_MODEL     = rtl/cte_dram_model.sv tests/proofs/dram_reset_miter.sv
 
 .PHONY: proofs proof-pre-bank9 proof-col-bank1 proof-bad-act-bank9 proof-open-bank proof-bad-hit-closed-bank \
-        open-bank-bench open-bank-bench-bad
+        proof-bad-stale-col proof-col-bad-case open-bank-bench open-bank-bench-bad
 
-proofs: proof-pre-bank9 proof-bad-act-bank9 proof-open-bank proof-bad-hit-closed-bank proof-col-bank1 \
-        open-bank-bench open-bank-bench-bad
+proofs: proof-pre-bank9 proof-bad-act-bank9 proof-open-bank proof-bad-hit-closed-bank proof-bad-stale-col proof-col-bank1 \
+        proof-col-bad-case open-bank-bench open-bank-bench-bad
 
 # $(call dram_proof,CASE,PATCH,DEFINES): a miter of the model and its patched copy, written as AIGER
 # from a start of zeros. A search of 6 cycles looks for a counterexample first. Without one, the
@@ -48,28 +48,33 @@ proof-bad-act-bank9:
 	  || { echo "FAIL bad case act_bank9: the proof did not find the counterexample"; exit 1; }
 	@echo "PASS bad case act_bank9: the proof rejects it"
 
-# Closed-bank check of the DRAM model: a row hit never reads the column countdown of a bank
-# that is not open. It is proved by k-induction on the model alone, and bound into every run
-# of the bench.
+# Closed-bank check of the DRAM model: a row hit uses the column countdown of its own bank, as
+# that bank holds it in the update cycle, and the bank is open. It is proved by k-induction on
+# the model alone, and bound into every run of the bench.
 OPEN_BANK_CHECK   := tb/cte_dram_open_bank_check.sv
+PROOF_MITERS      := tests/proofs/dram_col_miter.sv
 INDUCTION_TIMEOUT := 3600
 
-# $(call dram_induction,CASE,JOB,MODEL_PATCH,MUTANT_PATCH): tests/proofs/JOB.sby on the model,
-# patched if MODEL_PATCH is given, beside the check, the miter and a mutant copy patched with
-# MUTANT_PATCH. Every register starts at zero. The verdict comes from the last line of the run:
-# PASS is "proved", FAIL "counterexample" (in the base case), UNKNOWN "not proved" (the induction
-# step fails) and anything else, a time-out included, "undecided".
+# $(call dram_induction,CASE,JOB,MODEL_PATCH,MUTANT_PATCH,TASK): tests/proofs/JOB.sby (its TASK
+# if given) on the model, patched if MODEL_PATCH is given, beside the check, the miters and a
+# mutant copy patched with MUTANT_PATCH. Every register starts at zero. The verdict comes from
+# the last line of the run: PASS is "proved" (for a search, "no counterexample"), FAIL
+# "counterexample" (from zeros), UNKNOWN "not proved" (the induction step fails) and anything
+# else, a time-out included, "undecided".
 define dram_induction
 	@rm -rf $(PROOF_WORK)/$(1) && mkdir -p $(PROOF_WORK)/$(1)
 	@$(if $(3),patch -s -o - rtl/cte_dram_model.sv $(3),cat rtl/cte_dram_model.sv) > $(PROOF_WORK)/$(1)/cte_dram_model.sv
 	@$(if $(4),patch -s -o - rtl/cte_dram_model.sv $(4) | sed 's/^module cte_dram_model /module cte_dram_model_mutant /',true) \
 	  > $(PROOF_WORK)/$(1)/cte_dram_model_mutant.sv
-	@cp $(OPEN_BANK_CHECK) tests/proofs/dram_col_miter.sv $(PROOF_WORK)/$(1)/
+	@cp $(OPEN_BANK_CHECK) $(PROOF_MITERS) $(PROOF_WORK)/$(1)/
 	@start=$$(date +%s); cd $(PROOF_WORK)/$(1) && timeout $(INDUCTION_TIMEOUT) sby -f $(abspath tests/proofs/$(2).sby) -d run \
-	  > sby.log 2>&1; seconds=$$(( $$(date +%s) - start )); \
+	  $(5) > sby.log 2>&1; seconds=$$(( $$(date +%s) - start )); \
+	  depth=$$(sed -n 's/^\($(5): \)\?depth //p' $(abspath tests/proofs/$(2).sby)); \
 	  case "$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' sby.log)" in \
-	    PASS) echo "$(1): proved by induction of depth $(shell sed -n 's/^depth //p' tests/proofs/$(2).sby) in $$seconds s" ;; \
-	    FAIL) echo "$(1): counterexample ($$(grep -m1 'failed assertion' sby.log | sed 's/.*summary: *//'))" ;; \
+	    PASS) if grep -q '^\($(5): \)\?mode bmc' $(abspath tests/proofs/$(2).sby); \
+	          then echo "$(1): no counterexample in $$depth cycles, $$seconds s"; \
+	          else echo "$(1): proved by induction of depth $$depth in $$seconds s"; fi ;; \
+	    FAIL) echo "$(1): counterexample in $$seconds s ($$(grep -m1 'failed assertion' sby.log | sed 's/.*summary: *//'))" ;; \
 	    UNKNOWN) echo "$(1): not proved, the induction step fails (see $(PROOF_WORK)/$(1)/sby.log)" ;; \
 	    *) echo "$(1): undecided after $$seconds s (see $(PROOF_WORK)/$(1)/sby.log)" ;; \
 	  esac > verdict.txt
@@ -83,8 +88,15 @@ proof-open-bank:
 # Survivor 26: the reset counts bank 1's column countdown down instead of clearing it. The check
 # is bound into the miter's model too, so the induction proves it again beside the correspondence.
 proof-col-bank1: proof-open-bank
-	$(call dram_induction,col_bank1,dram_col_miter,,tests/proofs/dram_col_bank1.patch)
+	$(call dram_induction,col_bank1,dram_col_miter,,tests/proofs/dram_col_bank1.patch,prove)
 	@grep -q ': proved ' $(PROOF_WORK)/col_bank1/verdict.txt
+
+# Bad case: the same miter on a copy whose reset sets bank 9's ACT countdown to 1
+proof-col-bad-case:
+	$(call dram_induction,col_act_bank9,dram_col_miter,,tests/cases/proof_dram_act_bank9.patch,search)
+	@grep -q ': counterexample' $(PROOF_WORK)/col_act_bank9/verdict.txt \
+	  || { echo "FAIL bad case col_act_bank9: the search did not find the counterexample"; exit 1; }
+	@echo "PASS bad case col_act_bank9: the miter rejects it"
 
 # Bad case: a row hit that ignores the open flag, so a request to a closed bank whose stale row
 # matches reads its column countdown
@@ -94,13 +106,23 @@ proof-bad-hit-closed-bank:
 	  || { echo "FAIL bad case hit_closed_bank: the proof did not find the counterexample"; exit 1; }
 	@echo "PASS bad case hit_closed_bank: the proof rejects it"
 
+# Bad case: the model without the same-bank bypass, where a hit that follows a request to its bank
+# uses the column countdown from before that request's update
+STALE_COL_LINE = $(shell grep -n 'assert .col_stale' $(OPEN_BANK_CHECK) | cut -d: -f1)
+
+proof-bad-stale-col:
+	$(call dram_induction,bad_stale_col,dram_open_bank,tests/cases/dram_no_bypass.patch,)
+	@grep -q ': counterexample.*open_bank_check.sv:$(STALE_COL_LINE)\.' $(PROOF_WORK)/bad_stale_col/verdict.txt \
+	  || { echo "FAIL bad case stale_col: the proof did not find the counterexample"; exit 1; }
+	@echo "PASS bad case stale_col: the proof rejects it"
+
 # Every run of the bench in the simulator, with the closed-bank check bound into the DRAM model.
 # The sign-off's bench may not reach inside the design, so the check stays out of its file list.
 BENCH_TOP    = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 # $(call open_bank_bench,CASE,DRAM_MODEL): one line per run, with the run's verdict and the number
-# of closed-bank errors. A run passes on exit 0 with BENCH PASS and no BENCH FAIL.
+# of closed-bank check errors. A run passes on exit 0 with BENCH PASS and no BENCH FAIL.
 define open_bank_bench
 	@test -n '$(SIM_COMMAND)' || { echo "FAIL $(1): no simulator command, run this through the project's Makefile"; exit 1; }
 	@rm -rf $(PROOF_WORK)/$(1) && mkdir -p $(PROOF_WORK)/$(1)
@@ -112,7 +134,7 @@ define open_bank_bench
 	    +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
 	  else verdict="fail (exit $$status)"; fi; \
-	  echo "$$test: $$verdict, $$(grep -c 'row hit on closed bank' $$log) closed-bank errors"; \
+	  echo "$$test: $$verdict, $$(grep -c 'DRAM model: row hit' $$log) check errors"; \
 	done > $(PROOF_WORK)/$(1)/runs.txt
 	@cat $(PROOF_WORK)/$(1)/runs.txt
 endef
@@ -120,7 +142,7 @@ endef
 open-bank-bench:
 	@test $(words $(BENCH_TESTS)) -gt 0 || { echo "FAIL open-bank-bench: $(DESIGN_JSON) lists no run"; exit 1; }
 	$(call open_bank_bench,open_bank_bench,rtl/cte_dram_model.sv)
-	@test $$(grep -c ': pass, 0 closed-bank errors$$' $(PROOF_WORK)/open_bank_bench/runs.txt) -eq $(words $(BENCH_TESTS)) \
+	@test $$(grep -c ': pass, 0 check errors$$' $(PROOF_WORK)/open_bank_bench/runs.txt) -eq $(words $(BENCH_TESTS)) \
 	  || { echo "FAIL open-bank-bench: not every run passed"; exit 1; }
 	@echo "PASS open-bank-bench: $(words $(BENCH_TESTS)) runs with the closed-bank check"
 
@@ -128,7 +150,13 @@ open-bank-bench-bad:
 	@mkdir -p $(PROOF_WORK)/open_bank_bench_bad
 	@patch -s -o - rtl/cte_dram_model.sv tests/cases/dram_hit_on_closed_bank.patch > $(PROOF_WORK)/hit_closed_bank.sv
 	$(call open_bank_bench,open_bank_bench_bad,$(PROOF_WORK)/hit_closed_bank.sv)
-	@grep -qv ', 0 closed-bank errors$$' $(PROOF_WORK)/open_bank_bench_bad/runs.txt \
+	@grep -qv ', 0 check errors$$' $(PROOF_WORK)/open_bank_bench_bad/runs.txt \
 	  || { echo "FAIL bad case hit_closed_bank: no run of the bench saw the closed-bank error"; exit 1; }
-	@echo "PASS bad case hit_closed_bank: the check fails in $$(grep -vc ', 0 closed-bank errors$$' \
+	@echo "PASS bad case hit_closed_bank: the check fails in $$(grep -vc ', 0 check errors$$' \
 	  $(PROOF_WORK)/open_bank_bench_bad/runs.txt) runs"
+	@patch -s -o - rtl/cte_dram_model.sv tests/cases/dram_no_bypass.patch > $(PROOF_WORK)/no_bypass.sv
+	$(call open_bank_bench,open_bank_bench_no_bypass,$(PROOF_WORK)/no_bypass.sv)
+	@grep -q 'stale column countdown' $(PROOF_WORK)/open_bank_bench_no_bypass/*.log \
+	  || { echo "FAIL bad case no_bypass: no run of the bench saw a stale column countdown"; exit 1; }
+	@echo "PASS bad case no_bypass: a stale column countdown in $$(grep -l 'stale column countdown' \
+	  $(PROOF_WORK)/open_bank_bench_no_bypass/*.log | wc -l) runs"
