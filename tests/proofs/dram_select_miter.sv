@@ -101,7 +101,9 @@ module dram_select_miter #(
   assign held_same = model.window_start == copy.window_start && model.bus_wait_held == copy.bus_wait_held
                   && model.act_wait_held == copy.act_wait_held;
 
-  // The countdowns selected in the request cycle are the staged bank's own in the update cycle
+  // The countdowns selected in the request cycle are the staged bank's own in the update cycle:
+  // the bank counts down once in between, or the request ahead writes it and the bypass takes the
+  // written value. A request that names no bank (possible below 16 banks) selects zeros.
   logic selected_current;
 
   always_comb begin
@@ -114,16 +116,36 @@ module dram_select_miter #(
         selected_current = 1'b0;
       end
     end
+    if (model.stage_bank == '0
+        && (model.selected_act != '0 || model.selected_col != '0 || model.selected_pre != '0
+            || model.selected_rp_pre != 15'(model.rp))) begin
+      selected_current = 1'b0;
+    end
   end
 
+  // The same countdowns as release 1.3 reads them. Its select is an OR over stage_bank, so it
+  // gives the staged bank's countdowns only while stage_bank names at most one bank.
+  logic select_one_bank;
+  logic select_same;
+
+  assign select_one_bank = (model.stage_bank & (model.stage_bank - 1'b1)) == '0;
+  assign select_same = copy.selected_act == model.selected_act && copy.selected_col == model.selected_col
+                    && copy.selected_pre == model.selected_pre
+                    && 15'(copy.rp) + 15'(copy.selected_pre) == model.selected_rp_pre;
+
+  // Every invariant is asserted and none assumed, so one step of induction proves them together.
+  // select_same follows from the others, but it spares the solver a case split over the banks.
   always_comb begin
+    assert (window_taken_next == model.stage_valid);
     assert (settings_equal);
-    if (model.stage_valid) begin
-      assert (selected_current);
-    end
     assert (stage_equal);
     assert (rank_equal);
     assert (bank_equal == '1);
+    if (model.stage_valid) begin
+      assert (select_one_bank);
+      assert (selected_current);
+      assert (select_same);
+    end
     if (window_taken) begin
       assert (held_same);
       assert (start_model == start_copy && width_model == width_copy);

@@ -1,14 +1,15 @@
-# Proofs that mutants of the DRAM model's core reset change no window the tag tracker takes
+# Proofs of the DRAM model: mutants of its core reset change no window that the tag tracker takes,
+# and the model gives every window that release 1.3's gave
 
 PROOF_WORK     := build/proofs
 PROOF_TIMEOUT  := 1800
 PROOF_MODEL     = rtl/cte_dram_model.sv tests/proofs/dram_reset_miter.sv
 
 .PHONY: proofs proof-pre-bank9 proof-col-bank1 proof-bad-act-bank9 proof-open-bank proof-bad-hit-closed-bank \
-        proof-bad-stale-col proof-col-bad-case open-bank-bench open-bank-bench-bad
+        proof-bad-stale-col proof-col-bad-case proof-select proof-select-bad-case open-bank-bench open-bank-bench-bad
 
 proofs: proof-pre-bank9 proof-bad-act-bank9 proof-open-bank proof-bad-hit-closed-bank proof-bad-stale-col proof-col-bank1 \
-        proof-col-bad-case open-bank-bench open-bank-bench-bad
+        proof-col-bad-case open-bank-bench open-bank-bench-bad proof-select proof-select-bad-case
 
 # $(call dram_proof,CASE,PATCH,DEFINES): a miter of the model and its patched copy, written as AIGER
 # from a start of zeros. A search of 6 cycles looks for a counterexample first. Without one, the
@@ -52,15 +53,15 @@ proof-bad-act-bank9:
 # that bank holds it in the update cycle, and the bank is open. It is proved by k-induction on
 # the model alone, and bound into every run of the bench.
 OPEN_BANK_CHECK   := tb/cte_dram_open_bank_check.sv
-PROOF_MITERS      := tests/proofs/dram_col_miter.sv
+PROOF_MITERS      := tests/proofs/dram_col_miter.sv tests/proofs/dram_select_miter.sv tests/proofs/cte_dram_model_previous.sv
 INDUCTION_TIMEOUT := 3600
 
 # $(call dram_induction,CASE,JOB,MODEL_PATCH,MUTANT_PATCH,TASK): tests/proofs/JOB.sby (its TASK
-# if given) on the model, patched if MODEL_PATCH is given, beside the check, the miters and a
-# mutant copy patched with MUTANT_PATCH. Every register starts at zero. The verdict comes from
-# the last line of the run: PASS is "proved" (for a search, "no counterexample"), FAIL
-# "counterexample" (from zeros), UNKNOWN "not proved" (the induction step fails) and anything
-# else, a time-out included, "undecided".
+# if given) on the model, patched if MODEL_PATCH is given, beside the check, the miters, release
+# 1.3's model and a mutant copy patched with MUTANT_PATCH. Every register starts at zero. The
+# verdict comes from the last line of the run: PASS is "proved" (for a search, "no
+# counterexample"), FAIL "counterexample" (from zeros), UNKNOWN "not proved" (the induction step
+# fails) and anything else, a time-out included, "undecided".
 define dram_induction
 	@rm -rf $(PROOF_WORK)/$(1) && mkdir -p $(PROOF_WORK)/$(1)
 	@$(if $(3),patch -s -o - rtl/cte_dram_model.sv $(3),cat rtl/cte_dram_model.sv) > $(PROOF_WORK)/$(1)/cte_dram_model.sv
@@ -97,6 +98,27 @@ proof-col-bad-case:
 	@grep -q ': counterexample' $(PROOF_WORK)/col_act_bank9/verdict.txt \
 	  || { echo "FAIL bad case col_act_bank9: the search did not find the counterexample"; exit 1; }
 	@echo "PASS bad case col_act_bank9: the miter rejects it"
+
+# The DRAM model against release 1.3's, whose select of the bank countdowns sat in the update
+# cycle. tests/proofs/dram_select_miter.sv holds the invariants that make one step of induction
+# enough.
+proof-select:
+	$(call dram_induction,select,dram_select_miter,,,prove)
+	@grep -q ': proved ' $(PROOF_WORK)/select/verdict.txt
+
+# Bad case: the bypass from the request ahead is dropped, so a request that follows one to the
+# same bank selects the countdowns from before that request's update. The search goes on past
+# the first failed invariant, and the bad case passes only where the windows differ too.
+SELECT_WINDOW_LINE = $(shell grep -n 'assert .start_model == start_copy' tests/proofs/dram_select_miter.sv | cut -d: -f1)
+
+proof-select-bad-case:
+	$(call dram_induction,select_no_bypass,dram_select_miter,tests/cases/dram_no_bypass.patch,,search)
+	@grep -q ': counterexample' $(PROOF_WORK)/select_no_bypass/verdict.txt \
+	  || { echo "FAIL bad case no_bypass: the search did not find the counterexample"; exit 1; }
+	@step=$$(grep -m1 'failed assertion .*dram_select_miter.sv:$(SELECT_WINDOW_LINE)\.' $(PROOF_WORK)/select_no_bypass/sby.log \
+	  | sed 's/.* step //'); \
+	  test -n "$$step" || { echo "FAIL bad case no_bypass: the windows of the two models never differ"; exit 1; }; \
+	  echo "PASS bad case no_bypass: the miter rejects it, and the windows differ in step $$step"
 
 # Bad case: a row hit that ignores the open flag, so a request to a closed bank whose stale row
 # matches reads its column countdown
