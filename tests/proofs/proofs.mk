@@ -54,7 +54,7 @@ proof-bad-act-bank9:
 # the model alone, and bound into every run of the bench.
 OPEN_BANK_CHECK   := tb/cte_dram_open_bank_check.sv
 PROOF_MITERS      := tests/proofs/dram_col_miter.sv tests/proofs/dram_select_miter.sv tests/proofs/cte_dram_model_previous.sv
-INDUCTION_TIMEOUT := 3600
+INDUCTION_TIMEOUT := 900
 
 # $(call dram_induction,CASE,JOB,MODEL_PATCH,MUTANT_PATCH,TASK): tests/proofs/JOB.sby (its TASK
 # if given) on the model, patched if MODEL_PATCH is given, beside the check, the miters, release
