@@ -1051,6 +1051,36 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - grade_tests.rst
+   * - pr5
+     - 2a3315b
+     - make proofs, each target alone: pre_bank9 proved (487 s), open_bank proved, three bad cases rejected, open-bank bench 12 of 12 (10 s); col_bank1 no answer after 1,090 s, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - dram_select_proof.rst
+   * - pr6
+     - 2a3315b
+     - trial forms of the select miter and the closed-bank check: all invariants asserted, depth 1, z3, proved in 201 s; without select_same or on yices no answer after 15 min; the former check proved on a model without the bypass
+     -
+     -
+     -
+     -
+     -
+     -
+     - dram_select_proof.rst
+   * - pr7
+     - 72ff4b5
+     - make proofs in 863 s, every target passes: pre_bank9 proved (481 s), open_bank proved (depth 4), col_bank1 proved (depth 1, 23 s), select proved against release 1.3's model (depth 1, 241 s); six bad-case targets reject their cases, open-bank bench 12 of 12
+     -
+     -
+     -
+     -
+     -
+     -
+     - dram_select_proof.rst
 
 Records
 -------
@@ -1095,6 +1125,9 @@ Records
 - speed_grade_1200.rst: release 2.0's first runs at 1200 MHz: the DRAM
   model's earlier bank select, the spare flops without spare gates, and
   the sign-off of that layout at 833 ps by a run-time configuration
+- dram_select_proof.rst: the DRAM model's proofs on the request-cycle
+  select: the closed-bank check rewritten, survivor 26's miter and the
+  miter against release 1.3's proved by one step of induction
 - eco2_layout.rst: ECO 2 in metal and vias, runs l1 and l2: the
   neighbours that the router moved and how the route holds them, the
   frozen check, the changed layers and quick timing
