@@ -852,7 +852,7 @@ congestion report, and hold is over SS, TT and FF.
      -
      - speed_grade_1200.rst
    * - gt1
-     - 74ad83e
+     - c625c44
      - make grade-tests: 5 DRAM window tests at 0.833 and 0.941 ns, 10 of 10 runs pass (136 named cases each grade)
      -
      -
@@ -862,7 +862,7 @@ congestion report, and hold is over SS, TT and FF.
      -
      - grade_tests.rst
    * - gt2
-     - 74ad83e
+     - c625c44
      - make grade-tests-bad-case: dram_no_bypass fails 22 of 120 bypass cases, dram_no_decrement 112 of 120, at both grades; both caught
      -
      -
@@ -872,7 +872,7 @@ congestion report, and hold is over SS, TT and FF.
      -
      - grade_tests.rst
    * - gt3
-     - 74ad83e
+     - c625c44
      - make grade-tests-verilator: the same 10 runs in Verilator pass, with gt1's counts
      -
      -
@@ -902,7 +902,7 @@ congestion report, and hold is over SS, TT and FF.
      -
      - ecomargin_1200.rst
    * - tr5
-     - 11f22ea
+     - 32cde80
      - make trial at 833/1666 ps, drop counters picked by the count of drops: drops_pending +64.1, hold_drop_total +77.0, dropped_inc +83.6; both parsed_good fail (-8.9, -7.8)
      - -8.9
      - -16.7
@@ -912,7 +912,7 @@ congestion report, and hold is over SS, TT and FF.
      -
      - ecomargin_1200.rst
    * - pr2
-     - e8f5285
+     - 5884c12
      - make proof-record-queue: the queue proved equal to 2a3315b's; make proof-bad-record-queue gives its counterexample
      -
      -
@@ -922,7 +922,7 @@ congestion report, and hold is over SS, TT and FF.
      -
      - ecomargin_1200.rst
    * - fn3
-     - e8f5285
+     - 5884c12
      - signoff --only lock,design,bench,coverage,mutants at 0.941 ns: 5 passed, bench 18 of 18 (record latency 11), mutants 30 of 30 and 20 of 20 caught
      -
      -
@@ -932,7 +932,7 @@ congestion report, and hold is over SS, TT and FF.
      -
      - ecomargin_1200.rst
    * - fn4
-     - e8f5285
+     - 5884c12
      - signoff --only lock,design,bench at 0.833 ns, run-time configuration: 3 passed, bench 18 of 18 (flit rate 100%, record latency 10)
      -
      -
@@ -942,7 +942,7 @@ congestion report, and hold is over SS, TT and FF.
      -
      - ecomargin_1200.rst
    * - md1
-     - 1a5026c
+     - 1b41718
      - make -C model THREADS=1: tag_protocol, tracker_pipeline and dram_select pass; dram_select 257,364 states in 86 s
      -
      -
@@ -952,7 +952,7 @@ congestion report, and hold is over SS, TT and FF.
      -
      - dram_select_model.rst
    * - md2
-     - 1a5026c
+     - 1b41718
      - make -C model model-fault: 16 of 16 broken variants report their own error, 7 of them in the DRAM select
      -
      -
@@ -983,7 +983,7 @@ congestion report, and hold is over SS, TT and FF.
      - spare_clocking.rst
    * - sc3
      - 2a3315b
-     - make final from sc2: insertion 216.6 ps, hold cells 6.33%; spare check (8206a69) PASS 960 cells in 64 groups, spare list 960; check-bad-cases 10 of 10
+     - make final from sc2: insertion 216.6 ps, hold cells 6.33%; spare check (4f10289) PASS 960 cells in 64 groups, spare list 960; check-bad-cases 10 of 10
      - +16.9 (quick timing)
      - 0
      - +6.4 (FF, shift)
@@ -992,7 +992,7 @@ congestion report, and hold is over SS, TT and FF.
      - 8,729.7
      - spare_clocking.rst
    * - sc4
-     - be217e9
+     - 47ddff8
      - dry-run ECO (tests/cases/eco_dry_run.patch) on sc3 at 833 ps: 19 spares in 6 groups, 45 nets rerouted, 0 violations, 0 cells changed, patch proof PASS, changed layers M1 to M7
      - +16.9 (ECO timing)
      - 0
@@ -1002,7 +1002,7 @@ congestion report, and hold is over SS, TT and FF.
      -
      - spare_clocking.rst
    * - sc5
-     - be217e9
+     - 47ddff8
      - make eco-bad-cases on sc4's layout: 6 of 6 steps pass (connect, changed layers 3 of 3, patch proof, grade, own checks 12 of 12, spare hold case)
      -
      -
@@ -1012,7 +1012,7 @@ congestion report, and hold is over SS, TT and FF.
      -
      - spare_clocking.rst
    * - gt5
-     - 6a5dc64
+     - 88dec7f
      - make grade-tests with select_traces and the select unit bench: 12 of 12 runs pass (select_traces 5 of 5 cases each grade), dram_select 2 of 2 cases
      -
      -
@@ -1022,7 +1022,7 @@ congestion report, and hold is over SS, TT and FF.
      -
      - grade_tests.rst
    * - gt6
-     - 6a5dc64
+     - 88dec7f
      - make grade-tests-bad-case: 7 of 7 grade bad cases caught at both grades (3 new for select_traces), 2 of 2 unit bad cases (reset keeps stage, tRP a cycle early)
      -
      -
@@ -1032,7 +1032,7 @@ congestion report, and hold is over SS, TT and FF.
      -
      - grade_tests.rst
    * - gt7
-     - 6a5dc64
+     - 88dec7f
      - by hand: the two unit-only select faults pass all 12 grade runs, so they are misses at the ports
      -
      -
@@ -1042,7 +1042,7 @@ congestion report, and hold is over SS, TT and FF.
      -
      - grade_tests.rst
    * - gt8
-     - 6a5dc64
+     - 88dec7f
      - make grade-tests-verilator: 12 of 12 runs pass in Verilator, select_traces included
      -
      -
@@ -1072,7 +1072,7 @@ congestion report, and hold is over SS, TT and FF.
      -
      - dram_select_proof.rst
    * - pr7
-     - 72ff4b5
+     - 3c8eb03
      - make proofs in 863 s, every target passes: pre_bank9 proved (481 s), open_bank proved (depth 4), col_bank1 proved (depth 1, 23 s), select proved against release 1.3's model (depth 1, 241 s); six bad-case targets reject their cases, open-bank bench 12 of 12
      -
      -

@@ -75,10 +75,10 @@ the tracker are not modelled.
 Runs
 ----
 
-Both runs are on 1a5026c with one thread (``make -C model THREADS=1``
+Both runs are on 1b41718 with one thread (``make -C model THREADS=1``
 and ``make -C model model-fault``, which always uses one thread). The
 figures of the two older models come from the same target's first run on
-9474d6a, in which those models were as they are now.
+e1d4f8f, in which those models were as they are now.
 
 .. list-table::
    :header-rows: 1

@@ -116,7 +116,7 @@ carries on past the first failure. The invariants fail in step 2 and the
 windows of the two models in step 3, and ``make proof-select-bad-case``
 passes only when the windows differ.
 
-Run pr7 is ``make proofs`` on 72ff4b5, one target at a time.
+Run pr7 is ``make proofs`` on 3c8eb03, one target at a time.
 
 .. list-table::
    :header-rows: 1

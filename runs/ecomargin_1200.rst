@@ -47,7 +47,7 @@ Results
 Trial placement at core_clk 833 ps and cap_clk 1,666 ps
 (``make trial THREADS=4 TRIAL_CORE_PERIOD=833 TRIAL_CAP_PERIOD=1666``),
 setup at SS with the specification's 30 ps uncertainty. Slack is the worst
-endpoint of each group. tr5 is the change on 11f22ea:
+endpoint of each group. tr5 is the change on 32cde80:
 
 .. list-table::
    :header-rows: 1

@@ -78,12 +78,12 @@ counterexamples from the proofs, go in the same way as named step lists.
 Runs
 ----
 
-Run gt1 is ``make grade-tests`` on 74ad83e, 10 runs in 6 s. Run gt2 is
-``make grade-tests-bad-case`` on 74ad83e. It copies rtl/ into build/grade
+Run gt1 is ``make grade-tests`` on c625c44, 10 runs in 6 s. Run gt2 is
+``make grade-tests-bad-case`` on c625c44. It copies rtl/ into build/grade
 and applies tests/cases/dram_no_bypass.patch (the same-bank bypass
 removed) or dram_no_decrement.patch (the selected countdowns taken without
 the decrement for the cycle between), 14 s. Run gt3 is
-``make grade-tests-verilator`` on 74ad83e, a 4.5-minute build followed by
+``make grade-tests-verilator`` on c625c44, a 4.5-minute build followed by
 the same 10 runs, with the same edge and record counts as gt1. Run gt4 is
 the locked bench's dram test on both patched copies (poppy by hand,
 ``+test=dram``).
@@ -235,7 +235,7 @@ t_rp in selected_rp_pre) for the unit bench, which
 now runs each bad case on its own test alone, and then the unit bench's
 bad cases.
 
-Runs gt5, gt6 and gt8 are on 6a5dc64. Run gt7 is the grade-bad-case-runs
+Runs gt5, gt6 and gt8 are on 88dec7f. Run gt7 is the grade-bad-case-runs
 target by hand with all six tests on the two unit-only bad cases, and
 the unit bench on the other five.
 

@@ -27,9 +27,11 @@ sc1 is ``make cts THREADS=4 FLOW_SDC=build/trial/constraints/flow.sdc``
 in a checkout of 827c334 of its own, with a spare clock gate in every
 group among the tree builder's sinks (CTE_SPARE_GATES_AFTER_TREE = 0),
 the arrangement of run w1 and of the head before 6fe6fa6. sc2 is the
-same command at 2a3315b. Both trees were measured with
-the checks of 8206a69 on the tree stage's database, with parasitics
-estimated from placement and the same run-time constraints::
+same command at 2a3315b. Both trees were measured with the checks of
+4f10289 on the tree stage's database, with parasitics estimated from
+placement and the same run-time constraints, which a MODE_SDC variable
+gave the checks at the time (the head takes them from the grade's
+constraint files by GRADE)::
 
    make clock-tree-func-SS clock-tree-func-FF hold-buffers FINAL_ODB=.../4_cts.odb FINAL_SPEF= \
      MODE_SDC=build/trial/constraints/%.sdc
