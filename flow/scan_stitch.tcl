@@ -172,7 +172,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # A first stage moves into the chain of the flop that it feeds. Left in another chain, it can be
-# the only flop of its domain there, and then it feeds that run's lockup latch as well.
+# the only flop of its domain there, and then it feeds that run's lockup latch as well. The
+# nearest ordinary flop of that chain goes the other way, so the lengths stay even.
+set followers [lmap source [array names follower] {set follower($source)}]
 foreach source [array names follower] {
   set from $chain_of($source)
   set to $chain_of($follower($source))
@@ -180,10 +182,36 @@ foreach source [array names follower] {
     continue
   }
   set index [lsearch -exact -index 0 $chain_members($from) $source]
-  set chain_members($to) [linsert $chain_members($to) [lsearch -exact -index 0 $chain_members($to) $follower($source)] \
-                            [lindex $chain_members($from) $index]]
-  set chain_members($from) [lreplace $chain_members($from) $index $index]
+  set item [lindex $chain_members($from) $index]
+  lassign $item -> x y
+  set swap ""
+  foreach same_domain {1 0} {
+    set best_distance ""
+    foreach other $chain_members($to) {
+      lassign $other inst other_x other_y
+      if {$first_stage($inst) || $inst in $followers || [string match spare_* [$inst getName]]
+          || ($same_domain && $domain($inst) ne $domain($source))} {
+        continue
+      }
+      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set swap $other
+        set best_distance $distance
+      }
+    }
+    if {$swap ne ""} {
+      break
+    }
+  }
+  if {$swap eq ""} {
+    error "scan stitch: chain $to has no ordinary flop to give for [$source getName]"
+  }
+  set chain_members($from) [lreplace $chain_members($from) $index $index $swap]
+  set swap_index [lsearch -exact -index 0 $chain_members($to) [lindex $swap 0]]
+  set chain_members($to) [lreplace $chain_members($to) $swap_index $swap_index]
+  set chain_members($to) [linsert $chain_members($to) [lsearch -exact -index 0 $chain_members($to) $follower($source)] $item]
   set chain_of($source) $to
+  set chain_of([lindex $swap 0]) $from
 }
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
