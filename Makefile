@@ -560,7 +560,7 @@ handoff-bad-pin_order_swapped:
 # A used spare marked free in the list, and the changed-layers list without M7
 handoff-bad-spare_list_use:
 	$(call spoil,spare_list_use,$(HANDOFF)/spare_cells.txt,$(HANDOFF_BAD)/spare_list_use.txt)
-	$(call handoff_reject,spare_list_use,spare_list,spare_g07_buf_0 is listed as free. but the change list names it,\
+	$(call handoff_reject,spare_list_use,spare_list,spare_g08_buf_0 is listed as free. but the change list names it,\
 	  $(call readback_spares,$(HANDOFF_BAD)/spare_list_use.log,$(HANDOFF_BAD)/spare_list_use.out,$(HANDOFF_BAD)/spare_list_use.txt); \
 	  ! grep -q '^spare_list: FAIL' $(HANDOFF_BAD)/spare_list_use.log)
 
