@@ -1081,6 +1081,106 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - dram_select_proof.rst
+   * - v10
+     - d7c5312
+     - final layout of 2a3315b's RTL with the committed 1200 MHz constraints (make final THREADS=4): repeats w2; own spare check 192 problems
+     - +16.9 (quick timing, 0.833 ns)
+     - 0
+     - +6.4 (FF, shift)
+     - 100
+     - 0
+     - 
+     - layout_1200.rst
+   * - v11
+     - e4f6e43
+     - final layout with the drop counters picked by the count of drops: ECO margin 81.0 ps, hold cells 5.98%, own checks 7 of 7 (run oc10)
+     - +20.9 (quick timing, 0.833 ns)
+     - 0
+     - +9.3 (FF, shift)
+     - 91
+     - 0
+     - 
+     - layout_1200.rst
+   * - sg3
+     - e4f6e43
+     - signoff run signoff/alfreton_cte_1200.toml on v11, stopped after 16 checks: crossings FAIL, u_cap_reset_sync.first_stage feeds scan_lockup_7_2
+     - +20.9
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - layout_1200.rst
+   * - v12
+     - b10cec3
+     - final layout with each first stage stitched into its follower's chain: crossings pass; chains 683 to 685 flops; own checks 7 of 7 (run oc11); hand-off h8 12 of 12
+     - +26.6 (quick timing, 0.833 ns)
+     - 0
+     - +8.9 (FF, shift)
+     - 119
+     - 0
+     - 
+     - layout_1200.rst
+   * - dr3
+     - b10cec3
+     - dry-run ECO on v12: patch proof PASS, 15 spares; ECO route left 3 violations (M2 end of line between eco_7 and eco_11 at spare_g59_oai22_0), failed
+     - 
+     - 
+     - 
+     - 
+     - 3
+     - 
+     - layout_1200.rst
+   * - sg5, sg6
+     - b10cec3
+     - signoff run at 1200 MHz and 1.0625 GHz on v12 (--record), stopped for v13 after 24 and 23 checks passed, none failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - layout_1200.rst
+   * - c15
+     - 2ceaa7d
+     - CI on a clean clone with an empty HOME: 11 passed, 1 failed (check-floorplan: chain lengths differ by more than one flop) in 14 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - layout_1200.rst
+   * - v13
+     - 1f6865c
+     - release 2.0's layout: chains within one flop; insertion 220.0 ps, skew 44.2 ps, hold cells 6.58% (run oc12, own checks 7 of 7); hand-off h9 12 of 12, bad cases 9 of 9
+     - +15.4 (quick timing, 0.833 ns)
+     - 0
+     - +8.7 (FF, shift)
+     - 95
+     - 0
+     - 8,729 (std cells)
+     - layout_1200.rst
+   * - dr4, dr5
+     - 1f6865c
+     - dry-run ECO on v13: 19 spares in 6 groups, 47 nets, 0 violations, M1 to M7; at 0.833 ns +83.1 ps through the changed nets; eco-bad-cases 6 of 6
+     - +15.4
+     - 0
+     - +8.7
+     - 
+     - 0
+     - 
+     - layout_1200.rst
+   * - lk1
+     - 25e2668
+     - signoff run --only lock in a clean clone of release 1.3 inside the project's parent folder: FAIL, 4 of 6 locked files missing or changed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - layout_1200.rst
 
 Records
 -------
@@ -1144,3 +1244,7 @@ Records
   gate-less groups at the tree stage at 833 ps, the spare check and the ECO
   scripts brought to the gate-less groups and the grade, and the dry-run
   ECO at 833 ps
+- layout_1200.rst: release 2.0's layout at 1200 MHz, builds v10 to v13,
+  the scan-chain fixes that the crossing and floorplan checks asked for,
+  hold cells by cause beside release 1.3, the hand-off, the dry-run ECO
+  and the lock check of release 1.3
