@@ -640,9 +640,11 @@ against the RTL and records named before the plan changed.
      - ``make grade-tests``: T_CL and BASE_LAT written while column
        countdowns run, a cfg reset with timings other than the defaults
        and the same-bank bypass cases, with ``make
-       grade-tests-bad-case`` (runs gt1 and gt2); ``make model``, the
-       Murphi model of the DRAM select (runs md1 and md2); the locked
-       testbench unchanged at both grades in ``make signoff``
+       grade-tests-bad-case`` (runs gt1, gt2, gt5 and gt6); ``make
+       model``, the Murphi model of the DRAM select (runs md1 and md2);
+       ``make proofs`` with proof-select, the new model proved against
+       release 1.3's (run pr7); the locked testbench unchanged at both
+       grades in ``make signoff``
    * - H2
      - The stop counts from the cycle in which a record is due. With the
        duplicate check at request cycle 4, a duplicate of tag 9 sampled

@@ -785,7 +785,7 @@ group's flops, which release 2.0 removes (see Spare flops).
        8,491 um2 (128.8 um2 with the gates)
    * - utilization
      - 0.63% of the core, since the spares count like any other cell.
-       Layout v11 of release 2.0 fills the core to 53.69% at the
+       The release 2.0 layout (v13) fills the core to 53.69% at the
        floorplan and 54.32% with the spares
 
 Contents of a group
@@ -1080,10 +1080,10 @@ follows:
      - +83.6
 
 The change costs 961 cells after synthesis (43,593 to 44,554) and no
-register (10,813 in both). On layout v11, built from this RTL with the
-committed constraints, ``make eco-margin`` at SS in func mode at 1200 MHz
-gives the holding registers 81.0 ps, the settings 93.9 ps and the
-counters 81.0 ps.
+register (10,813 in both). On the release 2.0 layout (v13), built from
+this RTL with the committed constraints, ``make eco-margin`` at SS in
+func mode at 1200 MHz gives the holding registers 79.6 ps, the settings
+112.3 ps and the counters 74.0 ps.
 
 The two parsed_good registers of the flit units were the only failing
 endpoints of tr5 (-8.9 ps on S2M, -7.8 ps on M2S), and they were left as
@@ -1692,49 +1692,60 @@ is set by the insertion delay at the port registers, give up 739 of the
 the hold budget needs no fallback: it stays under 8%, planned at most
 7.0%.
 
-On layout v11 (see below) the hold cells take 513.62 um2 of a functional
-standard-cell area of about 8,589 um2, 5.98% (6,244 cells, 6.03% with the
-idle spare hold cells), against 6.72% in release 1.3. That leaves a
-later ECO about 87 um2 of hold cells, some 850 HB4xp67, before the 7.0%
-aim, and about 173 um2 before the 8% limit. Insertion at SS in func mode
-is 221.7 ps with 58.4 ps of skew, against 229.2 ps and 62.8 ps in
-release 1.3.
+On the release 2.0 layout (v13, see below) the hold cells take 566.67
+um2 of a functional standard-cell area of 8,617 um2, 6.58% (6,954 cells,
+6.62% with the idle spare hold cells), against 6.72% in release 1.3.
+That leaves a later ECO about 36 um2 of hold cells, some 350 HB4xp67,
+before the 7.0% aim, and about 123 um2 before the 8% limit. Insertion at
+SS in func mode is 220.0 ps with 44.2 ps of skew, against 229.2 ps and
+62.8 ps in release 1.3.
 
-Layout v11
-~~~~~~~~~~
+Layout of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
 
-Layout v11 is built from the RTL with the record queue change and the
-committed constraints (``make final THREADS=8``, 3 minutes 44 seconds
-from synthesis to the final stage). Its figures come from the flow, the
-quick timing of ``make final-timing`` and the own checks (run oc10), and
-not from the sign-off, whose runs on it have not finished.
+The layout of release 2.0 is v13, built from the RTL with the record
+queue change and the committed constraints (``make final THREADS=8``,
+about 3 minutes from placement to the final stage). Two scan-stitch
+faults came first: on v11 a synchronizer's first stage fed a lockup
+latch, which the crossing check failed, and on v12 the fix left chains
+of 683 to 685 flops, which the floorplan check failed. Each first stage
+now joins the chain of the flop that it feeds and trades places with the
+nearest ordinary flop there (runs/layout_1200.rst). The figures below
+are the flow's, the quick timing of ``make final-timing`` and the own
+checks (run oc12).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - layout v11
+     - layout v13
    * - cells and registers after synthesis
      - 44,554 and 10,813
    * - global routing overflow, detailed routing violations
-     - 0 and 0
+     - 95 and 0
    * - post-route ECO stage
-     - setup +28.4 ps and hold -19.2 ps after routing, then one round
-       (46 cells added, 3 resized, 94 nets) to setup +9.8 ps and hold
-       +10.2 ps
+     - setup +10.4 ps and hold -16.1 ps after routing, then one round
+       (47 cells added, 8 resized, 96 nets) to setup +10.8 ps and hold
+       +10.0 ps
    * - utilization
-     - 53.69% at the floorplan, 54.32% with the spares, 64.92% in the
+     - 53.69% at the floorplan, 54.32% with the spares, 65.05% in the
        layout
    * - SLVT
-     - 7.7% of cells
-   * - insertion and skew, func TT and FF (ps)
-     - 168.5 and 43.8, 140.4 and 36.6
+     - 9.4% of functional cells
+   * - insertion and skew, func SS, TT and FF (ps)
+     - 220.0 and 44.2, 170.1 and 39.1, 143.3 and 39.5
    * - insertion and skew, shift SS (ps)
-     - 242.9, 58.5
+     - 240.7, 44.3
+   * - hold cells by cause (functional share)
+     - port 4,951 (5.10%), scan 1,350 (0.94%), SRAM 612 (0.51%),
+       register 32, cross-domain 8, untimed 1; 6,954 cells, 6.58%
    * - spare-cell check
      - PASS, 960 cells, tie fan-out at most 12
+   * - dry-run ECO at 0.833 ns (runs dr4, dr5)
+     - 19 spares in 6 groups, 47 nets routed with 0 violations, M1 to
+       M7; +83.1 ps of setup through the changed nets; bad cases 6 of 6
 
-Quick timing of layout v11, WNS in ps (shift setup is the worst of the
+Quick timing of layout v13, WNS in ps (shift setup is the worst of the
 three corners):
 
 .. list-table::
@@ -1744,17 +1755,17 @@ three corners):
      - setup SS, TT, FF
      - hold SS, TT, FF
    * - func, 1200 MHz
-     - +20.9, +164.6, +226.3
-     - +21.5, +15.3, +10.2
+     - +15.4, +182.9, +244.6
+     - +23.8, +16.6, +11.5
    * - shift, 1200 MHz
-     - +733.5
-     - +21.5, +15.3, +9.3
+     - +743.9
+     - +23.5, +14.9, +8.7
    * - func, 1.0625 GHz
-     - +128.9, +272.6, +334.3
-     - +21.5, +15.3, +10.2
+     - +123.4, +290.9, +352.6
+     - +23.8, +16.6, +11.5
    * - shift, 1.0625 GHz
-     - +841.5
-     - not listed
+     - +851.9
+     - +23.5, +14.9, +8.7
 
 Verification of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1773,18 +1784,22 @@ records in runs/.
      - tb/cte_grade_tb.sv at both grades: T_CL and BASE_LAT written
        while column countdowns run, a cfg reset with timings other than
        the defaults, responses two and three cycles behind their request,
-       and 120 named same-bank bypass cases of the select. The Murphi
-       model's counterexample cases go into the same bench as named
-       cases
-     - gt1: 136 named cases a grade, 10 of 10 runs pass at 0.833 and
-       0.941 ns (runs/grade_tests.rst)
+       120 named same-bank bypass cases of the select, and the Murphi
+       model's counterexamples as the named cases of select_traces. The
+       select's unit bench (tb/cte_dram_select_tb.sv, ``make
+       dram-select-unit``) adds the two counterexamples that the ports
+       cannot reach: a one-cycle core reset and a T_RP change between a
+       conflict's request and update cycles
+     - gt5: 12 of 12 runs pass at 0.833 and 0.941 ns, and the unit bench
+       2 of 2 cases (runs/grade_tests.rst)
    * - ``make grade-tests-bad-case``
-     - the same tests on a select without the same-bank bypass
-       (tests/cases/dram_no_bypass.patch) and on one without the
-       decrement for the cycle between (dram_no_decrement.patch), which
-       they must reject
-     - gt2: both rejected at both grades, 22 and 112 of the 120 bypass
-       cases failing
+     - the same tests on seven broken selects (tests/cases/dram_*.patch:
+       no bypass, no decrement for the cycle between, a decremented
+       bypass, a bypass without stage_valid, no open-row forwarding, the
+       stage kept across a reset, tRP a cycle early), which they must
+       reject
+     - gt6: the five that the ports can reach are rejected at both
+       grades, the last two by the unit bench alone (gt7)
    * - ``make model``
      - the Murphi model of the DRAM select (protocol models document,
        DRAM select model) beside the two protocol models.
@@ -1804,11 +1819,15 @@ records in runs/.
      - pr2: proved by ABC's dprove in about 5 s, and the bad case gives
        its counterexample (runs/ecomargin_1200.rst)
    * - ``make proofs``
-     - the DRAM model's reset proofs. The miter of the new select
-       against release 1.3's model (tests/proofs/dram_select_miter.sv)
-       has no target, because it had no answer after 30 minutes
-     - pr1: the select's equivalence is not proved
-       (runs/speed_grade_1200.rst)
+     - the DRAM model's reset proofs, the closed-bank check written for
+       the request-cycle select, and proof-select: the new model proved
+       against release 1.3's (tests/proofs/dram_select_miter.sv, with
+       tests/proofs/cte_dram_model_previous.sv) by one induction step
+       with invariants on the select registers. Each proof has a bad
+       case, and a time-out of 900 s fails
+     - pr7: every target passes in 863 s, proof-select proved in 241 s
+       on the full model (32 banks, 14-bit countdowns)
+       (runs/dram_select_proof.rst)
    * - ``make signoff``
      - the layout at 1200 MHz, signed off by both configurations, with
        the locked testbench at each grade's period
