@@ -1182,7 +1182,7 @@ congestion report, and hold is over SS, TT and FF.
      - 
      - layout_1200.rst
    * - sg7
-     - 4326c9e
+     - 1f6865c
      - signoff run signoff/alfreton_cte_1200.toml --record on v13 (7 threads): SIGNOFF PASS alfreton_cte_1200, 29 passed; setup func SS/TT/FF +20.7/+187.9/+249.4 ps, IR 1.18%/1.32%, power 140.9 mW; runs/signoff.csv rows written
      - +20.7
      - 0
@@ -1192,7 +1192,7 @@ congestion report, and hold is over SS, TT and FF.
      - 8,729
      - layout_1200.rst
    * - sg8
-     - 4326c9e
+     - 1f6865c
      - signoff run signoff/alfreton_cte.toml --record on v13 beside sg7: SIGNOFF PASS alfreton_cte, 29 passed; setup func SS +128.7 ps, power 125.0 mW; runs/signoff.csv rows written
      - +128.7
      - 0
