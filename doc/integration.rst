@@ -21,8 +21,8 @@ runs/release_1_2.rst and runs/release_1_3.rst).
 Release 2.0
 -----------
 
-Release 2.0 runs core_clk at 1200 MHz (0.833 ns, cap_clk 1.666 ns) with
-release 1.3's function. It is one layout, built and closed at 1200 MHz
+Release 2.0 (commit ef8f4c7) runs core_clk at 1200 MHz (0.833 ns,
+cap_clk 1.666 ns) with release 1.3's function. It is one layout, built and closed at 1200 MHz
 and signed off at both grades, so the chip can run it at 1200 MHz or at
 1.0625 GHz (0.941 ns) from the same GDS. cfg_clk and scan_clk stay at
 10 ns.
@@ -315,7 +315,7 @@ synchronous paths with no exception. cfg_clk is asynchronous to both.
 
 The insertion delay below is from each clock pin to the registers'
 clock pins, without derates, from the own clock-tree check on the final
-layout. The chip's clock tree does not need to match it, because the
+layout (run oc12). The chip's clock tree does not need to match it, because the
 port budgets count from the pins (next section). It is published so that
 the chip team can place the link layer's and capture memory's clocks
 knowingly.
@@ -328,26 +328,28 @@ knowingly.
      - TT (ps)
      - FF (ps)
    * - core_clk, func
-     - 166.4 to 229.2
-     - 127.1 to 178.2
-     - 105.4 to 153.0
+     - 175.8 to 220.0
+     - 133.1 to 170.1
+     - 109.6 to 143.3
    * - core_clk port registers, mean
-     - 200.3
-     - 153.7
-     - 129.0
+     - 200.6
+     - 153.0
+     - 127.5
    * - cap_clk, func
-     - 174.5 to 195.7
-     - 127.9 to 143.6
-     - 101.5 to 114.5
+     - 177.5 to 191.7
+     - 130.9 to 141.0
+     - 103.8 to 112.5
    * - cfg_clk, func
-     - 181.4 to 197.0
-     - 136.9 to 150.0
-     - 111.5 to 123.5
+     - 188.5 to 201.5
+     - 136.8 to 147.5
+     - 108.1 to 117.9
    * - scan_clk, shift
-     - 187.0 to 250.0
-     - 142.8 to 193.8
-     - 114.4 to 165.7
+     - 196.4 to 240.7
+     - 146.7 to 185.7
+     - 116.7 to 156.0
 
+These are release 2.0's (layout v13). Release 1.3 had core_clk at 166.4
+to 229.2 ps at SS, with its port registers at a mean of 200.3 ps.
 The spare flops are among the core_clk and cap_clk registers above, and
 the SRAM clock pins among the core_clk sinks.
 
@@ -420,11 +422,11 @@ functional inputs must be held steady.
 Scan chains
 -----------
 
-There are 16 chains, scan_in[15:0] to scan_out[15:0], 10,878 flops in
-all, stitched by placement: the 10,750 functional flops and 128 spare
-flops, 8 in each chain. Every flop is an SDFH, which has only an inverted
-output, so each flop inverts the bit it passes on. A chain of odd length
-inverts from end to end.
+There are 16 chains, scan_in[15:0] to scan_out[15:0], 10,941 flops in
+all in release 2.0, stitched by placement: the 10,813 functional flops
+and 128 spare flops, 8 in each chain. Every flop is an SDFH, which has
+only an inverted output, so each flop inverts the bit it passes on. A
+chain of odd length inverts from end to end.
 
 .. list-table::
    :header-rows: 1
@@ -432,16 +434,18 @@ inverts from end to end.
    * - chains
      - flops
      - end to end
-   * - 0 and 8
-     - 679
+   * - 0, 5 and 10
+     - 683
      - inverts
-   * - 1 to 7 and 9 to 15
-     - 680
+   * - 1 to 4, 6 to 9 and 11 to 15
+     - 684
      - does not invert
 
-Ten lockup latches sit where a chain passes from one clock tree to
-another. In release 1.1 the chains held 671 to 681 flops and 12 of them
-inverted. The own scan-shift simulation of the routed netlist
+Nine lockup latches sit where a chain passes from one clock tree to
+another, and each synchronizer's first stage stands in the chain of the
+flop that it feeds. Release 1.3 had 10,878 flops in chains of 679 and
+680 flops with ten lockup latches, and in release 1.1 the chains held
+671 to 681 flops and 12 of them inverted. The own scan-shift simulation of the routed netlist
 (``make scan-sim``) shifts patterns through every chain, the spare flops
 included.
 
@@ -542,10 +546,8 @@ hold cells, 6.33%, with the port registers clocked 18.7 ps earlier.
 Open items
 ----------
 
-Release 2.0 has no release commit or release run yet, and its sign-off
-figures are not in these notes. Until it has, the chip team should take
-release 1.3 from its commit. The insertion delays, scan chains and hold
-cells in these notes are release 1.3's.
+The release 1.3 figures in these notes are marked as such; the others
+are release 2.0's (commit ef8f4c7, layout v13).
 
 The figures that rest on the SRAM's typical view are estimates, as said
 above.

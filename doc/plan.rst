@@ -1698,7 +1698,11 @@ um2 of a functional standard-cell area of 8,617 um2, 6.58% (6,954 cells,
 That leaves a later ECO about 36 um2 of hold cells, some 350 HB4xp67,
 before the 7.0% aim, and about 123 um2 before the 8% limit. Insertion at
 SS in func mode is 220.0 ps with 44.2 ps of skew, against 229.2 ps and
-62.8 ps in release 1.3.
+62.8 ps in release 1.3. The core_clk port registers, though, are
+clocked at a mean of 200.6 ps at SS, as in release 1.3 (200.3 ps), so
+the final layout does not keep the tree stage's 36 ps at the port
+registers, and why its port hold cells still fell by 231 was not
+traced.
 
 Layout of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1831,6 +1835,6 @@ records in runs/.
    * - ``make signoff``
      - the layout at 1200 MHz, signed off by both configurations, with
        the locked testbench at each grade's period
-     - not finished for layout v11. The locked testbench alone passes
-       18 of 18 at both grades on this RTL (fn3 and fn4,
-       runs/ecomargin_1200.rst)
+     - sg7 and sg8 on layout v13: SIGNOFF PASS alfreton_cte_1200 and
+       alfreton_cte, 29 checks passed each, with the locked testbench 18
+       of 18 at each grade (runs/layout_1200.rst)

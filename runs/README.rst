@@ -1211,6 +1211,16 @@ congestion report, and hold is over SS, TT and FF.
      - 
      - 
      - layout_1200.rst
+   * - lk2
+     - 25e2668
+     - signoff run --only lock in a clean clone of release 1.3 under /tmp: lock N/A, no ../shared/lock to compare
+     -
+     -
+     -
+     -
+     -
+     -
+     - layout_1200.rst
 
 Records
 -------

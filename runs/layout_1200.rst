@@ -174,10 +174,12 @@ were):
      - 6,954, 566.67 um2, 6.58%
      - 7,006, 576.07 um2, 6.72%
 
-The port paths lost 231 cells against release 1.3, in line with the
-tree-stage comparison of runs sc1 and sc2, where the spare gates' leaving
-the balance moved the port registers' mean arrival 36 ps earlier. The
-SRAM paths gained 234 cells; their cause was not traced. The functional
+The port paths lost 231 cells against release 1.3 and the SRAM paths
+gained 234; neither change was traced to its cause. At the tree stage
+the spare gates' leaving the balance moved the core_clk port registers'
+mean arrival 36 ps earlier (runs sc1 and sc2), but on the final layout
+their mean at SS is 200.6 ps, as in release 1.3 (200.3 ps), so the
+final layout does not keep that gain at the port registers. The functional
 area is 8,617.3 um2 (8,729.3 um2 with the idle spares). A later ECO has
 about 36 um2 of hold cells before the 7.0% aim and about 123 um2 before
 the 8% limit.
@@ -250,3 +252,11 @@ folder::
 
 So a release run of release 1.3 or older inside the project's parent
 folder fails its lock check, and the README says where they are rebuilt.
+
+Outside the project's parent folder there is no lock to compare. Run
+lk2 is the same command in a clean clone of 25e2668 under /tmp::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+
+A whole release run of release 1.3 there was not made, so it is not
+shown that ``--release`` accepts a lock check that is not applicable.
