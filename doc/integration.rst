@@ -7,12 +7,14 @@ team that places them: what the block hands over, what it assumes at its
 pins and what is still open. The interface specification gives the
 behaviour at the pins, and the plan gives the design. Release 2.0, the
 1200 MHz grade, is a new layout that serves both grades (next section).
-Its release commit and release run are still to come, and until then
-release 1.3 is the release to integrate: release 1.2's layout with ECO 2
-made in metal and vias alone. It is commit 25e2668, signed off by its
-release run f10, which rebuilt release 1.2 and ECO 2 from an empty build folder
-and gave SIGNOFF PASS for both, every own check passing. Release 1.2 is a
-new layout of release 1.1's function with spare cells for metal-only ECOs.
+It is commit ef8f4c7, signed off by its release run f11, which built the
+layout from an empty build folder and gave SIGNOFF PASS at both grades,
+every own check passing (runs/release_2_0.rst), and it is the release to
+integrate. Release 1.3, commit 25e2668, is release 1.2's layout with
+ECO 2 made in metal and vias alone, signed off by its release run f10,
+which rebuilt release 1.2 and ECO 2 from an empty build folder and gave
+SIGNOFF PASS for both. Release 1.2 is a new layout of release 1.1's
+function with spare cells for metal-only ECOs.
 Figures of release 1.2 are from run f7, the whole sign-off of the same
 layout from a clean clone, and its own checks; f8, f9 and f10 rebuilt that
 layout to the byte and gave the same figures (see runs/README.rst,
@@ -505,43 +507,45 @@ takes both in.
      - area (um2)
      - share of functional area
    * - port paths
-     - 5,182
-     - 465.50
-     - 5.43%
+     - 4,951
+     - 439.06
+     - 5.10%
    * - scan
-     - 1,344
-     - 81.69
-     - 0.95%
+     - 1,350
+     - 80.95
+     - 0.94%
    * - SRAM
-     - 378
-     - 22.76
-     - 0.27%
+     - 612
+     - 44.19
+     - 0.51%
    * - register to register, one clock
-     - 88
-     - 5.28
-     - 0.06%
+     - 32
+     - 1.88
+     - 0.02%
    * - cross-domain
-     - 13
-     - 0.79
+     - 8
+     - 0.52
      - 0.01%
    * - on no timed hold path
      - 1
      - 0.06
      - 0.00%
    * - functional total
-     - 7,006
-     - 576.07
-     - 6.72% (limit under 8%)
+     - 6,954
+     - 566.67
+     - 6.58% (limit under 8%)
    * - with the 128 idle spare hold cells, over all cells
-     - 7,134
-     - 587.27
-     - 6.75% (limit under 8%)
+     - 7,082
+     - 577.86
+     - 6.62% (limit under 8%)
 
-The functional standard-cell area is 8,569.7 um2, and 8,698.5 um2 with
-the spares. The port paths are the flit, res_ready and register inputs,
-which need 1.05 times the port registers' insertion delay less about
-25 ps, since their budgets count from the pins. Release 1.1 had 6,786
-hold cells, 6.33%, with the port registers clocked 18.7 ps earlier.
+These are release 2.0's (layout v13, run f11). The functional
+standard-cell area is 8,617.3 um2, and 8,729.3 um2 with the spares. The
+port paths are the flit, res_ready and register inputs, which need 1.05
+times the port registers' insertion delay less about 25 ps, since their
+budgets count from the pins. Release 1.3 had 7,006 hold cells, 6.72%
+(port paths 5,182, scan 1,344, SRAM 378), and release 1.1 had 6,786,
+6.33%, with the port registers clocked 18.7 ps earlier.
 
 Open items
 ----------

@@ -1221,6 +1221,16 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - layout_1200.rst
+   * - f11
+     - ef8f4c7
+     - release run of release 2.0, make signoff SIGNOFF_ARGS=--release on a clean clone inside the project's parent folder (43 minutes): SIGNOFF PASS alfreton_cte_1200 and alfreton_cte, 30 passed each; own checks 7 of 7; final DEF equal to v13's
+     - +20.7 (0.833 ns), +128.7 (0.941 ns)
+     - 0
+     - +8.4 (FF)
+     - 95
+     - 0
+     - 8,729
+     - release_2_0.rst
 
 Records
 -------
@@ -1288,3 +1298,4 @@ Records
   the scan-chain fixes that the crossing and floorplan checks asked for,
   hold cells by cause beside release 1.3, the hand-off, the dry-run ECO
   and the lock check of release 1.3
+- release_2_0.rst: the release run f11 of release 2.0 at both grades
