@@ -1231,6 +1231,16 @@ congestion report, and hold is over SS, TT and FF.
      - 0
      - 8,729
      - release_2_0.rst
+   * - c16
+     - 6abea7b
+     - CI on a clean clone with an empty HOME: 12 passed, 0 failed in 15 minutes (function and the bench at 0.941 ns, the DRAM window tests and their bad cases, place, check-floorplan, equivalence, early)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_0.rst
 
 Records
 -------

@@ -72,3 +72,6 @@ simulation, the SRAM figures on its typical view (estimates), and the
 tests outside the sign-off (``make grade-tests``, ``make proofs``,
 ``make model``), which ran on the same RTL in runs gt5 to gt8, pr7, md1
 and md2 rather than in this run.
+
+CI run c16 on a clean clone of 6abea7b (documents and records after the
+release commit) with an empty HOME passed 12 of 12 steps in 15 minutes.
