@@ -1213,7 +1213,7 @@ congestion report, and hold is over SS, TT and FF.
      - layout_1200.rst
    * - lk2
      - 25e2668
-     - signoff run --only lock in a clean clone of release 1.3 under /tmp: lock N/A, no ../shared/lock to compare
+     - signoff run --only lock in a clean clone of release 1.3 under /tmp: lock N/A, no lock folder to compare with
      -
      -
      -

@@ -254,9 +254,8 @@ So a release run of release 1.3 or older inside the project's parent
 folder fails its lock check, and the README says where they are rebuilt.
 
 Outside the project's parent folder there is no lock to compare. Run
-lk2 is the same command in a clean clone of 25e2668 under /tmp::
-
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+lk2 is the same command in a clean clone of 25e2668 under /tmp, and the
+sign-off reports the lock check as N/A, with nothing compared.
 
 A whole release run of release 1.3 there was not made, so it is not
 shown that ``--release`` accepts a lock check that is not applicable.
