@@ -1,12 +1,11 @@
 // Tag tracker: one entry per tag, matched against responses and aged for timeouts.
 //
 // A request's window, kind and line address are written into the tracker SRAM
-// three cycles after its header flit, and its valid bit, age and the top two
-// bits of its window start stamp are set in flops at the same edge. A response
-// reads the SRAM with its tag, is matched in its cycle 2 against the valid bit
-// and the stored kind, and has its latency judged in cycle 3. Ages advance on a
-// tick every TIMEOUT/2 cycles, and expired tags are reported one per cycle,
-// lowest first.
+// three cycles after its header flit, and its valid bit, age and start epoch
+// are set in flops at the same edge. A response reads the SRAM with its tag, is
+// matched in its cycle 2 against the valid bit and the stored kind, and has its
+// latency judged in cycle 3. Ages advance on a tick every TIMEOUT/2 cycles, and
+// expired tags are reported one per cycle, lowest first.
 
 module cte_tag_tracker (
   input  logic         clk,
@@ -104,13 +103,10 @@ module cte_tag_tracker (
   end
 
   // Tracker SRAM
-  logic [62:0] write_word;
-  // Bit 63 of the word is spare
-  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] write_word;
   logic [63:0] read_word;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign write_word = {window_width, window_start[13:0], request3_addr, request3_write};
+  assign write_word = {window_start[14], window_width, window_start[13:0], request3_addr, request3_write};
 
   cte_sram_1r1w u_tracker_ram (
     .clk        (clk),
@@ -119,14 +115,14 @@ module cte_tag_tracker (
     .read_data  (read_word),
     .write_en   (request3_valid),
     .write_addr (request3_tag),
-    .write_data ({1'b0, write_word})
+    .write_data (write_word)
   );
 
   // A read at the edge that writes its tag returns the old word, so the
   // written word is kept for that response (a response two cycles after its request)
   logic        bypass_hit;
   logic        bypass_clk;
-  logic [62:0] bypass_word;
+  logic [63:0] bypass_word;
 
   assign bypass_hit = request3_valid && response_valid && (request3_tag == response_tag);
 
@@ -168,7 +164,7 @@ module cte_tag_tracker (
   // Tag state in flops
   logic [127:0] tag_valid;
   logic [1:0]   tag_age [128];
-  logic [1:0]   tag_start_upper [128];
+  logic [2:0]   tag_epoch [128];
 
   // Expired tags, lowest first
   logic [127:0] expired;
@@ -208,11 +204,11 @@ module cte_tag_tracker (
 
   // Match in cycle 2. A tag that a request sets at this edge is still too
   // young, and a tag that a timeout reports now is already gone.
-  logic [62:0] entry_word;
+  logic [63:0] entry_word;
   logic        entry_outstanding;
   logic        matched;
 
-  assign entry_word = response2_bypass ? bypass_word : read_word[62:0];
+  assign entry_word = response2_bypass ? bypass_word : read_word;
   assign entry_outstanding = tag_valid[response2_tag]
                           && !(request3_valid && (request3_tag == response2_tag))
                           && !(pick_valid && (pick_tag == response2_tag));
@@ -260,9 +256,49 @@ module cte_tag_tracker (
     for (int tag = 0; tag < 128; tag++) begin
       if (request3_valid && (request3_tag == 7'(tag))) begin
         tag_age[tag] <= 2'd0;
-        tag_start_upper[tag] <= window_start[15:14];
       end else if (tick && tag_valid[tag] && (tag_age[tag] != 2'd3)) begin
         tag_age[tag] <= tag_age[tag] + 2'd1;
+      end
+    end
+  end
+
+  // Start epochs. The SRAM keeps bits 14 to 0 of a window's start stamp. For the
+  // rest, each tag counts the 32,768-cycle epochs from its start's epoch to the
+  // judging stamp's, plus one, and stops at EPOCH_FAR, where any response is
+  // over 65,535 cycles late. Latency is then exact however long a tag stays
+  // outstanding, as it can with timeouts off. The count runs with or without a
+  // timeout and never reports anything, so the ages are left alone.
+  localparam logic [2:0] EPOCH_FAR = 3'd5;
+
+  logic        epoch_tick;
+  logic [15:0] judge_next;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] start_lead;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0]  epoch_first;
+
+  assign epoch_tick = (judge_stamp[14:0] == 15'h7FFF);
+  assign judge_next = judge_stamp + 16'd1;
+  assign start_lead = judge_next - window_start;
+
+  // A new window starts up to 18,200 cycles after the judging stamp that
+  // follows the write, or one cycle before it
+  always_comb begin
+    if (judge_next[15] == window_start[15]) begin
+      epoch_first = 3'd1;
+    end else if (start_lead[15]) begin
+      epoch_first = 3'd0;
+    end else begin
+      epoch_first = 3'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int tag = 0; tag < 128; tag++) begin
+      if (request3_valid && (request3_tag == 7'(tag))) begin
+        tag_epoch[tag] <= epoch_first;
+      end else if (epoch_tick && (tag_epoch[tag] != EPOCH_FAR)) begin
+        tag_epoch[tag] <= tag_epoch[tag] + 3'd1;
       end
     end
   end
@@ -294,8 +330,12 @@ module cte_tag_tracker (
   logic [15:0] response3_seq;
   logic        entry_clk;
   logic [33:0] entry_addr;
-  logic [15:0] entry_start;
+  logic [14:0] entry_start;
+  logic [2:0]  entry_epoch;
   logic [13:0] entry_width;
+  logic [2:0]  response2_epoch;
+
+  assign response2_epoch = tag_epoch[response2_tag];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -318,22 +358,31 @@ module cte_tag_tracker (
     .gated_clk   (entry_clk)
   );
 
+  // The epoch is taken as it stands after this edge, with the judging stamp of cycle 3
   always_ff @(posedge entry_clk) begin
     entry_addr <= entry_word[34:1];
-    entry_start <= {tag_start_upper[response2_tag], entry_word[48:35]};
+    entry_start <= {entry_word[63], entry_word[48:35]};
+    entry_epoch <= (epoch_tick && (response2_epoch != EPOCH_FAR)) ? response2_epoch + 3'd1 : response2_epoch;
     entry_width <= entry_word[62:49];
   end
 
   // Latency against the window, as a distance from its start
-  logic [15:0] offset;
-  logic        early;
-  logic        late;
-  logic [15:0] outside;
+  logic signed [4:0]  epoch_distance;
+  logic signed [19:0] offset;
+  logic signed [19:0] beyond;
+  logic               far;
+  logic               early;
+  logic               late;
+  logic [15:0]        outside;
 
-  assign offset = judge_stamp - entry_start;
-  assign early = response3_matched && response3_data && offset[15];
-  assign late = response3_matched && !offset[15] && (offset[14:0] > 15'(entry_width));
-  assign outside = early ? (16'd0 - offset) : (offset - 16'(entry_width));
+  assign epoch_distance = signed'({2'b00, entry_epoch}) - 5'sd1;
+  assign offset = signed'({epoch_distance, 15'd0}) + signed'({5'd0, judge_stamp[14:0]})
+                - signed'({5'd0, entry_start});
+  assign far = (entry_epoch == EPOCH_FAR);
+  assign beyond = early ? -offset : offset - 20'(signed'({1'b0, entry_width}));
+  assign early = response3_matched && response3_data && !far && (offset < 0);
+  assign late = response3_matched && (far || (offset > 20'(signed'({1'b0, entry_width}))));
+  assign outside = (far || (beyond > 20'sd65535)) ? 16'hFFFF : beyond[15:0];
 
   always_comb begin
     response_record = '0;
