@@ -58,7 +58,9 @@ module cte_dram_model #(
   endfunction
 
   // Derived settings, in two register levels to keep the adders short.
-  // A new setting reaches the model two cycles after its write.
+  // A new setting reaches the model two cycles after its write. Each max()
+  // compares with the same copy of a setting as the value that it picks, or a
+  // countdown could fall below both the old and the new outcome.
   logic [10:0] base_cl;
   logic [8:0] rp_rcd;
   logic [8:0] ras_rp;
@@ -91,8 +93,10 @@ module cte_dram_model #(
   logic [10:0] rcd_base_cl;
   logic [10:0] rp_rcd_base_cl;
   logic signed [9:0] rp_rrd_m1;
+  logic [10:0] base_cl_late;
 
   always_ff @(posedge clk) begin
+    base_cl_late <= base_cl;
     rcd_ccd_m1 <= 10'(wide_t'(t_rcd) + wide_t'(ccd_m1));
     rp_rcd_ccd_m1 <= 11'(wide_t'(rp_rcd) + wide_t'(ccd_m1));
     ras_rp_m1 <= 10'(wide_t'(ras_rp) - 19'sd1);
@@ -228,18 +232,18 @@ module cte_dram_model #(
   end
 
   // The ACT-spacing compare of a conflict takes tRP plus the precharge countdown
-  // from here, with tRP as the settings register will hold it in the update cycle.
+  // from here, with the copy of tRP that rp_rrd_m1 holds in the update cycle.
   always_ff @(posedge clk) begin
     if (same_bank) begin
       selected_act <= act_next;
       selected_col <= col_next;
       selected_pre <= pre_next;
-      selected_rp_pre <= 15'(t_rp) + 15'(pre_next);
+      selected_rp_pre <= 15'(rp) + 15'(pre_next);
     end else begin
       selected_act <= decrement(bank_now_act);
       selected_col <= decrement(bank_now_col);
       selected_pre <= decrement(bank_now_pre);
-      selected_rp_pre <= 15'(t_rp) + 15'(decrement(bank_now_pre));
+      selected_rp_pre <= 15'(rp) + 15'(decrement(bank_now_pre));
     end
   end
 
@@ -277,7 +281,7 @@ module cte_dram_model #(
   logic [13:0] pre_next_miss;
   logic [13:0] pre_next_conflict;
 
-  assign write_recovery_later = stage_write && (col_value + wide_t'(t_wr) > pre_value);
+  assign write_recovery_later = stage_write && (col_value + wide_t'(wr_m1) >= pre_value);
   assign pre_next_hit = write_recovery_later ? next_count(col_value + wide_t'(wr_m1)) : decrement(selected_pre);
   assign pre_next_miss = next_count(act_value + wide_t'(stage_act_to_pre_m1));
   assign pre_next_conflict = next_count(pre_value + wide_t'(stage_rp_act_to_pre_m1));
@@ -294,7 +298,7 @@ module cte_dram_model #(
   logic [13:0] bus_next_shared;
   logic [13:0] bus_next;
 
-  assign bus_over_hit = bus_value - wide_t'(base_cl) - col_value;
+  assign bus_over_hit = bus_value - wide_t'(base_cl_late) - col_value;
   assign bus_over_miss = bus_value - wide_t'(rcd_base_cl) - act_value;
   assign bus_over_conflict = bus_value - wide_t'(rp_rcd_base_cl) - pre_value;
   assign bus_next_hit = next_count(col_value + wide_t'(lo_ccd_m1));

@@ -169,11 +169,13 @@ module cte_dram_select_tb;
   //   A  miss      a = 0, lo = 2, width 1; act spacing becomes 1, bus 4, pre[0] 2
   //   B  miss      a = 0, lo = 2, bus wait 3 - 2, width 2; act spacing 1, bus 5
   //   C  conflict  a = pre 1 + T_RP 1 = 2, lo = 4, width 1; act spacing 2 + T_RRD = 3
-  //   D  conflict  a = pre 0 + T_RP 2 = 2, act spacing 2, no wait, width 1
+  //   D  conflict  a = pre 0 + T_RP 1 = 1, act spacing 2, wait 1, width 2
   //
-  // D is a write, so it has no bus wait, and only its width is checked: its start takes T_RP from
-  // derived settings a cycle or two older, which the specification leaves open so soon after a
-  // change. With T_RP taken a cycle early, D's ACT would be at 1 and the width 2.
+  // D is a write, so it has no bus wait, and only its width is checked. The specification lets D
+  // take either T_RP so soon after the change. The model compares the ACT spacing with the copy
+  // of T_RP that also sets the new spacing, which is still 1 here. With a newer copy in the
+  // compare alone, D's ACT would be at 2 and the width 1, and the spacing would be written from
+  // the older copy, below both outcomes.
   task automatic case_rp_change_before_conflict();
     string  name;
     longint first;
@@ -202,7 +204,7 @@ module cte_dram_select_tb;
     expect_window(name, "A", first, 2, 1);
     expect_window(name, "B", first + 1, 2, 2);
     expect_window(name, "C", first + 2, 4, 1);
-    expect_window(name, "D", first + 3, -1, 1);
+    expect_window(name, "D", first + 3, -1, 2);
   endtask
 
   initial begin

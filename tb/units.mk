@@ -61,7 +61,7 @@ dram-select-unit:
 # Select faults that only this bench reaches, each with the case that must catch it. A fault is
 # caught when the bench fails with an error of that case.
 DRAM_SELECT_BAD_CASES := dram_reset_keeps_stage:reset_drops_request \
-                         dram_rp_of_request_cycle:rp_change_before_conflict
+                         dram_rp_compare_newer:rp_change_before_conflict
 
 dram-select-unit-bad-cases:
 	@mkdir -p $(UNIT_WORK)
