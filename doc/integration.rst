@@ -42,10 +42,9 @@ These are unchanged from release 1.3:
   crossings and reset pins, which is 0.833 ns at 1200 MHz and 0.941 ns at
   1.0625 GHz.
 
-A record leaves the result port at most 10 core cycles after the flit
-that completes it at 0.833 ns and 11 at 0.941 ns, as the locked testbench
-measures, within the limit of 14 at both grades. Software that times
-records by cycle must allow the 14.
+A record leaves the result port at most 11 core cycles after the flit
+that completes it at both grades, within the limit of 14. Software that
+times records by cycle must allow the 14.
 
 The chip team must take:
 

@@ -1571,14 +1571,14 @@ drop age lowered to match.
    * - stages added since release 1.3
      - none
      - none
-   * - largest record latency, locked testbench
+   * - largest record latency
      - 11 cycles
-     - 10 cycles
+     - 11 cycles
    * - record latency limit
      - 14 cycles
      - 14 cycles
 
-Both measured latencies lie in the 10 or 11 cycles after the completing
+Both grades reach the later of the 10 or 11 cycles after the completing
 flit that the stage table gives. The select adds 57 registers to the
 DRAM model, the three 14-bit countdowns and the 15-bit sum of tRP and
 the precharge countdown.
