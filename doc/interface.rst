@@ -434,7 +434,9 @@ are then free. A request that waits behind no other expired tag is
 therefore reported between 2P + 5 and 3P + 4 cycles after its header.
 When P is 128 or more, the wait behind other expired tags is at most 127
 cycles; with a smaller P it has no bound while unanswered requests keep
-expiring. TIMEOUT = 0 turns timeouts off.
+expiring. A write to TIMEOUT keeps every age, and the next tick comes at
+most the new P cycles after it. TIMEOUT = 0 turns timeouts off, and the
+ages stay as they are while it is 0.
 
 Latency is judged exactly for any response whose header comes more than
 two cycles before its tag's timeout is reported. TIMEOUT is 14 bits, so
@@ -592,7 +594,7 @@ same record, until the transfer.
      - bits 76 to 70 mismatching bytes (1 to 64), 82 to 77 lowest
        mismatching byte, 83 set when checked against the pattern, 84 the
        store's index was valid, 111 to 85 the line address bits 33 to 7
-       that the store held at that index
+       that the store held at that index (0 when bit 84 is 0)
    * - 2
      - EARLY
      - S2M header flit; tag; request's address
@@ -612,8 +614,8 @@ same record, until the transfer.
      - none
    * - 6
      - TIMEOUT
-     - the S2M sequence number at the report (the number of S2M flits
-       taken so far); tag; address 0
+     - dir 1 and the S2M sequence number at the report (the number of
+       S2M flits taken so far); tag; address 0
      - none
    * - 7
      - CRC_ERROR
@@ -622,7 +624,7 @@ same record, until the transfer.
        flit was rejected for its header fields)
    * - 8
      - LOST_MESSAGE
-     - the bad flit, by dir; tag of the lost message
+     - the bad flit, by dir; tag of the lost message; address 0
      - bits 77 to 70 opcode
    * - 9
      - STORE_CORRUPT
@@ -936,8 +938,9 @@ drops reg_ack. A new request may start once reg_ack is low. An access
 takes 4 or 5 cfg_clk cycles from reg_req to reg_ack (5 when it starts in
 the cycle after reg_ack fell), and one more in silicon when a synchronizer
 resolves late, because the registers live in core_clk and the handshake
-crosses twice. If reg_req falls before reg_ack rises, the request is
-dropped, reg_ack stays low, and the access may or may not have been done.
+crosses twice. reg_req is sampled at rising edges of cfg_clk. A request
+whose reg_req is sampled low before reg_ack rises is dropped, reg_ack
+stays low, and the access may or may not have been done.
 
 reg_ack does not rise while cfg is in reset, nor once the core domain has
 been in reset for three cfg_clk cycles; an access that the core finished
@@ -955,9 +958,11 @@ A window takes the DRAM model's settings (T_CL to SLACK, 0x04 to 0x0D)
 term by term, and the terms of one request need not read them in the
 same cycle. For a request whose header flit comes in the cycle of a
 write to one of these settings, or in the cycle after, each term of its
-window may use the old or the new value. A request whose header comes
-two or more cycles after the write uses the new values alone. A
-testbench must therefore not judge such a request against one window.
+window, and each bank and rank countdown that it writes, is computed with
+either the old or the new value. A request whose header comes two or
+more cycles after the write uses the new values alone. A cfg reset acts
+on these settings as a write does. A testbench must therefore not judge
+such a request against one window.
 The reference model leaves the window of every request up to four cycles
 after a settings write open, and accepts EARLY, LATE or no record for
 its response.
@@ -1129,7 +1134,9 @@ Each reset pin is asynchronous and active low, and may be asserted and
 released at any time, alone or together with the others. Each is
 synchronized into its own domain, so it acts within three cycles of that
 domain's clock and its release is seen two to three cycles after the pin
-rises.
+rises. cfg_rst_n clears the settings and the store's valid bits, which
+live in core_clk, within three cfg_clk cycles and three core_clk cycles
+of the pin, and its release reaches them as late.
 
 .. list-table::
    :header-rows: 1
@@ -1150,8 +1157,10 @@ rises.
        RECORD_MASK too) and the store's valid bits
      - tags, DRAM model state and counters
 
-While core is in reset, flits are ignored. While core or cap is in reset,
-res_valid is low and records in the queue are lost without being counted.
+While core is in reset, flits are ignored. A MemWr whose line completes
+while the cfg reset holds the store is not kept. While core or cap is in
+reset, res_valid is low and records in the queue are lost without being
+counted.
 Because the pin is synchronized first, res_valid falls at the first
 cap_clk edge at which the synchronized reset is seen, so one transfer can
 still happen at the edge before it.
