@@ -1,4 +1,5 @@
-// Release 1.3's DRAM model, which selected the bank in the update cycle, renamed for the select miter
+// Release 1.3's DRAM model, which selected the bank in the update cycle, renamed for the select miter,
+// with its three max() compares on the same copies of T_WR, BASE_LAT + T_CL and T_RP as their values
 // DRAM timing model: predicts the completion window of every request.
 //
 // Each bank keeps an open flag, its open row and countdowns until an ACT, a
@@ -91,8 +92,12 @@ module cte_dram_model_previous #(
   logic [10:0] rcd_base_cl;
   logic [10:0] rp_rcd_base_cl;
   logic signed [9:0] rp_rrd_m1;
+  logic [10:0] base_cl_late;
+  logic [7:0] rp_late;
 
   always_ff @(posedge clk) begin
+    base_cl_late <= base_cl;
+    rp_late <= rp;
     rcd_ccd_m1 <= 10'(wide_t'(t_rcd) + wide_t'(ccd_m1));
     rp_rcd_ccd_m1 <= 11'(wide_t'(rp_rcd) + wide_t'(ccd_m1));
     ras_rp_m1 <= 10'(wide_t'(ras_rp) - 19'sd1);
@@ -250,7 +255,7 @@ module cte_dram_model_previous #(
   logic [13:0] pre_next_conflict;
   logic [13:0] pre_next;
 
-  assign write_recovery_later = stage_write && (col_value + wide_t'(t_wr) > pre_value);
+  assign write_recovery_later = stage_write && (col_value + wide_t'(wr_m1) >= pre_value);
   assign pre_next_hit = write_recovery_later ? next_count(col_value + wide_t'(wr_m1)) : decrement(selected_pre);
   assign pre_next_miss = next_count(act_value + wide_t'(stage_act_to_pre_m1));
   assign pre_next_conflict = next_count(pre_value + wide_t'(stage_rp_act_to_pre_m1));
@@ -267,7 +272,7 @@ module cte_dram_model_previous #(
   logic [13:0] bus_next_shared;
   logic [13:0] bus_next;
 
-  assign bus_over_hit = bus_value - wide_t'(base_cl) - col_value;
+  assign bus_over_hit = bus_value - wide_t'(base_cl_late) - col_value;
   assign bus_over_miss = bus_value - wide_t'(rcd_base_cl) - act_value;
   assign bus_over_conflict = bus_value - wide_t'(rp_rcd_base_cl) - pre_value;
   assign bus_next_hit = next_count(col_value + wide_t'(lo_ccd_m1));
@@ -285,7 +290,7 @@ module cte_dram_model_previous #(
   logic [13:0] act_space_next;
 
   assign act_space_over_miss = act_space_value - act_value;
-  assign act_space_over_conflict = act_space_value - wide_t'(rp) - pre_value;
+  assign act_space_over_conflict = act_space_value - wide_t'(rp_late) - pre_value;
   assign act_space_next_miss = next_count(act_value + wide_t'(rrd_m1));
   assign act_space_next_conflict = next_count(pre_value + wide_t'(rp_rrd_m1));
   assign act_space_next_shared = next_count(act_space_value + wide_t'(rrd_m1));

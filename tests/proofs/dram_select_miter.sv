@@ -69,7 +69,8 @@ module dram_select_miter #(
    && model.ras_rp_m1 == copy.ras_rp_m1 && model.rp_ras_rp_m1 == copy.rp_ras_rp_m1
    && model.lo_ccd_m1 == copy.lo_ccd_m1 && model.rcd_lo_ccd_m1 == copy.rcd_lo_ccd_m1
    && model.rp_rcd_lo_ccd_m1 == copy.rp_rcd_lo_ccd_m1 && model.rcd_base_cl == copy.rcd_base_cl
-   && model.rp_rcd_base_cl == copy.rp_rcd_base_cl && model.rp_rrd_m1 == copy.rp_rrd_m1;
+   && model.rp_rcd_base_cl == copy.rp_rcd_base_cl && model.rp_rrd_m1 == copy.rp_rrd_m1
+   && model.base_cl_late == copy.base_cl_late;
 
   assign stage_equal =
       model.stage_valid == copy.stage_valid && model.stage_write == copy.stage_write
@@ -112,13 +113,13 @@ module dram_select_miter #(
       if (model.stage_bank[bank]
           && (model.selected_act != model.bank_act[bank] || model.selected_col != model.bank_col[bank]
               || model.selected_pre != model.bank_pre[bank]
-              || model.selected_rp_pre != 15'(model.rp) + 15'(model.bank_pre[bank]))) begin
+              || model.selected_rp_pre != 15'(copy.rp_late) + 15'(model.bank_pre[bank]))) begin
         selected_current = 1'b0;
       end
     end
     if (model.stage_bank == '0
         && (model.selected_act != '0 || model.selected_col != '0 || model.selected_pre != '0
-            || model.selected_rp_pre != 15'(model.rp))) begin
+            || model.selected_rp_pre != 15'(copy.rp_late))) begin
       selected_current = 1'b0;
     end
   end
@@ -131,7 +132,7 @@ module dram_select_miter #(
   assign select_one_bank = (model.stage_bank & (model.stage_bank - 1'b1)) == '0;
   assign select_same = copy.selected_act == model.selected_act && copy.selected_col == model.selected_col
                     && copy.selected_pre == model.selected_pre
-                    && 15'(copy.rp) + 15'(copy.selected_pre) == model.selected_rp_pre;
+                    && 15'(copy.rp_late) + 15'(copy.selected_pre) == model.selected_rp_pre;
 
   // Every invariant is asserted and none assumed, so one step of induction proves them together.
   // select_same follows from the others, but it spares the solver a case split over the banks.

@@ -13,7 +13,10 @@ proofs: proof-pre-bank9 proof-bad-act-bank9 proof-open-bank proof-bad-hit-closed
 
 # $(call dram_proof,CASE,PATCH,DEFINES): a miter of the model and its patched copy, written as AIGER
 # from a start of zeros. A search of 6 cycles looks for a counterexample first. Without one, the
-# registers of the two copies are matched by 3-step induction (scorr) and PDR closes the rest. The verdict is "proved", "counterexample" or "undecided", from ABC's status line alone.
+# registers of the two copies are matched by 3-step induction (scorr) and dprove closes the rest.
+# When scorr matches every register, PDR answers "undecided" on what is left, while dprove checks
+# it as combinational logic. The verdict is "proved", "counterexample" or "undecided", from ABC's
+# status line alone.
 define dram_proof
 	@rm -rf $(PROOF_WORK)/$(1) && mkdir -p $(PROOF_WORK)/$(1)
 	@patch -s -o - rtl/cte_dram_model.sv $(2) > $(PROOF_WORK)/$(1)/copy.sv
@@ -27,7 +30,7 @@ define dram_proof
 	  bmc3 -F 6 -T 300; print_status' > $(PROOF_WORK)/$(1)/bmc.log 2>&1; \
 	  if grep -q '^Status = 0 ' $(PROOF_WORK)/$(1)/bmc.log; then cp $(PROOF_WORK)/$(1)/bmc.log $(PROOF_WORK)/$(1)/proof.log; \
 	  else timeout $(PROOF_TIMEOUT) yosys-abc -c 'read_aiger $(PROOF_WORK)/$(1)/miter.aig; fold; strash; \
-	    scorr -F 3; print_stats; dc2; pdr; print_status' > $(PROOF_WORK)/$(1)/proof.log 2>&1; fi; \
+	    scorr -F 3; print_stats; dc2; dprove; print_status' > $(PROOF_WORK)/$(1)/proof.log 2>&1; fi; \
 	  status=$$(sed -n 's/^Status = \(-\?[0-9]*\) .*/\1/p' $(PROOF_WORK)/$(1)/proof.log); \
 	  case "$$status" in \
 	    1) echo "$(1): proved" ;; \
