@@ -264,11 +264,26 @@ module cte_tag_tracker (
 
   // Start epochs. The SRAM keeps bits 14 to 0 of a window's start stamp. For the
   // rest, each tag counts the 32,768-cycle epochs from its start's epoch to the
-  // judging stamp's, plus one, and stops at EPOCH_FAR, where any response is
-  // over 65,535 cycles late. Latency is then exact however long a tag stays
+  // judging stamp's, -1 to 3, and stops at far, where any response is over
+  // 65,535 cycles late. Latency is then exact however long a tag stays
   // outstanding, as it can with timeouts off. The count runs with or without a
-  // timeout and never reports anything, so the ages are left alone.
-  localparam logic [2:0] EPOCH_FAR = 3'd5;
+  // timeout and never reports anything, so the ages are left alone. It is kept
+  // in a Johnson code (000, 001, 011, 111, 110, then 100 for far), so that a
+  // step is a shift and costs each tag no adder.
+  localparam logic [2:0] EPOCH_BEFORE = 3'b000;
+  localparam logic [2:0] EPOCH_SAME = 3'b001;
+  localparam logic [2:0] EPOCH_AFTER = 3'b011;
+
+  // Far is the code's only state with bit 2 set and bit 1 clear
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic epoch_far(input logic [2:0] code);
+    return code[2] && !code[1];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [2:0] epoch_step(input logic [2:0] code);
+    return epoch_far(code) ? code : {code[1:0], !code[2]};
+  endfunction
 
   logic        epoch_tick;
   logic [15:0] judge_next;
@@ -285,11 +300,11 @@ module cte_tag_tracker (
   // follows the write, or one cycle before it
   always_comb begin
     if (judge_next[15] == window_start[15]) begin
-      epoch_first = 3'd1;
+      epoch_first = EPOCH_SAME;
     end else if (start_lead[15]) begin
-      epoch_first = 3'd0;
+      epoch_first = EPOCH_BEFORE;
     end else begin
-      epoch_first = 3'd2;
+      epoch_first = EPOCH_AFTER;
     end
   end
 
@@ -297,8 +312,8 @@ module cte_tag_tracker (
     for (int tag = 0; tag < 128; tag++) begin
       if (request3_valid && (request3_tag == 7'(tag))) begin
         tag_epoch[tag] <= epoch_first;
-      end else if (epoch_tick && (tag_epoch[tag] != EPOCH_FAR)) begin
-        tag_epoch[tag] <= tag_epoch[tag] + 3'd1;
+      end else if (epoch_tick) begin
+        tag_epoch[tag] <= epoch_step(tag_epoch[tag]);
       end
     end
   end
@@ -362,27 +377,46 @@ module cte_tag_tracker (
   always_ff @(posedge entry_clk) begin
     entry_addr <= entry_word[34:1];
     entry_start <= {entry_word[63], entry_word[48:35]};
-    entry_epoch <= (epoch_tick && (response2_epoch != EPOCH_FAR)) ? response2_epoch + 3'd1 : response2_epoch;
+    entry_epoch <= epoch_tick ? epoch_step(response2_epoch) : response2_epoch;
     entry_width <= entry_word[62:49];
   end
 
-  // Latency against the window, as a distance from its start
+  // Latency against the window, as a distance from its start and from its end.
+  // An early response is less than 65,536 cycles ahead of the start.
   logic signed [4:0]  epoch_distance;
   logic signed [19:0] offset;
-  logic signed [19:0] beyond;
+  logic signed [19:0] over;
   logic               far;
   logic               early;
   logic               late;
   logic [15:0]        outside;
 
-  assign epoch_distance = signed'({2'b00, entry_epoch}) - 5'sd1;
+  always_comb begin
+    case (entry_epoch)
+      3'b000:  epoch_distance = -5'sd1;
+      3'b001:  epoch_distance = 5'sd0;
+      3'b011:  epoch_distance = 5'sd1;
+      3'b111:  epoch_distance = 5'sd2;
+      default: epoch_distance = 5'sd3;
+    endcase
+  end
+
   assign offset = signed'({epoch_distance, 15'd0}) + signed'({5'd0, judge_stamp[14:0]})
                 - signed'({5'd0, entry_start});
-  assign far = (entry_epoch == EPOCH_FAR);
-  assign beyond = early ? -offset : offset - 20'(signed'({1'b0, entry_width}));
-  assign early = response3_matched && response3_data && !far && (offset < 0);
-  assign late = response3_matched && (far || (offset > 20'(signed'({1'b0, entry_width}))));
-  assign outside = (far || (beyond > 20'sd65535)) ? 16'hFFFF : beyond[15:0];
+  assign over = offset - signed'({6'd0, entry_width});
+  assign far = epoch_far(entry_epoch);
+  assign early = response3_matched && response3_data && !far && offset[19];
+  assign late = response3_matched && (far || (!over[19] && (over != 20'sd0)));
+
+  always_comb begin
+    if (early) begin
+      outside = 16'd0 - offset[15:0];
+    end else if (far || (over[19:16] != 4'd0)) begin
+      outside = 16'hFFFF;
+    end else begin
+      outside = over[15:0];
+    end
+  end
 
   always_comb begin
     response_record = '0;
