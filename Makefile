@@ -624,7 +624,7 @@ CHECK_FLOORPLAN = LEFS='$(KIT_LEFS)' CONFIG=flow/config.mk PIN_ORDER=flow/pin_or
 
 check-floorplan: $(PLACED_DEF)
 	@FLOORPLAN_DEF=$(RESULTS)/2_1_floorplan.def PLACED_DEF=$(PLACED_DEF) $(CHECK_FLOORPLAN) > $(BUILD)/floorplan_check.log 2>&1; \
-	  status=$$?; grep -E '^(floorplan|placed|macros|pins|scan|FAIL|Floorplan check):' $(BUILD)/floorplan_check.log \
+	  status=$$?; grep -E '^((floorplan|placed|macros|pins|scan|Floorplan check):|FAIL )' $(BUILD)/floorplan_check.log \
 	  || tail $(BUILD)/floorplan_check.log; exit $$status
 
 # Equivalence of the last netlist of the flow with the RTL

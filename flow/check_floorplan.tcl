@@ -285,10 +285,12 @@ foreach net [$block getNets] {
 
 # Scan chains, traced from each scan input through SI and the flop's output
 # The scan load of a net: the SI of a flop or the D of a lockup latch, found past buffers and
-# inverters that repairs may have put on the way
+# inverters that repairs may have put on the way. A stitch onto a high-fanout net can leave the
+# SI behind seven of them, as on u_m2s_rx.fill[1] once the tag tracker grew, so the search goes
+# 16 deep.
 proc scan_load {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $nets] > 0} {incr depth} {
     set found {}
     set next {}
     foreach net $nets {
