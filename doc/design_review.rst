@@ -641,7 +641,7 @@ against the RTL and records named before the plan changed.
        countdowns run, a cfg reset with timings other than the defaults
        and the same-bank bypass cases, with ``make
        grade-tests-bad-case`` (runs gt1, gt2, gt5 and gt6); ``make
-       model``, the Murphi model of the DRAM select (runs md1 and md2);
+       model``, the Murphi model of the DRAM select (runs md3 and md4);
        ``make proofs`` with proof-select, the new model proved against
        release 1.3's (run pr7); the locked testbench unchanged at both
        grades in ``make signoff``

@@ -313,7 +313,8 @@ either of two rows, giving hits, misses and conflicts, or the cycle is
 idle, and a core reset or a write of T_RP may come in any cycle. A cfg
 reset is modelled as a write of T_RP's reset value. The model keeps each
 bank's open flag, row and three countdowns, the rank's bus and
-ACT-spacing countdowns, T_RP and the model's copy of it (rp), and the
+ACT-spacing countdowns, T_RP and the model's copies of it one and two
+cycles later (rp and rpLate), and the
 request stage registers, whose contents are undefined while the stage is
 empty.
 
@@ -347,9 +348,11 @@ when it is turned off:
        cycle is dropped
    * - OPEN_ROW_FORWARD
      - the open-row check forwards the row of the request ahead
-   * - RP_OF_UPDATE_CYCLE
-     - selected_rp_pre adds T_RP as the settings register holds it in
-       the request cycle, which is rp in the update cycle
+   * - RP_COPY_OF_SPACING
+     - selected_rp_pre adds rp as it stands in the request cycle, the
+       copy (rpLate in the update cycle) that the new ACT spacing is
+       built from, so the compare and the value that it picks read one
+       copy
 
 The model is cut down to finish within the five-minute limit. The
 countdowns stop at 4 in place of 16,383, since at 5 the run took 273 s.
@@ -358,16 +361,24 @@ It leaves out:
 
 - T_CL and BASE_LAT and their writes, because no select register holds
   them;
-- the ages of the derived settings. The RTL takes the other tRP terms of
-  a conflict from registers one and two cycles older than rp, and the
-  model gives both sides rp;
+- the ages of the other derived settings. The RTL takes the other tRP
+  terms of a conflict from registers one and two cycles older than rp,
+  and the model gives both sides rp. The two ACT-spacing terms of a
+  conflict, the compare and the new spacing, take rpLate on both sides,
+  and the specification side may take a copy of T_RP for them that is
+  older than the rest, as the interface specification allows;
+- T_WR and BASE_LAT + T_CL as they are written, so the max() of a
+  MemWr hit's precharge and of a MemRd's bus countdown is checked only
+  with fixed settings (the grade tests and the select's unit bench cover
+  their writes);
 - bank decode, NUM_BANKS, the stamps and the tracker.
 
-Run md1 (``make -C model THREADS=1``) finds no error in 257,364 states
-in 86 s and hits every coverage point of the select, and the tag protocol
-and tracker pipeline models pass in the same run. In run md2 (``make -C
-model model-fault``) all 16 broken variants report their own error, the
-seven of the select each within 12,324 states (runs/dram_select_model.rst).
+Run md3 (``make -C model THREADS=2``) finds no error in 490,392 states
+in 103 s and hits every coverage point of the select. In run md4
+(``make -C model model-fault``) all 16 broken variants report their own
+error, RP_COPY_OF_SPACING turned off (T_RP of the request cycle in the
+compare alone) as a window end that does not match
+(runs/dram_select_model.rst).
 
 The select's counterexamples are short. Without the bypass, a hit in the
 cycle after a request to its bank reads a column countdown of 0 where

@@ -209,17 +209,26 @@ registers need no reset of their own.
 
 The ACT-spacing compare of a conflict needs tRP plus the precharge
 countdown, and that sum is registered in cycle 1 as well
-(selected_rp_pre). It adds T_RP as the settings register holds it in
-cycle 1, which is the model's own copy of tRP (rp) in cycle 2, so the
-compare takes tRP from the same cycle as in release 1.3. T_CL and
-BASE_LAT sit in no countdown and no select register, so a write of
-either, or a cfg reset, cannot leave an old value in the select.
+(selected_rp_pre). It adds the model's own copy of tRP (rp) as it
+stands in cycle 1, which is the copy that the new spacing
+(rp_rrd_m1) is built from in cycle 2. T_CL and BASE_LAT sit in no
+countdown and no select register, so a write of either, or a cfg reset,
+cannot leave an old value in the select.
+
+Each max() of the model compares with the same copy of a setting as the
+value that it picks: a MemWr hit's write recovery compares col + wr_m1
+with pre, a MemRd hit's bus compare takes a second copy of BASE_LAT +
+T_CL (base_cl_late) beside lo_ccd_m1, and the conflict's ACT-spacing
+compare takes rp as above. When a setting rises between two copies, a
+compare on the newer copy could pick the term built from the older one,
+and the countdown would fall below both outcomes.
 
 The terms of one window do not take their settings in one cycle. For a
 request whose header is in cycle h, the hit start takes BASE_LAT + T_CL
 as the settings registers hold them in cycle h, the miss and conflict
-starts those of h - 1, a hit's bus compare those of h + 1, and the tRP
-terms those of h - 1 to h + 1. A request whose header comes in the cycle
+starts and a hit's bus compare and bus countdown those of h - 1, the tRP
+terms those of h - 1 and h, and a MemWr hit's write recovery T_WR of
+h + 1. A request whose header comes in the cycle
 of a DRAM setting's write or in the cycle after can therefore get a
 window that mixes old and new values, which the interface specification
 allows (Registers). From the second cycle after the write every term has
@@ -274,8 +283,9 @@ these are the cases that meet the changed stages:
      - none. A's age starts at n + 4
      - reported 2P + 5 to 3P + 4 cycles after n, as before
    * - a write of T_RP, T_CL or BASE_LAT near A
-     - tRP in the registered sum is the model's tRP of A's cycle 2.
-       T_CL and BASE_LAT are not in the registers
+     - tRP in the registered sum is the model's rp of A's cycle 1,
+       the copy that A's new ACT spacing takes. T_CL and BASE_LAT are
+       not in the registers
      - A's window may mix old and new values when the write is in cycle
        n or n - 1, and takes the new values when it is earlier
    * - a core reset near A
@@ -1800,8 +1810,8 @@ records in runs/.
      - the same tests on seven broken selects (tests/cases/dram_*.patch:
        no bypass, no decrement for the cycle between, a decremented
        bypass, a bypass without stage_valid, no open-row forwarding, the
-       stage kept across a reset, tRP a cycle early), which they must
-       reject
+       stage kept across a reset, T_RP of the request cycle in the
+       ACT-spacing compare alone), which they must reject
      - gt6: the five that the ports can reach are rejected at both
        grades, the last two by the unit bench alone (gt7)
    * - ``make model``
@@ -1809,9 +1819,9 @@ records in runs/.
        DRAM select model) beside the two protocol models.
        ``make -C model model-fault`` runs the broken variants of all
        three, each of which must give its own error
-     - md1: dram_select 257,364 states in 86 s with no error, and the
-       two protocol models pass. md2: 16 of 16 variants, seven of them
-       the select's, report their own error
+     - md3: dram_select 490,392 states in 103 s with no error (the two
+       protocol models passed in md1 and are unchanged). md4: 16 of 16
+       variants, seven of them the select's, report their own error
        (runs/dram_select_model.rst)
    * - ``make proof-record-queue``
      - the record queue with the drop counters formed for each count,

@@ -40,7 +40,7 @@ FAULTS := tracker-last-word-bypass tracker-young-tag tracker-response-report \
           tracker-duplicate-report tracker-set-clear tracker-duplicate-row \
           tracker-response-row protocol-late-response protocol-duplicate-keeps-older \
           select-same-bank-bypass select-decrement-between select-bypass-as-stored \
-          select-bypass-needs-valid select-reset-clears-stage select-rp-of-update-cycle \
+          select-bypass-needs-valid select-reset-clears-stage select-rp-copy-of-spacing \
           select-open-row-forward
 
 tracker-last-word-bypass.model := tracker_pipeline
@@ -105,9 +105,9 @@ select-reset-clears-stage.model := dram_select
 select-reset-clears-stage.edit := $(call set_to,RESET_CLEARS_STAGE,false)
 select-reset-clears-stage.expect := $(select_start)
 
-select-rp-of-update-cycle.model := dram_select
-select-rp-of-update-cycle.edit := $(call set_to,RP_OF_UPDATE_CYCLE,false)
-select-rp-of-update-cycle.expect := $(select_end)
+select-rp-copy-of-spacing.model := dram_select
+select-rp-copy-of-spacing.edit := $(call set_to,RP_COPY_OF_SPACING,false)
+select-rp-copy-of-spacing.expect := $(select_end)
 
 select-open-row-forward.model := dram_select
 select-open-row-forward.edit := $(call set_to,OPEN_ROW_FORWARD,false)

@@ -3,10 +3,12 @@
 -- Cut down to run in under five minutes: countdowns stop at 4 (at 5 the
 -- run took 273 s, and at 7 it had not finished after 8 million states),
 -- and every setting but T_RP is fixed. T_CL and BASE_LAT reach no select
--- register, so their writes are left out. The RTL takes the other tRP
--- terms of a conflict from derived settings one and two cycles older; the
--- model gives them the update cycle's rp on both sides, so a window right
--- after a T_RP write is checked only for the select's own term.
+-- register, so their writes are left out. The ACT-spacing compare of a
+-- conflict and the spacing that it picks take one copy of T_RP (rpLate),
+-- on both sides. The RTL takes the other tRP terms of a conflict from
+-- derived settings two and three cycles older; the model gives them the
+-- update cycle's rp on both sides, so a window right after a T_RP write is
+-- checked only for the ACT-spacing terms.
 
 const
   -- Countdown limit in place of 16,383. BASE_CL is BASE_LAT + T_CL and
@@ -32,7 +34,7 @@ const
   BYPASS_AS_STORED : true;
   BYPASS_NEEDS_VALID : true;
   RESET_CLEARS_STAGE : true;
-  RP_OF_UPDATE_CYCLE : true;
+  RP_COPY_OF_SPACING : true;
   OPEN_ROW_FORWARD : true;
 
 type
@@ -82,10 +84,13 @@ var
   bus : Count;
   actSpace : Count;
 
-  -- T_RP as the settings register holds it (t_rp), and its copy one
-  -- cycle later (rp). Every other tRP term of the update cycle takes rp.
+  -- T_RP as the settings register holds it (t_rp), its copy one cycle
+  -- later (rp) and two cycles later (rpLate, the copy that rp_rrd_m1 and
+  -- the select's rp are built from). Every other tRP term of the update
+  -- cycle takes rp.
   tRp : RpValue;
   rp : RpValue;
+  rpLate : RpValue;
 
   -- staged is stage_valid. The stage is undefined while it is empty,
   -- unless the bypass may read it.
@@ -201,7 +206,7 @@ begin
     if actOver > 0 then
       result.actSpace := NextCount(actSpace + T_RRD - 1);
     else
-      result.actSpace := NextCount(s.pre + rp + T_RRD - 1);
+      result.actSpace := NextCount(s.pre + rpLate + T_RRD - 1);
     end;
   end;
 
@@ -231,22 +236,27 @@ var
   c : Wide;
   a : Wide;
   needsAct : boolean;
+  spacingA : Wide;
   preWritten : Wide;
   busWait : Wide;
   actWait : Wide;
 begin
   alias b : banks[stage.bank] do
+    -- The ACT-spacing terms may read T_RP from another cycle than the rest
     if b.open & b.row = stage.row then
       c := b.col;
       a := 0;
+      spacingA := 0;
       needsAct := false;
     elsif !b.open then
       c := b.act + T_RCD;
       a := b.act;
+      spacingA := a;
       needsAct := true;
     else
       c := b.pre + rp + T_RCD;
       a := b.pre + rp;
+      spacingA := b.pre + rpLate;
       needsAct := true;
     end;
 
@@ -256,8 +266,8 @@ begin
       busWait := bus - result.lo;
     end;
     actWait := 0;
-    if needsAct & actSpace > a then
-      actWait := actSpace - a;
+    if needsAct & actSpace > spacingA then
+      actWait := actSpace - spacingA;
     end;
     result.hi := result.lo + Smaller(SLACK_RFC + busWait + actWait, COUNT_MAX);
 
@@ -265,7 +275,7 @@ begin
     if needsAct then
       result.act := Stored(a + T_RAS + rp);
       preWritten := a + T_RAS;
-      result.actSpace := Stored(Larger(actSpace, a) + T_RRD);
+      result.actSpace := Stored(Larger(actSpace, spacingA) + T_RRD);
     else
       result.act := Decrement(b.act);
       preWritten := b.pre;
@@ -321,6 +331,7 @@ begin
   actSpace := 0;
   tRp := T_RP_RESET;
   rp := T_RP_RESET;
+  rpLate := T_RP_RESET;
   staged := false;
   undefine stage;
 
@@ -399,10 +410,10 @@ begin
     selected.col := banks[bank].col;
     selected.pre := banks[bank].pre;
   end;
-  if RP_OF_UPDATE_CYCLE then
-    selected.rpPre := tRp + selected.pre;
-  else
+  if RP_COPY_OF_SPACING then
     selected.rpPre := rp + selected.pre;
+  else
+    selected.rpPre := tRp + selected.pre;
   end;
 
   cover "same-bank bypass" valid & staged & stage.bank = bank;
@@ -414,6 +425,8 @@ begin
   cover "ACT-spacing wait on a conflict" staged & !stage.hit & !stage.miss & actSpace > stage.rpPre;
   cover "T_RP change between request and update cycle"
     staged & !stage.hit & !stage.miss & rp != tRp;
+  cover "ACT-spacing copy of T_RP older than the update cycle's"
+    staged & !stage.hit & !stage.miss & rpLate != rp;
   cover "write recovery sets the precharge countdown"
     staged & stage.hit & stage.write & stage.col + T_WR > stage.pre;
   cover "countdown at its cap" exists b : Bank do banks[b].act = COUNT_MAX - 1 endexists;
@@ -452,6 +465,7 @@ begin
     end;
   end;
 
+  rpLate := rp;
   rp := tRp;
   if rpWrite != 0 then
     tRp := rpWrite;

@@ -259,3 +259,27 @@ settings' ages, bank decode and the tracker were not modelled. The
 testbench cases above are written out but not yet run, and their window
 figures come from hand calculation scripts, not from a simulation of the
 RTL.
+
+The max() mend (md3, md4)
+-------------------------
+
+The select took T_RP of the request cycle into selected_rp_pre, while
+the conflict's new ACT spacing came from rp_rrd_m1, a cycle older. When
+T_RP rose between the two copies, the compare chose the request's own
+term and the older, smaller one was written, below both outcomes. The
+RTL now adds rp, the copy that rp_rrd_m1 is built from. The model keeps
+a third copy (rpLate, rp a cycle later) and gives both ACT-spacing
+terms of a conflict rpLate on both sides. The switch RP_OF_UPDATE_CYCLE
+became RP_COPY_OF_SPACING.
+
+::
+
+    md3: dram_select: no error, 490392 states in 103 s
+    md4: select-rp-copy-of-spacing: found "window end from the select registers matches the bank state"
+
+In md4 the other 15 variants report their own errors as in md2. The
+state count nearly doubled with the third copy and the run stays within
+the five-minute limit. T_WR and BASE_LAT + T_CL stay fixed in the model,
+so the other two max() mends (a MemWr hit's precharge, a MemRd hit's
+bus countdown) are covered by the grade tests and the select's unit
+bench only.
