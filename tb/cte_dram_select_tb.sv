@@ -1,6 +1,11 @@
-// Bank select of the DRAM model on one-cycle events that the block's ports cannot place
+// Bank select and in-flight settings of the DRAM model, at cycles that the block's ports cannot place
 
 module cte_dram_select_tb;
+
+  import cte_window_pkg::timing_t;
+  import cte_window_pkg::window_request_t;
+  import cte_window_pkg::windows_possible;
+  import cte_window_pkg::seen_text;
 
   // Clock and cycle count
 
@@ -207,12 +212,199 @@ module cte_dram_select_tb;
     expect_window(name, "D", first + 3, -1, 2);
   endtask
 
+  // Countdowns written by a request near a settings change. A case opens its banks, lets every
+  // countdown run out and then sends a group of requests, with one setting changed at an offset
+  // from the probed request. The offset runs over every cycle from a few before the change to a
+  // few after the model's own copies of the setting have taken it. The model registers its
+  // settings, so a request from two cycles before the change to three after it may take either
+  // value in each term of its window and in each countdown that it writes. A run passes when one
+  // such choice gives every window seen.
+
+  typedef struct {
+    string name;
+    int    at;
+    bit    write;
+    int    bank;
+    int    row;
+  } planned_t;
+
+  function automatic timing_t timing_inputs();
+    timing_t timing;
+    timing.t_cl = t_cl;
+    timing.t_rcd = t_rcd;
+    timing.t_rp = t_rp;
+    timing.t_ras = t_ras;
+    timing.t_ccd = t_ccd;
+    timing.t_rrd = t_rrd;
+    timing.t_wr = t_wr;
+    timing.t_rfc = t_rfc;
+    timing.base_lat = base_lat;
+    timing.slack = slack;
+    return timing;
+  endfunction
+
+  task automatic apply_timing(timing_t timing);
+    t_cl = 8'(timing.t_cl);
+    t_rcd = 8'(timing.t_rcd);
+    t_rp = 8'(timing.t_rp);
+    t_ras = 8'(timing.t_ras);
+    t_ccd = 4'(timing.t_ccd);
+    t_rrd = 6'(timing.t_rrd);
+    t_wr = 8'(timing.t_wr);
+    t_rfc = 10'(timing.t_rfc);
+    base_lat = 10'(timing.base_lat);
+    slack = 10'(timing.slack);
+  endtask
+
+  // Requests at their planned cycles, and with change set the new timing from planned cycle
+  // change_at on
+  task automatic send_plan(planned_t plan [$], bit change, timing_t changed, int change_at,
+                           ref window_request_t sent [$]);
+    int next;
+    int from;
+    int to;
+    next = 0;
+    to = plan.size() > 0 ? plan[plan.size() - 1].at : -1;
+    from = change && change_at < 0 ? change_at : 0;
+    if (change && change_at > to)
+      to = change_at;
+    for (int at = from; at <= to; at++) begin
+      if (next < plan.size() && plan[next].at == at) begin
+        window_request_t item;
+        drive(1'b1, plan[next].write, plan[next].bank, plan[next].row, 1'b0);
+        item.name = plan[next].name;
+        item.at = cycle;
+        item.bank = plan[next].bank;
+        item.row = plan[next].row;
+        item.is_write = plan[next].write;
+        item.seen = 1'b1;
+        item.lo = 0;
+        item.width = 0;
+        sent.push_back(item);
+        next++;
+      end else begin
+        idle();
+      end
+      if (change && at == change_at)
+        apply_timing(changed);
+    end
+  endtask
+
+  task automatic read_windows(ref window_request_t sent [$]);
+    idle(3);
+    foreach (sent[k]) begin
+      longint at;
+      at = sent[k].at + 2;
+      while (!width_seen.exists(at))
+        @(negedge clk);
+      sent[k].lo = int'(16'(start_seen[at] - 16'(sent[k].at)));
+      sent[k].width = int'(width_seen[at]);
+    end
+  endtask
+
+  // With settle set the group waits until every countdown of the openers has run out, and
+  // otherwise follows them at once
+  task automatic in_flight_case(string name, timing_t base, timing_t changed, planned_t openers [$], bit settle,
+                                planned_t group [$], int probe);
+    if (!wanted(name))
+      return;
+    for (int offset = -4; offset <= 6; offset++) begin
+      window_request_t sent [$];
+      string           scenario;
+      string           scenarios [$];
+      longint          change_cycle;
+      int              found;
+
+      apply_timing(base);
+      core_reset();
+      send_plan(openers, 1'b0, base, 0, sent);
+      if (settle)
+        idle(400);
+      send_plan(group, 1'b1, changed, group[probe].at - offset, sent);
+      read_windows(sent);
+
+      // The change is at the edge that ends the cycle in which the inputs were applied
+      change_cycle = sent[openers.size() + probe].at - offset;
+      scenario = "";
+      foreach (sent[k])
+        scenario = {scenario, sent[k].at < change_cycle - 2 ? "0" : sent[k].at > change_cycle + 3 ? "1" : "2"};
+      scenarios.push_back(scenario);
+      if (!windows_possible(sent, base, changed, scenarios, openers.size() + probe, found))
+        fail($sformatf("%s: %s at offset %0d from the change: no choice of values gives the windows seen,%s",
+                       name, group[probe].name, offset, seen_text(sent)));
+      $display("  %s at offset %0d: windows%s", group[probe].name, offset, seen_text(sent));
+    end
+  endtask
+
+  task automatic case_t_wr_write_hit();
+    timing_t  base;
+    timing_t  changed;
+    planned_t openers [$];
+    planned_t group [$];
+    reset_settings();
+    t_ras = 8'd200;
+    t_rcd = 8'd10;
+    t_rp = 8'd10;
+    t_wr = 8'd10;
+    base = timing_inputs();
+    changed = base;
+    changed.t_wr = 255;
+    openers = '{'{"opener", 0, 1'b0, 4, 1}};
+    group = '{'{"write", 20, 1'b1, 4, 1}, '{"conflict", 24, 1'b0, 4, 2}};
+    in_flight_case("t_wr_write_hit", base, changed, openers, 1'b0, group, 0);
+  endtask
+
+  // Row hits of X and Y around a BASE_LAT or T_CL rise of 100, after a miss of Z that sets
+  // bus = 157. The hit of X writes bus = 167 or 172, which gives Y a bus wait of 8 or 13.
+  task automatic case_read_hit(string name, bit t_cl_raised);
+    timing_t  base;
+    timing_t  changed;
+    planned_t openers [$];
+    planned_t group [$];
+    reset_settings();
+    t_ccd = 4'd15;
+    t_rp = 8'd0;
+    t_rcd = 8'd85;
+    base = timing_inputs();
+    changed = base;
+    if (t_cl_raised)
+      changed.t_cl = 117;
+    else
+      changed.base_lat = 140;
+    openers = '{'{"opener X", 0, 1'b0, 1, 3}, '{"opener Y", 1, 1'b0, 2, 3}};
+    group = '{'{"Z", 0, 1'b0, 3, 3}, '{"X", 5, 1'b0, 1, 3}, '{"Y", 7, 1'b0, 2, 3}};
+    in_flight_case(name, base, changed, openers, 1'b1, group, 1);
+  endtask
+
+  // Conflicts of Z and X around a T_RP rise from 10 to 200, then a miss of F. The conflict of Z
+  // sets actsp = 73, and that of X, with a = 10 or 200, sets 131 or 263, which F waits for.
+  task automatic case_t_rp_conflict();
+    timing_t  base;
+    timing_t  changed;
+    planned_t openers [$];
+    planned_t group [$];
+    reset_settings();
+    t_rrd = 6'd63;
+    t_rp = 8'd10;
+    t_rcd = 8'd10;
+    base = timing_inputs();
+    changed = base;
+    changed.t_rp = 200;
+    openers = '{'{"opener X", 0, 1'b0, 5, 3}, '{"opener Z", 1, 1'b0, 6, 3}};
+    group = '{'{"Z", 0, 1'b0, 6, 4}, '{"X", 5, 1'b0, 5, 4}, '{"F", 7, 1'b0, 7, 3}};
+    in_flight_case("t_rp_conflict", base, changed, openers, 1'b1, group, 1);
+  endtask
+
   initial begin
     void'($value$plusargs("case=%s", case_wanted));
     reset_settings();
     repeat (4) @(negedge clk);
     case_reset_drops_request();
     case_rp_change_before_conflict();
+    case_t_wr_write_hit();
+    case_read_hit("base_lat_read_hit", 1'b0);
+    case_read_hit("t_cl_read_hit", 1'b1);
+    case_t_rp_conflict();
     $display("dram select: %0d cases", cases_run);
     if (cases_run == 0)
       fail($sformatf("no case named %s", case_wanted));

@@ -47,8 +47,9 @@ unit-bad-record-queue-out-gate:
 	@echo "PASS bad case record_queue_out_gate_te: the bench rejects it"
 
 # Bank select of the DRAM model on a core reset of one cycle and a T_RP change between a conflict's
-# request and update cycles, which the block's ports cannot place
-DRAM_SELECT_FILES = $(1) tb/cte_dram_select_tb.sv
+# request and update cycles, which the block's ports cannot place, and the countdowns that requests
+# write while a setting changes, swept cycle by cycle around the change
+DRAM_SELECT_FILES = $(1) tb/cte_window_pkg.sv tb/cte_dram_select_tb.sv
 
 .PHONY: dram-select-unit dram-select-unit-bad-cases
 
