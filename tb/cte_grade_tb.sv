@@ -1307,6 +1307,45 @@ module cte_grade_tb;
       fail($sformatf("no case named %s", case_wanted));
   endtask
 
+  // Responses long after their window with timeouts off
+
+  task automatic test_late_without_timeout();
+    int     late [$];
+    int     late_writes [$];
+    int     wrapped;
+    step_t  steps [$];
+    longint start;
+
+    write_setting(REG_TIMEOUT, 0);
+    core_restart();
+    $display("cycle %0d: reads and writes of closed banks answered far past their window", now());
+    case_start();
+
+    // Closed banks 80 cycles apart, so that every window is [74, 403] at the reset timings
+    late = '{1, 16384, 32767, 32768, 65535, 65536, 65537, 131071, 131072, 131073, 200000};
+    late_writes = '{32768, 65537};
+    foreach (late[k])
+      steps.push_back(with_window(step(80 * k, 1'b0, k, 1, EDGE_LATENCY, 403 + late[k], k == 3 ? 16 : -1), 74,
+                                  403));
+    foreach (late_writes[k])
+      steps.push_back(with_window(step(80 * (late.size() + k), 1'b1, late.size() + k, 1, EDGE_LATENCY,
+                                       403 + late_writes[k]), 74, 403));
+
+    // Every window edge, and a read answered two cycles behind, once the core's cycle count has
+    // wrapped three times
+    wrapped = 3 * 65536 + 1000;
+    for (int k = 0; k < 4; k++)
+      steps.push_back(with_window(step(wrapped + 80 * k, 1'b0, 16 + k, 1, edge_of(k)), 74, 403));
+    steps.push_back(with_window(step(wrapped + 320, 1'b0, 20, 1, EDGE_LATENCY, 2), 74, 403));
+
+    send_steps(steps, start);
+    wait_quiet(250000);
+    show_requests();
+    case_check("late without timeout");
+    if (edge_hits[0] == 0 || edge_hits[1] == 0 || edge_hits[2] == 0 || edge_hits[3] == 0)
+      fail("bench: some window edge was never met");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "t_cl_in_flight":      test_t_cl_in_flight();
@@ -1315,6 +1354,7 @@ module cte_grade_tb;
       "response_two_behind": test_response_two_behind();
       "bank_bypass":         test_bank_bypass();
       "select_traces":       test_select_traces();
+      "late_without_timeout": test_late_without_timeout();
       default:               fail($sformatf("no test named %s", name));
     endcase
   endtask

@@ -4,7 +4,7 @@ GRADE_WORK    ?= build/grade
 GRADE_THREADS ?= 2
 GRADE_PERIODS := 0.833 0.941
 GRADE_TESTS   := t_cl_in_flight base_lat_in_flight cfg_reset_in_flight response_two_behind bank_bypass \
-                 select_traces
+                 select_traces late_without_timeout
 
 # Bad cases of the DRAM model's bank select, each with the test that must catch it at both grades
 GRADE_BAD_CASES := dram_no_bypass:bank_bypass dram_no_decrement:bank_bypass \
