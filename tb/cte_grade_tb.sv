@@ -4,6 +4,11 @@ module cte_grade_tb;
 
   import cte_tb_pkg::*;
   import cte_link_pkg::*;
+  import cte_window_pkg::timing_t;
+  import cte_window_pkg::window_request_t;
+  import cte_window_pkg::windows_possible;
+  import cte_window_pkg::windows_text;
+  import cte_window_pkg::seen_text;
 
   // Clocks
 
@@ -373,6 +378,7 @@ module cte_grade_tb;
     int          lo;
     int          hi;
     bit          unsure;
+    bit          model_unsure;
     string       state;
     int          remaining;
   } request_t;
@@ -585,8 +591,11 @@ module cte_grade_tb;
 
     // The model took the requests of this cycle at the edge just passed
     while (window_checks.size() > 0 && requests[window_checks[0]].sent <= cycle) begin
+      int       id;
       request_t request;
-      request = requests[window_checks.pop_front()];
+      id = window_checks.pop_front();
+      request = requests[id];
+      requests[id].model_unsure = u_model.tags[request.tag].fuzzy;
       if (u_model.tags[request.tag].req_cycle != request.sent)
         fail($sformatf("bench: the model did not take tag %0d at cycle %0d", request.tag, request.sent));
       else if (!request.unsure && u_model.tags[request.tag].fuzzy)
@@ -770,6 +779,7 @@ module cte_grade_tb;
       request.lo = 0;
       request.hi = 0;
       request.unsure = 1'b0;
+      request.model_unsure = 1'b0;
       request.state = "";
       request.remaining = 0;
       id = m2s_sender.push(steps[k].is_write ? OP_MEM_WR : OP_MEM_RD, request.tag, request.addr,
@@ -1346,6 +1356,266 @@ module cte_grade_tb;
       fail("bench: some window edge was never met");
   endtask
 
+  // Countdowns written by a request near a settings write. Each run of a case opens its banks and
+  // then, while one setting is written, sends a group of requests at a lead from a cfg_clk falling
+  // edge. Every read is answered two cycles behind, so its EARLY record gives lo and the width.
+  // The lead steps through the register access, so that some run meets the cycle in which the
+  // write takes effect. A run passes when one choice of old and new values, within what the
+  // interface specification leaves open for requests in the write's cycle and the next, gives
+  // every window seen.
+
+  logic [127:0] early_records [int];
+
+  always @(posedge cap_clk)
+    if (res_valid === 1'b1 && res_ready === 1'b1 && int'(res_record[3:0]) == KIND_EARLY)
+      early_records[int'(res_record[11:5])] = res_record;
+
+  function automatic timing_t timing_now();
+    timing_t timing;
+    timing.t_cl = setting(REG_T_CL);
+    timing.t_rcd = setting(REG_T_RCD);
+    timing.t_rp = setting(REG_T_RP);
+    timing.t_ras = setting(REG_T_RAS);
+    timing.t_ccd = setting(REG_T_CCD);
+    timing.t_rrd = setting(REG_T_RRD);
+    timing.t_wr = setting(REG_T_WR);
+    timing.t_rfc = setting(REG_T_RFC);
+    timing.base_lat = setting(REG_BASE_LAT);
+    timing.slack = setting(REG_SLACK);
+    return timing;
+  endfunction
+
+  function automatic timing_t timing_with(timing_t timing, logic [7:0] addr, int value);
+    case (addr)
+      REG_T_CL:     timing.t_cl = value;
+      REG_T_RCD:    timing.t_rcd = value;
+      REG_T_RP:     timing.t_rp = value;
+      REG_T_RAS:    timing.t_ras = value;
+      REG_T_CCD:    timing.t_ccd = value;
+      REG_T_RRD:    timing.t_rrd = value;
+      REG_T_WR:     timing.t_wr = value;
+      REG_T_RFC:    timing.t_rfc = value;
+      REG_BASE_LAT: timing.base_lat = value;
+      REG_SLACK:    timing.slack = value;
+      default:      fail($sformatf("bench: %s is not a DRAM timing", register_name(addr)));
+    endcase
+    return timing;
+  endfunction
+
+  // Old values for the openers, and the given one for the group
+  function automatic string group_scenario(string code, int openers, int group);
+    string scenario;
+    scenario = "";
+    repeat (openers)
+      scenario = {scenario, "0"};
+    repeat (group)
+      scenario = {scenario, code};
+    return scenario;
+  endfunction
+
+  function automatic bit dram_settled(longint at);
+    if (left(bus, bus_at, at) != 0 || left(act_spacing, act_spacing_at, at) != 0)
+      return 1'b0;
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      if (left(banks[bank].act, banks[bank].act_at, at) != 0 || left(banks[bank].col, banks[bank].col_at, at) != 0 ||
+          left(banks[bank].pre, banks[bank].pre_at, at) != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // One run: openers, then the group at the lead while addr is written. With settle set, the
+  // group waits until every countdown has run out.
+  task automatic countdown_run(input string name, input int values [logic [7:0]], input logic [7:0] addr,
+                               input int value, input bit settle, input step_t openers [$], input step_t group [$],
+                               input string names [$], input int probe, input int lead, output int found);
+    longint          start;
+    longint          request_cycle;
+    longint          ack_cycle;
+    int              moved;
+    timing_t         old_timing;
+    timing_t         new_timing;
+    window_request_t windows [$];
+    string           scenarios [$];
+    bit              scenario_seen [string];
+    bit              tag_seen [int];
+    bit              unsure_before;
+    int              index;
+
+    write_timings(values);
+    core_restart();
+    case_start();
+    early_records.delete();
+    moved = moved_responses;
+    old_timing = timing_now();
+    new_timing = timing_with(old_timing, addr, value);
+
+    send_steps(openers, start);
+    while (now() < start + openers[openers.size() - 1].at + 3)
+      @(driver_done);
+    while (settle && !dram_settled(now() + 1))
+      @(driver_done);
+
+    @(negedge cfg_clk);
+    fork
+      write_setting(addr, value);
+      begin
+        @(posedge reg_req);
+        request_cycle = now();
+        @(posedge reg_ack);
+        ack_cycle = now();
+      end
+      send_steps(group, start, lead);
+    join
+    wait_quiet();
+    show_requests();
+
+    // Windows seen, in the order of the requests
+    index = 0;
+    unsure_before = 1'b0;
+    foreach (requests[id]) begin
+      window_request_t item;
+      request_t        request;
+      request = requests[id];
+      if (request.sent < 0)
+        continue;
+      if (tag_seen.exists(request.tag))
+        fail($sformatf("bench: %s: tag %0d taken twice in one run", name, request.tag));
+      tag_seen[request.tag] = 1'b1;
+      if (request.model_unsure)
+        unsure_before = 1'b1;
+      else if (unsure_before)
+        fail($sformatf("bench: %s: the model judges %s exactly after a request that it leaves open", name,
+                       names[index]));
+      item.name = names[index];
+      item.at = request.sent;
+      item.bank = request.step.bank;
+      item.row = request.step.row;
+      item.is_write = request.step.is_write;
+      item.seen = 1'b0;
+      item.lo = 0;
+      item.width = 0;
+      if (!request.step.is_write) begin
+        if (!early_records.exists(request.tag)) begin
+          fail($sformatf("%s lead %0d: no EARLY record for %s (tag %0d)", name, lead, item.name, request.tag));
+        end else begin
+          item.seen = 1'b1;
+          item.lo = int'(early_records[request.tag][85:70]) + 2;
+          item.width = int'(early_records[request.tag][99:86]);
+        end
+      end
+      windows.push_back(item);
+      index++;
+    end
+    if (moved_responses != moved)
+      fail($sformatf("bench: %s: a response was moved off two cycles behind its request", name));
+    $display("  reg_req at %0d, reg_ack at %0d, windows%s", request_cycle, ack_cycle, seen_text(windows));
+
+    // The write lands in a cycle from reg_req's rise to reg_ack's. Requests in that cycle and the
+    // next may take either value in each term.
+    for (longint write_cycle = request_cycle - 1; write_cycle <= ack_cycle; write_cycle++) begin
+      string scenario;
+      scenario = "";
+      foreach (windows[k])
+        scenario = {scenario, windows[k].at < write_cycle ? "0" : windows[k].at > write_cycle + 1 ? "1" : "2"};
+      if (!scenario_seen.exists(scenario)) begin
+        scenario_seen[scenario] = 1'b1;
+        scenarios.push_back(scenario);
+      end
+    end
+    if (!windows_possible(windows, old_timing, new_timing, scenarios, openers.size() + probe, found)) begin
+      fail($sformatf("%s lead %0d: no choice of old and new %s gives the windows seen,%s", name, lead,
+                     register_name(addr), seen_text(windows)));
+      $display("  the group gives%s with the old value and%s with the new",
+               windows_text(windows, old_timing, new_timing, group_scenario("0", openers.size(), group.size())),
+               windows_text(windows, old_timing, new_timing, group_scenario("1", openers.size(), group.size())));
+    end
+    case_check($sformatf("%s lead %0d", name, lead));
+  endtask
+
+  int sweeps_run = 0;
+
+  // The lead runs from two cycles after the falling edge, a cfg_clk cycle ahead of reg_req, until
+  // the group ends 50 ns after that edge, ahead of the earliest reg_ack. A later group could
+  // outlast the reference model's open windows.
+  task automatic countdown_sweep(string name, int values [logic [7:0]], logic [7:0] addr, int value, bit settle,
+                                 step_t openers [$], step_t group [$], string names [$], int probe);
+    int last_lead;
+    int found_all;
+    if (case_wanted != "" && case_wanted != name)
+      return;
+    $display("cycle %0d: case %s, %s -> %0d", now(), name, register_name(addr), value);
+    last_lead = int'($floor(50.0 / core_period_ns)) - group[group.size() - 1].at;
+    found_all = 0;
+    for (int lead = 2; lead <= last_lead; lead++) begin
+      int found;
+      countdown_run(name, values, addr, value, settle, openers, group, names, probe, lead, found);
+      found_all |= found;
+    end
+    sweeps_run++;
+    if (found_all != 3)
+      fail($sformatf("bench: %s: the sweep never saw the %s taken", name,
+                     found_all == 1 ? "new value" : found_all == 2 ? "old value" : "old or the new value"));
+  endtask
+
+  function automatic void reset_values(ref int values [logic [7:0]]);
+    logic [7:0] timings [10];
+    timings = '{REG_T_CL, REG_T_RCD, REG_T_RP, REG_T_RAS, REG_T_CCD, REG_T_RRD, REG_T_WR, REG_T_RFC, REG_BASE_LAT,
+                REG_SLACK};
+    foreach (timings[k])
+      values[timings[k]] = int'(setting_reset_value(timings[k]));
+  endfunction
+
+  task automatic test_countdown_in_flight();
+    int    values [logic [7:0]];
+    step_t openers [$];
+    step_t group [$];
+
+    write_setting(REG_TIMEOUT, 0);
+
+    // A row hit write while T_WR rises from 10 to 255. The opener leaves pre = 200, which has run
+    // down to between 130 and 200 when the write comes, so pre stays as it is or becomes 255. A
+    // read of another row four cycles later shows pre in its lo.
+    reset_values(values);
+    values[REG_T_RAS] = 200;
+    values[REG_T_RCD] = 10;
+    values[REG_T_RP] = 10;
+    values[REG_T_WR] = 10;
+    openers = '{step(0, 1'b0, 4, 1, EDGE_LATENCY, 2)};
+    group = '{step(0, 1'b1, 4, 1, EDGE_LATENCY, 2), step(4, 1'b0, 4, 2, EDGE_LATENCY, 2)};
+    countdown_sweep("t_wr_write_hit", values, REG_T_WR, 255, 1'b0, openers, group,
+                    '{"opener", "write", "conflict"}, 0);
+
+    // Row hits of X and Y around a BASE_LAT (or T_CL) rise of 100, after a miss of Z that sets
+    // bus = 157. The hit of X writes bus = 167 or 172, which gives Y a bus wait of 8 or 13.
+    reset_values(values);
+    values[REG_T_CCD] = 15;
+    values[REG_T_RP] = 0;
+    values[REG_T_RCD] = 85;
+    openers = '{step(0, 1'b0, 1, 3, EDGE_LATENCY, 2), step(1, 1'b0, 2, 3, EDGE_LATENCY, 2)};
+    group = '{step(0, 1'b0, 3, 3, EDGE_LATENCY, 2), step(5, 1'b0, 1, 3, EDGE_LATENCY, 2),
+              step(7, 1'b0, 2, 3, EDGE_LATENCY, 2)};
+    countdown_sweep("base_lat_read_hit", values, REG_BASE_LAT, 140, 1'b1, openers, group,
+                    '{"opener X", "opener Y", "Z", "X", "Y"}, 1);
+    countdown_sweep("t_cl_read_hit", values, REG_T_CL, 117, 1'b1, openers, group,
+                    '{"opener X", "opener Y", "Z", "X", "Y"}, 1);
+
+    // Conflicts of Z and X around a T_RP rise from 10 to 200, then a miss of F. The conflict of Z
+    // sets actsp = 73, and that of X, with a = 10 or 200, sets 131 or 263, which F waits for.
+    reset_values(values);
+    values[REG_T_RRD] = 63;
+    values[REG_T_RP] = 10;
+    values[REG_T_RCD] = 10;
+    openers = '{step(0, 1'b0, 5, 3, EDGE_LATENCY, 2), step(1, 1'b0, 6, 3, EDGE_LATENCY, 2)};
+    group = '{step(0, 1'b0, 6, 4, EDGE_LATENCY, 2), step(5, 1'b0, 5, 4, EDGE_LATENCY, 2),
+              step(7, 1'b0, 7, 3, EDGE_LATENCY, 2)};
+    countdown_sweep("t_rp_conflict", values, REG_T_RP, 200, 1'b1, openers, group,
+                    '{"opener X", "opener Z", "Z", "X", "F"}, 1);
+
+    $display("countdown in flight: %0d cases", sweeps_run);
+    if (sweeps_run == 0)
+      fail($sformatf("no case named %s", case_wanted));
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "t_cl_in_flight":      test_t_cl_in_flight();
@@ -1355,6 +1625,7 @@ module cte_grade_tb;
       "bank_bypass":         test_bank_bypass();
       "select_traces":       test_select_traces();
       "late_without_timeout": test_late_without_timeout();
+      "countdown_in_flight": test_countdown_in_flight();
       default:               fail($sformatf("no test named %s", name));
     endcase
   endtask

@@ -4,7 +4,7 @@ GRADE_WORK    ?= build/grade
 GRADE_THREADS ?= 2
 GRADE_PERIODS := 0.833 0.941
 GRADE_TESTS   := t_cl_in_flight base_lat_in_flight cfg_reset_in_flight response_two_behind bank_bypass \
-                 select_traces late_without_timeout
+                 select_traces late_without_timeout countdown_in_flight
 
 # Bad cases of the DRAM model's bank select, each with the test that must catch it at both grades
 GRADE_BAD_CASES := dram_no_bypass:bank_bypass dram_no_decrement:bank_bypass \
@@ -14,7 +14,7 @@ GRADE_BAD_CASES := dram_no_bypass:bank_bypass dram_no_decrement:bank_bypass \
 
 # $(call grade_files,RTL_FOLDER): the design from RTL_FOLDER with the bench's models and packages
 grade_files = $(KIT_CELL_MODELS) $(patsubst rtl/%,$(1)/%,$(filter-out tb/alfreton_cte_tb.sv,$(BENCH_FILES))) \
-              tb/cte_grade_tb.sv
+              tb/cte_window_pkg.sv tb/cte_grade_tb.sv
 
 # $(call grade_runs,WORK): every test at every grade, with a log and a verdict line each in WORK.
 # A run passes on exit 0 with a BENCH PASS line and no BENCH FAIL line.
