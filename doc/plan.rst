@@ -1799,11 +1799,23 @@ records in runs/.
        while column countdowns run, a cfg reset with timings other than
        the defaults, responses two and three cycles behind their request,
        120 named same-bank bypass cases of the select, and the Murphi
-       model's counterexamples as the named cases of select_traces. The
-       select's unit bench (tb/cte_dram_select_tb.sv, ``make
-       dram-select-unit``) adds the two counterexamples that the ports
-       cannot reach: a one-cycle core reset and a T_RP change between a
-       conflict's request and update cycles
+       model's counterexamples as the named cases of select_traces.
+       late_without_timeout checks exact late judgement with TIMEOUT at
+       0. Responses from 1 to 200,000 cycles past hi must give LATE, with
+       the cycles outside stopping at 65,535, and windows are judged
+       exactly after the core's cycle count has wrapped.
+       countdown_in_flight is for the in-flight max() rule. It writes
+       T_WR, BASE_LAT, T_CL or T_RP while a group of requests, swept
+       through the register access, writes the countdowns that the
+       setting reaches, and it accepts the windows seen only when the old
+       or the new value, term by term and countdown by countdown, gives
+       them. No countdown may therefore fall below the value that it
+       had. The select's unit
+       bench (tb/cte_dram_select_tb.sv, ``make dram-select-unit``) adds
+       the two counterexamples that the ports cannot reach, a one-cycle
+       core reset and a T_RP change between a conflict's request and
+       update cycles, and sweeps the same four setting changes over every
+       cycle around the request
      - gt5: 12 of 12 runs pass at 0.833 and 0.941 ns, and the unit bench
        2 of 2 cases (runs/grade_tests.rst)
    * - ``make grade-tests-bad-case``
