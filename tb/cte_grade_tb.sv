@@ -589,10 +589,13 @@ module cte_grade_tb;
     if (check_state == 2 && cycle > check_settle)
       check_state = check_next;
 
-    // The model took the requests of this cycle at the edge just passed
-    while (window_checks.size() > 0 && requests[window_checks[0]].sent <= cycle) begin
+    // The model took the requests of this cycle at the edge just passed. The queue is tested on its
+    // own first, because Verilator reads requests[0] into being for an empty queue otherwise.
+    while (window_checks.size() > 0) begin
       int       id;
       request_t request;
+      if (requests[window_checks[0]].sent > cycle)
+        break;
       id = window_checks.pop_front();
       request = requests[id];
       requests[id].model_unsure = u_model.tags[request.tag].fuzzy;
