@@ -1816,16 +1816,20 @@ records in runs/.
        core reset and a T_RP change between a conflict's request and
        update cycles, and sweeps the same four setting changes over every
        cycle around the request
-     - gt5: 12 of 12 runs pass at 0.833 and 0.941 ns, and the unit bench
-       2 of 2 cases (runs/grade_tests.rst)
+     - gt9: 16 of 16 runs pass at 0.833 and 0.941 ns, and the unit bench
+       6 of 6 cases (runs/grade_tests.rst)
    * - ``make grade-tests-bad-case``
      - the same tests on seven broken selects (tests/cases/dram_*.patch:
        no bypass, no decrement for the cycle between, a decremented
        bypass, a bypass without stage_valid, no open-row forwarding, the
        stage kept across a reset, T_RP of the request cycle in the
-       ACT-spacing compare alone), which they must reject
-     - gt6: the five that the ports can reach are rejected at both
-       grades, the last two by the unit bench alone (gt7)
+       ACT-spacing compare alone), the other two max() compares on a
+       newer copy of their setting, and release 2.0's tracker with its
+       16-bit offset, which they must reject
+     - gt10: the tracker and the three compares are rejected at both
+       grades and each compare by the unit bench as well; of the select's
+       faults the five that the ports can reach are rejected at both
+       grades, the reset one by the unit bench alone (gt6, gt7)
    * - ``make model``
      - the Murphi model of the DRAM select (protocol models document,
        DRAM select model) beside the two protocol models.

@@ -308,3 +308,53 @@ catches it (``stale_stage_bank: 1 EARLY records, expected 0 to 0``). We
 did not find which expected record of the reference model took it. The
 make target asks only that the test as a whole fails on a record, which
 same_bank_next_early gives.
+
+Exact late judgement and the in-flight max() rule (gt9, gt10)
+-------------------------------------------------------------
+
+Two grade tests and four unit-bench cases were added for release 2.1's
+mends. late_without_timeout sets TIMEOUT to 0 and answers MemRds to
+closed banks (window [74, 403]) from 1 to 200,000 cycles past hi, and
+Cmps at 32,768 and 65,537, each of which must give LATE with the cycles
+outside stopping at 65,535. It also judges the window's edges once the
+core's cycle count has wrapped three times. countdown_in_flight writes
+T_WR, BASE_LAT, T_CL or T_RP while a group of requests, swept through the
+register access, writes the countdowns that the setting reaches, and
+accepts the windows seen only when some choice of the old or the new
+value, term by term and countdown by countdown, gives them
+(tb/cte_window_pkg.sv). The unit bench sweeps the same four changes over
+every cycle from four before to six after the probed request.
+
+Run gt9 is ``make grade-tests`` on release 2.1's RTL: 16 of 16 runs pass
+at 0.833 and 0.941 ns (late_without_timeout 1 case, countdown_in_flight
+211 and 183 cases), and the unit bench 6 of 6 cases. The grade tests take
+about 26 s, against 7 s before.
+
+Run gt10 is ``make grade-tests-bad-case`` with release 2.0's forms as
+bad cases: the tracker's 16-bit offset (tracker_offset_modulo, the whole
+tracker of release 2.0) and the three compares on a newer copy of a
+setting than their values (dram_wr_compare_newer, dram_bus_compare_newer,
+dram_rp_compare_newer). Each fails its test at both grades, and the unit
+bench catches each in its own case::
+
+   PASS bad case tracker_offset_modulo: late_without_timeout fails at 0.833 ns, ERROR cycle 33622:
+     missing record (latency, flit cycle 33605): LATE dir=1 tag=66 ... outside=32767 width=329
+   PASS bad case dram_bus_compare_newer: countdown_in_flight fails at 0.941 ns, ERROR cycle 20404:
+     base_lat_read_hit lead 14: no choice of old and new BASE_LAT gives the windows seen, ...
+   PASS bad case dram_rp_compare_newer: countdown_in_flight fails at 0.941 ns, ERROR cycle 61319:
+     t_rp_conflict lead 14: no choice of old and new T_RP gives the windows seen, ...
+   PASS bad case dram_wr_compare_newer: t_wr_write_hit fails, ERROR cycle 152:
+     t_wr_write_hit: write at offset -1 from the change: no choice of values gives the windows seen, ...
+
+On release 2.0's RTL as a whole, late_without_timeout gave EARLY with
+32,439 outside for X = 32,768, no record for 65,535 and 65,536, and LATE
+with 1 outside for 65,537, and countdown_in_flight failed the one run of
+each case whose request lands in the write's cycle. The bad case
+dram_rp_of_request_cycle became dram_rp_compare_newer, since rp in the
+select is now the design, and rp_change_before_conflict expects the older
+T_RP (width 2).
+
+The grade test's check of the requests that it sweeps holds some
+guards on the bench itself (sweep coverage, request timing, and that the
+old and the new value give different windows). They have not been seen
+to fail, since no RTL reaches them.

@@ -6,11 +6,15 @@ GRADE_PERIODS := 0.833 0.941
 GRADE_TESTS   := t_cl_in_flight base_lat_in_flight cfg_reset_in_flight response_two_behind bank_bypass \
                  select_traces late_without_timeout countdown_in_flight
 
-# Bad cases of the DRAM model's bank select, each with the test that must catch it at both grades
+# Bad cases of the DRAM model's bank select, each with the test that must catch it at both grades.
+# The last four are the tag tracker's 16-bit offset and the max() compares on a newer copy of a
+# setting than their values, as release 2.0 had them.
 GRADE_BAD_CASES := dram_no_bypass:bank_bypass dram_no_decrement:bank_bypass \
                    dram_no_bypass:select_traces dram_no_decrement:select_traces \
                    dram_bypass_decremented:select_traces dram_no_open_row_forward:select_traces \
-                   dram_bypass_without_valid:select_traces
+                   dram_bypass_without_valid:select_traces \
+                   tracker_offset_modulo:late_without_timeout dram_wr_compare_newer:countdown_in_flight \
+                   dram_bus_compare_newer:countdown_in_flight dram_rp_compare_newer:countdown_in_flight
 
 # $(call grade_files,RTL_FOLDER): the design from RTL_FOLDER with the bench's models and packages
 grade_files = $(KIT_CELL_MODELS) $(patsubst rtl/%,$(1)/%,$(filter-out tb/alfreton_cte_tb.sv,$(BENCH_FILES))) \
@@ -47,8 +51,8 @@ grade-tests:
 	@$(MAKE) --no-print-directory dram-select-unit
 
 # Each bad case patches a copy of rtl/ in the work folder and runs its own test there. It is caught
-# when that test fails at both grades on records (a missing, unexpected or different record), with
-# no bench error. The select faults that only the unit bench reaches follow.
+# when that test fails at both grades on records (a missing, unexpected or different record, or
+# windows that no choice of old and new settings gives), with no bench error. The select faults that only the unit bench reaches follow.
 grade-tests-bad-case:
 	@failed=0; \
 	for entry in $(GRADE_BAD_CASES); do \
@@ -64,7 +68,7 @@ grade-tests-bad-case:
 	    if ! grep -q "^FAIL $$test $$period:" $$work/verdicts 2>/dev/null; then \
 	      echo "FAIL bad case $$case: $$test passed it at $$period ns"; failed=$$((failed + 1)); \
 	    elif grep -q '^ERROR cycle [0-9]*: bench:' $$log || \
-	         ! grep -qE '^ERROR cycle [0-9]*: (missing record|unexpected record|record detail differs)' $$log; then \
+	         ! grep -qE '^ERROR cycle [0-9]*: (missing record|unexpected record|record detail differs|[a-z_]+ lead -?[0-9]+: no choice of old and new)' $$log; then \
 	      echo "FAIL bad case $$case: $$test failed at $$period ns for another reason"; failed=$$((failed + 1)); \
 	    else \
 	      echo "PASS bad case $$case: $$test fails at $$period ns, $$(grep -m 1 -E '^ERROR cycle' $$log)"; \

@@ -62,7 +62,9 @@ dram-select-unit:
 # Select faults that only this bench reaches, each with the case that must catch it. A fault is
 # caught when the bench fails with an error of that case.
 DRAM_SELECT_BAD_CASES := dram_reset_keeps_stage:reset_drops_request \
-                         dram_rp_compare_newer:rp_change_before_conflict
+                         dram_rp_compare_newer:rp_change_before_conflict \
+                         dram_wr_compare_newer:t_wr_write_hit dram_bus_compare_newer:base_lat_read_hit \
+                         dram_bus_compare_newer:t_cl_read_hit dram_rp_compare_newer:t_rp_conflict
 
 dram-select-unit-bad-cases:
 	@mkdir -p $(UNIT_WORK)
