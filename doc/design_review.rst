@@ -168,10 +168,14 @@ Second review of the plan
      - 14-bit stamps wrap after 16,384 cycles, and no limit was set on the
        timeout, so a very late read could be judged on time or early.
      - high
-     - The window start is a 16-bit stamp (upper two bits in flops beside
-       the ages), the window width stops at 16,383 and TIMEOUT is 14 bits,
-       so every response before its timeout is judged exactly.
-     - test=timeout: a read returned late with TIMEOUT at 16,383
+     - The tracker SRAM keeps 15 bits of the window's start stamp, and
+       each tag counts the 32,768-cycle epochs from its start's epoch,
+       stopping where any response is over 65,535 cycles late, so every
+       response is judged exactly however long its tag has been
+       outstanding, with timeouts off too.
+     - test=timeout: a read returned late with TIMEOUT at 16,383; grade
+       test late_without_timeout: responses up to 200,000 cycles late
+       with TIMEOUT at 0 (runs gt9, gt10)
 
 Review of the clock tree and hold plan
 --------------------------------------

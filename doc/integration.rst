@@ -5,12 +5,17 @@ Alfreton-CTE is delivered as one hardened block, ``alfreton_cte``, and
 the chip holds two copies, one per x16 port. This page is for the chip
 team that places them: what the block hands over, what it assumes at its
 pins and what is still open. The interface specification gives the
-behaviour at the pins, and the plan gives the design. Release 2.0, the
-1200 MHz grade, is a new layout that serves both grades (next section).
-It is commit ef8f4c7, signed off by its release run f11, which built the
-layout from an empty build folder and gave SIGNOFF PASS at both grades,
-every own check passing (runs/release_2_0.rst), and it is the release to
-integrate. Release 1.3, commit 25e2668, is release 1.2's layout with
+behaviour at the pins, and the plan gives the design. Release 2.1 is
+release 2.0 with two faults mended in the RTL and a new layout at 1200
+MHz that serves both grades (next section). It is commit 6a74eb5. Its
+release run f12 built the layout from an empty build folder and gave
+SIGNOFF PASS at both grades, but one own check misses (floorplan
+utilization 54.26% against 53 +/- 1%, runs/release_2_1.rst), so release
+2.1 is not signed off. It is the release to integrate, because it mends
+two faults that release 2.0 has at its ports. Release 2.0,
+commit ef8f4c7, was the first layout of the 1200 MHz grade, signed off
+by its release run f11 with every own check passing
+(runs/release_2_0.rst). Release 1.3, commit 25e2668, is release 1.2's layout with
 ECO 2 made in metal and vias alone, signed off by its release run f10,
 which rebuilt release 1.2 and ECO 2 from an empty build folder and gave
 SIGNOFF PASS for both. Release 1.2 is a new layout of release 1.1's
@@ -19,6 +24,33 @@ Figures of release 1.2 are from run f7, the whole sign-off of the same
 layout from a clean clone, and its own checks; f8, f9 and f10 rebuilt that
 layout to the byte and gave the same figures (see runs/README.rst,
 runs/release_1_2.rst and runs/release_1_3.rst).
+
+Release 2.1
+-----------
+
+Release 2.1 (commit 6a74eb5) has release 2.0's ports, pins, pin order,
+outline, SRAM places, register map, ID (0xC7E0_0002, so software cannot
+tell 2.0 and 2.1 apart by it), constraints and port budgets. It changes
+two behaviours at the ports, both to what the interface specification
+gives:
+
+- With TIMEOUT = 0, a response is judged against its window exactly
+  however late it comes, and the cycles outside stop at 65,535. Release
+  2.0 judged it modulo 65,536 cycles, so a response 32,768 cycles late
+  gave EARLY and one 65,535 cycles late gave no record.
+- A request in the cycle of a write of T_WR, BASE_LAT, T_CL or T_RP, or
+  in the next, leaves each bank and rank countdown at its value with the
+  old or the new setting. Release 2.0 could leave pre, the bus countdown
+  or the ACT spacing below both, so that later requests were judged
+  against windows that started or ended too early.
+
+The chip team must take the new views of release 2.1 (GDS, netlist,
+SPEF, Liberty, spare list and hold table). Every cell moved, the block
+has 142 more flops (128 of them for the tags' start epochs and 11 for a
+second copy of BASE_LAT + T_CL in the DRAM model), and the scan chains
+now hold 692 or 693 flops (Scan chains). The pins and
+the Liberty's arcs are release 2.0's, and the record latency stays at
+most 11 core cycles at both grades (limit 14).
 
 Release 2.0
 -----------
@@ -316,7 +348,7 @@ synchronous paths with no exception. cfg_clk is asynchronous to both.
 
 The insertion delay below is from each clock pin to the registers'
 clock pins, without derates, from the own clock-tree check on the final
-layout (run oc12). The chip's clock tree does not need to match it, because the
+layout (run oc13). The chip's clock tree does not need to match it, because the
 port budgets count from the pins (next section). It is published so that
 the chip team can place the link layer's and capture memory's clocks
 knowingly.
@@ -329,28 +361,29 @@ knowingly.
      - TT (ps)
      - FF (ps)
    * - core_clk, func
-     - 175.8 to 220.0
-     - 133.1 to 170.1
-     - 109.6 to 143.3
+     - 174.9 to 212.4
+     - 133.5 to 162.0
+     - 110.0 to 135.0
    * - core_clk port registers, mean
-     - 200.6
-     - 153.0
-     - 127.5
+     - 191.3
+     - 145.3
+     - 120.5
    * - cap_clk, func
-     - 177.5 to 191.7
-     - 130.9 to 141.0
-     - 103.8 to 112.5
+     - 184.0 to 197.2
+     - 134.6 to 144.6
+     - 106.9 to 115.4
    * - cfg_clk, func
-     - 188.5 to 201.5
-     - 136.8 to 147.5
-     - 108.1 to 117.9
+     - 186.5 to 196.5
+     - 136.8 to 144.3
+     - 109.1 to 115.3
    * - scan_clk, shift
-     - 196.4 to 240.7
-     - 146.7 to 185.7
-     - 116.7 to 156.0
+     - 195.4 to 232.9
+     - 149.1 to 177.5
+     - 119.9 to 147.6
 
-These are release 2.0's (layout v13). Release 1.3 had core_clk at 166.4
-to 229.2 ps at SS, with its port registers at a mean of 200.3 ps.
+These are release 2.1's (layout v15). Release 2.0 had core_clk at 175.8
+to 220.0 ps at SS, with its port registers at a mean of 200.6 ps, and
+release 1.3 166.4 to 229.2 ps, with a mean of 200.3 ps.
 The spare flops are among the core_clk and cap_clk registers above, and
 the SRAM clock pins among the core_clk sinks.
 
@@ -423,8 +456,8 @@ functional inputs must be held steady.
 Scan chains
 -----------
 
-There are 16 chains, scan_in[15:0] to scan_out[15:0], 10,941 flops in
-all in release 2.0, stitched by placement: the 10,813 functional flops
+There are 16 chains, scan_in[15:0] to scan_out[15:0], 11,083 flops in
+all in release 2.1, stitched by placement: the 10,955 functional flops
 and 128 spare flops, 8 in each chain. Every flop is an SDFH, which has
 only an inverted output, so each flop inverts the bit it passes on. A
 chain of odd length inverts from end to end.
@@ -435,16 +468,17 @@ chain of odd length inverts from end to end.
    * - chains
      - flops
      - end to end
-   * - 0, 5 and 10
-     - 683
-     - inverts
-   * - 1 to 4, 6 to 9 and 11 to 15
-     - 684
+   * - 0, 3, 6, 9 and 12
+     - 692
      - does not invert
+   * - 1, 2, 4, 5, 7, 8, 10, 11 and 13 to 15
+     - 693
+     - inverts
 
-Nine lockup latches sit where a chain passes from one clock tree to
+Ten lockup latches sit where a chain passes from one clock tree to
 another, and each synchronizer's first stage stands in the chain of the
-flop that it feeds. Release 1.3 had 10,878 flops in chains of 679 and
+flop that it feeds. Release 2.0 had 10,941 flops in chains of 683 and
+684 flops with nine lockup latches. Release 1.3 had 10,878 flops in chains of 679 and
 680 flops with ten lockup latches, and in release 1.1 the chains held
 671 to 681 flops and 12 of them inverted. The own scan-shift simulation of the routed netlist
 (``make scan-sim``) shifts patterns through every chain, the spare flops
@@ -506,51 +540,57 @@ takes both in.
      - area (um2)
      - share of functional area
    * - port paths
-     - 4,951
-     - 439.06
-     - 5.10%
+     - 4,713
+     - 414.57
+     - 4.76%
    * - scan
-     - 1,350
-     - 80.95
-     - 0.94%
+     - 1,520
+     - 89.45
+     - 1.03%
    * - SRAM
-     - 612
-     - 44.19
-     - 0.51%
+     - 548
+     - 36.39
+     - 0.42%
    * - register to register, one clock
-     - 32
-     - 1.88
-     - 0.02%
+     - 104
+     - 6.23
+     - 0.07%
    * - cross-domain
-     - 8
-     - 0.52
+     - 9
+     - 0.61
      - 0.01%
    * - on no timed hold path
      - 1
      - 0.06
      - 0.00%
    * - functional total
-     - 6,954
-     - 566.67
-     - 6.58% (limit under 8%)
+     - 6,895
+     - 547.30
+     - 6.28% (limit under 8%)
    * - with the 128 idle spare hold cells, over all cells
-     - 7,082
-     - 577.86
-     - 6.62% (limit under 8%)
+     - 7,023
+     - 558.50
+     - 6.33% (limit under 8%)
 
-These are release 2.0's (layout v13, run f11). The functional
-standard-cell area is 8,617.3 um2, and 8,729.3 um2 with the spares. The
+These are release 2.1's (layout v15, run oc13). The functional
+standard-cell area is 8,717.9 um2, and 8,829.9 um2 with the spares. The
 port paths are the flit, res_ready and register inputs, which need 1.05
 times the port registers' insertion delay less about 25 ps, since their
-budgets count from the pins. Release 1.3 had 7,006 hold cells, 6.72%
+budgets count from the pins. Release 2.0 had 6,954 hold cells, 6.58%
+(port paths 4,951, with its port registers 9.3 ps later at SS), release
+1.3 had 7,006, 6.72%
 (port paths 5,182, scan 1,344, SRAM 378), and release 1.1 had 6,786,
 6.33%, with the port registers clocked 18.7 ps earlier.
 
 Open items
 ----------
 
-The release 1.3 figures in these notes are marked as such; the others
-are release 2.0's (commit ef8f4c7, layout v13).
+The figures of earlier releases in these notes are marked as such; the
+others are release 2.1's (commit 6a74eb5, layout v15).
+
+The floorplan utilization of release 2.1's netlist is 54.26%, outside
+the own check's 53 +/- 1% (signoff/pending). The outline is release
+1.1's and does not change.
 
 The figures that rest on the SRAM's typical view are estimates, as said
 above.

@@ -22,9 +22,10 @@ add abstracts and a second sign-off without saving anything, and the
 block is itself the hardened unit at chip level.
 
 The block comes in two speed grades, core_clk at 1.0625 GHz (releases 1.0
-to 1.3) and at 1200 MHz (release 2.0). Release 2.0 is one layout, built
-at 1200 MHz and signed off at both grades, so the chip team can integrate
-either grade from one GDS (see Release 2.0).
+to 1.3) and at 1200 MHz (releases 2.0 and 2.1). Each of releases 2.0 and
+2.1 is one layout, built at 1200 MHz and signed off at both grades, so
+the chip team can integrate either grade from one GDS (see Release 2.0
+and Release 2.1).
 
 Clocks and modes
 ----------------
@@ -163,7 +164,7 @@ cycle in which a MemData's line is complete:
        window start and waits registered
    * - cte_tag_tracker
      - 3
-     - tracker SRAM write, valid bit, age and upper stamp bits, duplicate
+     - tracker SRAM write, valid bit, age and start epoch, duplicate
        check
    * - cte_tag_tracker
      - 1 and 2 (response)
@@ -327,8 +328,8 @@ Units
        the window of each request
    * - tag tracker
      - cte_tag_tracker
-     - one entry per tag in SRAM; valid bits, ages and upper stamp bits
-       in flops; timeouts; tag errors
+     - one entry per tag in SRAM; valid bits, ages and start epochs in
+       flops; timeouts; tag errors
    * - expected-data store
      - cte_expect_store
      - 128 lines, direct-mapped, with line tags and line CRCs
@@ -412,10 +413,19 @@ SRAM serves the read side at full rate.
 
 Timeouts come from a two-bit age per tag in flops, advanced on a tick of
 half the timeout, because the tracker SRAM's read port is busy with
-responses. The window start is a 16-bit stamp whose upper two bits sit in
-flops beside the ages. With the window width stopped at 16,383 and
-TIMEOUT at 14 bits, every response that comes before its tag's timeout is
-judged without wrap-around.
+responses. The SRAM keeps bits 14 to 0 of the window's start stamp (bit
+14 in its spare bit 63). Beside the ages, each tag keeps in three flops
+the number of 32,768-cycle epochs from its start's epoch to the judging
+stamp's, -1 to 3, stopping at far, where any response is over 65,535
+cycles late. The count steps on every epoch, with or without a timeout,
+and never touches the ages. From the count and the 15 stamp bits the
+offset of a response from its window is exact however long the tag has
+been outstanding, which matters with TIMEOUT = 0, and the cycles outside
+stop at 65,535. For example, a read whose window starts at stamp 0x7F00,
+in epoch 0, and whose response comes 10,000 cycles later, at stamp
+0xA610 in epoch 1, reads a distance of 1, and its offset is 32,768 +
+0x2610 - 0x7F00 = 10,000. The count is kept in a Johnson code (000, 001, 011, 111, 110, then 100 for
+far), so that a step is a shift.
 
 Timing budgets
 --------------
@@ -1864,3 +1874,92 @@ records in runs/.
      - sg7 and sg8 on layout v13: SIGNOFF PASS alfreton_cte_1200 and
        alfreton_cte, 29 checks passed each, with the locked testbench 18
        of 18 at each grade (runs/layout_1200.rst)
+
+Release 2.1
+-----------
+
+Release 2.1 mends two faults of release 2.0 in the RTL and is a new
+layout of the mended design at 1200 MHz, with release 2.0's pins,
+outline, SRAM places, constraints and flow. Both sign-off configurations
+pass, and the own utilization check misses (below), so release 2.1 is not
+signed off. No stage
+is added and no record age changes, so the record latency stays at most
+11 core cycles at both grades and ECO 2's stop delay stays 6.
+
+The tag tracker judges latency exactly with timeouts off (see Memories
+and tag state above). Release 2.0 kept the two upper bits of a 16-bit
+start stamp in flops and took the offset in 16 bits, which is exact only
+while a timeout bounds a tag's life. The epochs cost 384 flops in place
+of 256, with their step logic and a third read mux, about 102 um2 of
+synthesis area.
+
+In the DRAM model each max() compares with the copy of a setting that
+its value is built from (Pipeline, above). Release 2.0's MemWr hit
+compared with T_WR of the update cycle and wrote from wr_m1, its MemRd
+hit compared with base_cl and wrote from lo_ccd_m1, and its conflict
+compared with T_RP of the request cycle and wrote from rp_rrd_m1, each
+a cycle older. The compare then picked the request's own term when the
+setting rose, and the older, smaller value was written. The mends add
+one register level, base_cl_late (11 flops).
+
+The layout is v15 (commit 2b7f4f4's RTL, ``make final THREADS=8``, 3
+minutes). Its floorplan utilization is 54.26%, outside the own check's
+53 +/- 1%, and stands in signoff/pending: the third flop of each tag
+cannot go into the tracker SRAM, whose word is full, and four trials of
+the epoch logic gave 54.26% at best (runs/release_2_1.rst). The own
+floorplan check now follows a scan stitch through up to 16 buffers and
+inverters, since v15's repair put one SI behind seven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout v15
+   * - cells and registers after synthesis
+     - 45,055 and 10,955 (45,045 cells in the sign-off's count)
+   * - global routing overflow, detailed routing violations
+     - 66 and 0
+   * - utilization
+     - 54.26% at the floorplan, 54.89% with the spares, 65.62% in the
+       layout
+   * - setup func SS, TT, FF at 0.833 ns and 0.941 ns (ps)
+     - +28.8, +180.0, +240.0 and +136.8, +288.0, +323.3
+   * - hold SS, TT, FF (ps), both modes and grades
+     - +26.1, +15.3, +7.7
+   * - insertion and skew, func SS (ps)
+     - 212.4 and 37.5, with the core_clk port registers at a mean of
+       191.3
+   * - hold cells by cause (functional share)
+     - port 4,713 (4.76%), scan 1,520 (1.03%), SRAM 548 (0.42%),
+       register 104, cross-domain 9, untimed 1; 6,895 cells, 6.28%
+   * - SLVT
+     - 8.2% of functional cells
+   * - ECO margin at 0.833 ns SS
+     - holding 67.3, settings 79.1, counters 70.7 ps
+
+The worst setup path at 0.833 ns is the request cycle's precharge term
+of a conflict (u_regs.t_ras[0] to stage_rp_act_to_pre_m1[8]).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - run and result
+   * - ``make grade-tests`` with late_without_timeout and
+       countdown_in_flight, and the select's unit bench
+     - gt9: 16 of 16 runs at both grades, unit bench 6 of 6 cases
+   * - ``make grade-tests-bad-case`` with release 2.0's tracker and
+       three compares
+     - gt10: 11 of 11 entries rejected at both grades, the unit bench's
+       6 of 6
+   * - ``make proofs``, proof-select against release 1.3's model with
+       the same mends
+     - pr9: every target passes in 13 minutes, proof-select proved in
+       223 s
+   * - ``make model``, the select model with a third copy of T_RP
+     - md3: no error in 490,392 states; md4: 16 of 16 variants
+   * - ``make signoff`` on v15
+     - sg9 and sg10: SIGNOFF PASS alfreton_cte_1200 and alfreton_cte,
+       29 passed each; own checks oc13 6 of 7 (utilization); release run
+       f12 at commit 6a74eb5 (runs/release_2_1.rst)
+

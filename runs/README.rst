@@ -1241,6 +1241,116 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - release_2_0.rst
+   * - v14
+     - 1e98627
+     - make final on the mended RTL (binary start-epoch count in the tag tracker, DRAM max() compares on one copy): 45,542 cells; floorplan utilization 54.58%, above the floorplan check's 54.5%; sign-off started and stopped
+     - +13.6 (quick timing, 0.833 ns)
+     - 0
+     - +8.9 (FF, shift)
+     -
+     -
+     -
+     - release_2_1.rst
+   * - pr8
+     - fe4b65d
+     - make proofs on the mended DRAM model and its release 1.3 copy with the same mends: proof-select proved in 201 s; pre_bank9 undecided (PDR on a remainder that scorr emptied), then proved with dprove; other targets pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - v15
+     - 2b7f4f4
+     - release 2.1's layout: Johnson start-epoch count and one over-the-end difference, 45,055 cells, floorplan utilization 54.26%; floorplan check first saw chain 6 cut at 447 flops (trace depth 6), passes at depth 16 (3869e25)
+     - +22.6 (quick timing, 0.833 ns)
+     - 0
+     - +8.5 (FF, shift)
+     - 66
+     - 0
+     - 8,830 (std cells)
+     - release_2_1.rst
+   * - sg9
+     - 23a8764
+     - signoff run signoff/alfreton_cte_1200.toml --record on v15 beside sg10, 6 threads each: SIGNOFF PASS alfreton_cte_1200, 29 passed; power 141.2 mW
+     - +28.8
+     - 0
+     - +7.7 (FF)
+     - 66
+     - 0
+     - 8,830
+     - release_2_1.rst
+   * - sg10
+     - 23a8764
+     - signoff run signoff/alfreton_cte.toml --record on v15 in a second clone: SIGNOFF PASS alfreton_cte, 29 passed; power 125.3 mW; rows merged into runs/signoff.csv
+     - +136.8
+     - 0
+     - +7.7 (FF)
+     - 66
+     - 0
+     - 8,830
+     - release_2_1.rst
+   * - oc13
+     - 23a8764
+     - make own-checks on v15: 6 of 7; utilization 54.26% against 53 +/- 1% fails (signoff/pending); hold cells 6.28%, insertion 212.4 ps, skew 37.5 ps; hand-off h10 15 of 15 read back; ECO margin 67.3, 79.1, 70.7 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - md3, md4
+     - 0726690
+     - make -C model: dram_select with a third copy of T_RP, no error in 490,392 states (103 s); model-fault 16 of 16 broken variants give their errors
+     -
+     -
+     -
+     -
+     -
+     -
+     - dram_select_model.rst
+   * - pr9
+     - fd445b0
+     - make proofs on release 2.1's RTL, every target passes in 13 minutes: proof-select proved (223 s), pre_bank9 proved by dprove, open_bank, col_bank1 proved, bad cases rejected, open-bank bench 12 of 12
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - gt9, gt10
+     - fd445b0
+     - make grade-tests 16 of 16 runs and unit bench 6 of 6 cases on release 2.1's RTL; make grade-tests-bad-case rejects 11 of 11 entries at both grades, release 2.0's tracker and three max() compares among them, and the unit bench's 6
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_tests.rst
+   * - f12
+     - 6a74eb5
+     - release run of release 2.1, make signoff SIGNOFF_ARGS=--release on a clean clone inside the project's parent folder (36 minutes): SIGNOFF PASS alfreton_cte_1200 and alfreton_cte, 30 passed each; own checks 6 of 7 (utilization 54.26%); final DEF equal to v15's
+     - +28.8 (0.833 ns), +136.8 (0.941 ns)
+     - 0
+     - +7.7 (FF)
+     - 66
+     - 0
+     - 8,830
+     - release_2_1.rst
+   * - c17
+     - 6a74eb5
+     - CI on a clean clone with an empty HOME: 12 passed, 0 failed in 13 minutes (function and the bench at 0.941 ns, units, the DRAM window tests with late_without_timeout and countdown_in_flight and their 11 bad cases, place, check-floorplan, equivalence, early)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
 
 Records
 -------
@@ -1291,6 +1401,9 @@ Records
 - eco2_layout.rst: ECO 2 in metal and vias, runs l1 and l2: the
   neighbours that the router moved and how the route holds them, the
   frozen check, the changed layers and quick timing
+- release_2_1.rst: release 2.1, the tag tracker's exact judgement and the
+  DRAM model's max() compares, layouts v14 and v15, the utilization trials
+  and the sign-off of v15
 - grade_tests.rst: the DRAM window tests at both speed grades, their bad
   cases of the bank select, the same tests in Verilator, and the select
   model's counterexamples as grade and unit bench cases
