@@ -176,7 +176,7 @@ bad-case-late_sram_clock:
 
 bad-case-tall_outline:
 	$(call bad_input,tall_outline)
-	$(call reject,tall_outline,utilization,FINAL_ODB=$(BAD_CASES)/tall_outline.odb,^FAIL utilization: outline)
+	$(call reject,tall_outline,utilization,FINAL_ODB=$(BAD_CASES)/tall_outline.odb,^FAIL utilization: (.*, )?outline [0-9.]+:1)
 
 bad-case-reg_ack_unknown:
 	$(call bad_input,reg_ack_unknown)
@@ -211,7 +211,7 @@ bad-case-spares_gated_clock:
 
 # On the ECO layout, with its change list: a used spare's input left on its tie net, and a free
 # spare wired to a net of the patch
-TIE_LEFT_PROBLEM       := ^Problem: A1 of used spare spare_g10_oai22_0 is still on its tie net spare_g10_high, the change list puts it on eco_3
+TIE_LEFT_PROBLEM       := ^Problem: A1 of used spare spare_g06_oai22_0 is still on its tie net spare_g06_high, the change list puts it on eco_11
 FREE_CONNECTED_PROBLEM := ^Problem: input A of spare_g00_nand2_0 is on eco_0, not .*, though it is a free spare
 
 bad-case-eco_spare_left_on_tie bad-case-eco_free_spare_connected: bad-case-%:
@@ -228,8 +228,8 @@ spare-hold-case:
 	@$(MAKE) --no-print-directory hold-buffers FINAL_ODB=$(abspath $(BAD_CASES))/eco_spare_hold_used.odb FINAL_SPEF= \
 	  CHECKS=$(BAD_CASES)/eco_spare_hold_used > $(BAD_CASES)/eco_spare_hold_used.out 2>&1 \
 	  || { tail -5 $(BAD_CASES)/eco_spare_hold_used.out; echo "FAIL spare-hold-case: the hold-buffer check failed"; exit 1; }
-	@grep -E '^Used spare cells [0-9]+, .* 1 of them hold cells, counted under their causes: spare_g48_hb4_0$$' \
+	@grep -E '^Used spare cells [0-9]+, .* 1 of them hold cells, counted under their causes: spare_g09_hb4_0$$' \
 	  $(BAD_CASES)/eco_spare_hold_used.out \
-	  || { echo "FAIL spare-hold-case: spare_g48_hb4_0 is not counted as a used hold cell"; exit 1; }
+	  || { echo "FAIL spare-hold-case: spare_g09_hb4_0 is not counted as a used hold cell"; exit 1; }
 	@echo "PASS spare-hold-case: the connected spare hold cell counts as a functional hold cell"
 

@@ -1,12 +1,12 @@
-# Dry-run ECO layout with the spare hold cell of g48 put ahead of D of spare_g48_flop_1 (its new
+# Dry-run ECO layout with the spare hold cell of g09 put ahead of D of spare_g09_flop_1 (its new
 # pending-stop stage), as an ECO that needs hold delay would use it
 set block [ord::get_db_block]
-set hold [$block findInst spare_g48_hb4_0]
-set flop [$block findInst spare_g48_flop_1]
+set hold [$block findInst spare_g09_hb4_0]
+set flop [$block findInst spare_g09_flop_1]
 set d [$flop findITerm D]
 set source [$d getNet]
 if {$source eq "NULL" || ![string match eco_* [$source getName]]} {
-  error "case: D of spare_g48_flop_1 is not on a net of ECO"
+  error "case: D of spare_g09_flop_1 is not on a net of ECO"
 }
 
 # The spares and their tie nets are dont_touch
