@@ -1351,6 +1351,26 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - release_2_1.rst
+   * - dr6, dr7
+     - fbd7813
+     - dry-run metal-only ECO on v15 (tests/cases/eco_dry_run.patch): patch proof PASS, 105 spares in 24 groups, 194 nets routed with 0 violations, no cell changed; eco-timing -341.7 ps at 0.833 ns SS through eco_19 (register read mux); make eco-bad-cases 4 of 6, then 6 of 6 with the bad cases on dr6's spares
+     - -341.7 (through the changed nets)
+     -
+     -
+     -
+     - 0
+     -
+     - release_2_1.rst
+   * - gt11
+     - fbd7813
+     - make grade-tests-verilator: 16 of 16 runs in Verilator at both grades
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_tests.rst
 
 Records
 -------

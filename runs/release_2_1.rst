@@ -257,8 +257,26 @@ CI run c17 on the same commit, a clean clone with an empty HOME, passed
 12 of 12 steps in 13 minutes, the floorplan check among them (54.26%,
 inside its 53.0 +/- 1.5%).
 
-Not run on release 2.1: a dry-run metal-only ECO (the last, dr4, ran on
-release 2.0's layout), the Verilator build of the grade tests
-(``make grade-tests-verilator``) at the release commit, and a trace of
-why the port hold cells fell by 238 (the port registers are clocked 9.3
-ps earlier at SS than in release 2.0).
+After the release run, on the same layout:
+
+- Run gt11, ``make grade-tests-verilator`` at fbd7813: 16 of 16 runs
+  pass in Verilator, as in the simulator.
+- Run dr6, the dry-run metal-only ECO (``make eco-layout
+  ECO_RTL_PATCH=tests/cases/eco_dry_run.patch THREADS=4``, 4 minutes).
+  The patch proof passed at 3 points after 309 connections and routed
+  with 0 violations and no cell changed, but it took 105 spares in 24
+  groups, against 19 in 6 on release 2.0's layout (dr4), and ``make
+  eco-timing`` gives -341.7 ps of setup at 0.833 ns SS through eco_19
+  (u_reg_port.hold_addr[2] to u_regs.access_rdata[0]). The derivation
+  rebuilt much more of the register read mux from spares than on v13,
+  spread over the die, and why was not traced. The spares' reach and
+  count are release 2.0's; a real ECO on release 2.1 must be checked for
+  timing, and this one would not close.
+- Run dr7, ``make eco-bad-cases`` on dr6's layout: 4 of 6 at first,
+  since two bad cases named release 2.0's spares and the tall-outline
+  case looked for its reason at the start of a line that now begins with
+  the utilization failure; 6 of 6 after they name dr6's spares (see the
+  commit after fbd7813).
+
+Not traced: why the port hold cells fell by 238 (the port registers are
+clocked 9.3 ps earlier at SS than in release 2.0).
