@@ -275,8 +275,8 @@ After the release run, on the same layout:
 - Run dr7, ``make eco-bad-cases`` on dr6's layout: 4 of 6 at first,
   since two bad cases named release 2.0's spares and the tall-outline
   case looked for its reason at the start of a line that now begins with
-  the utilization failure; 6 of 6 after they name dr6's spares (see the
-  commit after fbd7813).
+  the utilization failure; 6 of 6 after they name dr6's spares
+  (e8c4376).
 
 Not traced: why the port hold cells fell by 238 (the port registers are
 clocked 9.3 ps earlier at SS than in release 2.0).
