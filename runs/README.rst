@@ -1371,6 +1371,16 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - grade_tests.rst
+   * - c18
+     - 0ef914f
+     - CI on a clean clone with an empty HOME after the ECO bad-case renames: 12 passed, 0 failed in 15 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
 
 Records
 -------

@@ -278,5 +278,8 @@ After the release run, on the same layout:
   the utilization failure; 6 of 6 after they name dr6's spares
   (e8c4376).
 
+CI run c18 on 0ef914f, after those commits, passed 12 of 12 steps in 15
+minutes.
+
 Not traced: why the port hold cells fell by 238 (the port registers are
 clocked 9.3 ps earlier at SS than in release 2.0).
