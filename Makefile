@@ -619,8 +619,9 @@ check-flow: $(PLACED_DEF)
 	@ODB=$(PLACED_ODB) SDC=$(abspath $(FLOW_SDC)) LIBS='$(SLOW_LIBS)' $(PNR) flow/checks.tcl > $(BUILD)/checks.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|Flow checks)' $(BUILD)/checks.log || tail $(BUILD)/checks.log; exit $$status
 
-CHECK_FLOORPLAN = LEFS='$(KIT_LEFS)' CONFIG=flow/config.mk PIN_ORDER=flow/pin_order.txt \
-                  openroad -exit -no_init flow/check_floorplan.tcl
+# $(call check_floorplan,CONFIG): the floorplan check with the flow settings of CONFIG
+check_floorplan = LEFS='$(KIT_LEFS)' CONFIG=$(1) PIN_ORDER=flow/pin_order.txt openroad -exit -no_init flow/check_floorplan.tcl
+CHECK_FLOORPLAN = $(call check_floorplan,flow/config.mk)
 
 check-floorplan: $(PLACED_DEF)
 	@FLOORPLAN_DEF=$(RESULTS)/2_1_floorplan.def PLACED_DEF=$(PLACED_DEF) $(CHECK_FLOORPLAN) > $(BUILD)/floorplan_check.log 2>&1; \
@@ -636,11 +637,19 @@ equivalence: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/early
 
-# Both checks must reject the bad inputs in tests/cases, each for its own reason.
+# Both checks must reject the bad inputs in tests/cases, each for its own reason; the floorplan check
+# also rejects the flow settings of an outline sized again (tests/cases/outline_resized.sed).
 bad-cases: $(PLACED_DEF)
 	! FLOORPLAN_DEF=tests/cases/floorplan_bad.def PLACED_DEF=tests/cases/floorplan_bad.def $(CHECK_FLOORPLAN) \
 	  > $(BUILD)/bad_floorplan.log 2>&1
 	grep -E '^FAIL (macros|pins|scan)' $(BUILD)/bad_floorplan.log
+	grep -E '^FAIL floorplan: outline: die 200.000 x 100.000 um, the settings give 192.240 x 96.120 um' $(BUILD)/bad_floorplan.log
+	sed -f tests/cases/outline_resized.sed flow/config.mk > $(BUILD)/outline_resized.mk
+	! cmp -s flow/config.mk $(BUILD)/outline_resized.mk
+	! FLOORPLAN_DEF=$(RESULTS)/2_1_floorplan.def PLACED_DEF=$(PLACED_DEF) \
+	  $(call check_floorplan,$(BUILD)/outline_resized.mk) > $(BUILD)/bad_floorplan_settings.log 2>&1
+	grep -E '^FAIL settings: utilization 55%, the requirements. 53%' $(BUILD)/bad_floorplan_settings.log
+	grep -E '^FAIL settings: CTE_DIE_HEIGHT 97.200 um, but the frozen synthesis' $(BUILD)/bad_floorplan_settings.log
 	! ODB=$(PLACED_ODB) SDC=tests/cases/unmatched.sdc LIBS='$(SLOW_LIBS)' $(PNR) flow/checks.tcl \
 	  > $(BUILD)/bad_constraints.log 2>&1
 	grep -E '^FAIL constraints' $(BUILD)/bad_constraints.log

@@ -1,8 +1,5 @@
 # Floorplan and scan targets, held against the floorplan and placed DEFs and the flow's settings
 
-set utilization_target 53.0
-set utilization_margin 1.5
-set aspect_target 2.0
 set least_channel 14.0
 set pin_layers {M5 M7}
 set top_signal_layer M7
@@ -22,23 +19,15 @@ proc um {value} {
   return [expr {$value / $::dbu}]
 }
 
-# Settings of the flow
-array set setting {}
-set config_file [open $::env(CONFIG)]
-while {[gets $config_file line] >= 0} {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    set setting($name) $value
-  }
-}
-close $config_file
-foreach name {CTE_UTILIZATION MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CTE_SCAN_CHAINS CTE_ASYNC_INPUTS} {
+# Settings of the flow, and the outline that RTL freeze fixed
+source [file join [file dirname [info script]] .. scripts frozen_outline.tcl]
+set settings [flow_settings $::env(CONFIG)]
+array set setting $settings
+foreach name {MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CTE_SCAN_CHAINS CTE_ASYNC_INPUTS} {
   if {![info exists setting($name)]} {
     fail "settings: $name is not set in $::env(CONFIG)"
     set setting($name) 0
   }
-}
-if {$setting(CTE_UTILIZATION) != $utilization_target} {
-  fail "settings: utilization $setting(CTE_UTILIZATION)%, target $utilization_target%"
 }
 if {$setting(MAX_ROUTING_LAYER) ne $top_signal_layer} {
   fail "settings: signals route up to $setting(MAX_ROUTING_LAYER), target $top_signal_layer"
@@ -53,8 +42,8 @@ foreach lef $::env(LEFS) {
 set db [ord::get_db]
 set dbu [expr {double([[$db getTech] getDbUnitsPerMicron])}]
 
-# Utilization at the floorplan, before scan insertion. Only one DEF can be loaded,
-# so this one is read as text.
+# The floorplan's outline, and its utilization before scan insertion as a figure. Only one DEF can
+# be loaded, so this one is read as text.
 set def_file [open $::env(FLOORPLAN_DEF)]
 set area 0.0
 set section ""
@@ -84,6 +73,7 @@ if {![info exists die_box] || [llength $rows] == 0} {
   foreach lib [$db getLibs] {
     if {[set site [$lib findSite [lindex $rows 0 0]]] ne "NULL"} {
       set row_height [$site getHeight]
+      set site_width [$site getWidth]
     }
   }
   set core_left [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 1}]]
@@ -94,11 +84,10 @@ if {![info exists die_box] || [llength $rows] == 0} {
   lassign $die_box x0 y0 x1 y1
   puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" [um [expr {$x1 - $x0}]] \
           [um [expr {$y1 - $y0}]] [um [expr {$core_right - $core_left}]] [um [expr {$core_top - $core_bottom}]] $utilization]
-  if {abs($utilization - $utilization_target) > $utilization_margin} {
-    fail [format "floorplan: utilization %.2f%%, target %.1f%%" $utilization $utilization_target]
-  }
-  if {abs(double($x1 - $x0) / ($y1 - $y0) - $aspect_target) > 0.01} {
-    fail "floorplan: the die is not $aspect_target:1"
+  foreach failure [frozen_outline_failures $settings [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] \
+                     [um [expr {$core_right - $core_left}]] [um [expr {$core_top - $core_bottom}]] [um $site_width] \
+                     [um $row_height]] {
+    fail [expr {[string match "settings: *" $failure] ? $failure : "floorplan: $failure"}]
   }
 }
 

@@ -17,6 +17,7 @@ CLOCK_MODES   ?= func shift
 SPARE_LIST    ?= $(RESULTS)/spare_cells.txt
 SPARE_CHANGES ?=
 SPARE_DERIVED ?=
+OUTLINE_CONFIG ?= flow/config.mk
 
 OWN_CHECKS := hold-buffers vt-mix clock-trees utilization reset-sim scan-sim spare-cells
 CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),clock-tree-$(mode)-$(corner)))
@@ -85,9 +86,9 @@ clock-tree-%:
 	  SDC=$(call grade_sdc,$(word 1,$(subst -, ,$*)),$(GRADE)) LIBS='$(call corner_libs,$(word 2,$(subst -, ,$*)))' \
 	  $(PNR) scripts/clock_trees.tcl,^(Clock trees|clock |core_clk|cap_clk|cfg_clk|scan_clk|Spare cells))
 
-# 4. Utilization of the floorplan and the 2:1 outline
+# 4. The 2:1 outline that RTL freeze fixed and the settings that sized it, with the utilization in it
 utilization:
-	$(call own_check,utilization,$(LAYOUT_CHECK) SYNTH_NETLIST=$(SYNTH_NETLIST) $(PNR) scripts/utilization.tcl,\
+	$(call own_check,utilization,$(LAYOUT_CHECK) SYNTH_NETLIST=$(SYNTH_NETLIST) CONFIG=$(OUTLINE_CONFIG) $(PNR) scripts/utilization.tcl,\
 	  ^(Outline|Floorplan|Layout):)
 
 # 5. Control outputs known after reset, four states
@@ -127,7 +128,7 @@ spare-list:
 # Bad inputs: each check must reject the database or netlist that one case in tests/cases spoils,
 # and for that case's reason
 BAD_CASES := $(CHECKS)/bad_cases
-BAD_CASE_RUNS := hold_heavy slvt_heavy late_sram_clock tall_outline reg_ack_unknown stuck_scan_enable \
+BAD_CASE_RUNS := hold_heavy slvt_heavy late_sram_clock tall_outline outline_resized reg_ack_unknown stuck_scan_enable \
                  spare_flop_unclocked spares_none spares_missing spares_gated_clock \
                  $(if $(SPARE_CHANGES),eco_spare_left_on_tie eco_free_spare_connected)
 
@@ -177,6 +178,13 @@ bad-case-late_sram_clock:
 bad-case-tall_outline:
 	$(call bad_input,tall_outline)
 	$(call reject,tall_outline,utilization,FINAL_ODB=$(BAD_CASES)/tall_outline.odb,^FAIL utilization: (.*, )?outline [0-9.]+:1)
+
+OUTLINE_RESIZED := ^FAIL utilization: settings: utilization 55%, the requirements. 53%, settings: CTE_DIE_HEIGHT 97.200 um
+
+bad-case-outline_resized:
+	$(call edited,$(OUTLINE_CONFIG),$(BAD_CASES)/outline_resized.mk,\
+	  sed -f tests/cases/outline_resized.sed $(OUTLINE_CONFIG) > $(BAD_CASES)/outline_resized.mk)
+	$(call reject,outline_resized,utilization,OUTLINE_CONFIG=$(BAD_CASES)/outline_resized.mk,$(OUTLINE_RESIZED))
 
 bad-case-reg_ack_unknown:
 	$(call bad_input,reg_ack_unknown)

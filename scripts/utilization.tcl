@@ -1,12 +1,9 @@
-# Utilization against the outline: the floorplan's 53% and the 2:1 die
-
-set target_pct 53.0
-set margin_pct 1.0
-set aspect_target 2.0
-set aspect_tolerance 0.001
+# The outline that RTL freeze fixed, and the flow settings that sized it (scripts/frozen_outline.tcl),
+# with the utilization of the final layout's netlist in it as figures
 
 read_db $::env(ODB)
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] frozen_outline.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -64,7 +61,6 @@ if {[llength $unknown] > 0 || $instances == 0} {
 set floorplan_pct [expr {100.0 * $floorplan_area / $core_area}]
 
 # The spare cells come after synthesis, so they are reported on top of the floorplan's figure
-# and not judged against its target
 set spare_area 0.0
 set spares [spare_cells]
 foreach item $spares {
@@ -80,16 +76,16 @@ puts [format "Floorplan: with %d spare cells of %.1f um2 added, %.1f um2, %.2f%%
         $spare_area [expr {$floorplan_area + $spare_area}] $spare_pct]
 puts [format "Layout: standard cells %.1f um2 and macros %.1f um2, %.2f%% of the core" $cell_area $macro_area $layout_pct]
 
-set failures {}
-if {abs($floorplan_pct - $target_pct) > $margin_pct} {
-  lappend failures [format "floorplan utilization %.2f%%, target %.0f +/- %.0f%%" $floorplan_pct $target_pct $margin_pct]
-}
-if {abs($aspect - $aspect_target) > $aspect_tolerance} {
-  lappend failures [format "outline %.3f:1, target %.0f:1" $aspect $aspect_target]
-}
+# The rows' site gives the grid of the core
+set row [lindex [$block getRows] 0]
+set site [$row getSite]
+set failures [frozen_outline_failures [flow_settings $::env(CONFIG)] [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] \
+                [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] [expr {[$site getWidth] / $dbu}] \
+                [expr {[$site getHeight] / $dbu}]]
 if {[llength $failures] > 0} {
   puts "FAIL utilization: [join $failures {, }]"
   exit 1
 }
-puts [format "PASS utilization: floorplan %.2f%% (target %.0f +/- %.0f%%), %.2f%% with the spares, outline %.3f:1,\
-              layout %.2f%%" $floorplan_pct $target_pct $margin_pct $spare_pct $aspect $layout_pct]
+puts [format "PASS utilization: die %.3f x %.3f um (%.3f:1), the outline sized at %s%% from the frozen synthesis;\
+              floorplan %.2f%%, %.2f%% with the spares, layout %.2f%%" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] \
+              $aspect $frozen_utilization $floorplan_pct $spare_pct $layout_pct]
