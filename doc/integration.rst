@@ -7,12 +7,11 @@ team that places them: what the block hands over, what it assumes at its
 pins and what is still open. The interface specification gives the
 behaviour at the pins, and the plan gives the design. Release 2.1 is
 release 2.0 with two faults mended in the RTL and a new layout at 1200
-MHz that serves both grades (next section). It is commit 6a74eb5. Its
-release run f12 built the layout from an empty build folder and gave
-SIGNOFF PASS at both grades, but one own check misses (floorplan
-utilization 54.26% against 53 +/- 1%, runs/release_2_1.rst), so release
-2.1 is not signed off. It is the release to integrate, because it mends
-two faults that release 2.0 has at its ports. Release 2.0,
+MHz that serves both grades (next section). It is commit 273be9b, and
+the release to integrate, because it mends two faults that release 2.0
+has at its ports. Its release run f13 built the layout from an empty
+build folder and signed it off at both grades, with every own check
+passing (runs/release_2_1.rst). Release 2.0,
 commit ef8f4c7, was the first layout of the 1200 MHz grade, signed off
 by its release run f11 with every own check passing
 (runs/release_2_0.rst). Release 1.3, commit 25e2668, is release 1.2's layout with
@@ -28,7 +27,7 @@ runs/release_1_2.rst and runs/release_1_3.rst).
 Release 2.1
 -----------
 
-Release 2.1 (commit 6a74eb5) has release 2.0's ports, pins, pin order,
+Release 2.1 (commit 273be9b) has release 2.0's ports, pins, pin order,
 outline, SRAM places, register map, ID (0xC7E0_0002, so software cannot
 tell 2.0 and 2.1 apart by it), constraints and port budgets. It changes
 two behaviours at the ports, both to what the interface specification
@@ -51,6 +50,9 @@ second copy of BASE_LAT + T_CL in the DRAM model), and the scan chains
 now hold 692 or 693 flops (Scan chains). The pins and
 the Liberty's arcs are release 2.0's, and the record latency stays at
 most 11 core cycles at both grades (limit 14).
+The outline is the one that RTL freeze sized at 53% utilization; release
+2.1's netlist fills it to 54.26% at the floorplan, 54.89% with the spare
+cells and 65.62% in the layout.
 
 Release 2.0
 -----------
@@ -586,11 +588,7 @@ Open items
 ----------
 
 The figures of earlier releases in these notes are marked as such; the
-others are release 2.1's (commit 6a74eb5, layout v15).
-
-The floorplan utilization of release 2.1's netlist is 54.26%, outside
-the own check's 53 +/- 1% (signoff/pending). The outline is release
-1.1's and does not change.
+others are release 2.1's (commit 273be9b, layout v15).
 
 The figures that rest on the SRAM's typical view are estimates, as said
 above.

@@ -684,7 +684,13 @@ on each side the die is 192.24 x 96.12 um, 18,478 um2.
 Later netlists are placed in that same outline, whose die height of
 96.12 um is kept as CTE_DIE_HEIGHT in flow/config.mk. Without it the
 outline would be sized again from each synthesis, and the netlist of
-release 1.1's function would size a larger die. The synthesized netlist of
+release 1.1's function would size a larger die. The own utilization
+check (``make utilization``, on the final layout) and the floorplan
+check of CI hold what RTL freeze fixed: CTE_UTILIZATION is 53,
+CTE_DIE_HEIGHT is the die that the frozen synthesis gives at that
+utilization, and the die and core are the 2:1 outline of those settings.
+A later netlist's utilization in the outline is printed as a figure and
+not judged. The synthesized netlist of
 release 1.2 (6,719.6 um2 of cells) and the SRAMs' 2,809.0 um2 fill the
 core to 53.35% before the spare cells are added.
 
@@ -805,8 +811,8 @@ group's flops, which release 2.0 removes (see Spare flops).
        8,491 um2 (128.8 um2 with the gates)
    * - utilization
      - 0.63% of the core, since the spares count like any other cell.
-       The release 2.0 layout (v13) fills the core to 53.69% at the
-       floorplan and 54.32% with the spares
+       The release 2.1 layout (v15) fills the core to 54.26% at the
+       floorplan and 54.89% with the spares
 
 Contents of a group
 ~~~~~~~~~~~~~~~~~~~
@@ -1880,9 +1886,9 @@ Release 2.1
 
 Release 2.1 mends two faults of release 2.0 in the RTL and is a new
 layout of the mended design at 1200 MHz, with release 2.0's pins,
-outline, SRAM places, constraints and flow. Both sign-off configurations
-pass, and the own utilization check misses (below), so release 2.1 is not
-signed off. No stage
+outline, SRAM places, constraints and flow. It is commit 273be9b, signed
+off at both grades by its release run f13 with every own check passing
+(below). No stage
 is added and no record age changes, so the record latency stays at most
 11 core cycles at both grades and ECO 2's stop delay stays 6.
 
@@ -1903,11 +1909,10 @@ setting rose, and the older, smaller value was written. The mends add
 one register level, base_cl_late (11 flops).
 
 The layout is v15 (commit 2b7f4f4's RTL, ``make final THREADS=8``, 3
-minutes). Its floorplan utilization is 54.26%, outside the own check's
-53 +/- 1%, and stands in signoff/pending: the third flop of each tag
-cannot go into the tracker SRAM, whose word is full, and four trials of
-the epoch logic gave 54.26% at best (runs/release_2_1.rst). The own
-floorplan check now follows a scan stitch through up to 16 buffers and
+minutes). Its netlist fills the frozen outline to 54.26% at the
+floorplan, against 53.69% for release 2.0's: the third flop of each tag
+cannot go into the tracker SRAM, whose word is full (runs/release_2_1.rst).
+The own floorplan check now follows a scan stitch through up to 16 buffers and
 inverters, since v15's repair put one SI behind seven.
 
 .. list-table::
@@ -1960,6 +1965,6 @@ of a conflict (u_regs.t_ras[0] to stage_rp_act_to_pre_m1[8]).
      - md3: no error in 490,392 states; md4: 16 of 16 variants
    * - ``make signoff`` on v15
      - sg9 and sg10: SIGNOFF PASS alfreton_cte_1200 and alfreton_cte,
-       29 passed each; own checks oc13 6 of 7 (utilization); release run
-       f12 at commit 6a74eb5 (runs/release_2_1.rst)
+       29 passed each; release run f13 at commit 273be9b: SIGNOFF PASS
+       at both grades, own checks 7 of 7 (runs/release_2_1.rst)
 

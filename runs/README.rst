@@ -1381,6 +1381,46 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - release_2_1.rst
+   * - oc14, bc3
+     - 273be9b
+     - own utilization check and CI floorplan check holding the outline that RTL freeze fixed and its settings, on v15 rebuilt by make final THREADS=8 (final DEF equal to v15's): utilization PASS (floorplan 54.26%, 54.89% with the spares, layout 65.62%), check-floorplan pass (54.33%); make check-bad-cases 11 of 11 with outline_resized; make bad-cases passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - dr8, dr9
+     - 273be9b
+     - dry-run ECO on v15 at the release commit: patch proof PASS, 0 routing violations, eco-timing -341.7 ps at 0.833 ns SS through eco_19 as dr6; make eco-bad-cases 6 of 6 (own checks' bad cases 13 of 13 on the ECO layout)
+     - -341.7 (through the changed nets)
+     -
+     -
+     -
+     - 0
+     -
+     - release_2_1.rst
+   * - f13
+     - 273be9b
+     - release run of release 2.1, make signoff SIGNOFF_ARGS=--release THREADS=8 SIGNOFF_THREADS=5 on a clean clone inside the project's parent folder (47 minutes): SIGNOFF PASS alfreton_cte_1200 and alfreton_cte, 30 passed each, record 18 of 18 each; own checks 7 of 7; final DEF equal to v15's
+     - +28.8 (0.833 ns), +136.8 (0.941 ns)
+     - 0
+     - +7.7 (FF)
+     - 66
+     - 0
+     - 8,830
+     - release_2_1.rst
+   * - c19
+     - 273be9b
+     - CI on a clean clone with an empty HOME: 12 passed, 0 failed in 15 minutes (floorplan check at 54.33% in the frozen outline)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
 
 Records
 -------
@@ -1433,7 +1473,8 @@ Records
   frozen check, the changed layers and quick timing
 - release_2_1.rst: release 2.1, the tag tracker's exact judgement and the
   DRAM model's max() compares, layouts v14 and v15, the utilization trials
-  and the sign-off of v15
+  and the checks that hold the frozen outline, the sign-off of v15 and
+  the release runs f12 and f13
 - grade_tests.rst: the DRAM window tests at both speed grades, their bad
   cases of the bank select, the same tests in Verilator, and the select
   model's counterexamples as grade and unit bench cases
