@@ -648,7 +648,7 @@ bad-cases: $(PLACED_DEF)
 	! cmp -s flow/config.mk $(BUILD)/outline_resized.mk
 	! FLOORPLAN_DEF=$(RESULTS)/2_1_floorplan.def PLACED_DEF=$(PLACED_DEF) \
 	  $(call check_floorplan,$(BUILD)/outline_resized.mk) > $(BUILD)/bad_floorplan_settings.log 2>&1
-	grep -E '^FAIL settings: utilization 55%, the requirements. 53%' $(BUILD)/bad_floorplan_settings.log
+	grep -E '^FAIL settings: utilization 55%, the specification.s 53%' $(BUILD)/bad_floorplan_settings.log
 	grep -E '^FAIL settings: CTE_DIE_HEIGHT 97.200 um, but the frozen synthesis' $(BUILD)/bad_floorplan_settings.log
 	! ODB=$(PLACED_ODB) SDC=tests/cases/unmatched.sdc LIBS='$(SLOW_LIBS)' $(PNR) flow/checks.tcl \
 	  > $(BUILD)/bad_constraints.log 2>&1

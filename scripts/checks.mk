@@ -179,7 +179,7 @@ bad-case-tall_outline:
 	$(call bad_input,tall_outline)
 	$(call reject,tall_outline,utilization,FINAL_ODB=$(BAD_CASES)/tall_outline.odb,^FAIL utilization: (.*, )?outline [0-9.]+:1)
 
-OUTLINE_RESIZED := ^FAIL utilization: settings: utilization 55%, the requirements. 53%, settings: CTE_DIE_HEIGHT 97.200 um
+OUTLINE_RESIZED := ^FAIL utilization: settings: utilization 55%, the specification.s 53%, settings: CTE_DIE_HEIGHT 97.200 um
 
 bad-case-outline_resized:
 	$(call edited,$(OUTLINE_CONFIG),$(BAD_CASES)/outline_resized.mk,\

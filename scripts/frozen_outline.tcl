@@ -1,11 +1,12 @@
 # The outline that RTL freeze fixed, as the own utilization check and the CI floorplan check hold it.
 #
-# The requirements: the outline is 2:1 and starts at 53% utilization, which fixes it at RTL freeze.
-# The synthesis of the frozen RTL (commit 2ece94f, run c2) gave 6,673.9 um2 of cells and 2,809.0 um2
-# of SRAMs. flow/outline.tcl sized a 2:1 die from that area at CTE_UTILIZATION, with CTE_CORE_MARGIN
-# around the core, and CTE_DIE_HEIGHT has kept that die's height for every later netlist since.
-# These checks hold the settings to that sizing and the layout to the outline that they give. A
-# later netlist's utilization in the outline is a figure that they print, not a target.
+# The plan (Floorplan): the outline is 2:1 and sized for 53% utilization, and RTL freeze fixes it
+# from the frozen design's synthesis. That synthesis (commit 2ece94f, run c2) gave 6,673.9 um2 of
+# cells and 2,809.0 um2 of SRAMs. flow/outline.tcl sized a 2:1 die from that area at
+# CTE_UTILIZATION, with CTE_CORE_MARGIN around the core, and CTE_DIE_HEIGHT has kept that die's
+# height for every later netlist since. These checks hold the settings to that sizing and the
+# layout to the outline that they give. A later netlist's utilization in the outline is a figure
+# that they print, not a target.
 
 set frozen_area_um2 9482.9
 set frozen_utilization 53
@@ -40,7 +41,7 @@ proc frozen_outline_failures {settings die_width die_height core_width core_heig
   set margin [dict get $settings CTE_CORE_MARGIN]
   set height [dict get $settings CTE_DIE_HEIGHT]
   if {$utilization != $::frozen_utilization} {
-    lappend failures "settings: utilization $utilization%, the requirements' $::frozen_utilization%"
+    lappend failures "settings: utilization $utilization%, the specification's $::frozen_utilization%"
   }
 
   # The frozen synthesis at CTE_UTILIZATION: a core of 2h + 2 margin by h, h rounded to the rows
