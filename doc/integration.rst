@@ -7,9 +7,9 @@ team that places them: what the block hands over, what it assumes at its
 pins and what is still open. The interface specification gives the
 behaviour at the pins, and the plan gives the design. Release 2.1 is
 release 2.0 with two faults mended in the RTL and a new layout at 1200
-MHz that serves both grades (next section). It is commit 273be9b, and
+MHz that serves both grades (next section). It is commit fa60e08, and
 the release to integrate, because it mends two faults that release 2.0
-has at its ports. Its release run f13 built the layout from an empty
+has at its ports. Its release run f14 built the layout from an empty
 build folder and signed it off at both grades, with every own check
 passing (runs/release_2_1.rst). Release 2.0,
 commit ef8f4c7, was the first layout of the 1200 MHz grade, signed off
@@ -27,7 +27,7 @@ runs/release_1_2.rst and runs/release_1_3.rst).
 Release 2.1
 -----------
 
-Release 2.1 (commit 273be9b) has release 2.0's ports, pins, pin order,
+Release 2.1 (commit fa60e08) has release 2.0's ports, pins, pin order,
 outline, SRAM places, register map, ID (0xC7E0_0002, so software cannot
 tell 2.0 and 2.1 apart by it), constraints and port budgets. It changes
 two behaviours at the ports, both to what the interface specification
@@ -588,7 +588,7 @@ Open items
 ----------
 
 The figures of earlier releases in these notes are marked as such; the
-others are release 2.1's (commit 273be9b, layout v15).
+others are release 2.1's (commit fa60e08, layout v15).
 
 The figures that rest on the SRAM's typical view are estimates, as said
 above.

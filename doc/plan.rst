@@ -1886,8 +1886,8 @@ Release 2.1
 
 Release 2.1 mends two faults of release 2.0 in the RTL and is a new
 layout of the mended design at 1200 MHz, with release 2.0's pins,
-outline, SRAM places, constraints and flow. It is commit 273be9b, signed
-off at both grades by its release run f13 with every own check passing
+outline, SRAM places, constraints and flow. It is commit fa60e08, signed
+off at both grades by its release run f14 with every own check passing
 (below). No stage
 is added and no record age changes, so the record latency stays at most
 11 core cycles at both grades and ECO 2's stop delay stays 6.
@@ -1965,6 +1965,6 @@ of a conflict (u_regs.t_ras[0] to stage_rp_act_to_pre_m1[8]).
      - md3: no error in 490,392 states; md4: 16 of 16 variants
    * - ``make signoff`` on v15
      - sg9 and sg10: SIGNOFF PASS alfreton_cte_1200 and alfreton_cte,
-       29 passed each; release run f13 at commit 273be9b: SIGNOFF PASS
+       29 passed each; release run f14 at commit fa60e08: SIGNOFF PASS
        at both grades, own checks 7 of 7 (runs/release_2_1.rst)
 

@@ -1421,6 +1421,26 @@ congestion report, and hold is over SS, TT and FF.
      -
      -
      - release_2_1.rst
+   * - dr10
+     - fa60e08
+     - make eco-bad-cases with tests/cases/eco_dry_run.patch on the dry-run ECO layout: 6 of 6 (own checks' bad cases 13 of 13)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - f14
+     - fa60e08
+     - release run of release 2.1, make signoff SIGNOFF_ARGS=--release THREADS=8 SIGNOFF_THREADS=7 on a clean clone inside the project's parent folder (36 minutes): SIGNOFF PASS alfreton_cte_1200 and alfreton_cte, 30 passed each, record 18 of 18 each; own checks 7 of 7; final DEF equal to v15's
+     - +28.8 (0.833 ns), +136.8 (0.941 ns)
+     - 0
+     - +7.7 (FF)
+     - 66
+     - 0
+     - 8,830
+     - release_2_1.rst
 
 Records
 -------
@@ -1474,7 +1494,7 @@ Records
 - release_2_1.rst: release 2.1, the tag tracker's exact judgement and the
   DRAM model's max() compares, layouts v14 and v15, the utilization trials
   and the checks that hold the frozen outline, the sign-off of v15 and
-  the release runs f12 and f13
+  the release runs f12, f13 and f14
 - grade_tests.rst: the DRAM window tests at both speed grades, their bad
   cases of the bank select, the same tests in Verilator, and the select
   model's counterexamples as grade and unit bench cases

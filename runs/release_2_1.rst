@@ -2,8 +2,8 @@ Release 2.1
 ===========
 
 Release 2.1 is release 2.0 with two faults mended in the RTL and a new
-layout of the mended design at 1200 MHz, commit 273be9b, signed off at
-both grades by its release run f13 with every own check passing. The
+layout of the mended design at 1200 MHz, commit fa60e08, signed off at
+both grades by its release run f14 with every own check passing. The
 pins, outline, SRAM places, constraints and flow settings are release
 2.0's.
 
@@ -304,16 +304,27 @@ After the release run, on the same layout:
 CI run c18 on 0ef914f, after those commits, passed 12 of 12 steps in 15
 minutes.
 
-Release run f13
----------------
+Release runs f13 and f14
+------------------------
 
-Release 2.1 is commit 273be9b, which changes the own utilization check
-and the CI floorplan check (Utilization, above) and nothing that the
-layout is built from. Its release run f13 is ``make signoff
-SIGNOFF_ARGS=--release THREADS=8 SIGNOFF_THREADS=5`` in a clean clone of
-that commit inside the project's parent folder (/work/rel21b), with an
-empty build folder, 47 minutes in all (synthesis to GDS in about 3; the
-sign-offs at 5 threads each took longer than f12's at 7)::
+Commit 273be9b changes the own utilization check and the CI floorplan
+check (Utilization, above) and nothing that the layout is built from.
+Its release run f13 is ``make signoff SIGNOFF_ARGS=--release THREADS=8
+SIGNOFF_THREADS=5`` in a clean clone of that commit inside the project's
+parent folder (/work/rel21b), with an empty build folder, 47 minutes:
+SIGNOFF PASS alfreton_cte_1200 and alfreton_cte, 30 passed each, record
+18 of 18 each, own checks 7 of 7, final DEF equal to v15's. CI run c19
+on the same commit passed 12 of 12 steps in 15 minutes, the floorplan
+check at 54.33%.
+
+Commit fa60e08 then made the checks cite the specification rather than
+the requirements (the comment quotes the plan's Floorplan section, and
+the settings failure names "the specification's 53%"), with the two
+bad-case patterns following; no item changed. Release 2.1 is commit
+fa60e08. Its release run f14 is ``make signoff SIGNOFF_ARGS=--release
+THREADS=8 SIGNOFF_THREADS=7`` in a clean clone of fa60e08 inside the
+project's parent folder (/work/rel21c), with an empty build folder, 36
+minutes in all (synthesis to GDS in about 3)::
 
    build/signoff/full_1200:
    PASS  record       18 of 18 items passed, 0 s
@@ -335,19 +346,17 @@ make exits 0. The final DEF equals v15's byte for byte (sha256
 +28.77 and +136.77 ps, hold +7.68 ps, power 141.22 and 125.35 mW,
 record latency 10 and 11 cycles).
 
-On the same commit:
+The dry-run ECO and its bad cases, outside ``make signoff`` and CI:
 
-- CI run c19, a clean clone with an empty HOME: 12 passed, 0 failed in
-  15 minutes; the floorplan check passes with the floorplan at 54.33%.
-- Run dr8, the dry-run ECO (``make eco-layout
+- Run dr8 at 273be9b (``make eco-layout
   ECO_RTL_PATCH=tests/cases/eco_dry_run.patch THREADS=4`` and ``make
   eco-timing``) on v15 rebuilt in the working clone: as dr6, patch proof
   PASS at 3 points after 309 connections, 0 routing violations, and
-  -341.7 ps of setup at 0.833 ns SS through eco_19. The ECO scripts and
-  that patch are outside ``make signoff`` and CI and run at this commit.
-- Run dr9, ``make eco-bad-cases`` with the same patch: 6 of 6, the own
-  checks' bad cases on the ECO layout 13 of 13 with outline_resized
-  among them.
+  -341.7 ps of setup at 0.833 ns SS through eco_19. fa60e08 changes no
+  ECO script.
+- Runs dr9 at 273be9b and dr10 at fa60e08, ``make eco-bad-cases`` with
+  the same patch: 6 of 6 each, the own checks' bad cases on the ECO
+  layout 13 of 13 with outline_resized among them.
 
 Not traced: why the port hold cells fell by 238 (the port registers are
 clocked 9.3 ps earlier at SS than in release 2.0).
