@@ -1441,6 +1441,16 @@ congestion report, and hold is over SS, TT and FF.
      - 0
      - 8,830
      - release_2_1.rst
+   * - c21
+     - 0a8a0e5
+     - CI on a clean clone with an empty HOME, release 2.1's checks with its documents: 12 passed, 0 failed in 16 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
 
 Records
 -------

@@ -358,5 +358,8 @@ The dry-run ECO and its bad cases, outside ``make signoff`` and CI:
   the same patch: 6 of 6 each, the own checks' bad cases on the ECO
   layout 13 of 13 with outline_resized among them.
 
+CI run c21 on 0a8a0e5, fa60e08 with its documents, passed 12 of 12
+steps in 16 minutes.
+
 Not traced: why the port hold cells fell by 238 (the port registers are
 clocked 9.3 ps earlier at SS than in release 2.0).
